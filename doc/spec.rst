@@ -1,0 +1,759 @@
+.. ====================================================================
+.. spec.rst    Boarfish-VOQ specification
+.. ====================================================================
+
+==========================
+Boarfish-VOQ Specification
+==========================
+
+1 Design
+========
+
+Boarfish-VOQ is the egress virtual-output queue manager of one 200G stack
+port of a stackable Ethernet switch. The switch has four stack ports and one
+instance of the block for each. The block keeps one linked-list queue of
+packet descriptors for each destination stack member and traffic class, and
+the descriptors point into the chip's shared packet buffer. The block is
+built in ASAP7 with a core clock of 800 MHz and carries full scan and memory
+BIST.
+
+The block accepts one enqueue and one dequeue every two core cycles, which
+is 400 Mpps each way against the 297.6 Mpps of 64-byte packets at 200G.
+Queues are served by deficit round robin across the members of each class
+and by weighted round robin across the eight classes, at whole-packet
+granularity, as in the line-card receive scheduler of *Design and
+Implementation of the PL4 Interface System of a High-Density Gigabit
+Ethernet Line Card*, chapter 3. Per-member, per-class flow control from the
+peers stops grants in the manner of the output backpressure of *Research on
+the Parallel Switching Architecture of Routers*, section 2.2. Together these
+form the queueing and scheduling stage of a traffic manager, as laid out in
+*High-Performance Router Design and Implementation*, sections 3.3 and 3.5.
+
+The block is one flat level, ``boarfish_voq``. No unit is hardened as a
+partition, because about 48,000 cells and 12 macros sign off flat, and a
+partition edge would cut the link-follow loop and add its delay to the
+clock insertion cap.
+
+1.1 Units
+---------
+
+The block contains the units below. The core clock ``clk`` runs every unit
+except the AHB-Lite slave (``hclk``) and the TAP (``tck``).
+
+==================  ===============================================================
+Unit                Function
+==================  ===============================================================
+Enqueue             Port registers and skid buffer, queue lookup, admission,
+                    free-list allocation, SEC-DED encoding, descriptor and tail
+                    link write, refusal report
+Dequeue             Head lookup, link follow, descriptor read with SEC-DED
+                    correction, length charge, output register, descriptor
+                    release
+Hazard stage        Forwards head, tail, next pointer and list-empty state
+                    between operations on one queue that are still in flight
+Scheduler           Pending counts, eligibility, deficit round robin across
+                    members, weighted round robin across classes, packet
+                    credits, one grant every two cycles
+Backpressure        XOFF flag and refresh timer for each member and class
+Registers           Quanta, limits, class weights, credits, timeout, status and
+                    counters in the core domain, reached from the AHB-Lite slave
+                    through a request and acknowledge crossing
+Test                IEEE 1149.1 TAP, BIST controller, a March C- collar in every
+                    SRAM wrapper, scan ports
+==================  ===============================================================
+
+1.2 Sizing parameter
+--------------------
+
+The number of stack members is the parameter ``MEMBERS``, from 8 to 16,
+planned at 16. The queue count is ``8 * MEMBERS``, and queue ``q`` of member
+``m`` and class ``c`` is ``q = 8 * m + c``. Every macro, port and register
+field keeps its full width at every setting, so the throughput and the
+descriptor count do not change with ``MEMBERS``.
+
+The parameter is set once, after the first synthesis and placement at 16
+members, to the value whose placed cell count comes nearest 48,000. The
+choice uses the placed count and its measured slope per member, because
+synthesis leaves out timing repair, the hold buffers at about 1,500 macro
+inputs and the clock tree. The units that grow with the queue count
+(scheduler, registers, pending counts and backpressure, about 29,000 of the
+48,000 cells) give an estimated slope of 1,800 cells a member. The measured
+slope and the chosen value are recorded in the sizing run record.
+
+2 Pipeline
+==========
+
+2.1 Two-cycle frame
+-------------------
+
+A free-running phase bit divides time into frames of two core cycles, an
+even and an odd cycle. Each pipeline owns fixed cycles on every port of the
+link and state macros, so the enqueue and the dequeue never compete for a
+port. Free-list allocation (a link read) and descriptor release (a link
+write) use the cycles that the enqueue and dequeue link accesses leave
+free. The scheduler decides and refills in the even cycle, and its grant is
+valid in the odd cycle (``grant_slot``).
+
+The table below gives the work and the macro accesses of each cycle of the
+frame. Each link bank and state macro is 1R1W, so a cycle may hold one read
+and one write of each.
+
+==========================  =====================================  =====================================
+Function                    Even cycle                             Odd cycle
+==========================  =====================================  =====================================
+Scheduler                   Decision and refills                   Grant valid, charges applied
+Enqueue                     Admission decision, tail and head      Descriptor write
+                            writes, tail link write
+Dequeue                     Link follow and descriptor read        Head and tail read of the grant, next
+                                                                   head write
+Link memory, read           Link follow                            Allocation (free-list head)
+Link memory, write          Tail link of the enqueue               Release to the free list
+Tail state, read            Tail of the queue being decided        Tail of the granted queue
+Head state, write           Head of a queue that was empty         Next head after a dequeue
+Descriptor RAM              Read                                   Write
+==========================  =====================================  =====================================
+
+A read and a write of the same link word in one cycle are never issued to a
+macro, because its read-during-write result is not documented. Each link
+bank has a small write buffer. A write that meets a read of its word is held
+there and written in a later cycle without such a read, and until then its
+lanes replace the macro's data in every read of that word. A state read
+that meets a write of the same queue is dropped, because the hazard stage
+already forwards that queue's newest value.
+
+2.2 Stage tables
+----------------
+
+The stage tables below follow the RTL. Cycle ``d`` is the even cycle of an
+admission decision and cycle ``g`` the odd cycle in which a grant is valid.
+
+================  ============================================================================
+Enqueue cycle     Step
+================  ============================================================================
+h                 Handshake, ``enq_data`` into the port register
+h+1 or h+2        Decision ``d`` (even) from the port register, or from the skid buffer
+                  one frame later. Member range, ``PENDING[q]`` against ``LIMIT[q]``, free
+                  count. Allocation of the free-list head, SEC-DED encoding, error
+                  injection. ``admit_valid``, pending count and free count change at the
+                  end of ``d``. Tail state read
+d+1               Descriptor write. Refusal report on ``enq_refuse_*``. List-empty flag
+                  cleared
+d+2               Tail state write, head write if the list was empty, otherwise the tail
+                  link write
+d+3               Last stage seen by the hazard stage
+================  ============================================================================
+
+================  ============================================================================
+Scheduler cycle   Step
+================  ============================================================================
+d                 ``admit_valid``. Pending count and deficit next state
+d+1               Eligibility bits registered
+d+2 (even)        Member arbitration in each class and class arbitration, or a refill
+d+3 (odd) = g     ``grant_valid``. Pending count decrement, ``OUTSTANDING`` increment
+================  ============================================================================
+
+================  ============================================================================
+Dequeue cycle     Step
+================  ============================================================================
+g                 Head and tail state read of the granted queue
+g+1               Head and tail from the macros or the hazard stage. Link follow read and
+                  descriptor read at the head. Release of the head to the free list. Last
+                  packet when head equals tail
+g+2               Next head from the link read data, head state write. Link check
+g+3               Descriptor read data registered, SEC-DED correction
+g+4               ``deq_valid`` and ``deq_data`` from the output registers. Length charged
+                  to the deficit in the same cycle
+================  ============================================================================
+
+The budgets fix the latency from an enqueue handshake on an empty, eligible
+queue to its ``deq_valid``, with the scheduler idle and a credit available.
+The RTL meets each with the figure given.
+
+=========================================  ============  =========
+Segment                                    Budget        RTL
+=========================================  ============  =========
+Handshake to admission decision            2             1 or 2
+Decision to grant, slot parity included    3             3
+Grant to ``deq_valid``                     6             4
+Total                                      11            8 or 9
+=========================================  ============  =========
+
+2.3 Link-follow loop
+--------------------
+
+Back-to-back grants of one queue need its next head one frame after the
+first head is read. The link-follow loop therefore runs in one cycle, from
+link macro read data through the lane select (four links a word), the bank
+select (eight macros) and the hazard bypass back to the link read address,
+with no register inside it. It is the block's critical path, and the link
+cluster of the floorplan is built around it.
+
+2.4 Hazard stage
+----------------
+
+Queue state is read by one pipeline and written by the other a few cycles
+later. The hazard stage compares the queue numbers in flight and forwards
+the newest head, tail, next pointer and list-empty flag to a later operation
+on the same queue. The cases it covers are an enqueue behind an enqueue, a
+dequeue behind a dequeue (back-to-back grants), an enqueue that makes the
+head of an empty queue while a dequeue is in flight, and a dequeue that
+empties the queue while an enqueue is in flight.
+
+2.5 Pending counts and eligibility
+----------------------------------
+
+Each queue has a pending count in flip-flops, the descriptors admitted and
+not yet granted. Admission increments it in the decision cycle and the grant
+decrements it in the grant cycle, so a queue that holds one packet can't be
+granted twice. The list-empty flag that the enqueue uses to write the head
+is separate and is forwarded by the hazard stage.
+
+A queue is eligible for a grant when its pending count is not zero, its
+deficit is positive, it is not in XOFF, a credit is available, and the
+engine is not held (free-list build, BIST mode or link error). The
+eligibility bits are registered next to each queue's state, so a change
+reaches the arbiters in the following cycle and the 128 queues' state does
+not fan into the arbiters through wide logic in one cycle.
+
+2.6 Deficit and refill
+----------------------
+
+The length of a packet is held in its descriptor, so it is charged to the
+deficit after the descriptor is read, a few cycles after the grant. The
+scheduler decides on the sign of the deficit. When a class has queues that
+are pending and out of XOFF but none of them has a positive deficit, every
+such queue receives its quantum in the even cycle of the frame, which
+carries no grant, and the refilled queues compete in the same decision.
+The refill starts the class's next round and costs no grant slot. Charges
+are applied only in the odd cycle, so a refill and a charge never meet in
+one queue.
+
+2.7 Model checking
+------------------
+
+The queue operations and the enqueue, dequeue and hazard pipeline are
+model-checked in Murphi at the smallest size at which requests collide,
+before the RTL of these units. The models, their sizes, what they leave out
+and what they found are described in *Boarfish-VOQ Model Checking*. Each
+counterexample is replayed by the testbench's ``cases`` run.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The 12 macros are the ASAP7 platform's, each behind a project wrapper that
+also holds its BIST collar.
+
+====================  =====  =======================  ===============  =====================================
+Use                   Count  Macro                    Size (um)        Organisation
+====================  =====  =======================  ===============  =====================================
+Descriptors           2      ``fakeram7_2048x39``     20.33 x 166.60   Single port, 32 data and 7 check bits
+Links and free list   8      ``fakeregfile_128x64``   8.36 x 33.60     1R1W with bit mask, 4 links a word
+Head state            1      ``fakeregfile_128x64``   8.36 x 33.60     1R1W, one word a queue
+Tail state            1      ``fakeregfile_128x64``   8.36 x 33.60     1R1W, one word a queue
+====================  =====  =======================  ===============  =====================================
+
+Every pin of these macros lies on M4 at the west edge in R0. Read data
+appears 218 ps after the clock in the typical-only Liberty view, so every
+path through a macro carries a 10% derate, and figures that rest on these
+views are estimates. The project's behavioural models of both macros keep
+their port names. A write to ``fakeram7_2048x39`` replaces the word. A read
+and a write of the same word of ``fakeregfile_128x64`` in one cycle return X
+for the whole read word and raise an error, as does a read together with a
+write on ``fakeram7_2048x39``.
+
+3.2 Index bits
+--------------
+
+A descriptor index has 12 bits and addresses 4,096 descriptors. The same
+index selects the descriptor word and the descriptor's link.
+
+====================  ============  ===========================================
+Memory                Index bits    Use
+====================  ============  ===========================================
+Descriptor RAM        [11]          Macro (0 or 1)
+                      [10:0]        Word
+Link banks            [11:9]        Bank (0 to 7)
+                      [8:2]         Word (0 to 127)
+                      [1:0]         Lane (16 bits each)
+Head and tail state   queue [6:0]   Word
+====================  ============  ===========================================
+
+3.3 Link format
+---------------
+
+Each 16-bit lane holds a 12-bit link (the index of the next descriptor) in
+bits [11:0] and four check bits in bits [15:12]. Check bit ``k`` is the XOR
+of the link bits ``i`` with ``i mod 4 = k``. The check detects every single
+error and every error confined to one bit group but corrects none, so a
+failing link read stops the engine (see *Boarfish-VOQ Interface*,
+section 7.2).
+
+3.4 Descriptor format and SEC-DED
+---------------------------------
+
+A descriptor has 32 bits: the packet length in bytes in [31:18] and the
+buffer address in [17:0]. It is stored as a 39-bit word with the
+descriptor in bits [31:0] and the seven check bits of a (39,32) Hsiao code
+in bits [38:32]. Seven bits are the fewest for single correction and double
+detection over 32 data bits (2^6 = 64 >= 32 + 6 + 1 for correction, one
+more for detection). Every column of the parity-check matrix has odd weight,
+three for a data bit and one for a check bit, so a single error gives the
+syndrome of its column and a double error an even, non-zero syndrome. A
+single error is corrected and flagged, and a double error is flagged and
+the descriptor is passed on as read.
+
+3.5 Free list
+-------------
+
+The free list is a stack linked through the link memory. Allocation pops
+its head and reads the next head from the link memory, and a release pushes
+the released descriptor. After a core reset the engine writes it whole,
+descriptor ``i`` linking to ``i + 1``, one word in every bank each cycle, so
+that the 1,024 link words take 128 cycles. ``enq_ready`` stays low until then. The
+free count counts allocations in flight, so an admission decision never
+takes a descriptor that an earlier decision has already taken. Empty flags
+and the free-list pointers are flip-flops, so the state macros need no
+clearing.
+
+4 Derived sizes and margins
+===========================
+
+4.1 Throughput
+--------------
+
+A 64-byte packet takes 84 bytes on the wire with preamble and inter-frame
+gap. The rates that follow are given below.
+
+===========================================  ==========================
+Quantity                                     Value
+===========================================  ==========================
+64-byte packet rate at 200G                  200 Gb/s / 672 b = 297.6 Mpps
+Block rate, one operation a frame            800 MHz / 2 = 400 Mpps
+Headroom                                     400 / 297.6 = 1.34
+===========================================  ==========================
+
+4.2 Counts and widths
+---------------------
+
+The counts and field widths follow from 16 members, 8 classes and 4,096
+descriptors.
+
+=========================  =========  ===================================================
+Quantity                   Value      Derivation
+=========================  =========  ===================================================
+Queues                     128        16 members x 8 classes, 7-bit queue number
+Descriptors                4,096      2 macros x 2,048 words, 12-bit index
+Link words                 1,024      4,096 links / 4 lanes = 8 banks x 128 words
+Pending count              13 bits    One queue may hold all 4,096 descriptors
+Queue limit                13 bits    Compared with the pending count
+Free count                 13 bits    0 to 4,096
+Packet length              14 bits    Descriptor bits [31:18], at most 16,383 bytes
+Quantum                    16 bits    At most 65,535 bytes
+Deficit                    18 bits    Signed, -49,148 to 65,535 (section 4.3)
+Credit limit               8 bits     At most 255 packets outstanding
+=========================  =========  ===================================================
+
+4.3 Deficit width and the quantum rule
+--------------------------------------
+
+A packet is charged in the cycle of its ``deq_valid``, four cycles after
+its grant, and the charge reaches the next decision. One queue can be
+granted once a frame, so at most three grants of one queue are uncharged
+when a decision is taken. A queue may be granted with a deficit of 1 and
+then be charged three packets of the largest length, which gives the lowest
+deficit 1 - 3 x 16,383 = -49,148. A refill reaches only queues with a deficit of
+zero or less, so the highest deficit is one quantum, 65,535. Both fit 17
+signed bits. The counter has 18, and a charge that would wrap is dropped,
+so the deficit never wraps.
+
+No grant slot is lost to refills when every quantum is at least three times
+the largest packet of its queue:
+
+    QUANTUM[q] >= 3 x largest packet length of queue q
+
+A refill reaches a queue whose deficit is at least 1 - 3 x L, so one refill
+of at least 3 x L makes it positive before its next grant slot. The reset
+quantum, 27,648 bytes, is three 9,216-byte jumbo frames. Smaller quanta are
+allowed and may lose slots. Because the deficit carries over from round to
+round, a backlogged queue's long-run share of bytes within its class is
+exact, and its excess in any one round is at most the three packets that
+were granted before they were charged.
+
+4.4 Credits
+-----------
+
+Credits are counted in packets in the scheduler. A grant takes one in the
+grant cycle, so the grants that are on their way to the port can never
+exceed the credit limit. A credit limit of ``C`` keeps the port at one
+packet a frame when the credit loop (grant to the credit's return into the
+scheduler) is at most ``2 x C`` core cycles. The reset limit of 16 allows a
+loop of 32 cycles (40 ns).
+
+4.5 Link-follow loop timing
+---------------------------
+
+The loop's budget at the slow corner is derived below.
+
+====================================================  ===========
+Item                                                  ps
+====================================================  ===========
+Clock period                                          1,250
+Setup uncertainty (3%)                                -37.5
+Macro clock to read data, 218 ps with 10% derate      -240
+Macro address setup, 50 ps with 10% derate            -55
+Left for lane select, bank select, bypass, fan-out    917
+to eight read-address buses and about 150 um of wire
+====================================================  ===========
+
+4.6 Port budgets
+----------------
+
+Every input goes into a register at the port first, and every output comes
+from a register. The table gives the time left inside the block for each
+interface at its clock, after the external budget and the setup
+uncertainty. Budgets count from the mean clock arrival at the registers.
+
+=============================  ==========  ===========  ============  ==============
+Ports                          Clock       Period (ps)  Budget (ps)   Left (ps)
+=============================  ==========  ===========  ============  ==============
+``enq_*`` in and out           ``clk``     1,250        500           712
+``deq_*`` out                  ``clk``     1,250        625           587
+``deq_*`` in                   ``clk``     1,250        600           612
+``bp_*`` in                    ``clk``     1,250        680           532
+``ahb_*`` in and out           ``hclk``    2,500        1,100         1,325
+``tms``, ``tdi``               ``tck``     20,000       8,000         11,400
+``tdo`` (falling edge)         ``tck``     20,000       8,000         1,400
+Scan ports, shift and capture  ``clk``     10,000       4,000         5,700
+=============================  ==========  ===========  ============  ==============
+
+The backpressure registers stand at the east edge, because 532 ps leaves no
+room for wire across the block.
+
+4.7 Cell estimate
+-----------------
+
+The estimate of placed cells by unit at 16 members is below. It is revised
+from the first placement.
+
+=======================================================  ======
+Unit                                                     Cells
+=======================================================  ======
+Scheduler (deficits, credits, 8 member arbiters, class)  12,000
+Registers, AHB-Lite slave and crossing                   10,000
+Pending counts (128 of 13 bits)                          3,000
+Memory wrappers and BIST collars                         6,000
+Backpressure (128 XOFF flags and timers)                 4,000
+Enqueue, dequeue and hazard stage                        8,000
+TAP, BIST controller, clock gates, synchronizers         2,000
+Buffers from synthesis                                   3,000
+Total                                                    48,000
+=======================================================  ======
+
+5 Clocks
+========
+
+The three clocks are mutually asynchronous in the ``func`` and ``mbist``
+modes.
+
+=========  ========  ==================  ==================  ===============  ============
+Clock      Port      func and mbist      shift and capture   Setup            Hold
+                     period (ns)         period (ns)         uncertainty      uncertainty
+=========  ========  ==================  ==================  ===============  ============
+Core       ``clk``   1.25                10                  3% of period     10 ps
+Fabric     ``hclk``  2.5                 10                  3% of period     10 ps
+TCK        ``tck``   20                  20                  3% of period     10 ps
+=========  ========  ==================  ==================  ===============  ============
+
+In the scan modes the tester drives ``clk`` and ``hclk`` from one 100 MHz
+source, and both are timed as one synchronous pair. In capture only one of
+the two is pulsed in each capture cycle (*Boarfish-VOQ Integration Notes*,
+section 7).
+
+The signals that cross between domains are listed below. Each crosses
+through a synchronizer wrapper whose stages are named ``stage1`` and
+``stage2``.
+
+==============================  ===========  ===========  ==============================
+Signal                          From         To           Scheme
+==============================  ===========  ===========  ==============================
+Register request                ``hclk``     ``clk``      Two-stage synchronizer, data
+                                                          held stable while it is high
+Register acknowledge            ``clk``      ``hclk``     Two-stage synchronizer, read
+                                                          data held stable
+Core-in-reset flag              ``clk``      ``hclk``     Two-stage synchronizer
+BIST start                      ``tck``      ``clk``      Two-stage synchronizer, rising
+                                                          edge detected
+BIST status (25 bits)           ``clk``      ``tck``      Two-stage synchronizer a bit,
+                                                          static once done
+``rst_n``                       pin          ``clk``      Two-stage synchronizer and a
+                                                          register
+``trst_n``                      pin          ``tck``      Asynchronous assert,
+                                                          synchronous deassert
+``trst_n``                      pin          ``clk``      Two-stage synchronizer, for the
+                                                          power-on clear of BIST results
+==============================  ===========  ===========  ==============================
+
+6 Resets
+========
+
+Each domain has its own reset port, and each can be asserted alone. The core
+and fabric domains use synchronous resets throughout, because no ASAP7 scan
+flip-flop has an asynchronous reset. No port accepts a transfer while the
+logic behind it is in reset or under BIST.
+
+=================  =======  ==============================================================
+Reset              Domain   Handling
+=================  =======  ==============================================================
+``rst_n``          Core     Two-stage synchronizer and a register, then synchronous
+                            reset. The free list is rebuilt and ``enq_ready`` rises when
+                            it is whole.
+``ahb_hresetn``    Fabric   Released synchronously by the fabric, so it is timed as an
+                            AHB-Lite input and used directly as a synchronous reset. The
+                            first transfer after release is served.
+``trst_n``         TCK      Asynchronous assert, synchronous deassert, then an
+                            asynchronous reset of the TAP, which stays out of the scan
+                            chains. The TAP stays in Test-Logic-Reset for the first two
+                            TCK rising edges after release.
+=================  =======  ==============================================================
+
+A reset of one domain alone has the effects below. The outcome at each port
+is given in *Boarfish-VOQ Interface*, section 8.
+
+================  =============================================================================
+Reset alone       Effect
+================  =============================================================================
+Core              Every queue, pending count, deficit, XOFF flag, credit count and register of
+                  the core domain returns to its reset value. Queued descriptors are dropped
+                  and the free list is rebuilt. Credits stay disabled until ``deq_tx_empty``
+                  is seen high. BIST mode ends, and the BIST results are kept unless
+                  ``trst_n`` is low at the same time. The AHB-Lite slave answers every
+                  transfer with ERROR while the core is in reset.
+Fabric            The AHB-Lite slave returns to idle, and a transfer in flight is abandoned.
+                  Core registers keep their values. The slave raises no new request until the
+                  synchronized acknowledge reads low.
+TCK               The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run goes on,
+                  and its results are kept.
+================  =============================================================================
+
+7 Modes
+=======
+
+The four modes have these names in the constraints, the limits and every
+report. ``scan_mode`` and ``scan_en`` select them by case analysis, and
+``mbist`` differs from ``func`` only in the BIST mode register, which a TAP
+instruction sets and a core reset clears.
+
+===========  =============  ===========  =============  ==============================================
+Mode         ``scan_mode``  ``scan_en``  BIST mode      Clocks
+===========  =============  ===========  =============  ==============================================
+``func``     0              0            0              ``clk`` 800 MHz, ``hclk`` 400 MHz, ``tck`` 50 MHz
+``mbist``    0              0            1              As ``func``, the collars drive the macros
+``shift``    1              1            any            ``clk`` and ``hclk`` 100 MHz from one source
+``capture``  1              0            any            One of ``clk`` and ``hclk`` pulsed a cycle
+===========  =============  ===========  =============  ==============================================
+
+``scan_en`` is also the test enable of every clock gate. In ``func`` and
+``mbist`` the scan outputs are held at 0. In ``shift`` and ``capture`` every
+functional port takes the scan ports' 4 ns budget.
+
+8 Clock tree
+============
+
+8.1 Structure
+-------------
+
+``clk`` enters at the middle of the west edge, runs a trunk to the die
+centre and spreads as a balanced tree on M5 and M6 with double-width,
+double-spacing rules. Flip-flops, clock gates and clock buffers are LVT,
+because RVT clock cells miss the insertion cap by about 70 ps at the slow
+corner. SLVT cells come only from timing repair, or from an explicit clock
+buffer list if the tree's budget needs them, and count against the 32% cap.
+Macro clock pins join the register tree rather than a macro tree of their
+own, because a separate macro tree clocks the macros well ahead of the
+flip-flops and costs hold buffers at every macro input. The target is at
+most 350 ps of insertion delay and 80 ps of skew at the slow corner, over
+every sink including macro clock pins, BIST collars and lockup latches.
+
+8.2 Insertion delay
+-------------------
+
+The insertion delay is derived stage by stage below for the farthest sink,
+about 250 um of Manhattan distance from the pin at the estimated outline
+of 125 x 250 um. Cell delays are read from the LVT Liberty at SS, 0.63 V,
+100 C for the stage's load and input slew. Wires are taken at half the layer's resistance
+for double width (M5 9.7 ohm/um, M6 5.9 ohm/um) and 0.19 fF/um. About
+11,000 sinks at 24 a leaf buffer need about 460 leaf buffers, which five
+buffer levels above the leaves reach with fan-outs of four to six.
+
+=====  ============================================  ===========  =========  ==========  ==========  ===============
+Stage  Drives                                        Cell         Load (fF)  Cell (ps)   Wire (ps)   Cumulative (ps)
+=====  ============================================  ===========  =========  ==========  ==========  ===============
+1      Input buffer at the ``clk`` pin               BUFx12f      4          22          0           22
+2      Trunk to the die centre, 62 um on M5          BUFx12f      14         24          4           50
+3      North-south spine, 125 um on M6               BUFx12f      33         37          11          98
+4      Quadrant branch, 62 um on M5                  BUFx12f      21         41          6           145
+5      Region, 40 um on M6                           BUFx12f      19         35          3           183
+6      Cluster, 25 um (clock gate ICGx2 instead)     BUFx12f      10         28 (44)     1           212 (228)
+7      Leaf, 24 flip-flops                           BUFx8        13         39          1           252 (268)
+=====  ============================================  ===========  =========  ==========  ==========  ===============
+
+A gated branch is 16 ps longer, and the tree builder delays the free
+branches to match, which gives 268 ps. With the 5% late derate of sign-off
+the estimate is 281 ps. That leaves 69 ps under the 350 ps cap for detours
+around the macro columns, the macros' 25 fF clock pins and repair. These
+figures are estimates until the first clock tree is built.
+
+8.3 Skew
+--------
+
+The 80 ps of skew is shared out as below.
+
+==================================================================  ===========
+Share                                                               ps
+==================================================================  ===========
+Balance left by the tree builder between leaves                     30
+5% early and late derate on the non-common path (about 230 ps)      23
+Macro clock pins and clock gates against plain leaves               15
+Reserve                                                             12
+Total                                                               80
+==================================================================  ===========
+
+9 Power grid
+============
+
+Standard-cell rails run on M1 and M2. Straps run on M5, M6 and M7 up to M8
+and M9, which carry only power from bumps on a 50 um pitch in both
+directions, VDD and VSS alternating. Each bump feeds its rail's M9 straps at
+several points across its pad, because M9 is thin and a single feed point
+concentrates the current. Signal and clock routing stays on M1 to M7. Strap
+widths, pitches and bump positions are derived in *Floorplan*.
+
+Static IR drop is at most 3% for each rail at 1.25 times the peak
+workload's power. Static drop scales with current, so the limit at the
+workload's own power is 3% / 1.25 = 2.4%, which is 15 mV at 0.63 V. The
+block is one level fed directly from the bumps, so the whole 2.4% is its
+own. The drop is shared out between the levels of the grid as below.
+
+==========================================  =========
+Share                                       Drop (%)
+==========================================  =========
+M9 and M8 from the bump feed points         1.0
+M7, M6 and M5 straps and their vias         0.7
+M2 and M1 rails and the vias down to them   0.5
+Reserve                                     0.2
+Total at peak workload power                2.4
+==========================================  =========
+
+The peak workload is the testbench's line-rate 64-byte run over all 128
+queues with random descriptors (the ``workload`` run). Its power includes
+5 mW for each descriptor macro and 1.5 mW for each 128x64 macro, 25 mW in
+all. The logic power and the current a bump come from that run's activity.
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Every flip-flop of the core and fabric domains is a scan flip-flop on one of
+16 chains. The TAP's flip-flops are the one exclusion, because the TAP is
+reset asynchronously. Chains are stitched in placement order after the first
+global placement. A lockup latch is placed wherever a chain passes from one
+clock domain to the other, and no chain ends on a synchronizer's first
+stage. The longest chain is within 2% of the shortest.
+
+With ``N`` scan flip-flops a chain holds ``N / 16``. The estimate of 9,500
+to 11,000 flip-flops gives 600 to 690 a chain, and 2% of that is 12 to 13
+flip-flops. A shift at 100 MHz then takes at most 6.9 us a pattern. The
+ASAP7 scan flip-flop has only an inverting output, so the chains invert, and
+the chain order handed off with the netlist gives the polarity of every
+bit.
+
+10.2 Memory BIST
+----------------
+
+Memory BIST runs March C- on all 12 macros in parallel at 800 MHz. March C-
+takes ten operations a word, and the 1R1W macros are tested with the read
+and the write of one word in separate cycles, because their read-during-write
+result is undefined. The TAP instructions and the sequence are given in
+*Boarfish-VOQ TAP Instructions*.
+
+================================  ==========================================  ===============
+Step                              Derivation                                  Core cycles
+================================  ==========================================  ===============
+Start through the TAP             19 TCK cycles of 16 core cycles             304
+March C- on a 2048x39 macro       10 x 2,048                                  20,480
+March C- on a 128x64 macro        10 x 128, in parallel with the above        (1,280)
+First status read                 40 TCK cycles                               640
+Confirming status read            30 TCK cycles                               480
+Total                                                                         21,904
+Limit                                                                         50,000
+================================  ==========================================  ===============
+
+The BIST results are held in registers that the next BIST start clears, and
+a core reset alone doesn't change what the TAP reads. A core reset together
+with a TAP reset, as at power-on, clears them so that they never read
+unknown. BIST leaves the queue memories holding test patterns, so the
+engine leaves BIST only through a core reset.
+
+11 Floorplan
+============
+
+The outline is a portrait rectangle, height twice the width, set at RTL
+freeze from 54% utilization and never grown. The regions follow the data
+flow from west to east, with the link cluster at the centre and the
+scheduler in a north band about 50 um tall. Every coordinate, the regions
+with their densities, the pin sides and the grid pitches are derived in
+*Floorplan*.
+
+12 Verification
+===============
+
+The top-level testbench is written from this specification and the
+interface description, separately from the RTL, and checks every output
+against a reference queue model. Its runs are below. The throughput and
+latency figures are limits of the block.
+
+==============  ==========================================================  ==============================
+Run             Checks                                                      Figure
+==============  ==========================================================  ==============================
+``workload``    Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
+                queues with random descriptors
+``saturation``  Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
+                                                                            ``dequeue_mpps``, at least 400
+``latency``     Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
+                                                                            at most 11
+``admission``   Limit, empty free list, member range, refusal reports
+``credits``     Credit limit, starved credits, enable after a core reset
+``xoff``        XOFF, XON, timeout, packets in flight after XOFF
+``registers``   Every register, ERROR responses, SEC-DED and link errors
+``resets``      Each reset alone in mid-traffic, an access in the first
+                cycle after each
+``bist``        BIST through the TAP, status kept across a core reset
+``dr``          Single-packet queues at full rate, one backlogged queue
+                with packets longer than its quantum
+``cases``       Scenarios from model checking and hand-written cases
+==============  ==========================================================  ==============================
+
+The measured figures are recorded in the run records and the README.
+
+13 References
+=============
+
+The documents cited are below. All three are in Chinese, and their titles
+are given in translation.
+
+* *Research on the Parallel Switching Architecture of Routers*, Data
+  Communication, 2001, no. 9. Section 2.2 (output packet processing,
+  virtual output queues and backpressure).
+* *High-Performance Router Design and Implementation*, National Defense
+  Industry Press, 2013. Section 3.3 (traffic management in the forwarding
+  engine) and section 3.5 (queueing and scheduling).
+* *Design and Implementation of the PL4 Interface System of a High-Density
+  Gigabit Ethernet Line Card*, master's thesis, Information Engineering
+  University. Chapter 3 (deficit weighted round robin at whole-packet
+  granularity on the receive side, and a scheduler built from a mask and a
+  priority encoder).
