@@ -23,36 +23,10 @@ module voq_pending_counts #(
 
   logic [12:0] count      [QUEUES];
   logic [12:0] count_next [QUEUES];
-
-  // ==========================================================================
-  // Counters
-  // ==========================================================================
-
-  // The step is +1 or -1 and the counter holds when an admission and a grant
-  // of the same queue meet, so one adder per queue serves both directions.
-  always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      logic increment;
-      logic decrement;
-      increment = admit_valid && (admit_queue == 7'(q));
-      decrement = grant_valid && (grant_queue == 7'(q));
-      count_next[q] = count[q];
-      if (increment != decrement) begin
-        count_next[q] = count[q] + {{12{decrement}}, 1'b1};
-      end
-      nonzero_next[q] = (count_next[q] != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (core_reset) begin
-        count[q] <= '0;
-      end else begin
-        count[q] <= count_next[q];
-      end
-    end
-  end
+  logic [12:0] increment_value;
+  logic [12:0] granted_count;
+  logic [12:0] decrement_value;
+  logic        decrement_nonzero;
 
   // ==========================================================================
   // Register view and admission lookup
@@ -67,5 +41,57 @@ module voq_pending_counts #(
 
   // Queues beyond QUEUES read zero, so every lookup index is defined.
   assign lookup_pending = pending_flat[lookup_queue*13 +: 13];
+  assign granted_count = pending_flat[grant_queue*13 +: 13];
+
+  // ==========================================================================
+  // Shared increment and decrement
+  // ==========================================================================
+
+  // At most one queue is admitted and one granted in a cycle, so one
+  // incrementer and one decrementer serve all counts. Admission decides on
+  // the looked-up count, so the increment reuses the lookup.
+  assign increment_value = lookup_pending + 13'd1;
+  assign decrement_value = granted_count - 13'd1;
+  assign decrement_nonzero = (granted_count != 13'd1);
+
+  // The count holds when an admission and a grant of one queue meet.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic increment;
+      logic decrement;
+      increment = admit_valid && (admit_queue == 7'(q));
+      decrement = grant_valid && (grant_queue == 7'(q));
+      count_next[q] = count[q];
+      nonzero_next[q] = (count[q] != '0);
+      if (increment && !decrement) begin
+        count_next[q] = increment_value;
+        nonzero_next[q] = 1'b1;
+      end else if (decrement && !increment) begin
+        count_next[q] = decrement_value;
+        nonzero_next[q] = decrement_nonzero;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (core_reset) begin
+        count[q] <= '0;
+      end else begin
+        count[q] <= count_next[q];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Interface rule
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!core_reset && admit_valid) begin
+      assert (admit_queue == lookup_queue)
+        else $error("admitted queue %0d differs from the looked-up queue %0d", admit_queue, lookup_queue);
+    end
+  end
 
 endmodule

@@ -43,10 +43,9 @@ module voq_scheduler #(
 
   logic              refill_cycle;
   logic [QUEUES-1:0] nonzero_next;
-  logic [QUEUES-1:0] positive_next;
+  logic [QUEUES-1:0] positive;
   logic [QUEUES-1:0] refill_positive;
   logic [QUEUES-1:0] ready;
-  logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] refill;
 
   logic              held_valid;
@@ -127,13 +126,13 @@ module voq_scheduler #(
   ) u_deficit (
     .clk             (clk),
     .core_reset      (core_reset),
-    .refill_cycle    (refill_cycle),
+    .charge_cycle    (grant_slot),
     .refill          (refill),
     .charge_valid    (apply_valid),
     .charge_queue    (apply_queue),
     .charge_length   (apply_length),
     .quantum_flat    (quantum_flat),
-    .positive_next   (positive_next),
+    .positive        (positive),
     .refill_positive (refill_positive)
   );
 
@@ -141,15 +140,14 @@ module voq_scheduler #(
   // Eligibility
   // ==========================================================================
 
-  // Both flags are taken from the next state of the count and the deficit,
-  // so a grant or a charge is seen by the decision in the following cycle.
+  // The arbiters see registered bits only. The ready bit is taken from the
+  // next state of the count, so a grant is seen by the following decision,
+  // and the deficit flags are registered in the charge cycle.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ready <= '0;
-      eligible <= '0;
     end else begin
       ready <= nonzero_next & ~xoff;
-      eligible <= nonzero_next & ~xoff & positive_next;
     end
   end
 
@@ -161,7 +159,7 @@ module voq_scheduler #(
       member_refill[c] = '0;
       for (int m = 0; m < MEMBERS; m++) begin
         member_ready[c][m] = ready[m*8 + c];
-        member_eligible[c][m] = eligible[m*8 + c];
+        member_eligible[c][m] = ready[m*8 + c] && positive[m*8 + c];
         member_refill[c][m] = ready[m*8 + c] && refill_positive[m*8 + c];
       end
       class_ready[c] = (member_ready[c] != '0);
@@ -178,7 +176,7 @@ module voq_scheduler #(
   end
 
   // A class refills when it has ready queues and none of them is positive.
-  // Its ready queues then compete on the refilled value in the same cycle.
+  // Its ready queues then compete on the refill flags in the same cycle.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       refill[q] = class_refill[q % 8] && ready[q];

@@ -110,6 +110,11 @@ module voq_scheduler_tb;
   int          charge_ring_length [RING];
   bit          credit_ring        [RING];
   logic signed [17:0] deficit_before [QUEUES];
+  int          uncharged     [QUEUES][$];
+  int          most_uncharged;
+  bit          charge_waiting;
+  bit          flags_taken;
+  int          charge_waiting_queue;
 
   task automatic fail(input string message);
     $display("ERROR %s", message);
@@ -126,7 +131,8 @@ module voq_scheduler_tb;
   endfunction
 
   // Grants are charged charge_delay cycles later, as the dequeue reads the
-  // descriptor. Transmit returns each credit credit_delay cycles after the
+  // descriptor. The queue engine gives the charge four cycles after the
+  // grant, which charge_delay=4 models. Transmit returns each credit credit_delay cycles after the
   // grant, or holds it while starved.
   always @(posedge clk) begin
     int next;
@@ -217,12 +223,59 @@ module voq_scheduler_tb;
       end
       for (int q = 0; q < QUEUES; q++) begin
         int step;
+        int with_quantum;
+        with_quantum = int'(u_scheduler.u_deficit.deficit[q]) + int'(quantum_flat[q*16 +: 16]);
+        if (u_scheduler.u_deficit.positive[q] !== (u_scheduler.u_deficit.deficit[q] > 0)) begin
+          fail($sformatf("cycle %0d: positive flag of queue %0d is %0b with deficit %0d", cycle, q,
+                 u_scheduler.u_deficit.positive[q], u_scheduler.u_deficit.deficit[q]));
+        end
+        if (flags_taken && !grant_slot && u_scheduler.u_deficit.deficit[q] <= 0
+            && u_scheduler.u_deficit.refill_positive[q] !== (with_quantum > 0)) begin
+          fail($sformatf("cycle %0d: refill flag of queue %0d is %0b with deficit %0d", cycle, q,
+                 u_scheduler.u_deficit.refill_positive[q], u_scheduler.u_deficit.deficit[q]));
+        end
         step = int'(u_scheduler.u_deficit.deficit[q]) - int'(deficit_before[q]);
         if (step > 65535 || step < -16383) begin
           fail($sformatf("cycle %0d: deficit of queue %0d stepped by %0d", cycle, q, step));
         end
         deficit_before[q] = u_scheduler.u_deficit.deficit[q];
       end
+    end
+  end
+
+  // Grants of one queue decided before the first one's charge reaches the
+  // deficit. A charge in the grant slot is applied in that cycle, and one in
+  // the other cycle a cycle later.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      charge_waiting <= 1'b0;
+      for (int q = 0; q < QUEUES; q++) begin
+        uncharged[q].delete();
+      end
+    end else begin
+      if (grant_valid) begin
+        uncharged[grant_queue].push_back(cycle);
+        if (uncharged[grant_queue].size() > most_uncharged) begin
+          most_uncharged = uncharged[grant_queue].size();
+        end
+      end
+      if (charge_waiting && uncharged[charge_waiting_queue].size() > 0) begin
+        void'(uncharged[charge_waiting_queue].pop_front());
+      end
+      charge_waiting <= charge_valid && !grant_slot;
+      charge_waiting_queue <= int'(charge_queue);
+      if (charge_valid && grant_slot && uncharged[charge_queue].size() > 0) begin
+        void'(uncharged[charge_queue].pop_front());
+      end
+    end
+  end
+
+  // The refill flags are first registered in the grant slot after reset.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      flags_taken <= 1'b0;
+    end else if (grant_slot) begin
+      flags_taken <= 1'b1;
     end
   end
 
@@ -267,6 +320,7 @@ module voq_scheduler_tb;
   task automatic admit(input int q, input int length);
     admit_valid <= 1'b1;
     admit_queue <= 7'(q);
+    lookup_queue <= 7'(q);
     admit_length <= 14'(length);
     @(posedge clk);
     admit_valid <= 1'b0;
@@ -406,6 +460,15 @@ module voq_scheduler_tb;
     for (int q = 0; q < QUEUES; q++) begin
       set_quantum(q, 27648);
     end
+    for (int i = 0; i < 400; i++) begin
+      admit((i % 16) * 8 + 3, 9216);
+    end
+    repeat (2) @(posedge clk);
+    missed_slots = 0;
+    wait_drained(3000);
+    if (missed_slots != 0) begin
+      fail($sformatf("jumbo frames at the reset quantum: %0d grant slots missed with a backlog", missed_slots));
+    end
     credit_limit = 8'd16;
   endtask
 
@@ -538,7 +601,8 @@ module voq_scheduler_tb;
     string name;
     errors = 0;
     cycle = 0;
-    charge_delay = 5;
+    charge_delay = 4;
+    most_uncharged = 0;
     credit_delay = 12;
     credit_starved = 1'b0;
     for (int q = 0; q < 128; q++) begin
@@ -578,6 +642,10 @@ module voq_scheduler_tb;
     if (name == "latency" || name == "all") begin
       $display("cycle %0d: latency", cycle);
       test_latency();
+    end
+    $display("most grants of one queue decided before the first is charged: %0d", most_uncharged);
+    if (charge_delay == 4 && most_uncharged > 3) begin
+      fail($sformatf("%0d grants of one queue decided uncharged, above 3", most_uncharged));
     end
     if (errors == 0) begin
       $display("TEST PASS %s charge_delay=%0d", name, charge_delay);
