@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------
+# Makefile    Implementation flow and checks of Boarfish-VOQ
+# ------------------------------------------------------------------
+
+DESIGN   := boarfish_voq
+MEMBERS  ?= 16
+THREADS  ?= 4
+BUILD    ?= build/$(DESIGN)
+SIGNOFF  ?= signoff/$(DESIGN).toml
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+include tools/tools.mk
+-include model/model.mk
+-include mk/backend.mk
+-include mk/checks.mk
+
+.DEFAULT_GOAL := place
+
+# ==================================================================
+# Sources
+# ==================================================================
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_SDC  ?= constraints/flow.sdc
+
+# ==================================================================
+# Libraries
+# ==================================================================
+
+LIB_DIR  = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR  = $(PLATFORM_DIR)/lef
+MACROS   = fakeram7_2048x39 fakeregfile_128x64
+
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+# LVT is the primary threshold voltage and SLVT comes only from repair.
+# The RVT buffers are read for the port drivers of the constraints alone.
+port_libs   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+SYNTH_LIBS  = $(call cell_libs,LVT,SS) $(call port_libs,SS)
+SLOW_LIBS   = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call port_libs,SS)
+FAST_LIBS   = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call port_libs,FF)
+MACRO_LIBS  = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF    = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS  = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+LEF_FILES   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Cells that the platform bars for routability, and RVT
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+
+export DESIGN MEMBERS THREADS RTL_FILES FLOW_SDC SYNTH_LIBS SLOW_LIBS FAST_LIBS \
+       MACRO_LIBS LEF_FILES DONT_USE_CELLS
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+SYNTH_DIR     = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+SCAN_DIR      = $(BUILD)/scan
+PDN_DIR       = $(BUILD)/pdn
+PLACE_DIR     = $(BUILD)/place
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PDN_DIR PLACE_DIR
+
+stage = scripts/stage.sh
+
+LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(LEF_FILES)
+
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test clean
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@$(stage) $(SYNTH_DIR) synth $(SYNTH_DIR)/synth.v \
+	  "$(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SYNTH_LIBS) $(MACRO_LIBS) $(LEF_FILES) $(DONT_USE_CELLS)" \
+	  "$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl" -- \
+	  $(run_synthesis)
+
+floorplan: synth
+	@$(stage) $(FLOORPLAN_DIR) floorplan $(FLOORPLAN_DIR)/floorplan.odb "$(LAYOUT_SETTINGS)" \
+	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl" -- \
+	  $(run_layout) flow/floorplan.tcl
+
+scan: floorplan
+	@$(stage) $(SCAN_DIR) scan $(SCAN_DIR)/scan.odb "$(LAYOUT_SETTINGS)" \
+	  "$(FLOORPLAN_DIR)/floorplan.odb flow/settings.tcl flow/scan_swap.tcl" -- \
+	  $(run_layout) flow/scan_swap.tcl
+
+pdn: scan
+	@$(stage) $(PDN_DIR) pdn $(PDN_DIR)/pdn.odb "$(LAYOUT_SETTINGS)" \
+	  "$(SCAN_DIR)/scan.odb flow/settings.tcl flow/pdn.tcl" -- \
+	  $(run_layout) flow/pdn.tcl
+
+place: pdn
+	@$(stage) $(PLACE_DIR) place $(PLACE_DIR)/placed.odb "$(LAYOUT_SETTINGS)" \
+	  "$(PDN_DIR)/pdn.odb $(FLOW_SDC) flow/settings.tcl flow/place.tcl" -- \
+	  $(run_layout) flow/place.tcl
+
+# The stages fail on an unconstrained endpoint, an illegal macro and an
+# unconnected supply; the logs show a constraint that names nothing
+ci-flow: place
+	@if grep -E $(unmatched_constraint) $(SYNTH_DIR)/synth.log $(PLACE_DIR)/place.log; then \
+	  echo "ci-flow: a constraint names nothing"; exit 1; fi
+	@echo "ci-flow: passed"
+
+early: place
+	signoff run $(SIGNOFF) --early $(PLACE_DIR)/placed.def
+
+check:
+	python3 -m unittest tests/test_check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings flow/settings.tcl \
+	  --lef $(LEF_FILES)
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# What CI runs: every step, then one closing line
+TEST_STEPS = bench ci-flow equivalence early check
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+
+equivalence:
+	@test -f $(PLACE_DIR)/placed.v || { echo "equivalence: no placed netlist, run make place first"; exit 1; }
+	$(run_equivalence)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,252 @@
+# ------------------------------------------------------------------
+# floorplan.tcl    Outline, macros, pins, rows and taps
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+set out $::env(FLOORPLAN_DIR)
+
+foreach lef $::env(LEF_FILES) { read_lef $lef }
+read_libraries
+read_verilog $::env(SYNTH_DIR)/synth.v
+link_design $::env(DESIGN)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# ==================================================================
+# Areas
+# ==================================================================
+
+# A flop is counted at the size of its scan twin, which it gets next
+set db [ord::get_db]
+proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+proc scan_twin {name} {
+    if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> edge size vt]} {
+        return SDF${edge}x${size}_$vt
+    }
+    return ""
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        lappend macros $inst
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} { set master [$db findMaster $twin] }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+foreach lib [$db getLibs] {
+    if {[set site_master [$lib findSite $site]] ne "NULL"} break
+}
+set row_height  [um [$site_master getHeight]]
+set tap_area    [master_area [$db findMaster $tap_cell]]
+lassign $outline_step step_x step_y
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+# Taps come to about three a row, with the endcaps
+if {[llength $frozen_die] == 2} {
+    lassign $frozen_die die_width die_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set core_height [expr {sqrt($core_area * $aspect_ratio)}]
+        set taps        [expr {3 * $core_height / $row_height}]
+        set core_area   [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+    }
+    set core_width [expr {sqrt($core_area / $aspect_ratio)}]
+    set die_width  [snap [expr {$core_width + 2 * $core_margin}] $step_x]
+    set die_height [snap [expr {$core_width * $aspect_ratio + 2 * $core_margin}] $step_y]
+}
+set core_ll [list $core_margin $core_margin]
+set core_ur [list [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [concat $core_ll $core_ur]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "Die %.3f x %.3f um, core area %.1f um2, cells %.1f um2, macros %.1f um2" \
+    $die_width $die_height [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}] \
+    $cell_area $macro_area]
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+set descriptors {}
+set links       {}
+set head        {}
+set tail        {}
+set by_name {}
+foreach inst $macros { dict set by_name [$inst getName] $inst }
+foreach name [lsort -dictionary [dict keys $by_name]] {
+    set inst   [dict get $by_name $name]
+    set master [[$inst getMaster] getName]
+    if {$master eq $descriptor_master} {
+        lappend descriptors $inst
+    } elseif {$master ne $regfile_master} {
+        error "macro $name of $master has no place in the floorplan"
+    } elseif {[string match $head_pattern $name]} {
+        lappend head $inst
+    } elseif {[string match $tail_pattern $name]} {
+        lappend tail $inst
+    } else {
+        lappend links $inst
+    }
+}
+if {[llength $descriptors] != 2 || [llength $links] != 8 || [llength $head] != 1 || [llength $tail] != 1} {
+    error "expected 2 descriptor, 8 link, 1 head and 1 tail macro, found\
+           [llength $descriptors], [llength $links], [llength $head], [llength $tail]"
+}
+
+set ram_master [[lindex $descriptors 0] getMaster]
+set rf_master  [[lindex $links 0] getMaster]
+set ram_width  [um [$ram_master getWidth]]
+set ram_height [um [$ram_master getHeight]]
+set rf_width   [um [$rf_master getWidth]]
+set rf_height  [um [$rf_master getHeight]]
+
+# Columns from the east edge inwards: descriptor macros back to back,
+# the pin escape channel, the link cluster, and the west band is the rest
+lassign $core_ll core_x0 core_y0
+lassign $core_ur core_x1 core_y1
+set column_base    [expr {$core_y0 + $south_band}]
+set ram_east_x     [expr {$core_x1 - $east_band - $ram_width}]
+set ram_west_x     [expr {$ram_east_x - $ram_width}]
+set link_east_x    [expr {$ram_west_x - $escape_channel - $rf_width}]
+set link_west_x    [expr {$link_east_x - $loop_channel - $rf_width}]
+set west_band      [expr {$link_west_x - $core_x0}]
+set column_top     [expr {$column_base + 5 * $rf_height}]
+set north_band     [expr {$core_y1 - $column_top}]
+if {$west_band < $min_west_band} {
+    error [format "west band %.2f um is under %.2f um: the core is too narrow for the macro columns" $west_band $min_west_band]
+}
+if {$north_band < $south_band} {
+    error [format "north band %.2f um is under the south band: the core is too short for the macro columns" $north_band]
+}
+
+# West column MY and east column R0 face each other across the loop
+# channel; the tail state caps the west column, the head state the east
+set placements {}
+for {set bank 0} {$bank < 4} {incr bank} {
+    set y [expr {$column_base + $bank * $rf_height}]
+    lappend placements [lindex $links $bank] $link_west_x $y MY
+    lappend placements [lindex $links [expr {$bank + 4}]] $link_east_x $y R0
+}
+set cap_y [expr {$column_base + 4 * $rf_height}]
+lappend placements $tail $link_west_x $cap_y MY
+lappend placements $head $link_east_x $cap_y R0
+lappend placements [lindex $descriptors 0] $ram_west_x $column_base R0
+lappend placements [lindex $descriptors 1] $ram_east_x $column_base MY
+
+foreach {inst x y orient} $placements {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# ==================================================================
+# Macro legality
+# ==================================================================
+
+set boxes {}
+foreach {inst x y orient} $placements {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] llx lly urx ury
+    if {$llx < $core_x0 || $lly < $core_y0 || $urx > $core_x1 || $ury > $core_y1} {
+        error "macro $name lies outside the core"
+    }
+    if {[$inst getOrient] ne $orient} {
+        error "macro $name is [$inst getOrient], not $orient"
+    }
+    if {abs($llx - $x) > 0.5 || abs($lly - $y) > 0.5} {
+        error [format "macro %s moved from %.3f %.3f to %.3f %.3f" $name $x $y $llx $lly]
+    }
+    foreach {other obox} $boxes {
+        if {$llx < [lindex $obox 2] && [lindex $obox 0] < $urx && $lly < [lindex $obox 3] && [lindex $obox 1] < $ury} {
+            error "macros $name and $other overlap"
+        }
+    }
+    lappend boxes $name [list $llx $lly $urx $ury]
+    puts [format "Macro %-40s %-20s %8.3f %8.3f %s" $name [[$inst getMaster] getName] $llx $lly $orient]
+}
+
+# ==================================================================
+# Regions
+# ==================================================================
+
+# Written for placement reports and the floorplan check
+set link_top [expr {$column_top}]
+set regions [list \
+    south       $core_x0     $core_y0     $core_x1     $column_base \
+    west        $core_x0     $column_base $link_west_x $link_top \
+    link        $link_west_x $column_base $ram_west_x  $link_top \
+    east        $ram_west_x  $column_base $core_x1     $link_top \
+    north       $core_x0     $link_top    $core_x1     $core_y1]
+set file [open $out/regions.txt w]
+puts $file "# region llx lly urx ury (um), written by flow/floorplan.tcl"
+foreach {name llx lly urx ury} $regions {
+    puts $file [format "%-6s %9.3f %9.3f %9.3f %9.3f" $name $llx $lly $urx $ury]
+}
+close $file
+puts [format "Bands: west %.2f, south %.2f, north %.2f, east %.2f um" $west_band $south_band $north_band $east_band]
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set west_middle  [format "left:%.2f-%.2f" [expr {$die_height / 3}] [expr {2 * $die_height / 3}]]
+set north_middle [format "top:%.2f-%.2f" [expr {$die_width / 3}] [expr {2 * $die_width / 3}]]
+set sides [list \
+    $pins_west_middle  $west_middle \
+    $pins_north_middle $north_middle \
+    $pins_west         left:* \
+    $pins_east         right:* \
+    $pins_south        bottom:*]
+
+set sided {}
+foreach {patterns region} $sides {
+    set names {}
+    foreach pattern $patterns {
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && [lsearch -exact $sided $name] < 0} {
+                lappend names $name
+                lappend sided $name
+            }
+        }
+    }
+    if {[llength $names] == 0} { error "no port matches $patterns" }
+    set_io_pin_constraint -pin_names $names -region $region
+}
+foreach bterm [$block getBTerms] {
+    if {[lsearch -exact $sided [$bterm getName]] < 0} {
+        error "port [$bterm getName] has no side"
+    }
+}
+lassign $pin_layers pin_horizontal pin_vertical
+place_pins -hor_layers $pin_horizontal -ver_layers $pin_vertical
+
+# ==================================================================
+# Taps
+# ==================================================================
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+report_design_area
+write_db  $out/floorplan.odb
+write_def $out/floorplan.def

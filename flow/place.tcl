@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------
+# place.tcl    Global placement, scan stitching, detailed placement
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+set out $::env(PLACE_DIR)
+file mkdir $out
+
+read_db $::env(PDN_DIR)/pdn.odb
+read_libraries
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4_* DFFLQx4_* SDF* ICG* DLL* DHL*}]
+
+# Regions of the floorplan
+set regions {}
+set file [open $::env(FLOORPLAN_DIR)/regions.txt]
+foreach line [split [read $file] \n] {
+    if {[string match #* $line] || [llength $line] != 5} continue
+    dict set regions [lindex $line 0] [lrange $line 1 4]
+}
+close $file
+
+# ==================================================================
+# Global placement
+# ==================================================================
+
+buffer_ports
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ==================================================================
+# Scan chains
+# ==================================================================
+
+# Chains are cut from one serpentine order of the core domain's flops
+# followed by the fabric domain's, so at most one chain crosses between
+# the clocks; a lockup latch on the launching clock sits at the crossing.
+proc clock_net {inst} { [$inst findITerm CLK] getNet }
+proc clock_port {inst} {
+    set net [clock_net $inst]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set net [[$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
+set flops {}
+set band  [expr {sqrt([um [[$block getCoreArea] dx]] * [um [[$block getCoreArea] dy]] / 4000.0)}]
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {int([um $y] / $band)}]
+    set key [expr {$row % 2 ? -[um $x] : [um $x]}]
+    set port [clock_port $inst]
+    lappend flops [list [expr {$port eq "clk" ? 0 : 1}] $row $key $inst $port]
+}
+set flops [lsort -real -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+
+set count [llength $flops]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    # A chain never ends on a synchronizer's first stage
+    if {[string match $sync_first [[lindex $members end 3] getName]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+    lappend chains $members
+    incr start $length
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The scan output gate ANDs scan_mode with a tie cell that the chain replaces
+proc tail_pin {port} {
+    set net [port_net $port]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set gate [$iterm getInst]
+        foreach input [$gate getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach source [[$input getNet] getITerms] {
+                if {[$source isOutputSignal] && [regexp {^TIELO} [[[$source getInst] getMaster] getName]]} {
+                    return $input
+                }
+            }
+        }
+    }
+    error "scan output $port has no gate with a tied input"
+}
+
+set latches 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set previous [port_net ${scan_in_bus}\[$chain\]]
+    set last ""
+    foreach flop [lindex $chains $chain] {
+        lassign $flop domain row key inst port
+        if {$last ne "" && [lindex $last 4] ne $port} {
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] scan_lockup_$chain]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [clock_net [lindex $last 3]]
+            set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+            [$latch findITerm Q] connect $previous
+            $latch setLocation {*}[$inst getLocation]
+            $latch setPlacementStatus PLACED
+            incr latches
+        }
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        set last $flop
+    }
+    set tail [tail_pin ${scan_out_bus}\[$chain\]]
+    set tie_net [$tail getNet]
+    $tail disconnect
+    $tail connect $previous
+    if {[llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+    }
+    lappend lengths [llength [lindex $chains $chain]]
+}
+puts "Scan chains: $scan_chains, lengths [lsort -integer -unique $lengths], $latches lockup latches"
+
+# ==================================================================
+# Repair and detailed placement
+# ==================================================================
+
+# Cells that land in the scheduler region keep free sites beside them
+lassign [dict get $regions north] north_x0 north_y0
+set crowded {}
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[um [lindex [$inst getLocation] 1]] >= $north_y0} { lappend crowded $cell }
+}
+if {$scheduler_padding > 0 && [llength $crowded] > 0} {
+    set_placement_padding -instances $crowded -left $scheduler_padding -right $scheduler_padding
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+
+# Every endpoint constrained, scan inputs included now that chains are stitched
+check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
+set file [open $out/unconstrained.rpt]
+set unconstrained [llength [lsearch -all -regexp [split [read $file] \n] {^  }]]
+close $file
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} \
+    -digits 1 > $out/worst_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.rpt
+
+# Link-follow loop: link read data back to the link read address
+set link_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $regfile_master
+        && ![string match $head_pattern [$inst getName]] && ![string match $tail_pattern [$inst getName]]} {
+        lappend link_macros [$inst getName]
+    }
+}
+set link_from {}
+set link_to   {}
+foreach name $link_macros {
+    lappend link_from {*}[get_pins -of_objects [get_cells $name] -filter "name =~ rdata_out*"]
+    lappend link_to   {*}[get_pins -of_objects [get_cells $name] -filter "name =~ raddr_in*"]
+}
+# The loop closes in a register or in the macro's own address latch,
+# so both the paths from the read data and those into the address count
+report_checks -from $link_from -path_delay max -fields {fanout capacitance} -digits 1 > $out/link_loop.rpt
+report_checks -to $link_to -path_delay max -fields {fanout capacitance} -digits 1 >> $out/link_loop.rpt
+
+# Density by region: cell area over the free area, macros and halos taken out
+set file [open $out/density.rpt w]
+puts $file [format "%-8s %10s %10s %8s" region free_um2 cells_um2 density]
+dict for {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set ibox [$inst getBBox]
+        if {[$master isBlock]} {
+            set ox [expr {min($x1, [um [$ibox xMax]] + $macro_halo) - max($x0, [um [$ibox xMin]] - $macro_halo)}]
+            set oy [expr {min($y1, [um [$ibox yMax]] + $macro_halo) - max($y0, [um [$ibox yMin]] - $macro_halo)}]
+            if {$ox > 0 && $oy > 0} { set free [expr {$free - $ox * $oy}] }
+            continue
+        }
+        set cx [um [expr {([$ibox xMin] + [$ibox xMax]) / 2}]]
+        set cy [um [expr {([$ibox yMin] + [$ibox yMax]) / 2}]]
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            set used [expr {$used + [um [$ibox dx]] * [um [$ibox dy]]}]
+        }
+    }
+    puts $file [format "%-8s %10.1f %10.1f %7.1f%%" $name $free $used [expr {100 * $used / $free}]]
+}
+close $file
+
+# Congestion at global route, as a map of the worst layer usage
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+
+set placed 0
+set taps   0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] eq $tap_cell} { incr taps } else { incr placed }
+}
+puts "Placed cells: $placed, taps: $taps"
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+puts "Unconstrained endpoints: $unconstrained"
+
+write_db  $out/placed.odb
+write_def $out/placed.def
+write_verilog -remove_cells {TAPCELL*} $out/placed.v
+
+if {$unconstrained > 0} { error "$unconstrained endpoints are unconstrained, listed in $out/unconstrained.rpt" }
