@@ -103,9 +103,10 @@ module voq_bist_collar #(
     compare_one <= expect_one;
   end
 
-  // Results, held until the next start
+  // Results, held until the next start or a core reset. The controller
+  // keeps its own copy from the rising done, so clearing here loses nothing.
   always_ff @(posedge clk) begin
-    if (bist_start) begin
+    if (core_reset || bist_start) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;
     end else begin
