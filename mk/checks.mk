@@ -1,0 +1,141 @@
+# ------------------------------------------------------------------
+# checks.mk    Own target checks and netlist simulations
+# ------------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECKS_DIR  = $(BUILD)/checks
+FINAL_DIR  ?= $(BUILD)/final
+VIEWS_DIR  ?= $(BUILD)/views
+
+# Inputs, the final database unless given on the command line
+CHECK_DEF        ?= $(FINAL_DIR)/final.def
+CHECK_SPEF       ?= $(VIEWS_DIR)/$(DESIGN).spef
+CHECK_NETLIST    ?= $(FINAL_DIR)/final.v
+CHAIN_ORDER      ?= $(FINAL_DIR)/scan_chains.txt
+CHECK_REGIONS    ?= $(FLOORPLAN_DIR)/regions.txt
+CLOCK_TREE_SDC   ?= constraints/func.sdc
+CHECK_PARASITICS ?= spef
+HOLD_NAMES       ?=
+
+CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
+MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
+LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
+
+.PHONY: checks layout-checks netlist-sims check-clock-tree check-vt check-hold check-density \
+        check-scan-chains sim-scan sim-bist sim-xcheck cell-models test-checks
+
+checks: layout-checks netlist-sims
+layout-checks: check-clock-tree check-vt check-hold check-density check-scan-chains
+netlist-sims: sim-scan sim-bist sim-xcheck
+
+# A check's output goes to its log, its figures to the terminal. It
+# fails on a missing input, a non-zero exit or a missing verdict.
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@for file in $(CHECK_INPUTS); do \
+	  test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@echo "$@: $(firstword $(CHECK_INPUTS))"
+	@$(CHECK_COMMAND) > $(CHECKS_DIR)/$@.log 2>&1; status=$$?; \
+	  grep -E '$(CHECK_FIGURES)' $(CHECKS_DIR)/$@.log; \
+	  grep -qE '$(CHECK_VERDICT)' $(CHECKS_DIR)/$@.log || status=1; \
+	  test $$status -eq 0 || echo "$@: failed, log in $(CHECKS_DIR)/$@.log"; \
+	  exit $$status
+endef
+
+# ==================================================================
+# Layout checks
+# ==================================================================
+
+# Parasitics from the SPEF; 'placement' estimates them for a tree before routing
+check-clock-tree: CHECK_INPUTS  = $(CHECK_DEF) $(CLOCK_TREE_SDC) $(if $(filter spef,$(CHECK_PARASITICS)),$(CHECK_SPEF))
+check-clock-tree: CHECK_COMMAND = env CLOCK_TREE_DEF=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) \
+                                  CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) CLOCK_TREE_PARASITICS=$(CHECK_PARASITICS) \
+                                  $(run_timing_check) scripts/clock_tree.tcl
+check-clock-tree: CHECK_FIGURES = ^(Sinks|Parasitics|Earliest|clock_|clock tree:)
+check-clock-tree: CHECK_VERDICT = ^clock_skew_ps
+check-clock-tree:
+	$(run_check)
+
+check-vt: CHECK_INPUTS  = $(CHECK_DEF)
+check-vt: CHECK_COMMAND = python3 scripts/vt_share.py --def $(CHECK_DEF) --lef $(LEF_LIST)
+check-vt: CHECK_FIGURES = ^(SLVT|slvt_share|vt share)
+check-vt: CHECK_VERDICT = ^slvt_share_pct
+check-vt:
+	$(run_check)
+
+check-hold: CHECK_INPUTS  = $(CHECK_DEF)
+check-hold: CHECK_COMMAND = python3 scripts/hold_buffers.py --def $(CHECK_DEF) --lef $(LEF_LIST) \
+                            $(foreach name,$(HOLD_NAMES),--name '$(name)')
+check-hold: CHECK_FIGURES = ^(hold)
+check-hold: CHECK_VERDICT = ^hold_buffer_area_pct
+check-hold:
+	$(run_check)
+
+check-density: CHECK_INPUTS  = $(CHECK_DEF) $(CHECK_REGIONS)
+check-density: CHECK_COMMAND = python3 scripts/region_density.py --def $(CHECK_DEF) --lef $(LEF_LIST) \
+                               --regions $(CHECK_REGIONS) --settings flow/settings.tcl
+check-density: CHECK_FIGURES = ^(region|[a-z]+ +[0-9]|core_)
+check-density: CHECK_VERDICT = ^region_density
+check-density:
+	$(run_check)
+
+check-scan-chains: CHECK_INPUTS  = $(CHAIN_ORDER)
+check-scan-chains: CHECK_COMMAND = python3 scripts/scan_chains.py --chains $(CHAIN_ORDER) \
+                                   --settings flow/settings.tcl --lengths $(CHECKS_DIR)/chain_lengths.txt
+check-scan-chains: CHECK_FIGURES = ^(PASS|FAIL|scan chains)
+check-scan-chains: CHECK_VERDICT = ^scan chains: passed
+check-scan-chains:
+	$(run_check)
+
+# ==================================================================
+# Netlist simulations
+# ==================================================================
+
+# Run-time copies of the kit's cell models under every flavour's names
+cell-models: $(CELL_MODELS)
+
+$(CELL_MODELS): scripts/cell_models.py $(wildcard models/cells/*.v)
+	python3 scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --own models/cells --out $(dir $@)
+
+define netlist_sim
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%s\n' "-f $(CELL_MODELS)" "+incdir+tb" $(SIM_SOURCES) > $(CHECKS_DIR)/$@.f
+	$(run_check)
+endef
+
+# Macro shells stand in for the models, since shifting drives their pins at random
+sim-scan: CHECK_INPUTS  = $(CHECK_NETLIST) $(CHECKS_DIR)/chain_lengths.txt
+sim-scan: SIM_SOURCES   = tb/scan_shift_macros.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv
+sim-scan: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top scan_shift_tb \
+                          +chain_lengths=$(CHECKS_DIR)/chain_lengths.txt
+sim-scan: CHECK_FIGURES = ^(SCAN|ERROR)
+sim-scan: CHECK_VERDICT = ^SCAN PASS
+sim-scan: check-scan-chains $(CELL_MODELS)
+	$(netlist_sim)
+
+sim-bist: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-bist: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/bist_netlist_tb.sv
+sim-bist: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb
+sim-bist: CHECK_FIGURES = ^(Status|BIST|ERROR)
+sim-bist: CHECK_VERDICT = ^BIST PASS
+sim-bist: $(CELL_MODELS)
+	$(netlist_sim)
+
+sim-xcheck: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-xcheck: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/xcheck_tb.sv
+sim-xcheck: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top xcheck_tb
+sim-xcheck: CHECK_FIGURES = ^(XCHECK|Checked|ERROR)
+sim-xcheck: CHECK_VERDICT = ^XCHECK PASS
+sim-xcheck: $(CELL_MODELS)
+	$(netlist_sim)
+
+# ==================================================================
+# Tests of the checks
+# ==================================================================
+
+CHECK_TESTS = tests/test_layout_checks.py tests/test_scan_chains.py tests/test_clock_tree.py \
+              tests/test_scan_shift_bench.py
+
+test-checks: $(CELL_MODELS)
+	CHECK_CELL_LIST=$(abspath $(CELL_MODELS)) python3 -m pytest -q $(CHECK_TESTS)
