@@ -18,9 +18,10 @@ MESSAGES_FAULTS := \
   '4:packet output without a credit'
 PIPELINE_FAULTS := \
   '1:link macro read and write of one word in one cycle' \
-  '2:descriptor out of order|next pointer unknown' \
-  '3:every descriptor in exactly one place' \
-  '4:descriptor out of order|dequeue head unknown|next pointer unknown'
+  '2:next pointer unknown|descriptor out of order' \
+  '3:queue emptied with descriptors admitted|descriptor out of order' \
+  '4:dequeue head unknown|descriptor out of order' \
+  '5:enqueue tail unknown|tail-link write to an unknown descriptor'
 
 .PHONY: model model-messages model-pipeline model-reference
 

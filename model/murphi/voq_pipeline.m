@@ -2,14 +2,17 @@
 -- voq_pipeline.m    Queue engine pipeline, cycle by cycle
 -- ------------------------------------------------------------------
 
--- One rule firing is one core clock cycle. Reads of the link and
--- state macros return data in the next cycle and never see a write
--- of their own cycle. FAULT selects a known-bad variant, 0 is the
+-- One rule firing is one core clock cycle, and the names follow the
+-- queue engine's registers. Values that the design holds but never
+-- uses again (a suppressed or unused read, the link of a tail, a
+-- stage register behind a low valid) are undefined, so any use of
+-- them is an error. FAULT selects a known-bad variant, 0 is the
 -- design:
 --   1  no link write buffer, a colliding write goes to the macro
---   2  no next-pointer bypass from the enqueue's tail-link write
---   3  no tail bypass from the enqueue's tail write (empty queue)
---   4  no head bypass from the dequeue's head write (back-to-back)
+--   2  a buffered link write is not seen by the read of its cycle
+--   3  no tail bypass from the enqueue's second stage to the dequeue
+--   4  no head bypass from the dequeue's third stage (back to back)
+--   5  no tail bypass from the enqueue's third stage to its first
 const
   QUEUES      : 2;
   DESCRIPTORS : 4;
@@ -18,78 +21,83 @@ const
   FAULT       : 0;
 
 type
-  queue_t : 0..QUEUES-1;
-  input_t : 0..QUEUES;
-  desc_t  : 0..DESCRIPTORS-1;
-  count_t : 0..DESCRIPTORS;
-  word_t  : 0..(DESCRIPTORS/LANES)-1;
-  lane_t  : 0..LANES-1;
-  phase_t : 0..1;
+  queue_t   : 0..QUEUES-1;
+  input_t   : 0..QUEUES;
+  desc_t    : 0..DESCRIPTORS-1;
+  count_t   : 0..DESCRIPTORS;
+  pending_t : 0..LIMIT;
+  word_t    : 0..(DESCRIPTORS/LANES)-1;
+  lane_t    : 0..LANES-1;
+  phase_t   : 0..1;
 
 var
-  phase       : phase_t;
+  frame_odd                : phase_t;
 
-  -- admission and scheduler
-  pending     : array [queue_t] of count_t;
-  free_count  : count_t;
-
-  -- queue state: empty flags in flip-flops, head and tail macros
-  empty_flag  : array [queue_t] of boolean;
-  head_mem    : array [queue_t] of desc_t;
-  tail_mem    : array [queue_t] of desc_t;
-
-  -- link macro and its write buffer
-  link_mem    : array [desc_t] of desc_t;
-  buffer_on   : boolean;
-  buffer_word : word_t;
-  buffer_lane : array [lane_t] of boolean;
-  buffer_data : array [lane_t] of desc_t;
-
-  -- free list registers
-  free_head   : desc_t;
-  free_tail   : desc_t;
-  free_length : count_t;
-  head_due    : boolean;
-
-  -- macro read data, one cycle after the read
-  enq_tail_rd : desc_t;
-  deq_head_rd : desc_t;
-  deq_tail_rd : desc_t;
-  deq_link_rd : desc_t;
-  alloc_rd    : desc_t;
+  -- scheduler and admission
+  pending                  : array [queue_t] of pending_t;
+  grant_valid              : boolean;
+  grant_queue              : queue_t;
+  free_count               : count_t;
 
   -- enqueue stages
-  e1_valid    : boolean;
-  e1_queue    : queue_t;
-  e1_desc     : desc_t;
-  e2_valid    : boolean;
-  e2_queue    : queue_t;
-  e2_desc     : desc_t;
-  e2_tail     : desc_t;
-  e2_link     : boolean;
-  e2_pop      : boolean;
+  enqueue_first_valid      : boolean;
+  enqueue_first_queue      : queue_t;
+  enqueue_first_index      : desc_t;
+  enqueue_second_valid     : boolean;
+  enqueue_second_queue     : queue_t;
+  enqueue_second_index     : desc_t;
+  enqueue_second_was_empty : boolean;
+  enqueue_second_tail      : desc_t;
+  enqueue_third_valid      : boolean;
+  enqueue_third_queue      : queue_t;
+  enqueue_third_index      : desc_t;
 
-  -- dequeue stages
-  g_valid     : boolean;
-  g_queue     : queue_t;
-  d1_valid    : boolean;
-  d1_queue    : queue_t;
-  d2_valid    : boolean;
-  d2_queue    : queue_t;
-  d2_head     : desc_t;
-  d2_last     : boolean;
-  d2_next     : desc_t;
-  d3_valid    : boolean;
-  d3_queue    : queue_t;
-  d3_head     : desc_t;
+  -- dequeue stages, the third held only while it forwards a head
+  dequeue_first_valid      : boolean;
+  dequeue_first_queue      : queue_t;
+  dequeue_second_valid     : boolean;
+  dequeue_second_queue     : queue_t;
+  dequeue_second_last      : boolean;
+  dequeue_third_valid      : boolean;
+  dequeue_third_queue      : queue_t;
+  dequeue_third_next       : desc_t;
 
-  -- reference order and descriptor ownership
-  expect      : array [queue_t] of array [desc_t] of desc_t;
-  expect_fill : array [queue_t] of count_t;
-  in_use      : array [desc_t] of boolean;
+  -- list-empty flags and state macros
+  list_empty               : array [queue_t] of boolean;
+  head_state               : array [queue_t] of desc_t;
+  tail_state               : array [queue_t] of desc_t;
+  head_read_data           : desc_t;
+  tail_read_data           : desc_t;
+
+  -- link macro, one bank, and its write buffer
+  link_macro               : array [desc_t] of desc_t;
+  buffer_valid             : boolean;
+  buffer_word              : word_t;
+  buffer_mask              : array [lane_t] of boolean;
+  buffer_data              : array [lane_t] of desc_t;
+  link_read_data           : desc_t;
+
+  -- free stack
+  free_head                : desc_t;
+  pop_pending              : boolean;
+  push_valid               : boolean;
+  push_index               : desc_t;
+  alloc_read_valid         : boolean;
+  alloc_read_index         : desc_t;
+  release_write_valid      : boolean;
+  release_write_index      : desc_t;
+  release_write_link       : desc_t;
+
+  -- descriptor macro, holding the queue each descriptor was written for
+  descriptor_queue         : array [desc_t] of queue_t;
+
+  -- reference order and ownership
+  expect                   : array [queue_t] of array [desc_t] of desc_t;
+  expect_fill              : array [queue_t] of count_t;
+  in_use                   : array [desc_t] of boolean;
 
 -- ==================================================================
--- Link memory
+-- Helpers
 -- ==================================================================
 
 function word_of(d : desc_t) : word_t;
@@ -102,85 +110,6 @@ begin
   return d % LANES;
 end;
 
--- Read of one link: the macro word with the buffered lanes merged
-procedure link_read(d : desc_t; var result : desc_t);
-begin
-  if buffer_on & buffer_word = word_of(d) & buffer_lane[lane_of(d)] then
-    result := buffer_data[lane_of(d)];
-  elsif isundefined(link_mem[d]) then
-    undefine result;
-  else
-    result := link_mem[d];
-  end;
-end;
-
-procedure buffer_put(d : desc_t; x : desc_t);
-begin
-  if !buffer_on then
-    undefine buffer_data;
-    for l : lane_t do
-      buffer_lane[l] := false;
-    end;
-  end;
-  buffer_on := true;
-  buffer_word := word_of(d);
-  buffer_lane[lane_of(d)] := true;
-  buffer_data[lane_of(d)] := x;
-end;
-
-procedure buffer_drain();
-begin
-  for l : lane_t do
-    if buffer_lane[l] then
-      link_mem[buffer_word * LANES + l] := buffer_data[l];
-    end;
-  end;
-  buffer_on := false;
-  undefine buffer_word;
-  undefine buffer_lane;
-  undefine buffer_data;
-end;
-
--- One write port. A write to the word being read in the same cycle
--- waits in the buffer, and the buffer drains in a cycle whose read is
--- of another word.
-procedure link_write_port(write_on : boolean; wd : desc_t; wx : desc_t;
-                          read_on : boolean; rd : desc_t);
-begin
-  if FAULT = 1 then
-    if write_on then
-      if read_on & word_of(rd) = word_of(wd) then
-        error "link macro read and write of one word in one cycle";
-      end;
-      link_mem[wd] := wx;
-    end;
-    return;
-  end;
-
-  if write_on then
-    if buffer_on & buffer_word = word_of(wd) then
-      buffer_put(wd, wx);
-    elsif read_on & word_of(rd) = word_of(wd) then
-      cover "colliding write held in the buffer" true;
-      if buffer_on then
-        assert !(read_on & word_of(rd) = buffer_word) "write buffer full";
-        buffer_drain();
-      end;
-      buffer_put(wd, wx);
-    else
-      link_mem[wd] := wx;
-    end;
-  end;
-
-  if buffer_on & !(read_on & word_of(rd) = buffer_word) & !write_on then
-    buffer_drain();
-  end;
-end;
-
--- ==================================================================
--- Helpers
--- ==================================================================
-
 procedure copy(var target : desc_t; source : desc_t);
 begin
   if isundefined(source) then
@@ -190,505 +119,773 @@ begin
   end;
 end;
 
+-- Link as a read would see it, with the buffered lanes merged
 function link_value(d : desc_t) : desc_t;
-begin
-  if buffer_on & buffer_word = word_of(d) & buffer_lane[lane_of(d)] then
-    return buffer_data[lane_of(d)];
-  end;
-  return link_mem[d];
-end;
-
-function in_flight() : boolean;
-begin
-  return e1_valid | e2_valid | g_valid | d1_valid | d2_valid | d3_valid;
-end;
-
-function on_queue(q : queue_t; x : desc_t) : boolean;
 var
-  d : desc_t;
-  n : count_t;
+  result : desc_t;
 begin
-  if empty_flag[q] then
-    return false;
+  if buffer_valid & buffer_word = word_of(d) & buffer_mask[lane_of(d)] then
+    copy(result, buffer_data[lane_of(d)]);
+  else
+    copy(result, link_macro[d]);
   end;
-  d := head_mem[q];
-  n := 1;
-  while true do
-    if d = x then
-      return true;
-    end;
-    if d = tail_mem[q] | n = DESCRIPTORS then
-      return false;
-    end;
-    d := link_value(d);
-    n := n + 1;
+  return result;
+end;
+
+-- Kill a link that no read may use again
+procedure forget_link(d : desc_t);
+begin
+  undefine link_macro[d];
+  if buffer_valid & buffer_word = word_of(d) & buffer_mask[lane_of(d)] then
+    undefine buffer_data[lane_of(d)];
   end;
 end;
 
-function on_free_list(x : desc_t) : boolean;
-var
-  d : desc_t;
-  n : count_t;
+procedure macro_write(d : desc_t; x : desc_t);
 begin
-  if free_length = 0 then
-    return false;
-  end;
-  d := free_head;
-  n := 1;
-  while true do
-    if d = x then
-      return true;
-    end;
-    if d = free_tail | n = DESCRIPTORS then
-      return false;
-    end;
-    d := link_value(d);
-    n := n + 1;
-  end;
+  copy(link_macro[d], x);
 end;
 
-function places(x : desc_t) : 0..QUEUES+1;
-var
-  n : 0..QUEUES+1;
+function at_rest() : boolean;
 begin
-  n := 0;
-  if on_free_list(x) then
-    n := n + 1;
+  return !(enqueue_first_valid | enqueue_second_valid | enqueue_third_valid |
+           dequeue_first_valid | dequeue_second_valid | dequeue_third_valid |
+           grant_valid | push_valid | pop_pending | alloc_read_valid |
+           release_write_valid);
+end;
+
+-- Every list equals its reference and the free stack holds the rest
+function lists_whole() : boolean;
+var
+  d    : desc_t;
+  next : desc_t;
+  seen : array [desc_t] of boolean;
+  held : count_t;
+begin
+  held := 0;
+  for x : desc_t do
+    seen[x] := false;
   end;
+
   for q : queue_t do
-    if on_queue(q, x) then
-      n := n + 1;
+    if list_empty[q] then
+      if expect_fill[q] != 0 then
+        return false;
+      end;
+    else
+      if expect_fill[q] = 0 | isundefined(head_state[q]) then
+        return false;
+      end;
+      d := head_state[q];
+      for i : desc_t do
+        if i < expect_fill[q] then
+          if d != expect[q][i] | seen[d] then
+            return false;
+          end;
+          seen[d] := true;
+          held := held + 1;
+          if i + 1 < expect_fill[q] then
+            copy(next, link_value(d));
+            if isundefined(next) then
+              return false;
+            end;
+            d := next;
+          end;
+        end;
+      end;
+      if isundefined(tail_state[q]) then
+        return false;
+      end;
+      if d != tail_state[q] then
+        return false;
+      end;
     end;
   end;
-  return n;
+
+  if free_count > 0 then
+    if isundefined(free_head) then
+      return false;
+    end;
+    d := free_head;
+    for i : desc_t do
+      if i < free_count then
+        if seen[d] | in_use[d] then
+          return false;
+        end;
+        seen[d] := true;
+        held := held + 1;
+        if i + 1 < free_count then
+          copy(next, link_value(d));
+          if isundefined(next) then
+            return false;
+          end;
+          d := next;
+        end;
+      end;
+    end;
+  end;
+
+  return held = DESCRIPTORS;
 end;
 
 -- ==================================================================
 -- Start
 -- ==================================================================
 
+-- The state after the free-list build: descriptor i links to i + 1.
+-- The link of the last one wraps to 0 in the design and is never used.
 startstate "free list built"
 begin
-  phase := 0;
-  undefine head_mem;
-  undefine tail_mem;
-  undefine link_mem;
-  undefine expect;
+  frame_odd := 0;
   for q : queue_t do
     pending[q] := 0;
-    empty_flag[q] := true;
+    list_empty[q] := true;
     expect_fill[q] := 0;
   end;
+  grant_valid := false;
+  undefine grant_queue;
+  free_count := DESCRIPTORS;
+
+  enqueue_first_valid := false;
+  undefine enqueue_first_queue;
+  undefine enqueue_first_index;
+  enqueue_second_valid := false;
+  undefine enqueue_second_queue;
+  undefine enqueue_second_index;
+  undefine enqueue_second_was_empty;
+  undefine enqueue_second_tail;
+  enqueue_third_valid := false;
+  undefine enqueue_third_queue;
+  undefine enqueue_third_index;
+
+  dequeue_first_valid := false;
+  undefine dequeue_first_queue;
+  dequeue_second_valid := false;
+  undefine dequeue_second_queue;
+  undefine dequeue_second_last;
+  dequeue_third_valid := false;
+  undefine dequeue_third_queue;
+  undefine dequeue_third_next;
+
+  undefine head_state;
+  undefine tail_state;
+  undefine head_read_data;
+  undefine tail_read_data;
+
+  undefine link_macro;
   for d : desc_t do
-    in_use[d] := false;
-    if d < DESCRIPTORS - 1 then
-      link_mem[d] := d + 1;
+    if d + 1 < DESCRIPTORS then
+      link_macro[d] := d + 1;
     end;
   end;
-  free_count := DESCRIPTORS;
-  free_head := 0;
-  free_tail := DESCRIPTORS - 1;
-  free_length := DESCRIPTORS;
-  head_due := false;
-  buffer_on := false;
+  buffer_valid := false;
   undefine buffer_word;
-  undefine buffer_lane;
+  undefine buffer_mask;
   undefine buffer_data;
-  undefine enq_tail_rd;
-  undefine deq_head_rd;
-  undefine deq_tail_rd;
-  undefine deq_link_rd;
-  undefine alloc_rd;
-  e1_valid := false;
-  undefine e1_queue;
-  undefine e1_desc;
-  e2_valid := false;
-  undefine e2_queue;
-  undefine e2_desc;
-  undefine e2_tail;
-  undefine e2_link;
-  undefine e2_pop;
-  g_valid := false;
-  undefine g_queue;
-  d1_valid := false;
-  undefine d1_queue;
-  d2_valid := false;
-  undefine d2_queue;
-  undefine d2_head;
-  undefine d2_last;
-  undefine d2_next;
-  d3_valid := false;
-  undefine d3_queue;
-  undefine d3_head;
+  undefine link_read_data;
+
+  free_head := 0;
+  pop_pending := false;
+  push_valid := false;
+  undefine push_index;
+  alloc_read_valid := false;
+  undefine alloc_read_index;
+  release_write_valid := false;
+  undefine release_write_index;
+  undefine release_write_link;
+
+  undefine descriptor_queue;
+  undefine expect;
+  for d : desc_t do
+    in_use[d] := false;
+  end;
 end;
 
 -- ==================================================================
 -- Clock
 -- ==================================================================
 
--- enq and grant are this cycle's inputs, QUEUES meaning none. The
--- frame's even cycle carries admission (E0), the grant decision, the
--- dequeue link read (D1), the tail-link write (E2) and the head
--- write (D3). The odd cycle carries the state reads of the dequeue
--- (D0), the allocation read (E1), the tail write and the head write
--- of an empty queue (E1) and the release (D2).
-ruleset enq : input_t; grant : input_t do
+-- candidate is the enqueue decided in an even cycle and choice the
+-- scheduler's decision registered for the odd cycle that follows,
+-- QUEUES meaning none. The decision sees the pending counts at the
+-- start of its cycle, as the registered eligibility does.
+ruleset candidate : input_t; choice : input_t do
 rule "clock"
-  (phase = 0 | (enq = QUEUES & grant = QUEUES)) &
-  (grant = QUEUES | pending[grant] > 0)
+  (frame_odd = 0 | (candidate = QUEUES & choice = QUEUES)) &
+  (choice = QUEUES | pending[choice] > 0)
 ==>
 var
-  admit      : boolean;
-  new_desc   : desc_t;
-  nx_e1_v    : boolean;
-  nx_e1_q    : queue_t;
-  nx_e1_d    : desc_t;
-  nx_e2_v    : boolean;
-  nx_e2_q    : queue_t;
-  nx_e2_d    : desc_t;
-  nx_e2_t    : desc_t;
-  nx_e2_link : boolean;
-  nx_e2_pop  : boolean;
-  nx_d1_v    : boolean;
-  nx_d1_q    : queue_t;
-  nx_d2_v    : boolean;
-  nx_d2_q    : queue_t;
-  nx_d2_h    : desc_t;
-  nx_d2_last : boolean;
-  nx_d2_next : desc_t;
-  nx_d3_v    : boolean;
-  nx_d3_q    : queue_t;
-  nx_d3_h    : desc_t;
-  h          : desc_t;
-  t          : desc_t;
-  nh         : desc_t;
-  old_tail   : desc_t;
-  was_empty  : boolean;
-  rd_on      : boolean;
-  rd_desc    : desc_t;
-  wr_on      : boolean;
-  wr_desc    : desc_t;
-  wr_data    : desc_t;
-  nx_enq_tail_rd : desc_t;
-  nx_deq_head_rd : desc_t;
-  nx_deq_tail_rd : desc_t;
-  nx_deq_link_rd : desc_t;
-  nx_alloc_rd    : desc_t;
-  set_empty  : array [queue_t] of boolean;
-  clear_empty : array [queue_t] of boolean;
+  frame_even         : boolean;
+  decide             : boolean;
+  accept             : boolean;
+  current_head       : desc_t;
+  allocate_index     : desc_t;
+  pushed             : boolean;
+  grant_taken        : boolean;
+
+  head_from_enqueue  : boolean;
+  head_from_dequeue  : boolean;
+  tail_from_enqueue  : boolean;
+  dequeue_head       : desc_t;
+  dequeue_tail       : desc_t;
+  first_last         : boolean;
+
+  tail_forward       : boolean;
+  enqueue_tail       : desc_t;
+  enqueue_empty      : boolean;
+
+  head_write_data    : boolean;
+  second_next        : desc_t;
+
+  read_enable        : boolean;
+  read_queue         : queue_t;
+  write_enable       : boolean;
+  write_queue        : queue_t;
+  write_value        : desc_t;
+  next_head_read     : desc_t;
+  next_tail_read     : desc_t;
+
+  read_valid         : boolean;
+  read_index         : desc_t;
+  write_valid        : boolean;
+  write_index        : desc_t;
+  write_link         : desc_t;
+  collide            : boolean;
+  hits_write         : boolean;
+  hits_read          : boolean;
+  next_valid         : boolean;
+  next_word          : word_t;
+  next_mask          : array [lane_t] of boolean;
+  next_data          : array [lane_t] of desc_t;
+  drain_word         : boolean;
+  direct_write       : boolean;
+  merge_hit          : boolean;
+  next_link_read     : desc_t;
+  old_buffer_word    : word_t;
+  old_buffer_mask    : array [lane_t] of boolean;
+  old_buffer_data    : array [lane_t] of desc_t;
 begin
-  nx_e1_v := false;
-  nx_e2_v := false;
-  nx_d1_v := false;
-  nx_d2_v := false;
-  undefine nx_d2_next;
-  nx_d3_v := false;
-  rd_on := false;
-  wr_on := false;
-  undefine rd_desc;
-  undefine wr_desc;
-  undefine wr_data;
-  copy(nx_enq_tail_rd, enq_tail_rd);
-  copy(nx_deq_head_rd, deq_head_rd);
-  copy(nx_deq_tail_rd, deq_tail_rd);
-  copy(nx_deq_link_rd, deq_link_rd);
-  copy(nx_alloc_rd, alloc_rd);
-  for q : queue_t do
-    set_empty[q] := false;
-    clear_empty[q] := false;
+  frame_even := frame_odd = 0;
+  undefine current_head;
+  undefine allocate_index;
+  undefine dequeue_head;
+  undefine dequeue_tail;
+  undefine enqueue_tail;
+  undefine second_next;
+  undefine next_head_read;
+  undefine next_tail_read;
+  undefine next_link_read;
+  first_last := false;
+  enqueue_empty := false;
+
+  -- ----------------------------------------------------------------
+  -- Free stack head and admission (even cycles)
+  -- ----------------------------------------------------------------
+
+  if frame_even then
+    if pop_pending then
+      copy(current_head, link_read_data);
+    else
+      copy(current_head, free_head);
+    end;
+    if push_valid then
+      allocate_index := push_index;
+    else
+      copy(allocate_index, current_head);
+    end;
+  end;
+  pushed := frame_even & push_valid;
+
+  decide := frame_even & candidate != QUEUES;
+  accept := false;
+  if decide then
+    accept := pending[candidate] < LIMIT & free_count != 0;
+    cover "refusal at the queue limit" pending[candidate] = LIMIT;
+    cover "refusal with no free descriptor"
+      pending[candidate] < LIMIT & free_count = 0;
   end;
 
-  if phase = 0 then
-    -- ---------------------------------------------------------------
-    -- even cycle
-    -- ---------------------------------------------------------------
+  grant_taken := !frame_even & grant_valid;
 
-    -- D3: head write of a dequeue that left the queue non-empty
-    if d3_valid then
-      head_mem[d3_queue] := d3_head;
+  -- ----------------------------------------------------------------
+  -- Dequeue first stage (even): forwarding, empty test, output
+  -- ----------------------------------------------------------------
+
+  if dequeue_first_valid then
+    head_from_enqueue := enqueue_second_valid & enqueue_second_was_empty &
+                         enqueue_second_queue = dequeue_first_queue;
+    head_from_dequeue := FAULT != 4 & dequeue_third_valid &
+                         dequeue_third_queue = dequeue_first_queue;
+    tail_from_enqueue := FAULT != 3 & enqueue_second_valid &
+                         enqueue_second_queue = dequeue_first_queue;
+
+    if head_from_enqueue then
+      dequeue_head := enqueue_second_index;
+    elsif head_from_dequeue then
+      dequeue_head := dequeue_third_next;
+      cover "back-to-back grants of one queue" true;
+    else
+      copy(dequeue_head, head_read_data);
+    end;
+    if tail_from_enqueue then
+      dequeue_tail := enqueue_second_index;
+      cover "tail bypass from the enqueue's second stage" true;
+      cover "tail bypass on a queue holding one descriptor"
+        !isundefined(tail_read_data) & !isundefined(dequeue_head) &
+        dequeue_head = tail_read_data;
+    else
+      copy(dequeue_tail, tail_read_data);
     end;
 
-    -- E2: tail-link write, free head from the allocation read
-    if e2_valid then
-      if e2_link then
-        wr_on := true;
-        wr_desc := e2_tail;
-        wr_data := e2_desc;
-      end;
-      if e2_pop then
-        copy(free_head, alloc_rd);
-        head_due := false;
+    if isundefined(dequeue_head) then
+      error "dequeue head unknown";
+    end;
+    if isundefined(dequeue_tail) then
+      error "dequeue tail unknown";
+    end;
+    first_last := dequeue_head = dequeue_tail;
+
+    -- output against the reference
+    if expect_fill[dequeue_first_queue] = 0 then
+      error "dequeue of a queue with nothing admitted";
+    end;
+    if dequeue_head != expect[dequeue_first_queue][0] then
+      error "descriptor out of order";
+    end;
+    if isundefined(descriptor_queue[dequeue_head]) then
+      error "descriptor read before its write";
+    end;
+    if descriptor_queue[dequeue_head] != dequeue_first_queue then
+      error "descriptor data of another queue";
+    end;
+    for i : desc_t do
+      if i + 1 < expect_fill[dequeue_first_queue] then
+        expect[dequeue_first_queue][i] := expect[dequeue_first_queue][i + 1];
       end;
     end;
+    expect_fill[dequeue_first_queue] := expect_fill[dequeue_first_queue] - 1;
+    undefine expect[dequeue_first_queue][expect_fill[dequeue_first_queue]];
 
-    -- D1: head and tail with bypasses, dequeue output, link read
-    if d1_valid then
-      copy(h, deq_head_rd);
-      copy(t, deq_tail_rd);
+    if first_last & expect_fill[dequeue_first_queue] != 0 then
+      error "queue emptied with descriptors admitted";
+    end;
+    if !first_last & expect_fill[dequeue_first_queue] = 0 then
+      error "queue left non-empty after its last descriptor";
+    end;
 
-      -- back-to-back grant: the older dequeue's head is still in D3
-      if FAULT != 4 & d3_valid & d3_queue = d1_queue then
-        h := d3_head;
-        cover "head bypass for back-to-back grants" true;
-      end;
+    -- release
+    if !in_use[dequeue_head] then
+      error "release of a free descriptor";
+    end;
+    in_use[dequeue_head] := false;
+    undefine descriptor_queue[dequeue_head];
+  end;
 
-      -- enqueue's tail write in the cycle of D0's read, so a queue
-      -- holding one descriptor is not taken for empty
-      if FAULT != 3 & e2_valid & e2_queue = d1_queue then
-        t := e2_desc;
-        cover "tail bypass" true;
-        cover "tail bypass on a queue holding one descriptor"
-          !isundefined(deq_tail_rd) & h = deq_tail_rd;
-      end;
+  -- ----------------------------------------------------------------
+  -- Enqueue first stage (odd): descriptor write, tail forwarding
+  -- ----------------------------------------------------------------
 
-      if isundefined(h) then
-        error "dequeue head unknown";
-      end;
-      if expect_fill[d1_queue] = 0 then
-        error "dequeue of a queue with nothing admitted";
-      end;
-      if h != expect[d1_queue][0] then
-        error "descriptor out of order";
-      end;
-      for i : desc_t do
-        if i + 1 < expect_fill[d1_queue] then
-          expect[d1_queue][i] := expect[d1_queue][i + 1];
-        end;
-      end;
-      expect_fill[d1_queue] := expect_fill[d1_queue] - 1;
-      undefine expect[d1_queue][expect_fill[d1_queue]];
-
-      nx_d2_v := true;
-      nx_d2_q := d1_queue;
-      nx_d2_h := h;
-      nx_d2_last := !isundefined(t) & h = t;
-      if nx_d2_last then
-        set_empty[d1_queue] := true;
+  if enqueue_first_valid then
+    enqueue_empty := list_empty[enqueue_first_queue];
+    tail_forward := FAULT != 5 & enqueue_third_valid &
+                    enqueue_third_queue = enqueue_first_queue;
+    if !enqueue_empty then
+      if tail_forward then
+        enqueue_tail := enqueue_third_index;
+        cover "enqueue tail from its third stage" true;
       else
-        rd_on := true;
-        rd_desc := h;
-
-        -- tail-link write of this cycle to the link being read
-        if FAULT != 2 & e2_valid & e2_link & e2_tail = h then
-          nx_d2_next := e2_desc;
-          cover "next-pointer bypass" true;
-        end;
+        copy(enqueue_tail, tail_read_data);
+      end;
+      if isundefined(enqueue_tail) then
+        error "enqueue tail unknown";
       end;
     end;
+    cover "enqueue into a queue emptied one cycle before"
+      enqueue_empty & dequeue_second_valid & dequeue_second_last &
+      dequeue_second_queue = enqueue_first_queue;
+    descriptor_queue[enqueue_first_index] := enqueue_first_queue;
+  end;
 
-    -- link macro ports of the even cycle
-    if rd_on then
-      link_read(rd_desc, nx_deq_link_rd);
-    end;
-    link_write_port(wr_on, wr_desc, wr_data, rd_on, rd_desc);
+  -- ----------------------------------------------------------------
+  -- Dequeue second stage (odd): next head from the link read
+  -- ----------------------------------------------------------------
 
-    -- E0: admission and allocation
-    admit := enq != QUEUES;
-    if admit then
-      admit := pending[enq] < LIMIT & free_count > 0;
+  head_write_data := dequeue_second_valid & !dequeue_second_last;
+  if head_write_data then
+    copy(second_next, link_read_data);
+    if isundefined(second_next) then
+      error "next pointer unknown";
     end;
-    if admit then
-      if e2_valid & e2_pop then
-        copy(new_desc, alloc_rd);
+  end;
+
+  -- ----------------------------------------------------------------
+  -- Head state macro
+  -- ----------------------------------------------------------------
+
+  -- A read that meets a write of its queue is dropped, because the
+  -- forwarding supplies that value.
+  read_enable := grant_taken &
+                 !(head_write_data & dequeue_second_queue = grant_queue);
+  cover "head state read dropped for a head write"
+    grant_taken & !read_enable;
+  if enqueue_second_valid then
+    write_enable := enqueue_second_was_empty;
+    write_queue := enqueue_second_queue;
+    write_value := enqueue_second_index;
+  else
+    write_enable := head_write_data;
+    if head_write_data then
+      write_queue := dequeue_second_queue;
+      write_value := second_next;
+    end;
+  end;
+  if read_enable then
+    if write_enable & write_queue = grant_queue then
+      error "head state read and write of one word in one cycle";
+    end;
+    copy(next_head_read, head_state[grant_queue]);
+  end;
+  if write_enable then
+    head_state[write_queue] := write_value;
+  end;
+
+  -- ----------------------------------------------------------------
+  -- Tail state macro
+  -- ----------------------------------------------------------------
+
+  if frame_even then
+    read_enable := decide;
+    if decide then
+      read_queue := candidate;
+    end;
+  else
+    read_enable := grant_taken;
+    if grant_taken then
+      read_queue := grant_queue;
+    end;
+  end;
+  if read_enable & enqueue_second_valid then
+    if enqueue_second_queue = read_queue then
+      read_enable := false;
+      cover "tail state read dropped for a tail write" true;
+    end;
+  end;
+  if read_enable then
+    copy(next_tail_read, tail_state[read_queue]);
+  end;
+  if enqueue_second_valid then
+    tail_state[enqueue_second_queue] := enqueue_second_index;
+  end;
+
+  -- ----------------------------------------------------------------
+  -- Link macro and write buffer
+  -- ----------------------------------------------------------------
+
+  -- Even cycles: the dequeue's link follow and the enqueue's tail-link
+  -- write. Odd cycles: the allocation read and the release write.
+  read_valid := dequeue_first_valid | alloc_read_valid;
+  if dequeue_first_valid then
+    read_index := dequeue_head;
+  elsif alloc_read_valid then
+    read_index := alloc_read_index;
+  end;
+  write_valid := (enqueue_second_valid & !enqueue_second_was_empty) |
+                 release_write_valid;
+  if release_write_valid then
+    write_index := release_write_index;
+    copy(write_link, release_write_link);
+  elsif write_valid then
+    if isundefined(enqueue_second_tail) then
+      error "tail-link write to an unknown descriptor";
+    end;
+    write_index := enqueue_second_tail;
+    write_link := enqueue_second_index;
+  end;
+
+  collide := write_valid & read_valid & word_of(write_index) = word_of(read_index);
+  hits_write := write_valid & buffer_valid & buffer_word = word_of(write_index);
+  hits_read := read_valid & buffer_valid & buffer_word = word_of(read_index);
+
+  next_valid := buffer_valid;
+  if buffer_valid then
+    next_word := buffer_word;
+    old_buffer_word := buffer_word;
+  end;
+  for l : lane_t do
+    if buffer_valid then
+      next_mask[l] := buffer_mask[l];
+      old_buffer_mask[l] := buffer_mask[l];
+      copy(next_data[l], buffer_data[l]);
+      copy(old_buffer_data[l], buffer_data[l]);
+    else
+      undefine next_mask[l];
+      undefine next_data[l];
+    end;
+  end;
+  drain_word := false;
+  direct_write := false;
+
+  if collide & FAULT != 1 then
+    cover "colliding link write held in the buffer" true;
+    next_valid := true;
+    next_word := word_of(write_index);
+    if buffer_valid & !hits_write then
+      cover "buffered link write evicted by a collision on another word" true;
+      drain_word := true;
+      for l : lane_t do
+        next_mask[l] := l = lane_of(write_index);
+        undefine next_data[l];
+      end;
+    elsif !buffer_valid then
+      for l : lane_t do
+        next_mask[l] := false;
+        undefine next_data[l];
+      end;
+    end;
+    next_mask[lane_of(write_index)] := true;
+    copy(next_data[lane_of(write_index)], write_link);
+  elsif write_valid then
+    if collide then
+      error "link macro read and write of one word in one cycle";
+    end;
+    direct_write := true;
+    if hits_write then
+      cover "buffered link write merged into a write of its word" true;
+      drain_word := true;
+      next_valid := false;
+    end;
+  elsif buffer_valid & !hits_read then
+    drain_word := true;
+    next_valid := false;
+  end;
+
+  -- the read sees the buffer as this cycle leaves it
+  if read_valid then
+    if FAULT = 2 then
+      merge_hit := buffer_valid & buffer_word = word_of(read_index) &
+                   buffer_mask[lane_of(read_index)];
+      if merge_hit then
+        copy(next_link_read, buffer_data[lane_of(read_index)]);
+      end;
+    else
+      merge_hit := false;
+      if next_valid then
+        merge_hit := next_word = word_of(read_index) &
+                     next_mask[lane_of(read_index)];
+      end;
+      if merge_hit then
+        copy(next_link_read, next_data[lane_of(read_index)]);
+        cover "buffered link write read in its own cycle" collide;
+        cover "buffered link write read in a later cycle" !collide;
+      end;
+    end;
+    if !merge_hit then
+      copy(next_link_read, link_macro[read_index]);
+    end;
+  end;
+
+  -- macro writes, never to the word being read
+  if drain_word then
+    if read_valid & word_of(read_index) = old_buffer_word then
+      error "link macro read and write of one word in one cycle";
+    end;
+    for l : lane_t do
+      if old_buffer_mask[l] then
+        macro_write(old_buffer_word * LANES + l, old_buffer_data[l]);
+      end;
+    end;
+  end;
+  if direct_write then
+    macro_write(write_index, write_link);
+  end;
+  buffer_valid := next_valid;
+  if next_valid then
+    buffer_word := next_word;
+    for l : lane_t do
+      buffer_mask[l] := next_mask[l];
+      if next_mask[l] then
+        copy(buffer_data[l], next_data[l]);
       else
-        new_desc := free_head;
+        undefine buffer_data[l];
       end;
-      assert !isundefined(new_desc) "allocation with no free head";
-      if in_use[new_desc] then
-        error "descriptor allocated twice";
-      end;
-      in_use[new_desc] := true;
-
-      -- logical pop, the next free head comes back in E2
-      free_length := free_length - 1;
-      if free_length = 0 then
-        undefine free_head;
-        undefine free_tail;
-        head_due := false;
-      else
-        head_due := true;
-      end;
-
-      cover "enqueue into a queue that the dequeue empties this cycle"
-        set_empty[enq];
-      cover "allocation of the last free descriptor" free_length = 0;
-
-      pending[enq] := pending[enq] + 1;
-      free_count := free_count - 1;
-      expect[enq][expect_fill[enq]] := new_desc;
-      expect_fill[enq] := expect_fill[enq] + 1;
-      copy(nx_enq_tail_rd, tail_mem[enq]);
-      nx_e1_v := true;
-      nx_e1_q := enq;
-      nx_e1_d := new_desc;
     end;
-
-    -- grant decision
-    if grant != QUEUES then
-      pending[grant] := pending[grant] - 1;
-    end;
-
   else
-    -- ---------------------------------------------------------------
-    -- odd cycle
-    -- ---------------------------------------------------------------
+    undefine buffer_word;
+    undefine buffer_mask;
+    undefine buffer_data;
+  end;
 
-    -- D0: head and tail state reads
-    if g_valid then
-      copy(nx_deq_head_rd, head_mem[g_queue]);
-      copy(nx_deq_tail_rd, tail_mem[g_queue]);
-      nx_d1_v := true;
-      nx_d1_q := g_queue;
+  -- a followed or allocated link is never read again
+  if read_valid then
+    forget_link(read_index);
+  end;
+
+  -- ----------------------------------------------------------------
+  -- Free stack (even cycles)
+  -- ----------------------------------------------------------------
+
+  if accept then
+    if isundefined(allocate_index) then
+      error "allocation of an unknown descriptor";
     end;
-
-    -- D2: next head, release to the free list
-    if d2_valid then
-      if !d2_last then
-        if isundefined(d2_next) then
-          copy(nh, deq_link_rd);
-        else
-          nh := d2_next;
-        end;
-
-        if isundefined(nh) then
-          error "next pointer unknown";
-        end;
-        nx_d3_v := true;
-        nx_d3_q := d2_queue;
-        nx_d3_h := nh;
-      end;
-
-      if !in_use[d2_head] then
-        error "release of a free descriptor";
-      end;
-      in_use[d2_head] := false;
-      if free_length = 0 then
-        free_head := d2_head;
-        cover "release into an empty free list" true;
-      else
-        wr_on := true;
-        wr_desc := free_tail;
-        wr_data := d2_head;
-      end;
-      free_tail := d2_head;
-      free_length := free_length + 1;
-      free_count := free_count + 1;
+    if in_use[allocate_index] then
+      error "descriptor allocated twice";
     end;
+    cover "allocation meets a release" push_valid;
+    cover "allocation of the last free descriptor" free_count = 1 & !pushed;
+    in_use[allocate_index] := true;
+    expect[candidate][expect_fill[candidate]] := allocate_index;
+    expect_fill[candidate] := expect_fill[candidate] + 1;
+  end;
 
-    -- E1: allocation read, tail and head writes
-    if e1_valid then
-      copy(old_tail, enq_tail_rd);
-      was_empty := empty_flag[e1_queue];
-
-      if head_due then
-        rd_on := true;
-        rd_desc := e1_desc;
-      end;
-      tail_mem[e1_queue] := e1_desc;
-      if was_empty then
-        head_mem[e1_queue] := e1_desc;
-        clear_empty[e1_queue] := true;
-      end;
-      nx_e2_v := true;
-      nx_e2_q := e1_queue;
-      nx_e2_d := e1_desc;
-      nx_e2_link := !was_empty;
-      if !was_empty then
-        nx_e2_t := old_tail;
-      end;
-      nx_e2_pop := head_due;
+  if frame_even then
+    cover "release into an empty free list" pushed & free_count = 0;
+    alloc_read_valid := accept & !push_valid;
+    if accept & !push_valid then
+      copy(alloc_read_index, current_head);
+    else
+      undefine alloc_read_index;
     end;
-
-    -- link macro ports of the odd cycle
-    if rd_on then
-      link_read(rd_desc, nx_alloc_rd);
+    release_write_valid := push_valid & !accept;
+    if push_valid & !accept then
+      release_write_index := push_index;
+      copy(release_write_link, current_head);
+    else
+      undefine release_write_index;
+      undefine release_write_link;
     end;
-    link_write_port(wr_on, wr_desc, wr_data, rd_on, rd_desc);
-  end;
-
-  -- empty flags
-  for q : queue_t do
-    if set_empty[q] then
-      empty_flag[q] := true;
-      undefine head_mem[q];
-      undefine tail_mem[q];
+    if push_valid & !accept then
+      free_head := push_index;
+    else
+      copy(free_head, current_head);
     end;
-    if clear_empty[q] then
-      empty_flag[q] := false;
+    pop_pending := accept & !push_valid;
+    push_valid := dequeue_first_valid;
+    if dequeue_first_valid then
+      push_index := dequeue_head;
+    else
+      undefine push_index;
     end;
+  else
+    alloc_read_valid := false;
+    undefine alloc_read_index;
+    release_write_valid := false;
+    undefine release_write_index;
+    undefine release_write_link;
   end;
 
-  -- grant register, one grant per frame
-  if phase = 0 & grant != QUEUES then
-    g_valid := true;
-    g_queue := grant;
-  else
-    g_valid := false;
-    undefine g_queue;
+  if accept then
+    free_count := free_count - 1;
+  end;
+  if pushed then
+    free_count := free_count + 1;
   end;
 
-  -- stage registers
-  e1_valid := nx_e1_v;
-  if nx_e1_v then
-    e1_queue := nx_e1_q;
-    e1_desc := nx_e1_d;
-  else
-    undefine e1_queue;
-    undefine e1_desc;
+  -- ----------------------------------------------------------------
+  -- Pending counts and list-empty flags
+  -- ----------------------------------------------------------------
+
+  if accept then
+    pending[candidate] := pending[candidate] + 1;
   end;
-  e2_valid := nx_e2_v;
-  if nx_e2_v then
-    e2_queue := nx_e2_q;
-    e2_desc := nx_e2_d;
-    copy(e2_tail, nx_e2_t);
-    e2_link := nx_e2_link;
-    e2_pop := nx_e2_pop;
-  else
-    undefine e2_queue;
-    undefine e2_desc;
-    undefine e2_tail;
-    undefine e2_link;
-    undefine e2_pop;
-  end;
-  d1_valid := nx_d1_v;
-  if nx_d1_v then
-    d1_queue := nx_d1_q;
-  else
-    undefine d1_queue;
-  end;
-  d2_valid := nx_d2_v;
-  if nx_d2_v then
-    d2_queue := nx_d2_q;
-    d2_head := nx_d2_h;
-    d2_last := nx_d2_last;
-    copy(d2_next, nx_d2_next);
-  else
-    undefine d2_queue;
-    undefine d2_head;
-    undefine d2_last;
-    undefine d2_next;
-  end;
-  d3_valid := nx_d3_v;
-  if nx_d3_v then
-    d3_queue := nx_d3_q;
-    d3_head := nx_d3_h;
-  else
-    undefine d3_queue;
-    undefine d3_head;
+  if grant_taken then
+    pending[grant_queue] := pending[grant_queue] - 1;
   end;
 
-  -- read data is held only by the stage that uses it next
-  if !(nx_e1_v) then undefine nx_enq_tail_rd; end;
-  if !(nx_d1_v) then undefine nx_deq_head_rd; undefine nx_deq_tail_rd; end;
-  if !(nx_d2_v & !nx_d2_last) then undefine nx_deq_link_rd; end;
-  if !(nx_e2_v & nx_e2_pop) then undefine nx_alloc_rd; end;
-  copy(enq_tail_rd, nx_enq_tail_rd);
-  copy(deq_head_rd, nx_deq_head_rd);
-  copy(deq_tail_rd, nx_deq_tail_rd);
-  copy(deq_link_rd, nx_deq_link_rd);
-  copy(alloc_rd, nx_alloc_rd);
+  if dequeue_first_valid & first_last then
+    list_empty[dequeue_first_queue] := true;
+    undefine head_state[dequeue_first_queue];
+    undefine tail_state[dequeue_first_queue];
+  end;
+  if enqueue_first_valid then
+    list_empty[enqueue_first_queue] := false;
+  end;
 
-  phase := 1 - phase;
+  -- ----------------------------------------------------------------
+  -- Stage registers
+  -- ----------------------------------------------------------------
+
+  dequeue_third_valid := head_write_data;
+  if head_write_data then
+    dequeue_third_queue := dequeue_second_queue;
+    dequeue_third_next := second_next;
+  else
+    undefine dequeue_third_queue;
+    undefine dequeue_third_next;
+  end;
+
+  dequeue_second_valid := dequeue_first_valid;
+  if dequeue_first_valid then
+    dequeue_second_queue := dequeue_first_queue;
+    dequeue_second_last := first_last;
+  else
+    undefine dequeue_second_queue;
+    undefine dequeue_second_last;
+  end;
+
+  dequeue_first_valid := grant_taken;
+  if grant_taken then
+    dequeue_first_queue := grant_queue;
+  else
+    undefine dequeue_first_queue;
+  end;
+
+  enqueue_third_valid := enqueue_second_valid;
+  if enqueue_second_valid then
+    enqueue_third_queue := enqueue_second_queue;
+    enqueue_third_index := enqueue_second_index;
+  else
+    undefine enqueue_third_queue;
+    undefine enqueue_third_index;
+  end;
+
+  enqueue_second_valid := enqueue_first_valid;
+  if enqueue_first_valid then
+    enqueue_second_queue := enqueue_first_queue;
+    enqueue_second_index := enqueue_first_index;
+    enqueue_second_was_empty := enqueue_empty;
+    copy(enqueue_second_tail, enqueue_tail);
+  else
+    undefine enqueue_second_queue;
+    undefine enqueue_second_index;
+    undefine enqueue_second_was_empty;
+    undefine enqueue_second_tail;
+  end;
+
+  enqueue_first_valid := accept;
+  if accept then
+    enqueue_first_queue := candidate;
+    enqueue_first_index := allocate_index;
+  else
+    undefine enqueue_first_queue;
+    undefine enqueue_first_index;
+  end;
+
+  grant_valid := frame_even & choice != QUEUES;
+  if grant_valid then
+    grant_queue := choice;
+  else
+    undefine grant_queue;
+  end;
+
+  -- read data is kept only for the stage that uses it next
+  if dequeue_first_valid then
+    copy(head_read_data, next_head_read);
+  else
+    undefine head_read_data;
+  end;
+  if dequeue_first_valid | enqueue_first_valid then
+    copy(tail_read_data, next_tail_read);
+  else
+    undefine tail_read_data;
+  end;
+  if (dequeue_second_valid & !dequeue_second_last) | (!frame_even & pop_pending) then
+    copy(link_read_data, next_link_read);
+  else
+    undefine link_read_data;
+  end;
+
+  frame_odd := 1 - frame_odd;
 end;
 end;
 
@@ -697,13 +894,13 @@ end;
 -- ==================================================================
 
 invariant "at rest, every descriptor in exactly one place"
-  in_flight() | forall d : desc_t do places(d) = 1 endforall;
-
-invariant "at rest, the free count is the free list"
-  in_flight() | free_count = free_length;
+  !at_rest() | lists_whole();
 
 invariant "at rest, pending counts match the queues"
-  in_flight() | forall q : queue_t do pending[q] = expect_fill[q] endforall;
+  !at_rest() | forall q : queue_t do pending[q] = expect_fill[q] endforall;
+
+invariant "the link buffer holds a lane"
+  !buffer_valid | exists l : lane_t do buffer_mask[l] endexists;
 
 liveness "every queue can drain"
-  !in_flight() & free_count = DESCRIPTORS;
+  at_rest() & free_count = DESCRIPTORS;
