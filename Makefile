@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 DESIGN   := boarfish_voq
-MEMBERS  ?= 16
+MEMBERS  ?= 13
 THREADS  ?= 4
 BUILD    ?= build/$(DESIGN)
 SIGNOFF  ?= signoff/$(DESIGN).toml

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module boarfish_voq #(
-  parameter int MEMBERS = 16
+  parameter int MEMBERS = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,

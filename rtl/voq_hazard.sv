@@ -29,7 +29,6 @@ module voq_hazard (
   input  logic        enqueue_second_valid,
   input  logic [6:0]  enqueue_second_queue,
   input  logic [11:0] enqueue_second_index,
-  input  logic        enqueue_second_was_empty,
   input  logic        enqueue_third_valid,
   input  logic [6:0]  enqueue_third_queue,
   input  logic [11:0] enqueue_third_index,
@@ -43,7 +42,6 @@ module voq_hazard (
 );
 
   logic [127:0] list_empty;
-  logic         head_from_enqueue;
   logic         head_from_dequeue;
   logic         tail_from_enqueue;
   logic         enqueue_tail_forward;
@@ -62,15 +60,15 @@ module voq_hazard (
   // ---------------------------------------------------------------------------
   // The enqueue one cycle older writes its macros in this cycle, and the
   // dequeue two cycles older wrote the head in the cycle of this state read.
+  // An enqueue onto an empty list never needs its head forwarded here,
+  // because a grant one cycle after its decision was taken on a pending
+  // count without it, so an older descriptor keeps the list non-empty.
 
-  assign head_from_enqueue = enqueue_second_valid && enqueue_second_was_empty && (enqueue_second_queue == dequeue_queue);
   assign head_from_dequeue = dequeue_third_valid && !dequeue_third_last && (dequeue_third_queue == dequeue_queue);
   assign tail_from_enqueue = enqueue_second_valid && (enqueue_second_queue == dequeue_queue);
 
   always_comb begin
-    if (head_from_enqueue) begin
-      dequeue_head = enqueue_second_index;
-    end else if (head_from_dequeue) begin
+    if (head_from_dequeue) begin
       dequeue_head = dequeue_third_next;
     end else begin
       dequeue_head = head_read_data;

@@ -478,7 +478,6 @@ module voq_queue_engine #(
     .enqueue_second_valid      (enqueue_second_valid),
     .enqueue_second_queue      (enqueue_second_queue),
     .enqueue_second_index      (enqueue_second_index),
-    .enqueue_second_was_empty  (enqueue_second_was_empty),
     .enqueue_third_valid       (enqueue_third_valid),
     .enqueue_third_queue       (enqueue_third_queue),
     .enqueue_third_index       (enqueue_third_index),

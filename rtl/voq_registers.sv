@@ -67,6 +67,7 @@ module voq_registers #(
   localparam logic [6:0] INDEX_FREE_COUNT   = 7'd11;
   localparam logic [6:0] INDEX_OUTSTANDING  = 7'd12;
   localparam logic [6:0] INDEX_INJECT       = 7'd13;
+  localparam logic [6:0] INDEX_MEMBERS      = 7'd14;
 
   localparam logic [15:0] QUANTUM_RESET = 16'd27648;
   localparam logic [12:0] LIMIT_RESET   = 13'd512;
@@ -369,6 +370,7 @@ module voq_registers #(
         INDEX_OUTSTANDING:  control_value = {23'd0, outstanding};
         INDEX_INJECT:       control_value = {7'd0, inject_link, 6'd0, inject_flip_b, inject_flip_a,
                           2'd0, inject_bit_b, 2'd0, inject_bit_a};
+        INDEX_MEMBERS:      control_value = 32'(MEMBERS);
         default:            control_value = 32'd0;
       endcase
     end

@@ -179,7 +179,7 @@ module boarfish_voq_smoke_tb;
         for (int packet = 0; packet < 16; packet++) begin
           @(negedge clk);
           enq_valid = 1'b1;
-          enq_data = {25'd0, 7'(packet * 9), 14'd64, 18'(packet + 1)};
+          enq_data = {25'd0, 7'(packet * 6), 14'd64, 18'(packet + 1)};
           @(posedge clk);
           while (!enq_ready) begin
             @(posedge clk);

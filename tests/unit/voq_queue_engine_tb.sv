@@ -528,9 +528,10 @@ module voq_queue_engine_tb;
       fail($sformatf("BIST fail bits %h with two stuck bits, expected 840", bist_fail));
     end
     bist_mode = 1'b0;
+    // The collars clear on a core reset; the BIST controller keeps its copy
     core_reset_pulse();
-    if (bist_fail != 12'h840) begin
-      fail("BIST results changed by the core reset");
+    if ((bist_fail != 12'h000) || (bist_done != 12'h000)) begin
+      fail("BIST collar results not cleared by the core reset");
     end
 
     // Traffic after BIST
