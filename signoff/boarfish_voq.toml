@@ -1,0 +1,168 @@
+# ------------------------------------------------------------------
+# boarfish_voq.toml    Sign-off configuration of boarfish_voq
+# ------------------------------------------------------------------
+
+include = "signoff/boarfish_voq.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/boarfish_voq/synth/synth.v"
+def   = "build/boarfish_voq/final/final.def"
+gds   = "build/boarfish_voq/final/final.gds"
+
+# ==================================================================
+# Modes
+# ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+# The kit's models have the wrong ports or OR their writes
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ==================================================================
+# Crossings
+# ==================================================================
+
+# The tester drives rst_n with the scan budget in capture, where it is
+# timed as a synchronous input and makes no crossing
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "core reset port, taken through a two-stage synchronizer and then used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+reason = "TAP reset port, asserted asynchronously and released on TCK for the TAP, and synchronized into the BIST controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ahb_hresetn"]
+to     = ["u_registers.u_fabric_reset_sync.stage1*"]
+reason = "fabric reset port, synchronized into the core to clear the core end of the register crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request$*"]
+reason = "register request level from the fabric"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.acknowledge$*", "u_registers.core_in_reset$*"]
+reason = "register acknowledge level and the core-in-reset flag, from the core to the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.request_address*", "u_ahb_slave.request_write*", "u_ahb_slave.request_wdata*"]
+reason = "transfer held from the request's rise and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.acknowledge_rdata*"]
+reason = "read data held from the acknowledge's rise and taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_start_request$*"]
+reason = "BIST start request from the TAP, a level of one TCK cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_controller.bist_mode$*", "u_bist_controller.done_result*", "u_bist_controller.fail_result*"]
+reason = "BIST status to the TAP, one synchronizer for each bit, static once the run is done"
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ==================================================================
+# Structure
+# ==================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
+[[allow]]
+what   = "unread_input"
+names  = ["enq_data[39]", "enq_data[40]", "enq_data[41]", "enq_data[42]", "enq_data[43]",
+          "enq_data[44]", "enq_data[45]", "enq_data[46]", "enq_data[47]", "enq_data[48]",
+          "enq_data[49]", "enq_data[50]", "enq_data[51]", "enq_data[52]", "enq_data[53]",
+          "enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]",
+          "enq_data[59]", "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]",
+          "bp_data[20]", "bp_data[21]", "bp_data[22]", "bp_data[23]", "bp_data[24]", "bp_data[25]",
+          "bp_data[26]", "bp_data[27]", "bp_data[28]", "bp_data[29]", "bp_data[30]", "bp_data[31]"]
+reason = "reserved bits of the enqueue and backpressure words, which the block ignores"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike, and NONSEQ and SEQ alike, so only the upper transfer bit is read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]",
+          "ahb_hwdata[23]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+          "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data bits that no register of the map holds"
+
+# ==================================================================
+# Power
+# ==================================================================
+
+# Five feed points on the rail's M9 strap under each 16 um bump pad.
+# Bumps stand on a 50 um grid from the die origin, VDD where the sum
+# of the column and row numbers is even.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9",  27.8,  19.0], ["M9",  27.8,  22.0], ["M9",  27.8,  25.0], ["M9",  27.8,  28.0], ["M9",  27.8,  31.0],
+    ["M9",  27.8, 119.0], ["M9",  27.8, 122.0], ["M9",  27.8, 125.0], ["M9",  27.8, 128.0], ["M9",  27.8, 131.0],
+    ["M9",  27.8, 219.0], ["M9",  27.8, 222.0], ["M9",  27.8, 225.0], ["M9",  27.8, 228.0], ["M9",  27.8, 231.0],
+    ["M9",  77.8,  69.0], ["M9",  77.8,  72.0], ["M9",  77.8,  75.0], ["M9",  77.8,  78.0], ["M9",  77.8,  81.0],
+    ["M9",  77.8, 169.0], ["M9",  77.8, 172.0], ["M9",  77.8, 175.0], ["M9",  77.8, 178.0], ["M9",  77.8, 181.0],
+    ["M9", 127.8,  19.0], ["M9", 127.8,  22.0], ["M9", 127.8,  25.0], ["M9", 127.8,  28.0], ["M9", 127.8,  31.0],
+    ["M9", 127.8, 119.0], ["M9", 127.8, 122.0], ["M9", 127.8, 125.0], ["M9", 127.8, 128.0], ["M9", 127.8, 131.0],
+    ["M9", 127.8, 219.0], ["M9", 127.8, 222.0], ["M9", 127.8, 225.0], ["M9", 127.8, 228.0], ["M9", 127.8, 231.0]
+]
+sources.VSS = [
+    ["M9",  21.4,  69.0], ["M9",  21.4,  72.0], ["M9",  21.4,  75.0], ["M9",  21.4,  78.0], ["M9",  21.4,  81.0],
+    ["M9",  21.4, 169.0], ["M9",  21.4, 172.0], ["M9",  21.4, 175.0], ["M9",  21.4, 178.0], ["M9",  21.4, 181.0],
+    ["M9",  71.4,  19.0], ["M9",  71.4,  22.0], ["M9",  71.4,  25.0], ["M9",  71.4,  28.0], ["M9",  71.4,  31.0],
+    ["M9",  71.4, 119.0], ["M9",  71.4, 122.0], ["M9",  71.4, 125.0], ["M9",  71.4, 128.0], ["M9",  71.4, 131.0],
+    ["M9",  71.4, 219.0], ["M9",  71.4, 222.0], ["M9",  71.4, 225.0], ["M9",  71.4, 228.0], ["M9",  71.4, 231.0],
+    ["M9", 121.4,  69.0], ["M9", 121.4,  72.0], ["M9", 121.4,  75.0], ["M9", 121.4,  78.0], ["M9", 121.4,  81.0],
+    ["M9", 121.4, 169.0], ["M9", 121.4, 172.0], ["M9", 121.4, 175.0], ["M9", 121.4, 178.0], ["M9", 121.4, 181.0]
+]
