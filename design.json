@@ -79,18 +79,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=saturation",
-      "+test=latency",
-      "+test=admission",
-      "+test=credits",
-      "+test=xoff",
-      "+test=registers",
-      "+test=resets",
-      "+test=bist",
-      "+test=dr",
-      "+test=cases"
-    ]
+      "+test=workload +seed=1",
+      "+test=saturation +seed=2",
+      "+test=latency +seed=3",
+      "+test=admission +seed=4",
+      "+test=credits +seed=5",
+      "+test=xoff +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8",
+      "+test=bist +seed=9",
+      "+test=dr +seed=10",
+      "+test=cases +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/voq_reference.py",

@@ -146,7 +146,9 @@ reason = "write data bits that no register of the map holds"
 # Bumps stand on a 50 um grid from the die origin, VDD where the sum
 # of the column and row numbers is even.
 [power]
-workload = "test=workload"
+workload = "test=workload +seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9",  27.8,  19.0], ["M9",  27.8,  22.0], ["M9",  27.8,  25.0], ["M9",  27.8,  28.0], ["M9",  27.8,  31.0],
     ["M9",  27.8, 119.0], ["M9",  27.8, 122.0], ["M9",  27.8, 125.0], ["M9",  27.8, 128.0], ["M9",  27.8, 131.0],

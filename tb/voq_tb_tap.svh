@@ -1,0 +1,127 @@
+// ----------------------------------------------------------------------------
+// voq_tb_tap.svh    IEEE 1149.1 TAP driver
+// ----------------------------------------------------------------------------
+
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [3:0] IR_MBIST_START  = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  // TMS and TDI change at the falling edge of TCK, and TDO, which the TAP
+  // changes at the falling edge, is read at the rising edge.
+  task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(int count);
+    logic unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // From Test-Logic-Reset or any state to Run-Test/Idle
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      if ($isunknown(bit_out))
+        fail($sformatf("TDO unknown in shift bit %0d", i));
+      data_out[i] = bit_out;
+    end
+  endtask
+
+  // Run-Test/Idle to Run-Test/Idle through Shift-IR
+  task automatic tap_load_ir(logic [3:0] instruction);
+    logic        unused;
+    logic [63:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(4, {60'd0, instruction}, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("IR capture value %04b, expected 0001", captured[3:0]));
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Run-Test/Idle to Run-Test/Idle through Shift-DR
+  task automatic tap_scan_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(length, data_in, data_out);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_check_idcode(string when);
+    logic [63:0] value;
+    tap_scan_dr(32, {32'd0, random32()}, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %0s read %08h, expected %08h", when, value[31:0], IDCODE_VALUE));
+  endtask
+
+  // BYPASS delays TDI by one bit, and every unused code acts as BYPASS.
+  task automatic tap_check_bypass(logic [3:0] instruction);
+    logic [63:0] pattern = {random32(), random32()};
+    logic [63:0] value;
+    tap_load_ir(instruction);
+    tap_scan_dr(33, pattern, value);
+    if (value[32:1] !== pattern[31:0] || value[0] !== 1'b0)
+      fail($sformatf("BYPASS with IR %04b shifted %09h, expected %09h",
+                     instruction, value[32:0], {pattern[31:0], 1'b0}));
+  endtask
+
+  task automatic tap_read_status(output logic [24:0] status);
+    logic [63:0] value;
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_scan_dr(25, '0, value);
+    status = value[24:0];
+  endtask
+
+  // The BIST hold checks start at the ninth rising edge of clk after the
+  // falling edge of tck in Update-DR: BIST mode comes within eight cycles,
+  // and enq_ready follows from its register one cycle later.
+  task automatic tap_start_bist();
+    logic        unused;
+    logic [63:0] value;
+    tap_load_ir(IR_MBIST_START);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1, 64'd1, value);
+    tap_step(1'b1, 1'b0, unused);
+    @(negedge tck);
+    fork
+      begin
+        repeat (9) @(posedge clk);
+        bist_hold = 1'b1;
+      end
+    join_none
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Asserted at once, released at a falling edge of TCK with TMS high, which
+  // stays high for the two rising edges after release.
+  task automatic pulse_tap_reset();
+    @(negedge tck);
+    #(clk_period_ns * 2.3ns);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    repeat (2) @(negedge tck);
+    trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+  endtask

@@ -1,0 +1,1114 @@
+// ----------------------------------------------------------------------------
+// voq_tb_tests.svh    Runs selected by +test
+// ----------------------------------------------------------------------------
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic start_run();
+    fork
+      begin
+        repeat (12) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(negedge hclk);
+        ahb_hresetn = 1'b1;
+      end
+      begin
+        repeat (2) @(negedge tck);
+        trst_n = 1'b1;
+      end
+    join
+    ahb_drive_idle();
+    wait_core_ready();
+    wait_cycles(8);
+    check_status(credits_enabled, "after the first core reset");
+    ahb_check(ADDR_FREE_COUNT, DESCRIPTORS, "FREE_COUNT after the free list is built");
+  endtask
+
+  task automatic check_status(bit credits, string when);
+    logic [31:0] value;
+    ahb_read(ADDR_STATUS, value);
+    if (value !== {28'd0, 1'b0, credits, 1'b0, 1'b1})
+      fail($sformatf("STATUS %0s read %08h, expected free list built%0s", when, value,
+                     credits ? " and credits enabled" : ""));
+  endtask
+
+  task automatic check_counters(bit with_credit_errors, bit with_pending);
+    ahb_check(ADDR_ENQ_COUNT,    accepted_total,    "ENQ_COUNT");
+    ahb_check(ADDR_DEQ_COUNT,    outputs_total,     "DEQ_COUNT");
+    ahb_check(ADDR_REFUSE_LIMIT, refused_limit,     "REFUSE_LIMIT_COUNT");
+    ahb_check(ADDR_REFUSE_EMPTY, refused_empty,     "REFUSE_EMPTY_COUNT");
+    ahb_check(ADDR_REFUSE_QUEUE, refused_queue,     "REFUSE_QUEUE_COUNT");
+    ahb_check(ADDR_ECC_CORR,     ecc_corrected,     "ECC_CORRECTED_COUNT");
+    ahb_check(ADDR_ECC_UNCORR,   ecc_uncorrectable, "ECC_UNCORRECTABLE_COUNT");
+    ahb_check(ADDR_FREE_COUNT,   DESCRIPTORS - (accepted_total - outputs_total), "FREE_COUNT");
+    if (credits_enabled)
+      ahb_check(ADDR_OUTSTANDING, outputs_total - credits_returned, "OUTSTANDING");
+    if (with_credit_errors)
+      ahb_check(ADDR_CREDIT_ERROR, credit_errors, "CREDIT_ERROR_COUNT");
+    if (with_pending)
+      for (int q = 0; q < QUEUES; q++)
+        ahb_check(ADDR_PENDING + 12'(4 * q), queue_model[q].size(),
+                  $sformatf("PENDING[%0d]", q));
+  endtask
+
+  task automatic wait_transmit_idle(int max_cycles);
+    longint start = cycle;
+    while (tx_due.size() != 0 || drove_credit) begin
+      @(posedge clk);
+      if (cycle - start > max_cycles) begin
+        fail("transmit model still holds credits");
+        return;
+      end
+    end
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic return_credits(int count);
+    for (int i = 0; i < count; i++) begin
+      if (tx_held > 0)
+        tx_held--;
+      extra_credits++;
+    end
+  endtask
+
+  task automatic wait_outputs(int q, int target, int max_cycles, string what);
+    longint start = cycle;
+    while (outputs_queue[q] < target) begin
+      @(posedge clk);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("%0s: %0s reached %0d dequeues of %0d", what, queue_name(q),
+                       outputs_queue[q], target));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_refusal(int q, int reason, string what);
+    int previous = refusal_events;
+    script_enqueue(q, 64);
+    wait_script_taken(2000);
+    if (refusal_events != previous + 1)
+      fail($sformatf("%0s: %0d refusal reports for one enqueue to %0s, expected one",
+                     what, refusal_events - previous, queue_name(q)));
+    else if (last_refusal_reason != reason || last_refusal_queue != q)
+      fail($sformatf("%0s: refusal of %0s with reason %0d, expected reason %0d",
+                     what, queue_name(last_refusal_queue), last_refusal_reason, reason));
+  endtask
+
+  task automatic release_all_xoff();
+    for (int m = 0; m < MEMBERS; m++)
+      send_backpressure(m, 8'hFF, 8'h00);
+    repeat (MEMBERS + 4) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // workload: line-rate 64-byte packets over every queue
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint start;
+    longint window;
+    int     offered;
+    watchdog_cycles = 60000;
+    start_run();
+
+    tx_latency_low  = 8;
+    tx_latency_high = 40;
+    enq_rate        = 3725;
+    enq_mode        = ENQ_RANDOM;
+    start           = cycle;
+    offered         = handshakes_total;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
+
+    // brief XOFF episodes, as peers send them
+    while (cycle - start < 24000) begin
+      int member = random_range(0, MEMBERS - 1);
+      logic [7:0] mask = 8'(random32());
+      wait_cycles(random_range(1200, 1800));
+      send_backpressure(member, mask, 8'hFF);
+      wait_cycles(random_range(100, 300));
+      send_backpressure(member, mask, 8'h00);
+    end
+    $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
+    window  = cycle - start;
+    offered = handshakes_total - offered;
+    $display("FIGURE cycles %0d", window);
+
+    enq_mode = ENQ_OFF;
+    drain(20000, 1'b1);
+    wait_transmit_idle(2000);
+    check_counters(1'b1, 1'b1);
+    note($sformatf("%0d enqueues in the window, %0.4f per cycle, %0d refused in all",
+                   offered, real'(offered) / real'(window), refused_limit + refused_empty + refused_queue));
+  endtask
+
+  // ==========================================================================
+  // saturation: enqueue offered every cycle, every queue backlogged
+  // ==========================================================================
+
+  task automatic run_saturation();
+    int     window = 4000;
+    int     handshakes_before;
+    int     enqueues;
+    int     dequeues;
+    int     outputs_before;
+    int     refusals_before;
+    real    megahertz = 1000.0 / clk_period_ns;
+    int     enqueue_mpps;
+    int     dequeue_mpps;
+
+    watchdog_cycles = 40000;
+    tx_empty_mode = TX_LOW;
+    start_run();
+
+    // backlog every queue while grants are held
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, 64);
+    wait_script_taken(8000);
+
+    tx_latency_low  = 3;
+    tx_latency_high = 6;
+    tx_empty_mode   = TX_AUTO;
+    enq_mode        = ENQ_SATURATE;
+    wait_cycles(600);
+
+    handshakes_before = handshakes_total;
+    outputs_before    = outputs_total;
+    refusals_before   = refused_limit + refused_empty + refused_queue;
+    wait_cycles(window);
+    enqueues     = handshakes_total - handshakes_before;
+    dequeues     = outputs_total - outputs_before;
+    enqueue_mpps = int'(real'(enqueues) / real'(window) * megahertz);
+    dequeue_mpps = int'(real'(dequeues) / real'(window) * megahertz);
+    enq_mode = ENQ_OFF;
+
+    $display("FIGURE enqueue_mpps %0d", enqueue_mpps);
+    $display("FIGURE dequeue_mpps %0d", dequeue_mpps);
+    if (refused_limit + refused_empty + refused_queue != refusals_before)
+      fail("refusals while every queue was below its limit");
+    if (enqueues < window / 2 - 8 || dequeues < window / 2 - 8)
+      fail($sformatf("%0d enqueues and %0d dequeues in %0d cycles, below one each way every two cycles",
+                     enqueues, dequeues, window));
+
+    drain(12000, 1'b1);
+    wait_transmit_idle(2000);
+    check_counters(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // latency: empty queue, idle scheduler, credit available
+  // ==========================================================================
+
+  task automatic run_latency();
+    watchdog_cycles = 60000;
+    start_run();
+    tx_latency_low  = 2;
+    tx_latency_high = 4;
+
+    // every queue once from reset, where the first refill comes first, then at random
+    for (int sample = 0; sample < QUEUES + 200; sample++) begin
+      int     q = sample < QUEUES ? (sample * 37) % QUEUES : random_range(0, QUEUES - 1);
+      int     shakes = handshakes_total;
+      longint start  = cycle;
+      script_enqueue(q, random_range(64, 1518));
+      while (handshakes_total == shakes) begin
+        @(posedge clk);
+        if (cycle - start > 200) begin
+          fail("enqueue not taken on an idle port");
+          return;
+        end
+      end
+      latency_queue           = q;
+      latency_handshake_cycle = last_handshake_cycle;
+      measure_latency         = 1'b1;
+      start                   = cycle;
+      while (measure_latency) begin
+        @(posedge clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("no dequeue of %0s within 200 cycles of its enqueue", queue_name(q)));
+          measure_latency = 1'b0;
+        end
+      end
+      wait_cycles(random_range(6, 40));
+    end
+
+    $display("FIGURE empty_latency_cycles %0d", worst_latency);
+    note($sformatf("%0d latency samples", latency_samples));
+    drain(2000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // admission: limits, free-list exhaustion, refusal reports
+  // ==========================================================================
+
+  task automatic run_admission();
+    watchdog_cycles = 60000;
+    tx_empty_mode = TX_LOW;
+    start_run();
+    ahb_write(ADDR_BP_TICK, 0);
+
+    // queue limit, grants held so that pending counts are exact
+    ahb_write(ADDR_LIMIT + 12'(4 * 5), 3);
+    for (int i = 0; i < 5; i++)
+      script_enqueue(5, 64);
+    wait_script_taken(200);
+    if (accepted_queue[5] != 3 || refused_limit != 2)
+      fail($sformatf("LIMIT 3: %0d accepted and %0d refused at the limit, expected 3 and 2",
+                     accepted_queue[5], refused_limit));
+    ahb_check(ADDR_PENDING + 12'(4 * 5), 3, "PENDING[5] at its limit");
+    ahb_write(ADDR_LIMIT + 12'(4 * 6), 0);
+    expect_refusal(6, 1, "LIMIT 0");
+    ahb_write(ADDR_LIMIT + 12'(4 * 6), 512);
+
+    // every descriptor in use, spread over member 1
+    for (int i = 0; i < DESCRIPTORS - 3; i++)
+      script_enqueue(8 + i % 8, 64);
+    wait_script_taken(12000);
+    if (accepted_total != DESCRIPTORS)
+      fail($sformatf("%0d descriptors in use after filling, expected %0d", accepted_total, DESCRIPTORS));
+    ahb_check(ADDR_FREE_COUNT, 0, "FREE_COUNT with every descriptor in use");
+    ahb_check(ADDR_PENDING + 12'(4 * 8), 512, "PENDING[8] at its limit");
+
+    // the limit is judged before the free list
+    expect_refusal(8,  1, "queue at its limit, free list empty");
+    expect_refusal(5,  1, "queue at a lowered limit, free list empty");
+    expect_refusal(13, 2, "queue below its limit, free list empty");
+    expect_refusal(30, 2, "empty queue, free list empty");
+    if (MEMBERS < 16) begin
+      expect_refusal(MEMBERS * 8 + 2, 3, "member out of range, free list empty");
+      expect_refusal(15 * 8 + 7,      3, "member 15, free list empty");
+    end
+
+    // member 1 and member 3 in XOFF, then grants start
+    send_backpressure(1, 8'hFF, 8'hFF);
+    send_backpressure(3, 8'hFF, 8'hFF);
+    wait_cycles(20);
+    ahb_check(ADDR_XOFF + 12'(4 * 1), 32'hFF, "XOFF[1]");
+    tx_latency_low  = 4;
+    tx_latency_high = 10;
+    tx_empty_mode   = TX_AUTO;
+    wait_outputs(5, 3, 400, "queue 5 with credits");
+    wait_cycles(60);
+    ahb_check(ADDR_FREE_COUNT, 3, "FREE_COUNT after queue 5 drained");
+    for (int i = 0; i < 3; i++)
+      script_enqueue(30, 64);
+    wait_script_taken(200);
+    expect_refusal(30, 2, "free list empty again, its member in XOFF");
+    if (outputs_total != 3)
+      fail($sformatf("%0d dequeues while every other queue is in XOFF, expected 3", outputs_total));
+
+    // release and drain
+    send_backpressure(1, 8'hFF, 8'h00);
+    send_backpressure(3, 8'hFF, 8'h00);
+    drain(20000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b1, 1'b1);
+
+    // the last member in range, every member beyond it, and messages for
+    // those members, which must touch no queue in range
+    for (int q = QUEUES - 8; q < QUEUES; q++)
+      script_enqueue(q, 64);
+    wait_script_taken(400);
+    for (int m = MEMBERS; m < 16; m++) begin
+      send_backpressure(m, 8'hFF, 8'hFF);
+      expect_refusal(m * 8 + m % 8, 3, $sformatf("member %0d", m));
+    end
+    if (refused_queue != 16 - MEMBERS + (MEMBERS < 16 ? 2 : 0))
+      fail($sformatf("%0d refusals for a member out of range", refused_queue));
+    for (int q = 0; q < QUEUES; q++)
+      script_enqueue(q, 64);
+    drain(4000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // credits: post-reset enable, starvation, stray credit pulses
+  // ==========================================================================
+
+  task automatic run_credits();
+    int base;
+    int errors_before;
+    logic [31:0] value;
+
+    watchdog_cycles = 60000;
+    tx_empty_mode = TX_LOW;
+    tx_auto       = 1'b0;
+    start_run();
+
+    // nothing leaves before deq_tx_empty is seen, whatever credits arrive
+    for (int i = 0; i < 10; i++)
+      for (int q = 0; q < 8; q++)
+        script_enqueue(q, 64);
+    wait_script_taken(400);
+    extra_credits = 3;
+    wait_cycles(300);
+    check_status(1'b0, "before deq_tx_empty");
+    ahb_check(ADDR_OUTSTANDING, 0, "OUTSTANDING before deq_tx_empty");
+
+    // exactly CREDIT_LIMIT packets leave without a credit return
+    ahb_write(ADDR_CREDIT_LIMIT, 5);
+    tx_empty_mode = TX_HIGH;
+    wait_cycles(2);
+    tx_empty_mode = TX_LOW;
+    wait_cycles(400);
+    if (outputs_total != 5)
+      fail($sformatf("CREDIT_LIMIT 5 without credit return: %0d dequeues", outputs_total));
+    ahb_check(ADDR_OUTSTANDING, 5, "OUTSTANDING at CREDIT_LIMIT");
+    check_status(1'b1, "after deq_tx_empty");
+
+    return_credits(1);
+    wait_cycles(100);
+    if (outputs_total != 6)
+      fail($sformatf("one credit returned: %0d dequeues, expected 6", outputs_total));
+    return_credits(2);
+    wait_cycles(100);
+    if (outputs_total != 8)
+      fail($sformatf("two more credits returned: %0d dequeues, expected 8", outputs_total));
+
+    // credits starved in mid-stream
+    ahb_write(ADDR_CREDIT_LIMIT, 3);
+    tx_latency_low  = 10;
+    tx_latency_high = 40;
+    transmit_resume();
+    enq_queue_high = 31;
+    enq_rate       = 3000;
+    enq_mode       = ENQ_RANDOM;
+    wait_cycles(1000);
+    tx_auto = 1'b0;
+    base    = outputs_total;
+    wait_cycles(400);
+    if (outputs_total - credits_returned > 3)
+      fail("more than CREDIT_LIMIT packets outstanding while starved");
+    transmit_resume();
+    wait_cycles(1000);
+    enq_mode = ENQ_OFF;
+    drain(8000, 1'b1);
+    wait_transmit_idle(1000);
+    ahb_check(ADDR_OUTSTANDING, 0, "OUTSTANDING after every credit returned");
+
+    // pulses with nothing outstanding are counted and change nothing
+    ahb_read(ADDR_CREDIT_ERROR, value);
+    errors_before = int'(value);
+    extra_credits = 4;
+    wait_cycles(40);
+    ahb_check(ADDR_CREDIT_ERROR, errors_before + 4, "CREDIT_ERROR_COUNT after four stray pulses");
+    ahb_write(ADDR_CREDIT_LIMIT, 6);
+    wait_cycles(20);
+    tx_auto = 1'b0;
+    base    = outputs_total;
+    for (int i = 0; i < 20; i++)
+      script_enqueue(9, 64);
+    wait_script_taken(200);
+    wait_cycles(300);
+    if (outputs_total - base != 6)
+      fail($sformatf("CREDIT_LIMIT 6 after stray pulses: %0d dequeues", outputs_total - base));
+    ahb_check(ADDR_OUTSTANDING, 6, "OUTSTANDING after stray pulses");
+
+    // core reset with packets outstanding and queued
+    pulse_core_reset(10);
+    tx_held = 0;
+    wait_core_ready();
+    for (int i = 0; i < 30; i++)
+      script_enqueue(2, 64);
+    for (int i = 0; i < 20; i++)
+      script_enqueue(40, 64);
+    wait_script_taken(400);
+    extra_credits = 2;
+    wait_cycles(300);
+    check_status(1'b0, "after a core reset, before deq_tx_empty");
+    ahb_check(ADDR_OUTSTANDING, 0, "OUTSTANDING after a core reset");
+    tx_empty_mode = TX_HIGH;
+    wait_cycles(2);
+    tx_empty_mode = TX_LOW;
+    wait_cycles(400);
+    if (outputs_total != 16)
+      fail($sformatf("after a core reset, %0d dequeues without credit, expected CREDIT_LIMIT 16",
+                     outputs_total));
+    transmit_resume();
+    tx_empty_mode = TX_AUTO;
+    drain(4000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // xoff: XOFF, XON, class select, refresh timeout
+  // ==========================================================================
+
+  task automatic run_xoff();
+    localparam int Q_STREAM = 3 * 8 + 2;
+    localparam int Q_SIDE   = 3 * 8 + 1;
+    localparam int Q_OTHER  = 4 * 8 + 2;
+    longint sent;
+    int     previous;
+    int     tick = 64;
+
+    watchdog_cycles = 60000;
+    tx_empty_mode = TX_LOW;
+    start_run();
+    ahb_write(ADDR_BP_TICK, 0);
+    tx_latency_low  = 3;
+    tx_latency_high = 8;
+
+    // XOFF arrives while the queue streams
+    for (int i = 0; i < 40; i++) begin
+      script_enqueue(Q_STREAM, 64);
+      script_enqueue(Q_SIDE, 64);
+      script_enqueue(Q_OTHER, 64);
+    end
+    wait_script_taken(1000);
+    tx_empty_mode = TX_AUTO;
+    wait_outputs(Q_STREAM, 5, 400, "stream before XOFF");
+    previous = outputs_queue[Q_STREAM];
+    send_backpressure(3, 8'h04, 8'h04);
+    sent = xoff_cycle[Q_STREAM];
+    wait_cycles(100);
+    note($sformatf("%0d dequeues of the stream after its XOFF message", outputs_queue[Q_STREAM] - previous));
+    wait_outputs(Q_SIDE,  40, 2000, "other class of the member in XOFF");
+    wait_outputs(Q_OTHER, 40, 2000, "same class of another member");
+    ahb_check(ADDR_XOFF + 12'(4 * 3), 32'h04, "XOFF[3] with class 2 off");
+    ahb_check(ADDR_XOFF + 12'(4 * 4), 32'h00, "XOFF[4]");
+
+    // one message turns class 1 off and class 2 on
+    send_backpressure(3, 8'h06, 8'h02);
+    for (int i = 0; i < 10; i++)
+      script_enqueue(Q_SIDE, 64);
+    wait_outputs(Q_STREAM, 40, 2000, "stream after XON");
+    wait_cycles(100);
+    ahb_check(ADDR_XOFF + 12'(4 * 3), 32'h02, "XOFF[3] with class 1 off");
+    send_backpressure(3, 8'hFF, 8'h00);
+    drain(2000, 1'b1);
+
+    // refresh timeout returns the queue to XON after eight ticks
+    ahb_write(ADDR_BP_TICK, tick);
+    previous = outputs_queue[Q_STREAM];
+    send_backpressure(3, 8'h04, 8'h04);
+    sent = xoff_cycle[Q_STREAM];
+    for (int i = 0; i < 10; i++)
+      script_enqueue(Q_STREAM, 64);
+    wait_outputs(Q_STREAM, previous + 1, XOFF_TIMER * tick + 200, "XOFF refresh timeout");
+    if (last_output_cycle[Q_STREAM] > sent + XOFF_TIMER * tick + XOFF_STOP + 8)
+      fail($sformatf("XOFF timed out %0d cycles after its message, BP_TICK %0d",
+                     last_output_cycle[Q_STREAM] - sent, tick));
+    drain(2000, 1'b1);
+
+    // a second XOFF message restarts the timer
+    previous = outputs_queue[Q_STREAM];
+    send_backpressure(3, 8'h04, 8'h04);
+    for (int i = 0; i < 10; i++)
+      script_enqueue(Q_STREAM, 64);
+    wait_cycles(5 * tick);
+    send_backpressure(3, 8'h04, 8'h04);
+    sent = xoff_cycle[Q_STREAM];
+    wait_outputs(Q_STREAM, previous + 1, XOFF_TIMER * tick + 200, "refreshed XOFF timeout");
+    if (last_output_cycle[Q_STREAM] > sent + XOFF_TIMER * tick + XOFF_STOP + 8)
+      fail($sformatf("refreshed XOFF timed out %0d cycles after its last message",
+                     last_output_cycle[Q_STREAM] - sent));
+    drain(2000, 1'b1);
+
+    // BP_TICK 0 never times out
+    ahb_write(ADDR_BP_TICK, 0);
+    send_backpressure(3, 8'h04, 8'h04);
+    wait_cycles(4);
+    for (int i = 0; i < 10; i++)
+      script_enqueue(Q_STREAM, 64);
+    wait_cycles(3000);
+    ahb_check(ADDR_XOFF + 12'(4 * 3), 32'h04, "XOFF[3] with BP_TICK 0");
+    send_backpressure(3, 8'h04, 8'h00);
+    drain(2000, 1'b1);
+
+    // many members and classes at once
+    for (int m = 0; m < MEMBERS; m++)
+      send_backpressure(m, 8'(random32()), 8'(random32()));
+    enq_length_low  = 0;
+    enq_length_high = 16383;
+    enq_rate = 4000;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(1500);
+    enq_mode = ENQ_OFF;
+    for (int m = 0; m < MEMBERS; m++)
+      ahb_check(ADDR_XOFF + 12'(4 * m), {24'd0, xoff_bits(m)}, $sformatf("XOFF[%0d]", m));
+    release_all_xoff();
+    drain(6000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  function automatic logic [7:0] xoff_bits(int member);
+    logic [7:0] bits;
+    for (int c = 0; c < 8; c++)
+      bits[c] = xoff_model[member * 8 + c];
+    return bits;
+  endfunction
+
+  // ==========================================================================
+  // registers: every register, errors, SEC-DED and link error injection
+  // ==========================================================================
+
+  task automatic check_register_defaults(string when);
+    for (int q = 0; q < QUEUES; q++) begin
+      ahb_check(ADDR_QUANTUM + 12'(4 * q), 27648, $sformatf("QUANTUM[%0d] %0s", q, when));
+      ahb_check(ADDR_LIMIT   + 12'(4 * q), 512,   $sformatf("LIMIT[%0d] %0s", q, when));
+      ahb_check(ADDR_PENDING + 12'(4 * q), 0,     $sformatf("PENDING[%0d] %0s", q, when));
+    end
+    for (int c = 0; c < 8; c++)
+      ahb_check(ADDR_CLASS_WEIGHT + 12'(4 * c), 1, $sformatf("CLASS_WEIGHT[%0d] %0s", c, when));
+    ahb_check(ADDR_CREDIT_LIMIT, 16,          $sformatf("CREDIT_LIMIT %0s", when));
+    ahb_check(ADDR_BP_TICK,      1024,        $sformatf("BP_TICK %0s", when));
+    ahb_check(ADDR_FREE_COUNT,   DESCRIPTORS, $sformatf("FREE_COUNT %0s", when));
+    ahb_check(ADDR_OUTSTANDING,  0,           $sformatf("OUTSTANDING %0s", when));
+    ahb_check(ADDR_INJECT,       0,           $sformatf("INJECT %0s", when));
+    for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
+      ahb_check(address, 0, $sformatf("counter %03h %0s", address, when));
+    for (int m = 0; m < MEMBERS; m++)
+      ahb_check(ADDR_XOFF + 12'(4 * m), 0, $sformatf("XOFF[%0d] %0s", m, when));
+    check_status(1'b0, when);
+  endtask
+
+  task automatic check_read_write(logic [11:0] address, logic [31:0] mask, string what);
+    logic [31:0] value = random32();
+    ahb_write(address, value);
+    ahb_check(address, value & mask, what);
+  endtask
+
+  task automatic inject_and_check(int q, logic [31:0] inject, int bit_a, int bit_b, string what);
+    logic [31:0] value;
+    ahb_write(ADDR_INJECT, inject);
+    inject_flip  = inject[17:16];
+    inject_bit_a = bit_a;
+    inject_bit_b = bit_b;
+    script_enqueue(q, 64);
+    wait_script_taken(200);
+    drain(400, 1'b1);
+    ahb_read(ADDR_INJECT, value);
+    if (value[17:16] !== 2'b00 || value[24] !== inject[24])
+      fail($sformatf("%0s: INJECT read %08h after use, flip bits must clear", what, value));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          error;
+    logic [11:0] unmapped [$] = '{12'h638, 12'h63C, 12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
+
+    watchdog_cycles = 150000;
+    tx_empty_mode = TX_LOW;
+    start_run();
+    check_register_defaults("at reset");
+
+    // read-write registers keep their own bits only
+    for (int q = 0; q < QUEUES; q++) begin
+      check_read_write(ADDR_QUANTUM + 12'(4 * q), 32'h0000_FFFF, $sformatf("QUANTUM[%0d]", q));
+      check_read_write(ADDR_LIMIT   + 12'(4 * q), 32'h0000_1FFF, $sformatf("LIMIT[%0d]", q));
+    end
+    for (int c = 0; c < 8; c++)
+      check_read_write(ADDR_CLASS_WEIGHT + 12'(4 * c), 32'h0000_00FF, $sformatf("CLASS_WEIGHT[%0d]", c));
+    check_read_write(ADDR_CREDIT_LIMIT, 32'h0000_00FF, "CREDIT_LIMIT");
+    check_read_write(ADDR_BP_TICK,      32'h0000_FFFF, "BP_TICK");
+    ahb_write(ADDR_INJECT, 32'h0000_2A15);
+    ahb_check(ADDR_INJECT, 32'h0000_2A15, "INJECT bit fields");
+    ahb_write(ADDR_INJECT, 0);
+
+    // read-only registers ignore writes
+    for (int q = 0; q < QUEUES; q += 9)
+      ahb_write(ADDR_PENDING + 12'(4 * q), random32());
+    ahb_write(ADDR_STATUS,      random32());
+    ahb_write(ADDR_FREE_COUNT,  random32());
+    ahb_write(ADDR_OUTSTANDING, random32());
+    for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
+      ahb_write(address, random32());
+    for (int m = 0; m < MEMBERS; m++)
+      ahb_write(ADDR_XOFF + 12'(4 * m), random32());
+    for (int q = 0; q < QUEUES; q += 9)
+      ahb_check(ADDR_PENDING + 12'(4 * q), 0, "PENDING after a write");
+    check_status(1'b0, "after a write");
+    ahb_check(ADDR_FREE_COUNT,  DESCRIPTORS, "FREE_COUNT after a write");
+    ahb_check(ADDR_OUTSTANDING, 0,           "OUTSTANDING after a write");
+    for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
+      ahb_check(address, 0, $sformatf("counter %03h after a write", address));
+    for (int m = 0; m < MEMBERS; m++)
+      ahb_check(ADDR_XOFF + 12'(4 * m), 0, $sformatf("XOFF[%0d] after a write", m));
+
+    // unmapped addresses read zero and ignore writes, the registers of
+    // members beyond MEMBERS among them
+    if (MEMBERS < 16) begin
+      unmapped.push_back(ADDR_QUANTUM + 12'(4 * QUEUES));
+      unmapped.push_back(ADDR_LIMIT   + 12'(4 * 127));
+      unmapped.push_back(ADDR_PENDING + 12'(4 * QUEUES));
+      unmapped.push_back(ADDR_XOFF    + 12'(4 * 15));
+    end
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], random32());
+      ahb_check(unmapped[i], 0, "unmapped address");
+    end
+
+    // only word transfers are served
+    ahb_write(ADDR_QUANTUM + 12'(4 * 1), 32'h0000_4321);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_expect_error(1'b1, ADDR_QUANTUM + 12'(4 * 1), 3'(size), "wrong size");
+        ahb_expect_error(1'b0, ADDR_STATUS, 3'(size), "wrong size");
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_expect_error(1'b1, ADDR_QUANTUM + 12'(4 * 1 + offset), 3'd2, "misaligned");
+      ahb_expect_error(1'b0, ADDR_STATUS + 12'(offset), 3'd2, "misaligned");
+    end
+    ahb_check(ADDR_QUANTUM + 12'(4 * 1), 32'h0000_4321, "QUANTUM[1] after wrong-size and misaligned writes");
+
+    // IDLE and BUSY answered at once with OKAY
+    for (int kind = 0; kind < 2; kind++) begin
+      @(negedge hclk);
+      ahb_hsel   = 1'b1;
+      ahb_htrans = kind == 0 ? HTRANS_IDLE : HTRANS_BUSY;
+      ahb_haddr  = ADDR_QUANTUM;
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = 3'd2;
+      @(negedge hclk);
+      ahb_drive_idle();
+      ahb_hsel = 1'b0;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("%0s transfer not answered with zero-wait OKAY", kind == 0 ? "IDLE" : "BUSY"));
+    end
+    ahb_check(ADDR_QUANTUM, quantum_mirror[0], "QUANTUM[0] after IDLE and BUSY");
+
+    // every register returns to its reset value with the core
+    pulse_core_reset(10);
+    wait_core_ready();
+    check_register_defaults("after a core reset");
+
+    // SEC-DED: the stored word is [31:0] data and [38:32] check bits
+    tx_empty_mode   = TX_AUTO;
+    tx_latency_low  = 3;
+    tx_latency_high = 8;
+    inject_and_check(12, 32'h0001_0005, 5,  0,  "single error in data bit 5");
+    inject_and_check(13, 32'h0001_0023, 35, 0,  "single error in check bit 35");
+    inject_and_check(14, 32'h0003_1403, 3,  20, "double error in data bits 3 and 20");
+    inject_and_check(15, 32'h0003_2621, 33, 38, "double error in check bits 33 and 38");
+    inject_and_check(16, 32'h0001_001F, 31, 0,  "single error in data bit 31");
+    inject_and_check(17, 32'h0003_0909, 9,  9,  "bit 9 flipped twice");
+    inject_and_check(18, 32'h0001_002D, 45, 0,  "bit 45, beyond the stored word");
+    ahb_write(ADDR_INJECT, 0);
+    enq_rate = 3000;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(1000);
+    enq_mode = ENQ_OFF;
+    drain(3000, 1'b1);
+    wait_transmit_idle(500);
+    if (ecc_corrected != 3 || ecc_uncorrectable != 2)
+      fail($sformatf("%0d corrected and %0d uncorrectable dequeues, expected 3 and 2",
+                     ecc_corrected, ecc_uncorrectable));
+    check_counters(1'b1, 1'b1);
+
+    // link error: a bad link check stops the queue engine until a core reset
+    run_link_error();
+  endtask
+
+  task automatic run_link_error();
+    localparam int Q_LINK = 9;
+    logic [31:0] value;
+    int          outputs_before;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'(1 << (Q_LINK % 8)));
+    script_enqueue(Q_LINK, 64);
+    wait_script_taken(200);
+    outputs_before = outputs_queue[Q_LINK];
+
+    // the next link written is the one from the first descriptor to the second
+    ahb_write(ADDR_INJECT, 32'h0100_0000);
+    ahb_check(ADDR_INJECT, 32'h0100_0000, "INJECT link bit before a link write");
+    for (int i = 0; i < 3; i++)
+      script_enqueue(Q_LINK, 64);
+    wait_script_taken(200);
+    ahb_check(ADDR_INJECT, 32'h0000_0000, "INJECT link bit after the link write");
+
+    send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'h00);
+    wait_cycles(300);
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) begin
+      fail($sformatf("STATUS %08h without link error after a link with a bad check was followed", value));
+      return;
+    end
+    link_error_stop = 1'b1;
+    if (outputs_queue[Q_LINK] - outputs_before > 1)
+      fail($sformatf("%0d dequeues of %0s, only the descriptor ahead of the link with a bad check may leave",
+                     outputs_queue[Q_LINK] - outputs_before, queue_name(Q_LINK)));
+
+    // the stop holds with traffic offered
+    script_enqueue(Q_LINK, 64);
+    script_enqueue(20, 64);
+    wait_cycles(400);
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail("STATUS link error not sticky");
+
+    pulse_core_reset(10);
+    wait_core_ready();
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b0)
+      fail("STATUS link error survived a core reset");
+    tx_empty_mode = TX_AUTO;
+    enq_rate = 3000;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(1000);
+    enq_mode = ENQ_OFF;
+    drain(3000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // resets: each domain alone, in mid-traffic
+  // ==========================================================================
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit          error;
+    int          shakes;
+
+    watchdog_cycles = 60000;
+    start_run();
+    tx_latency_low  = 4;
+    tx_latency_high = 20;
+    ahb_write(ADDR_QUANTUM + 12'(4 * 7), 32'h1234);
+    ahb_write(ADDR_LIMIT   + 12'(4 * 9), 300);
+    enq_rate = 3500;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(1500);
+
+    // fabric reset with a write in flight, then a read in the first cycle after it
+    fork
+      ahb_transfer(1'b1, ADDR_CLASS_WEIGHT + 12'(4 * 2), 3'd2, 5, data, error, 1'b0);
+      begin
+        repeat (2) @(negedge hclk);
+        ahb_hresetn = 1'b0;
+      end
+    join
+    ahb_drive_idle();
+    repeat (6) @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    ahb_wait_extra = 48;
+    ahb_transfer(1'b0, ADDR_QUANTUM + 12'(4 * 7), 3'd2, '0, data, error, 1'b1);
+    ahb_wait_extra = 0;
+    if (error || data !== 32'h1234)
+      fail($sformatf("first read after the fabric reset: %0s %08h, expected OKAY 00001234",
+                     error ? "ERROR" : "OKAY", data));
+
+    // fabric reset with a read in flight, then a write in the first cycle after it
+    wait_cycles(200);
+    fork
+      ahb_transfer(1'b0, ADDR_ENQ_COUNT, 3'd2, '0, data, error, 1'b0);
+      begin
+        repeat (3) @(negedge hclk);
+        ahb_hresetn = 1'b0;
+      end
+    join
+    ahb_drive_idle();
+    repeat (5) @(negedge hclk);
+    ahb_hresetn = 1'b1;
+    ahb_wait_extra = 48;
+    ahb_transfer(1'b1, ADDR_LIMIT + 12'(4 * 9), 3'd2, 301, data, error, 1'b1);
+    ahb_wait_extra = 0;
+    if (error)
+      fail("first write after the fabric reset got ERROR");
+    ahb_check(ADDR_LIMIT + 12'(4 * 9), 301, "LIMIT[9] written in the first cycle after the fabric reset");
+    limit_mirror[9] = 301;
+    ahb_check(ADDR_QUANTUM + 12'(4 * 7), 32'h1234, "QUANTUM[7] kept through the fabric reset");
+    wait_cycles(500);
+
+    // core reset in mid-traffic: a read in flight, a read while held, and the
+    // enqueue source offering from the first cycle after release
+    fork
+      begin
+        logic [31:0] value;
+        bit          failed;
+        bit          abandoned;
+        ahb_access(1'b0, ADDR_DEQ_COUNT, 3'd2, '0, value, failed, abandoned);
+      end
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (80) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        logic [31:0] value;
+        bit          failed;
+        bit          abandoned;
+        repeat (30) @(negedge clk);
+        ahb_access(1'b0, ADDR_QUANTUM + 12'(4 * 7), 3'd2, '0, value, failed, abandoned);
+        if (!failed)
+          fail("AHB read while the core is held in reset got OKAY, expected ERROR");
+        if (rst_n !== 1'b0)
+          fail("bench: the read meant for the core reset ended after the reset");
+      end
+    join
+    if (enq_valid !== 1'b1)
+      fail("bench: no enqueue offered at the end of the core reset");
+    // served again from the eighth hclk cycle after rst_n rose
+    repeat (8) @(posedge hclk);
+    ahb_read(ADDR_STATUS, data);
+    shakes = handshakes_total;
+    wait_core_ready();
+    wait_cycles(4);
+    if (handshakes_total == shakes)
+      fail("enqueue offered from the end of the core reset was not taken once enq_ready rose");
+    ahb_check(ADDR_QUANTUM + 12'(4 * 7), 27648, "QUANTUM[7] after the core reset");
+    ahb_check(ADDR_LIMIT   + 12'(4 * 9), 512,   "LIMIT[9] after the core reset");
+    wait_cycles(1500);
+
+    // TAP reset in mid-traffic, IDCODE read in the first scan after it
+    tap_reset_by_tms();
+    tap_load_ir(IR_BYPASS);
+    pulse_tap_reset();
+    tap_idle(1);
+    tap_check_idcode("in the first scan after trst_n");
+    tap_check_bypass(4'b0101);
+    wait_cycles(500);
+
+    enq_mode = ENQ_OFF;
+    drain(8000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // bist: March C- through the TAP, results kept over a core reset
+  // ==========================================================================
+
+  task automatic run_bist();
+    logic [24:0] status;
+    logic [24:0] result;
+    longint      start;
+    logic [31:0] value;
+
+    watchdog_cycles = 120000;
+    start_run();
+
+    // the TAP works from the first edges after trst_n
+    pulse_tap_reset();
+    tap_idle(1);
+    tap_check_idcode("right after trst_n");
+    tap_load_ir(IR_IDCODE);
+    tap_check_idcode("after loading IDCODE");
+    tap_check_bypass(IR_BYPASS);
+    tap_reset_by_tms();
+
+    // the queue memories hold data before BIST
+    tx_latency_low  = 3;
+    tx_latency_high = 10;
+    enq_rate = 3000;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(1000);
+    enq_mode = ENQ_OFF;
+    drain(3000, 1'b1);
+
+    tap_read_status(status);
+    if (status !== 25'd0)
+      fail($sformatf("MBIST_STATUS %07h before any BIST run, expected zero", status));
+
+    start = cycle;
+    tap_start_bist();
+    ahb_read(ADDR_STATUS, value);
+    if (value[3] !== 1'b1)
+      fail($sformatf("STATUS %08h without BIST mode during BIST", value));
+    script_enqueue(3, 64);
+
+    do begin
+      wait_cycles(2000);
+      tap_read_status(status);
+    end while (status[11:0] !== 12'hFFF && cycle - start < 50000);
+    note($sformatf("BIST done and read in %0d core cycles", cycle - start));
+    if (status[11:0] !== 12'hFFF)
+      fail($sformatf("BIST not done on every macro within 50,000 cycles: status %07h", status));
+    if (status[23:12] !== 12'h000)
+      fail($sformatf("BIST failed on macros %03h", status[23:12]));
+    if (status[24] !== 1'b1)
+      fail("MBIST_STATUS without BIST mode active");
+    result = status;
+
+    // only a core reset leaves BIST, and the results stay
+    pulse_core_reset(10);
+    wait_core_ready();
+    tap_read_status(status);
+    if (status[23:0] !== result[23:0] || status[24] !== 1'b0)
+      fail($sformatf("MBIST_STATUS after the core reset %07h, expected %07h", status,
+                     {1'b0, result[23:0]}));
+    check_status(1'b1, "after BIST and a core reset");
+
+    // and a TAP reset keeps them as well
+    pulse_tap_reset();
+    tap_idle(1);
+    tap_read_status(status);
+    if (status[23:0] !== result[23:0])
+      fail($sformatf("MBIST_STATUS after a TAP reset %07h, expected %07h", status, result));
+
+    // a core reset with trst_n low, as at power-on, clears them
+    @(negedge tck);
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    pulse_core_reset(10);
+    @(negedge tck);
+    trst_n = 1'b1;
+    repeat (2) @(posedge tck);
+    wait_core_ready();
+    tap_idle(1);
+    tap_read_status(status);
+    if (status !== 25'd0)
+      fail($sformatf("MBIST_STATUS after a core reset with trst_n low %07h, expected zero", status));
+
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(2000);
+    enq_mode = ENQ_OFF;
+    drain(3000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // dr: single-packet queues at full rate, refill with large packets, shares
+  // ==========================================================================
+
+  task automatic run_design_review();
+    watchdog_cycles = 80000;
+    start_run();
+    tx_latency_low  = 2;
+    tx_latency_high = 5;
+
+    // every enqueue to a queue that holds nothing
+    enq_mode = ENQ_SINGLE;
+    wait_cycles(3000);
+    enq_mode = ENQ_OFF;
+    drain(2000, 1'b1);
+
+    // one queue, one packet at a time, at every spacing
+    for (int gap = 0; gap < 16; gap++)
+      for (int i = 0; i < 12; i++) begin
+        int shakes = handshakes_total;
+        script_enqueue(45, 64);
+        while (handshakes_total == shakes)
+          @(posedge clk);
+        wait_cycles(gap);
+      end
+    drain(2000, 1'b1);
+
+    // deficits start from zero again, so that every quantum below counts
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_refill(17, 100, 1500, 40);
+    run_refill(18, 1000, 16383, 8);
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_deficit_shares();
+    run_class_weights();
+
+    drain(4000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // One backlogged queue whose packets exceed its quantum, all else idle.
+  task automatic run_refill(int q, int quantum, int length, int packets);
+    longint start;
+    int     refills = (length + quantum - 1) / quantum;
+    int     bound   = packets * (2 * refills + 16) + 400;
+    ahb_write(ADDR_QUANTUM + 12'(4 * q), quantum);
+    start = cycle;
+    for (int i = 0; i < packets; i++)
+      script_enqueue(q, length);
+    drain(bound, 1'b1);
+    note($sformatf("%0d packets of %0d bytes with quantum %0d on %0s in %0d cycles",
+                   packets, length, quantum, queue_name(q), cycle - start));
+    ahb_write(ADDR_QUANTUM + 12'(4 * q), 27648);
+  endtask
+
+  // Bytes served within a class follow the quanta within one round and the
+  // packets in flight, and no slot is lost while quanta exceed three packets.
+  task automatic run_deficit_shares();
+    localparam int Q_A = 0 * 8 + 0;
+    localparam int Q_B = 1 * 8 + 0;
+    longint bytes_a;
+    longint bytes_b;
+    int     outputs_before;
+    longint first;
+    real    rounds_a;
+    real    rounds_b;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    ahb_write(ADDR_QUANTUM + 12'(4 * Q_A), 640);
+    ahb_write(ADDR_QUANTUM + 12'(4 * Q_B), 1280);
+    send_backpressure(0, 8'h01, 8'h01);
+    send_backpressure(1, 8'h01, 8'h01);
+    for (int i = 0; i < 300; i++) begin
+      script_enqueue(Q_A, 64);
+      script_enqueue(Q_B, 64);
+    end
+    wait_script_taken(2000);
+
+    bytes_a = bytes_queue[Q_A];
+    bytes_b = bytes_queue[Q_B];
+    outputs_before = outputs_total;
+    send_backpressure(0, 8'h01, 8'h00);
+    send_backpressure(1, 8'h01, 8'h00);
+    while (outputs_total == outputs_before)
+      @(posedge clk);
+    first = cycle;
+    while (queue_model[Q_A].size() > 20 && queue_model[Q_B].size() > 20)
+      @(posedge clk);
+    rounds_a = real'(bytes_queue[Q_A] - bytes_a) / 640.0;
+    rounds_b = real'(bytes_queue[Q_B] - bytes_b) / 1280.0;
+    note($sformatf("quanta 640 and 1280: %0.2f and %0.2f rounds, %0d dequeues in %0d cycles",
+                   rounds_a, rounds_b, outputs_total - outputs_before, cycle - first));
+    if (rounds_a - rounds_b > 2.0 || rounds_b - rounds_a > 2.0)
+      fail($sformatf("deficit round robin shares %0.2f and %0.2f rounds differ by more than two",
+                     rounds_a, rounds_b));
+    if (cycle - first > 2 * (outputs_total - outputs_before) + 6)
+      fail($sformatf("%0d dequeues in %0d cycles with quanta above three packets: slots lost",
+                     outputs_total - outputs_before, cycle - first));
+    drain(2000, 1'b1);
+    ahb_write(ADDR_QUANTUM + 12'(4 * Q_A), 27648);
+    ahb_write(ADDR_QUANTUM + 12'(4 * Q_B), 27648);
+  endtask
+
+  // Classes share grants by CLASS_WEIGHT, counted in packets.
+  task automatic run_class_weights();
+    localparam int MEMBER = 5;
+    int counts [8];
+    int outputs_before;
+    int total;
+
+    for (int c = 0; c < 8; c++)
+      ahb_write(ADDR_CLASS_WEIGHT + 12'(4 * c), c + 1);
+    send_backpressure(MEMBER, 8'hFF, 8'hFF);
+    for (int i = 0; i < 20; i++)
+      for (int c = 0; c < 8; c++)
+        for (int k = 0; k <= c; k++)
+          script_enqueue(MEMBER * 8 + c, 64);
+    wait_script_taken(4000);
+
+    for (int c = 0; c < 8; c++)
+      counts[c] = outputs_queue[MEMBER * 8 + c];
+    outputs_before = outputs_total;
+    send_backpressure(MEMBER, 8'hFF, 8'h00);
+    while (outputs_total - outputs_before < 360)
+      @(posedge clk);
+    total = outputs_total - outputs_before;
+    for (int c = 0; c < 8; c++) begin
+      int served   = outputs_queue[MEMBER * 8 + c] - counts[c];
+      int expected = total * (c + 1) / 36;
+      if (served > expected + c + 2 || served < expected - c - 2)
+        fail($sformatf("class %0d with weight %0d got %0d of %0d grants, expected about %0d",
+                       c, c + 1, served, total, expected));
+    end
+    drain(2000, 1'b1);
+    for (int c = 0; c < 8; c++)
+      ahb_write(ADDR_CLASS_WEIGHT + 12'(4 * c), 1);
+  endtask
