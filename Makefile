@@ -141,3 +141,18 @@ equivalence:
 
 clean:
 	rm -rf $(BUILD)
+
+# ==================================================================
+# Placement pictures and hold at the fast corner
+# ==================================================================
+
+.PHONY: place-pictures place-hold
+
+place-pictures: place
+	env PICTURE_WIDTH=300 PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_PNG=doc/images/placement.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/placement_picture.tcl
+	python3 scripts/congestion_map.py --map $(PLACE_DIR)/congestion_map.txt --regions $(FLOORPLAN_DIR)/regions.txt \
+	  --png doc/images/congestion.png > $(PLACE_DIR)/congestion_map.rpt
+
+place-hold: place
+	$(run_layout) scripts/placed_hold.tcl

@@ -247,6 +247,37 @@ place_pins -hor_layers $pin_horizontal -ver_layers $pin_vertical
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ==================================================================
+# Placement blockages
+# ==================================================================
+
+# Partial blockages over the loop and escape channels, between the halos.
+# The channels lie at the die's centre of gravity, so global placement
+# would fill them to its target density with scheduler and register
+# logic, and leave no room for the loop's hold buffers and the tree.
+set channels [list \
+    loop   [expr {$link_west_x + $rf_width + $macro_halo}] [expr {$link_east_x - $macro_halo}] \
+    escape [expr {$link_east_x + $rf_width + $macro_halo}] [expr {$ram_west_x - $macro_halo}]]
+foreach {name x0 x1} $channels {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($column_base * $dbu)}] \
+                      [expr {round($x1 * $dbu)}] [expr {round($column_top * $dbu)}]]
+    $blockage setMaxDensity $channel_density
+    puts [format "Blockage over the %s channel: %.3f to %.3f um, %d%% of the placement density" \
+        $name $x0 $x1 $channel_density]
+}
+
+# The routes between the west band and the loop channel turn round the
+# top of the west link column, where the scheduler's deficit counters also
+# gather, so that corner gets a partial blockage as well
+set corner_x1 [expr {$link_west_x + $rf_width + $loop_channel / 2}]
+set corner_y0 [expr {$column_top - $corner_below}]
+set corner_y1 [expr {min($column_top + $corner_above, $core_y1)}]
+set blockage [odb::dbBlockage_create $block [expr {round($core_x0 * $dbu)}] [expr {round($corner_y0 * $dbu)}] \
+                  [expr {round($corner_x1 * $dbu)}] [expr {round($corner_y1 * $dbu)}]]
+$blockage setMaxDensity $corner_density
+puts [format "Blockage over the north-west corner: %.3f %.3f to %.3f %.3f um, %d%% of the placement density" \
+    $core_x0 $corner_y0 $corner_x1 $corner_y1 $corner_density]
+
 report_design_area
 write_db  $out/floorplan.odb
 write_def $out/floorplan.def

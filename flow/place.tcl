@@ -36,6 +36,12 @@ close $file
 buffer_ports
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The detailed placer takes a partial blockage for a full one and would
+# empty the channels, so the blockages end with global placement
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
+
 # ==================================================================
 # Scan chains
 # ==================================================================
@@ -205,34 +211,109 @@ foreach name $link_macros {
 report_checks -from $link_from -path_delay max -fields {fanout capacitance} -digits 1 > $out/link_loop.rpt
 report_checks -to $link_to -path_delay max -fields {fanout capacitance} -digits 1 >> $out/link_loop.rpt
 
-# Density by region: cell area over the free area, macros and halos taken out
+# Density by region: cell area over the free area. Halos of abutted
+# macros overlap, so the keep-out is the union of the boxes, not their sum.
+proc union_area {boxes} {
+    set edges {}
+    foreach box $boxes { lappend edges [lindex $box 0] [lindex $box 2] }
+    set edges [lsort -real -unique $edges]
+    set area 0.0
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x0 <= $left && $x1 >= $right} { lappend spans [list $y0 $y1] }
+        }
+        set covered 0.0
+        set reach   ""
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span low high
+            if {$reach eq "" || $low > $reach} {
+                set covered [expr {$covered + $high - $low}]
+                set reach $high
+            } elseif {$high > $reach} {
+                set covered [expr {$covered + $high - $reach}]
+                set reach $high
+            }
+        }
+        set area [expr {$area + $covered * ($right - $left)}]
+    }
+    return $area
+}
+
+set keepouts {}
+set cells    {}
+foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    lassign [list [um [$ibox xMin]] [um [$ibox yMin]] [um [$ibox xMax]] [um [$ibox yMax]]] llx lly urx ury
+    if {[[$inst getMaster] isBlock]} {
+        lappend keepouts [list [expr {$llx - $macro_halo}] [expr {$lly - $macro_halo}] \
+                               [expr {$urx + $macro_halo}] [expr {$ury + $macro_halo}]]
+    } else {
+        lappend cells [list [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}] [expr {($urx - $llx) * ($ury - $lly)}]]
+    }
+}
+
 set file [open $out/density.rpt w]
 puts $file [format "%-8s %10s %10s %8s" region free_um2 cells_um2 density]
 dict for {name box} $regions {
     lassign $box x0 y0 x1 y1
-    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set clipped {}
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        set kx0 [expr {max($x0, $kx0)}]
+        set ky0 [expr {max($y0, $ky0)}]
+        set kx1 [expr {min($x1, $kx1)}]
+        set ky1 [expr {min($y1, $ky1)}]
+        if {$kx0 < $kx1 && $ky0 < $ky1} { lappend clipped [list $kx0 $ky0 $kx1 $ky1] }
+    }
+    set free [expr {($x1 - $x0) * ($y1 - $y0) - [union_area $clipped]}]
     set used 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set ibox [$inst getBBox]
-        if {[$master isBlock]} {
-            set ox [expr {min($x1, [um [$ibox xMax]] + $macro_halo) - max($x0, [um [$ibox xMin]] - $macro_halo)}]
-            set oy [expr {min($y1, [um [$ibox yMax]] + $macro_halo) - max($y0, [um [$ibox yMin]] - $macro_halo)}]
-            if {$ox > 0 && $oy > 0} { set free [expr {$free - $ox * $oy}] }
-            continue
-        }
-        set cx [um [expr {([$ibox xMin] + [$ibox xMax]) / 2}]]
-        set cy [um [expr {([$ibox yMin] + [$ibox yMax]) / 2}]]
-        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
-            set used [expr {$used + [um [$ibox dx]] * [um [$ibox dy]]}]
-        }
+    foreach cell $cells {
+        lassign $cell cx cy area
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + $area}] }
     }
     puts $file [format "%-8s %10.1f %10.1f %7.1f%%" $name $free $used [expr {100 * $used / $free}]]
 }
 close $file
 
-# Congestion at global route, as a map of the worst layer usage
+# Congestion at global route
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# Usage and capacity of every gcell on each signal layer, for the map
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] low_layer high_layer
+set low_level  [[$tech findLayer $low_layer] getRoutingLevel]
+set high_level [[$tech findLayer $high_layer] getRoutingLevel]
+set map_layers {}
+foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {[$layer getType] eq "ROUTING" && $level >= $low_level && $level <= $high_level} { lappend map_layers $layer }
+}
+set grid   [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set file [open $out/congestion_map.txt w]
+puts $file "# gcell usage and capacity by layer after global routing, written by flow/place.tcl"
+puts $file "x [lmap value $grid_x { um $value }]"
+puts $file "y [lmap value $grid_y { um $value }]"
+puts $file "layers [lmap layer $map_layers { $layer getName }]"
+puts $file "directions [lmap layer $map_layers { $layer getDirection }]"
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set ibox [$inst getBBox]
+    puts $file "macro [um [$ibox xMin]] [um [$ibox yMin]] [um [$ibox xMax]] [um [$ibox yMax]]"
+}
+for {set column 0} {$column < [llength $grid_x]} {incr column} {
+    for {set row 0} {$row < [llength $grid_y]} {incr row} {
+        set line "$column $row"
+        foreach layer $map_layers {
+            append line " [$grid getUsage $layer $column $row] [$grid getCapacity $layer $column $row]"
+        }
+        puts $file $line
+    }
+}
+close $file
 
 set placed 0
 set taps   0

@@ -41,6 +41,16 @@ set escape_channel   8.64
 set east_band       16.20
 set min_west_band   10.80
 
+# Partial blockages over the loop and escape channels, in percent: global
+# placement fills them to about this share of its target density
+set channel_density  75
+
+# The same over the north-west corner, from the west edge to the middle of
+# the loop channel, this far below and above the top of the link columns
+set corner_density   70
+set corner_below     50.0
+set corner_above     35.0
+
 # Pin sides by port name; the middle groups take a third of the edge
 set pins_west          {enq_*}
 set pins_west_middle   {clk rst_n}
@@ -89,8 +99,9 @@ set top_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 # Placement
 # ==================================================================
 
-# At most about 60% of each region's free area; the scheduler region
-# (north band) gets padding from its congestion at global route
+# Target density of global placement, which the partial blockages scale
+# down. Cells that land in the north band (the scheduler region) keep a
+# free site on each side in detailed placement.
 set place_density      0.60
 set scheduler_padding  1
 set place_seed         1

@@ -7,12 +7,18 @@ runs too. The table lists them with the stage reached and the figures
 of that stage. Timing is at the slow corner, with ideal clocks before
 the clock tree; DRC is counted only once routed.
 
-====  ==========================  ===========  =========  ========  ==========  ===========  =====  ==========
-Run   Record                      Stage        WNS (ps)   TNS (ps)  Hold (ps)   Overflow     DRC    Area (um2)
-====  ==========================  ===========  =========  ========  ==========  ===========  =====  ==========
-001   ``001-first-placement``     placement    -49.2      -55.8     +11.2       none         --     19,702
-002   ``002-members-sizing``      placement    +4.3       0.0       --          --           --     --
-====  ==========================  ===========  =========  ========  ==========  ===========  =====  ==========
+====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
+Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps)   Overflow     DRC    Area (um2)
+====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
+001   ``001-first-placement``         placement    -49.2      -55.8     +11.2       none         --     19,702
+002   ``002-members-sizing``          placement    +4.3       0.0       --          --           --     --
+003   ``003-members-sizing``          placement    +82.6      0.0       +7.8        none         --     17,345
+004   ``004-link-channel-density``    placement    +84.2      0.0       +12.7       none         --     17,306
+005   ``005-scheduler-congestion``    placement    +84.2      0.0       +9.5        none         --     17,336
+====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
-Area is that of all cells, taps and macros. Run 002 lists its run at
-11 members; the record gives the others.
+Area is that of all cells, taps and macros. Runs 002 and 003 list their
+run at the chosen number of members (11, then 13), and their records
+give the others. Run 003 supersedes run 002. Overflow is over the full
+capacity of a gcell edge at global route; edges over the adjusted
+capacity are counted in the records.

@@ -23,6 +23,9 @@ UTILIZATION_ABOVE = 0.06
 POSITION_TOLERANCE = 0.5
 CHAIN_BALANCE = 0.02
 
+# Cells of each region over its area less the macros and their halos
+REGION_DENSITY_MAX = 0.60
+
 
 # ==================================================================
 # Readers
@@ -252,6 +255,72 @@ def check_macros(report, design, settings, masters):
                 f"loop channel {loop:.2f} um, pin escape channel {escape:.2f} um")
 
 
+def union_area(boxes):
+    """Area of the union of boxes, swept strip by strip in x."""
+    edges = sorted({value for box in boxes for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, reach = 0.0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                covered += high - low
+                reach = high
+            elif high > reach:
+                covered += high - reach
+                reach = high
+        area += covered * (right - left)
+    return area
+
+
+def floorplan_regions(design, settings, masters):
+    """The five regions, cut at the macro columns as the floorplan script cuts them."""
+    components = design["components"]
+    rams, links, head, tail = macros_by_class(design, settings, masters)
+    regfiles = links + head + tail
+    if not rams or not regfiles:
+        return {}
+    x0, y0, x1, y1 = core_box(design, settings)
+    boxes = [box_of(components[name], masters) for name in regfiles]
+    base = min(box[1] for box in boxes)
+    top = max(box[3] for box in boxes)
+    link_west = min(box[0] for box in boxes)
+    ram_west = min(box_of(components[name], masters)[0] for name in rams)
+    return {"south": (x0, y0, x1, base), "west": (x0, base, link_west, top),
+            "link": (link_west, base, ram_west, top), "east": (ram_west, base, x1, top),
+            "north": (x0, top, x1, y1)}
+
+
+def check_region_density(report, design, settings, masters):
+    regions = floorplan_regions(design, settings, masters)
+    if not regions:
+        report.rule("region density", False, "no macro columns to cut the regions at")
+        return
+    halo = float(settings["macro_halo"])
+    keepouts, cells = [], []
+    for component in design["components"].values():
+        if component["x"] is None:
+            continue
+        master = masters[component["master"]]
+        box = box_of(component, masters)
+        if master["class"].startswith("BLOCK"):
+            keepouts.append((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo))
+        elif not master["class"].startswith("CORE SPACER"):
+            width, height = master["size"]
+            cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, width * height))
+    densities = {}
+    for name, (x0, y0, x1, y1) in regions.items():
+        clipped = [(max(x0, box[0]), max(y0, box[1]), min(x1, box[2]), min(y1, box[3])) for box in keepouts]
+        clipped = [box for box in clipped if box[0] < box[2] and box[1] < box[3]]
+        free = (x1 - x0) * (y1 - y0) - union_area(clipped)
+        used = sum(area for x, y, area in cells if x0 <= x < x1 and y0 <= y < y1)
+        densities[name] = used / free if free > 0 else float("inf")
+    over = [name for name, density in densities.items() if density > REGION_DENSITY_MAX]
+    report.rule("region density", not over,
+                ", ".join(f"{name} {100 * density:.1f}%" for name, density in densities.items())
+                + f" (limit {100 * REGION_DENSITY_MAX:.0f}%)")
+
+
 def check_halos(report, design, settings, masters):
     halo = float(settings["macro_halo"])
     keepouts = []
@@ -427,6 +496,7 @@ def check(def_path, settings_path, lef_paths):
     check_utilization(report, design, settings, masters)
     check_macros(report, design, settings, masters)
     check_halos(report, design, settings, masters)
+    check_region_density(report, design, settings, masters)
     check_pins(report, design, settings)
     check_layers(report, design, settings)
     check_scan(report, design, settings, masters)

@@ -142,6 +142,14 @@ class CheckFloorplanTest(unittest.TestCase):
         count, failed, text = self.failures(self.design)
         self.assertIn("descriptor", failed, text)
 
+    def test_crowded_loop_channel_fails(self):
+        name, master, x, y, orient = self.design["macros"][0]
+        middle = x + REGFILE[0] + float(self.base["loop_channel"]) / 2
+        for index in range(2500):
+            self.design["cells"].append((f"crowd_{index}", "ICGx4DC_ASAP7_75t_L", middle, y + 1.0 + index % 160))
+        count, failed, text = self.failures(self.design)
+        self.assertIn("region", failed, text)
+
     def test_cell_in_halo_fails(self):
         name, master, x, y, orient = self.design["macros"][0]
         self.design["cells"].append(("intruder", "BUFx2_ASAP7_75t_L", x - 1.0, y + 5.0))
