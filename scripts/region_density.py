@@ -46,10 +46,29 @@ def read_regions(path):
     return regions
 
 
-def overlap(a, b):
-    width = min(a[2], b[2]) - max(a[0], b[0])
-    height = min(a[3], b[3]) - max(a[1], b[1])
-    return width * height if width > 0 and height > 0 else 0.0
+def covered(box, rectangles):
+    """Area of box covered by the union of rectangles; abutted macros'
+    halos overlap, so a plain sum would count the overlaps twice."""
+    clipped = []
+    for rectangle in rectangles:
+        x0, y0 = max(box[0], rectangle[0]), max(box[1], rectangle[1])
+        x1, y1 = min(box[2], rectangle[2]), min(box[3], rectangle[3])
+        if x1 > x0 and y1 > y0:
+            clipped.append((x0, y0, x1, y1))
+    xs = sorted({x for r in clipped for x in (r[0], r[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((r[1], r[3]) for r in clipped if r[0] <= left and r[2] >= right)
+        height, top = 0.0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                height += upper - bottom
+                top = upper
+            elif upper > top:
+                height += upper - top
+                top = upper
+        area += (right - left) * height
+    return area
 
 
 def footprint(component, master):
@@ -102,7 +121,7 @@ def main():
     failures = []
     counted = 0
     for name, box in regions.items():
-        free = (box[2] - box[0]) * (box[3] - box[1]) - sum(overlap(box, keepout) for keepout in keepouts)
+        free = (box[2] - box[0]) * (box[3] - box[1]) - covered(box, keepouts)
         used = 0.0
         for x, y, area in cells:
             if box[0] <= x < box[2] and box[1] <= y < box[3]:
