@@ -140,3 +140,26 @@ DR-15   Scan capture between clk and hclk had   Serious   Only one of the two cl
         ports that are not balanced at chip               integration notes and the scan hand-off.  timing at sign-off covers each
         level.                                            Lockup latches stay for shift.            domain
 ======  ======================================  ========  ========================================  ==============================
+
+4 Changes during implementation
+===============================
+
+The change of the architecture below was made during implementation. It
+was worked through in the same way as the plan, with its failing case, and
+the specification states the result.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+DR-16   The plan's one-cycle link-follow loop   Serious   The link read data is registered before   The pipeline model (head
+        with no register inside can't work in             it becomes the next head, so the loop is  bypass from D3 to D1), dr
+        the plan's own frame. Follow reads                two single-cycle paths across one frame,  (unequal quanta in one class,
+        fall in even cycles and allocation                the read path to the next-head register   which grant one queue in
+        reads in odd cycles. For grants of one            and the address path from it to the link  consecutive frames),
+        queue at g and g+2, the follow read of            read address.                             saturation (a grant in every
+        g+1 returns its data in g+2, and the                                                        slot)
+        allocation read of g+2 replaces it in
+        g+3, where the next follow read needs
+        it. The second dequeue would follow
+        the allocation's link.
+======  ======================================  ========  ========================================  ==============================

@@ -43,7 +43,11 @@ block's registers. In the scan modes ``clk`` and ``hclk`` are driven at
 ``clk`` must run at least as fast as ``hclk`` whenever register transfers
 are made. After an abandoned transfer the slave waits a fixed number of
 ``hclk`` cycles before its next request, and that wait covers a late
-acknowledge from the core only at that ratio.
+acknowledge from the core only at that ratio. The bound after which
+transfers are served again following a core reset (*Boarfish-VOQ
+Interface*, section 8.1) is counted at the nominal 800 MHz and 400 MHz. It
+rests on a fixed number of ``clk`` cycles, so it grows in ``hclk`` cycles
+when ``clk`` runs slower.
 
 3 Resets
 ========
@@ -83,12 +87,15 @@ rate.
 
 After a core reset the block has no record of the packets that transmit
 still holds, so it makes no grant and ignores credits until
-``deq_tx_empty`` is seen high. Transmit must raise ``deq_tx_empty`` only
-when its buffer holds no packet of this port and every credit for the
-packets sent before the reset has already been pulsed, at the latest in the
-same cycle. Credits pulsed before or with that first high are ignored. Once
-the credits are enabled ``deq_tx_empty`` is no longer read, until the next
-core reset.
+``deq_tx_empty`` is seen high. Credits pulsed before or with that first
+high are ignored and not counted as errors. Once the credits are enabled
+``deq_tx_empty`` is no longer read, until the next core reset.
+
+Transmit must raise ``deq_tx_empty`` only when it holds no packet of this
+port and owes no credit pulse, with its last pulse at the latest in the
+cycle in which ``deq_tx_empty`` rises. Otherwise a late pulse is counted
+against a packet granted after the reset, and the packets that transmit
+holds can exceed the credit limit.
 
 5 Enqueue, refusals and backpressure
 ====================================
@@ -149,6 +156,10 @@ Mode           ``scan_mode``  ``scan_en``  Clocks and other inputs
                                            cycle
 Functional     0              0            Scan outputs held at 0
 =============  =============  ===========  ======================================================
+
+Outside the scan modes, in functional use and in BIST, ``scan_in``,
+``scan_en`` and ``scan_mode`` must be held low, because the constraints of
+the ``func`` and ``mbist`` modes assume it.
 
 In both scan modes ``trst_n`` is held low, so that the TAP, which is not
 scanned, can't start BIST or change the status that the core synchronizes.

@@ -60,8 +60,8 @@ Port                Dir   Width  Function
 ``deq_data``        out   48     [31:0] descriptor after correction, [38:32] queue, [39] single
                                  error corrected, [40] uncorrectable error, [47:41] zero
 ``deq_credit``      in    1      Each cycle high returns one packet credit
-``deq_tx_empty``    in    1      Level from transmit, high when its buffer holds no packet of
-                                 this port
+``deq_tx_empty``    in    1      Level from transmit, high only when it holds no packet of
+                                 this port and owes no credit pulse (section 4.3)
 ``bp_valid``        in    1      Backpressure message, one cycle a message
 ``bp_data``         in    32     [3:0] member, [11:4] class select mask, [19:12] state of the
                                  selected classes (1 XOFF, 0 XON), [31:20] ignored
@@ -84,6 +84,10 @@ Port                  Dir   Width  Function
 ``ahb_hrdata``        out   32     Read data
 ====================  ====  =====  ===============================================
 
+The slave does not use ``ahb_htrans[0]``, so NONSEQ and SEQ transfers are
+alike, nor the bits of ``ahb_hwdata`` that no register holds ([31:25] and
+[23:18]).
+
 The test ports are on the south edge.
 
 =================  ====  =====  ===================================================================
@@ -92,9 +96,10 @@ Port               Dir   Width  Function
 ``tms``            in    1      TAP mode select, sampled on the rising edge of ``tck``
 ``tdi``            in    1      TAP data in, sampled on the rising edge of ``tck``
 ``tdo``            out   1      TAP data out, changes on the falling edge of ``tck``
-``scan_mode``      in    1      Scan mode, 0 in functional use
-``scan_en``        in    1      Scan shift enable and clock-gate test enable, 0 in functional use
-``scan_in``        in    16     Chain inputs
+``scan_mode``      in    1      Scan mode, held low outside the scan modes
+``scan_en``        in    1      Scan shift enable and clock-gate test enable, held low outside
+                                the scan modes
+``scan_in``        in    16     Chain inputs, held low outside the scan modes
 ``scan_out``       out   16     Chain outputs, held at 0 while ``scan_mode`` is 0
 =================  ====  =====  ===================================================================
 
@@ -192,10 +197,16 @@ When a class has queues with a non-zero pending count that are not in XOFF,
 and none of them has a positive deficit, every such queue receives
 ``QUANTUM[q]`` at the next scheduling decision, and the refilled queues
 compete in that same decision. A queue that is in XOFF or has
-nothing pending receives nothing. The deficit never wraps.
+nothing pending receives nothing. The deficit saturates and never wraps.
+
+A queue keeps its deficit when it empties and starts from that value when
+it is next admitted. A ``QUANTUM`` of 0 is not special. Refills then add
+nothing, so the queue is granted until its deficit is spent and then waits
+until its quantum is raised.
 
 No grant slot is lost to a refill when ``QUANTUM[q]`` is at least three
-times the largest packet of queue ``q``. The excess of a queue over its
+times the largest packet of queue ``q``, because three grants of one queue
+can be decided before the first is charged. The excess of a queue over its
 quantum in one round is at most three packets, and it is taken off the next
 round. The order of grants across queues depends on the internal cycle at
 which lengths are charged, so a reference model checks order within each
@@ -209,8 +220,9 @@ Credits are counted in packets. ``OUTSTANDING`` rises by one at each grant
 and falls by one for each cycle in which ``deq_credit`` is high. No grant is
 made while ``OUTSTANDING`` is at or above ``CREDIT_LIMIT``. While
 ``CREDIT_LIMIT`` is not lowered, the packets output since credits were
-enabled minus the credits returned never exceed it. A credit that arrives while ``OUTSTANDING`` is 0 is ignored
-and counted in ``CREDIT_ERROR_COUNT``.
+enabled minus the credits returned never exceed it. A credit that arrives
+while ``OUTSTANDING`` is 0 is ignored and counted in
+``CREDIT_ERROR_COUNT``.
 
 After a core reset ``OUTSTANDING`` is 0 and credits are disabled
 (``STATUS[2]`` is 0). While they are disabled no grant is made, and credit
@@ -219,6 +231,12 @@ sent before the reset. Credits are enabled in the cycle after
 ``deq_tx_empty`` is first sampled high once the core reset has ended. A
 credit pulse sampled in the same cycle as that first high is ignored too.
 After that ``deq_tx_empty`` is not used until the next core reset.
+
+Transmit must raise ``deq_tx_empty`` only when it holds no packet of this
+port and owes no credit pulse, so its last pulse comes no later than the
+cycle in which ``deq_tx_empty`` rises. A pulse owed after that would be
+counted against a packet granted after the reset, and the packets at
+transmit could then exceed ``CREDIT_LIMIT``.
 
 5 Backpressure
 ==============
@@ -286,6 +304,7 @@ Address          Name                         Bits     Access        Reset
 0x62C            ``FREE_COUNT``               [12:0]   RO            4,096 once built
 0x630            ``OUTSTANDING``              [8:0]    RO            0
 0x634            ``INJECT``                   [24:0]   RW            0
+0x638            ``MEMBERS``                  [4:0]    RO            13
 0x640            ``ENQ_COUNT``                [31:0]   RO            0
 0x644            ``DEQ_COUNT``                [31:0]   RO            0
 0x648            ``REFUSE_LIMIT_COUNT``       [31:0]   RO            0
@@ -297,10 +316,11 @@ Address          Name                         Bits     Access        Reset
 0x680 + 4m       ``XOFF[m]``                  [7:0]    RO            0
 ===============  ===========================  =======  ============  ====================
 
-``FREE_COUNT`` reads 4,096 once ``STATUS[0]`` is 1, and its value during
-the build has no meaning. ``XOFF[m]`` bit ``c`` is the XOFF flag of class
-``c`` of member ``m``. The counters are 32 bits, wrap, and count the events
-below.
+``FREE_COUNT`` reads 4,096 once ``STATUS[0]`` is 1, and its value during the
+build has no meaning. ``MEMBERS`` is a constant, the member count that the
+block was built for, from which software finds the queue range. ``XOFF[m]``
+bit ``c`` is the XOFF flag of class ``c`` of member ``m``. The counters are
+32 bits, wrap, and count the events below.
 
 ===========================  ============================================================
 Counter                      Event
@@ -358,7 +378,9 @@ transfer, either the old or the new value may be used.
 ====================  ========================================================================
 Register              Used
 ====================  ========================================================================
-``QUANTUM[q]``        By refills after the transfer completes
+``QUANTUM[q]``        By refills after the transfer completes. A refill in the cycle after
+                      the write can decide on the old value while the deficit receives
+                      the new one
 ``LIMIT[q]``          By admission decisions after the transfer completes
 ``CLASS_WEIGHT[c]``   At budget reloads after the transfer completes
 ``CREDIT_LIMIT``      By grants from the cycle after the write, at the latest once the
@@ -433,11 +455,12 @@ Port or function       During and after a core reset alone
 ``bp_valid``           Ignored during the reset. Messages from the fifth edge are applied
 Queues                 Every queue empty, every descriptor free, deficits 0, XOFF cleared
 Registers              Reset values. ``STATUS`` 0 until the free list is built
-AHB-Lite               ERROR for every transfer while the core is in reset, and for a
-                       transfer in flight when it starts. ERROR responses begin no later
-                       than eight ``hclk`` cycles after ``rst_n`` falls, and transfers are
-                       served again from eight ``hclk`` cycles after ``rst_n`` rises. Within
-                       those eight cycles either response is allowed
+AHB-Lite               ERROR for every transfer while the core is in reset, for a
+                       transfer in flight when it starts, and for a short window after it.
+                       ERROR responses begin no later than eight ``hclk`` cycles after
+                       ``rst_n`` falls. A transfer whose address phase is at or after the
+                       12th rising edge of ``hclk`` after ``rst_n`` rises is served.
+                       Before these bounds either response is allowed
 TAP and BIST results   Unchanged, unless ``trst_n`` is low at the same time (section 8.3).
                        BIST mode ends
 =====================  ====================================================================
@@ -451,8 +474,9 @@ the slave takes no transfer and drives ``ahb_hreadyout`` high and
 or may not take effect. Core registers keep their values and the queues run
 on. A transfer whose address phase is in the first cycle after
 ``ahb_hresetn`` is sampled high is served normally. It may have more wait
-states than usual, since the slave raises no new request until the
-acknowledge of the abandoned one reads low.
+states than usual, because the slave raises no request to the core for
+eight ``hclk`` cycles after the reset, and not until the acknowledge of
+the abandoned transfer reads low.
 
 8.3 TAP reset
 -------------
@@ -479,14 +503,15 @@ are output with undefined contents or not at all.
 =====================================  ==================================================
 Event                                  Outcome
 =====================================  ==================================================
-Update-DR of MBIST_START with 1        BIST mode set within eight ``clk`` cycles of the
-                                       falling edge of ``tck`` in Update-DR. Results
-                                       cleared, March C- started on all 12 macros
+Update-DR of MBIST_START with 1        BIST mode set and ``enq_ready`` low within 16
+                                       ``clk`` cycles of the falling edge of ``tck`` in
+                                       Update-DR. Done bits cleared, March C- started on
+                                       all 12 macros
 During the run                         ``enq_ready`` low, no grant, ``deq_valid`` low.
                                        AHB-Lite served as usual
 End of the run                         A done bit for each macro, a fail bit for each
                                        failing macro. BIST mode stays set
-MBIST_START again                      Results cleared and every macro started again
+MBIST_START again                      Done bits cleared and every macro started again
 Core reset, ``trst_n`` high            BIST mode ends, the free list is rebuilt and
                                        credits wait for ``deq_tx_empty``. Results kept.
                                        A run in progress stops, and the macros not done
@@ -524,10 +549,13 @@ Credit pulse with ``OUTSTANDING`` 0, credits enabled     Ignored, ``CREDIT_ERROR
 Credit pulse before credits are enabled                  Ignored, not counted
 XOFF message and a grant of the queue                    Grants until cycle ``m + 3`` may pass
                                                          (section 5)
-XOFF message and a tick in one cycle                     The message applies, timer 8
+XOFF message and a tick for its queue in one cycle       The message wins, and the timer restarts
+                                                         at 8
 Two messages for one queue in consecutive cycles         Applied in order, the later holds
 Refill and an XOFF of the same queue in one cycle        Order free
-Write of ``QUANTUM`` and a refill                        Old or new value during the transfer
+Write of ``QUANTUM`` and a refill                        Old or new value during the transfer, and
+                                                         one decision may differ from the deficit
+                                                         (section 6.3)
 Write of ``LIMIT`` and an admission decision             Old or new value during the transfer
 Write of ``CREDIT_LIMIT`` and a grant                    Old or new value during the transfer
 Read of a changing register                              Value of one core cycle during the transfer

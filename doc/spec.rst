@@ -65,20 +65,32 @@ Test                IEEE 1149.1 TAP, BIST controller, a March C- collar in every
 1.2 Sizing parameter
 --------------------
 
-The number of stack members is the parameter ``MEMBERS``, from 8 to 16,
-planned at 16. The queue count is ``8 * MEMBERS``, and queue ``q`` of member
-``m`` and class ``c`` is ``q = 8 * m + c``. Every macro, port and register
-field keeps its full width at every setting, so the throughput and the
-descriptor count do not change with ``MEMBERS``.
+The number of stack members is the parameter ``MEMBERS``, which may be set
+from 8 to 16 and is 13. The queue count is ``8 * MEMBERS``, 104 queues, and
+queue ``q`` of member ``m`` and class ``c`` is ``q = 8 * m + c``. Every
+macro, port and register field keeps its full width at every setting, so the
+throughput and the descriptor count do not change with ``MEMBERS``. The
+read-only register ``MEMBERS`` reports the value (*Boarfish-VOQ Interface*,
+section 6.2).
 
-The parameter is set once, after the first synthesis and placement at 16
-members, to the value whose placed cell count comes nearest 48,000. The
-choice uses the placed count and its measured slope per member, because
-synthesis leaves out timing repair, the hold buffers at about 1,500 macro
-inputs and the clock tree. The units that grow with the queue count
-(scheduler, registers, pending counts and backpressure, about 29,000 of the
-48,000 cells) give an estimated slope of 1,800 cells a member. The measured
-slope and the chosen value are recorded in the sizing run record.
+The value is the one whose placed cell count comes nearest 48,000. The
+choice uses placed counts, because synthesis leaves out timing repair, the
+hold buffers at about 1,500 macro inputs and the clock tree. The placed
+counts of the current RTL, taps and macros excluded, are below. They are
+recorded in the run record *003 Sizing of MEMBERS by placed count*.
+
+=========  ============
+MEMBERS    Placed cells
+=========  ============
+12         45,519
+13         48,721
+14         51,411
+16         55,061
+=========  ============
+
+13 members come 721 cells (1.5%) over 48,000 and 12 members 2,481 under, so
+``MEMBERS`` is 13. The clock tree and the hold buffers add to every size
+alike and do not change the choice.
 
 2 Pipeline
 ==========
@@ -160,7 +172,8 @@ g+1               Head and tail from the macros or the hazard stage. Link follow
                   descriptor read at the head. Release of the head to the free list. Last
                   packet when head equals tail
 g+2               Next head from the link read data, head state write. Link check
-g+3               Descriptor read data registered, SEC-DED correction
+g+3               Next head registered for a grant of the same queue. Descriptor
+                  read data registered, SEC-DED correction
 g+4               ``deq_valid`` and ``deq_data`` from the output registers. Length charged
                   to the deficit in the same cycle
 ================  ============================================================================
@@ -182,11 +195,24 @@ Total                                      11            8 or 9
 --------------------
 
 Back-to-back grants of one queue need its next head one frame after the
-first head is read. The link-follow loop therefore runs in one cycle, from
-link macro read data through the lane select (four links a word), the bank
-select (eight macros) and the hazard bypass back to the link read address,
-with no register inside it. It is the block's critical path, and the link
-cluster of the floorplan is built around it.
+first head is read. The link read of a follow is issued in the even cycle
+``g+1``, and its data appears at the macro output in ``g+2``. The
+allocation read of that odd cycle replaces the output in ``g+3``, before
+the next follow read, so the follow data must be held in a register.
+
+The link-follow recurrence is therefore two single-cycle paths across one
+frame. The first runs from the link macro read data through the lane select
+(four links a word) and the bank select (eight macros) to the next-head
+register. The second runs from that register through the head bypass of
+the hazard stage and the fan-out to the eight read-address buses back to
+the link read address of ``g+3``. The two paths are the block's critical
+paths, and the link cluster of the floorplan is built around them.
+
+The architecture plan fixed the loop to one cycle with no register inside
+it. Its own frame rules that out, because a follow read in an even cycle
+is always followed by an allocation read in the odd cycle. The change was
+reviewed as an architecture change (*Boarfish-VOQ Design Review*,
+section 4).
 
 2.4 Hazard stage
 ----------------
@@ -195,9 +221,15 @@ Queue state is read by one pipeline and written by the other a few cycles
 later. The hazard stage compares the queue numbers in flight and forwards
 the newest head, tail, next pointer and list-empty flag to a later operation
 on the same queue. The cases it covers are an enqueue behind an enqueue, a
-dequeue behind a dequeue (back-to-back grants), an enqueue that makes the
-head of an empty queue while a dequeue is in flight, and a dequeue that
-empties the queue while an enqueue is in flight.
+dequeue behind a dequeue (back-to-back grants), and a dequeue that empties
+the queue while an enqueue is in flight.
+
+An enqueue that makes the head of an empty queue is never forwarded into a
+dequeue in flight, because that case can't arise. A grant one cycle after
+an enqueue's decision was taken on a pending count without that enqueue,
+so an older descriptor of the queue keeps the list non-empty. The pipeline
+model confirms it (*Boarfish-VOQ Model Checking*, section 4), and the RTL
+has no such bypass.
 
 2.5 Pending counts and eligibility
 ----------------------------------
@@ -212,7 +244,7 @@ A queue is eligible for a grant when its pending count is not zero, its
 deficit is positive, it is not in XOFF, a credit is available, and the
 engine is not held (free-list build, BIST mode or link error). The
 eligibility bits are registered next to each queue's state, so a change
-reaches the arbiters in the following cycle and the 128 queues' state does
+reaches the arbiters in the following cycle and the queues' state does
 not fan into the arbiters through wide logic in one cycle.
 
 2.6 Deficit and refill
@@ -223,10 +255,15 @@ deficit after the descriptor is read, a few cycles after the grant. The
 scheduler decides on the sign of the deficit. When a class has queues that
 are pending and out of XOFF but none of them has a positive deficit, every
 such queue receives its quantum in the even cycle of the frame, which
-carries no grant, and the refilled queues compete in the same decision.
-The refill starts the class's next round and costs no grant slot. Charges
-are applied only in the odd cycle, so a refill and a charge never meet in
-one queue.
+carries no grant. The refilled queues compete in that same cycle's
+decision, on flags that the charge cycle before it registered from the
+deficit plus the quantum. The refill starts the class's next round and
+costs no grant slot. Charges are applied only in the odd cycle, so a refill
+and a charge never meet in one queue.
+
+The outcomes at the ports, including an empty queue's deficit, a quantum of
+0 and a quantum written between a charge and a refill, are given in
+*Boarfish-VOQ Interface*, section 4.2.
 
 2.7 Model checking
 ------------------
@@ -338,13 +375,13 @@ Headroom                                     400 / 297.6 = 1.34
 4.2 Counts and widths
 ---------------------
 
-The counts and field widths follow from 16 members, 8 classes and 4,096
-descriptors.
+The field widths follow from at most 16 members, 8 classes and 4,096
+descriptors, and the queue count from ``MEMBERS``.
 
 =========================  =========  ===================================================
 Quantity                   Value      Derivation
 =========================  =========  ===================================================
-Queues                     128        16 members x 8 classes, 7-bit queue number
+Queues                     104        13 members x 8 classes, 7-bit queue number
 Descriptors                4,096      2 macros x 2,048 words, 12-bit index
 Link words                 1,024      4,096 links / 4 lanes = 8 banks x 128 words
 Pending count              13 bits    One queue may hold all 4,096 descriptors
@@ -352,7 +389,7 @@ Queue limit                13 bits    Compared with the pending count
 Free count                 13 bits    0 to 4,096
 Packet length              14 bits    Descriptor bits [31:18], at most 16,383 bytes
 Quantum                    16 bits    At most 65,535 bytes
-Deficit                    18 bits    Signed, -49,148 to 65,535 (section 4.3)
+Deficit                    17 bits    Signed, -65,536 to 65,535 (section 4.3)
 Credit limit               8 bits     At most 255 packets outstanding
 =========================  =========  ===================================================
 
@@ -361,13 +398,14 @@ Credit limit               8 bits     At most 255 packets outstanding
 
 A packet is charged in the cycle of its ``deq_valid``, four cycles after
 its grant, and the charge reaches the next decision. One queue can be
-granted once a frame, so at most three grants of one queue are uncharged
-when a decision is taken. A queue may be granted with a deficit of 1 and
-then be charged three packets of the largest length, which gives the lowest
-deficit 1 - 3 x 16,383 = -49,148. A refill reaches only queues with a deficit of
-zero or less, so the highest deficit is one quantum, 65,535. Both fit 17
-signed bits. The counter has 18, and a charge that would wrap is dropped,
-so the deficit never wraps.
+granted once a frame, and ``k = 3`` grants of one queue can be decided
+before the charge of the first is applied, as the scheduler's unit
+testbench measures. A queue may be granted with a deficit of 1 and then be
+charged three packets of the largest length, which gives the lowest deficit
+1 - 3 x 16,383 = -49,148. A refill reaches only queues with a deficit of
+zero or less, so the highest deficit is one quantum, 65,535. Both fit the
+17-bit signed counter. A charge that would go below -65,536 leaves the
+counter at -65,536, so the deficit never wraps.
 
 No grant slot is lost to refills when every quantum is at least three times
 the largest packet of its queue:
@@ -395,18 +433,24 @@ loop of 32 cycles (40 ns).
 4.5 Link-follow loop timing
 ---------------------------
 
-The loop's budget at the slow corner is derived below.
+The link follow is two single-cycle paths (section 2.3). Their budgets at
+the slow corner are derived below.
 
-====================================================  ===========
-Item                                                  ps
-====================================================  ===========
-Clock period                                          1,250
-Setup uncertainty (3%)                                -37.5
+====================================================  ===========  ===========
+Item                                                  Read path    Address
+                                                      (ps)         path (ps)
+====================================================  ===========  ===========
+Clock period                                          1,250        1,250
+Setup uncertainty (3%)                                -37.5        -37.5
 Macro clock to read data, 218 ps with 10% derate      -240
-Macro address setup, 50 ps with 10% derate            -55
-Left for lane select, bank select, bypass, fan-out    917
-to eight read-address buses and about 150 um of wire
-====================================================  ===========
+Macro address setup, 50 ps with 10% derate                         -55
+Left                                                  972.5        1,157.5
+====================================================  ===========  ===========
+
+The read path's remainder holds the lane select, the bank select, the wire
+from the macros to the next-head register and that register's setup. The
+address path's remainder holds the register's clock-to-output delay, the
+head bypass, the fan-out to eight read-address buses and their wire.
 
 4.6 Port budgets
 ----------------
@@ -484,7 +528,8 @@ Register request                ``hclk``     ``clk``      Two-stage synchronizer
 Register acknowledge            ``clk``      ``hclk``     Two-stage synchronizer, read
                                                           data held stable
 Core-in-reset flag              ``clk``      ``hclk``     Two-stage synchronizer
-BIST start                      ``tck``      ``clk``      Two-stage synchronizer, rising
+BIST start                      ``tck``      ``clk``      Level held for one TCK period,
+                                                          two-stage synchronizer, rising
                                                           edge detected
 BIST status (25 bits)           ``clk``      ``tck``      Two-stage synchronizer a bit,
                                                           static once done
@@ -530,7 +575,10 @@ Core              Every queue, pending count, deficit, XOFF flag, credit count a
                   and the free list is rebuilt. Credits stay disabled until ``deq_tx_empty``
                   is seen high. BIST mode ends, and the BIST results are kept unless
                   ``trst_n`` is low at the same time. The AHB-Lite slave answers every
-                  transfer with ERROR while the core is in reset.
+                  transfer with ERROR while the core is in reset and for a short
+                  window after it, because the core end of the crossing is held for
+                  12 cycles after the reset and then waits for the request to read
+                  low, and the flag crosses back through a synchronizer.
 Fabric            The AHB-Lite slave returns to idle, and a transfer in flight is abandoned.
                   Core registers keep their values. The slave raises no new request until the
                   synchronized acknowledge reads low.
@@ -556,8 +604,10 @@ Mode         ``scan_mode``  ``scan_en``  BIST mode      Clocks
 ===========  =============  ===========  =============  ==============================================
 
 ``scan_en`` is also the test enable of every clock gate. In ``func`` and
-``mbist`` the scan outputs are held at 0. In ``shift`` and ``capture`` every
-functional port takes the scan ports' 4 ns budget.
+``mbist`` the scan outputs are held at 0, and ``scan_in``, ``scan_en`` and
+``scan_mode`` must be held low, which the constraints of both modes assume.
+In ``shift`` and ``capture`` every functional port takes the scan ports'
+4 ns budget.
 
 8 Clock tree
 ============
@@ -576,6 +626,11 @@ own, because a separate macro tree clocks the macros well ahead of the
 flip-flops and costs hold buffers at every macro input. The target is at
 most 350 ps of insertion delay and 80 ps of skew at the slow corner, over
 every sink including macro clock pins, BIST collars and lockup latches.
+
+Each ``QUANTUM`` and each ``LIMIT`` register has its own clock gate, 208 at
+13 members. The gate is enabled by the register's write decode, so the
+flip-flops need no hold multiplexer, and it is forced on during a core
+reset so that the reset value is loaded.
 
 8.2 Insertion delay
 -------------------
@@ -647,8 +702,8 @@ Reserve                                     0.2
 Total at peak workload power                2.4
 ==========================================  =========
 
-The peak workload is the testbench's line-rate 64-byte run over all 128
-queues with random descriptors (the ``workload`` run). Its power includes
+The peak workload is the testbench's line-rate 64-byte run over every
+queue with random descriptors (the ``workload`` run). Its power includes
 5 mW for each descriptor macro and 1.5 mW for each 128x64 macro, 25 mW in
 all. The logic power and the current a bump come from that run's activity.
 
@@ -693,11 +748,13 @@ Total                                                                         21
 Limit                                                                         50,000
 ================================  ==========================================  ===============
 
-The BIST results are held in registers that the next BIST start clears, and
-a core reset alone doesn't change what the TAP reads. A core reset together
-with a TAP reset, as at power-on, clears them so that they never read
-unknown. BIST leaves the queue memories holding test patterns, so the
-engine leaves BIST only through a core reset.
+The BIST results are held in registers that survive a core reset alone and
+a TAP reset alone, so the reset that ends BIST doesn't change what the TAP
+reads. Both resets asserted together, as at power-on, clear them, so that
+the status never reads unknown. A BIST start clears the done bits, and a
+fail bit is shown only while its done bit is high. BIST leaves the queue
+memories holding test patterns, so the engine leaves BIST only through a
+core reset.
 
 11 Floorplan
 ============

@@ -75,10 +75,13 @@ The bypass register is one bit and captures 0.
 ---------------
 
 The start register is one bit and captures 0. Update-DR with a 1 in it
-starts BIST on the falling edge of ``tck`` in Update-DR. The start crosses
-into the core clock, sets BIST mode, clears every result and starts March
-C- on all 12 macros at once. Update-DR with a 0 does nothing. A start during
-a run starts every macro again. BIST mode ends only with a core reset.
+raises the start request, a level held for one TCK period. The request
+crosses into the core clock, where its rising edge sets BIST mode, clears
+the done bits and starts March C- on all 12 macros at once. BIST mode
+follows the falling edge of ``tck`` in Update-DR within the bound given in
+*Boarfish-VOQ Interface*, section 9. Update-DR with a 0 does nothing. A
+start during a run starts every macro again. BIST mode ends only with a
+core reset.
 
 4.4 MBIST_STATUS
 ----------------
@@ -111,10 +114,12 @@ from the core clock through its own synchronizer, so a capture taken as a
 macro finishes can show its done bit before its final fail bit. A status
 read taken after every done bit has been read as 1 is final.
 
-The results are cleared by the next start. A core reset alone or a TAP reset
-alone leaves them as they are, and a core reset while ``trst_n`` is low, as
-at power-on, clears them. ``trst_n`` is therefore kept high from the start
-until the status has been read after the core reset that ends BIST.
+A start clears the done bits, so the fail bits are hidden until each macro
+finishes again. A core reset alone or a TAP reset alone leaves the results
+as they are. A core reset while ``trst_n`` is low, as at power-on, clears
+them, so that the status never reads unknown. ``trst_n`` is therefore kept
+high from the start until the status has been read after the core reset
+that ends BIST.
 
 5 BIST sequence
 ===============
@@ -141,7 +146,7 @@ Step   Edges   tms    tdi       State after         Note
 12     1       0      any       Capture-DR
 13     1       0      any       Shift-DR
 14     1       1      1         Exit1-DR
-15     1       1      any       Update-DR           BIST starts on the falling edge
+15     1       1      any       Update-DR           Start request raised (section 4.3)
 16     1       0      any       Run-Test/Idle
 17     1,300   0      any       Run-Test/Idle       Wait for March C- (about 20,500 core cycles)
 18     10      as 3   1, 0,     Run-Test/Idle       Load MBIST_STATUS (1001) as in steps 3 to 10

@@ -24,6 +24,11 @@ module boarfish_voq_tb;
   localparam int XOFF_IN_FLIGHT    = 5;
   localparam int RELEASE_CYCLES    = 10;
   localparam int READY_AFTER_RESET = 140;
+  localparam int BIST_ENTRY_CYCLES = 16;
+
+  // AHB-Lite transfers are served again from this rising edge of hclk after
+  // rst_n rises, at the nominal clock ratio.
+  localparam int AHB_SERVED_EDGE   = 12;
 
   // The reset passes two synchronizer stages and a register, and the outputs
   // are quiet from the fourth rising edge after rst_n falls.
@@ -45,6 +50,7 @@ module boarfish_voq_tb;
   localparam logic [11:0] ADDR_FREE_COUNT   = 12'h62C;
   localparam logic [11:0] ADDR_OUTSTANDING  = 12'h630;
   localparam logic [11:0] ADDR_INJECT       = 12'h634;
+  localparam logic [11:0] ADDR_MEMBERS      = 12'h638;
   localparam logic [11:0] ADDR_ENQ_COUNT    = 12'h640;
   localparam logic [11:0] ADDR_DEQ_COUNT    = 12'h644;
   localparam logic [11:0] ADDR_REFUSE_LIMIT = 12'h648;
@@ -149,6 +155,9 @@ module boarfish_voq_tb;
   longint      cycle       = 0;
   real         clk_period_ns = 1.25;
   logic [63:0] random_state  = 64'h9E3779B97F4A7C15;
+
+  // Every run must end well inside this bound of core cycles.
+  longint      watchdog_cycles = 400000;
 
   function automatic void fail(string message);
     error_count++;
@@ -261,9 +270,6 @@ module boarfish_voq_tb;
   // ==========================================================================
   // Watchdog
   // ==========================================================================
-
-  // Every run must end well inside this bound of core cycles.
-  longint watchdog_cycles = 400000;
 
   initial begin
     wait (cycle > 0);

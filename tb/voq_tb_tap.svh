@@ -91,9 +91,8 @@
     status = value[24:0];
   endtask
 
-  // The BIST hold checks start at the ninth rising edge of clk after the
-  // falling edge of tck in Update-DR: BIST mode comes within eight cycles,
-  // and enq_ready follows from its register one cycle later.
+  // BIST mode and a low enq_ready are due by the 16th rising edge of clk
+  // after the falling edge of tck in Update-DR, and are checked from the next.
   task automatic tap_start_bist();
     logic        unused;
     logic [63:0] value;
@@ -106,7 +105,7 @@
     @(negedge tck);
     fork
       begin
-        repeat (9) @(posedge clk);
+        repeat (BIST_ENTRY_CYCLES) @(posedge clk);
         bist_hold = 1'b1;
       end
     join_none

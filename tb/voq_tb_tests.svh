@@ -390,7 +390,10 @@
     transmit_resume();
     wait_cycles(1000);
     enq_mode = ENQ_OFF;
-    drain(8000, 1'b1);
+
+    // Three credits limit the port to three packets a credit loop, which is
+    // the transmit latency and about eight cycles of the block's own.
+    drain(model_backlog(1'b1) * (tx_latency_high + 8) / 3 + 1000, 1'b1);
     wait_transmit_idle(1000);
     ahb_check(ADDR_OUTSTANDING, 0, "OUTSTANDING after every credit returned");
 
@@ -425,6 +428,11 @@
     wait_cycles(300);
     check_status(1'b0, "after a core reset, before deq_tx_empty");
     ahb_check(ADDR_OUTSTANDING, 0, "OUTSTANDING after a core reset");
+
+    // a pulse in the cycle of the first deq_tx_empty is ignored and not counted
+    if (extra_credits != 0)
+      fail("bench: credit pulses still queued before deq_tx_empty");
+    extra_credits = 1;
     tx_empty_mode = TX_HIGH;
     wait_cycles(2);
     tx_empty_mode = TX_LOW;
@@ -432,6 +440,8 @@
     if (outputs_total != 16)
       fail($sformatf("after a core reset, %0d dequeues without credit, expected CREDIT_LIMIT 16",
                      outputs_total));
+    ahb_check(ADDR_OUTSTANDING,  16, "OUTSTANDING after a pulse with the first deq_tx_empty");
+    ahb_check(ADDR_CREDIT_ERROR, 0,  "CREDIT_ERROR_COUNT after a pulse with the first deq_tx_empty");
     transmit_resume();
     tx_empty_mode = TX_AUTO;
     drain(4000, 1'b1);
@@ -566,6 +576,7 @@
     ahb_check(ADDR_FREE_COUNT,   DESCRIPTORS, $sformatf("FREE_COUNT %0s", when));
     ahb_check(ADDR_OUTSTANDING,  0,           $sformatf("OUTSTANDING %0s", when));
     ahb_check(ADDR_INJECT,       0,           $sformatf("INJECT %0s", when));
+    ahb_check(ADDR_MEMBERS,      13,          $sformatf("MEMBERS %0s", when));
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h %0s", address, when));
     for (int m = 0; m < MEMBERS; m++)
@@ -597,12 +608,13 @@
     logic [31:0] value;
     logic [31:0] data;
     bit          error;
-    logic [11:0] unmapped [$] = '{12'h638, 12'h63C, 12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
+    logic [11:0] unmapped [$] = '{12'h63C, 12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
 
     watchdog_cycles = 150000;
     tx_empty_mode = TX_LOW;
     start_run();
     check_register_defaults("at reset");
+    ahb_check(ADDR_MEMBERS, MEMBERS, "MEMBERS against the testbench's member count");
 
     // read-write registers keep their own bits only
     for (int q = 0; q < QUEUES; q++) begin
@@ -623,6 +635,7 @@
     ahb_write(ADDR_STATUS,      random32());
     ahb_write(ADDR_FREE_COUNT,  random32());
     ahb_write(ADDR_OUTSTANDING, random32());
+    ahb_write(ADDR_MEMBERS,     random32());
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_write(address, random32());
     for (int m = 0; m < MEMBERS; m++)
@@ -632,6 +645,7 @@
     check_status(1'b0, "after a write");
     ahb_check(ADDR_FREE_COUNT,  DESCRIPTORS, "FREE_COUNT after a write");
     ahb_check(ADDR_OUTSTANDING, 0,           "OUTSTANDING after a write");
+    ahb_check(ADDR_MEMBERS,     13,          "MEMBERS after a write");
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h after a write", address));
     for (int m = 0; m < MEMBERS; m++)
@@ -773,6 +787,7 @@
     logic [31:0] data;
     bit          error;
     int          shakes;
+    realtime     release_time;
 
     watchdog_cycles = 60000;
     start_run();
@@ -826,6 +841,7 @@
 
     // core reset in mid-traffic: a read in flight, a read while held, and the
     // enqueue source offering from the first cycle after release
+    release_time = 0.0;
     fork
       begin
         logic [31:0] value;
@@ -838,6 +854,7 @@
         rst_n = 1'b0;
         repeat (80) @(negedge clk);
         rst_n = 1'b1;
+        release_time = $realtime;
       end
       begin
         logic [31:0] value;
@@ -853,9 +870,16 @@
     join
     if (enq_valid !== 1'b1)
       fail("bench: no enqueue offered at the end of the core reset");
-    // served again from the eighth hclk cycle after rst_n rose
-    repeat (8) @(posedge hclk);
-    ahb_read(ADDR_STATUS, data);
+    if ($realtime != release_time)
+      fail("bench: a transfer of the core reset test outlasted the reset");
+
+    // a read whose address phase is at the first edge that must be served
+    repeat (AHB_SERVED_EDGE - 1) @(posedge hclk);
+    @(negedge hclk);
+    ahb_transfer(1'b0, ADDR_MEMBERS, 3'd2, '0, data, error, 1'b1);
+    if (error || data !== 32'd13)
+      fail($sformatf("read at hclk edge %0d after rst_n rose: %0s %08h, expected OKAY 0000000d",
+                     AHB_SERVED_EDGE, error ? "ERROR" : "OKAY", data));
     shakes = handshakes_total;
     wait_core_ready();
     wait_cycles(4);
@@ -917,6 +941,8 @@
 
     start = cycle;
     tap_start_bist();
+    while (!bist_hold)
+      @(posedge clk);
     ahb_read(ADDR_STATUS, value);
     if (value[3] !== 1'b1)
       fail($sformatf("STATUS %08h without BIST mode during BIST", value));
