@@ -3,7 +3,7 @@ Boarfish-VOQ floorplan
 ======================
 
 The floorplan follows the data flow from west to east: enqueue logic in
-the west band, the link cluster with its one-cycle link-follow loop in
+the west band, the link cluster with its link-follow path in
 the centre, the two descriptor macros back to back east of centre, and
 the dequeue and backpressure registers in the east band. The scheduler
 and the register banks fill a north band above the macro columns, and

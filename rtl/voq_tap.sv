@@ -108,7 +108,8 @@ module voq_tap #(
     end
   end
 
-  always_ff @(posedge tck or negedge tap_reset_n) begin
+  // Updated on the falling edge in Update-IR, as IEEE 1149.1 requires
+  always_ff @(negedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       instruction <= INSTRUCTION_IDCODE;
     end else if (state == TAP_TEST_LOGIC_RESET) begin
