@@ -118,7 +118,7 @@ check:
 	  --lef $(LEF_FILES)
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 # What CI runs: every step, then one closing line
 TEST_STEPS = bench ci-flow equivalence early check
