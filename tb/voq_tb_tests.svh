@@ -249,7 +249,7 @@
   // ==========================================================================
 
   task automatic run_admission();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 140000;
     tx_empty_mode = TX_LOW;
     start_run();
     ahb_write(ADDR_BP_TICK, 0);
@@ -326,6 +326,62 @@
       script_enqueue(q, 64);
     drain(4000, 1'b1);
     wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
+
+    // the free list from its order after reset
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_link_collisions();
+  endtask
+
+  // ==========================================================================
+  // Link words met by a read and a write in every bank
+  // ==========================================================================
+
+  // Descriptors parked in the last member's queues move the head of the free
+  // list into each link bank in turn. Short queues of one member at full rate
+  // then make a link follow and a tail link write meet on one word there, and
+  // allocations read words whose writes are still buffered.
+  task automatic run_link_collisions();
+    localparam int PARK_MEMBER = MEMBERS - 1;
+    localparam int FILL_MEMBER = MEMBERS - 2;
+    int parked = 0;
+    int missing;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    send_backpressure(PARK_MEMBER, 8'hFF, 8'hFF);
+    tx_latency_low  = 2;
+    tx_latency_high = 6;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (; parked < 512 * bank + 8; parked++)
+        script_enqueue(PARK_MEMBER * 8 + parked % 8, 64);
+      wait_script_taken(2000);
+      enq_queue_low  = 0;
+      enq_queue_high = 3;
+      enq_rate       = 4500;
+      enq_mode       = ENQ_RANDOM;
+      wait_cycles(1200);
+      enq_mode = ENQ_OFF;
+      drain(2000, 1'b0);
+    end
+    enq_queue_low  = 0;
+    enq_queue_high = QUEUES - 1;
+    wait_transmit_idle(500);
+
+    // every descriptor can still be taken after the mixed traffic
+    ahb_write(ADDR_CREDIT_LIMIT, 0);
+    wait_cycles(40);
+    missing = DESCRIPTORS - (accepted_total - outputs_total);
+    for (int i = 0; i < missing; i++)
+      script_enqueue(FILL_MEMBER * 8 + i % 8, 64);
+    wait_script_taken(4 * missing + 200);
+    ahb_check(ADDR_FREE_COUNT, 0, "FREE_COUNT with every descriptor in use after mixed traffic");
+    expect_refusal(FILL_MEMBER * 8, 2, "free list empty after mixed traffic");
+
+    ahb_write(ADDR_CREDIT_LIMIT, 16);
+    send_backpressure(PARK_MEMBER, 8'hFF, 8'h00);
+    drain(3 * DESCRIPTORS, 1'b1);
+    wait_transmit_idle(1000);
     check_counters(1'b1, 1'b1);
   endtask
 
@@ -535,6 +591,33 @@
     send_backpressure(3, 8'h04, 8'h00);
     drain(2000, 1'b1);
 
+    // every flag of one member while the next member runs, one member at a time
+    for (int m = 0; m < MEMBERS; m++) begin
+      int next = (m + 1) % MEMBERS;
+      int seen [8];
+      send_backpressure(m, 8'hFF, 8'hFF);
+      for (int c = 0; c < 8; c++) begin
+        seen[c] = outputs_queue[m * 8 + c];
+        script_enqueue(m * 8 + c, 64);
+        script_enqueue(next * 8 + c, 64);
+      end
+      wait_script_taken(200);
+      for (int c = 0; c < 8; c++)
+        wait_outputs(next * 8 + c, outputs_queue[next * 8 + c] + (queue_model[next * 8 + c].size() != 0),
+                     400, $sformatf("member %0d beside member %0d in XOFF", next, m));
+      ahb_check(ADDR_XOFF + 12'(4 * m), 32'hFF, $sformatf("XOFF[%0d] with every class off", m));
+      for (int c = 0; c < 8; c++)
+        if (outputs_queue[m * 8 + c] != seen[c])
+          fail($sformatf("%0s dequeued while its member was in XOFF", queue_name(m * 8 + c)));
+      send_backpressure(m, 8'hFF, 8'h55);
+      ahb_check(ADDR_XOFF + 12'(4 * m), 32'h55, $sformatf("XOFF[%0d] with the odd classes on", m));
+      send_backpressure(m, 8'h55, 8'h00);
+      send_backpressure(m, 8'hAA, 8'hAA);
+      ahb_check(ADDR_XOFF + 12'(4 * m), 32'hAA, $sformatf("XOFF[%0d] with the even classes on", m));
+      send_backpressure(m, 8'hFF, 8'h00);
+      drain(400, 1'b1);
+    end
+
     // many members and classes at once
     for (int m = 0; m < MEMBERS; m++)
       send_backpressure(m, 8'(random32()), 8'(random32()));
@@ -620,6 +703,10 @@
     for (int q = 0; q < QUEUES; q++) begin
       check_read_write(ADDR_QUANTUM + 12'(4 * q), 32'h0000_FFFF, $sformatf("QUANTUM[%0d]", q));
       check_read_write(ADDR_LIMIT   + 12'(4 * q), 32'h0000_1FFF, $sformatf("LIMIT[%0d]", q));
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after every queue was written", q));
+      ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after every queue was written", q));
     end
     for (int c = 0; c < 8; c++)
       check_read_write(ADDR_CLASS_WEIGHT + 12'(4 * c), 32'h0000_00FF, $sformatf("CLASS_WEIGHT[%0d]", c));
@@ -719,6 +806,20 @@
     if (ecc_corrected != 3 || ecc_uncorrectable != 2)
       fail($sformatf("%0d corrected and %0d uncorrectable dequeues, expected 3 and 2",
                      ecc_corrected, ecc_uncorrectable));
+    check_counters(1'b1, 1'b1);
+
+    // one flip enabled, the other bit field naming every bit of the word
+    for (int k = 0; k < 39; k++) begin
+      int other = (k + 17) % 39;
+      inject_and_check(20 + k % 8, {14'd0, 2'b01, 2'd0, 6'(k), 2'd0, 6'(other)}, other, k,
+                       $sformatf("flip a alone at bit %0d, bit b %0d", other, k));
+      inject_and_check(20 + k % 8, {14'd0, 2'b10, 2'd0, 6'(other), 2'd0, 6'(k)}, k, other,
+                       $sformatf("flip b alone at bit %0d, bit a %0d", other, k));
+    end
+    ahb_write(ADDR_INJECT, 0);
+    if (ecc_corrected != 3 + 78 || ecc_uncorrectable != 2)
+      fail($sformatf("%0d corrected and %0d uncorrectable dequeues after single flips, expected %0d and 2",
+                     ecc_corrected, ecc_uncorrectable, 3 + 78));
     check_counters(1'b1, 1'b1);
 
     // link error: a bad link check stops the queue engine until a core reset
@@ -837,6 +938,29 @@
     ahb_check(ADDR_LIMIT + 12'(4 * 9), 301, "LIMIT[9] written in the first cycle after the fabric reset");
     limit_mirror[9] = 301;
     ahb_check(ADDR_QUANTUM + 12'(4 * 7), 32'h1234, "QUANTUM[7] kept through the fabric reset");
+
+    // one-cycle fabric resets at every point of a read, each followed by a
+    // read of another register in the first cycle after it
+    for (int k = 1; k <= 12; k++) begin
+      @(negedge hclk);
+      ahb_hsel   = 1'b1;
+      ahb_haddr  = ADDR_QUANTUM + 12'(4 * 7);
+      ahb_htrans = HTRANS_NONSEQ;
+      ahb_hwrite = 1'b0;
+      ahb_hsize  = 3'd2;
+      @(negedge hclk);
+      ahb_drive_idle();
+      repeat (k - 1) @(negedge hclk);
+      ahb_hresetn = 1'b0;
+      @(negedge hclk);
+      ahb_hresetn = 1'b1;
+      ahb_wait_extra = 48;
+      ahb_transfer(1'b0, ADDR_LIMIT + 12'(4 * 9), 3'd2, '0, data, error, 1'b1);
+      ahb_wait_extra = 0;
+      if (error || data !== 32'd301)
+        fail($sformatf("read after a one-cycle fabric reset %0d cycles into a read: %0s %08h, expected OKAY 0000012d",
+                       k, error ? "ERROR" : "OKAY", data));
+    end
     wait_cycles(500);
 
     // core reset in mid-traffic: a read in flight, a read while held, and the
@@ -1004,7 +1128,7 @@
   // ==========================================================================
 
   task automatic run_design_review();
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
     start_run();
     tx_latency_low  = 2;
     tx_latency_high = 5;
@@ -1035,6 +1159,13 @@
     wait_core_ready();
     run_deficit_shares();
     run_class_weights();
+    pulse_core_reset(10);
+    wait_core_ready();
+    for (int c = 0; c < 8; c++)
+      run_pair_fairness(1 * 8 + c, 9 * 8 + c);
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_byte_fairness();
 
     drain(4000, 1'b1);
     wait_transmit_idle(1000);
@@ -1102,6 +1233,96 @@
     drain(2000, 1'b1);
     ahb_write(ADDR_QUANTUM + 12'(4 * Q_A), 27648);
     ahb_write(ADDR_QUANTUM + 12'(4 * Q_B), 27648);
+  endtask
+
+  // Three backlogged members in every class, members m and m + 8 among them,
+  // with different quanta and packet lengths. From deficits of zero, a
+  // queue's bytes over its quantum count its refills, less at most one
+  // quantum, plus at most three packets. A queue made ready one refill late
+  // adds one more, so any two queues of a class stay within three rounds.
+  task automatic run_byte_fairness();
+    localparam int SIZE = 3;
+    int members [SIZE] = '{1, 9, 3};
+    int quanta  [SIZE] = '{900, 1500, 2400};
+    int longest [SIZE] = '{300, 500, 800};
+    longint bytes_before [128];
+    real    rounds [SIZE];
+    int     outputs_before;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    for (int i = 0; i < SIZE; i++) begin
+      send_backpressure(members[i], 8'hFF, 8'hFF);
+      for (int c = 0; c < 8; c++)
+        ahb_write(ADDR_QUANTUM + 12'(4 * (members[i] * 8 + c)), quanta[i]);
+    end
+    for (int k = 0; k < 80; k++)
+      for (int c = 0; c < 8; c++)
+        for (int i = 0; i < SIZE; i++)
+          script_enqueue(members[i] * 8 + c, random_range(64, longest[i]));
+    wait_script_taken(12000);
+
+    for (int q = 0; q < QUEUES; q++)
+      bytes_before[q] = bytes_queue[q];
+    outputs_before = outputs_total;
+    for (int i = 0; i < SIZE; i++)
+      send_backpressure(members[i], 8'hFF, 8'h00);
+    while (outputs_total - outputs_before < 1200)
+      @(posedge clk);
+
+    for (int c = 0; c < 8; c++) begin
+      for (int i = 0; i < SIZE; i++) begin
+        int q = members[i] * 8 + c;
+        if (queue_model[q].size() < 10)
+          fail($sformatf("%0s ran short of packets in the fairness window", queue_name(q)));
+        rounds[i] = real'(bytes_queue[q] - bytes_before[q]) / real'(quanta[i]);
+      end
+      for (int i = 0; i < SIZE; i++)
+        for (int j = i + 1; j < SIZE; j++)
+          if (rounds[i] - rounds[j] > 3.0 || rounds[j] - rounds[i] > 3.0)
+            fail($sformatf("class %0d: %0s served %0.2f quanta and %0s %0.2f, more than three apart",
+                           c, queue_name(members[i] * 8 + c), rounds[i],
+                           queue_name(members[j] * 8 + c), rounds[j]));
+      note($sformatf("class %0d: %0.2f, %0.2f and %0.2f quanta served", c, rounds[0], rounds[1], rounds[2]));
+    end
+    drain(8000, 1'b1);
+    for (int i = 0; i < SIZE; i++)
+      for (int c = 0; c < 8; c++)
+        ahb_write(ADDR_QUANTUM + 12'(4 * (members[i] * 8 + c)), 27648);
+  endtask
+
+  // Two queues of one class alone, quanta four to one, from deficits of zero.
+  task automatic run_pair_fairness(int q_large, int q_small);
+    longint bytes_large;
+    longint bytes_small;
+    real    rounds_large;
+    real    rounds_small;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    ahb_write(ADDR_QUANTUM + 12'(4 * q_large), 2000);
+    ahb_write(ADDR_QUANTUM + 12'(4 * q_small), 500);
+    send_backpressure(q_large / 8, 8'(1 << (q_large % 8)), 8'hFF);
+    send_backpressure(q_small / 8, 8'(1 << (q_small % 8)), 8'hFF);
+    for (int i = 0; i < 80; i++) begin
+      script_enqueue(q_large, random_range(64, 160));
+      if (i % 2 == 0)
+        script_enqueue(q_small, random_range(64, 160));
+    end
+    wait_script_taken(1000);
+
+    bytes_large = bytes_queue[q_large];
+    bytes_small = bytes_queue[q_small];
+    send_backpressure(q_large / 8, 8'(1 << (q_large % 8)), 8'h00);
+    send_backpressure(q_small / 8, 8'(1 << (q_small % 8)), 8'h00);
+    while (queue_model[q_large].size() > 8 && queue_model[q_small].size() > 8)
+      @(posedge clk);
+    rounds_large = real'(bytes_queue[q_large] - bytes_large) / 2000.0;
+    rounds_small = real'(bytes_queue[q_small] - bytes_small) / 500.0;
+    if (rounds_large - rounds_small > 3.0 || rounds_small - rounds_large > 3.0)
+      fail($sformatf("%0s served %0.2f quanta of 2000 bytes and %0s %0.2f of 500, more than three apart",
+                     queue_name(q_large), rounds_large, queue_name(q_small), rounds_small));
+    drain(2000, 1'b1);
+    ahb_write(ADDR_QUANTUM + 12'(4 * q_large), 27648);
+    ahb_write(ADDR_QUANTUM + 12'(4 * q_small), 27648);
   endtask
 
   // Classes share grants by CLASS_WEIGHT, counted in packets.
