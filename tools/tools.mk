@@ -29,7 +29,7 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl
 # One session for each layout stage
 run_layout = $(LAYOUT) -exit
 
-# Equivalence of the placed netlist and the RTL, with scan held off.
+# Equivalence of the stitched netlist and the RTL, with scan held off.
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one folder below.
 define run_equivalence
@@ -38,7 +38,7 @@ define run_equivalence
 	$(SYNTHESIS) ref --top $(DESIGN) -G MEMBERS=$(MEMBERS) --threads $(THREADS) \
 	  $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
-	cp $(PLACE_DIR)/placed.v $(EQUIVALENCE_DIR)/in/placed.v
+	cp $(STITCH_DIR)/stitched.v $(EQUIVALENCE_DIR)/in/stitched.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
