@@ -73,7 +73,7 @@ stage = scripts/stage.sh
 
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(LEF_FILES)
 
-.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test clean
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
@@ -102,19 +102,20 @@ place: pdn
 	  "$(PDN_DIR)/pdn.odb $(FLOW_SDC) flow/settings.tcl flow/place.tcl" -- \
 	  $(run_layout) flow/place.tcl
 
-# The stages fail on an unconstrained endpoint, an illegal macro and an
-# unconnected supply; the logs show a constraint that names nothing
-ci-flow: place
-	@if grep -E $(unmatched_constraint) $(SYNTH_DIR)/synth.log $(PLACE_DIR)/place.log; then \
+# Synthesis, floorplan, grid, scan swap, placement and stitching. The
+# stages fail on an unconstrained endpoint, an illegal macro and an
+# unconnected supply; the logs show a constraint that names nothing.
+ci-flow: stitch
+	@if grep -E $(unmatched_constraint) $(SYNTH_DIR)/synth.log $(PLACE_DIR)/place.log $(STITCH_DIR)/stitch.log; then \
 	  echo "ci-flow: a constraint names nothing"; exit 1; fi
 	@echo "ci-flow: passed"
 
-early: place
-	signoff run $(SIGNOFF) --early $(PLACE_DIR)/placed.def
+early: stitch
+	signoff run $(SIGNOFF) --early $(STITCH_DIR)/stitched.def
 
 check:
 	python3 -m unittest tests/test_check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(STITCH_DIR)/stitched.def --settings flow/settings.tcl \
 	  --lef $(LEF_FILES)
 
 bench:
@@ -136,8 +137,25 @@ test:
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 
 equivalence:
-	@test -f $(PLACE_DIR)/placed.v || { echo "equivalence: no placed netlist, run make place first"; exit 1; }
+	@test -f $(STITCH_DIR)/stitched.v || { echo "equivalence: no stitched netlist, run make stitch first"; exit 1; }
 	$(run_equivalence)
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+# Everything to GDS and the hand-off views, the sign-off command on the
+# final database, then the project's own checks on the final netlist.
+# The checks run whatever the verdict, and either failure fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_DIR   = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+
+signoff: handoff
+	@status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

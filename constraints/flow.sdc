@@ -18,5 +18,17 @@ set_input_delay  {*}$outside -min 0 [concat $scan_inputs $scan_controls]
 set_output_delay {*}$outside -max 0 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# Reset ports
+# rst_n and trst_n keep the bounds of the functional modes, but their
+# minimum input delays are those of the scan modes, where the tester
+# drives both synchronously, and their hold and removal checks stay,
+# so that hold repair covers the scan modes too.
+set_input_delay  {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
+set_input_delay  {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_input_delay  {*}[at_mean_arrival tck] -max 0 [get_ports trst_n]
+set_input_delay  {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks tck]
+
 source $sdc_dir/crossings_func.tcl
 source $sdc_dir/crossings_tap.tcl

@@ -18,5 +18,7 @@ set_case_analysis 0 $scan_inputs
 
 source $sdc_dir/environment.tcl
 source $sdc_dir/budgets_func.tcl
+source $sdc_dir/resets_func.tcl
 source $sdc_dir/crossings_func.tcl
+source $sdc_dir/crossings_hold.tcl
 source $sdc_dir/crossings_tap.tcl

@@ -25,5 +25,7 @@ set_case_analysis 0 [get_pins {u_bist_controller.bist_mode$*/QN}]
 
 source $sdc_dir/environment.tcl
 source $sdc_dir/budgets_func.tcl
+source $sdc_dir/resets_func.tcl
 source $sdc_dir/crossings_func.tcl
+source $sdc_dir/crossings_hold.tcl
 source $sdc_dir/crossings_tap.tcl

@@ -59,7 +59,7 @@ The columns across the core are these, from west to east.
 =====================  =============  ==================================================
 Column                 Width (um)     Reason
 =====================  =============  ==================================================
-West band              rest (26.86)   Enqueue, admission, limits and pending counts
+West band              rest (26.85)   Enqueue, admission, limits and pending counts
 West link column       8.36           Links 0 to 3 and tail state, MY, pins east
 Loop channel           16.20          Lane and bank select, bypass, hold buffers
 East link column       8.36           Links 4 to 7 and head state, R0, pins west
@@ -89,8 +89,8 @@ placements at 13 members, lower left corner in um, are listed below.
 ======================================  ===================  =======  =======  ======
 Instance (under ``u_queue_engine``)     Master               x        y        Orient
 ======================================  ===================  =======  =======  ======
-``u_link_memory.g_bank[0..3]``          fakeregfile_128x64   29.020   12.960   MY
-``u_tail_state``                        fakeregfile_128x64   29.020   147.360  MY
+``u_link_memory.g_bank[0..3]``          fakeregfile_128x64   29.014   12.960   MY
+``u_tail_state``                        fakeregfile_128x64   29.014   147.360  MY
 ``u_link_memory.g_bank[4..7]``          fakeregfile_128x64   53.580   12.960   R0
 ``u_head_state``                        fakeregfile_128x64   53.580   147.360  R0
 ``g_descriptor[0]``                     fakeram7_2048x39     70.580   12.960   R0
@@ -98,6 +98,27 @@ Instance (under ``u_queue_engine``)     Master               x        y        O
 ======================================  ===================  =======  =======  ======
 
 Banks stack upwards in steps of 33.60 um (bank 0 and bank 4 lowest).
+
+Every macro pin is a 24 nm M4 stub at the macro's pin edge, which the
+router reaches from M3, whose tracks run at 0.009 + 0.036 k um. Where an
+M3 track passes through the stubs, the whole pin edge breaks the spacing
+rules (436 router violations, 400 of them along the west link column,
+whose pin edge at 37.380 um took the track at 37.377 um). Each link
+column is therefore moved by less than half a track pitch until the
+nearest M3 track stands 3 nm outside its pin edge. The floorplan reads
+the track grid from the database for this, and the west link column
+moves by -0.006 um to 29.014 um. The descriptor macros stay abutted, and
+the floorplan stops if an M3 track passes through their pins. The
+clearances at 13 members are listed below.
+
+====================  ==================  ================  ==============
+Column                Pin stubs (um)      Nearest M3 track  Clearance (nm)
+====================  ==================  ================  ==============
+West link column      37.350 to 37.374    37.377            3
+East link column      53.580 to 53.604    53.577            3
+Descriptor macro 0    70.580 to 70.604    70.605            1
+Descriptor macro 1    111.216 to 111.240  111.213           3
+====================  ==================  ================  ==============
 
 4. Placement blockages
 ======================
@@ -115,9 +136,9 @@ global placement may fill.
 =====================  ============================================  =======
 Blockage               Extent (um)                                   Density
 =====================  ============================================  =======
-Loop channel           x 39.540 to 51.420, y 12.960 to 180.960       75%
+Loop channel           x 39.534 to 51.420, y 12.960 to 180.960       75%
 Escape channel         x 64.100 to 68.420, y 12.960 to 180.960       75%
-North-west corner      x 2.160 to 45.480, y 130.960 to 215.960       70%
+North-west corner      x 2.160 to 45.474, y 130.960 to 215.960       70%
 =====================  ============================================  =======
 
 The channel blockages lie between the halos. The corner blockage runs
@@ -140,16 +161,16 @@ after placement at 13 members are listed below.
 =============  ============================================  ========  =======
 Region         Extent (um)                                   Free um2  Density
 =============  ============================================  ========  =======
-South band     x 2.160 to 127.440, y 2.160 to 12.960          1,201.1     2.0%
-West band      x 2.160 to 29.020, y 12.960 to 180.960         4,149.6    36.6%
-Link cluster   x 29.020 to 70.580, y 12.960 to 180.960        2,721.6    39.1%
-East band      x 70.580 to 127.440, y 12.960 to 180.960       2,358.7    45.9%
-North band     x 2.160 to 127.440, y 180.960 to 252.720       8,901.1    45.7%
+South band     x 2.160 to 127.440, y 2.160 to 12.960          1,201.1     2.1%
+West band      x 2.160 to 29.014, y 12.960 to 180.960         4,148.6    34.7%
+Link cluster   x 29.014 to 70.580, y 12.960 to 180.960        2,722.6    40.5%
+East band      x 70.580 to 127.440, y 12.960 to 180.960       2,358.7    49.9%
+North band     x 2.160 to 127.440, y 180.960 to 252.720       8,901.1    45.3%
 =============  ============================================  ========  =======
 
 Without the blockages the link cluster stood at 53.6%. The clock tree
 and repair added about 200 um2 (7 points) to it in a first trial, which
-the 21 points left below the limit cover.
+the 19 points left below the limit cover.
 
 6. Congestion
 =============

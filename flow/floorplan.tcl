@@ -138,6 +138,59 @@ if {$north_band < $south_band} {
     error [format "north band %.2f um is under the south band: the core is too short for the macro columns" $north_band]
 }
 
+# ==================================================================
+# Pin edges on the M3 track grid
+# ==================================================================
+
+# The router reaches the macros' M4 pins from M3. Where an M3 track runs
+# through the 24 nm pins of a link column, the column's whole pin edge
+# breaks the spacing rules, so each link column is moved by less than
+# half a track pitch until the nearest M3 track stands 3 nm outside its
+# pin edge. The descriptor macros stay abutted, and no M3 track may run
+# through their pins either.
+set pin_clearance 0.003
+set pin_depth     0.024
+set m3_grid  [$block findTrackGrid [$tech findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [um $track_origin]
+set track_step   [um $track_step]
+proc nearest_track {x} {
+    expr {$::track_origin + round(($x - $::track_origin) / $::track_step) * $::track_step}
+}
+
+# Pins on the east edge for MY, on the west edge for R0
+proc pin_edge_shift {edge side} {
+    if {$side eq "east"} {
+        set target [expr {[nearest_track [expr {$edge + $::pin_clearance}]] - $::pin_clearance}]
+    } else {
+        set target [expr {[nearest_track [expr {$edge - $::pin_clearance}]] + $::pin_clearance}]
+    }
+    expr {round(($target - $edge) * $::dbu) / double($::dbu)}
+}
+
+# Distance from a pin's span to the nearest M3 track, negative inside it
+proc track_clearance {x0 x1} {
+    set track [nearest_track [expr {($x0 + $x1) / 2}]]
+    if {$track >= $x0 && $track <= $x1} { return [expr {-min($track - $x0, $x1 - $track)}] }
+    set below [expr {$track < $x0 ? $track : $track - $::track_step}]
+    expr {min($x0 - $below, $below + $::track_step - $x1)}
+}
+
+set link_west_x [expr {$link_west_x + [pin_edge_shift [expr {$link_west_x + $rf_width}] east]}]
+set link_east_x [expr {$link_east_x + [pin_edge_shift $link_east_x west]}]
+set west_band   [expr {$link_west_x - $core_x0}]
+
+set pin_spans [list \
+    "west link column"   [expr {$link_west_x + $rf_width - $pin_depth}] [expr {$link_west_x + $rf_width}] \
+    "east link column"   $link_east_x [expr {$link_east_x + $pin_depth}] \
+    "descriptor macro 0" $ram_west_x  [expr {$ram_west_x + $pin_depth}] \
+    "descriptor macro 1" [expr {$ram_east_x + $ram_width - $pin_depth}] [expr {$ram_east_x + $ram_width}]]
+foreach {column x0 x1} $pin_spans {
+    set clearance [track_clearance $x0 $x1]
+    puts [format "Pins of the %s: %.3f to %.3f um, nearest M3 track %.3f um clear" $column $x0 $x1 $clearance]
+    if {$clearance <= 0} { error "an M3 track runs through the pins of the $column" }
+}
+
 # West column MY and east column R0 face each other across the loop
 # channel; the tail state caps the west column, the head state the east
 set placements {}
@@ -153,7 +206,7 @@ lappend placements [lindex $descriptors 0] $ram_west_x $column_base R0
 lappend placements [lindex $descriptors 1] $ram_east_x $column_base MY
 
 foreach {inst x y orient} $placements {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# place.tcl    Global placement, scan stitching, detailed placement
+# place.tcl    Global and detailed placement, congestion map
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -34,6 +34,12 @@ close $file
 # ==================================================================
 
 buffer_ports
+
+# Port buffering passes trst_n by, so it gets its buffer here
+set port_buffer BUFx4_ASAP7_75t_L
+insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm trst_n] getNet] getName] \
+    -buffer_name trst_n_buffer -net_name trst_n_buffered
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The detailed placer takes a partial blockage for a full one and would
@@ -41,119 +47,6 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
 }
-
-# ==================================================================
-# Scan chains
-# ==================================================================
-
-# Chains are cut from one serpentine order of the core domain's flops
-# followed by the fabric domain's, so at most one chain crosses between
-# the clocks; a lockup latch on the launching clock sits at the crossing.
-proc clock_net {inst} { [$inst findITerm CLK] getNet }
-proc clock_port {inst} {
-    set net [clock_net $inst]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set cell [$driver getInst]
-        set net [[$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
-    }
-    return ""
-}
-
-set flops {}
-set band  [expr {sqrt([um [[$block getCoreArea] dx]] * [um [[$block getCoreArea] dy]] / 4000.0)}]
-foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set row [expr {int([um $y] / $band)}]
-    set key [expr {$row % 2 ? -[um $x] : [um $x]}]
-    set port [clock_port $inst]
-    lappend flops [list [expr {$port eq "clk" ? 0 : 1}] $row $key $inst $port]
-}
-set flops [lsort -real -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-
-set count [llength $flops]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set length [expr {$count / $scan_chains + ($chain < $count % $scan_chains)}]
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
-    # A chain never ends on a synchronizer's first stage
-    if {[string match $sync_first [[lindex $members end 3] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
-    lappend chains $members
-    incr start $length
-}
-
-proc port_net {name} {
-    set bterm [$::block findBTerm $name]
-    if {$bterm eq "NULL"} { error "no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# The scan output gate ANDs scan_mode with a tie cell that the chain replaces
-proc tail_pin {port} {
-    set net [port_net $port]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set gate [$iterm getInst]
-        foreach input [$gate getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-            foreach source [[$input getNet] getITerms] {
-                if {[$source isOutputSignal] && [regexp {^TIELO} [[[$source getInst] getMaster] getName]]} {
-                    return $input
-                }
-            }
-        }
-    }
-    error "scan output $port has no gate with a tied input"
-}
-
-set latches 0
-set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set previous [port_net ${scan_in_bus}\[$chain\]]
-    set last ""
-    foreach flop [lindex $chains $chain] {
-        lassign $flop domain row key inst port
-        if {$last ne "" && [lindex $last 4] ne $port} {
-            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] scan_lockup_$chain]
-            [$latch findITerm D] connect $previous
-            [$latch findITerm CLK] connect [clock_net [lindex $last 3]]
-            set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
-            [$latch findITerm Q] connect $previous
-            $latch setLocation {*}[$inst getLocation]
-            $latch setPlacementStatus PLACED
-            incr latches
-        }
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        set last $flop
-    }
-    set tail [tail_pin ${scan_out_bus}\[$chain\]]
-    set tie_net [$tail getNet]
-    $tail disconnect
-    $tail connect $previous
-    if {[llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-        odb::dbNet_destroy $tie_net
-    }
-    lappend lengths [llength [lindex $chains $chain]]
-}
-puts "Scan chains: $scan_chains, lengths [lsort -integer -unique $lengths], $latches lockup latches"
 
 # ==================================================================
 # Repair and detailed placement
@@ -181,12 +74,6 @@ check_placement
 # ==================================================================
 
 estimate_parasitics -placement
-
-# Every endpoint constrained, scan inputs included now that chains are stitched
-check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
-set file [open $out/unconstrained.rpt]
-set unconstrained [llength [lsearch -all -regexp [split [read $file] \n] {^  }]]
-close $file
 
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} \
     -digits 1 > $out/worst_paths.rpt
@@ -326,10 +213,8 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-puts "Unconstrained endpoints: $unconstrained"
 
 write_db  $out/placed.odb
 write_def $out/placed.def
 write_verilog -remove_cells {TAPCELL*} $out/placed.v
 
-if {$unconstrained > 0} { error "$unconstrained endpoints are unconstrained, listed in $out/unconstrained.rpt" }

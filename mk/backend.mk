@@ -25,7 +25,7 @@ LAYER_MAP   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 BACKEND_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_THREADS)
 
-.PHONY: stitch cts route eco finish views gds picture handoff
+.PHONY: stitch cts route eco finish views gds picture layout-picture handoff
 
 # ==================================================================
 # Stages
@@ -92,3 +92,7 @@ picture: finish
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 handoff: views gds picture
+
+# The README's picture of the final layout
+layout-picture: picture
+	cp $(FINAL_DIR)/$(DESIGN).png doc/images/layout.png

@@ -8,7 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/boarfish_voq/synth/synth.v"
 def   = "build/boarfish_voq/final/final.def"
-gds   = "build/boarfish_voq/final/final.gds"
+gds   = "build/boarfish_voq/final/boarfish_voq.gds"
 
 # ==================================================================
 # Modes
@@ -96,6 +96,21 @@ scheme = "synchroniser"
 from   = ["u_bist_controller.bist_mode$*", "u_bist_controller.done_result*", "u_bist_controller.fail_result*"]
 reason = "BIST status to the TAP, one synchronizer for each bit, static once the run is done"
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_tap_reset_sync.stage2"]
+reason = "TAP reset after its synchronizer, taken into the BIST controller through a synchronizer of its own, so that a reset of either domain alone keeps the BIST results"
+
+# The tester drives clk and hclk from one source in the scan modes and
+# strobes every scan output against clk, so the chain that ends on a
+# fabric register reaches its output port in step
+[[crossing]]
+scheme = "other"
+from   = ["u_ahb_slave.*"]
+to     = ["scan_out"]
+modes  = ["shift", "capture"]
+reason = "scan chain tail to its scan output port, with clk and hclk timed as one synchronous pair in the scan modes"
+
 # ==================================================================
 # Scan
 # ==================================================================
@@ -146,7 +161,7 @@ reason = "write data bits that no register of the map holds"
 # Bumps stand on a 50 um grid from the die origin, VDD where the sum
 # of the column and row numbers is even.
 [power]
-workload = "test=workload +seed=1"
+workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
