@@ -783,15 +783,19 @@ Run             Checks                                                      Figu
                                                                             ``dequeue_mpps``, at least 400
 ``latency``     Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
                                                                             at most 11
-``admission``   Limit, empty free list, member range, refusal reports
+``admission``   Limit, empty free list, member range, refusal reports,
+                link-word collisions in every bank
 ``credits``     Credit limit, starved credits, enable after a core reset
-``xoff``        XOFF, XON, timeout, packets in flight after XOFF
-``registers``   Every register, ERROR responses, SEC-DED and link errors
+``xoff``        XOFF, XON, timeout, packets in flight after XOFF, each
+                member in XOFF in turn while the next one runs
+``registers``   Every register, ERROR responses, SEC-DED and link errors,
+                INJECT with one flip enabled against every bit
 ``resets``      Each reset alone in mid-traffic, an access in the first
-                cycle after each
+                cycle after each, a fabric reset at every cycle of a read
 ``bist``        BIST through the TAP, status kept across a core reset
 ``dr``          Single-packet queues at full rate, one backlogged queue
-                with packets longer than its quantum
+                with packets longer than its quantum, byte shares within
+                a class under unequal quanta
 ``cases``       Scenarios from model checking and hand-written cases
 ==============  ==========================================================  ==============================
 
