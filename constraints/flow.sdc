@@ -32,3 +32,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n] -to [get_clock
 
 source $sdc_dir/crossings_func.tcl
 source $sdc_dir/crossings_tap.tcl
+
+# Hold margin between the core and fabric clocks
+# The scan modes time clk and hclk as one synchronous pair, but the chip
+# delivers them through separate trees that may differ by 60 ps. Hold
+# repair therefore sees 60 ps more uncertainty on the paths between the
+# two, so that capture holds with either clock late.
+set_clock_uncertainty -hold 70 -from [get_clocks clk]  -to [get_clocks hclk]
+set_clock_uncertainty -hold 70 -from [get_clocks hclk] -to [get_clocks clk]

@@ -17,16 +17,19 @@ CHECK_REGIONS    ?= $(FLOORPLAN_DIR)/regions.txt
 CLOCK_TREE_SDC   ?= constraints/func.sdc
 CHECK_PARASITICS ?= spef
 HOLD_NAMES       ?=
+CAPTURE_DEF      ?= $(CHECK_DEF)
+CAPTURE_SDC      ?= constraints/capture.sdc
+CAPTURE_SPEF     ?= $(CHECK_SPEF)
 
 CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
 LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
 .PHONY: checks layout-checks netlist-sims check-clock-tree check-vt check-hold check-density \
-        check-scan-chains sim-scan sim-bist sim-xcheck cell-models test-checks
+        check-scan-chains capture-skew sim-scan sim-bist sim-xcheck cell-models test-checks
 
 checks: layout-checks netlist-sims
-layout-checks: check-clock-tree check-vt check-hold check-density check-scan-chains
+layout-checks: check-clock-tree check-vt check-hold check-density check-scan-chains capture-skew
 netlist-sims: sim-scan sim-bist sim-xcheck
 
 # A check's output goes to its log, its figures to the terminal. It
@@ -86,6 +89,15 @@ check-scan-chains: CHECK_COMMAND = python3 scripts/scan_chains.py --chains $(CHA
 check-scan-chains: CHECK_FIGURES = ^(PASS|FAIL|scan chains)
 check-scan-chains: CHECK_VERDICT = ^scan chains: passed
 check-scan-chains:
+	$(run_check)
+
+# Hold between clk and hclk in capture with either clock 60 ps late
+capture-skew: CHECK_INPUTS  = $(CAPTURE_DEF) $(CAPTURE_SDC) $(CAPTURE_SPEF)
+capture-skew: CHECK_COMMAND = env CAPTURE_DEF=$(CAPTURE_DEF) CAPTURE_SDC=$(CAPTURE_SDC) \
+                              CAPTURE_SPEF=$(CAPTURE_SPEF) $(run_timing_check) scripts/capture_skew.tcl
+capture-skew: CHECK_FIGURES = ^capture
+capture-skew: CHECK_VERDICT = ^capture_skew: PASS
+capture-skew:
 	$(run_check)
 
 # ==================================================================
