@@ -9,14 +9,13 @@ the dequeue and backpressure registers in the east band. The scheduler
 and the register banks fill a north band above the macro columns, and
 the test logic a narrow south band below them. The flow scripts compute
 every coordinate below from the netlist, the macro sizes and the values
-of ``flow/settings.tcl``. The figures are those of ``MEMBERS`` = 13,
-the setting chosen from the placed cell count, and stand until the
-outline is frozen.
+of ``flow/settings.tcl``. The figures are those of the frozen outline
+at ``MEMBERS`` = 13, the setting chosen from the placed cell count.
 
 .. figure:: images/placement.png
    :width: 300
 
-   The placed design at 13 members, drawn by
+   The placed design in the frozen outline, drawn by
    ``scripts/placement_picture.tcl`` from the placed DEF. North is up.
 
 1. Outline
@@ -29,7 +28,8 @@ after the floorplan. The die is rounded to 0.432 um in x and 2.16 um in
 y, the common steps of the sites, the rows and the M4 and M5 tracks, and
 the core lies 2.16 um inside it.
 
-The outline of the netlist at 13 members is derived as follows.
+The outline was first derived from the netlist at 13 members as
+follows.
 
 =====================================  ======================
 Figure                                 Value
@@ -43,7 +43,31 @@ Die (width x height)                   129.600 x 254.880 um
 Utilization after taps, placed         55.2%
 =====================================  ======================
 
-Once frozen, the die goes into ``frozen_die`` and is never enlarged.
+The clock tree, timing repair and hold buffers then added 787 um2 (11%)
+of standard cells, and the first sign-off run ended at 56.8% of that
+core. At RTL
+freeze the outline was therefore set again from 54% of that run's
+final area, and it is held in ``frozen_die``, which overrides the
+derivation above. The frozen die is never enlarged. Its derivation is
+listed below.
+
+=====================================  ======================
+Figure                                 Value
+=====================================  ======================
+Standard cells, final                  8,048.5 um2
+Taps                                   187.2 um2
+Macros                                 9,582.9 um2
+Total                                  17,818.6 um2
+Core area at 54%                       32,997.3 um2
+Core (width x height)                  128.304 x 257.040 um
+Core area, rounded                     32,979.3 um2
+Die (width x height)                   132.624 x 261.360 um
+Die area                               34,662.6 um2
+=====================================  ======================
+
+The placed design now stands below 54%, because repair and the clock
+tree come later, so the floorplan check holds the die to the frozen
+size and the placed utilization only to its ceiling.
 
 2. Columns and bands
 ====================
@@ -59,7 +83,7 @@ The columns across the core are these, from west to east.
 =====================  =============  ==================================================
 Column                 Width (um)     Reason
 =====================  =============  ==================================================
-West band              rest (26.85)   Enqueue, admission, limits and pending counts
+West band              rest (29.88)   Enqueue, admission, limits and pending counts
 West link column       8.36           Links 0 to 3 and tail state, MY, pins east
 Loop channel           16.20          Lane and bank select, bypass, hold buffers
 East link column       8.36           Links 4 to 7 and head state, R0, pins west
@@ -76,7 +100,7 @@ Vertically, the macro columns stand on a south band of 10.80 um, which
 holds the TAP, the BIST controller and the scan ports with the 2.16 um
 halo. Each link column is five 33.60 um macros abutted (168.00 um), and
 the descriptor macros (166.60 um) start at the same base. The north band
-takes the rest, 71.76 um at 13 members. In the first sizing, 8 members
+takes the rest, 78.24 um in the frozen outline. In the first sizing, 8 members
 gave a die 123.6 um wide with a west band of 19.7 um, so the columns fit
 at the low end of the range too.
 
@@ -84,17 +108,17 @@ at the low end of the range too.
 =========
 
 Macros are found by master and instance name and placed by script. The
-placements at 13 members, lower left corner in um, are listed below.
+placements in the frozen outline, lower left corner in um, are listed below.
 
 ======================================  ===================  =======  =======  ======
 Instance (under ``u_queue_engine``)     Master               x        y        Orient
 ======================================  ===================  =======  =======  ======
-``u_link_memory.g_bank[0..3]``          fakeregfile_128x64   29.014   12.960   MY
-``u_tail_state``                        fakeregfile_128x64   29.014   147.360  MY
-``u_link_memory.g_bank[4..7]``          fakeregfile_128x64   53.580   12.960   R0
-``u_head_state``                        fakeregfile_128x64   53.580   147.360  R0
-``g_descriptor[0]``                     fakeram7_2048x39     70.580   12.960   R0
-``g_descriptor[1]``                     fakeram7_2048x39     90.910   12.960   MY
+``u_link_memory.g_bank[0..3]``          fakeregfile_128x64   32.038   12.960   MY
+``u_tail_state``                        fakeregfile_128x64   32.038   147.360  MY
+``u_link_memory.g_bank[4..7]``          fakeregfile_128x64   56.604   12.960   R0
+``u_head_state``                        fakeregfile_128x64   56.604   147.360  R0
+``g_descriptor[0]``                     fakeram7_2048x39     73.604   12.960   R0
+``g_descriptor[1]``                     fakeram7_2048x39     93.934   12.960   MY
 ======================================  ===================  =======  =======  ======
 
 Banks stack upwards in steps of 33.60 um (bank 0 and bank 4 lowest).
@@ -107,17 +131,17 @@ whose pin edge at 37.380 um took the track at 37.377 um). Each link
 column is therefore moved by less than half a track pitch until the
 nearest M3 track stands 3 nm outside its pin edge. The floorplan reads
 the track grid from the database for this, and the west link column
-moves by -0.006 um to 29.014 um. The descriptor macros stay abutted, and
+moves by -0.006 um to 32.038 um. The descriptor macros stay abutted, and
 the floorplan stops if an M3 track passes through their pins. The
-clearances at 13 members are listed below.
+clearances in the frozen outline are listed below.
 
 ====================  ==================  ================  ==============
 Column                Pin stubs (um)      Nearest M3 track  Clearance (nm)
 ====================  ==================  ================  ==============
-West link column      37.350 to 37.374    37.377            3
-East link column      53.580 to 53.604    53.577            3
-Descriptor macro 0    70.580 to 70.604    70.605            1
-Descriptor macro 1    111.216 to 111.240  111.213           3
+West link column      40.374 to 40.398    40.401            3
+East link column      56.604 to 56.628    56.601            3
+Descriptor macro 0    73.604 to 73.628    73.629            1
+Descriptor macro 1    114.240 to 114.264  114.237           3
 ====================  ==================  ================  ==============
 
 4. Placement blockages
@@ -136,9 +160,9 @@ global placement may fill.
 =====================  ============================================  =======
 Blockage               Extent (um)                                   Density
 =====================  ============================================  =======
-Loop channel           x 39.534 to 51.420, y 12.960 to 180.960       75%
-Escape channel         x 64.100 to 68.420, y 12.960 to 180.960       75%
-North-west corner      x 2.160 to 45.474, y 130.960 to 215.960       70%
+Loop channel           x 42.558 to 54.444, y 12.960 to 180.960       75%
+Escape channel         x 67.124 to 71.444, y 12.960 to 180.960       75%
+North-west corner      x 2.160 to 48.498, y 130.960 to 215.960       70%
 =====================  ============================================  =======
 
 The channel blockages lie between the halos. The corner blockage runs
@@ -156,16 +180,16 @@ that is its area less the macros and their 2.16 um halos. The halos of
 abutted macros overlap, so the union of the halos is taken off, once.
 The scheduler region is the north band, whose cells get one free site
 on each side in detailed placement. The regions and their densities
-after placement at 13 members are listed below.
+after placement in the frozen outline are listed below.
 
 =============  ============================================  ========  =======
 Region         Extent (um)                                   Free um2  Density
 =============  ============================================  ========  =======
-South band     x 2.160 to 127.440, y 2.160 to 12.960          1,201.1     2.1%
-West band      x 2.160 to 29.014, y 12.960 to 180.960         4,148.6    34.7%
-Link cluster   x 29.014 to 70.580, y 12.960 to 180.960        2,722.6    40.5%
-East band      x 70.580 to 127.440, y 12.960 to 180.960       2,358.7    49.9%
-North band     x 2.160 to 127.440, y 180.960 to 252.720       8,901.1    45.3%
+South band     x 2.160 to 130.464, y 2.160 to 12.960          1,233.7     2.3%
+West band      x 2.160 to 32.038, y 12.960 to 180.960         4,656.6    28.5%
+Link cluster   x 32.038 to 73.604, y 12.960 to 180.960        2,722.6    39.2%
+East band      x 73.604 to 130.464, y 12.960 to 180.960       2,358.7    40.5%
+North band     x 2.160 to 130.464, y 180.960 to 259.200       9,949.5    44.2%
 =============  ============================================  ========  =======
 
 Without the blockages the link cluster stood at 53.6%. The clock tree
@@ -186,7 +210,7 @@ adjustment of 0.25 take, so 1.00 means no free track. It is drawn by
 .. figure:: images/congestion.png
    :width: 300
 
-   Global-route congestion at 13 members, drawn by
+   Global-route congestion in the frozen outline, drawn by
    ``scripts/congestion_map.py`` from the placement stage's gcell map.
 
 The share of gcells at each level, by region, is listed below.
@@ -194,19 +218,18 @@ The share of gcells at each level, by region, is listed below.
 =============  =======  =====  =====  ==========  ==========  ==========
 Region         Gcells   Mean   Max    0.75 up     0.90 up     1.00 up
 =============  =======  =====  =====  ==========  ==========  ==========
-South band     4,180    0.41   0.81    0.38%       0.00%       0.00%
-West band      13,818   0.61   1.03   24.21%       8.37%       2.28%
-Link cluster   21,462   0.60   1.00   24.92%       2.53%       0.22%
-East band      29,400   0.55   1.03   16.15%       4.96%       1.08%
-North band     27,720   0.66   1.03   32.55%       7.90%       1.09%
-Die            101,469  0.58   1.03   22.19%       5.27%       0.97%
+South band     4,275    0.41   0.92    1.31%       0.14%       0.00%
+West band      15,288   0.55   1.00   13.97%       2.22%       0.95%
+Link cluster   21,462   0.64   1.00   33.55%       2.68%       0.16%
+East band      29,400   0.60   0.95   19.44%       0.09%       0.00%
+North band     31,050   0.66   1.06   36.37%      10.53%       1.73%
+Die            106,256  0.60   1.06   24.85%       3.97%       0.67%
 =============  =======  =====  =====  ==========  ==========  ==========
 
-The fullest gcells lie along the west edge of the west link column,
-where horizontal routes meet the column, and beside the top of the
-eastern descriptor macro, whose pins face the east band. The
-scheduler's core in the north band is clear. The router found a free
-track in every gcell edge.
+The fullest gcells lie in the north-west corner, 20 to 30 um above the
+link columns and west of the loop channel, where horizontal routes
+between the west band and the scheduler cross. The 44 gcell edges over
+the adjusted capacity still have free tracks.
 
 7. Pins
 =======
@@ -225,8 +248,8 @@ South      ``tck``, ``trst_n``, ``tms``, ``tdi``,   whole edge
            ``tdo``, ``scan_*``
 =========  =======================================  ====================
 
-At 13 members the middle third of the west edge runs from 84.96 to
-169.92 um, and that of the north edge from 43.20 to 86.40 um.
+In the frozen outline the middle third of the west edge runs from 87.12
+to 174.24 um, and that of the north edge from 44.21 to 88.42 um.
 
 8. Rows and taps
 ================
@@ -239,23 +262,77 @@ as endcap, with taps every 25 um, within the kit's 30 um rule.
 =============
 
 The grid carries the supply from bumps on a 50 um pitch in both
-directions, VDD and VSS alternating, down to the M1 and M2 rails. Its
-layers are listed below.
+directions, VDD and VSS alternating, down to the M1 and M2 rails. The
+static drop must stay within the specification's 3% of each rail at
+1.25 times the workload's power, that is 2.4% (16.8 mV) at the
+workload's own 86.5 mW.
 
-=======  ==========  ===========  ============  ====================================
-Layer    Direction   Width (um)   Pitch (um)    Use
-=======  ==========  ===========  ============  ====================================
-M1, M2   horizontal  0.018        0.54          Rails along the rows
-M5       vertical    0.120        5.40          Straps, also over the macros' M4 bars
-M6       horizontal  0.288        5.40          Straps
-M7       vertical    0.544        10.80         Straps
-M8       horizontal  1.600        50.00         VDD and VSS pair under each bump row
-M9       vertical    1.600        50.00         VDD and VSS pair under each bump column
-=======  ==========  ===========  ============  ====================================
+The load is far from uniform. The ten 128x64 macros draw 59.3 mW
+(5.9 mW each, 4.4 mW from their Liberty view at the workload and the
+specification's 1.5 mW), the two descriptor macros 14.6 mW and the
+standard cells 12.5 mW. Two link columns of 8.36 x 168 um therefore
+draw 68% of the current, about 42 mA each on each rail, and they reach
+the grid only through their M4 supply bars. Each rail has a bump every
+70.7 um along the diagonal, about 15.5 mA a bump on average.
 
-Bumps stand at (25 + 50 i, 25 + 50 j) um from the die origin, VDD where
-i + j is even and VSS where it is odd; each M8 and M9 pair is centred on
-its bump row or column, with 4.80 um between the two straps. Vias from
-M6 to M7 use a cut pitch of 0.34 x 0.08 um and from M8 to M9 of 0.114 um,
-to keep the cut spacing. At 13 members the die holds three bump columns
-and five bump rows.
+The layers are listed below. Pitch is that of one rail, and the sheet
+resistance is that of one rail's share of the layer, from the kit's
+values in sign-off (0.40 ohm/sq on M7 to M9).
+
+=======  ==========  ===========  ==========  ========  ==============================
+Layer    Direction   Width (um)   Pitch (um)  Ohm/sq    Use
+=======  ==========  ===========  ==========  ========  ==============================
+M1, M2   horizontal  0.018        0.54        --        Rails along the rows
+M5       vertical    0.120        5.40        20.8      Straps over the standard cells
+M5       vertical    0.120        1.08        4.2       Straps over the macros' M4 bars
+M6       horizontal  0.288        5.40        7.1       Straps
+M7       vertical    0.544        5.40        4.0       Straps
+M8       horizontal  1.500        5.00        1.3       Mesh under the bumps
+M9       vertical    1.500        5.00        1.3       Mesh under the bumps
+=======  ==========  ===========  ==========  ========  ==============================
+
+The widths and pitches are derived as follows.
+
+- M8 and M9 carry power alone, so they take as much metal as their
+  rules allow. Their straps may be at most 2.0 um wide, and a strap of
+  1 um or more needs 1.0 um of spacing. Straps of 1.5 um with 1.0 um
+  spacing make a pair of 5.0 um, which divides the bump pitch, so every
+  pad meets the same pattern and a 16 um pad covers three whole straps
+  of its rail. They also stay below the 1.805 um width above which the
+  layer wants two cuts a via. Each rail gets 30% of each layer, against
+  one 1.6 um strap every 50 um before (12.5 ohm/sq).
+- M7's width table stops at 0.544 um, so its straps come twice as
+  dense instead, 5.4 um apart for each rail. They take about 23% of
+  the M7 tracks, against 11% before.
+- The macros' supply bars are 0.096 um tall and 0.768 um apart for each
+  rail. M5 straps of 0.12 um at 1.08 um put seven or eight straps of
+  each rail across a link macro, with a cut at every crossing of a bar
+  of their rail, about 330 cuts a rail for each macro against 44 to 88
+  from the 5.4 um straps. They take about 31% of the M5 tracks over the
+  macros and join the core grid's M6 straps.
+- M5 and M6 elsewhere keep the platform's 5.4 um straps, which reach
+  every row's rails within 2.7 um.
+
+Each M8 and M9 VDD strap stands 1.25 um before a bump row or column and
+each VSS strap 1.25 um after it. A bump feeds its rail's three M9
+straps under its pad at their crossings with its rail's three M8
+straps, nine points a bump, which the sign-off configuration lists. The
+VSS straps east of the last bump column would lie outside the core, so
+those two pads feed two straps each. Vias from M6 to M7 use a cut
+pitch of 0.34 x 0.08 um and from M8 to M9 of 0.114 um, to keep the cut
+spacing.
+
+The drop was estimated with the power grid analysis of the layout tool
+on run 006's routed database, with its grid rebuilt and each instance's
+power from the sign-off power analysis. On the grid of run 006 the
+estimate gave the sign-off figures exactly. The results are listed
+below.
+
+================================  ==========  ==========  ===================
+Grid                              VDD drop    VSS drop    Source
+================================  ==========  ==========  ===================
+Run 006 (one M8 and M9 pair a     6.58%       6.14%       sign-off
+bump pitch, M7 at 10.8 um)
+This grid, run 006 placement      1.41%       1.46%       estimate
+This grid, frozen outline         1.38%       1.47%       sign-off
+================================  ==========  ==========  ===================

@@ -32,16 +32,19 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
         -offset [dict get $strap offset]
 }
 
-# Each M8 and M9 pair is centred on a row or column of bumps, which
-# lie on a 50 um grid from the die origin; offsets count from the core
+# M8 and M9 straps of the two rails alternate. A VDD strap stands half
+# a pair before each bump row or column and a VSS strap half a pair
+# after it, so that a pad of either rail covers the same number of its
+# straps. Offsets count from the core origin.
 set core      [$block getCoreArea]
 set core_x0   [expr {double([$core xMin]) / $dbu}]
 set core_y0   [expr {double([$core yMin]) / $dbu}]
-set pair_half [expr {[dict get $strap_top width] + [dict get $strap_top spacing] / 2}]
+set top_pitch [dict get $strap_top pitch]
+set pair_half [expr {([dict get $strap_top width] + [dict get $strap_top spacing]) / 2}]
 foreach {layer origin} [list M8 $core_y0 M9 $core_x0] {
-    set offset [expr {$bump_offset - $origin - $pair_half}]
+    set offset [expr {fmod($bump_offset - $pair_half - $origin + 10 * $top_pitch, $top_pitch)}]
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap_top width] \
-        -spacing [dict get $strap_top spacing] -pitch $bump_pitch -offset $offset
+        -spacing [dict get $strap_top spacing] -pitch $top_pitch -offset $offset -starts_with POWER
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -56,9 +59,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8m9
 # Macro grid
 # ==================================================================
 
-# Macro supply pins are M4 bars across the macro, met by the M5 straps
+# Macro supply pins are M4 bars across the macro, 0.768 um apart for
+# each rail. The link macros draw most of the power, so M5 straps cross
+# the bars at a short pitch and join the core grid's M6 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5 width] \
+    -spacing [dict get $macro_m5 spacing] -pitch [dict get $macro_m5 pitch] \
+    -offset [dict get $macro_m5 offset] -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen -failed_via_report $out/failed_vias.rpt
 

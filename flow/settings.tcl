@@ -21,9 +21,11 @@ proc read_libraries {} {
 
 # Standard cells (scan flops counted at their scan size), taps and
 # macros over the core. The frozen die, once set, overrides both.
+# Frozen at RTL freeze: 54% of the final area of the first sign-off
+# run (17,818.6 um2 of cells, taps and macros), height twice the width.
 set utilization    0.54
 set aspect_ratio   2.0
-set frozen_die     {}
+set frozen_die     {132.624 261.360}
 set core_margin    2.16
 set outline_step   {0.432 2.16}
 
@@ -79,14 +81,20 @@ set sync_first      *stage1*
 # Power grid
 # ==================================================================
 
-# Rails and low straps as the platform's grid; M7 to M9 carry the
-# bump currents down. Bumps sit on a 50 um grid, VDD and VSS alternating.
+# Rails and M5 and M6 straps as the platform's grid. M7 straps come
+# twice as dense, and M8 and M9 form a full mesh at the widest strap
+# that keeps the 1 um spacing of wide metal, so that each bump pad
+# covers three straps of its rail. Over the macros, M5 straps meet the
+# M4 supply bars at a short pitch. The floorplan document derives them.
 set rail_width     0.018
 set rail_pitch     0.54
-set strap_m5       {width 0.120 spacing 0.072 pitch  5.40 offset 0.300}
-set strap_m6       {width 0.288 spacing 0.096 pitch  5.40 offset 0.513}
-set strap_m7       {width 0.544 spacing 0.544 pitch 10.80 offset 1.080}
-set strap_top      {width 1.600 spacing 4.800}
+set strap_m5       {width 0.120 spacing 0.072 pitch 5.40 offset 0.300}
+set strap_m6       {width 0.288 spacing 0.096 pitch 5.40 offset 0.513}
+set strap_m7       {width 0.544 spacing 2.156 pitch 5.40 offset 1.080}
+set strap_top      {width 1.500 spacing 1.000 pitch 5.00}
+set macro_m5       {width 0.120 spacing 0.420 pitch 1.08 offset 0.300}
+
+# Bumps sit on a 50 um grid, VDD and VSS alternating
 set bump_pitch     50.0
 set bump_offset    25.0
 set cut_pitch_m6m7 {0.34 0.08}

@@ -177,8 +177,21 @@ def check_utilization(report, design, settings, masters):
         area += width * height
     utilization = area / ((x1 - x0) * (y1 - y0))
     target = float(settings["utilization"])
-    report.rule("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-                f"{100 * utilization:.1f}% of the core (target {100 * target:.0f}%)")
+    frozen = settings.get("frozen_die") or []
+    if not frozen:
+        report.rule("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+                    f"{100 * utilization:.1f}% of the core (target {100 * target:.0f}%)")
+        return
+
+    # The frozen outline was sized from a final database, so a placed
+    # design stands below the target and is held only to the ceiling
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    width, height = die_x1 - die_x0, die_y1 - die_y0
+    frozen_width, frozen_height = (float(value) for value in frozen)
+    report.rule("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+                f"die {width:.3f} x {height:.3f} um (frozen {frozen_width:.3f} x {frozen_height:.3f} um)")
+    report.rule("utilization", utilization <= target + UTILIZATION_ABOVE,
+                f"{100 * utilization:.1f}% of the core (frozen at {100 * target:.0f}%)")
 
 
 def macros_by_class(design, settings, masters):

@@ -118,6 +118,8 @@ class CheckFloorplanTest(unittest.TestCase):
         margin = float(self.base["core_margin"])
         core = (self.design["die"][0] - 2 * margin) * (self.design["die"][1] - 2 * margin)
         text = re.sub(r"(?m)^set utilization\s+\S+", f"set utilization {area / core:.4f}", text)
+        text = re.sub(r"(?m)^set frozen_die\s+\{[^}]*\}",
+                      f"set frozen_die {{{self.design['die'][0]:.3f} {self.design['die'][1]:.3f}}}", text)
         with open(self.settings, "w") as file:
             file.write(text)
 
@@ -136,6 +138,11 @@ class CheckFloorplanTest(unittest.TestCase):
     def test_good_design_passes(self):
         count, failed, text = self.failures(self.design)
         self.assertEqual(count, 0, text)
+
+    def test_grown_outline_fails(self):
+        design = dict(self.design, die=(self.design["die"][0] + 2.16, self.design["die"][1]))
+        count, failed, text = self.failures(design)
+        self.assertIn("outline", failed, text)
 
     def test_mirrored_descriptor_macro_fails(self):
         self.design["macros"][-1] = self.design["macros"][-1][:4] + ("N",)
