@@ -135,10 +135,12 @@ DR-14   A core reset restored the credits of    Serious   A new east input, deq_
         packets still held by transmit, which             core reset grants are held and credit     deq_tx_empty after a core
         could then overflow its buffer.                   pulses ignored until it is seen high.     reset), resets
 
-DR-15   Scan capture between clk and hclk had   Serious   Only one of the two clocks pulses in      No block-level run sees
-        10 ps of hold margin across clock                 each capture cycle, a rule of the         chip-level skew. Capture-mode
-        ports that are not balanced at chip               integration notes and the scan hand-off.  timing at sign-off covers each
-        level.                                            Lockup latches stay for shift.            domain
+DR-15   Scan capture between clk and hclk had   Serious   Hold repair leaves 60 ps of margin on     The capture skew check: hold
+        10 ps of hold margin across clock                 the paths between the two clocks, and     between the clocks in capture
+        ports that are not balanced at chip               only one of them pulses in each capture   at the fast corner with either
+        level.                                            cycle, a rule of the integration notes    clock 60 ps late (run 007),
+                                                          and the scan hand-off. Lockup latches     capture-mode timing at sign-off
+                                                          stay for shift.
 ======  ======================================  ========  ========================================  ==============================
 
 4 Changes during implementation

@@ -172,11 +172,13 @@ against each other. It holds the last bit of one domain for half a cycle,
 which covers any skew between the two clocks well beyond the block's own.
 
 In capture, only one of ``clk`` and ``hclk`` is pulsed in each capture
-cycle. The two ports are not balanced at chip level, and the block's hold
-margin between them is only the 10 ps of its constraints, so a hold path
-from one domain to the other would otherwise depend on chip-level skew. A
-path between the domains is tested by launching it with one clock's capture
-pulse and capturing it with the other's in the next cycle.
+cycle. The two ports are not balanced at chip level, so a hold path from
+one domain to the other would otherwise depend on chip-level skew. The
+block's hold repair leaves 60 ps of margin on the paths between the two
+clocks as a second guard, which covers either clock arriving up to 60 ps
+late. A path between the domains is tested by launching it with one
+clock's capture pulse and capturing it with the other's in the next
+cycle.
 
 8 Memory BIST
 =============
