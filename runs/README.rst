@@ -17,9 +17,10 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 005   ``005-scheduler-congestion``    placement    +84.2      0.0       +9.5        none         --     17,336
 006   ``006-first-signoff``           GDS          +185.2     0.0       -2.2        none         0      17,819
 007   ``007-grid-and-outline``        GDS          +129.2     0.0       +7.8        none         0      17,821
+008   ``008-signoff-pass``            sign-off     +129.2     0.0       +7.8        none         0      17,821
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
-Runs 006 and 007 give the sign-off command's figures on the final database,
+Runs 006 to 008 give the sign-off command's figures on the final database,
 worst over all modes and corners with extracted parasitics. Area is
 that of all cells, taps and macros. Runs 002 and 003 list their
 run at the chosen number of members (11, then 13), and their records

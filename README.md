@@ -15,14 +15,15 @@ from placed cell counts as the specification describes.
 
 ![Layout of boarfish_voq](doc/images/layout.png)
 
-The RTL is frozen and the outline with it (132.624 x 261.360 um). Run
-007 in [runs/](runs/README.rst) rebuilt everything from a clean checkout
-to GDS and ran the whole sign-off: every check passed, and its verdict
-was SIGNOFF FAIL only because the two pending rows of the IR drop, which
-that run's new grid had mended, still stood. The rows are removed and
-the pending list is empty. The figures below come from run 007,
-built from the flow of commit 163f063 (whose settings differ from the
-run's only by one unused setting that was deleted afterwards).
+The RTL is frozen and the outline with it (132.624 x 261.360 um). The
+design is **signed off**: run 008 in [runs/](runs/README.rst), the whole
+sign-off command on the database that run 007 built from a clean
+checkout to GDS, ended in SIGNOFF PASS (29 checks passed, 5 not
+applicable), and every own check of the project passed on the same
+database. The pending list is empty. The figures below come from runs
+007 and 008, built from the flow of commit 163f063; the settings file
+has since lost one unused setting, which changes no command, and a
+rebuild from this commit has not yet been signed off.
 
 ## Targets and results
 
@@ -37,24 +38,24 @@ parasitics and 5% OCV. Macro timing rests on typical-only views with a
 | Enqueue rate | at least 400 Mpps | 400 Mpps | bench `saturation` | met |
 | Dequeue rate | at least 400 Mpps | 400 Mpps | bench `saturation` | met |
 | Empty-queue latency | at most 11 cycles | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +129.2 ps (func, SS) | sign-off, run 007 | met |
-| Hold, four modes, SS/TT/FF | no violation | +7.8 ps (FF) | sign-off, run 007 | met |
+| Setup, four modes, SS/TT/FF | no violation | +129.2 ps (func, SS) | sign-off, run 008 | met |
+| Hold, four modes, SS/TT/FF | no violation | +7.8 ps (FF) | sign-off, run 008 | met |
 | Core clock insertion, SS | at most 350 ps | 291.1 ps | own check, run 007 | met |
 | Core clock skew, SS | at most 80 ps | 70.1 ps | own check, run 007 | met |
 | SLVT share | at most 32% of cells | 2.5% | own check, run 007 | met |
 | Hold buffers | under 8% of cell area | 4.42% | own check, run 007 | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.38% VDD, 1.47% VSS at 86.5 mW | sign-off, run 007 | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.38% VDD, 1.47% VSS at 86.5 mW | sign-off, run 008 | met |
 | Scan chains | 16, longest within 2% of shortest | 16 of 585 to 586 | own check, run 007 | met |
 | Scan shift through every chain | passes on the final netlist | 9,899 bits checked | own check, run 007 | met |
 | BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | own check, run 007 | met |
 | No unknown control output after reset | passes on the final netlist | 1,692 cycles | own check, run 007 | met |
 | Capture hold with either clock 60 ps late | no violation | +29.5 ps | own check, run 007 | met |
 | Region density | about 60% of free area | 45.9% at most | own check, run 007 | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | sign-off, run 007 | met |
-| Coverage | 90% of lines and branches | 98.1%, 95.0% | sign-off, run 007 | met |
-| Mutants | 85% of all, 70% of control | 86.7%, 85.0% | sign-off, run 007 | met |
-| Outline | 54% utilization, 2:1 | 54.0%, 132.624 x 261.360 um | sign-off, run 007 | met |
-| Placed cells | about 48,000 | 53,419 after the back end (48,721 at the trial placement) | sign-off, run 007 | figure |
+| Router violations, DRC, LVS | none | 0, pass, pass | sign-off, run 008 | met |
+| Coverage | 90% of lines and branches | 98.1%, 95.0% | sign-off, run 008 | met |
+| Mutants | 85% of all, 70% of control | 86.7%, 85.0% | sign-off, run 008 | met |
+| Outline | 54% utilization, 2:1 | 54.0%, 132.624 x 261.360 um | sign-off, run 008 | met |
+| Placed cells | about 48,000 | 53,419 after the back end (48,721 at the trial placement) | sign-off, run 008 | figure |
 
 ## Using the repository
 
