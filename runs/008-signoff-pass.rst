@@ -30,7 +30,8 @@ all passed on the same database, so the design is signed off.
 Not checked
 ===========
 
-The database was not rebuilt for this run. The flow's settings file
-lost one unused setting after run 007, which changes no command but
-makes the next build redo every stage; a rebuild from this commit has
-not been signed off yet.
+The database was not rebuilt for this run. Run 007 was built while
+the flow's settings file held one more setting that no command used; it
+was deleted before the flow was committed, which changes no command but
+makes the next build redo every stage. A rebuild from the committed flow
+has not been signed off yet.

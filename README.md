@@ -21,8 +21,8 @@ sign-off command on the database that run 007 built from a clean
 checkout to GDS, ended in SIGNOFF PASS (29 checks passed, 5 not
 applicable), and every own check of the project passed on the same
 database. The pending list is empty. The figures below come from runs
-007 and 008, built from the flow of commit 163f063; the settings file
-has since lost one unused setting, which changes no command, and a
+007 and 008, built from the flow of commit 163f063, except that the
+settings file then held one more setting that no command used; a
 rebuild from this commit has not yet been signed off.
 
 ## Targets and results
