@@ -5,8 +5,8 @@
 kind  = "block"
 kit   = "asap7"
 
-# Planned 48,000 placed cells; this is the ceiling at twice that
-cells = 96000
+# Planned size, about 48,000 placed cells
+cells = 48000
 
 # ==================================================================
 # Power integrity
@@ -93,9 +93,9 @@ modes     = ["func", "mbist"]
 input_ns  = [0.0, 1.100]
 output_ns = [0.0, 1.100]
 
-# South edge, TAP
+# South edge, TAP, with the TDO enable
 [[timing.port]]
-name      = ["tms", "tdi", "tdo"]
+name      = ["tms", "tdi", "tdo*"]
 input_ns  = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 
@@ -130,3 +130,13 @@ min    = 400
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max    = 11
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+# Frozen at RTL freeze from 54% utilization with the height twice the
+# width (132.624 x 261.360 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 34663
