@@ -19,7 +19,7 @@ set ahb_outputs   [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 # South edge, TAP
 set tap_inputs    [get_ports {tms tdi}]
-set tap_outputs   [get_ports tdo]
+set tap_outputs   [get_ports {tdo tdo_en}]
 
 # South edge, scan
 set scan_inputs   [get_ports {scan_in[*]}]

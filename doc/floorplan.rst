@@ -245,7 +245,7 @@ West       ``enq_*``                                whole edge
 East       ``deq_*``, ``bp_*``                      whole edge
 North      ``ahb_*``, ``hclk``                      middle third
 South      ``tck``, ``trst_n``, ``tms``, ``tdi``,   whole edge
-           ``tdo``, ``scan_*``
+           ``tdo``, ``tdo_en``, ``scan_*``
 =========  =======================================  ====================
 
 In the frozen outline the middle third of the west edge runs from 87.12

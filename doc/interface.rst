@@ -96,6 +96,8 @@ Port               Dir   Width  Function
 ``tms``            in    1      TAP mode select, sampled on the rising edge of ``tck``
 ``tdi``            in    1      TAP data in, sampled on the rising edge of ``tck``
 ``tdo``            out   1      TAP data out, changes on the falling edge of ``tck``
+``tdo_en``         out   1      TAP data out enable, high in Shift-IR and Shift-DR only, changes on
+                                the falling edge of ``tck`` and goes low at once with ``trst_n``
 ``scan_mode``      in    1      Scan mode, held low outside the scan modes
 ``scan_en``        in    1      Scan shift enable and clock-gate test enable, held low outside
                                 the scan modes

@@ -469,7 +469,7 @@ Ports                          Clock       Period (ps)  Budget (ps)   Left (ps)
 ``bp_*`` in                    ``clk``     1,250        680           532
 ``ahb_*`` in and out           ``hclk``    2,500        1,100         1,325
 ``tms``, ``tdi``               ``tck``     20,000       8,000         11,400
-``tdo`` (falling edge)         ``tck``     20,000       8,000         1,400
+``tdo``, ``tdo_en`` (falling)  ``tck``     20,000       8,000         1,400
 Scan ports, shift and capture  ``clk``     10,000       4,000         5,700
 =============================  ==========  ===========  ============  ==============
 

@@ -17,9 +17,12 @@ instructions are not provided and their codes select BYPASS.
 
 The TAP runs on ``tck`` at up to 50 MHz. ``tms`` and ``tdi`` are sampled on
 the rising edge of ``tck``, and ``tdo`` changes on the falling edge. Every
-register shifts from ``tdi`` toward ``tdo``, bit 0 first out. ``tdo`` has no
-enable at the block, and its value outside Shift-IR and Shift-DR has no
-meaning. The TAP's flip-flops are not on the scan chains.
+register shifts from ``tdi`` toward ``tdo``, bit 0 first out. The output
+enable ``tdo_en`` is registered on the falling edge of ``tck`` with ``tdo``
+and is high only while the controller is in Shift-IR or Shift-DR, so that the
+chip can tri-state the TDO pad or chain TAPs. It goes low at once when
+``trst_n`` is asserted. The value of ``tdo`` has no meaning while ``tdo_en``
+is low. The TAP's flip-flops are not on the scan chains.
 
 2 Reset
 =======

@@ -58,7 +58,7 @@ set pins_west          {enq_*}
 set pins_west_middle   {clk rst_n}
 set pins_east          {deq_* bp_*}
 set pins_north_middle  {ahb_* hclk}
-set pins_south         {tck trst_n tms tdi tdo scan_*}
+set pins_south         {tck trst_n tms tdi tdo tdo_en scan_*}
 set pin_layers         {M4 M5}
 
 set tap_cell      TAPCELL_ASAP7_75t_L

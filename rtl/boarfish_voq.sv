@@ -41,6 +41,7 @@ module boarfish_voq #(
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
 
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -311,6 +312,7 @@ module boarfish_voq #(
     .tms                (tms),
     .tdi                (tdi),
     .tdo                (tdo),
+    .tdo_en             (tdo_en),
     .bist_start_request (bist_start_request),
     .bist_status        (bist_status)
   );

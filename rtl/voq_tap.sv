@@ -10,6 +10,7 @@ module voq_tap #(
   input  logic                tms,
   input  logic                tdi,
   output logic                tdo,
+  output logic                tdo_en,
 
   output logic                bist_start_request,
   input  logic [2*MACROS:0]   bist_status
@@ -187,6 +188,15 @@ module voq_tap #(
       tdo <= data_shift[0];
     end else begin
       tdo <= 1'b0;
+    end
+  end
+
+  // The pad driver is off from the TAP reset on, without waiting for TCK
+  always_ff @(negedge tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
+      tdo_en <= 1'b0;
+    end else begin
+      tdo_en <= (state == TAP_SHIFT_IR) || (state == TAP_SHIFT_DR);
     end
   end
 

@@ -98,6 +98,7 @@ module boarfish_voq_tb;
   logic        tms          = 1'b1;
   logic        tdi          = 1'b0;
   logic        tdo;
+  logic        tdo_en;
 
   logic        scan_en      = 1'b0;
   logic        scan_mode    = 1'b0;
@@ -139,6 +140,7 @@ module boarfish_voq_tb;
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
+    .tdo_en            (tdo_en),
     .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .scan_in           (scan_in),

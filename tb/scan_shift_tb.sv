@@ -24,6 +24,7 @@ module scan_shift_tb;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
   wire         tdo;
+  wire         tdo_en;
 
   int lengths [CHAINS];
   int inverting [CHAINS];
@@ -62,6 +63,7 @@ module scan_shift_tb;
     .tms               (1'b1),
     .tdi               (1'b0),
     .tdo               (tdo),
+    .tdo_en            (tdo_en),
     .scan_en           (1'b1),
     .scan_mode         (1'b1),
     .scan_in           (scan_in),

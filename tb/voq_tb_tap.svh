@@ -7,6 +7,91 @@
   localparam logic [3:0] IR_MBIST_START  = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
 
+  // ==========================================================================
+  // TDO enable
+  // ==========================================================================
+
+  // The bench follows the TAP controller from TMS. The TDO enable seen at a
+  // rising edge of TCK must be high exactly when the controller spent the
+  // preceding falling edge in Shift-IR or Shift-DR, and low from TRST on.
+  typedef enum int {
+    TB_RESET, TB_IDLE, TB_SELECT_DR, TB_CAPTURE_DR, TB_SHIFT_DR, TB_EXIT1_DR,
+    TB_PAUSE_DR, TB_EXIT2_DR, TB_UPDATE_DR, TB_SELECT_IR, TB_CAPTURE_IR,
+    TB_SHIFT_IR, TB_EXIT1_IR, TB_PAUSE_IR, TB_EXIT2_IR, TB_UPDATE_IR
+  } tb_tap_state_t;
+
+  tb_tap_state_t tb_tap_state = TB_RESET;
+  bit            tdo_en_expected = 1'b0;
+  int            tdo_en_checks = 0;
+  int            tdo_en_shift_checks = 0;
+
+  function automatic tb_tap_state_t tb_tap_next(tb_tap_state_t state, logic tms_value);
+    case (state)
+      TB_RESET:      return tms_value ? TB_RESET     : TB_IDLE;
+      TB_IDLE:       return tms_value ? TB_SELECT_DR : TB_IDLE;
+      TB_SELECT_DR:  return tms_value ? TB_SELECT_IR : TB_CAPTURE_DR;
+      TB_CAPTURE_DR: return tms_value ? TB_EXIT1_DR  : TB_SHIFT_DR;
+      TB_SHIFT_DR:   return tms_value ? TB_EXIT1_DR  : TB_SHIFT_DR;
+      TB_EXIT1_DR:   return tms_value ? TB_UPDATE_DR : TB_PAUSE_DR;
+      TB_PAUSE_DR:   return tms_value ? TB_EXIT2_DR  : TB_PAUSE_DR;
+      TB_EXIT2_DR:   return tms_value ? TB_UPDATE_DR : TB_SHIFT_DR;
+      TB_UPDATE_DR:  return tms_value ? TB_SELECT_DR : TB_IDLE;
+      TB_SELECT_IR:  return tms_value ? TB_RESET     : TB_CAPTURE_IR;
+      TB_CAPTURE_IR: return tms_value ? TB_EXIT1_IR  : TB_SHIFT_IR;
+      TB_SHIFT_IR:   return tms_value ? TB_EXIT1_IR  : TB_SHIFT_IR;
+      TB_EXIT1_IR:   return tms_value ? TB_UPDATE_IR : TB_PAUSE_IR;
+      TB_PAUSE_IR:   return tms_value ? TB_EXIT2_IR  : TB_PAUSE_IR;
+      TB_EXIT2_IR:   return tms_value ? TB_UPDATE_IR : TB_SHIFT_IR;
+      default:       return tms_value ? TB_SELECT_DR : TB_IDLE;
+    endcase
+  endfunction
+
+  // The TAP's own reset is released on TCK, so the bench state stays in
+  // Test-Logic-Reset until TRST has been high at a rising edge
+  bit trst_seen_high = 1'b0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tb_tap_state   <= TB_RESET;
+      trst_seen_high <= 1'b0;
+    end else begin
+      trst_seen_high <= 1'b1;
+      if (trst_seen_high)
+        tb_tap_state <= tb_tap_next(tb_tap_state, tms);
+    end
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tdo_en_expected <= 1'b0;
+    else
+      tdo_en_expected <= (tb_tap_state == TB_SHIFT_DR) || (tb_tap_state == TB_SHIFT_IR);
+  end
+
+  // A TRST held low from time zero has no falling edge, so the TAP is
+  // reset by the first rising edge of TCK and judged from the next
+  bit tdo_en_judge = 1'b0;
+
+  always @(posedge tck) begin
+    tdo_en_judge <= 1'b1;
+    if (tdo_en_judge && tdo_en !== tdo_en_expected)
+      fail($sformatf("tdo_en %b in TAP state %0s, expected %b", tdo_en, tb_tap_state.name(), tdo_en_expected));
+    tdo_en_checks <= tdo_en_checks + 1;
+    if (tdo_en_expected)
+      tdo_en_shift_checks <= tdo_en_shift_checks + 1;
+  end
+
+  // Off within a core cycle of TRST, with TCK stopped or running
+  always @(negedge trst_n) begin
+    #(clk_period_ns * 1ns);
+    if (tdo_en !== 1'b0)
+      fail($sformatf("tdo_en %b one core cycle after TRST", tdo_en));
+  end
+
+  // ==========================================================================
+  // Driver
+  // ==========================================================================
+
   // TMS and TDI change at the falling edge of TCK, and TDO, which the TAP
   // changes at the falling edge, is read at the rising edge.
   task automatic tap_step(logic tms_value, logic tdi_value, output logic tdo_value);

@@ -1121,6 +1121,11 @@
     drain(3000, 1'b1);
     wait_transmit_idle(500);
     check_counters(1'b1, 1'b1);
+
+    note($sformatf("tdo_en checked at %0d TCK edges, %0d of them in Shift-IR or Shift-DR",
+                   tdo_en_checks, tdo_en_shift_checks));
+    if (tdo_en_shift_checks == 0)
+      fail("tdo_en never expected high, so its check saw no shift");
   endtask
 
   // ==========================================================================

@@ -41,6 +41,7 @@ module xcheck_tb;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
   wire         tdo;
+  wire         tdo_en;
   wire  [15:0] scan_out;
 
   // Run length limits, in core cycles
@@ -89,6 +90,7 @@ module xcheck_tb;
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
+    .tdo_en            (tdo_en),
     .scan_en           (1'b0),
     .scan_mode         (1'b0),
     .scan_in           (16'h0000),
@@ -149,6 +151,8 @@ module xcheck_tb;
   always @(posedge tck) begin
     if (tap_checked && $isunknown(tdo))
       fail("tdo unknown");
+    if (trst_n === 1'b1 && $isunknown(tdo_en))
+      fail("tdo_en unknown");
   end
 
   // ================================================================

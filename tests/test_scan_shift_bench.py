@@ -21,7 +21,7 @@ PORTS = [("input", "", "clk"), ("input", "", "rst_n"), ("input", "", "enq_valid"
          ("input", "[2:0]", "ahb_hsize"), ("input", "[31:0]", "ahb_hwdata"), ("input", "", "ahb_hready"),
          ("output", "", "ahb_hreadyout"), ("output", "", "ahb_hresp"), ("output", "[31:0]", "ahb_hrdata"),
          ("input", "", "tck"), ("input", "", "trst_n"), ("input", "", "tms"), ("input", "", "tdi"),
-         ("output", "", "tdo"), ("input", "", "scan_en"), ("input", "", "scan_mode"),
+         ("output", "", "tdo"), ("output", "", "tdo_en"), ("input", "", "scan_en"), ("input", "", "scan_mode"),
          ("input", "[15:0]", "scan_in"), ("output", "[15:0]", "scan_out")]
 
 

@@ -79,6 +79,7 @@ module boarfish_voq_smoke_tb;
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),
+    .tdo_en            (),
     .scan_en           (1'b0),
     .scan_mode         (1'b0),
     .scan_in           (16'd0),

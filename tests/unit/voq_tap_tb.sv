@@ -88,6 +88,7 @@ module voq_tap_tb;
     .tms                (tms),
     .tdi                (tdi),
     .tdo                (tdo),
+    .tdo_en             (),
     .bist_start_request (bist_start_request),
     .bist_status        (bist_status)
   );
