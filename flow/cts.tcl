@@ -128,9 +128,11 @@ proc nearest {candidates x y} {
     return $best
 }
 
-# A latch takes the nearest leaf. A macro's pins load a leaf like
-# dozens of registers, so each macro gets a buffer of its own beside
-# the leaf buffers, driven from their parent net.
+# A latch takes the nearest leaf. A macro's clock pin loads a leaf like
+# dozens of registers, so each pin gets a buffer of its own beside the
+# leaf buffers, driven from their parent net. One buffer for both pins
+# of a 1R1W macro carries twice a leaf's load and clocks the macro after
+# the latest registers.
 set leaves {}
 set macro_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set macro_pins {}
@@ -140,7 +142,7 @@ foreach iterm $hung net $hung_nets {
     if {$port eq ""} { error "[$inst getName]/[[$iterm getMTerm] getName] has no clock port" }
     if {![dict exists $leaves $port]} { dict set leaves $port [leaf_nets $port] }
     if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_pins [$inst getName] $iterm $port
+        lappend macro_pins $iterm $port
         continue
     }
     lassign [nearest [dict get $leaves $port] {*}[$inst getLocation]] leaf driver
@@ -149,11 +151,11 @@ foreach iterm $hung net $hung_nets {
 }
 
 set index 0
-dict for {name pins} $macro_pins {
-    set box [[lindex $pins 0] getBBox]
+foreach {iterm port} $macro_pins {
+    set box [$iterm getBBox]
     set x [$box xMin]
     set y [$box yMin]
-    lassign [nearest [dict get $leaves [lindex $pins 1]] $x $y] leaf driver
+    lassign [nearest [dict get $leaves $port] $x $y] leaf driver
     set parent [[$driver findITerm A] getNet]
     set buffer [odb::dbInst_create $block $macro_buffer clock_macro_$index]
     incr index
@@ -161,10 +163,11 @@ dict for {name pins} $macro_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    foreach {iterm port} $pins { $iterm connect $net }
+    $iterm connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "Macro %s on %s from %s" $name [$buffer getName] [$parent getName]]
+    puts [format "Macro pin %s/%s on %s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$buffer getName] [$parent getName]]
 }
 detailed_placement
 

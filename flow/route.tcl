@@ -58,15 +58,25 @@ write_db $out/grt.odb
 # ==================================================================
 
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $out/route_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# The router's report holds one block of lines for each violation
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-    set file [open $out/route_drc.rpt]
-    set violations [llength [lsearch -all [split [read $file] \n] "*violation type:*"]]
+# The router can stop with a few knots left, and a further call goes on
+# from its wires
+proc route_violations {report} {
+    if {![file exists $report]} { error "the router wrote no report $report" }
+    set file [open $report]
+    set count [llength [lsearch -all [split [read $file] \n] "*violation type:*"]]
     close $file
+    return $count
+}
+
+set route_calls 3
+for {set call 1} {$call <= $route_calls} {incr call} {
+    file delete $out/route_drc.rpt
+    detailed_route -output_drc $out/route_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    set violations [route_violations $out/route_drc.rpt]
+    puts "Detailed route call $call: $violations violations"
+    if {$violations == 0} break
 }
 puts "Routing violations: $violations"
 
