@@ -132,13 +132,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # A synchronizer's first stage never drives the scan output
-    set last [expr {$length - 1}]
-    set tail $last
-    while {$tail > 0 && [string match $sync_first [[lindex $members $tail 0] getName]]} { incr tail -1 }
-    if {$tail != $last} {
-        set moved   [lindex $members $tail]
-        set members [linsert [lreplace $members $tail $tail] end $moved]
+    # A synchronizer's first stage never drives the scan output or a
+    # lockup latch, so it trades places with an earlier register of its
+    # clock where its clock's run in the chain ends
+    for {set position 0} {$position < $length} {incr position} {
+        lassign [lindex $members $position] inst port
+        if {![string match $sync_first [$inst getName]]} continue
+        set next [lindex $members [expr {$position + 1}]]
+        if {$next ne {} && [lindex $next 1] eq $port} continue
+        for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+            lassign [lindex $members $other] candidate candidate_port
+            if {$candidate_port eq $port && ![string match $sync_first [$candidate getName]]} break
+        }
+        if {$other < 0} { error "no register of [$inst getName]'s clock to trade places with in chain $chain" }
+        set swapped [lindex $members $other]
+        set members [lreplace $members $other $other [lindex $members $position]]
+        set members [lreplace $members $position $position $swapped]
     }
     lappend chains $members
 }

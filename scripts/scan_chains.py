@@ -134,13 +134,19 @@ def main():
                 f"{sum(line['latches'] for line in summary.values())} latches"
                 + (f", clock changes without one: {missing[:2]}" if missing else ""))
 
-    # No chain ends on a synchronizer's first stage
+    # No synchronizer's first stage drives a scan output or a lockup latch
     ends = []
     for chain in chains:
-        flops = [element for element in elements[chain] if element["kind"] == "flop"]
-        if flops and fnmatch.fnmatchcase(flops[-1]["instance"], sync_first):
-            ends.append(f"chain {chain} ends on {flops[-1]['instance']}")
-    report.rule("chain ends", not ends, ends[0] if ends else f"no chain ends on {sync_first}")
+        for index, element in enumerate(elements[chain]):
+            if element["kind"] != "flop" or not fnmatch.fnmatchcase(element["instance"], sync_first):
+                continue
+            following = elements[chain][index + 1:index + 2]
+            if not following:
+                ends.append(f"chain {chain} ends on {element['instance']}")
+            elif following[0]["kind"] == "lockup":
+                ends.append(f"chain {chain} has {element['instance']} before {following[0]['instance']}")
+    report.rule("chain ends", not ends,
+                ends[0] if ends else f"no chain ends on {sync_first} or passes from it to a lockup latch")
 
     if args.lengths:
         with open(args.lengths, "w") as file:

@@ -73,6 +73,17 @@ def test_chain_ending_on_a_first_stage_fails(tmp_path):
     assert "FAIL  chain ends" in output
 
 
+def test_first_stage_before_a_lockup_latch_fails(tmp_path):
+    clocks = {(3, position): "hclk" for position in range(60, 100)}
+    clocks[(3, 60, "latch")] = True
+    chain_file(tmp_path / "chains.txt", [100] * 16, clocks=clocks)
+    text = (tmp_path / "chains.txt").read_text()
+    (tmp_path / "chains.txt").write_text(text.replace("c3.u_unit.data\\[59\\]$_DFF_P_", "c3.u_sync.stage1$_DFF_P_"))
+    code, output = run(tmp_path)
+    assert code == 1, output
+    assert "FAIL  chain ends" in output and "before scan_lockup_3_0" in output
+
+
 def test_clock_change_without_latch_fails(tmp_path):
     clocks = {(2, position): "hclk" for position in range(50, 100)}
     chain_file(tmp_path / "chains.txt", [100] * 16, clocks=clocks)
