@@ -89,7 +89,8 @@
       "+test=resets +seed=8",
       "+test=bist +seed=9",
       "+test=dr +seed=10",
-      "+test=cases +seed=11"
+      "+test=cases +seed=11",
+      "+test=bist_faults +seed=12 +mem_fault=g_descriptor[1]:sa1:2047:38:1000:25000,g_bank[5]:sa0:0:0:27000:51000,u_tail_state:alias:90:37:53000:77000,g_descriptor[0]:alias:0:1024:79000:103000"
     ],
     "timescale": "1ns/1ps"
   },

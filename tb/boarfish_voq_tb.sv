@@ -223,6 +223,7 @@ module boarfish_voq_tb;
   `include "voq_tb_assertions.svh"
   `include "voq_tb_tests.svh"
   `include "voq_tb_cases.svh"
+  `include "voq_tb_bist_faults.svh"
 
   // ==========================================================================
   // Main sequence
@@ -237,18 +238,19 @@ module boarfish_voq_tb;
     note($sformatf("seed %0d, core clock %0.3f ns", seed, clk_period_ns));
 
     case (test_name)
-      "workload":   run_workload();
-      "saturation": run_saturation();
-      "latency":    run_latency();
-      "admission":  run_admission();
-      "credits":    run_credits();
-      "xoff":       run_xoff();
-      "registers":  run_registers();
-      "resets":     run_resets();
-      "bist":       run_bist();
-      "dr":         run_design_review();
-      "cases":      run_cases();
-      default:      fail($sformatf("unknown test '%0s'", test_name));
+      "workload":    run_workload();
+      "saturation":  run_saturation();
+      "latency":     run_latency();
+      "admission":   run_admission();
+      "credits":     run_credits();
+      "xoff":        run_xoff();
+      "registers":   run_registers();
+      "resets":      run_resets();
+      "bist":        run_bist();
+      "bist_faults": run_bist_faults();
+      "dr":          run_design_review();
+      "cases":       run_cases();
+      default:       fail($sformatf("unknown test '%0s'", test_name));
     endcase
 
     finish_run();
