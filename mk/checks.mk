@@ -26,11 +26,12 @@ MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
 LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
 .PHONY: checks layout-checks netlist-sims check-clock-tree check-vt check-hold check-density \
-        check-scan-chains capture-skew sim-scan sim-bist sim-xcheck cell-models test-checks
+        check-scan-chains capture-skew sim-scan sim-bist sim-bist-faults sim-xcheck cell-models \
+        test-checks
 
 checks: layout-checks netlist-sims
 layout-checks: check-clock-tree check-vt check-hold check-density check-scan-chains capture-skew
-netlist-sims: sim-scan sim-bist sim-xcheck
+netlist-sims: sim-scan sim-bist sim-bist-faults sim-xcheck
 
 # A check's output goes to its log, its figures to the terminal. It
 # fails on a missing input, a non-zero exit or a missing verdict.
@@ -132,6 +133,18 @@ sim-bist: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_ne
 sim-bist: CHECK_FIGURES = ^(Status|BIST|ERROR)
 sim-bist: CHECK_VERDICT = ^BIST PASS
 sim-bist: $(CELL_MODELS)
+	$(netlist_sim)
+
+# The fault schedule of the bench's bist_faults run
+BIST_FAULTS ?= $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+                 print(" ".join(word for run in runs for word in run.split() if word.startswith("+mem_fault=")))')
+
+sim-bist-faults: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-bist-faults: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/bist_netlist_tb.sv
+sim-bist-faults: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb '$(BIST_FAULTS)'
+sim-bist-faults: CHECK_FIGURES = ^(Status|BIST|ERROR)
+sim-bist-faults: CHECK_VERDICT = ^BIST FAULTS PASS
+sim-bist-faults: $(CELL_MODELS)
 	$(netlist_sim)
 
 sim-xcheck: CHECK_INPUTS  = $(CHECK_NETLIST)
