@@ -301,6 +301,13 @@ and a write of the same word of ``fakeregfile_128x64`` in one cycle return X
 for the whole read word and raise an error, as does a read together with a
 write on ``fakeram7_2048x39``.
 
+For the verification of BIST, both models take injected faults from the
+plusarg ``+mem_fault``, whose format is given in the models. A fault is a
+bit stuck at 0 or at 1, or an alias in which a write to one word also lands
+in a second word. It applies to every instance whose hierarchical name
+contains a given part, within a window of clock cycles. Without the
+plusarg the models have no fault.
+
 3.2 Index bits
 --------------
 
@@ -756,6 +763,37 @@ fail bit is shown only while its done bit is high. BIST leaves the queue
 memories holding test patterns, so the engine leaves BIST only through a
 core reset.
 
+The collars write whole words of all zeros or all ones with every mask bit
+set. Elements 0, 1, 2 and 5 ascend through the addresses and elements 3 and
+4 descend, and a macro is never read and written in the same cycle. The
+fault classes below are found or missed for that reason.
+
+==========================================  ======  ==========================================
+Fault                                       Result  Reason
+==========================================  ======  ==========================================
+Bit stuck at 0 or at 1                      Found   Every bit is read as 0 and as 1
+Transition fault                            Found   Every bit is written both ways and read
+                                                    after each write
+Word not reached, or two words aliased      Found   An alias onto a lower word is found by
+                                                    the descending elements alone
+Coupling between bits of different words    Found   Inversion, idempotent and state coupling
+Coupling or bridge between bits of a word   Missed  All bits of a word hold the same value
+Mask bit that fails to block a write        Missed  BIST writes with every mask bit set
+Mask bit that blocks every write            Found   The bit then acts as stuck
+Read and write port interaction in a cycle  Missed  A 128x64 macro is never read and
+                                                    written in one cycle
+Data retention                              Missed  March C- has no pause
+Deceptive read destructive fault            Missed  Every read is followed by a write of the
+                                                    other value or ends the test
+==========================================  ======  ==========================================
+
+In simulation a read that returns X sets no fail bit, because the compare
+is then unknown, so an injected fault must give a known wrong value. The
+``bist_faults`` run injects one fault of each model kind and the final
+netlist is run with the same faults (``make sim-bist-faults``). Each fault
+is found. The alias in the tail state writes into a lower word, so it is
+found by the descending elements alone.
+
 11 Floorplan
 ============
 
@@ -774,30 +812,34 @@ interface description, separately from the RTL, and checks every output
 against a reference queue model. Its runs are below. The throughput and
 latency figures are limits of the block.
 
-==============  ==========================================================  ==============================
-Run             Checks                                                      Figure
-==============  ==========================================================  ==============================
-``workload``    Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
-                queues with random descriptors
-``saturation``  Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
-                                                                            ``dequeue_mpps``, at least 400
-``latency``     Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
-                                                                            at most 11
-``admission``   Limit, empty free list, member range, refusal reports,
-                link-word collisions in every bank
-``credits``     Credit limit, starved credits, enable after a core reset
-``xoff``        XOFF, XON, timeout, packets in flight after XOFF, each
-                member in XOFF in turn while the next one runs
-``registers``   Every register, ERROR responses, SEC-DED and link errors,
-                INJECT with one flip enabled against every bit
-``resets``      Each reset alone in mid-traffic, an access in the first
-                cycle after each, a fabric reset at every cycle of a read
-``bist``        BIST through the TAP, status kept across a core reset
-``dr``          Single-packet queues at full rate, one backlogged queue
-                with packets longer than its quantum, byte shares within
-                a class under unequal quanta
-``cases``       Scenarios from model checking and hand-written cases
-==============  ==========================================================  ==============================
+===============  ==========================================================  ==============================
+Run              Checks                                                      Figure
+===============  ==========================================================  ==============================
+``workload``     Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
+                 queues with random descriptors
+``saturation``   Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
+                                                                             ``dequeue_mpps``, at least 400
+``latency``      Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
+                                                                             at most 11
+``admission``    Limit, empty free list, member range, refusal reports,
+                 link-word collisions in every bank
+``credits``      Credit limit, starved credits, enable after a core reset
+``xoff``         XOFF, XON, timeout, packets in flight after XOFF, each
+                 member in XOFF in turn while the next one runs
+``registers``    Every register, ERROR responses, SEC-DED and link errors,
+                 INJECT with one flip enabled against every bit
+``resets``       Each reset alone in mid-traffic, an access in the first
+                 cycle after each, a fabric reset at every cycle of a read
+``bist``         BIST through the TAP, status kept across a core reset
+``bist_faults``  Injected faults: a descriptor bit stuck at 1, a link bit
+                 stuck at 0, aliased words in the tail state and in a
+                 descriptor RAM. Each fails its own macro alone and is kept
+                 across a core reset, and a clean run follows
+``dr``           Single-packet queues at full rate, one backlogged queue
+                 with packets longer than its quantum, byte shares within
+                 a class under unequal quanta
+``cases``        Scenarios from model checking and hand-written cases
+===============  ==========================================================  ==============================
 
 The measured figures are recorded in the run records and the README.
 
