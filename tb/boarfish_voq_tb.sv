@@ -223,6 +223,7 @@ module boarfish_voq_tb;
   `include "voq_tb_assertions.svh"
   `include "voq_tb_tests.svh"
   `include "voq_tb_cases.svh"
+  `include "voq_tb_directed.svh"
 
   // ==========================================================================
   // Main sequence

@@ -205,4 +205,5 @@
     if (cases == 0)
       fail("no scenario listed in the index");
     note($sformatf("%0d scenarios replayed", cases));
+    run_link_buffers();
   endtask
