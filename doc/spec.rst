@@ -796,7 +796,9 @@ Run             Checks                                                      Figu
 ``dr``          Single-packet queues at full rate, one backlogged queue
                 with packets longer than its quantum, byte shares within
                 a class under unequal quanta
-``cases``       Scenarios from model checking and hand-written cases
+``cases``       Scenarios from model checking and hand-written cases,
+                then a link write buffered in banks 3, 4 and 7, held by
+                an allocation read and followed later by a dequeue
 ==============  ==========================================================  ==============================
 
 The measured figures are recorded in the run records and the README.
