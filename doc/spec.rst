@@ -812,35 +812,7 @@ interface description, separately from the RTL, and checks every output
 against a reference queue model. Its runs are below. The throughput and
 latency figures are limits of the block.
 
-===============  ==========================================================  ==============================
-Run              Checks                                                      Figure
-===============  ==========================================================  ==============================
-``workload``     Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
-                 queues with random descriptors
-``saturation``   Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
-                                                                             ``dequeue_mpps``, at least 400
-``latency``      Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
-                                                                             at most 11
-``admission``    Limit, empty free list, member range, refusal reports,
-                 link-word collisions in every bank
-``credits``      Credit limit, starved credits, enable after a core reset
-``xoff``         XOFF, XON, timeout, packets in flight after XOFF, each
-                 member in XOFF in turn while the next one runs
-``registers``    Every register, ERROR responses, SEC-DED and link errors,
-                 INJECT with one flip enabled against every bit
-``resets``       Each reset alone in mid-traffic, an access in the first
-                 cycle after each, a fabric reset at every cycle of a read
-``bist``         BIST through the TAP, status kept across a core reset
-``bist_faults``  Injected faults: a descriptor bit stuck at 1, a link bit
-                 stuck at 0, aliased words in the tail state and in a
-                 descriptor RAM. Each fails its own macro alone and is kept
-                 across a core reset, and a clean run follows
-``dr``           Single-packet queues at full rate, one backlogged queue
-                 with packets longer than its quantum, byte shares within
-                 a class under unequal quanta
-``cases``        Scenarios from model checking and hand-written cases
-===============  ==========================================================  ==============================
-
+===============  ==========================================================  =======================
 The measured figures are recorded in the run records and the README.
 
 13 References
