@@ -165,3 +165,98 @@ DR-16   The plan's one-cycle link-follow loop   Serious   The link read data is 
         it. The second dequeue would follow
         the allocation's link.
 ======  ======================================  ========  ========================================  ==============================
+
+5 Findings after implementation
+===============================
+
+The landed design was read again after its first sign-off, and the
+findings below were worked through in the same way, each with its
+failing case. The TDO enable is an RTL change after the freeze, made for
+DR-19, and the outline stays as frozen.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+DR-17   BIST had never been seen to fail. A     Serious   The macro models take a stuck-at-0,       bist_faults (four faults, then
+        comparator tied off, fail bits mapped             stuck-at-1 or aliasing fault selected by  a clean run), sim-bist-faults
+        to the wrong macro, or a March                    a plusarg, for a window of clock edges.   on the final netlist; both seen
+        element skipped would pass every run,             Runs through the TAP fault a descriptor   to fail with the comparator
+        and the DR-6 row left a failing macro             macro, a link bank and the tail state:    forced off and with the
+        uncovered.                                        exactly that macro's fail bit reads 1,    descriptor macros swapped.
+                                                          the result survives a core reset, and a   The faults that March C-
+                                                          clean run after it passes. The            misses are listed in the
+                                                          specification lists what March C- finds   specification
+                                                          and misses in these macros.
+
+DR-18   Two reachable mutants survived: the     Serious   Directed scenarios at the end of the      cases (mutants 4 and 29 now
+        link write buffers of banks 4 and 7               cases run park descriptors so that the    caught: 28 of 30 killed or
+        with the buffered link followed later.            free list reaches banks 3, 4 and 7,       proved equal). The survivors
+        A third, a free-list read address bit,            buffer a link write in each, hold the     kept are argued in section
+        was counted as reachable.                         buffer for one allocation read, and       5.1
+                                                          follow the buffered link later. The
+                                                          address bit is not reachable (5.1).
+
+DR-19   TDO had no output enable. IEEE 1149.1   Moderate  New south-edge output ``tdo_en``,         bist (tdo_en against a model
+        drives TDO only in Shift-IR and                   registered on the falling edge of         of the TAP controller at every
+        Shift-DR, and the chip needs the                  ``tck`` with ``tdo``, high only in        TCK edge and right after
+        enable to tri-state the pad or to                 Shift-IR and Shift-DR, and cleared at     TRST), sim-xcheck (known from
+        chain TAPs.                                       once by the TAP reset.                    the TAP reset on)
+
+DR-20   Core clock skew was 70.1 ps against     Moderate  Each macro clock pin gets its own         Run 009 (skew 61.4 ps before,
+        80 ps, which left 9.9 ps for the                  buffer. One buffer for both pins of a     60.4 ps after, macros no
+        neighbours that share the clock. The              1R1W macro carried twice a leaf's load    longer the latest sinks), the
+        link macros' clock pins, hung on the              and clocked the link banks 10 to 18 ps    closure run
+        tree after it is built, were the                  after the latest registers.
+        latest sinks.
+
+DR-21   The design was called signed off on a   Moderate  Signed off means one ``make signoff``     The closure run
+        database that the committed flow had              from an empty build folder at one
+        not built.                                        commit, and the README's figures name
+                                                          that run and commit.
+======  ======================================  ========  ========================================  ==============================
+
+5.1 Mutants kept
+----------------
+
+The mutant check of the closure run leaves the survivors below. Each was
+applied by hand to the RTL and run through every bench run, and each is
+kept for the reason given.
+
+=======  ==================================================================================
+Mutant   Reason it is kept
+=======  ==================================================================================
+13       Inverts bit 3 of the free list's allocation read index in the odd cycles of the
+         frame, when the register holds its value. The allocation read itself takes place in
+         the odd cycle after the even cycle that loads the index, so it always uses the right
+         address. In the other cycles the allocation read valid is low, and bank select, lane
+         select, merge and the write buffer comparisons are all qualified by it. The bit
+         reaches only the read address of a link macro whose read enable is low, so the
+         mutant is equivalent at the ports.
+23       Holds the ``scan_mode`` input of chain 15's scan output gate at 0. In the RTL the
+         gate's other input is the tie cell that stands in for the chain's last register
+         until stitching, so ``scan_out[15]`` is 0 either way. In the stitched netlist the
+         gate passes the chain, which the scan shift simulation of every chain covers.
+90       Removes the eight-cycle wait of the AHB-Lite slave before a new request after a
+         fabric reset or an abandoned transfer. The wait covers an acknowledge that the core
+         gives to the abandoned request before it sees the fabric reset. With
+         ``ahb_hresetn`` inside the north edge's 1,100 ps input budget the core clears its
+         handshake first, and the wait for a low acknowledge keeps the next transfer apart.
+         A one-cycle fabric reset at every cycle of a read, at 13 phases of ``hclk`` against
+         ``clk``, changed no response. The mutant shows only when ``ahb_hresetn`` changes
+         1.55 ns or more after the rising edge of ``hclk``, outside the budget, where the
+         first read after the reset returns the abandoned read's data. Not observable
+         within the specification.
+99       Holds bit 0 of the core reset hold counter at 0, which shortens the time that
+         ``core_in_reset`` stays high after a core reset from 12 to 6 core cycles. The
+         interface allows either response before the 12th rising edge of ``hclk`` after
+         ``rst_n`` rises. A four-cycle core reset at each of 48 core cycles of a register
+         read and of a register write, at four phases of ``hclk``, changed no response or
+         register value. Not observable within the specification.
+101      Takes the core reset off the credit error flag. The flag can then differ only in
+         the cycle after the reset's first edge, and its only load, ``CREDIT_ERROR_COUNT``,
+         is held at 0 by the same reset in that cycle. A core reset lasts at least four
+         cycles, so the mutant is equivalent.
+=======  ==================================================================================
+
+The sweeps for mutants 90 and 99 were run by hand in the simulator and
+are not part of the bench.
