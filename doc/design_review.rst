@@ -67,8 +67,8 @@ DR-5    The first access after a reset is       Serious   ahb_hresetn is timed a
         the first edges after trst_n rose.
 
 DR-6    A BIST result is lost to the core       Minor     The results are cleared only by the next  bist (status unchanged across
-        reset. The only way out of BIST is a              BIST start, or by a core reset together   a core reset). A failing macro
-        core reset, which cleared the pass and            with a TAP reset as at power-on.          is not yet covered
+        reset. The only way out of BIST is a              BIST start, or by a core reset together   a core reset), bist_faults (a
+        core reset, which cleared the pass and            with a TAP reset as at power-on.          failing macro, DR-17)
         fail flags while the TAP could still
         capture them.
 
