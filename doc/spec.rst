@@ -630,9 +630,14 @@ corner. SLVT cells come only from timing repair, or from an explicit clock
 buffer list if the tree's budget needs them, and count against the 32% cap.
 Macro clock pins join the register tree rather than a macro tree of their
 own, because a separate macro tree clocks the macros well ahead of the
-flip-flops and costs hold buffers at every macro input. The target is at
-most 350 ps of insertion delay and 80 ps of skew at the slow corner, over
-every sink including macro clock pins, BIST collars and lockup latches.
+flip-flops and costs hold buffers at every macro input. Each macro clock
+pin is hung on the tree after it is built, on a buffer of its own driven
+from the parent net of the nearest leaf buffer. A pin of 25 fF loads a
+buffer about as much as a leaf of registers does, and the two clock pins
+of a 1R1W macro on one buffer clocked it after the latest registers. The
+target is at most 350 ps of insertion delay and 80 ps of skew at the slow
+corner, over every sink including macro clock pins, BIST collars and
+lockup latches.
 
 Each ``QUANTUM`` and each ``LIMIT`` register has its own clock gate, 208 at
 13 members. The gate is enabled by the register's write decode, so the
