@@ -100,22 +100,38 @@ Bits     Field        Meaning
 [24]     BIST mode    1 from the start until the next core reset
 =======  ===========  =========================================================
 
-The macros are numbered as below.
+The status bits of each macro are given below, with the macro's instance
+in the netlist and the core cycles that March C- takes on it.
 
-=====  ==================================================
-Index  Macro
-=====  ==================================================
-0-7    Link banks 0 to 7 (descriptor index bits [11:9])
-8      Head state
-9      Tail state
-10     Descriptor RAM 0 (descriptor index bit 11 at 0)
-11     Descriptor RAM 1 (descriptor index bit 11 at 1)
-=====  ==================================================
+=====  ========  ========  =========================================================  ================  ===========
+Index  Done bit  Fail bit  Instance                                                   Macro             Core cycles
+=====  ========  ========  =========================================================  ================  ===========
+0      0         12        ``u_queue_engine.u_link_memory.g_bank[0].u_bank.u_macro``  Link bank 0       1,280
+1      1         13        ``u_queue_engine.u_link_memory.g_bank[1].u_bank.u_macro``  Link bank 1       1,280
+2      2         14        ``u_queue_engine.u_link_memory.g_bank[2].u_bank.u_macro``  Link bank 2       1,280
+3      3         15        ``u_queue_engine.u_link_memory.g_bank[3].u_bank.u_macro``  Link bank 3       1,280
+4      4         16        ``u_queue_engine.u_link_memory.g_bank[4].u_bank.u_macro``  Link bank 4       1,280
+5      5         17        ``u_queue_engine.u_link_memory.g_bank[5].u_bank.u_macro``  Link bank 5       1,280
+6      6         18        ``u_queue_engine.u_link_memory.g_bank[6].u_bank.u_macro``  Link bank 6       1,280
+7      7         19        ``u_queue_engine.u_link_memory.g_bank[7].u_bank.u_macro``  Link bank 7       1,280
+8      8         20        ``u_queue_engine.u_head_state.u_macro``                    Head state        1,280
+9      9         21        ``u_queue_engine.u_tail_state.u_macro``                    Tail state        1,280
+10     10        22        ``u_queue_engine.g_descriptor[0].u_descriptor.u_macro``    Descriptor RAM 0  20,480
+11     11        23        ``u_queue_engine.g_descriptor[1].u_descriptor.u_macro``    Descriptor RAM 1  20,480
+=====  ========  ========  =========================================================  ================  ===========
+
+Link bank ``b`` holds the links of descriptor indices whose bits [11:9] are
+``b``, and descriptor RAM ``m`` the descriptors whose index bit 11 is ``m``.
+The link banks and the head and tail state are ``fakeregfile_128x64`` macros,
+the descriptor RAMs ``fakeram7_2048x39``. March C- takes ten operations a
+word, each in its own cycle.
 
 A fail bit is shown only while its done bit is 1. Each status bit crosses
-from the core clock through its own synchronizer, so a capture taken as a
-macro finishes can show its done bit before its final fail bit. A status
-read taken after every done bit has been read as 1 is final.
+from the core clock through its own synchronizer, and the TAP delays each
+done bit by one more TCK cycle before it qualifies the fail bit. A fail bit
+is set in the same core cycle as its done bit, so it has left its
+synchronizer by the time the done bit is shown. A status read that shows a
+done bit at 1 therefore holds that macro's final fail bit.
 
 A start clears the done bits, so the fail bits are hidden until each macro
 finishes again. A core reset alone or a TAP reset alone leaves the results
@@ -130,7 +146,8 @@ that ends BIST.
 The sequence below runs BIST and reads the result, starting from the release
 of ``trst_n``. Each row is one rising edge of ``tck`` or a run of them, with
 the values of ``tms`` and ``tdi`` at that edge and the state reached. An
-instruction is shifted bit 0 first.
+instruction is shifted bit 0 first, and ``tdo`` is sampled at the rising
+edge.
 
 =====  ======  =====  ========  ==================  =============================================
 Step   Edges   tms    tdi       State after         Note
@@ -149,9 +166,9 @@ Step   Edges   tms    tdi       State after         Note
 12     1       0      any       Capture-DR
 13     1       0      any       Shift-DR
 14     1       1      1         Exit1-DR
-15     1       1      any       Update-DR           Start request raised (section 4.3)
-16     1       0      any       Run-Test/Idle
-17     1,300   0      any       Run-Test/Idle       Wait for March C- (about 20,500 core cycles)
+15     1       1      any       Update-DR
+16     1       0      any       Run-Test/Idle       Start request raised for one TCK period
+17     1,300   0      any       Run-Test/Idle       Wait for March C- (see below)
 18     10      as 3   1, 0,     Run-Test/Idle       Load MBIST_STATUS (1001) as in steps 3 to 10
                to 10  0, 1
 19     1       1      any       Select-DR-Scan      Read the status
@@ -161,15 +178,35 @@ Step   Edges   tms    tdi       State after         Note
 23     1       1      any       Exit1-DR            ``tdo`` gives status bit 24
 24     1       1      any       Update-DR
 25     1       0      any       Run-Test/Idle
-26     30      as 19  any       Run-Test/Idle       Read again until every done bit is 1, then
-               to 25                                once more
 =====  ======  =====  ========  ==================  =============================================
 
-BIST has passed when the final read gives every done bit at 1, every fail
-bit at 0 and BIST mode at 1, which is 0x1000FFF. Steps 1 to 16 take 19 TCK
-cycles, a status read with its instruction load 40 and a repeated read 30.
-With the wait of step 17 the whole sequence takes 1,389 TCK cycles, about
-22,200 core cycles, against the limit of 50,000.
+``tdo_en`` rises on the falling edge of ``tck`` after steps 6, 13 and 21,
+and falls on the falling edge after steps 8, 14 and 23, so it is high at
+exactly the rising edges at which ``tdo`` carries a register bit.
+
+BIST has passed when the read gives every done bit at 1, every fail bit at 0
+and BIST mode at 1, which is 0x1000FFF. The read is final, as section 4.4
+gives. If a done bit reads 0, steps 19 to 25 are repeated, 30 TCK cycles a
+read, until every done bit is 1.
+
+The wait of step 17 is derived below in core cycles, at 16 core cycles a
+TCK cycle, from the rising edge of step 16 to the capture of step 21.
+
+=================================================================  ===========
+Interval                                                           Core cycles
+=================================================================  ===========
+Start request through its synchronizer and edge detect             4
+March C- on a descriptor RAM, 10 x 2,048                           20,480
+Compare, collar done and the controller's done register            4
+Status synchronizer and done qualification in the TAP, 4 TCK       64
+Done shown at the TAP                                              20,552
+Step 21 capture, 1,313 TCK after step 16                           21,008
+Margin                                                             456
+=================================================================  ===========
+
+Steps 1 to 16 take 19 TCK cycles, the wait 1,300 and the status read with
+its instruction load 40. The whole sequence takes 1,359 TCK cycles, which
+is 21,744 core cycles, against the limit of 50,000.
 
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.
