@@ -55,11 +55,4 @@ if {$open > 0} { error "$open supply pins are unconnected" }
 write_db  $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $out/final.v
-write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
-
-# Functional constraints in one flat file, clocks propagated
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-write_sdc $out/$::env(DESIGN).sdc
 file copy -force $::env(STITCH_DIR)/scan_chains.txt $out/scan_chains.txt

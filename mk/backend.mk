@@ -66,7 +66,11 @@ finish: eco
 # Hand-off views
 # ==================================================================
 
-# One session for each corner, so that each view holds its own delays
+VIEW_MODES  = func shift capture mbist
+CHAIN_VIEW  = $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
+
+# Every view is written from the final database. The Liberty views take
+# one session for each corner, so that each holds its own delays.
 views: finish
 	@$(stage) $(VIEWS_DIR) extract $(VIEWS_DIR)/$(DESIGN).spef "$(BACKEND_SETTINGS)" \
 	  "$(FINAL_DIR)/final.odb flow/settings.tcl flow/extract.tcl" -- \
@@ -77,6 +81,17 @@ views: finish
 	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) flow/settings.tcl flow/timing_view.tcl" -- \
 	    env VIEW_CORNER=$$corner $(run_layout) flow/timing_view.tcl || exit 1; \
 	done
+	@$(stage) $(VIEWS_DIR) abstract $(VIEWS_DIR)/$(DESIGN).lef "$(BACKEND_SETTINGS)" \
+	  "$(FINAL_DIR)/final.odb flow/settings.tcl flow/abstract_view.tcl" -- \
+	  $(run_layout) flow/abstract_view.tcl
+	@for mode in $(VIEW_MODES); do \
+	  $(stage) $(VIEWS_DIR) sdc_$$mode $(VIEWS_DIR)/sdc/$$mode.sdc "$(BACKEND_SETTINGS)" \
+	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) flow/settings.tcl flow/constraints_view.tcl" -- \
+	    env VIEW_MODE=$$mode $(run_layout) flow/constraints_view.tcl || exit 1; \
+	done
+	@$(stage) $(VIEWS_DIR) chains $(CHAIN_VIEW) "$(BACKEND_SETTINGS)" \
+	  "$(FINAL_DIR)/final.odb flow/settings.tcl scripts/chain_order.tcl" -- \
+	  env CHAIN_FILE=$(CHAIN_VIEW) $(run_layout) scripts/chain_order.tcl
 
 gds: finish
 	@$(stage) $(FINAL_DIR) gds $(FINAL_DIR)/$(DESIGN).gds "$(GDS_FILES) $(LAYER_MAP) $(LEF_FILES)" \
@@ -91,7 +106,10 @@ picture: finish
 	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$(FINAL_DIR)/$(DESIGN).png \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
+# The GDS is merged beside the final database, where sign-off reads it,
+# and copied to the views
 handoff: views gds picture
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
 
 # The README's picture of the final layout
 layout-picture: picture
