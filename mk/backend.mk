@@ -114,3 +114,74 @@ handoff: views gds picture
 # The README's picture of the final layout
 layout-picture: picture
 	cp $(FINAL_DIR)/$(DESIGN).png doc/images/layout.png
+
+# ==================================================================
+# Read-back of the hand-off views
+# ==================================================================
+
+# Each view is read in a fresh session and compared with the final
+# database, which sessions of its own time with the source constraints
+# and the extracted parasitics. A view can be replaced on the command
+# line (READBACK_LEF=file) to see the check fail.
+READBACK_DIR     = $(VIEWS_DIR)/readback
+READBACK_RPT     = $(VIEWS_DIR)/readback.rpt
+READBACK_LEF     ?= $(VIEWS_DIR)/$(DESIGN).lef
+READBACK_GDS     ?= $(VIEWS_DIR)/$(DESIGN).gds
+READBACK_LIB_DIR ?= $(VIEWS_DIR)
+READBACK_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
+READBACK_SPEF    ?= $(VIEWS_DIR)/$(DESIGN).spef
+READBACK_SDC_DIR ?= $(VIEWS_DIR)/sdc
+READBACK_CHAINS  ?= $(CHAIN_VIEW)
+export READBACK_DIR
+
+READBACK_DATABASE = func_slow func_fast shift_slow capture_slow mbist_slow
+READBACK_RECORDS  = liberty_slow liberty_fast lef gds netlist_func netlist_shift netlist_capture netlist_mbist chains
+
+# $(call readback,NAME,COMMAND): one session, its output in NAME.log
+define readback
+	@echo "handoff-readback: $(1)"
+	@$(2) > $(READBACK_DIR)/$(1).log 2>&1 || \
+	  echo "handoff-readback: $(1) failed, log in $(READBACK_DIR)/$(1).log"
+
+endef
+
+# $(call readback_netlist,MODE)
+readback_netlist = $(call readback,netlist_$(1),env READBACK_MODE=$(1) \
+  READBACK_FACTS=$(READBACK_DIR)/database_$(1)_slow.txt READBACK_RECORD=$(READBACK_DIR)/netlist_$(1).txt \
+  READBACK_NETLIST=$(READBACK_NETLIST) READBACK_SPEF=$(READBACK_SPEF) READBACK_SDC_DIR=$(READBACK_SDC_DIR) \
+  $(if $(filter func,$(1)),READBACK_CHAINS=$(READBACK_CHAINS)) $(run_timing_check) scripts/readback_netlist.tcl)
+
+.PHONY: handoff-readback
+
+handoff-readback:
+	@rm -rf $(READBACK_DIR) $(READBACK_RPT)
+	@mkdir -p $(READBACK_DIR)
+	$(foreach session,$(READBACK_DATABASE),$(call readback,database_$(session),env \
+	  READBACK_MODE=$(word 1,$(subst _, ,$(session))) READBACK_CORNER=$(word 2,$(subst _, ,$(session))) \
+	  READBACK_FACTS=$(READBACK_DIR)/database_$(session).txt $(run_timing_check) scripts/readback_database.tcl))
+	$(foreach corner,slow fast,$(call readback,liberty_$(corner),env READBACK_CORNER=$(corner) \
+	  READBACK_LIBERTY=$(READBACK_LIB_DIR)/$(DESIGN)_$(corner).lib READBACK_FACTS=$(READBACK_DIR)/database_func_$(corner).txt \
+	  READBACK_RECORD=$(READBACK_DIR)/liberty_$(corner).txt $(run_timing_check) scripts/readback_liberty.tcl))
+	$(call readback,lef,env READBACK_LEF=$(READBACK_LEF) READBACK_FACTS=$(READBACK_DIR)/database_func_slow.txt \
+	  READBACK_RECORD=$(READBACK_DIR)/lef.txt $(run_timing_check) scripts/readback_lef.tcl)
+	$(call readback,gds,$(PYTHON_EXE) scripts/readback_gds.py --gds $(READBACK_GDS) --top $(DESIGN) \
+	  --facts $(READBACK_DIR)/database_func_slow.txt --record $(READBACK_DIR)/gds.txt)
+	$(foreach mode,$(VIEW_MODES),$(call readback_netlist,$(mode)))
+	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
+	  --stitched $(STITCH_DIR)/scan_chains.txt --settings flow/settings.tcl --record $(READBACK_DIR)/chains.txt)
+	@failed=0; \
+	{ echo "Read-back of the hand-off views of $(DESIGN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
+	  echo "Views in $(VIEWS_DIR), compared with $(FINAL_DIR)/final.odb"; \
+	  for record in $(READBACK_RECORDS); do \
+	    echo; \
+	    file=$(READBACK_DIR)/$$record.txt; \
+	    if [ -f $$file ] && tail -n 1 $$file | grep -qE ': passed( |$$)'; then cat $$file; \
+	    else failed=$$((failed + 1)); test -f $$file && cat $$file; \
+	      tail -n 1 $$file 2>/dev/null | grep -qE ': failed( |$$)' || echo "$$record: failed, no verdict, log in $(READBACK_DIR)/$$record.log"; fi; \
+	  done; \
+	  echo; \
+	  if [ $$failed -eq 0 ]; then echo "handoff-readback: passed"; \
+	  else echo "handoff-readback: failed ($$failed of $(words $(READBACK_RECORDS)) views)"; fi; \
+	} > $(READBACK_RPT); \
+	grep -E ': (passed|failed)|  (differs|missing)$$|no verdict' $(READBACK_RPT); \
+	test $$failed -eq 0
