@@ -25,7 +25,7 @@ CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
 LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
-.PHONY: checks layout-checks netlist-sims check-clock-tree check-vt check-hold check-density \
+.PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures check-vt check-hold check-density \
         check-scan-chains capture-skew sim-scan sim-bist sim-xcheck cell-models test-checks
 
 checks: layout-checks netlist-sims
@@ -99,6 +99,34 @@ capture-skew: CHECK_FIGURES = ^capture
 capture-skew: CHECK_VERDICT = ^capture_skew: PASS
 capture-skew:
 	$(run_check)
+
+# Insertion delay, mean arrival and skew of the core and fabric clocks at
+# both corners, for the integration notes. The limits apply to clk at the
+# slow corner. TCK is left out, because the script times rising edges
+# and half of the TAP's registers take the falling one.
+CLOCK_FIGURES = $(CHECKS_DIR)/clock_figures.rpt
+
+define clock_figure
+	@env CLOCK_TREE_CLOCK=$(1) CLOCK_TREE_LIBS="$(if $(filter fast,$(2)),$(FAST_LIBS),$(SLOW_LIBS))" \
+	  CLOCK_TREE_DEF=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) \
+	  CLOCK_TREE_PARASITICS=spef $(run_timing_check) scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_$(1)_$(2).log 2>&1 || \
+	  { echo "clock-figures: $(1) at the $(2) corner failed, log in $(CHECKS_DIR)/clock_$(1)_$(2).log"; exit 1; }
+	@awk -v clock=$(1) -v corner=$(2) '/^Sinks:/ {sinks = $$2; sub(/,/, "", sinks)} /^Earliest/ {earliest = $$3} \
+	  /^clock_mean_ps/ {mean = $$2} /^clock_insertion_ps/ {insertion = $$2} /^clock_skew_ps/ {skew = $$2} \
+	  END {if (skew == "" || mean == "") exit 1; \
+	       printf "%-6s %-6s %6s %9s %7s %10s %6s\n", clock, corner, sinks, earliest, mean, insertion, skew}' \
+	  $(CHECKS_DIR)/clock_$(1)_$(2).log >> $(CLOCK_FIGURES) || \
+	  { echo "clock-figures: no figures in $(CHECKS_DIR)/clock_$(1)_$(2).log"; exit 1; }
+
+endef
+
+clock-figures: CHECK_INPUTS = $(CHECK_DEF) $(CLOCK_TREE_SDC) $(CHECK_SPEF)
+clock-figures:
+	@for file in $(CHECK_INPUTS); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%-6s %-6s %6s %9s %7s %10s %6s\n' clock corner sinks earliest mean insertion skew > $(CLOCK_FIGURES)
+	$(foreach clock,clk hclk,$(foreach corner,slow fast,$(call clock_figure,$(clock),$(corner))))
+	@cat $(CLOCK_FIGURES)
 
 # ==================================================================
 # Netlist simulations

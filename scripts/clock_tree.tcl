@@ -29,7 +29,7 @@ set parasitics  [setting CLOCK_TREE_PARASITICS spef]
 # ==================================================================
 
 foreach lef [setting LEF_FILES] { read_lef [require_file $lef] }
-foreach lib [concat [setting SLOW_LIBS] [setting MACRO_LIBS]] { read_liberty [require_file $lib] }
+foreach lib [concat [setting CLOCK_TREE_LIBS [setting SLOW_LIBS]] [setting MACRO_LIBS]] { read_liberty [require_file $lib] }
 
 if {[info exists ::env(CLOCK_TREE_DEF)] && $::env(CLOCK_TREE_DEF) ne ""} {
     read_def [require_file $::env(CLOCK_TREE_DEF)]
@@ -143,6 +143,7 @@ proc kind {master} {
 }
 
 set counts [dict create]
+set middles  {}
 set late_by_net  [dict create]
 set early_by_net [dict create]
 set latest   {}
@@ -157,6 +158,7 @@ foreach sink $sinks {
         exit 1
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[kind $master] in {flip-flops latches}} { lappend middles [expr {($late + $early) / 2}] }
     if {$latest eq "" || $late > [lindex $latest 0]} { set latest [list $late $name] }
     if {$earliest eq "" || $early < [lindex $earliest 0]} { set earliest [list $early $name] }
 
@@ -234,6 +236,12 @@ if {[llength $others] > 0} {
     puts "Loads that are not clock pins: [llength $others], first [lindex $others 0]"
 }
 puts [format "Earliest arrival %.1f ps at %s" {*}$earliest]
+
+# The port budgets count from the mean arrival at the registers
+if {[llength $middles] > 0} {
+    puts [format "clock_mean_ps      %6.1f  over %d registers, midway between early and late" \
+        [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}] [llength $middles]]
+}
 puts [format "clock_insertion_ps %6.1f  limit %5.1f  %s  latest sink %s" $insertion $insertion_limit \
     [expr {$insertion <= $insertion_limit ? "PASS" : "FAIL"}] [lindex $latest 1]]
 puts [format "clock_skew_ps      %6.1f  limit %5.1f  %s  %s late against %s early, CRPR %.1f ps" \
