@@ -25,7 +25,7 @@ CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
 LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
-.PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures check-vt check-hold check-density \
+.PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures port-figures check-vt check-hold check-density \
         check-scan-chains capture-skew sim-scan sim-bist sim-xcheck cell-models test-checks
 
 checks: layout-checks netlist-sims
@@ -127,6 +127,23 @@ clock-figures:
 	@printf '%-6s %-6s %6s %9s %7s %10s %6s\n' clock corner sinks earliest mean insertion skew > $(CLOCK_FIGURES)
 	$(foreach clock,clk hclk,$(foreach corner,slow fast,$(call clock_figure,$(clock),$(corner))))
 	@cat $(CLOCK_FIGURES)
+
+# Worst setup and hold slack of each port group in the functional mode
+PORT_FIGURES = $(CHECKS_DIR)/port_figures.rpt
+
+port-figures: CHECK_INPUTS = $(CHECK_DEF) $(CLOCK_TREE_SDC) $(CHECK_SPEF)
+port-figures:
+	@for file in $(CHECK_INPUTS); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)
+	@printf '%-6s %-6s %-12s %5s %5s %10s %9s\n' corner edge group ports timed setup_ps hold_ps > $(PORT_FIGURES)
+	@for corner in slow fast; do \
+	  env PORT_CORNER=$$corner PORT_DEF=$(CHECK_DEF) PORT_SPEF=$(CHECK_SPEF) PORT_SDC=$(CLOCK_TREE_SDC) \
+	    $(run_timing_check) scripts/port_figures.tcl > $(CHECKS_DIR)/ports_$$corner.log 2>&1 || \
+	    { echo "$@: $$corner corner failed, log in $(CHECKS_DIR)/ports_$$corner.log"; exit 1; }; \
+	  grep -E "^$$corner " $(CHECKS_DIR)/ports_$$corner.log >> $(PORT_FIGURES) || \
+	    { echo "$@: no figures in $(CHECKS_DIR)/ports_$$corner.log"; exit 1; }; \
+	done
+	@cat $(PORT_FIGURES)
 
 # ==================================================================
 # Netlist simulations
