@@ -128,14 +128,15 @@ clock-figures:
 	$(foreach clock,clk hclk,$(foreach corner,slow fast,$(call clock_figure,$(clock),$(corner))))
 	@cat $(CLOCK_FIGURES)
 
-# Worst setup and hold slack of each port group in the functional mode
+# Worst setup and hold slack of each port group and at the macros' data
+# pins in the functional mode
 PORT_FIGURES = $(CHECKS_DIR)/port_figures.rpt
 
 port-figures: CHECK_INPUTS = $(CHECK_DEF) $(CLOCK_TREE_SDC) $(CHECK_SPEF)
 port-figures:
 	@for file in $(CHECK_INPUTS); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%-6s %-6s %-12s %5s %5s %10s %9s\n' corner edge group ports timed setup_ps hold_ps > $(PORT_FIGURES)
+	@printf '%-6s %-6s %-13s %5s %5s %10s %9s\n' corner edge group pins timed setup_ps hold_ps > $(PORT_FIGURES)
 	@for corner in slow fast; do \
 	  env PORT_CORNER=$$corner PORT_DEF=$(CHECK_DEF) PORT_SPEF=$(CHECK_SPEF) PORT_SDC=$(CLOCK_TREE_SDC) \
 	    $(run_timing_check) scripts/port_figures.tcl > $(CHECKS_DIR)/ports_$$corner.log 2>&1 || \

@@ -17,12 +17,17 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(PORT_SPEF)
 
-# Worst slack over the ports, and how many of them have a timed path
-proc worst {ports side} {
+# Worst slack over the ports or pins, and how many of them have a timed
+# path: from an input, to an output or a macro input, through a macro output
+proc worst {pins side} {
     set slacks {}
-    foreach port $ports {
-        set from_or_to [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        set end [lindex [find_timing_paths $from_or_to $port -path_delay $side] 0]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            set option [expr {[get_property $pin direction] eq "input" ? "-from" : "-to"}]
+        } else {
+            set option [expr {[get_property $pin direction] eq "output" ? "-through" : "-to"}]
+        }
+        set end [lindex [find_timing_paths $option $pin -path_delay $side] 0]
         if {$end ne ""} { lappend slacks [expr {[$end slack] * 1e12}] }
     }
     if {[llength $slacks] == 0} { return [list - 0] }
@@ -36,11 +41,22 @@ set groups {
     north ahb_inputs  north ahb_outputs
     south tap_inputs  south tap_outputs
 }
-puts [format "%-6s %-6s %-12s %5s %5s %10s %9s" corner edge group ports timed setup_ps hold_ps]
+# The macros' data pins, whose timing rests on typical views
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [sta::db_inst_to_sta $inst] }
+}
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+set macro_inputs  [lmap pin [get_pins -of_objects $macros -filter "direction == input"] {
+    expr {[get_property $pin is_clock] ? [continue] : $pin}
+}]
+lappend groups inside macro_outputs inside macro_inputs
+
+puts [format "%-6s %-6s %-13s %5s %5s %10s %9s" corner edge group pins timed setup_ps hold_ps]
 foreach {edge group} $groups {
     set ports [set ::$group]
     lassign [worst $ports max] setup timed
     lassign [worst $ports min] hold
     if {$setup eq "-" || $hold eq "-"} { error "$group has no timed path" }
-    puts [format "%-6s %-6s %-12s %5d %5d %10s %9s" $corner $edge $group [llength $ports] $timed $setup $hold]
+    puts [format "%-6s %-6s %-13s %5d %5d %10s %9s" $corner $edge $group [llength $ports] $timed $setup $hold]
 }
