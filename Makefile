@@ -145,8 +145,9 @@ equivalence:
 # ==================================================================
 
 # Everything to GDS and the hand-off views, the sign-off command on the
-# final database, then the project's own checks on the final netlist.
-# The checks run whatever the verdict, and either failure fails.
+# final database, then the project's own checks on the final netlist,
+# the read-back of the views and the figures of the integration notes.
+# The checks run whatever the verdict, and any failure fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR   = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -155,6 +156,7 @@ signoff: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures || status=1; \
 	exit $$status
 
 clean:
