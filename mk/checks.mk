@@ -103,7 +103,7 @@ capture-skew:
 # Insertion delay, mean arrival and skew of the core and fabric clocks at
 # both corners, for the integration notes. The limits apply to clk at the
 # slow corner. TCK is left out, because the script times rising edges
-# and half of the TAP's registers take the falling one.
+# and six of the TAP's registers take the falling one.
 CLOCK_FIGURES = $(CHECKS_DIR)/clock_figures.rpt
 
 define clock_figure
