@@ -12,33 +12,36 @@ Boarfish-VOQ Integration Notes
 One Boarfish-VOQ instance serves each 200G stack port. Its west edge faces
 the ingress pipeline, its east edge faces stack-port transmit and receive,
 its north edge the AHB-Lite fabric, and its south edge the chip's test
-controller and scan channels. These notes give what the chip must provide
-around the block. The ports, registers and protocols are specified in
-*Boarfish-VOQ Interface*.
+controller and scan channels. The block is 132.624 x 261.360 um, routes its
+signals on M1 to M7 and takes its supplies on M8 and M9 from bumps above
+it. These notes give what the chip must provide around the block. The
+ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
+
+The figures in these notes come from the build of commit 0abbab1, with the
+sign-off command's slack, clocks, power and ir checks run on its database.
+Each table names the make target whose report holds its figures, so that
+they can be renewed from the release build.
 
 2 Clocks
 ========
 
-The three clocks are mutually asynchronous in functional use, and each
-enters at a fixed point of the outline.
+2.1 Clock pins
+--------------
 
-=========  ====================  =============  ==============================================
-Clock      Entry                 Frequency      Notes
-=========  ====================  =============  ==============================================
-``clk``    Middle of the west    800 MHz        Shared with the ingress and stack-port
-           edge                                 neighbours. Insertion at most 350 ps and
-                                                skew at most 80 ps at the slow corner, from
-                                                the block's timing views
-``hclk``   Middle of the north   400 MHz        AHB-Lite fabric clock
-           edge
-``tck``    South edge            50 MHz         From the chip's test controller
-=========  ====================  =============  ==============================================
+The three clocks are mutually asynchronous in functional use. Their pins
+are below, with the centre of each pin in block coordinates.
 
-The chip's tree for ``clk`` must balance the neighbours' registers against
-the block's insertion delay as given in its Liberty view, because the port
-budgets of the west and east edges count from the mean clock arrival at the
-block's registers. In the scan modes ``clk`` and ``hclk`` are driven at
-100 MHz from one tester source.
+=========  ========================  =====  ==========  ==================  =================
+Clock      Pin                       Layer  Functional  Scan shift and      Reset of the
+                                                        capture             domain
+=========  ========================  =====  ==========  ==================  =================
+``clk``    West edge, y = 174.156    M4     800 MHz     100 MHz             ``rst_n``
+``hclk``   North edge, x = 81.324    M5     400 MHz     100 MHz             ``ahb_hresetn``
+``tck``    South edge, x = 68.364    M5     50 MHz      50 MHz              ``trst_n``
+=========  ========================  =====  ==========  ==================  =================
+
+In the scan modes ``clk`` and ``hclk`` are driven at 100 MHz from one
+tester source (section 7).
 
 ``clk`` must run at least as fast as ``hclk`` whenever register transfers
 are made. After an abandoned transfer the slave waits a fixed number of
@@ -49,19 +52,113 @@ Interface*, section 8.1) is counted at the nominal 800 MHz and 400 MHz. It
 rests on a fixed number of ``clk`` cycles, so it grows in ``hclk`` cycles
 when ``clk`` runs slower.
 
-3 Resets
+2.2 Insertion delay and skew
+----------------------------
+
+The chip's tree for ``clk`` must bring the neighbours' port registers to the
+block's mean clock arrival, because the port budgets of the west and east
+edges count from that arrival at the block's registers. The same holds for
+``hclk`` and the fabric. The figures below are taken from the clock pin,
+driven by the constraints' port driver (``BUFx4_ASAP7_75t_R``), with the
+extracted parasitics and the 5% early and late derates. Skew is the worst
+pair of sinks with the common part of their paths credited. The limits of
+the specification, at most 350 ps of insertion and 80 ps of skew, apply to
+``clk`` at the slow corner.
+
+=========  ======  =====  ==============  ============  ==============  ========
+Clock      Corner  Sinks  Earliest (ps)   Mean (ps)     Latest (ps)     Skew
+                                                                        (ps)
+=========  ======  =====  ==============  ============  ==============  ========
+``clk``    Slow    9,301  199.7           227.9         268.8           61.4
+``clk``    Fast    9,301  112.5           129.4         154.7           38.7
+``hclk``   Slow    87     227.7           243.2         259.0           6.9
+``hclk``   Fast    87     134.7           143.7         153.0           4.4
+=========  ======  =====  ==============  ============  ==============  ========
+
+The figures are those of ``make clock-figures``
+(``checks/clock_figures.rpt`` in the build folder). The latest ``clk`` sink
+is the read clock of a link bank macro. The sign-off command's clocks check
+gives mean arrivals within 1 ps of these: 227.4 ps and 129.7 ps for
+``clk``, 242.2 ps and 143.3 ps for ``hclk``, and 92.1 ps and 53.7 ps for
+``tck``, at the slow and fast corners. ``tck`` reaches 111 registers, six of
+them on its falling edge, and needs no balancing with the neighbours.
+
+The Liberty views hold the insertion delay of each clock pin as its minimum
+and maximum clock tree path, for the chip's tree builder to balance
+against.
+
+3 Port budgets
+==============
+
+Every input of the core and fabric domains goes into a register at the port,
+and every output comes from a register. The outside delay of each
+interface is below, counted from the mean clock arrival of section 2.2,
+with the worst slack that the block leaves at its ports in the functional
+mode. Reserved input bits that the block does not read have no timed path,
+and the TAP outputs change on the falling edge of ``tck``.
+
+=====  ================================  ========  =====  ==========  ===========  ================  ===============
+Edge   Ports                             Clock     Layer  Outside     Outside      Worst             Worst
+                                                          input (ps)  output (ps)  setup, slow (ps)  hold, fast (ps)
+=====  ================================  ========  =====  ==========  ===========  ================  ===============
+West   ``enq_*`` in                      ``clk``   M4     500                      469.5             24.3
+West   ``enq_*`` out                     ``clk``   M4                 500          476.3             28.4
+East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      394.6             37.3
+East   ``deq_*`` out                     ``clk``   M4                 625          246.3             42.9
+East   ``bp_*``                          ``clk``   M4     680                      315.2             24.7
+North  ``ahb_*`` in                      ``hclk``  M5     1,100                    881.3             8.8
+North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,170.3           49.2
+South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,155.8          9.6
+South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,268.2           10,030.8
+=====  ================================  ========  =====  ==========  ===========  ================  ===============
+
+The slacks are those of ``make port-figures`` (``checks/port_figures.rpt``
+in the build folder). The minimum outside delay is 0 on every port. In the
+scan modes every port, the scan ports included, has 4,000 ps outside at
+100 MHz. Port drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+
+4 Resets
 ========
 
-Each domain has its own reset, and the resets may be asserted and released
-in any order, because each domain answers for the others' resets. The usual
-order at power-up is below.
+Each domain has its own reset, and each can be asserted and released alone
+and in any order, because each domain answers for the others' resets. No
+port accepts a transfer while the logic behind it is in reset. What the
+chip must provide for each reset is below. The outcome at each port is
+given in *Boarfish-VOQ Interface*, section 8.
+
+=================  ========  ============================================================
+Reset              Domain    Assertion and release
+=================  ========  ============================================================
+``rst_n``          Core      Asynchronous, synchronized in the block. Low for at least
+                             four ``clk`` cycles with ``clk`` running
+``ahb_hresetn``    Fabric    Synchronous to ``hclk``, within the AHB-Lite input budget
+``trst_n``         TCK       Asserted at any time, released at any time. ``tms`` is held
+                             high for the first two rising edges of ``tck`` after release
+=================  ========  ============================================================
+
+A reset of one domain alone has the effects below.
+
+=================  =======================================================================
+Reset alone        Effect
+=================  =======================================================================
+Core               Queues, counts, deficits, XOFF flags, credits and core registers are
+                   reset and every queued descriptor is dropped (section 6). AHB-Lite
+                   transfers get ERROR until the core is out of reset. BIST mode ends, and
+                   the BIST results are kept
+Fabric             The AHB-Lite transfer in flight is abandoned. The core runs on
+TCK                The TAP returns to Test-Logic-Reset. The core, the fabric slave and a
+                   BIST run are not touched
+=================  =======================================================================
+
+A core reset while ``trst_n`` is low clears the BIST results as well, which
+is what happens at power-up. The usual order at power-up is below.
 
 =====  ================================================================================
 Step   Action
 =====  ================================================================================
 1      Start ``clk``, ``hclk`` and ``tck``, with ``rst_n``, ``ahb_hresetn`` and ``trst_n``
        low. Hold ``rst_n`` low for at least four ``clk`` cycles
-2      Release ``ahb_hresetn`` synchronously to ``hclk``, as AHB-Lite does
+2      Release ``ahb_hresetn`` synchronously to ``hclk``
 3      Release ``rst_n``. AHB-Lite transfers get ERROR until the core is out of reset
 4      Wait for ``STATUS[0]`` (free list built) or for ``enq_ready``. Program
        ``QUANTUM``, ``LIMIT``, ``CLASS_WEIGHT``, ``CREDIT_LIMIT`` and ``BP_TICK``
@@ -71,11 +168,7 @@ Step   Action
 ``trst_n`` is kept low in functional use, so the TAP stays in
 Test-Logic-Reset, and is released only for test access.
 
-A core reset alone drops the queues (section 6). A fabric reset alone
-abandons the AHB-Lite transfer in flight and leaves the core running. A TAP
-reset alone leaves the core, the fabric slave and a BIST run untouched.
-
-4 Credits and transmit empty
+5 Credits and transmit empty
 ============================
 
 Transmit returns one credit for each packet it has sent, as a one-cycle
@@ -97,8 +190,8 @@ cycle in which ``deq_tx_empty`` rises. Otherwise a late pulse is counted
 against a packet granted after the reset, and the packets that transmit
 holds can exceed the credit limit.
 
-5 Enqueue, refusals and backpressure
-====================================
+6 Enqueue, refusals and buffer reclaim
+======================================
 
 A refused enqueue is reported on ``enq_refuse_*`` with its descriptor, and
 the buffer it names stays with its owner, the ingress pipeline, which must
@@ -114,9 +207,6 @@ An output with ``deq_data[40]`` high carries the descriptor as read, with an
 uncorrectable error, so its buffer address and length can't be trusted.
 Transmit should drop such a packet and leave the buffer to its owner's
 record rather than free the buffer it names.
-
-6 Reclaim of buffers after a core reset
-=======================================
 
 A core reset drops every queued descriptor, every packet between grant and
 output, and every refusal not yet reported, without a report. The block
@@ -139,17 +229,18 @@ The same procedure recovers from a link error (``STATUS[1]``), which stops
 the port until a core reset, and from BIST, which leaves the queue memories
 holding test patterns.
 
-7 Scan hand-off
-===============
+7 Scan
+======
 
-The block has 16 scan chains, placement-ordered and balanced within 2%,
-through every flip-flop of the ``clk`` and ``hclk`` domains. The TAP's
-flip-flops are not on the chains. The scan-inserted netlist comes with the
-chain order, including the inversion of each bit, because the ASAP7 scan
-flip-flop has only an inverting output. The test ports and modes are below.
+7.1 Protocol
+------------
+
+Every flip-flop of the ``clk`` and ``hclk`` domains is on one of 16 scan
+chains. The TAP's flip-flops are not on the chains. The test ports and
+modes are below.
 
 =============  =============  ===========  ======================================================
-Mode           ``scan_mode``  ``scan_en``  Clocks and other inputs
+Mode           ``scan_mode``  ``scan_en``  Clocks
 =============  =============  ===========  ======================================================
 ``shift``      1              1            ``clk`` and ``hclk`` pulse together at 100 MHz
 ``capture``    1              0            One of ``clk`` and ``hclk`` pulses in each capture
@@ -159,26 +250,65 @@ Functional     0              0            Scan outputs held at 0
 
 Outside the scan modes, in functional use and in BIST, ``scan_in``,
 ``scan_en`` and ``scan_mode`` must be held low, because the constraints of
-the ``func`` and ``mbist`` modes assume it.
+the ``func`` and ``mbist`` modes assume it. In both scan modes ``trst_n``
+is held low, so that the TAP, which is not scanned, can't start BIST or
+change the status that the core synchronizes. ``rst_n`` and
+``ahb_hresetn`` are held high during shift. A full load or unload takes 586
+shift cycles, 5.86 us at 100 MHz.
 
-In both scan modes ``trst_n`` is held low, so that the TAP, which is not
-scanned, can't start BIST or change the status that the core synchronizes.
-``rst_n`` and ``ahb_hresetn`` are held high during shift.
+7.2 Chains
+----------
 
-A chain that passes from one clock domain to the other holds a lockup latch
-at the crossing. The latch serves shift, where ``clk`` and ``hclk`` pulse
-together but reach the block through ports that the chip does not balance
-against each other. It holds the last bit of one domain for half a cycle,
-which covers any skew between the two clocks well beyond the block's own.
+The chains are given below, from the chain order view. Position 0 of a
+chain is the register next to its scan input. Every register is an ASAP7
+scan flip-flop, which has only an inverting output, so a chain inverts when
+it holds an odd number of registers. The output gate at each scan output
+passes the chain while ``scan_mode`` is high and does not invert.
 
-In capture, only one of ``clk`` and ``hclk`` is pulsed in each capture
-cycle. The two ports are not balanced at chip level, so a hold path from
-one domain to the other would otherwise depend on chip-level skew. The
-block's hold repair leaves 60 ps of margin on the paths between the two
-clocks as a second guard, which covers either clock arriving up to 60 ps
-late. A path between the domains is tested by launching it with one
-clock's capture pulse and capturing it with the other's in the next
-cycle.
+=======  =================  ==================  =========  =======  =========
+Chains   Scan inputs        Scan outputs        Registers  Lockup   Inverting
+                                                           latches
+=======  =================  ==================  =========  =======  =========
+0 to 4   ``scan_in[0:4]``   ``scan_out[0:4]``   586        0        No
+5 to 14  ``scan_in[5:14]``  ``scan_out[5:14]``  585        0        Yes
+15       ``scan_in[15]``    ``scan_out[15]``    585        1        Yes
+=======  =================  ==================  =========  =======  =========
+
+Chain 15 holds the 498 last ``clk`` registers of the placement order at
+positions 0 to 497, then the lockup latch, then the 87 ``hclk`` registers
+at positions 498 to 584. Every other chain holds ``clk`` registers only.
+
+7.3 Lockup latch
+----------------
+
+The lockup latch sits where chain 15 passes from the ``clk`` domain to the
+``hclk`` domain. It is clocked by ``clk``, the launching clock, and is open
+while ``clk`` is low, so it holds the last ``clk`` bit for half a cycle. It
+serves shift, where ``clk`` and ``hclk`` pulse together but reach the block
+through pins that the chip does not balance against each other, and it
+covers any skew between them well beyond the block's own.
+
+7.4 Capture
+-----------
+
+In capture only one of ``clk`` and ``hclk`` may pulse in each capture
+cycle. The two pins are not balanced at chip level, so a hold path from one
+domain to the other would otherwise depend on chip-level skew. A path
+between the domains is tested by launching it with one clock's capture
+pulse and capturing it with the other's in the next cycle. The block's
+hold repair leaves 60 ps of margin on the paths between the two clocks as
+a second guard. The hold slack of those paths in the ``capture`` mode, at
+the fast corner with either clock 60 ps late, is below.
+
+==============================  ==============  ======================
+Paths                           Timed (ps)      Capture clock 60 ps
+                                                late (ps)
+==============================  ==============  ======================
+``hclk`` to ``clk``             89.4            29.4
+``clk`` to ``hclk``             87.8            27.8
+==============================  ==============  ======================
+
+The figures are those of ``make capture-skew``.
 
 8 Memory BIST
 =============
@@ -187,15 +317,125 @@ BIST is run from the chip's test controller through the block's TAP, as
 given in *Boarfish-VOQ TAP Instructions*, section 5. Before BIST the port
 must be idle. After it the block needs a core reset and the procedure of
 section 6 before traffic. The results stay readable through the TAP across
-that reset, until the next BIST start, provided ``trst_n`` stays high. A
-core reset while ``trst_n`` is low, as at power-on, clears them.
+that reset, until the next BIST start, provided ``trst_n`` stays high.
 
-9 Hand-off views
-================
+9 Power
+=======
 
-The block is handed off as the GDS, the LEF abstract, Liberty timing views
-for each corner, the scan-inserted netlist with its chain order, the
-extracted parasitics (SPEF), the constraints for each mode (``func``,
-``shift``, ``capture``, ``mbist``) and *Boarfish-VOQ TAP Instructions*.
-Signal routing stays on M1 to M7, and M8 and M9 carry power from the bumps
-on a 50 um pitch, VDD and VSS alternating.
+9.1 Bumps
+---------
+
+VDD and VSS come from bumps on a 50 um grid that starts 25 um from the
+block's origin, VDD where the sum of the column and row numbers is even.
+Each bump's 16 um pad lands on the M9 straps of its net beneath it, which
+are 1.5 um wide on a 5 um pitch for each net. The bumps are below, by their
+centres in block coordinates.
+
+=======  ==========================================================================
+Net      Bump centres (x, y) in um
+=======  ==========================================================================
+VDD      (25, 25), (25, 125), (25, 225), (75, 75), (75, 175), (125, 25), (125, 125),
+         (125, 225)
+VSS      (25, 75), (25, 175), (75, 25), (75, 125), (75, 225), (125, 75), (125, 175)
+=======  ==========================================================================
+
+The pads of the column at x = 125 um reach only two VSS straps, because the
+third lies beyond the core.
+
+9.2 Static IR drop
+------------------
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+peak workload's power. Static drop scales with current, so the limit at the
+workload's own power is 2.4%, which is 15 mV at 0.63 V. Drops of the levels
+of a hierarchy add, so the limit is shared between them. The bumps land on
+the block's own M9, so no chip grid stands between a bump and the block,
+and the block takes the whole 2.4% from the bump to the cells. The drop
+measured by sign-off at the workload's power is below, with what is left of
+the share.
+
+===  =========  ========  =========  ========
+Net  Limit (%)  Drop (%)  Drop (mV)  Left (%)
+===  =========  ========  =========  ========
+VDD  2.4        1.47      10.3       0.93
+VSS  2.4        1.48      10.4       0.92
+===  =========  ========  =========  ========
+
+The workload's power is 86.5 mW, of which 74.0 mW is in the macros, taken
+from their typical Liberty views and the specification's 5 mW and 1.5 mW a
+macro. The worst drop of both nets lies beside link bank 3, at
+(43.1, 112.1) um. A chip that feeds the block through a grid of its own
+instead of bumps on it must keep that grid's drop to the block's M9 within
+what is left, at the same power.
+
+10 Estimates
+============
+
+The macros have typical Liberty views only, and the constraints derate their
+delays by 10% early and late. The figures below rest on those views, or on
+fixed macro powers, and are estimates.
+
+====================================  ============================================================
+Figure                                What rests on the macro views
+====================================  ============================================================
+Setup and hold at macro pins          Every path into or out of a macro. The worst are 135.6 ps
+                                      of setup at the slow corner and 18.9 ps of hold at the fast
+                                      corner (``make port-figures``)
+Link-follow loop and BIST collars     Macro read data and the collar paths of the ``mbist`` mode
+Clock insertion and skew              The macros' clock pin loads. The latest ``clk`` sink is a
+                                      macro clock pin
+Power and IR drop                     Each macro is taken at the specification's 5 mW
+                                      (2048x39) or 1.5 mW (128x64), not from its view
+====================================  ============================================================
+
+The port timing of section 3 does not pass through a macro, because every
+port has its own register.
+
+11 Hand-off views
+=================
+
+Every view is written from the final database by ``make handoff``, and
+``make handoff-readback`` reads each one back in a fresh session and
+records in ``views/readback.rpt`` how it compares with the database. The
+views are below, by their paths in the build folder
+(``build/boarfish_voq``).
+
+=============================  =======================================  =========================================
+View                           File                                     Read back
+=============================  =======================================  =========================================
+GDS                            ``views/boarfish_voq.gds``               Top cell and outline, macro black boxes
+Abstract LEF                   ``views/boarfish_voq.lef``               Size, pin edges and layers, obstructions
+Liberty, slow corner           ``views/boarfish_voq_slow.lib``          Pins, area, an arc of each port group
+Liberty, fast corner           ``views/boarfish_voq_fast.lib``          Pins, area, an arc of each port group
+Netlist, scan inserted         ``views/boarfish_voq.v``                 Cell count, chain registers
+Scan chain order               ``views/boarfish_voq_scan_chains.txt``   Rules, equal to the stitched order
+Parasitics                     ``views/boarfish_voq.spef``              Annotation of every driver with a load
+Constraints of each mode       ``views/sdc/func.sdc``, ``shift.sdc``,   Read, worst slacks equal to the source
+                               ``capture.sdc``, ``mbist.sdc``           constraints on the database
+TAP instructions               *Boarfish-VOQ TAP Instructions*
+=============================  =======================================  =========================================
+
+The views differ from the database in the ways below, which the chip must
+allow for.
+
+- The kit's macros have no layout, so the GDS holds ``fakeram7_2048x39``
+  and ``fakeregfile_128x64`` as empty cells, placed as in the database.
+- The abstract obstructs every layer from M1 to M9 over the whole block.
+  The supply pins are the M9 straps, and the signal pins sit on the edges
+  on M4 (west and east) and M5 (north and south).
+- The Liberty views give nominal delays for their delay arcs, while their
+  setup and hold arcs hold the block's 5% derates. The chip must derate the
+  instance by 5% early and late, as the block's constraints do. With that
+  derate the readback finds every port arc within 1.6 ps of the database,
+  and without it the output arcs up to 23 ps optimistic. The area of a view
+  is the sum of its cells' Liberty areas, 17,529.3 um2, not the outline's
+  34,662.6 um2. The scan ports have no arcs, because the views are of the
+  ``func`` mode, in which they are held low.
+- The netlist leaves out the tap, decap and fill cells. The chains are
+  stitched in the layout, so the final netlist is the scan-inserted one.
+- The SPEF is the layout tool's extraction. The sign-off command extracts
+  the layout again with its own tools. Timed with the sign-off command's
+  parasitics instead, the database has 14 ps more setup slack on its worst
+  path, and the ports that the readback samples move by up to 8 ps.
+- Each flat SDC names a register pin of the block as the reference of every
+  port delay, the one nearest the mean clock arrival at the slow corner.
