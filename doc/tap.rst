@@ -208,5 +208,10 @@ Steps 1 to 16 take 19 TCK cycles, the wait 1,300 and the status read with
 its instruction load 40. The whole sequence takes 1,359 TCK cycles, which
 is 21,744 core cycles, against the limit of 50,000.
 
+The BIST simulation of the final netlist (``make sim-bist``) reads IDCODE
+before the start and then reads the status every 100 TCK cycles. In the
+build of commit 0abbab1 it read 0x1000FFF after 23,944 core cycles, and
+0x0000FFF after the core reset that followed.
+
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.
