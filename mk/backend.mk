@@ -167,6 +167,11 @@ handoff-readback:
 	$(call readback,gds,$(PYTHON_EXE) scripts/readback_gds.py --gds $(READBACK_GDS) --top $(DESIGN) \
 	  --facts $(READBACK_DIR)/database_func_slow.txt --record $(READBACK_DIR)/gds.txt)
 	$(foreach mode,$(VIEW_MODES),$(call readback_netlist,$(mode)))
+	@for mode in $(VIEW_MODES); do \
+	  if grep -qE $(unmatched_constraint) $(READBACK_DIR)/netlist_$$mode.log; then \
+	    { echo "sdc $$mode: a constraint names nothing, log in $(READBACK_DIR)/netlist_$$mode.log"; \
+	      echo "netlist $$mode: failed"; } >> $(READBACK_DIR)/netlist_$$mode.txt; fi; \
+	done
 	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
 	  --stitched $(STITCH_DIR)/scan_chains.txt --settings flow/settings.tcl --record $(READBACK_DIR)/chains.txt)
 	@failed=0; \
