@@ -17,7 +17,7 @@ signals on M1 to M7 and takes its supplies on M8 and M9 from bumps above
 it. These notes give what the chip must provide around the block. The
 ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
 
-The figures in these notes come from the build of commit 0abbab1, with the
+The figures in these notes come from the build of commit 46e65b4, with the
 sign-off command's slack, clocks, power and ir checks run on its database.
 Each table names the make target whose report holds its figures, so that
 they can be renewed from the release build.

@@ -210,7 +210,7 @@ is 21,744 core cycles, against the limit of 50,000.
 
 The BIST simulation of the final netlist (``make sim-bist``) reads IDCODE
 before the start and then reads the status every 100 TCK cycles. In the
-build of commit 0abbab1 it read 0x1000FFF after 23,944 core cycles, and
+build of commit 46e65b4 it read 0x1000FFF after 23,944 core cycles, and
 0x0000FFF after the core reset that followed.
 
 After BIST the queue memories hold test patterns, so the block must be
