@@ -10,16 +10,12 @@ set record [open $::env(READBACK_RECORD) w]
 # Slack differences up to this many ps are taken as agreement
 set tolerance 5.0
 
-proc read_facts {path} {
-    set facts {}
-    set file [open $path]
-    foreach line [split [read $file] \n] {
-        if {$line ne ""} { dict lappend facts [lindex $line 0] [lrange $line 1 end] }
-    }
-    close $file
-    return $facts
+set facts {}
+set file [open $::env(READBACK_FACTS)]
+foreach line [split [read $file] \n] {
+    if {$line ne ""} { dict lappend facts [lindex $line 0] [lrange $line 1 end] }
 }
-set facts [read_facts $::env(READBACK_FACTS)]
+close $file
 
 # ==================================================================
 # View
