@@ -752,11 +752,12 @@ result is undefined. The TAP instructions and the sequence are given in
 Step                              Derivation                                  Core cycles
 ================================  ==========================================  ===============
 Start through the TAP             19 TCK cycles of 16 core cycles             304
-March C- on a 2048x39 macro       10 x 2,048                                  20,480
+Wait in Run-Test/Idle             1,300 TCK cycles, covering March C- on a    20,800
+                                  2048x39 macro (10 x 2,048 = 20,480) and
+                                  the done path to the TAP (72)
 March C- on a 128x64 macro        10 x 128, in parallel with the above        (1,280)
-First status read                 40 TCK cycles                               640
-Confirming status read            30 TCK cycles                               480
-Total                                                                         21,904
+Status read                       40 TCK cycles                               640
+Total                                                                         21,744
 Limit                                                                         50,000
 ================================  ==========================================  ===============
 
@@ -817,7 +818,37 @@ interface description, separately from the RTL, and checks every output
 against a reference queue model. Its runs are below. The throughput and
 latency figures are limits of the block.
 
-===============  ==========================================================  =======================
+===============  ==========================================================  ==============================
+Run              Checks                                                      Figure
+===============  ==========================================================  ==============================
+``workload``     Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
+                 queues with random descriptors
+``saturation``   Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
+                                                                             ``dequeue_mpps``, at least 400
+``latency``      Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
+                                                                             at most 11
+``admission``    Limit, empty free list, member range, refusal reports,
+                 link-word collisions in every bank
+``credits``      Credit limit, starved credits, enable after a core reset
+``xoff``         XOFF, XON, timeout, packets in flight after XOFF, each
+                 member in XOFF in turn while the next one runs
+``registers``    Every register, ERROR responses, SEC-DED and link errors,
+                 INJECT with one flip enabled against every bit
+``resets``       Each reset alone in mid-traffic, an access in the first
+                 cycle after each, a fabric reset at every cycle of a read
+``bist``         BIST through the TAP, status kept across a core reset
+``bist_faults``  Injected faults: a descriptor bit stuck at 1, a link bit
+                 stuck at 0, aliased words in the tail state and in a
+                 descriptor RAM. Each fails its own macro alone and is kept
+                 across a core reset, and a clean run follows
+``dr``           Single-packet queues at full rate, one backlogged queue
+                 with packets longer than its quantum, byte shares within
+                 a class under unequal quanta
+``cases``        Scenarios from model checking and hand-written cases,
+                 then a link write buffered in banks 3, 4 and 7, held by
+                 an allocation read and followed later by a dequeue
+===============  ==========================================================  ==============================
+
 The measured figures are recorded in the run records and the README.
 
 13 References
