@@ -7,8 +7,11 @@ set design $::env(DESIGN)
 set view   $::env(READBACK_LIBERTY)
 set record [open $::env(READBACK_RECORD) w]
 
-# Slack differences up to this many ps are taken as agreement
-set tolerance 5.0
+# Slack differences up to this many ps are taken as agreement. A view
+# that is more pessimistic than the database is safe at the chip, so it
+# passes up to the larger bound and is marked as such.
+set tolerance   5.0
+set pessimistic 20.0
 
 set facts {}
 set file [open $::env(READBACK_FACTS)]
@@ -178,8 +181,14 @@ foreach entry $compared {
     incr arcs
     set nominal [ps [[lindex [find_timing_paths $from_or_to $port -path_delay $side] 0] slack]]
     set difference [expr {$model - $slack}]
-    set verdict [expr {abs($difference) <= $tolerance ? "agrees" : "differs"}]
-    if {$verdict eq "differs"} { incr failures }
+    if {abs($difference) <= $tolerance} {
+        set verdict agrees
+    } elseif {$difference < 0 && -$difference <= $pessimistic} {
+        set verdict safer
+    } else {
+        set verdict differs
+        incr failures
+    }
     puts $record [format "%-18s %-5s view %9.2f ps  database %9.2f ps  difference %+6.2f ps  %-7s  without derates %+6.2f ps" \
         $label $check $model $slack $difference $verdict [expr {$nominal - $slack}]]
 }
