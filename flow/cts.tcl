@@ -206,7 +206,9 @@ detailed_placement
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-set setup_margin 0
+# The placement estimate after the tree reads about 40 ps below the
+# sign-off slack, so a margin of 100 ps here keeps about 130 ps there
+set setup_margin 100
 set hold_margin  5
 
 estimate_parasitics -placement
