@@ -18,12 +18,15 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 006   ``006-first-signoff``           GDS          +185.2     0.0       -2.2        none         0      17,819
 007   ``007-grid-and-outline``        GDS          +129.2     0.0       +7.8        none         0      17,821
 008   ``008-signoff-pass``            sign-off     +129.2     0.0       +7.8        none         0      17,821
+009   ``009-macro-clock-pins``        GDS          --         --        --          none         0      --
+010   ``010-closure``                 sign-off     +116.4     0.0       +8.8        none         0      17,615
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
-Runs 006 to 008 give the sign-off command's figures on the final database,
+Runs 006 to 008 and 010 give the sign-off command's figures on the final database,
 worst over all modes and corners with extracted parasitics. Area is
 that of all cells, taps and macros. Runs 002 and 003 list their
 run at the chosen number of members (11, then 13), and their records
 give the others. Run 003 supersedes run 002. Overflow is over the full
 capacity of a gcell edge at global route; edges over the adjusted
-capacity are counted in the records.
+capacity are counted in the records. Run 009 read only the clock tree
+check and the flow's reports, and its record gives those figures.
