@@ -17,8 +17,9 @@ signals on M1 to M7 and takes its supplies on M8 and M9 from bumps above
 it. These notes give what the chip must provide around the block. The
 ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
 
-The figures in these notes come from the build of commit 46e65b4, with the
-sign-off command's slack, clocks, power and ir checks run on its database.
+The figures in these notes come from run 011, the release run, which
+built commit 2dd6e2c from an empty build folder and ran the whole
+sign-off on its database.
 Each table names the make target whose report holds its figures, so that
 they can be renewed from the release build.
 
@@ -69,17 +70,17 @@ the specification, at most 350 ps of insertion and 80 ps of skew, apply to
 Clock      Corner  Sinks  Earliest (ps)   Mean (ps)     Latest (ps)     Skew
                                                                         (ps)
 =========  ======  =====  ==============  ============  ==============  ========
-``clk``    Slow    9,301  199.7           227.9         268.8           61.4
-``clk``    Fast    9,301  112.5           129.4         154.7           38.7
-``hclk``   Slow    87     227.7           243.2         259.0           6.9
-``hclk``   Fast    87     134.7           143.7         153.0           4.4
+``clk``    Slow    9,301  199.7           227.6         259.9           52.0
+``clk``    Fast    9,301  111.8           129.2         153.1           37.8
+``hclk``   Slow    87     227.6           243.2         259.1           7.1
+``hclk``   Fast    87     134.6           143.7         153.1           4.5
 =========  ======  =====  ==============  ============  ==============  ========
 
 The figures are those of ``make clock-figures``
 (``checks/clock_figures.rpt`` in the build folder). The latest ``clk`` sink
-is the read clock of a link bank macro. The sign-off command's clocks check
-gives mean arrivals within 1 ps of these: 227.4 ps and 129.7 ps for
-``clk``, 242.2 ps and 143.3 ps for ``hclk``, and 92.1 ps and 53.7 ps for
+is a quantum register behind its clock gate. The sign-off command's clocks
+check gives mean arrivals within 1 ps of these: 227.0 ps and 129.6 ps for
+``clk``, 242.2 ps and 143.2 ps for ``hclk``, and 91.3 ps and 53.5 ps for
 ``tck``, at the slow and fast corners. ``tck`` reaches 111 registers, six of
 them on its falling edge, and needs no balancing with the neighbours.
 
@@ -101,15 +102,15 @@ and the TAP outputs change on the falling edge of ``tck``.
 Edge   Ports                             Clock     Layer  Outside     Outside      Worst             Worst
                                                           input (ps)  output (ps)  setup, slow (ps)  hold, fast (ps)
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
-West   ``enq_*`` in                      ``clk``   M4     500                      469.5             24.3
-West   ``enq_*`` out                     ``clk``   M4                 500          476.3             28.4
-East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      394.6             37.3
-East   ``deq_*`` out                     ``clk``   M4                 625          246.3             42.9
-East   ``bp_*``                          ``clk``   M4     680                      315.2             24.7
-North  ``ahb_*`` in                      ``hclk``  M5     1,100                    881.3             8.8
-North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,170.3           49.2
-South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,155.8          9.6
-South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,268.2           10,030.8
+West   ``enq_*`` in                      ``clk``   M4     500                      476.2             19.8
+West   ``enq_*`` out                     ``clk``   M4                 500          478.2             29.6
+East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      413.8             29.4
+East   ``deq_*`` out                     ``clk``   M4                 625          192.3             33.3
+East   ``bp_*``                          ``clk``   M4     680                      324.0             21.7
+North  ``ahb_*`` in                      ``hclk``  M5     1,100                    860.0             8.7
+North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,163.0           46.9
+South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,154.8          9.6
+South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,290.5           10,021.7
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
 
 The slacks are those of ``make port-figures`` (``checks/port_figures.rpt``
@@ -304,8 +305,8 @@ the fast corner with either clock 60 ps late, is below.
 Paths                           Timed (ps)      Capture clock 60 ps
                                                 late (ps)
 ==============================  ==============  ======================
-``hclk`` to ``clk``             89.4            29.4
-``clk`` to ``hclk``             87.8            27.8
+``hclk`` to ``clk``             89.6            29.6
+``clk`` to ``hclk``             85.8            25.8
 ==============================  ==============  ======================
 
 The figures are those of ``make capture-skew``.
@@ -357,14 +358,15 @@ the share.
 ===  =========  ========  =========  ========
 Net  Limit (%)  Drop (%)  Drop (mV)  Left (%)
 ===  =========  ========  =========  ========
-VDD  2.4        1.47      10.3       0.93
-VSS  2.4        1.48      10.4       0.92
+VDD  2.4        1.53      10.7       0.87
+VSS  2.4        1.56      10.9       0.84
 ===  =========  ========  =========  ========
 
-The workload's power is 86.5 mW, of which 74.0 mW is in the macros, taken
+The workload's power is 86.6 mW, of which 74.0 mW is in the macros, taken
 from their typical Liberty views and the specification's 5 mW and 1.5 mW a
-macro. The worst drop of both nets lies beside link bank 3, at
-(43.1, 112.1) um. A chip that feeds the block through a grid of its own
+macro. The worst drop of both nets lies at the clock buffers in the channel
+beside the west link column, at (43.1, 88.8) um on VDD and (43.1, 112.3) um
+on VSS. A chip that feeds the block through a grid of its own
 instead of bumps on it must keep that grid's drop to the block's M9 within
 what is left, at the same power.
 
@@ -378,14 +380,14 @@ fixed macro powers, and are estimates.
 ====================================  ============================================================
 Figure                                What rests on the macro views
 ====================================  ============================================================
-Setup and hold at macro pins          Every path into or out of a macro. The worst are 135.6 ps
-                                      of setup at the slow corner and 18.9 ps of hold at the fast
+Setup and hold at macro pins          Every path into or out of a macro. The worst are 193.7 ps
+                                      of setup at the slow corner and 18.6 ps of hold at the fast
                                       corner (``make port-figures``)
 Link-follow loop and BIST collars     Macro read data and the collar paths of the ``mbist`` mode
-Clock insertion and skew              The macros' clock pin loads. The latest ``clk`` sink is a
-                                      macro clock pin
-Power and IR drop                     Each macro is taken at the specification's 5 mW
-                                      (2048x39) or 1.5 mW (128x64), not from its view
+Clock insertion and skew              The macros' clock pin loads, which each macro clock pin's
+                                      own buffer drives
+Power and IR drop                     Each macro's power, from its typical view and the
+                                      specification's 5 mW (2048x39) or 1.5 mW (128x64)
 ====================================  ============================================================
 
 The port timing of section 3 does not pass through a macro, because every
@@ -426,16 +428,17 @@ allow for.
 - The Liberty views give nominal delays for their delay arcs, while their
   setup and hold arcs hold the block's 5% derates. The chip must derate the
   instance by 5% early and late, as the block's constraints do. With that
-  derate the readback finds every port arc within 1.6 ps of the database,
-  and without it the output arcs up to 23 ps optimistic. The area of a view
-  is the sum of its cells' Liberty areas, 17,529.3 um2, not the outline's
+  derate the readback finds every port arc within 3.7 ps of the database,
+  and without it the output arcs up to 29 ps optimistic. The area of a view
+  is the sum of its cells' Liberty areas, 17,479.7 um2, not the outline's
   34,662.6 um2. The scan ports have no arcs, because the views are of the
   ``func`` mode, in which they are held low.
 - The netlist leaves out the tap, decap and fill cells. The chains are
   stitched in the layout, so the final netlist is the scan-inserted one.
 - The SPEF is the layout tool's extraction. The sign-off command extracts
-  the layout again with its own tools. Timed with the sign-off command's
-  parasitics instead, the database has 14 ps more setup slack on its worst
-  path, and the ports that the readback samples move by up to 8 ps.
+  the layout again with its own tools. In the build of commit 46e65b4,
+  timed with the sign-off command's parasitics instead, the database had
+  14 ps more setup slack on its worst path, and the ports that the
+  readback samples moved by up to 8 ps.
 - Each flat SDC names a register pin of the block as the reference of every
   port delay, the one nearest the mean clock arrival at the slow corner.

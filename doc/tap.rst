@@ -126,6 +126,13 @@ The link banks and the head and tail state are ``fakeregfile_128x64`` macros,
 the descriptor RAMs ``fakeram7_2048x39``. March C- takes ten operations a
 word, each in its own cycle.
 
+A run in which only macro ``i`` fails ends with 0x1000FFF plus bit
+``12 + i``. Descriptor RAM 1 failing alone, for example, reads 0x1800FFF,
+and 0x0800FFF after the core reset that ends BIST. The injected-fault run
+of the final netlist (``make sim-bist-faults``) reads exactly these words
+for a fault in descriptor RAM 1, link bank 5, the tail state and descriptor
+RAM 0 in turn.
+
 A fail bit is shown only while its done bit is 1. Each status bit crosses
 from the core clock through its own synchronizer, and the TAP delays each
 done bit by one more TCK cycle before it qualifies the fail bit. A fail bit
@@ -210,8 +217,8 @@ is 21,744 core cycles, against the limit of 50,000.
 
 The BIST simulation of the final netlist (``make sim-bist``) reads IDCODE
 before the start and then reads the status every 100 TCK cycles. In the
-build of commit 46e65b4 it read 0x1000FFF after 23,944 core cycles, and
-0x0000FFF after the core reset that followed.
+release run (run 011, commit 2dd6e2c) it read 0x1000FFF after 23,944
+core cycles, and 0x0000FFF after the core reset that followed.
 
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.

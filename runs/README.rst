@@ -20,9 +20,10 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 008   ``008-signoff-pass``            sign-off     +129.2     0.0       +7.8        none         0      17,821
 009   ``009-macro-clock-pins``        GDS          --         --        --          none         0      --
 010   ``010-closure``                 sign-off     +116.4     0.0       +8.8        none         0      17,615
+011   ``011-release-1.0``             sign-off     +137.8     0.0       +8.8        none         0      17,603
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
-Runs 006 to 008 and 010 give the sign-off command's figures on the final database,
+Runs 006 to 008, 010 and 011 give the sign-off command's figures on the final database,
 worst over all modes and corners with extracted parasitics. Area is
 that of all cells, taps and macros. Runs 002 and 003 list their
 run at the chosen number of members (11, then 13), and their records

@@ -5,16 +5,16 @@ boarfish_voq,bench_empty_latency_cycles,8
 boarfish_voq,bench_enqueue_mpps,400
 boarfish_voq,bench_workload_end_ns,31018
 boarfish_voq,bench_workload_start_ns,237
-boarfish_voq,cell_area_um2,8031.92
+boarfish_voq,cell_area_um2,8020.12
 boarfish_voq,core_area_um2,32979.3
 boarfish_voq,die_area_um2,34662.6
 boarfish_voq,excepted_endpoints,490
 boarfish_voq,exceptions,24
-boarfish_voq,hold_slack_ns,0.008838
+boarfish_voq,hold_slack_ns,0.008763
 boarfish_voq,max_delays_ns,3.75
 boarfish_voq,period_ns,1.25
-boarfish_voq,power_mw,86.5468
-boarfish_voq,setup_slack_ns,0.11639
+boarfish_voq,power_mw,86.5651
+boarfish_voq,setup_slack_ns,0.13781
 boarfish_voq,synth_cells,44938
 boarfish_voq,timed_endpoints,81867
-boarfish_voq,wire_length_um,553655
+boarfish_voq,wire_length_um,554775
