@@ -101,6 +101,10 @@ Not checked
 ===========
 
 The record check compared nothing, because this run renewed
-``runs/signoff.csv``. The Murphi models were not run for this release
-(``make model`` runs outside CI and the protocol is unchanged since they
-last passed).
+``runs/signoff.csv``.
+
+``make model`` was run afterwards in the same clone, outside the sign-off
+run, in 2 minutes 19 seconds. The message model found no error in
+1,100,790 states and the pipeline model none in 19,128, every cover
+point was hit, each of their nine fault variants failed as expected, and
+the 19 tests of the reference model passed.
