@@ -204,15 +204,15 @@ DR-19   TDO had no output enable. IEEE 1149.1   Moderate  New south-edge output 
 
 DR-20   Core clock skew was 70.1 ps against     Moderate  Each macro clock pin gets its own         Run 009 (skew 61.4 ps before,
         80 ps, which left 9.9 ps for the                  buffer. One buffer for both pins of a     60.4 ps after, macros no
-        neighbours that share the clock. The              1R1W macro carried twice a leaf's load    longer the latest sinks), the
-        link macros' clock pins, hung on the              and clocked the link banks 10 to 18 ps    closure run
+        neighbours that share the clock. The              1R1W macro carried twice a leaf's load    longer the latest sinks), run
+        link macros' clock pins, hung on the              and clocked the link banks 10 to 18 ps    011 (52.0 ps)
         tree after it is built, were the                  after the latest registers.
         latest sinks.
 
-DR-21   The design was called signed off on a   Moderate  Signed off means one ``make signoff``     The closure run
-        database that the committed flow had              from an empty build folder at one
-        not built.                                        commit, and the README's figures name
-                                                          that run and commit.
+DR-21   The design was called signed off on a   Moderate  Signed off means one ``make signoff``     Runs 010 and 011 (SIGNOFF PASS
+        database that the committed flow had              from an empty build folder at one         from an empty build folder;
+        not built.                                        commit, and the README's figures name     run 011 in a clean clone of
+                                                          that run and commit.                      the release commit)
 ======  ======================================  ========  ========================================  ==============================
 
 5.1 Mutants kept
