@@ -63,7 +63,7 @@ views with a 10% derate, so those figures are estimates.
 
 ## Sign-off excerpt
 
-The last lines of the sign-off command in run 011:
+Lines of the sign-off command's output in run 011, ending with its verdict:
 
 ```
 PASS  slack        96 of 96 items passed, 567 s
