@@ -16,6 +16,7 @@ include tools/tools.mk
 -include model/model.mk
 -include mk/backend.mk
 -include mk/checks.mk
+-include mk/eco1.mk
 
 .DEFAULT_GOAL := place
 
