@@ -19,6 +19,10 @@ outcome wherever requests meet on one queue, address or resource. Cycles are
 core clock (``clk``) cycles unless another clock is named. Queue ``q`` of
 member ``m`` and class ``c`` is ``q = 8 * m + c``.
 
+This document describes release 1.1. It is release 1.0 with the member
+admission enable (``MEMBER_ENABLE``, section 6.2) added, and the ports of
+the two releases are the same.
+
 2 Ports
 =======
 
@@ -48,7 +52,7 @@ Port                    Dir   Width  Function
 ``enq_refuse_valid``    out   1      One-cycle report of a refused enqueue
 ``enq_refuse_data``     out   39     ``enq_data[38:0]`` of the refused enqueue, as given
 ``enq_refuse_reason``   out   2      1 queue at its limit, 2 no free descriptor, 3 member out
-                                     of range
+                                     of range or disabled
 ======================  ====  =====  ===========================================================
 
 The dequeue and backpressure ports are on the east edge and run on ``clk``.
@@ -134,7 +138,8 @@ checks are taken in the order below, and the first that applies decides.
 =====  =================================================  ==========================  ======
 Check  Condition                                          Outcome                     Reason
 =====  =================================================  ==========================  ======
-1      Member (``enq_data[38:35]``) >= ``MEMBERS``        Refused                     3
+1      Member (``enq_data[38:35]``) >= ``MEMBERS``,       Refused                     3
+       or its ``MEMBER_ENABLE`` bit is 0
 2      ``PENDING[q]`` >= ``LIMIT[q]``                     Refused                     1
 3      No free descriptor (free count 0)                  Refused                     2
 4      Otherwise                                          Admitted                    None
@@ -146,6 +151,16 @@ next decision sees both changes. Checks 2 and 3 are taken together, before
 the pending count increments, so a queue below its limit is refused with
 reason 2 when the free list is empty, and its pending count does not
 change. A ``LIMIT`` of 0 refuses every enqueue to its queue.
+
+A member is disabled by clearing its bit in ``MEMBER_ENABLE``. Enqueues to
+it are then refused with reason 3, reported as in section 3.3 and counted
+in ``REFUSE_QUEUE_COUNT``. They allocate no descriptor and change no
+pending count. The member's queues keep the descriptors they hold, which
+are scheduled, output, credited and stopped by XOFF as before, so the
+queues drain and each ``PENDING[q]`` reads 0 once its queue is empty.
+Setting the bit again admits the member's enqueues again. The decisions that
+use a write are given in section 6.3. In release 1.0 check 1 is the member
+range alone.
 
 3.3 Refusal report
 ------------------
@@ -307,6 +322,7 @@ Address          Name                         Bits     Access        Reset
 0x630            ``OUTSTANDING``              [8:0]    RO            0
 0x634            ``INJECT``                   [24:0]   RW            0
 0x638            ``MEMBERS``                  [4:0]    RO            13
+0x63C            ``MEMBER_ENABLE``            [15:0]   RW            0x1FFF
 0x640            ``ENQ_COUNT``                [31:0]   RO            0
 0x644            ``DEQ_COUNT``                [31:0]   RO            0
 0x648            ``REFUSE_LIMIT_COUNT``       [31:0]   RO            0
@@ -320,9 +336,19 @@ Address          Name                         Bits     Access        Reset
 
 ``FREE_COUNT`` reads 4,096 once ``STATUS[0]`` is 1, and its value during the
 build has no meaning. ``MEMBERS`` is a constant, the member count that the
-block was built for, from which software finds the queue range. ``XOFF[m]``
-bit ``c`` is the XOFF flag of class ``c`` of member ``m``. The counters are
-32 bits, wrap, and count the events below.
+block was built for, from which software finds the queue range.
+``PENDING[q]`` is the number of descriptors of queue ``q`` admitted and not
+yet granted. It rises at each admission and falls at each grant.
+``XOFF[m]`` bit ``c`` is the XOFF flag of class ``c`` of member ``m``.
+
+``MEMBER_ENABLE`` bit ``m`` enables admission to the eight queues of member
+``m`` (section 3.2). The core reset sets every bit below ``MEMBERS``, which
+gives 0x1FFF at 13 members. Bits at and above ``MEMBERS`` read 0 and ignore
+writes. Release 1.0 has no ``MEMBER_ENABLE``. Its address is unmapped
+there, so it reads 0 and ignores writes, and every enqueue to a member
+below ``MEMBERS`` goes on to the limit and free checks.
+
+The counters are 32 bits, wrap, and count the events below.
 
 ===========================  ============================================================
 Counter                      Event
@@ -384,6 +410,8 @@ Register              Used
                       the write can decide on the old value while the deficit receives
                       the new one
 ``LIMIT[q]``          By admission decisions after the transfer completes
+``MEMBER_ENABLE``     By admission decisions after the transfer completes. An enqueue
+                      admitted on the old value stays queued and is output as usual
 ``CLASS_WEIGHT[c]``   At budget reloads after the transfer completes
 ``CREDIT_LIMIT``      By grants from the cycle after the write, at the latest once the
                       transfer completes. Lowered below ``OUTSTANDING``, it stops grants
@@ -456,7 +484,8 @@ Port or function       During and after a core reset alone
 ``deq_credit``         Ignored until credits are enabled by ``deq_tx_empty``
 ``bp_valid``           Ignored during the reset. Messages from the fifth edge are applied
 Queues                 Every queue empty, every descriptor free, deficits 0, XOFF cleared
-Registers              Reset values. ``STATUS`` 0 until the free list is built
+Registers              Reset values, with every member enabled in ``MEMBER_ENABLE``.
+                       ``STATUS`` 0 until the free list is built
 AHB-Lite               ERROR for every transfer while the core is in reset, for a
                        transfer in flight when it starts, and for a short window after it.
                        ERROR responses begin no later than eight ``hclk`` cycles after
@@ -559,6 +588,10 @@ Write of ``QUANTUM`` and a refill                        Old or new value during
                                                          one decision may differ from the deficit
                                                          (section 6.3)
 Write of ``LIMIT`` and an admission decision             Old or new value during the transfer
+Write of ``MEMBER_ENABLE`` and an admission decision     Old or new value during the transfer. An
+                                                         enqueue admitted on the old value is kept
+Enqueue to a disabled member with descriptors queued     Refused with reason 3. The queued descriptors
+                                                         are output in order as usual
 Write of ``CREDIT_LIMIT`` and a grant                    Old or new value during the transfer
 Read of a changing register                              Value of one core cycle during the transfer
 Two errors in one descriptor                             Output flagged in bit 40, charged as read,
