@@ -17,9 +17,14 @@ signals on M1 to M7 and takes its supplies on M8 and M9 from bumps above
 it. These notes give what the chip must provide around the block. The
 ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
 
-The figures in these notes come from run 011, the release run, which
-built commit 2dd6e2c from an empty build folder and ran the whole
-sign-off on its database.
+These notes describe release 1.1, which is release 1.0 with the member
+admission enable (section 7) made as an ECO on the released database. The
+changes that an integrator of release 1.0 must allow for are given in
+section 13.
+
+The figures in these notes are those of release 1.0. They come from run
+011, the release run, which built commit 2dd6e2c from an empty build folder
+and ran the whole sign-off on its database.
 Each table names the make target whose report holds its figures, so that
 they can be renewed from the release build.
 
@@ -42,7 +47,7 @@ Clock      Pin                       Layer  Functional  Scan shift and      Rese
 =========  ========================  =====  ==========  ==================  =================
 
 In the scan modes ``clk`` and ``hclk`` are driven at 100 MHz from one
-tester source (section 7).
+tester source (section 8).
 
 ``clk`` must run at least as fast as ``hclk`` whenever register transfers
 are made. After an abandoned transfer the slave waits a fixed number of
@@ -162,7 +167,8 @@ Step   Action
 2      Release ``ahb_hresetn`` synchronously to ``hclk``
 3      Release ``rst_n``. AHB-Lite transfers get ERROR until the core is out of reset
 4      Wait for ``STATUS[0]`` (free list built) or for ``enq_ready``. Program
-       ``QUANTUM``, ``LIMIT``, ``CLASS_WEIGHT``, ``CREDIT_LIMIT`` and ``BP_TICK``
+       ``QUANTUM``, ``LIMIT``, ``CLASS_WEIGHT``, ``CREDIT_LIMIT`` and ``BP_TICK``,
+       and clear the ``MEMBER_ENABLE`` bit of every member that is not in the stack
 5      Raise ``deq_tx_empty`` from transmit to enable credits, then send traffic
 =====  ================================================================================
 
@@ -223,17 +229,77 @@ Step   Action
        transmit has sent or released everything it received from the port
 3      Release every buffer handed to the port on ``enq_*`` that was neither
        reported as refused nor output on ``deq_data`` before the reset
-4      Resume enqueues once ``enq_ready`` is high
+4      Once ``enq_ready`` is high, clear the ``MEMBER_ENABLE`` bit of every member
+       that is still away (section 7) and resume enqueues
 =====  ==========================================================================
 
 The same procedure recovers from a link error (``STATUS[1]``), which stops
 the port until a core reset, and from BIST, which leaves the queue memories
 holding test patterns.
 
-7 Scan
+7 Member leave and return
+=========================
+
+When a stack member leaves the stack, because its stack link goes down or
+the unit restarts, software stops new descriptors to the member's eight
+queues and lets what they hold drain to transmit. In release 1.1 this is
+done with the member's bit in ``MEMBER_ENABLE`` (*Boarfish-VOQ Interface*,
+section 6.2). While the bit is 0, every enqueue to the member is refused
+with reason 3 and reported, and the ingress pipeline releases its buffer as
+for any refusal (section 6). The member's queues are scheduled, credited
+and stopped by XOFF as usual. The sequence for member ``m`` is below.
+
+=====  ==========================================================================
+Step   Action
+=====  ==========================================================================
+1      Clear bit ``m`` of ``MEMBER_ENABLE`` with a read, modify and write.
+       Enqueues decided after the write completes are refused
+2      Read ``PENDING[q]`` of queues ``8m`` to ``8m + 7`` until all eight read 0.
+       Every descriptor of the member has then been granted
+3      Wait at least six core cycles (7.5 ns) after the last of these reads
+       completes. Every packet of the member has then been output
+4      When the member returns, set bit ``m`` again. Enqueues decided after the
+       write completes are admitted
+=====  ==========================================================================
+
+An enqueue admitted while the write of step 1 is in progress is counted in
+``PENDING[q]`` in its decision cycle, so the reads of step 2, which follow
+the completion of the write, include it. ``PENDING[q]`` falls at the grant,
+and a granted packet leaves within the grant-to-output budget of six
+cycles (*Boarfish-VOQ Interface*, section 5), which step 3 covers. The bit
+can be set again before the drain ends. The queues then admit behind the
+descriptors they still hold, and the order within each queue is kept.
+
+The drain needs grants, and grants need credits. It goes on only while
+transmit returns credits and ``OUTSTANDING`` is below ``CREDIT_LIMIT``, and
+not at all while credits are disabled after a core reset. Once output, the
+member's packets are held by transmit, which returns their credits as it
+sends them. ``OUTSTANDING`` counts the packets of the whole port, so it
+can't show those of one member, and the sequence does not wait for their
+credits.
+
+A queue in XOFF is not granted. Without a refresh its XOFF ends by the
+timeout, at most ``8 x BP_TICK`` cycles after the last XOFF message. With
+``BP_TICK`` at 0 there is no timeout, and a queue left in XOFF drains only
+after an XON for it. Software should bound the wait of step 2, and
+``XOFF[m]`` then shows which of the member's queues are held.
+
+``MEMBER_ENABLE`` holds the bits of every member in one word, so software
+that changes it from more than one context must serialize its read, modify
+and write sequences. A core reset sets every bit and drops every queued
+descriptor (section 6), so a member that is still away must have its bit
+cleared again before enqueues resume.
+
+Release 1.0 has no ``MEMBER_ENABLE``, and its address reads 0 there. On
+release 1.0 the same drain can be made by writing ``LIMIT[q]`` of the
+member's eight queues to 0 in step 1 and restoring their values in step 4,
+because a limit of 0 refuses every enqueue to its queue. The refusals then
+carry reason 1 and are counted in ``REFUSE_LIMIT_COUNT``.
+
+8 Scan
 ======
 
-7.1 Protocol
+8.1 Protocol
 ------------
 
 Every flip-flop of the ``clk`` and ``hclk`` domains is on one of 16 scan
@@ -257,7 +323,7 @@ change the status that the core synchronizes. ``rst_n`` and
 ``ahb_hresetn`` are held high during shift. A full load or unload takes 586
 shift cycles, 5.86 us at 100 MHz.
 
-7.2 Chains
+8.2 Chains
 ----------
 
 The chains are given below, from the chain order view. Position 0 of a
@@ -279,7 +345,7 @@ Chain 15 holds the 498 last ``clk`` registers of the placement order at
 positions 0 to 497, then the lockup latch, then the 87 ``hclk`` registers
 at positions 498 to 584. Every other chain holds ``clk`` registers only.
 
-7.3 Lockup latch
+8.3 Lockup latch
 ----------------
 
 The lockup latch sits where chain 15 passes from the ``clk`` domain to the
@@ -289,7 +355,7 @@ serves shift, where ``clk`` and ``hclk`` pulse together but reach the block
 through pins that the chip does not balance against each other, and it
 covers any skew between them well beyond the block's own.
 
-7.4 Capture
+8.4 Capture
 -----------
 
 In capture only one of ``clk`` and ``hclk`` may pulse in each capture
@@ -311,7 +377,7 @@ Paths                           Timed (ps)      Capture clock 60 ps
 
 The figures are those of ``make capture-skew``.
 
-8 Memory BIST
+9 Memory BIST
 =============
 
 BIST is run from the chip's test controller through the block's TAP, as
@@ -320,11 +386,11 @@ must be idle. After it the block needs a core reset and the procedure of
 section 6 before traffic. The results stay readable through the TAP across
 that reset, until the next BIST start, provided ``trst_n`` stays high.
 
-9 Power
-=======
+10 Power
+========
 
-9.1 Bumps
----------
+10.1 Bumps
+----------
 
 VDD and VSS come from bumps on a 50 um grid that starts 25 um from the
 block's origin, VDD where the sum of the column and row numbers is even.
@@ -343,8 +409,8 @@ VSS      (25, 75), (25, 175), (75, 25), (75, 125), (75, 225), (125, 75), (125, 1
 The pads of the column at x = 125 um reach only two VSS straps, because the
 third lies beyond the core.
 
-9.2 Static IR drop
-------------------
+10.2 Static IR drop
+-------------------
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 peak workload's power. Static drop scales with current, so the limit at the
@@ -370,7 +436,7 @@ on VSS. A chip that feeds the block through a grid of its own
 instead of bumps on it must keep that grid's drop to the block's M9 within
 what is left, at the same power.
 
-10 Estimates
+11 Estimates
 ============
 
 The macros have typical Liberty views only, and the constraints derate their
@@ -393,7 +459,7 @@ Power and IR drop                     Each macro's power, from its typical view 
 The port timing of section 3 does not pass through a macro, because every
 port has its own register.
 
-11 Hand-off views
+12 Hand-off views
 =================
 
 Every view is written from the final database by ``make handoff``, and
@@ -442,3 +508,31 @@ allow for.
   readback samples moved by up to 8 ps.
 - Each flat SDC names a register pin of the block as the reference of every
   port delay, the one nearest the mean clock arrival at the slow corner.
+
+13 Changes from release 1.0
+===========================
+
+The changes of release 1.1 that the chip must allow for are below.
+
+==================  ===================================================================
+Item                Change in release 1.1
+==================  ===================================================================
+Ports and outline   None. The pins, their positions and layers, the outline and the
+                    order of the pins in the abstract LEF are those of release 1.0
+Registers           ``MEMBER_ENABLE`` at 0x63C, reset with every member enabled.
+                    Refusal reason 3 also covers a disabled member (section 7)
+Views               Every view of section 12 but the TAP instructions is written again
+                    from the ECO database and replaces that of release 1.0
+Test                The TAP and its IDCODE are unchanged. The scan chain order is
+                    that of the new view
+==================  ===================================================================
+
+The views of the two releases must not be mixed, because the netlist, the
+parasitics, the Liberty timing and the scan chain order each describe one
+database. The chip's floorplan and its routing to the block are kept, and
+its timing, LVS and scan patterns are run again with the new views.
+
+Software written for release 1.0 runs unchanged on release 1.1, because a
+core reset enables every member. The IDCODE is the same in both releases,
+so software that serves both tells them apart by ``MEMBER_ENABLE``, which
+reads non-zero after a core reset only in release 1.1.

@@ -521,7 +521,7 @@ TCK        ``tck``   20                  20                  3% of period     10
 In the scan modes the tester drives ``clk`` and ``hclk`` from one 100 MHz
 source, and both are timed as one synchronous pair. In capture only one of
 the two is pulsed in each capture cycle (*Boarfish-VOQ Integration Notes*,
-section 7).
+section 8).
 
 The signals that cross between domains are listed below. Each crosses
 through a synchronizer wrapper whose stages are named ``stage1`` and
