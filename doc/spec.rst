@@ -34,6 +34,10 @@ partition, because about 48,000 cells and 12 macros sign off flat, and a
 partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
+This specification describes release 1.1, which is release 1.0 with ECO 1,
+the member admission enable (section 2.8). The ECO was made on the released
+database, and the ports and the outline are those of release 1.0.
+
 1.1 Units
 ---------
 
@@ -55,9 +59,9 @@ Scheduler           Pending counts, eligibility, deficit round robin across
                     members, weighted round robin across classes, packet
                     credits, one grant every two cycles
 Backpressure        XOFF flag and refresh timer for each member and class
-Registers           Quanta, limits, class weights, credits, timeout, status and
-                    counters in the core domain, reached from the AHB-Lite slave
-                    through a request and acknowledge crossing
+Registers           Quanta, limits, class weights, member enables, credits,
+                    timeout, status and counters in the core domain, reached from
+                    the AHB-Lite slave through a request and acknowledge crossing
 Test                IEEE 1149.1 TAP, BIST controller, a March C- collar in every
                     SRAM wrapper, scan ports
 ==================  ===============================================================
@@ -144,10 +148,10 @@ Enqueue cycle     Step
 ================  ============================================================================
 h                 Handshake, ``enq_data`` into the port register
 h+1 or h+2        Decision ``d`` (even) from the port register, or from the skid buffer
-                  one frame later. Member range, ``PENDING[q]`` against ``LIMIT[q]``, free
-                  count. Allocation of the free-list head, SEC-DED encoding, error
-                  injection. ``admit_valid``, pending count and free count change at the
-                  end of ``d``. Tail state read
+                  one frame later. Member range and enable, ``PENDING[q]`` against
+                  ``LIMIT[q]``, free count. Allocation of the free-list head, SEC-DED
+                  encoding, error injection. ``admit_valid``, pending count and free
+                  count change at the end of ``d``. Tail state read
 d+1               Descriptor write. Refusal report on ``enq_refuse_*``. List-empty flag
                   cleared
 d+2               Tail state write, head write if the list was empty, otherwise the tail
@@ -273,6 +277,37 @@ model-checked in Murphi at the smallest size at which requests collide,
 before the RTL of these units. The models, their sizes, what they leave out
 and what they found are described in *Boarfish-VOQ Model Checking*. Each
 counterexample is replayed by the testbench's ``cases`` run.
+
+2.8 Admission and member enable
+-------------------------------
+
+The admission decision in cycle ``d`` takes the member check first, and
+then the limit and the free count together. The checks and their refusal
+reasons are given in *Boarfish-VOQ Interface*, section 3.2. In release 1.1
+the member check refuses with reason 3 both a member at or above
+``MEMBERS`` and a member whose bit in ``MEMBER_ENABLE`` is 0, so a disabled
+member keeps the precedence of an absent one over reasons 1 and 2.
+
+``MEMBER_ENABLE`` holds one flip-flop for each member below ``MEMBERS``, 13
+in all. They are set by the core reset and written at word 15 of the
+control region (0x63C). The bits of members at and above ``MEMBERS`` are
+tied to 0. The decision selects the bit with the member field of the queue
+number (``q[6:3]``) beside the range compare, so the enable adds no cycle
+to the decision. A refused enqueue allocates nothing and leaves the pending
+counts alone, as every refusal does.
+
+The enable gates admission only. The scheduler, the dequeue and the
+backpressure don't read it, so the queues of a disabled member are granted,
+output, charged and stopped by XOFF as before, and their pending counts
+fall to 0 as they drain to transmit. Software uses it to stop new
+descriptors to a member that has left the stack, because its stack link
+went down or the unit restarted, while what its queues hold is sent, and to
+admit them again when the member returns (*Boarfish-VOQ Integration
+Notes*, section 7).
+
+Release 1.0 has no member enable. Its member check is the range compare
+alone, and 0x63C is unmapped there. A member that leaves the stack then
+keeps being admitted up to the limits of its queues.
 
 3 Memories
 ==========
