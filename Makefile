@@ -74,7 +74,7 @@ stage = scripts/stage.sh
 
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(LEF_FILES)
 
-.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff clean
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff signoff-release clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
@@ -145,15 +145,21 @@ equivalence:
 # Sign-off
 # ==================================================================
 
-# Everything to GDS and the hand-off views, the sign-off command on the
-# final database, then the project's own checks on the final netlist,
-# the read-back of the views and the figures of the integration notes.
-# The checks run whatever the verdict, and any failure fails.
+# The current release is 1.1: release 1.0's database with ECO 1 on it,
+# signed off as boarfish_voq_eco1 by the rules in mk/eco1.mk.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_DIR   = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+signoff: eco1-signoff
+
+# Release 1.0 alone: everything to GDS and the hand-off views, the
+# sign-off command on the final database, then the project's own checks
+# on the final netlist, the read-back of the views and the figures of
+# the integration notes. The checks run whatever the verdict, and any
+# failure fails.
+SIGNOFF_DIR = $(BUILD)/signoff
+
+signoff-release: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

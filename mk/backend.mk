@@ -67,11 +67,14 @@ finish: eco
 # ==================================================================
 
 VIEW_MODES  = func shift capture mbist
+
+# The stage that writes the final database; an ECO writes its own
+FINAL_STAGE ?= finish
 CHAIN_VIEW  = $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 
 # Every view is written from the final database. The Liberty views take
 # one session for each corner, so that each holds its own delays.
-views: finish
+views: $(FINAL_STAGE)
 	@$(stage) $(VIEWS_DIR) extract $(VIEWS_DIR)/$(DESIGN).spef "$(BACKEND_SETTINGS)" \
 	  "$(FINAL_DIR)/final.odb flow/settings.tcl flow/extract.tcl" -- \
 	  env EXTRACT_DB=$(FINAL_DIR)/final.odb EXTRACT_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
@@ -93,14 +96,14 @@ views: finish
 	  "$(FINAL_DIR)/final.odb flow/settings.tcl scripts/chain_order.tcl" -- \
 	  env CHAIN_FILE=$(CHAIN_VIEW) $(run_layout) scripts/chain_order.tcl
 
-gds: finish
+gds: $(FINAL_STAGE)
 	@$(stage) $(FINAL_DIR) gds $(FINAL_DIR)/$(DESIGN).gds "$(GDS_FILES) $(LAYER_MAP) $(LEF_FILES)" \
 	  "$(FINAL_DIR)/final.def scripts/merge_gds.py" -- \
 	  $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DIR)/final.def --top $(DESIGN) \
 	    --tech $(LAYER_MAP) $(foreach lef,$(LEF_FILES),--lef $(lef)) $(foreach gds,$(GDS_FILES),--gds $(gds)) \
 	    --black-box 'fake.*' --out $(FINAL_DIR)/$(DESIGN).gds
 
-picture: finish
+picture: $(FINAL_STAGE)
 	@$(stage) $(FINAL_DIR) picture $(FINAL_DIR)/$(DESIGN).png "$(LEF_FILES)" \
 	  "$(FINAL_DIR)/final.def scripts/layout_picture.tcl" -- \
 	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/final.def PICTURE_PNG=$(FINAL_DIR)/$(DESIGN).png \
@@ -132,6 +135,7 @@ READBACK_NETLIST ?= $(VIEWS_DIR)/$(DESIGN).v
 READBACK_SPEF    ?= $(VIEWS_DIR)/$(DESIGN).spef
 READBACK_SDC_DIR ?= $(VIEWS_DIR)/sdc
 READBACK_CHAINS  ?= $(CHAIN_VIEW)
+READBACK_STITCHED ?= $(STITCH_DIR)/scan_chains.txt
 export READBACK_DIR
 
 READBACK_DATABASE = func_slow func_fast shift_slow capture_slow mbist_slow
@@ -173,7 +177,7 @@ handoff-readback:
 	      echo "netlist $$mode: failed"; } >> $(READBACK_DIR)/netlist_$$mode.txt; fi; \
 	done
 	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
-	  --stitched $(STITCH_DIR)/scan_chains.txt --settings flow/settings.tcl --record $(READBACK_DIR)/chains.txt)
+	  --stitched $(READBACK_STITCHED) --settings flow/settings.tcl --record $(READBACK_DIR)/chains.txt)
 	@failed=0; \
 	{ echo "Read-back of the hand-off views of $(DESIGN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Views in $(VIEWS_DIR), compared with $(FINAL_DIR)/final.odb"; \

@@ -40,3 +40,59 @@ eco1-synth: eco1-source
 # Lock, design, bench, coverage and mutants on the patched copy
 eco1-bench: eco1-source
 	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# ==================================================================
+# Cones and the ECO layout
+# ==================================================================
+
+# With every member enabled the patched design admits as release 1.0
+# does, so the enable registers' neutral value is one
+ECO1_NEUTRAL = 'u_registers.member_enable*=1'
+
+.PHONY: eco1-cones eco1-layout eco1-handoff eco1-checks eco1-readback eco1-figures eco1-signoff
+
+eco1-cones: eco1-synth finish
+	@$(stage) $(ECO1_CONES_DIR) cones $(ECO1_CONES_DIR)/edits.tcl "$(SLOW_LIBS) $(MACRO_LIBS) $(ECO1_NEUTRAL)" \
+	  "$(ECO1_SYNTH_DIR)/synth.v $(RELEASE_FINAL)/final.v scripts/eco_cones.py" -- \
+	  env PYTHONHASHSEED=0 python3 scripts/eco_cones.py --new $(ECO1_SYNTH_DIR)/synth.v --start $(RELEASE_FINAL)/final.v \
+	    --lib $(SLOW_LIBS) $(MACRO_LIBS) --neutral $(ECO1_NEUTRAL) --hold scan_en=0 --exclude-output 'scan_out*' \
+	    --edits $(ECO1_CONES_DIR)/edits.tcl --record $(ECO1_CONES_DIR)/record.txt
+
+eco1-layout: eco1-cones views
+	@$(stage) $(ECO1_FINAL_DIR) eco $(ECO1_FINAL_DIR)/final.odb "$(BACKEND_SETTINGS)" \
+	  "$(RELEASE_FINAL)/final.odb $(RELEASE_FINAL)/scan_chains.txt $(VIEWS_DIR)/$(DESIGN).spef \
+	   $(ECO1_CONES_DIR)/edits.tcl $(SDC_FILES) flow/settings.tcl flow/functional_eco.tcl" -- \
+	  env ECO_LAYOUT_DIR=$(ECO1_FINAL_DIR) ECO_START_DB=$(RELEASE_FINAL)/final.odb \
+	    ECO_START_SPEF=$(VIEWS_DIR)/$(DESIGN).spef ECO_START_CHAINS=$(RELEASE_FINAL)/scan_chains.txt \
+	    ECO_EDITS=$(ECO1_CONES_DIR)/edits.tcl $(run_layout) flow/functional_eco.tcl
+
+# The release's view, GDS and picture rules on the ECO database
+ECO1_DIRS = FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) CHECKS_DIR=$(ECO1_BUILD)/checks \
+            FINAL_STAGE= READBACK_STITCHED=$(ECO1_FINAL_DIR)/scan_chains.txt
+
+eco1-handoff: eco1-layout
+	@$(MAKE) --no-print-directory handoff $(ECO1_DIRS)
+
+# ==================================================================
+# Own checks, read-back and figures on the ECO database
+# ==================================================================
+
+eco1-checks:
+	@$(MAKE) --no-print-directory checks $(ECO1_DIRS)
+
+eco1-readback:
+	@$(MAKE) --no-print-directory handoff-readback $(ECO1_DIRS)
+
+eco1-figures:
+	@$(MAKE) --no-print-directory -k clock-figures port-figures $(ECO1_DIRS)
+
+# Release 1.0's database, ECO 1 on it, then the sign-off command on the
+# ECO configuration and the project's own checks on the ECO database
+ECO1_SIGNOFF_DIR = $(ECO1_BUILD)/signoff
+
+eco1-signoff: eco1-handoff
+	@status=0; \
+	signoff run $(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco1-readback eco1-figures || status=1; \
+	exit $$status

@@ -213,3 +213,32 @@ sources.VSS = [
     ["M9",  121.25, 171.25], ["M9",  121.25, 176.25], ["M9",  121.25, 181.25],
     ["M9",  126.25, 171.25], ["M9",  126.25, 176.25], ["M9",  126.25, 181.25]
 ]
+
+# ==================================================================
+# Frozen against release 1.0
+# ==================================================================
+
+# The new enable registers are new clock sinks. The gates in the second
+# part of the list are the old read cones of the control registers
+# 0x600 to 0x6FC, which the new cones replace and which the ECO removes;
+# the list is the one in the ECO record that scripts/eco_cones.py writes
+# (build/boarfish_voq_eco1/cones/record.txt), in name order.
+[frozen]
+start  = "build/boarfish_voq/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 adds the member enable registers and replaces the read cones of the control registers"
+except = ["u_registers.member_enable*",
+          "_052824_", "_054440_", "_056768_", "_056769_", "_056770_", "_056771_", "_056772_", "_056773_",
+          "_056774_", "_056775_", "_056776_", "_056777_", "_056778_", "_056779_", "_056780_", "_056781_",
+          "_056782_", "_056783_", "_056784_", "_056785_", "_056786_", "_056787_", "_056788_", "_056789_",
+          "_056792_", "_056793_", "_056800_", "_056801_", "_056802_", "_056806_", "_056807_", "_056808_",
+          "_056811_", "_056812_", "_056823_", "_056827_", "_056828_", "_056829_", "_056830_", "_056831_",
+          "_056832_", "_056833_", "_056834_", "_056838_", "_056840_", "_056850_", "_056851_", "_056862_",
+          "_056863_", "_056868_", "_056869_", "_056880_", "_056881_", "_056885_", "_056886_", "_056887_",
+          "_056889_", "_056894_", "_056895_", "_056896_", "_056901_", "_056902_", "_056903_", "_056907_",
+          "_056908_", "_056909_", "_056918_", "_056919_", "_056924_", "_056925_", "_056926_", "_056930_",
+          "_056931_", "_056932_", "_056933_", "_056934_", "_056935_", "_056936_", "_056937_", "_056938_",
+          "_056939_", "_056940_", "_056941_", "_056942_", "_056943_", "_056944_", "_056945_", "_056946_",
+          "_056947_", "_056948_", "_056949_", "_056950_", "_056951_", "_056952_", "_056953_", "_056954_",
+          "_056955_", "_056956_", "rebuffer248", "rebuffer250", "rebuffer254", "rebuffer259", "rebuffer263", "rebuffer585",
+          "rebuffer586", "rebuffer587", "rebuffer588", "remap5198"]
