@@ -260,3 +260,86 @@ Mutant   Reason it is kept
 
 The sweeps for mutants 90 and 99 were run by hand in the simulator and
 are not part of the bench.
+
+6 ECO 1, member admission enable
+================================
+
+ECO 1 adds ``MEMBER_ENABLE`` at 0x63C to the frozen release, with one bit
+that enables admission to the queues of each member. A disabled member's
+enqueues are refused with reason 3, while its queues drain as before. The
+change was worked through in the same way as the plan, at each place where
+it meets other requests, and the cases below follow from it. The runs are
+those of the ECO's patched testbench, and the case names are its tasks.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+DR-22   A write meets an enqueue decision. The  Moderate  As for ``LIMIT[q]``, decisions after the  dr, run_member_enable_races
+        register takes the write in one core              transfer completes use the new value and  (24 writes while member 11
+        cycle inside the transfer, so without             decisions during it either value. From    enqueues at full rate, every
+        a rule software can't tell from which             the ports, every enqueue handshaken       handshake after the completing
+        enqueue a member is refused or                    after the completing edge is refused      edge held to the new value),
+        admitted again.                                   once its member is disabled.              admission,
+                                                                                                    run_member_admission
+
+DR-23   A disable with enqueues in flight.      Serious   An enqueue already admitted is            xoff, run_member_drain (member
+        Dropping enqueues already admitted                committed. A refused enqueue allocates    6 drains to PENDING 0 under
+        would lose their descriptors, and                 no descriptor and changes no pending      XOFF and four credits in
+        stopping grants with admission would              count. A disabled member's queues are     random traffic, then is
+        leave the member's queues full for                scheduled, dequeued, credited and         admitted again), admission,
+        good.                                             stopped by XOFF as before, so they        run_member_admission (each
+                                                          drain, and ``PENDING[q]`` shows when      member disabled in turn,
+                                                          they are empty. Reason 3 keeps its        counts unchanged), dr,
+                                                          precedence over reasons 1 and 2.          run_member_enable_races
+
+DR-24   A core reset meets a write. A write of  Moderate  The core reset sets every bit below       resets, core reset in
+        ``MEMBER_ENABLE`` in flight at a core             ``MEMBERS`` to 1. A write in flight when  mid-traffic (every member
+        reset, or made during it, could land              the reset starts, or made during it,      disabled first, a write while
+        after the reset and leave members                 gets the response that *Boarfish-VOQ      held, the read at the 12th
+        refused that software takes to be                 Interface*, section 8.1 gives, and never  hclk edge and an enqueue in
+        enabled.                                          takes effect after the reset, so the      the first cycle after the
+                                                          register reads its reset value until the  reset), registers (reset value
+                                                          first write after it.                     after a core reset)
+======  ======================================  ========  ========================================  ==============================
+
+6.1 Mutants of ECO 1
+--------------------
+
+The mutant check of the ECO's sign-off configuration, on the patched RTL
+and testbench, gives the results below.
+
+==========================  =============  ========  ==============================================
+Draw                        Caught         Bar       Survivors
+==========================  =============  ========  ==============================================
+All logic                   28 of 30       26        13 and 23, one more proved equivalent
+Control logic               17 of 20       14        90, 99 and 101
+==========================  =============  ========  ==============================================
+
+The survivors are the release's own and are kept for the reasons in
+section 5.1. The draw places no mutant in the logic that the ECO adds (the
+enable register and its read in the registers, and the disabled check in
+the enqueue unit), and neither do the review draws of seeds 2 to 5. That
+logic was therefore mutated by hand in the same kinds (each enable bit
+stuck at 0 or 1, reset to 0, left without reset and with inverted write
+data, the write decode and read select with every index bit inverted, each
+read bit stuck, the absent bits at 1, the member index of the check with
+each bit inverted or stuck, and the refusal condition). Every bench run
+was repeated on each, and 134 of 135 were caught. The survivor below is
+kept.
+
+=========================  =============================================================================
+Mutant                     Reason it is kept
+=========================  =============================================================================
+Out of range stuck at 0    Holds the member range check at 0 in the enqueue unit's refusal condition.
+                           The enable bits at and above ``MEMBERS`` are constant 0, so the disabled
+                           check alone refuses every member out of range with reason 3, and the
+                           mutant is equivalent at the ports.
+=========================  =============================================================================
+
+The hand mutants were run in the simulator and are not part of the bench.
+The review draws of seeds 2 to 5 catch only 22 or 23 of 30 mutants of
+all logic and 13 to 17 of 20 of control logic, below the bars. Their
+survivors are in the release's own logic, most of them in the deficits,
+the backpressure timers and the arbiters, and the release's testbench on
+the release's RTL leaves the same 12 survivors at seed 2. They are not
+part of this change and stay open.
