@@ -29,16 +29,19 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl
 # One session for each layout stage
 run_layout = $(LAYOUT) -exit
 
-# Equivalence of the stitched netlist and the RTL, with scan held off.
+# Equivalence of the stitched netlist, or of EQUIVALENCE_NETLIST, and the
+# RTL, with scan held off.
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the real folder with its inputs one folder below.
+EQUIVALENCE_NETLIST ?= $(STITCH_DIR)/stitched.v
+
 define run_equivalence
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN) -G MEMBERS=$(MEMBERS) --threads $(THREADS) \
 	  $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
-	cp $(STITCH_DIR)/stitched.v $(EQUIVALENCE_DIR)/in/stitched.v
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/stitched.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e 's|@DESIGN@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
