@@ -122,8 +122,10 @@ check:
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-# What CI runs: every step, then one closing line
-TEST_STEPS = bench ci-flow equivalence early check
+# What CI runs: every step, then one closing line. The bench runs on the
+# current release's patched copy; release 1.0's own bench is held by the
+# lock and runs with make bench.
+TEST_STEPS = eco1-bench ci-flow equivalence early check
 
 test:
 	@passed=0; failed=0; \
@@ -138,7 +140,7 @@ test:
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 
 equivalence:
-	@test -f $(STITCH_DIR)/stitched.v || { echo "equivalence: no stitched netlist, run make stitch first"; exit 1; }
+	@test -f $(EQUIVALENCE_NETLIST) || { echo "equivalence: no netlist $(EQUIVALENCE_NETLIST), run make stitch first"; exit 1; }
 	$(run_equivalence)
 
 # ==================================================================
