@@ -49,14 +49,14 @@ eco1-bench: eco1-source
 # does, so the enable registers' neutral value is one
 ECO1_NEUTRAL = 'u_registers.member_enable*=1'
 
-.PHONY: eco1-cones eco1-layout eco1-handoff eco1-checks eco1-readback eco1-figures eco1-signoff
+.PHONY: eco1-cones eco1-layout eco1-handoff eco1-checks eco1-equivalence eco1-readback eco1-figures eco1-signoff
 
 eco1-cones: eco1-synth finish
 	@$(stage) $(ECO1_CONES_DIR) cones $(ECO1_CONES_DIR)/edits.tcl "$(SLOW_LIBS) $(MACRO_LIBS) $(ECO1_NEUTRAL)" \
 	  "$(ECO1_SYNTH_DIR)/synth.v $(RELEASE_FINAL)/final.v scripts/eco_cones.py" -- \
 	  env PYTHONHASHSEED=0 python3 scripts/eco_cones.py --new $(ECO1_SYNTH_DIR)/synth.v --start $(RELEASE_FINAL)/final.v \
 	    --lib $(SLOW_LIBS) $(MACRO_LIBS) --neutral $(ECO1_NEUTRAL) --hold scan_en=0 --exclude-output 'scan_out*' \
-	    --edits $(ECO1_CONES_DIR)/edits.tcl --record $(ECO1_CONES_DIR)/record.txt
+	    --edits $(ECO1_CONES_DIR)/edits.tcl --record $(ECO1_CONES_DIR)/record.txt --work $(ECO1_CONES_DIR)
 
 eco1-layout: eco1-cones views
 	@$(stage) $(ECO1_FINAL_DIR) eco $(ECO1_FINAL_DIR)/final.odb "$(BACKEND_SETTINGS)" \
@@ -94,5 +94,11 @@ eco1-signoff: eco1-handoff
 	@status=0; \
 	signoff run $(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
 	$(MAKE) --no-print-directory -k eco1-readback eco1-figures || status=1; \
 	exit $$status
+
+# The ECO's final netlist against the patched RTL
+eco1-equivalence: eco1-synth
+	@$(MAKE) --no-print-directory equivalence BUILD=$(ECO1_BUILD) EQUIVALENCE_NETLIST=$(ECO1_FINAL_DIR)/final.v \
+	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))"

@@ -6,23 +6,28 @@
 
 Usage: eco_cones.py --new synth.v --start final.v --lib FILE... [--neutral PATTERN=VALUE]...
                     [--hold PORT=VALUE]... [--exclude-output PATTERN]... --edits FILE --record FILE
+                    --work DIR
 
 Both netlists are simulated with the same random values on every port,
 register and macro output, matched by name. A net of the new netlist
-whose values equal those of a net of the start netlist is reused from
-the start netlist. New registers that the start netlist lacks take
-random values, and in a second simulation the value given by --neutral,
-under which the new logic behaves as the old. A changed net that equals
-a start net under the neutral values is a rectification point: its cone
-is copied from the new netlist, back to reused nets and new registers,
-and every load of the start net moves to the copy. Registers whose data
-still differs afterwards get their whole cone copied. Gates of the
-start netlist that lose every load are swept.
+whose values equal those of a start net, and are not nearly constant,
+is reused from the start netlist. New registers that the start netlist
+lacks take random values, and in a second simulation the value given by
+--neutral, under which the new logic behaves as the old. A changed net
+that equals a start net d under the neutral values is rebuilt as d AND,
+OR or XOR a net x that depends on the new registers, x copied from the
+new netlist, and the loads of d move to the rebuilt net. Such points are
+taken greedily, the one that mends most differing endpoints first, and
+one that breaks an endpoint is undone. Endpoints that still differ get
+their whole cones copied. Gates of the start netlist that lose every
+load are swept.
 
-The result is checked by simulating the patched start netlist against
-the new one at every register, clock gate and macro input and every
-output port, and the script fails if any differs. --edits gets the
-edit commands for the layout script, --record the figures of the ECO.
+The patched netlist is then proved equal to the new one between
+registers (yosys-abc cec) at every register, clock gate and macro input
+and every output port. A counterexample becomes a simulation lane of its
+own and the derivation starts again; the script fails when no proof is
+reached. --edits gets the edit commands for the layout script, --record
+the figures of the ECO, --work the proof's files.
 """
 
 import argparse
@@ -30,12 +35,22 @@ import fnmatch
 import gzip
 import hashlib
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
-WIDTH = 2048
+# Random patterns, then lanes for the counterexamples of the proof
+RANDOM_WIDTH = 2048
+LANES = 64
+WIDTH = RANDOM_WIDTH + LANES
 MASK = (1 << WIDTH) - 1
 PREFIX = "eco1_"
+
+# Nets whose values are this close to a constant are never reused, since
+# a rare difference would not show in them
+RARE = 32
+
+counterexamples = []
 
 # ==================================================================
 # Liberty
@@ -211,7 +226,17 @@ def read_netlist(path):
 
 def random_value(key):
     digest = hashlib.shake_256(key.encode()).digest(WIDTH // 8)
-    return int.from_bytes(digest, "little")
+    value = int.from_bytes(digest, "little")
+    for lane, pattern in enumerate(counterexamples):
+        if key in pattern:
+            bit = 1 << (RANDOM_WIDTH + lane)
+            value = value | bit if pattern[key] else value & ~bit
+    return value
+
+
+def balanced(value):
+    ones = bin(value & ((1 << RANDOM_WIDTH) - 1)).count("1")
+    return RARE <= ones <= RANDOM_WIDTH - RARE
 
 
 def constant(net):
@@ -329,6 +354,125 @@ def value_of(values, net):
 
 
 # ==================================================================
+# Proof
+# ==================================================================
+
+covers = {}
+
+
+def cover(cell, pin):
+    """Rows of the on-set of an output, in the order of its inputs."""
+    key = (cell.name, pin)
+    if key not in covers:
+        names, function = cell.outputs[pin]
+        rows = []
+        for combination in range(1 << len(names)):
+            values = {name: MASK if combination >> index & 1 else 0 for index, name in enumerate(names)}
+            if function(values):
+                rows.append("".join("1" if combination >> index & 1 else "0" for index in range(len(names))))
+        covers[key] = (names, rows)
+    return covers[key]
+
+
+def write_blif(model, held, path, inputs, outputs, exclude):
+    """The logic between registers as BLIF: sources in, endpoints out."""
+    names = {}
+
+    def net_name(net):
+        value = constant(net)
+        if value is not None:
+            return "constant_one" if value else "constant_zero"
+        if net not in names:
+            names[net] = f"n{len(names)}"
+        return names[net]
+
+    lines = [".model logic", ".inputs " + " ".join(inputs.values()), ".outputs " + " ".join(outputs.values()),
+             ".names constant_zero", ".names constant_one", "1"]
+    for port in model.netlist.inputs:
+        if port in held:
+            lines += [f".names {net_name(port)}"] + (["1"] if held[port] else [])
+        else:
+            lines += [f".names {inputs['port:' + port]} {net_name(port)}", "1 1"]
+    for name, (master, pins) in model.netlist.instances.items():
+        cell = model.cells[master]
+        for pin, net in pins.items():
+            if model.driver.get(net) != (name, pin):
+                continue
+            if model.source(name):
+                text = cell.functions.get(pin, "")
+                if cell.state and text in cell.state:
+                    row = "1 1" if text == cell.state[0] else "0 1"
+                    lines += [f".names {inputs['state:' + name]} {net_name(net)}", row]
+                else:
+                    lines += [f".names {inputs[f'output:{name}:{pin}']} {net_name(net)}", "1 1"]
+            elif pin in cell.outputs:
+                order, rows = cover(cell, pin)
+                lines.append(".names " + " ".join([net_name(pins[input_name]) for input_name in order] + [net_name(net)]))
+                lines += [f"{row} 1" for row in rows]
+    for key, net in endpoints(model).items():
+        if key in outputs:
+            lines += [f".names {net_name(net)} {outputs[key]}", "1 1"]
+    driven = set()
+    for line in lines:
+        if line.startswith(".names"):
+            driven.add(line.split()[-1])
+    for net, name in names.items():
+        if name not in driven:
+            lines += [f".names {name}"]
+    lines.append(".end")
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def source_keys(model):
+    keys = set("port:" + port for port in model.netlist.inputs)
+    for name, (master, pins) in model.netlist.instances.items():
+        if not model.source(name):
+            continue
+        cell = model.cells[master]
+        for pin, net in pins.items():
+            if model.driver.get(net) != (name, pin):
+                continue
+            text = cell.functions.get(pin, "")
+            keys.add("state:" + name if cell.state and text in cell.state else f"output:{name}:{pin}")
+    return keys
+
+
+def prove(new, patched, held, exclude, folder):
+    """Combinational equivalence of the two at every shared endpoint.
+
+    Returns None when they are equal, else a counterexample as values of
+    source keys."""
+    keys = sorted(source_keys(new) | source_keys(patched))
+    inputs = {key: f"i{index}" for index, key in enumerate(keys)}
+    new_points = endpoints(new)
+    shared = sorted(key for key in endpoints(patched) if key in new_points
+                    and not (key[0] == "" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in exclude)))
+    outputs = {key: f"o{index}" for index, key in enumerate(shared)}
+    write_blif(new, held, f"{folder}/new.blif", inputs, outputs, exclude)
+    write_blif(patched, held, f"{folder}/patched.blif", inputs, outputs, exclude)
+    result = subprocess.run(["yosys-abc", "-c", f"cec {folder}/new.blif {folder}/patched.blif"],
+                            capture_output=True, text=True)
+    text = result.stdout + result.stderr
+    if "Networks are equivalent" in text:
+        return None, len(shared)
+    if "NOT EQUIVALENT" not in text:
+        raise ValueError(f"the equivalence proof gave no verdict:\n{text[-2000:]}")
+    match = re.search(r"Input pattern:\s*(.*)", text)
+    if not match:
+        raise ValueError(f"the equivalence proof gave no counterexample:\n{text[-2000:]}")
+    by_name = {name: key for key, name in inputs.items()}
+    pattern = {}
+    for item in match.group(1).split():
+        name, value = item.split("=")
+        pattern[by_name[name]] = value == "1"
+    failed = re.search(r"Verification failed for at least \d+ outputs:\s*(.*)", text)
+    output_names = {name: key for key, name in outputs.items()}
+    failing = [output_names.get(name, name) for name in failed.group(1).split()] if failed else []
+    return pattern, failing
+
+
+# ==================================================================
 # ECO
 # ==================================================================
 
@@ -343,6 +487,7 @@ def main():
     parser.add_argument("--exclude-output", action="append", default=[])
     parser.add_argument("--edits", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
     cells = read_liberty(args.lib)
@@ -377,317 +522,344 @@ def main():
                 return ~bit & MASK if inverted else bit
         return random_states(name)
 
-    new_order = new.order()
-    start_order = start.order()
-    varied = new.simulate(held, random_states, new_order)
-    calm = new.simulate(held, neutral_states, new_order)
-    before = start.simulate(held, random_states, start_order)
+    def derive():
+        new_order = new.order()
+        start_order = start.order()
+        varied = new.simulate(held, random_states, new_order)
+        calm = new.simulate(held, neutral_states, new_order)
+        before = start.simulate(held, random_states, start_order)
 
-    # Start nets by their values
-    def nets_by_value(values):
-        table = defaultdict(list)
-        for net, value in values.items():
-            if value not in (0, MASK):
-                table[value].append(net)
-        return table
+        # Start nets by their values
+        def nets_by_value(values):
+            table = defaultdict(list)
+            for net, value in values.items():
+                if balanced(value):
+                    table[value].append(net)
+            return table
 
-    by_value = nets_by_value(before)
+        by_value = nets_by_value(before)
 
-    def buffer_input(model, net):
-        driver = model.driver.get(net)
-        if driver is None:
+        def buffer_input(model, net):
+            driver = model.driver.get(net)
+            if driver is None:
+                return None
+            master, pins = model.netlist.instances[driver[0]]
+            if re.match(r"(BUF|HB)", master) and "A" in pins:
+                return pins["A"]
             return None
-        master, pins = model.netlist.instances[driver[0]]
-        if re.match(r"(BUF|HB)", master) and "A" in pins:
-            return pins["A"]
-        return None
 
-    def roots(model, nets):
-        members = set(nets)
-        found = [net for net in nets if buffer_input(model, net) not in members]
-        return found or list(nets)
+        def roots(model, nets):
+            members = set(nets)
+            found = [net for net in nets if buffer_input(model, net) not in members]
+            return found or list(nets)
 
-    new_register_nets = {net for net, (name, pin) in new.driver.items() if name in added_registers}
-    depends = {net for net, value in varied.items() if calm.get(net) != value}
-    position = {}
-    for index, name in enumerate(new_order):
-        for pin, net in new.netlist.instances[name][1].items():
-            if new.driver.get(net) == (name, pin):
-                position[net] = index
-    for net in new_register_nets:
-        position[net] = -1
+        new_register_nets = {net for net, (name, pin) in new.driver.items() if name in added_registers}
+        depends = {net for net, value in varied.items() if calm.get(net) != value}
+        position = {}
+        for index, name in enumerate(new_order):
+            for pin, net in new.netlist.instances[name][1].items():
+                if new.driver.get(net) == (name, pin):
+                    position[net] = index
+        for net in new_register_nets:
+            position[net] = -1
 
-    # ==============================================================
-    # Patch of the start netlist
-    # ==============================================================
+        # ==============================================================
+        # Patch of the start netlist
+        # ==============================================================
 
-    instances = {name: (master, dict(pins)) for name, (master, pins) in start.netlist.instances.items()}
-    added_cells = {}
-    added_nets = set()
-    copies = {}
-    cone_sizes = {}
-    rewired = []
-    gate_count = [0]
+        instances = {name: (master, dict(pins)) for name, (master, pins) in start.netlist.instances.items()}
+        added_cells = {}
+        added_nets = set()
+        copies = {}
+        cone_sizes = {}
+        rewired = []
+        gate_count = [0]
 
-    def new_net(net):
-        name = PREFIX + re.sub(r"[^\w]", "_", net)
-        added_nets.add(name)
-        return name
+        def new_net(net):
+            name = PREFIX + re.sub(r"[^\w]", "_", net)
+            added_nets.add(name)
+            return name
 
-    def copy(net, table, counter):
-        """The net in the patched netlist that carries a net of the new one."""
-        if net in copies:
-            return copies[net]
-        if constant(net) is not None:
-            return net
-        if net not in new_register_nets and net not in depends:
-            found = table.get(varied.get(net))
-            if found:
-                return found[0]
-        driver = new.driver.get(net)
-        if driver is None:
-            if net in new.netlist.inputs:
+        def copy(net, table, counter):
+            """The net in the patched netlist that carries a net of the new one."""
+            if net in copies:
+                return copies[net]
+            if constant(net) is not None:
                 return net
-            raise ValueError(f"net {net} of the new netlist has no driver")
-        name, pin = driver
-        master, pins = new.netlist.instances[name]
-        cell = cells[master]
-        if name in added_registers:
-            target = name
-        elif cell.sequential or cell.black_box:
-            found = table.get(varied.get(net))
-            if found:
-                return found[0]
-            raise ValueError(f"changed net {net} is driven by the start register {name}")
-        else:
-            target = PREFIX + name.strip("_")
-            counter.append(target)
-        for output_pin, output_net in pins.items():
-            if output_pin.split("[")[0] not in cell.inputs:
-                copies[output_net] = new_net(output_net)
-        if target not in added_cells:
-            connections = {}
-            added_cells[target] = (master, connections)
-            for input_pin in cell.inputs:
-                if input_pin in pins and input_pin not in cell.clocks:
-                    connections[input_pin] = copy(pins[input_pin], table, counter)
-            for output_pin in pins:
-                if pins[output_pin] in copies:
-                    connections[output_pin] = copies[pins[output_pin]]
-        return copies[net]
+            if net not in new_register_nets and net not in depends:
+                found = table.get(varied.get(net))
+                if found:
+                    return found[0]
+            driver = new.driver.get(net)
+            if driver is None:
+                if net in new.netlist.inputs:
+                    return net
+                raise ValueError(f"net {net} of the new netlist has no driver")
+            name, pin = driver
+            master, pins = new.netlist.instances[name]
+            cell = cells[master]
+            if name in added_registers:
+                target = name
+            elif cell.sequential or cell.black_box:
+                found = table.get(varied.get(net))
+                if found:
+                    return found[0]
+                raise ValueError(f"changed net {net} is driven by the start register {name}")
+            else:
+                target = PREFIX + name.strip("_")
+                counter.append(target)
+            for output_pin, output_net in pins.items():
+                if output_pin.split("[")[0] not in cell.inputs:
+                    copies[output_net] = new_net(output_net)
+            if target not in added_cells:
+                connections = {}
+                added_cells[target] = (master, connections)
+                for input_pin in cell.inputs:
+                    if input_pin in pins and input_pin not in cell.clocks:
+                        connections[input_pin] = copy(pins[input_pin], table, counter)
+                for output_pin in pins:
+                    if pins[output_pin] in copies:
+                        connections[output_pin] = copies[pins[output_pin]]
+            return copies[net]
 
-    def copy_cost(net, table, seen, limit):
-        if len(seen) > limit or net in seen or net in copies or constant(net) is not None:
-            return
-        if net not in new_register_nets and net not in depends and table.get(varied.get(net)):
-            return
-        driver = new.driver.get(net)
-        if driver is None or driver[0] in added_registers:
-            return
-        seen.add(net)
-        master, pins = new.netlist.instances[driver[0]]
-        for pin in cells[master].inputs:
-            if pin in pins:
-                copy_cost(pins[pin], table, seen, limit)
+        def copy_cost(net, table, seen, limit):
+            if len(seen) > limit or net in seen or net in copies or constant(net) is not None:
+                return
+            if net not in new_register_nets and net not in depends and table.get(varied.get(net)):
+                return
+            driver = new.driver.get(net)
+            if driver is None or driver[0] in added_registers:
+                return
+            seen.add(net)
+            master, pins = new.netlist.instances[driver[0]]
+            for pin in cells[master].inputs:
+                if pin in pins:
+                    copy_cost(pins[pin], table, seen, limit)
 
-    def patched_netlist():
-        netlist = Netlist()
-        netlist.inputs = start.netlist.inputs
-        netlist.outputs = start.netlist.outputs
-        netlist.instances = dict(instances)
-        for name, (master, connections) in added_cells.items():
-            netlist.instances[name] = (master, dict(connections))
-        return netlist
+        def patched_netlist():
+            netlist = Netlist()
+            netlist.inputs = start.netlist.inputs
+            netlist.outputs = start.netlist.outputs
+            netlist.instances = dict(instances)
+            for name, (master, connections) in added_cells.items():
+                netlist.instances[name] = (master, dict(connections))
+            return netlist
 
-    new_points = endpoints(new)
+        new_points = endpoints(new)
 
-    def evaluate():
-        model = Model(patched_netlist(), cells)
-        after = model.simulate(held, random_states, model.order())
-        differing = set()
-        points = endpoints(model)
-        for key, net in points.items():
-            if key[0] == "" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.exclude_output):
-                continue
-            if key in new_points and value_of(after, net) != value_of(varied, new_points[key]):
-                differing.add(key)
-        return model, after, differing, points
-
-    def move_loads(model, nets, replacement):
-        moved = 0
-        for net in roots(model, nets):
-            for name, pin in list(model.loads.get(net, [])):
-                if not name:
-                    raise ValueError(f"a rectified net drives the port {pin}")
-                if name in added_cells:
+        def evaluate():
+            model = Model(patched_netlist(), cells)
+            after = model.simulate(held, random_states, model.order())
+            differing = set()
+            points = endpoints(model)
+            for key, net in points.items():
+                if key[0] == "" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.exclude_output):
                     continue
-                instances[name][1][pin] = replacement
-                rewired.append((name, pin, replacement))
-                moved += 1
-        return moved
+                if key in new_points and value_of(after, net) != value_of(varied, new_points[key]):
+                    differing.add(key)
+            return model, after, differing, points
 
-    # New registers and their data cones
-    for name in added_registers:
-        counter = []
-        master, pins = new.netlist.instances[name]
-        for pin, net in pins.items():
-            if pin in cells[master].inputs and pin not in cells[master].clocks:
-                added_cells.setdefault(name, (master, {}))
-                added_cells[name][1][pin] = copy(net, by_value, counter)
-        for pin, net in pins.items():
-            if pin in cells[master].functions:
-                copies[net] = new_net(net)
-                added_cells[name][1][pin] = copies[net]
-        cone_sizes[name] = len(counter)
+        def move_loads(model, nets, replacement):
+            moved = 0
+            for net in roots(model, nets):
+                for name, pin in list(model.loads.get(net, [])):
+                    if not name:
+                        raise ValueError(f"a rectified net drives the port {pin}")
+                    if name in added_cells:
+                        continue
+                    instances[name][1][pin] = replacement
+                    rewired.append((name, pin, replacement))
+                    moved += 1
+            return moved
 
-    # Rectification: a changed net n of the new netlist that equals the
-    # start net d under the neutral values is rebuilt as d AND, OR or
-    # XOR a net x that depends on the new registers. The candidate that
-    # mends the most differing endpoints is taken first, and one that
-    # breaks an endpoint is undone.
-    forms = (("AND2x2_ASAP7_75t_L", lambda d, x: d & x), ("OR2x2_ASAP7_75t_L", lambda d, x: d | x),
-             ("XOR2x1_ASAP7_75t_L", lambda d, x: d ^ x))
-    dependents = sorted((net for net in depends if net in position and net not in new_register_nets),
-                        key=lambda net: position[net])
-    cheap = []
-    for net in dependents + sorted(new_register_nets):
-        seen = set()
-        copy_cost(net, by_value, seen, 24)
-        if len(seen) <= 24:
-            cheap.append((len(seen), net))
-    cheap.sort()
-    candidates = []
-    for net in dependents:
-        target = calm.get(net)
-        if target in (None, 0, MASK) or target not in by_value:
-            continue
-        value = varied[net]
-        for cost, other in cheap:
-            if position.get(other, -1) >= position[net]:
+        # New registers and their data cones
+        for name in added_registers:
+            counter = []
+            master, pins = new.netlist.instances[name]
+            for pin, net in pins.items():
+                if pin in cells[master].inputs and pin not in cells[master].clocks:
+                    added_cells.setdefault(name, (master, {}))
+                    added_cells[name][1][pin] = copy(net, by_value, counter)
+            for pin, net in pins.items():
+                if pin in cells[master].functions:
+                    copies[net] = new_net(net)
+                    added_cells[name][1][pin] = copies[net]
+            cone_sizes[name] = len(counter)
+
+        # Rectification: a changed net n of the new netlist that equals the
+        # start net d under the neutral values is rebuilt as d AND, OR or
+        # XOR a net x that depends on the new registers. The candidate that
+        # mends the most differing endpoints is taken first, and one that
+        # breaks an endpoint is undone.
+        forms = (("AND2x2_ASAP7_75t_L", lambda d, x: d & x), ("OR2x2_ASAP7_75t_L", lambda d, x: d | x),
+                 ("XOR2x1_ASAP7_75t_L", lambda d, x: d ^ x))
+        dependents = sorted((net for net in depends if net in position and net not in new_register_nets),
+                            key=lambda net: position[net])
+        cheap = []
+        for net in dependents + sorted(new_register_nets):
+            seen = set()
+            copy_cost(net, by_value, seen, 24)
+            if len(seen) <= 24:
+                cheap.append((len(seen), net))
+        cheap.sort()
+        candidates = []
+        for net in dependents:
+            target = calm.get(net)
+            if target in (None, 0, MASK) or target not in by_value:
                 continue
-            found = None
-            for master, form in forms:
-                for inverted in (False, True):
-                    operand = varied[other] if not inverted else ~varied[other] & MASK
-                    if form(target, operand) == value:
-                        found = (master, inverted)
+            value = varied[net]
+            for cost, other in cheap:
+                if position.get(other, -1) >= position[net]:
+                    continue
+                found = None
+                for master, form in forms:
+                    for inverted in (False, True):
+                        operand = varied[other] if not inverted else ~varied[other] & MASK
+                        if form(target, operand) == value:
+                            found = (master, inverted)
+                            break
+                    if found:
                         break
                 if found:
+                    candidates.append((net, other, found[0], found[1], cost))
                     break
-            if found:
-                candidates.append((net, other, found[0], found[1], cost))
-                break
 
-    model, after, differing, points = evaluate()
-    initial_differing = len(differing)
-    applied = []
-    refused = set()
-    while differing:
-        index = {key: number for number, key in enumerate(sorted(differing))}
-        reach = defaultdict(int)
-        for key, net in points.items():
-            if key in index:
-                reach[net] |= 1 << index[key]
-        for name in reversed(model.order()):
-            master, pins = model.netlist.instances[name]
-            cell = cells[master]
-            total = 0
-            for pin in cell.outputs:
-                if pin in pins:
-                    total |= reach.get(pins[pin], 0)
-            if total:
-                for pin in cell.inputs:
+        model, after, differing, points = evaluate()
+        initial_differing = len(differing)
+        applied = []
+        refused = set()
+        while differing:
+            index = {key: number for number, key in enumerate(sorted(differing))}
+            reach = defaultdict(int)
+            for key, net in points.items():
+                if key in index:
+                    reach[net] |= 1 << index[key]
+            for name in reversed(model.order()):
+                master, pins = model.netlist.instances[name]
+                cell = cells[master]
+                total = 0
+                for pin in cell.outputs:
                     if pin in pins:
-                        reach[pins[pin]] |= total
-        best = None
-        for candidate in candidates:
-            net = candidate[0]
-            if net in refused:
+                        total |= reach.get(pins[pin], 0)
+                if total:
+                    for pin in cell.inputs:
+                        if pin in pins:
+                            reach[pins[pin]] |= total
+            best = None
+            for candidate in candidates:
+                net = candidate[0]
+                if net in refused:
+                    continue
+                members = [member for member in by_value[calm[net]] if after.get(member) == before.get(member)]
+                if not members:
+                    continue
+                covered = 0
+                for member in roots(model, members):
+                    covered |= reach.get(member, 0)
+                count = bin(covered).count("1")
+                if count and (best is None or count > best[0]):
+                    best = (count, candidate, members)
+            if best is None:
+                break
+            count, (net, other, master, inverted, cost), members = best
+            saved = ({name: (entry[0], dict(entry[1])) for name, entry in instances.items()},
+                     dict(added_cells), dict(copies), set(added_nets), list(rewired))
+            counter = []
+            operand = copy(other, by_value, counter)
+            if inverted:
+                inverter = f"{PREFIX}not_{len(applied)}"
+                added_cells[inverter] = ("INVx1_ASAP7_75t_L", {"A": operand, "Y": new_net(inverter)})
+                operand = added_cells[inverter][1]["Y"]
+                counter.append(inverter)
+            gate = f"{PREFIX}fix_{len(applied)}"
+            output = new_net(gate)
+            base = roots(model, members)[0]
+            added_cells[gate] = (master, {"A": base, "B": operand, "Y": output})
+            counter.append(gate)
+            moved = move_loads(model, members, output)
+            trial_model, trial_after, trial_differing, trial_points = evaluate()
+            if not trial_differing < differing:
+                instances.clear()
+                instances.update(saved[0])
+                added_cells.clear()
+                added_cells.update(saved[1])
+                copies.clear()
+                copies.update(saved[2])
+                added_nets.clear()
+                added_nets.update(saved[3])
+                rewired[:] = saved[4]
+                refused.add(net)
                 continue
-            members = [member for member in by_value[calm[net]] if after.get(member) == before.get(member)]
-            if not members:
-                continue
-            covered = 0
-            for member in roots(model, members):
-                covered |= reach.get(member, 0)
-            count = bin(covered).count("1")
-            if count and (best is None or count > best[0]):
-                best = (count, candidate, members)
-        if best is None:
+            applied.append((net, gate, master, inverted, len(counter), moved, len(differing) - len(trial_differing)))
+            cone_sizes[gate] = len(counter)
+            model, after, differing, points = trial_model, trial_after, trial_differing, trial_points
+
+        # Endpoints left: their whole cones from the new netlist
+        fallback = []
+        for key in sorted(differing):
+            counter = []
+            table = nets_by_value(after)
+            replacement = copy(new_points[key], table, counter)
+            name, pin = key
+            if name in added_cells:
+                added_cells[name][1][pin] = replacement
+            else:
+                instances[name][1][pin] = replacement
+                rewired.append((name, pin, replacement))
+            fallback.append((key, len(counter)))
+
+        # ==============================================================
+        # Sweep and check
+        # ==============================================================
+
+        removed_cells = []
+        while True:
+            model = Model(patched_netlist(), cells)
+            dead = []
+            for name, (master, pins) in instances.items():
+                cell = cells[master]
+                if model.source(name) or not cell.outputs:
+                    continue
+                outputs = [pins[pin] for pin in cell.outputs if pin in pins]
+                if any(start.loads.get(net) for net in outputs) and not any(model.loads.get(net) for net in outputs):
+                    dead.append(name)
+            if not dead:
+                break
+            for name in dead:
+                del instances[name]
+            removed_cells.extend(dead)
+
+        model, after, differing, points = evaluate()
+        if differing:
+            raise ValueError(f"{len(differing)} endpoints differ in simulation after the patch, "
+                             f"first {sorted(differing)[:5]}")
+        return {"instances": instances, "added_cells": added_cells, "added_nets": added_nets, "rewired": rewired,
+                "removed_cells": removed_cells, "applied": applied, "fallback": fallback,
+                "initial_differing": initial_differing, "cone_sizes": cone_sizes, "model": model}
+
+    # Derivation, then a proof; each counterexample becomes a lane of
+    # the simulation and the derivation starts again
+    for attempt in range(LANES + 1):
+        result = derive()
+        pattern, failing = prove(new, result["model"], held, args.exclude_output, args.work)
+        if pattern is None:
+            print(f"eco_cones: proved equal at {failing} endpoints after {attempt} counterexamples")
+            proved_endpoints = failing
             break
-        count, (net, other, master, inverted, cost), members = best
-        saved = ({name: (entry[0], dict(entry[1])) for name, entry in instances.items()},
-                 dict(added_cells), dict(copies), set(added_nets), list(rewired))
-        counter = []
-        operand = copy(other, by_value, counter)
-        if inverted:
-            inverter = f"{PREFIX}not_{len(applied)}"
-            added_cells[inverter] = ("INVx1_ASAP7_75t_L", {"A": operand, "Y": new_net(inverter)})
-            operand = added_cells[inverter][1]["Y"]
-            counter.append(inverter)
-        gate = f"{PREFIX}fix_{len(applied)}"
-        output = new_net(gate)
-        base = roots(model, members)[0]
-        added_cells[gate] = (master, {"A": base, "B": operand, "Y": output})
-        counter.append(gate)
-        moved = move_loads(model, members, output)
-        trial_model, trial_after, trial_differing, trial_points = evaluate()
-        if not trial_differing < differing:
-            instances.clear()
-            instances.update(saved[0])
-            added_cells.clear()
-            added_cells.update(saved[1])
-            copies.clear()
-            copies.update(saved[2])
-            added_nets.clear()
-            added_nets.update(saved[3])
-            rewired[:] = saved[4]
-            refused.add(net)
-            continue
-        applied.append((net, gate, master, inverted, len(counter), moved, len(differing) - len(trial_differing)))
-        cone_sizes[gate] = len(counter)
-        model, after, differing, points = trial_model, trial_after, trial_differing, trial_points
-
-    # Endpoints left: their whole cones from the new netlist
-    fallback = []
-    for key in sorted(differing):
-        counter = []
-        table = nets_by_value(after)
-        replacement = copy(new_points[key], table, counter)
-        name, pin = key
-        if name in added_cells:
-            added_cells[name][1][pin] = replacement
-        else:
-            instances[name][1][pin] = replacement
-            rewired.append((name, pin, replacement))
-        fallback.append((key, len(counter)))
-
-    # ==============================================================
-    # Sweep and check
-    # ==============================================================
-
-    removed_cells = []
-    while True:
-        model = Model(patched_netlist(), cells)
-        dead = []
-        for name, (master, pins) in instances.items():
-            cell = cells[master]
-            if model.source(name) or not cell.outputs:
-                continue
-            outputs = [pins[pin] for pin in cell.outputs if pin in pins]
-            if any(start.loads.get(net) for net in outputs) and not any(model.loads.get(net) for net in outputs):
-                dead.append(name)
-        if not dead:
-            break
-        for name in dead:
-            del instances[name]
-        removed_cells.extend(dead)
-
-    model, after, differing, points = evaluate()
-    if differing:
-        print(f"eco_cones: {len(differing)} endpoints differ after the patch, first {sorted(differing)[:5]}",
-              file=sys.stderr)
-        return 1
+        if attempt == LANES:
+            print(f"eco_cones: still not equal after {LANES} counterexamples, failing {failing[:5]}", file=sys.stderr)
+            return 1
+        print(f"eco_cones: counterexample {attempt + 1}, failing {failing[:3]}")
+        counterexamples.append(pattern)
+    instances = result["instances"]
+    added_cells = result["added_cells"]
+    added_nets = result["added_nets"]
+    rewired = result["rewired"]
+    removed_cells = result["removed_cells"]
+    applied = result["applied"]
+    fallback = result["fallback"]
+    initial_differing = result["initial_differing"]
+    cone_sizes = result["cone_sizes"]
 
     # ==============================================================
     # Output
@@ -766,7 +938,8 @@ def main():
             file.write(f"master {master} {masters[master]}\n")
         for name in removed_cells:
             file.write(f"removed {name} {start.netlist.instances[name][0]}\n")
-        file.write("check: every endpoint of the patched netlist equals the new netlist's in simulation\n")
+        file.write(f"proof: equal at {proved_endpoints} endpoints between registers after "
+                   f"{len(counterexamples)} counterexamples\n")
     print(f"eco_cones: {len(applied)} rectification points, {len(fallback)} whole cones, "
           f"{len(added_registers)} registers and "
           f"{len(added_cells) - len(added_registers)} gates added, {len(removed_cells)} gates removed, "

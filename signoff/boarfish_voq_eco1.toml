@@ -218,17 +218,18 @@ sources.VSS = [
 # Frozen against release 1.0
 # ==================================================================
 
-# The new enable registers are new clock sinks. The gates in the second
-# part of the list are the old read cones of the control registers
-# 0x600 to 0x6FC, which the new cones replace and which the ECO removes;
-# the list is the one in the ECO record that scripts/eco_cones.py writes
-# (build/boarfish_voq_eco1/cones/record.txt), in name order.
+# The new enable registers are new clock sinks. The other names are the
+# release's gates that the copied cones replace (most of them in the read
+# cones of the control registers), which the ECO leaves without loads and
+# removes. They are the ECO record's list
+# (build/boarfish_voq_eco1/cones/record.txt, written by
+# scripts/eco_cones.py), in name order.
 [frozen]
 start  = "build/boarfish_voq/final/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the member enable registers and replaces the read cones of the control registers"
+reason = "ECO 1 adds the member enable registers and removes the gates that its copied cones replace"
 except = ["u_registers.member_enable*",
-          "_052824_", "_054440_", "_056768_", "_056769_", "_056770_", "_056771_", "_056772_", "_056773_",
+          "_052824_", "_054438_", "_056768_", "_056769_", "_056770_", "_056771_", "_056772_", "_056773_",
           "_056774_", "_056775_", "_056776_", "_056777_", "_056778_", "_056779_", "_056780_", "_056781_",
           "_056782_", "_056783_", "_056784_", "_056785_", "_056786_", "_056787_", "_056788_", "_056789_",
           "_056792_", "_056793_", "_056800_", "_056801_", "_056802_", "_056806_", "_056807_", "_056808_",
@@ -240,5 +241,37 @@ except = ["u_registers.member_enable*",
           "_056931_", "_056932_", "_056933_", "_056934_", "_056935_", "_056936_", "_056937_", "_056938_",
           "_056939_", "_056940_", "_056941_", "_056942_", "_056943_", "_056944_", "_056945_", "_056946_",
           "_056947_", "_056948_", "_056949_", "_056950_", "_056951_", "_056952_", "_056953_", "_056954_",
-          "_056955_", "_056956_", "rebuffer248", "rebuffer250", "rebuffer254", "rebuffer259", "rebuffer263", "rebuffer585",
-          "rebuffer586", "rebuffer587", "rebuffer588", "remap5198"]
+          "_056955_", "_056956_", "_056957_", "_056958_", "_056959_", "_056960_", "_056961_", "_056962_",
+          "_057124_", "_080735_", "rebuffer1250", "rebuffer248", "rebuffer250", "rebuffer254", "rebuffer259", "rebuffer263",
+          "rebuffer585", "rebuffer586", "rebuffer587", "rebuffer588", "remap5198"]
+
+# ==================================================================
+# ECO targets
+# ==================================================================
+
+# Bounds from the ECO record that scripts/eco_cones.py derives from the
+# patch before the layout run (runs/012): the patch adds 212 cells and
+# removes 117, repair may add one buffer for each added cell, the layout
+# script keeps every start cell in its place and size, and the patch
+# touches 615 nets, three more for each of the 13 new registers (clock
+# leaf, scan input, scan enable), doubled for the nets beside them that
+# the router takes up again.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 117
+
+[[goal]]
+figure = "cells_added"
+max    = 424
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1308
