@@ -308,7 +308,8 @@ close $file
 # ==================================================================
 
 # Start cells may not be resized or removed, so repair works on the new
-# cells and on buffers of its own
+# cells and on buffers of its own. The setup margin is the one that the
+# release's repair after the tree took.
 foreach inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]]} { set_dont_touch $inst }
 }
@@ -318,7 +319,7 @@ read_spef -corner fast $::env(ECO_START_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 100
 repair_timing -hold -hold_margin 5
 lock_start_cells LOCKED
 detailed_placement
