@@ -49,7 +49,7 @@ eco1-bench: eco1-source
 # does, so the enable registers' neutral value is one
 ECO1_NEUTRAL = 'u_registers.member_enable*=1'
 
-.PHONY: eco1-cones eco1-layout eco1-handoff eco1-checks eco1-equivalence eco1-readback eco1-figures eco1-signoff
+.PHONY: eco1-cones eco1-layout eco1-handoff eco1-checks eco1-equivalence eco1-readback eco1-lef-pins eco1-figures eco1-signoff
 
 eco1-cones: eco1-synth finish
 	@$(stage) $(ECO1_CONES_DIR) cones $(ECO1_CONES_DIR)/edits.tcl "$(SLOW_LIBS) $(MACRO_LIBS) $(ECO1_NEUTRAL)" \
@@ -86,6 +86,10 @@ eco1-readback:
 eco1-figures:
 	@$(MAKE) --no-print-directory -k clock-figures port-figures $(ECO1_DIRS)
 
+# The abstract view keeps release 1.0's pins, pin order and outline
+eco1-lef-pins:
+	python3 scripts/compare_lef_pins.py --before $(VIEWS_DIR)/$(DESIGN).lef --after $(ECO1_VIEWS_DIR)/$(DESIGN).lef
+
 # Release 1.0's database, ECO 1 on it, then the sign-off command on the
 # ECO configuration and the project's own checks on the ECO database
 ECO1_SIGNOFF_DIR = $(ECO1_BUILD)/signoff
@@ -95,7 +99,7 @@ eco1-signoff: eco1-handoff
 	signoff run $(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
-	$(MAKE) --no-print-directory -k eco1-readback eco1-figures || status=1; \
+	$(MAKE) --no-print-directory -k eco1-readback eco1-lef-pins eco1-figures || status=1; \
 	exit $$status
 
 # The ECO's final netlist against the patched RTL
