@@ -21,9 +21,11 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 009   ``009-macro-clock-pins``        GDS          --         --        --          none         0      --
 010   ``010-closure``                 sign-off     +116.4     0.0       +8.8        none         0      17,615
 011   ``011-release-1.0``             sign-off     +137.8     0.0       +8.8        none         0      17,603
+012   ``012-eco1-first-database``     sign-off     +68.9      0.0       +8.8        none         0      --
+013   ``013-release-1.1``             sign-off     +68.9      0.0       +8.8        none         0      17,620
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
-Runs 006 to 008, 010 and 011 give the sign-off command's figures on the final database,
+Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
 worst over all modes and corners with extracted parasitics. Area is
 that of all cells, taps and macros. Runs 002 and 003 list their
 run at the chosen number of members (11, then 13), and their records
@@ -31,3 +33,7 @@ give the others. Run 003 supersedes run 002. Overflow is over the full
 capacity of a gcell edge at global route; edges over the adjusted
 capacity are counted in the records. Run 009 read only the clock tree
 check and the flow's reports, and its record gives those figures.
+Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
+its last database, judged by sign-off runs of some checks only, whose
+record gives the figures of the first one too; run 013 is the release
+run of release 1.1.

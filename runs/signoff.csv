@@ -18,3 +18,22 @@ boarfish_voq,setup_slack_ns,0.13781
 boarfish_voq,synth_cells,44938
 boarfish_voq,timed_endpoints,81867
 boarfish_voq,wire_length_um,554775
+boarfish_voq_eco1,bench_cycles,24625
+boarfish_voq_eco1,bench_dequeue_mpps,400
+boarfish_voq_eco1,bench_empty_latency_cycles,8
+boarfish_voq_eco1,bench_enqueue_mpps,400
+boarfish_voq_eco1,bench_workload_end_ns,31018
+boarfish_voq_eco1,bench_workload_start_ns,237
+boarfish_voq_eco1,cell_area_um2,8036.93
+boarfish_voq_eco1,core_area_um2,32979.3
+boarfish_voq_eco1,die_area_um2,34662.6
+boarfish_voq_eco1,excepted_endpoints,490
+boarfish_voq_eco1,exceptions,24
+boarfish_voq_eco1,hold_slack_ns,0.008778
+boarfish_voq_eco1,max_delays_ns,3.75
+boarfish_voq_eco1,period_ns,1.25
+boarfish_voq_eco1,power_mw,86.5939
+boarfish_voq_eco1,setup_slack_ns,0.068916
+boarfish_voq_eco1,synth_cells,45116
+boarfish_voq_eco1,timed_endpoints,81971
+boarfish_voq_eco1,wire_length_um,558622
