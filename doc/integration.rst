@@ -22,11 +22,14 @@ admission enable (section 7) made as an ECO on the released database. The
 changes that an integrator of release 1.0 must allow for are given in
 section 13.
 
-The figures in these notes are those of release 1.0. They come from run
-011, the release run, which built commit 2dd6e2c from an empty build folder
-and ran the whole sign-off on its database.
-Each table names the make target whose report holds its figures, so that
-they can be renewed from the release build.
+The figures in these notes are those of release 1.1. They come from run
+013, the release run of release 1.1, which built release 1.0's database,
+applied ECO 1 to it and ran the whole sign-off on the result. The reports
+of the ECO database are in its own build folder, ``build/boarfish_voq_eco1``,
+and are written by the targets of ``make eco1-figures`` and
+``make eco1-checks``. Each table names the make target whose report holds
+its figures, so that they can be renewed from the release build. The sign-off command's figures come from its report
+of run 013.
 
 2 Clocks
 ========
@@ -75,19 +78,20 @@ the specification, at most 350 ps of insertion and 80 ps of skew, apply to
 Clock      Corner  Sinks  Earliest (ps)   Mean (ps)     Latest (ps)     Skew
                                                                         (ps)
 =========  ======  =====  ==============  ============  ==============  ========
-``clk``    Slow    9,301  199.7           227.6         259.9           52.0
-``clk``    Fast    9,301  111.8           129.2         153.1           37.8
+``clk``    Slow    9,314  199.7           227.8         259.9           52.0
+``clk``    Fast    9,314  112.0           129.3         153.1           37.6
 ``hclk``   Slow    87     227.6           243.2         259.1           7.1
 ``hclk``   Fast    87     134.6           143.7         153.1           4.5
 =========  ======  =====  ==============  ============  ==============  ========
 
-The figures are those of ``make clock-figures``
-(``checks/clock_figures.rpt`` in the build folder). The latest ``clk`` sink
-is a quantum register behind its clock gate. The sign-off command's clocks
-check gives mean arrivals within 1 ps of these: 227.0 ps and 129.6 ps for
-``clk``, 242.2 ps and 143.2 ps for ``hclk``, and 91.3 ps and 53.5 ps for
-``tck``, at the slow and fast corners. ``tck`` reaches 111 registers, six of
-them on its falling edge, and needs no balancing with the neighbours.
+The figures are those of ``make eco1-figures``
+(``checks/clock_figures.rpt`` in the ECO's build folder). The latest ``clk``
+sink is a quantum register behind its clock gate. The sign-off command's
+clocks check in run 013 gave mean arrivals within 1 ps of these figures:
+227.2 ps and 129.7 ps for ``clk``, 242.2 ps and 143.2 ps for ``hclk``, and
+91.3 ps and 53.5 ps for ``tck``, at the slow and fast corners.
+``tck`` reaches 111 registers, six of them on its falling edge, and needs
+no balancing with the neighbours.
 
 The Liberty views hold the insertion delay of each clock pin as its minimum
 and maximum clock tree path, for the chip's tree builder to balance
@@ -107,21 +111,22 @@ and the TAP outputs change on the falling edge of ``tck``.
 Edge   Ports                             Clock     Layer  Outside     Outside      Worst             Worst
                                                           input (ps)  output (ps)  setup, slow (ps)  hold, fast (ps)
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
-West   ``enq_*`` in                      ``clk``   M4     500                      476.2             19.8
-West   ``enq_*`` out                     ``clk``   M4                 500          478.2             29.6
-East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      413.8             29.4
-East   ``deq_*`` out                     ``clk``   M4                 625          192.3             33.3
-East   ``bp_*``                          ``clk``   M4     680                      324.0             21.7
-North  ``ahb_*`` in                      ``hclk``  M5     1,100                    860.0             8.7
-North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,163.0           46.9
+West   ``enq_*`` in                      ``clk``   M4     500                      477.1             23.5
+West   ``enq_*`` out                     ``clk``   M4                 500          472.0             31.5
+East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      414.5             29.1
+East   ``deq_*`` out                     ``clk``   M4                 625          174.7             33.1
+East   ``bp_*``                          ``clk``   M4     680                      324.7             23.4
+North  ``ahb_*`` in                      ``hclk``  M5     1,100                    859.9             8.7
+North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,163.1           46.9
 South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,154.8          9.6
 South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,290.5           10,021.7
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
 
-The slacks are those of ``make port-figures`` (``checks/port_figures.rpt``
-in the build folder). The minimum outside delay is 0 on every port. In the
-scan modes every port, the scan ports included, has 4,000 ps outside at
-100 MHz. Port drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+The slacks are those of ``make eco1-figures`` (``checks/port_figures.rpt``
+in the ECO's build folder). The minimum outside delay is 0 on every port.
+In the scan modes every port, the scan ports included, has 4,000 ps
+outside at 100 MHz. Port drivers are ``BUFx4_ASAP7_75t_R`` and loads
+10 fF.
 
 4 Resets
 ========
@@ -320,8 +325,8 @@ Outside the scan modes, in functional use and in BIST, ``scan_in``,
 the ``func`` and ``mbist`` modes assume it. In both scan modes ``trst_n``
 is held low, so that the TAP, which is not scanned, can't start BIST or
 change the status that the core synchronizes. ``rst_n`` and
-``ahb_hresetn`` are held high during shift. A full load or unload takes 586
-shift cycles, 5.86 us at 100 MHz.
+``ahb_hresetn`` are held high during shift. A full load or unload takes 587
+shift cycles, 5.87 us at 100 MHz.
 
 8.2 Chains
 ----------
@@ -337,7 +342,9 @@ Chains   Scan inputs        Scan outputs        Registers  Lockup   Inverting
                                                            latches
 =======  =================  ==================  =========  =======  =========
 0 to 4   ``scan_in[0:4]``   ``scan_out[0:4]``   586        0        No
-5 to 14  ``scan_in[5:14]``  ``scan_out[5:14]``  585        0        Yes
+5 to 7   ``scan_in[5:7]``   ``scan_out[5:7]``   585        0        Yes
+8        ``scan_in[8]``     ``scan_out[8]``     586        0        No
+9 to 14  ``scan_in[9:14]``  ``scan_out[9:14]``  587        0        Yes
 15       ``scan_in[15]``    ``scan_out[15]``    585        1        Yes
 =======  =================  ==================  =========  =======  =========
 
@@ -371,11 +378,12 @@ the fast corner with either clock 60 ps late, is below.
 Paths                           Timed (ps)      Capture clock 60 ps
                                                 late (ps)
 ==============================  ==============  ======================
-``hclk`` to ``clk``             89.6            29.6
-``clk`` to ``hclk``             85.8            25.8
+``hclk`` to ``clk``             89.3            29.3
+``clk`` to ``hclk``             90.8            30.8
 ==============================  ==============  ======================
 
-The figures are those of ``make capture-skew``.
+The figures are those of ``make capture-skew``, which ``make eco1-checks``
+runs on the ECO database (``checks/capture-skew.log``).
 
 9 Memory BIST
 =============
@@ -436,6 +444,9 @@ on VSS. A chip that feeds the block through a grid of its own
 instead of bumps on it must keep that grid's drop to the block's M9 within
 what is left, at the same power.
 
+The drops, the power and the places of the worst drop are the sign-off
+command's in run 013, and equal release 1.0's to the figures given.
+
 11 Estimates
 ============
 
@@ -446,9 +457,9 @@ fixed macro powers, and are estimates.
 ====================================  ============================================================
 Figure                                What rests on the macro views
 ====================================  ============================================================
-Setup and hold at macro pins          Every path into or out of a macro. The worst are 193.7 ps
+Setup and hold at macro pins          Every path into or out of a macro. The worst are 117.5 ps
                                       of setup at the slow corner and 18.6 ps of hold at the fast
-                                      corner (``make port-figures``)
+                                      corner (``make eco1-figures``)
 Link-follow loop and BIST collars     Macro read data and the collar paths of the ``mbist`` mode
 Clock insertion and skew              The macros' clock pin loads, which each macro clock pin's
                                       own buffer drives
@@ -462,11 +473,11 @@ port has its own register.
 12 Hand-off views
 =================
 
-Every view is written from the final database by ``make handoff``, and
-``make handoff-readback`` reads each one back in a fresh session and
-records in ``views/readback.rpt`` how it compares with the database. The
-views are below, by their paths in the build folder
-(``build/boarfish_voq``).
+Every view of release 1.1 is written from the ECO database by
+``make eco1-handoff``, and ``make eco1-readback`` reads each one back in a
+fresh session and records in ``views/readback.rpt`` how it compares with
+the database. The views are below, by their paths in the ECO's build folder
+(``build/boarfish_voq_eco1``).
 
 =============================  =======================================  =========================================
 View                           File                                     Read back
@@ -494,11 +505,11 @@ allow for.
 - The Liberty views give nominal delays for their delay arcs, while their
   setup and hold arcs hold the block's 5% derates. The chip must derate the
   instance by 5% early and late, as the block's constraints do. With that
-  derate the readback finds every port arc within 3.7 ps of the database,
-  and without it the output arcs up to 29 ps optimistic. The area of a view
-  is the sum of its cells' Liberty areas, 17,479.7 um2, not the outline's
-  34,662.6 um2. The scan ports have no arcs, because the views are of the
-  ``func`` mode, in which they are held low.
+  derate the readback of run 013 found every port arc within 3.7 ps of
+  the database, and without it the output arcs up to 29 ps optimistic. The area of a
+  view is the sum of its cells' Liberty areas, 17,496.5 um2, not the
+  outline's 34,662.6 um2. The scan ports have no arcs, because the views
+  are of the ``func`` mode, in which they are held low.
 - The netlist leaves out the tap, decap and fill cells. The chains are
   stitched in the layout, so the final netlist is the scan-inserted one.
 - The SPEF is the layout tool's extraction. The sign-off command extracts
@@ -531,6 +542,35 @@ The views of the two releases must not be mixed, because the netlist, the
 parasitics, the Liberty timing and the scan chain order each describe one
 database. The chip's floorplan and its routing to the block are kept, and
 its timing, LVS and scan patterns are run again with the new views.
+
+The ECO added 276 cells and removed 117, and resized or moved none. The
+13 registers of ``MEMBER_ENABLE`` were stitched into chains 8 to 14, so
+chain 8 now holds an even number of registers and no longer inverts. The
+figures of the database that moved are below, release 1.0's from run 011
+and release 1.1's from run 013.
+
+==============================================  ===============  ===============
+Figure                                          Release 1.0      Release 1.1
+==============================================  ===============  ===============
+Scan chain registers                            9,365            9,378
+Registers per chain                             585 to 586       585 to 587
+Shift cycles of a full load or unload           586              587
+Inverting chains                                5 to 15          5 to 7, 9 to 15
+Bits checked by the scan shift simulation       9,899            9,918
+``clk`` sinks                                   9,301            9,314
+``clk`` mean arrival, slow and fast (ps)        227.6, 129.2     227.8, 129.3
+``clk`` earliest arrival and skew, fast (ps)    111.8, 37.8      112.0, 37.6
+Setup of ``deq_*`` out, slow (ps)               192.3            174.7
+Setup at macro pins, slow (ps)                  193.7            117.5
+Capture hold, ``clk`` to ``hclk`` (ps)          85.8, 25.8       90.8, 30.8
+Capture hold, ``hclk`` to ``clk`` (ps)          89.6, 29.6       89.3, 29.3
+Liberty area (um2)                              17,479.7         17,496.5
+==============================================  ===============  ===============
+
+The capture hold figures are the timed slack and the slack with the capture
+clock 60 ps late (section 8.4). Every other port slack of section 3 is
+within 6.2 ps of release 1.0's, and the ``hclk`` figures of section 2.2 are
+unchanged.
 
 Software written for release 1.0 runs unchanged on release 1.1, because a
 core reset enables every member. The IDCODE is the same in both releases,

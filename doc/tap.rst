@@ -217,8 +217,10 @@ is 21,744 core cycles, against the limit of 50,000.
 
 The BIST simulation of the final netlist (``make sim-bist``) reads IDCODE
 before the start and then reads the status every 100 TCK cycles. In the
-release run (run 011, commit 2dd6e2c) it read 0x1000FFF after 23,944
-core cycles, and 0x0000FFF after the core reset that followed.
+release run of release 1.1 (run 013), ``make eco1-checks`` ran it on the
+netlist of the ECO database, and it read 0x1000FFF after 23,944 core
+cycles, as in release 1.0, and 0x0000FFF after the core reset that
+followed.
 
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.
