@@ -13,113 +13,167 @@ one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros.
 The member count is the parameter `MEMBERS`; it is 13 (104 queues), set
 from placed cell counts as the specification describes.
 
-![Layout of boarfish_voq](doc/images/layout.png)
+![Layout of boarfish_voq, release 1.1](doc/images/layout.png)
 
-**Release 1.0 is commit 2dd6e2c.** The design is **signed off** at that
-commit: run 011 in [runs/](runs/README.rst) ran `make signoff` from an
-empty build folder in a clean clone of that commit, which built the flow
-from synthesis to GDS and the hand-off views, and the sign-off command
-gave SIGNOFF PASS (28 checks passed, 6 not applicable). Every own
-check of the project and the read-back of every hand-off view passed on
-the same database. The pending list is empty. The RTL is frozen and the
-outline with it (132.624 x 261.360 um); the TDO enable was added after
-the freeze for a review finding (DR-19 in the design review). Later
-commits change only documents and records. The repository keeps no
-tags, so the release is named by its commit.
+**Release 1.1 is commit a7e4ba4.** It is release 1.0 (commit 2dd6e2c)
+with ECO 1, the member admission enable, made on release 1.0's routed
+database. The design is **signed off** at that commit: run 013 in
+[runs/](runs/README.rst) ran `make signoff` from an empty build folder in
+a clean clone of it, which rebuilt release 1.0's database, applied ECO 1
+and gave SIGNOFF PASS for the configuration `boarfish_voq_eco1`
+(29 checks passed, 5 not applicable). Every own check of the project,
+the equivalence of the ECO's netlist with the patched RTL and the
+read-back of every hand-off view passed on the ECO database in the same
+run. The check that the abstract view keeps release 1.0's pins was added
+after that commit and passed on the run's views. The pending list is
+empty. Later commits add that check and change documents and records
+only. The repository keeps no tags, so a release is named by its
+commit.
+
+## ECO 1
+
+Release 1.0 admits every enqueue to a member below `MEMBERS`, so the
+queues of a member that has left the stack fill to their limits. Release
+1.1 adds the register `MEMBER_ENABLE` at 0x63C: an enqueue to a member
+whose bit is 0 is refused with reason 3 ("member out of range or
+disabled"), while that member's queues drain as before. The interface,
+the specification and the integration notes describe release 1.1 and
+give the software sequence to drain a member and restart it.
+
+The frozen RTL and testbench stay as released (they are in the lock),
+so that make still rebuilds release 1.0. The change is two patches in
+`eco/`, which make applies to a copy in the build folder, and a scripted
+stage on release 1.0's final database:
+
+- `scripts/eco_cones.py` compares the synthesis of the patched RTL with
+  release 1.0's final netlist. It rebuilds the admission net and one
+  refusal net from their old drivers and the new enable logic, copies
+  the whole cones of the 13 control read registers and one refusal
+  register, proves the result equal to the new netlist between
+  registers, and sweeps the gates left dead: 212 cells added (13 of
+  them registers), 117 removed.
+- `flow/functional_eco.tcl` applies that to the routed database, makes
+  the new registers scan flip-flops on nearby leaves of the core clock
+  tree, stitches them into the chains, repairs only new cells with every
+  start cell locked, and routes the touched nets again.
+- `signoff/boarfish_voq_eco1.toml` has a `[frozen]` table against
+  release 1.0's final database (ports, pins, pin order, outline,
+  placement, clock tree) and the ECO's own goals.
+
+The record of the ECO is [runs/013](runs/013-release-1.1.rst), and the
+first ECO databases, whose patch failed the equivalence check, are in
+[runs/012](runs/012-eco1-first-database.rst).
 
 ## Targets and results
 
-Each target of the specification is listed with the figure measured
-in run 011 at commit 2dd6e2c. Timing figures are the sign-off command's,
-worst over the four modes at the slow, typical and fast corners with
-extracted parasitics and 5% OCV. Macro timing rests on typical-only
-views with a 10% derate, so those figures are estimates.
+Each target of the specification is listed with the figure measured in
+run 013 at commit a7e4ba4, beside release 1.0's from run 011. Timing
+figures are the sign-off command's, worst over the four modes at the
+slow, typical and fast corners with extracted parasitics and 5% OCV.
+Macro timing rests on typical-only views with a 10% derate, so those
+figures are estimates.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Enqueue rate | at least 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Dequeue rate | at least 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Empty-queue latency | at most 11 cycles | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +137.8 ps (func, SS) | sign-off | met |
-| Hold, four modes, SS/TT/FF | no violation | +8.8 ps (FF) | sign-off | met |
-| Core clock insertion, SS | at most 350 ps | 259.9 ps | own check | met |
-| Core clock skew, SS | at most 80 ps | 52.0 ps | own check | met |
-| SLVT share | at most 32% of cells | 2.7% | own check | met |
-| Hold buffers | under 8% of cell area | 4.16% | own check | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.53% VDD, 1.56% VSS at 86.6 mW | sign-off | met |
-| Scan chains | 16, longest within 2% of shortest | 16 of 585 to 586 | own check | met |
-| Scan shift through every chain | passes on the final netlist | 9,899 bits checked | own check | met |
-| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | own check | met |
-| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | own check and bench `bist_faults` | met |
-| No unknown control output after reset | passes on the final netlist | 1,692 cycles | own check | met |
-| Capture hold with either clock 60 ps late | no violation | +25.8 ps | own check | met |
-| Region density | about 60% of free area | 45.8% at most | own check | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | sign-off | met |
-| Coverage | 90% of lines and branches | 98.4%, 95.3% | sign-off | met |
-| Mutants | 85% of all, 70% of control | 93.3%, 85.0% | sign-off | met |
-| Outline | 54% utilization, 2:1, die at most 34,663 um2 | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | sign-off | met |
-| Size | about 48,000 placed cells, synthesis at most 72,000 | 52,952 placed, 44,938 synthesized | sign-off | figure |
-| Hand-off views read back | every view | 9 of 9 | own check | met |
+| Target | Limit | Release 1.1 (run 013) | Release 1.0 (run 011) | Source | State |
+|---|---|---|---|---|---|
+| Enqueue rate | at least 400 Mpps | 400 Mpps | 400 Mpps | bench `saturation` | met |
+| Dequeue rate | at least 400 Mpps | 400 Mpps | 400 Mpps | bench `saturation` | met |
+| Empty-queue latency | at most 11 cycles | 8 cycles | 8 cycles | bench `latency` | met |
+| Setup, four modes, SS/TT/FF | no violation | +68.9 ps (func, SS) | +137.8 ps | sign-off | met |
+| Hold, four modes, SS/TT/FF | no violation | +8.8 ps (FF) | +8.8 ps | sign-off | met |
+| Core clock insertion, SS | at most 350 ps | 259.9 ps | 259.9 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 52.0 ps | 52.0 ps | own check | met |
+| SLVT share | at most 32% of cells | 2.6% | 2.7% | own check | met |
+| Hold buffers | under 8% of cell area | 4.21% | 4.16% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.53% VDD, 1.56% VSS at 86.6 mW | the same | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 585 to 587 | 16 of 585 to 586 | own check | met |
+| Scan shift through every chain | passes on the final netlist | 9,918 bits checked | 9,899 bits | own check | met |
+| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | the same | own check | met |
+| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | the same | own check and bench `bist_faults` | met |
+| No unknown control output after reset | passes on the final netlist | 1,692 cycles | the same | own check | met |
+| Capture hold with either clock 60 ps late | no violation | +29.3 ps | +25.8 ps | own check | met |
+| Region density | about 60% of free area | 45.8% at most | 45.8% | own check | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | the same | sign-off | met |
+| Coverage | 90% of lines and branches | 98.4%, 95.3% | the same | sign-off | met |
+| Mutants | 85% of all, 70% of control | 93.3%, 85.0% | the same | sign-off | met |
+| Outline | 54% utilization, 2:1, die at most 34,663 um2 | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | the same | sign-off | met |
+| Size | about 48,000 placed cells, synthesis at most 72,000 | 53,111 placed, 45,116 synthesized | 52,952, 44,938 | sign-off | figure |
+| Equivalence of the final netlist | with the synthesis and with the RTL | both proved (patched RTL) | both proved | sign-off and own check | met |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | no change beyond the listed exceptions | -- | sign-off | met |
+| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | 0, 0, 276, 117, 805 | -- | sign-off | met |
+| Hand-off views read back | every view, and the LEF's pins equal to release 1.0's | 9 of 9, 324 pins equal | 9 of 9 | own check | met |
 
 ## Sign-off excerpt
 
-Lines of the sign-off command's output in run 011, ending with its verdict:
+A selection of the sign-off command's output lines in run 013, ending
+with its verdict:
 
 ```
-PASS  slack        96 of 96 items passed, 567 s
-PASS  crossings    17 of 17 items passed, 677 s
-PASS  lvs          7 of 7 items passed, 757 s
-PASS  mutants      2 of 2 items passed, 1753 s
-PASS  ir           2 of 2 items passed, 2105 s
-PASS  goals        4 of 4 items passed, 0 s
-figures: ... power_mw=86.565 period_ns=1.25 setup_slack_ns=0.13781 hold_slack_ns=0.008763 ...
-SIGNOFF PASS boarfish_voq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+PASS  frozen       7 of 7 items passed, 414 s
+PASS  slack        96 of 96 items passed, 660 s
+PASS  equiv        6 of 6 items passed, 846 s
+PASS  crossings    17 of 17 items passed, 857 s
+PASS  lvs          7 of 7 items passed, 960 s
+PASS  mutants      2 of 2 items passed, 1914 s
+PASS  goals        9 of 9 items passed, 0 s
+figures: ... power_mw=86.594 period_ns=1.25 setup_slack_ns=0.068916 hold_slack_ns=0.008778 ...
+SIGNOFF PASS boarfish_voq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
 ## Closed and open
 
 Closed at this release:
 
-- Every target above, on one database built from a clean clone of the
-  release commit.
-- The review findings after implementation (DR-17 to DR-21 in
-  [doc/design_review.rst](doc/design_review.rst)): BIST seen to fail on
-  injected faults on RTL and on the final netlist, the reachable
-  surviving mutants killed, the TDO enable, the macro clock pins that
-  were the latest sinks of the core tree, and a sign-off that names the
-  run and commit that built its database.
+- ECO 1 on one database built from a clean clone of the release commit,
+  with every target above, the frozen check against release 1.0 and both
+  equivalence checks (the final netlist against the patched synthesis
+  netlist and against the patched RTL).
+- The ECO's own cases in the design review, section 6 (DR-22 to DR-24),
+  each covered by the patched testbench.
 
 Open, or kept with a reason:
 
+- Setup slack is +68.9 ps against release 1.0's +137.8 ps: the admission
+  path now passes the enable select and the rebuilt admission net, and
+  the ECO may change new cells only (runs 012 and 013).
+- The mutant draw of the ECO configuration places no mutant in the new
+  logic. It was mutated by hand in the simulator (134 of 135 caught, the
+  survivor argued in the design review, section 6.1); those runs are
+  not part of the bench. Review draws of seeds 2 to 5 fall below the
+  control bar on release logic, as they do on release 1.0.
+- The bench can't see from the ports when an enqueue is decided, so a
+  design that used a new `MEMBER_ENABLE` value a few cycles late would
+  still pass (design review, section 6).
 - Mutant survivors 13, 23, 90, 99 and 101 are kept, each with its
-  argument in the design review, section 5.1 (two equivalent at the
-  ports, one equivalent once stitched, two not observable within the
-  specification).
+  argument in the design review, section 5.1.
 - Macro timing and power rest on the kit's typical-only macro views with
   a 10% derate and the specification's macro powers: those figures are
-  estimates, as [doc/integration.rst](doc/integration.rst), section 10,
-  lists.
+  estimates, as [doc/integration.rst](doc/integration.rst) lists.
 - The macros' GDS cells are empty black boxes, because the kit's
   fakeram and fakeregfile macros have no layout.
 - In simulation a BIST read that returns X sets no fail bit, so an
   injected fault must give a known wrong value; the faults that March C-
-  misses in these macros are listed in the specification, section 10.2.
+  misses in these macros are listed in the specification.
 - BIST results are cleared when the core and TAP resets are asserted
-  together, as at power-on. The TAP has no boundary-scan register.
-- IR drop is 1.53% and 1.56% against 2.4%, higher than run 007's
-  1.38% and 1.47%; its worst points lie at the clock buffers beside the
-  west link column (run 010).
-- Not applicable in the sign-off command: frozen (no ECO), antenna (the
-  kit has no antenna rules), rebuilt and levels (one flat block with no
-  hardened macro), faults (no project-specific fault is listed), record
-  (the run wrote runs/signoff.csv rather than comparing with it).
+  together, as at power-on. The TAP has no boundary-scan register, and
+  its IDCODE is release 1.0's.
+- Not applicable in the sign-off command: antenna (the kit has no antenna rules), rebuilt and levels (one
+  flat block with no hardened macro), faults (no project-specific fault
+  is listed), record (the run wrote the configuration's rows into
+  runs/signoff.csv rather than comparing with them).
+
+## Release 1.0
+
+Release 1.0 is commit 2dd6e2c (run 011). At any later commit,
+`make handoff` rebuilds its database and views in `build/boarfish_voq/`
+from the locked RTL, and `make signoff-release` signs off its
+configuration `boarfish_voq`. Release 1.1 is built from that database.
 
 ## Hand-off views
 
-`make handoff` writes every view from the final database, and
-`make handoff-readback` reads each back in a fresh session and records
-how it compares with the database in `views/readback.rpt`. The views, by
-their paths in the build folder (`build/boarfish_voq/`):
+`make signoff` writes every view from the ECO's final database, and
+reads each back in a fresh session, recording how it compares with the
+database in `views/readback.rpt`. The views, by their paths in the
+build folder (`build/boarfish_voq_eco1/`), replace release 1.0's:
 
 | View | Path |
 |---|---|
@@ -140,20 +194,25 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement and scan stitching, the equivalence
-check of that flow's netlist against the RTL, the early sign-off run on
-the stitched DEF and the floorplan and scan check. `make signoff`
-rebuilds every result from a clean checkout to GDS and the hand-off
-views, runs the whole sign-off, the project's own checks, the read-back
-of the views and the clock and port figures of the integration notes;
-`make model` runs the Murphi models (outside CI).
+checks of release 1.1 on the patched copy, the flow through placement and
+scan stitching, the equivalence check of that flow's netlist against the
+RTL, the early sign-off run on the stitched DEF and the floorplan and scan
+check. Release 1.0's RTL and testbench are held by the lock, so their own
+bench run (`make bench`) left CI to keep it near 20 minutes. `make
+signoff` rebuilds every result from a clean checkout: release 1.0's
+database, ECO 1 on it, the hand-off views, the whole sign-off of
+`boarfish_voq_eco1`, the project's own checks, the equivalence of the
+ECO's netlist against the patched RTL, the read-back of the views, the
+check of the abstract view's pins against release 1.0's and the clock and
+port figures of the integration notes. `make model` runs the Murphi models
+(outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), and the synthesis, layout,
 simulation and equivalence tools listed with their versions and steps
-in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator
-and Rumur for pictures, the GDS merge, the sign-off bench and the
-models. The ASAP7 platform is read where it is installed.
+in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator,
+ABC (`yosys-abc`), GNU patch and Rumur for pictures, the GDS merge, the
+sign-off bench, the ECO's proof and patches, and the models. The ASAP7 platform is read where it is installed.
 
 | Folder | Contents |
 |---|---|
@@ -163,9 +222,10 @@ models. The ASAP7 platform is read where it is installed.
 | `tests/` | Unit benches, replay scenarios (`tests/cases/`) and tests of the project's scripts |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of the modes `func`, `shift`, `capture`, `mbist`, and of the flow |
-| `flow/` | One Tcl script per layout stage, and the hand-off views |
+| `flow/` | One Tcl script per layout stage, the functional ECO, and the hand-off views |
 | `scripts/` | Pictures, GDS merge, read-back of the views and the project's own target checks |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, the specification's limits and the pending list |
 | `doc/` | Specification, interface, TAP, integration notes, floorplan, model checking, design review |
 | `runs/` | Table and records of the runs that decided something |
+| `eco/` | The RTL and testbench patches of ECO 1 |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
