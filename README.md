@@ -138,8 +138,10 @@ Open, or kept with a reason:
 - The mutant draw of the ECO configuration places no mutant in the new
   logic. It was mutated by hand in the simulator (134 of 135 caught, the
   survivor argued in the design review, section 6.1); those runs are
-  not part of the bench. Review draws of seeds 2 to 5 fall below the
-  control bar on release logic, as they do on release 1.0.
+  not part of the bench. Draws with other seeds (2 to 5) catch only 22
+  or 23 of 30 mutants and 13 to 17 of 20 in control logic, below the
+  bars; their survivors lie in release logic, and release 1.0 shows the
+  same at seed 2 (design review, section 6.1).
 - The bench can't see from the ports when an enqueue is decided, so a
   design that used a new `MEMBER_ENABLE` value a few cycles late would
   still pass (design review, section 6).
@@ -156,10 +158,14 @@ Open, or kept with a reason:
 - BIST results are cleared when the core and TAP resets are asserted
   together, as at power-on. The TAP has no boundary-scan register, and
   its IDCODE is release 1.0's.
-- Not applicable in the sign-off command: antenna (the kit has no antenna rules), rebuilt and levels (one
-  flat block with no hardened macro), faults (no project-specific fault
-  is listed), record (the run wrote the configuration's rows into
-  runs/signoff.csv rather than comparing with them).
+- The ECO's bound on rerouted nets is a rule of thumb set from the
+  record before the run (twice the touched nets), not a derivation of
+  what the router takes up.
+- Not applicable in the sign-off command: antenna (the kit has no
+  antenna rules), rebuilt and levels (one flat block with no hardened
+  macro), faults (no project-specific fault is listed), record (the run
+  wrote the configuration's rows into runs/signoff.csv rather than
+  comparing with them).
 
 ## Release 1.0
 
