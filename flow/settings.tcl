@@ -113,3 +113,11 @@ set top_layer_rc   {M8 8.4e-3 M9 8.9e-3}
 set place_density      0.60
 set scheduler_padding  1
 set place_seed         1
+
+# ==================================================================
+# Overlay of a derived layout
+# ==================================================================
+
+if {[info exists ::env(LAYOUT_OVERLAY)] && $::env(LAYOUT_OVERLAY) ne ""} {
+    source $::env(LAYOUT_OVERLAY)
+}
