@@ -301,6 +301,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+if {[info exists spare_island]} { source flow/spare_cells.tcl }
+
+# ==================================================================
 # Placement blockages
 # ==================================================================
 

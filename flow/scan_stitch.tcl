@@ -76,6 +76,8 @@ set flops {}
 set domains {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    # Spare flip-flops stay off the chains, with their scan pins tied
+    if {[info exists spare_pattern] && [string match $spare_pattern [$inst getName]]} continue
     if {[[$inst findITerm SI] getNet] ne "NULL"} {
         error "[$inst getName] already has a scan input: the placed database holds chains"
     }
