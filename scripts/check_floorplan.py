@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py --def placed.def --settings flow/settings.tcl --lef FILE...
-Prints one line for each rule and exits 1 if any fails.
+Usage: check_floorplan.py --def placed.def --settings flow/settings.tcl [OVERLAY] --lef FILE...
+Prints one line for each rule and exits 1 if any fails. A later settings
+file overrides an earlier one, as a layout overlay does in the flow.
 """
 
 import argparse
@@ -31,12 +32,14 @@ REGION_DENSITY_MAX = 0.60
 # Readers
 # ==================================================================
 
-def read_settings(path):
-    """Scalar and list values of 'set NAME VALUE' lines."""
+def read_settings(paths):
+    """Scalar and list values of 'set NAME VALUE' lines, later files last."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\s+(.*?)\s*(;#.*)?$")
-    with open(path) as file:
-        lines = file.read().splitlines()
+    lines = []
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as file:
+            lines += file.read().splitlines()
     for line in lines:
         match = pattern.match(line.strip())
         if not match:
@@ -96,12 +99,13 @@ def read_def(path):
 
     section = re.search(r"\nCOMPONENTS \d+ ;(.*?)\nEND COMPONENTS", text, re.S)
     for entry in (section.group(1).split(";") if section else []):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)",
                           entry, re.S)
         if match:
-            name, master, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             design["components"][unescape(name)] = {
-                "master": master, "x": float(x) / units, "y": float(y) / units, "orient": ORIENT.get(orient, orient)}
+                "master": master, "x": float(x) / units, "y": float(y) / units, "orient": ORIENT.get(orient, orient),
+                "status": status}
         else:
             match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
             if match:
@@ -433,6 +437,8 @@ def check_scan(report, design, settings, masters):
         return found
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    spares = {name for name in flops if is_spare(name, settings)}
+    flops -= spares
     count = int(settings["scan_chains"])
     lengths, faults, visited = [], [], set()
     for chain in range(count):
@@ -465,15 +471,70 @@ def check_scan(report, design, settings, masters):
         lengths.append(length)
     unchained = len(flops - visited)
     balanced = bool(lengths) and min(lengths) > 0 and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths)
-    report.rule("scan chains", not faults and unchained == 0 and balanced,
+    report.rule("scan chains", not faults and unchained == 0 and balanced and not spares & visited,
                 f"{count} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, "
-                f"{unchained} scan flops off the chains" + (f", {faults[:2]}" if faults else ""))
+                f"{unchained} scan flops off the chains, {len(spares & visited)} spare flops on them"
+                + (f", {faults[:2]}" if faults else ""))
 
     plain = [name for name, component in components.items()
              if re.match(r"DFF[HL]QN", component["master"]) and settings["test_clock"] not in clock_ports(
                  name, components, pins_of, drivers)]
     report.rule("scan flops", not plain, f"{len(flops)} scan flops, {len(plain)} plain core or fabric flops"
                 + (f", first {plain[0]}" if plain else ""))
+
+
+def is_spare(name, settings):
+    pattern = settings.get("spare_pattern")
+    return isinstance(pattern, str) and fnmatch.fnmatchcase(name, pattern)
+
+
+def check_spares(report, design, settings, masters):
+    """Spare cells are fixed, every input is on a tie net and no output is read."""
+    if not isinstance(settings.get("spare_pattern"), str):
+        return
+    components = design["components"]
+    drivers, loads, pins_of = {}, defaultdict(int), defaultdict(dict)
+    for net, terminals in design["nets"].items():
+        for inst, pin in terminals:
+            if inst == "PIN":
+                loads[net] += 1
+                continue
+            pins_of[inst][pin] = net
+            if masters[components[inst]["master"]]["pins"].get(pin, "INPUT") == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads[net] += 1
+
+    def tied(net):
+        return net in drivers and components[drivers[net][0]]["master"].startswith(("TIELO", "TIEHI"))
+
+    def clocked(inst):
+        ports = clock_ports(inst, components, pins_of, drivers)
+        return settings.get("spare_clock") == "leaf" and bool(ports) and None not in ports \
+            and settings["test_clock"] not in ports
+
+    spares = sorted(name for name, component in components.items()
+                    if is_spare(name, settings) and not component["master"].startswith(("TIELO", "TIEHI")))
+    faults = []
+    for name in spares:
+        component = components[name]
+        pins = masters[component["master"]]["pins"]
+        if component.get("status") != "FIXED":
+            faults.append(f"{name} not fixed")
+        for pin, direction in sorted(pins.items()):
+            net = pins_of[name].get(pin)
+            if pin in ("VDD", "VSS"):
+                continue
+            if direction == "OUTPUT":
+                if net is not None and loads[net] > 0:
+                    faults.append(f"{name}/{pin} is read")
+            elif pin == "CLK" and component["master"].startswith("SDF") and clocked(name):
+                continue
+            elif net is None or not tied(net):
+                faults.append(f"{name}/{pin} is not tied")
+    flops = sum(1 for name in spares if components[name]["master"].startswith("SDF"))
+    report.rule("spare cells", bool(spares) and not faults,
+                f"{len(spares)} spare cells, {flops} of them flops" + (f", {faults[:3]}" if faults else ""))
 
 
 def clock_ports(inst, components, pins_of, drivers):
@@ -513,13 +574,14 @@ def check(def_path, settings_path, lef_paths):
     check_pins(report, design, settings)
     check_layers(report, design, settings)
     check_scan(report, design, settings, masters)
+    check_spares(report, design, settings, masters)
     return report.failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", action="extend", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
     failures = check(args.def_path, args.settings, args.lef)

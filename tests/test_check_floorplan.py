@@ -83,11 +83,13 @@ def write_def(design, path):
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN small ;",
              "UNITS DISTANCE MICRONS 1000 ;",
              f"DIEAREA ( 0 0 ) ( {dbu(design['die'][0])} {dbu(design['die'][1])} ) ;",
-             f"COMPONENTS {len(design['macros']) + len(design['cells'])} ;"]
+             f"COMPONENTS {len(design['macros']) + len(design['cells']) + len(design.get('fixed', []))} ;"]
     for name, master, x, y, orient in design["macros"]:
         lines.append(f"    - {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;")
     for name, master, x, y in design["cells"]:
         lines.append(f"    - {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+    for name, master, x, y in design.get("fixed", []):
+        lines.append(f"    - {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
     lines += ["END COMPONENTS", f"PINS {len(design['pins'])} ;"]
     for name, direction, layer, x, y in design["pins"]:
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
@@ -172,6 +174,35 @@ class CheckFloorplanTest(unittest.TestCase):
         self.design["nets"]["link_3"] = [("chain_3_a", "QN")]
         count, failed, text = self.failures(self.design)
         self.assertIn("scan", failed, text)
+
+    def with_spares(self):
+        """A spare flop on the core clock and a spare gate, each with its tie cell, and an overlay naming them."""
+        margin = float(self.base["core_margin"])
+        y = margin + 0.27 * 12
+        self.design["fixed"] = [("spare_0_0", "SDFHx1_ASAP7_75t_L", margin + 30.0, y),
+                                ("spare_0_0_tie", "TIELOx1_ASAP7_75t_L", margin + 29.838, y),
+                                ("spare_0_1", "NAND2x1_ASAP7_75t_L", margin + 32.0, y),
+                                ("spare_0_1_tie", "TIELOx1_ASAP7_75t_L", margin + 31.838, y)]
+        self.design["nets"]["clk"].append(("spare_0_0", "CLK"))
+        self.design["nets"]["spare_0_0_tie"] = [("spare_0_0_tie", "L"), ("spare_0_0", "D"), ("spare_0_0", "SI"),
+                                                ("spare_0_0", "SE")]
+        self.design["nets"]["spare_0_1_tie"] = [("spare_0_1_tie", "L"), ("spare_0_1", "A"), ("spare_0_1", "B")]
+        overlay = os.path.join(self.folder.name, "overlay.tcl")
+        with open(overlay, "w") as file:
+            file.write("set spare_pattern spare_*\nset spare_clock leaf\n")
+        self.settings = [self.settings, overlay]
+
+    def test_tied_spares_pass(self):
+        self.with_spares()
+        count, failed, text = self.failures(self.design)
+        self.assertEqual(count, 0, text)
+
+    def test_spare_input_from_logic_fails(self):
+        self.with_spares()
+        self.design["nets"]["spare_0_1_tie"].remove(("spare_0_1", "B"))
+        self.design["nets"]["link_0"].append(("spare_0_1", "B"))
+        count, failed, text = self.failures(self.design)
+        self.assertIn("spare", failed, text)
 
 
 if __name__ == "__main__":
