@@ -126,5 +126,21 @@ puts $file "# chain  scan_in  scan_out  registers  lockup_latches  inverting"
 foreach row $summary { puts $file "chain [join $row { }]" }
 puts $file "# chain  position  kind  clock  instance"
 foreach row $rows { puts $file [join $row { }] }
+
+# Spare flip-flops are off the chains, with their scan pins tied, so
+# that a later change can take them up in metal. The chain readers skip
+# these lines as comments.
+if {[info exists spare_pattern]} {
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match $spare_pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+            lappend spares [$inst getName]
+        }
+    }
+    puts $file "# unchained  clock  instance"
+    foreach name [lsort -dictionary $spares] {
+        puts $file "# unchained [clock_port [$block findInst $name]] $name"
+    }
+}
 close $file
 puts "Scan chains: [llength $summary], [llength $rows] elements written to $chain_file"

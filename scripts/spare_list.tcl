@@ -1,0 +1,32 @@
+# ------------------------------------------------------------------
+# spare_list.tcl    Spare cells of the final database for hand-off
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+if {![info exists spare_pattern]} { error "the settings name no spare cells" }
+read_db $::env(FINAL_DIR)/final.odb
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Islands are numbered in the instance names (spare_ISLAND_INDEX)
+set rows {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name] || [[$inst getMaster] getName] eq $spare_tie} continue
+    if {![regexp {_([0-9]+)_[0-9]+$} $name -> island]} { error "spare $name has no island number" }
+    if {[$inst getPlacementStatus] ne "LOCKED"} { error "spare $name is [$inst getPlacementStatus], not fixed" }
+    lassign [$inst getLocation] x y
+    lappend rows [list $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+        [$inst getOrient] $island]
+}
+if {[llength $rows] == 0} { error "no spare cell matches $spare_pattern" }
+
+set file [open $::env(SPARE_FILE) w]
+puts $file "# Spare cells of $::env(DESIGN) in the final database, written by scripts/spare_list.tcl"
+puts $file "# Every input is tied low by a cell of its own (the name with _tie), every output is open."
+puts $file "# instance  master  x_um  y_um  orientation  island"
+foreach row [lsort -dictionary -index 0 $rows] {
+    puts $file [format "%-16s %-22s %8.3f %8.3f %-3s %3d" {*}$row]
+}
+close $file
+puts "Spare cells: [llength $rows] written to $::env(SPARE_FILE)"
