@@ -30,7 +30,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $::env(DESIGN) -parameter MEMBERS=$::env(MEMBERS) {*}$::env(RTL_FILES)
+read_rtl -top $::env(DESIGN) -define MEMBERS=$::env(MEMBERS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # ==================================================================

@@ -38,7 +38,7 @@ EQUIVALENCE_NETLIST ?= $(STITCH_DIR)/stitched.v
 define run_equivalence
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
-	$(SYNTHESIS) ref --top $(DESIGN) -G MEMBERS=$(MEMBERS) --threads $(THREADS) \
+	$(SYNTHESIS) ref --top $(DESIGN) -D MEMBERS=$(MEMBERS) --threads $(THREADS) \
 	  $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/stitched.v
