@@ -2,11 +2,18 @@
 # Makefile    Implementation flow and checks of Boarfish-VOQ
 # ------------------------------------------------------------------
 
-DESIGN   := boarfish_voq
-MEMBERS  ?= 13
-THREADS  ?= 4
-BUILD    ?= build/$(DESIGN)
-SIGNOFF  ?= signoff/$(DESIGN).toml
+# The top module, and the configuration that make builds. The main line
+# is the 16-member derivative; mk/release.mk builds releases 1.0 and 1.1.
+DESIGN      := boarfish_voq
+NAME        ?= boarfish_voq_m16
+DESIGN_FILE ?= design.json
+THREADS     ?= 4
+BUILD       ?= build/$(NAME)
+SIGNOFF     ?= signoff/$(NAME).toml
+TB_DIR      ?= tb
+
+# Layout settings of the configuration, read over flow/settings.tcl
+LAYOUT_OVERLAY ?= $(wildcard flow/m16.tcl)
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -16,7 +23,10 @@ include tools/tools.mk
 -include model/model.mk
 -include mk/backend.mk
 -include mk/checks.mk
+-include mk/release.mk
+ifeq ($(IN_RELEASE),1)
 -include mk/eco1.mk
+endif
 
 .DEFAULT_GOAL := place
 
@@ -24,7 +34,11 @@ include tools/tools.mk
 # Sources
 # ==================================================================
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The design description gives the RTL files and the member count, which
+# synthesis, the benches and sign-off all read from there
+design_key = $(shell python3 scripts/design_key.py $(DESIGN_FILE) $(1))
+RTL_FILES := $(call design_key,files)
+MEMBERS   := $(call design_key,defines.MEMBERS)
 FLOW_SDC  ?= constraints/flow.sdc
 
 # ==================================================================
@@ -57,7 +71,7 @@ LEF_FILES   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 export DESIGN MEMBERS THREADS RTL_FILES FLOW_SDC SYNTH_LIBS SLOW_LIBS FAST_LIBS \
-       MACRO_LIBS LEF_FILES DONT_USE_CELLS
+       MACRO_LIBS LEF_FILES DONT_USE_CELLS LAYOUT_OVERLAY
 
 # ==================================================================
 # Stages
@@ -73,11 +87,14 @@ export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PDN_DIR PLACE_DIR
 stage = scripts/stage.sh
 
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(LEF_FILES)
+LAYOUT_FILES    = flow/settings.tcl $(LAYOUT_OVERLAY)
+SETTINGS_ARGS   = $(foreach file,$(LAYOUT_FILES),--settings $(file))
 
 .PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff signoff-release clean
 
 synth:
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) lists no RTL files"; exit 1; }
+	@test -n "$(MEMBERS)" || { echo "synth: $(DESIGN_FILE) defines no MEMBERS"; exit 1; }
 	@$(stage) $(SYNTH_DIR) synth $(SYNTH_DIR)/synth.v \
 	  "$(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SYNTH_LIBS) $(MACRO_LIBS) $(LEF_FILES) $(DONT_USE_CELLS)" \
 	  "$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl" -- \
@@ -85,22 +102,22 @@ synth:
 
 floorplan: synth
 	@$(stage) $(FLOORPLAN_DIR) floorplan $(FLOORPLAN_DIR)/floorplan.odb "$(LAYOUT_SETTINGS)" \
-	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) flow/settings.tcl flow/floorplan.tcl" -- \
+	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) $(LAYOUT_FILES) flow/floorplan.tcl" -- \
 	  $(run_layout) flow/floorplan.tcl
 
 scan: floorplan
 	@$(stage) $(SCAN_DIR) scan $(SCAN_DIR)/scan.odb "$(LAYOUT_SETTINGS)" \
-	  "$(FLOORPLAN_DIR)/floorplan.odb flow/settings.tcl flow/scan_swap.tcl" -- \
+	  "$(FLOORPLAN_DIR)/floorplan.odb $(LAYOUT_FILES) flow/scan_swap.tcl" -- \
 	  $(run_layout) flow/scan_swap.tcl
 
 pdn: scan
 	@$(stage) $(PDN_DIR) pdn $(PDN_DIR)/pdn.odb "$(LAYOUT_SETTINGS)" \
-	  "$(SCAN_DIR)/scan.odb flow/settings.tcl flow/pdn.tcl" -- \
+	  "$(SCAN_DIR)/scan.odb $(LAYOUT_FILES) flow/pdn.tcl" -- \
 	  $(run_layout) flow/pdn.tcl
 
 place: pdn
 	@$(stage) $(PLACE_DIR) place $(PLACE_DIR)/placed.odb "$(LAYOUT_SETTINGS)" \
-	  "$(PDN_DIR)/pdn.odb $(FLOW_SDC) flow/settings.tcl flow/place.tcl" -- \
+	  "$(PDN_DIR)/pdn.odb $(FLOW_SDC) $(LAYOUT_FILES) flow/place.tcl" -- \
 	  $(run_layout) flow/place.tcl
 
 # Synthesis, floorplan, grid, scan swap, placement and stitching. The
@@ -116,16 +133,26 @@ early: stitch
 
 check:
 	python3 -m unittest tests/test_check_floorplan.py
-	python3 scripts/check_floorplan.py --def $(STITCH_DIR)/stitched.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(STITCH_DIR)/stitched.def $(SETTINGS_ARGS) \
 	  --lef $(LEF_FILES)
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench
 
-# What CI runs: every step, then one closing line. The bench runs on the
-# current release's patched copy; release 1.0's own bench is held by the
-# lock and runs with make bench.
-TEST_STEPS = eco1-bench ci-flow equivalence early check
+# The main line's bench, with its throughput and latency goals, at other
+# member counts
+BENCH_MEMBERS = 8 13
+
+.PHONY: bench-members
+bench-members: $(foreach members,$(BENCH_MEMBERS),bench-m$(members))
+
+bench-m%:
+	@mkdir -p build/bench_m$*
+	python3 scripts/design_members.py --design $(DESIGN_FILE) --members $* --out build/bench_m$*/design.json
+	signoff run signoff/$(DESIGN)_members.toml -D members=$* --only design,bench,goals --out build/bench_m$*/signoff
+
+# What CI runs: every step, then one closing line
+TEST_STEPS = bench-1.1 release-ci-flow release-equivalence release-early release-check
 
 test:
 	@passed=0; failed=0; \
@@ -148,13 +175,14 @@ equivalence:
 # ==================================================================
 
 # The current release is 1.1: release 1.0's database with ECO 1 on it,
-# signed off as boarfish_voq_eco1 by the rules in mk/eco1.mk.
+# signed off as boarfish_voq_eco1 by the rules in mk/eco1.mk (make
+# signoff-1.1; make signoff-1.0 for release 1.0 alone).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco1-signoff
+signoff: signoff-1.1
 
-# Release 1.0 alone: everything to GDS and the hand-off views, the
+# One configuration: everything to GDS and the hand-off views, the
 # sign-off command on the final database, then the project's own checks
 # on the final netlist, the read-back of the views and the figures of
 # the integration notes. The checks run whatever the verdict, and any

@@ -33,33 +33,33 @@ BACKEND_SETTINGS = $(LAYOUT_SETTINGS) $(ROUTE_THREADS)
 
 stitch: place
 	@$(stage) $(STITCH_DIR) stitch $(STITCH_DIR)/stitched.odb "$(BACKEND_SETTINGS)" \
-	  "$(PLACE_DIR)/placed.odb $(SDC_FILES) flow/settings.tcl flow/scan_stitch.tcl" -- \
+	  "$(PLACE_DIR)/placed.odb $(SDC_FILES) $(LAYOUT_FILES) flow/scan_stitch.tcl" -- \
 	  $(run_layout) flow/scan_stitch.tcl
 
 cts: stitch
 	@$(stage) $(CTS_DIR) cts $(CTS_DIR)/cts.odb "$(BACKEND_SETTINGS)" \
-	  "$(STITCH_DIR)/stitched.odb $(SDC_FILES) flow/settings.tcl flow/cts.tcl" -- \
+	  "$(STITCH_DIR)/stitched.odb $(SDC_FILES) $(LAYOUT_FILES) flow/cts.tcl" -- \
 	  $(run_layout) flow/cts.tcl
 
 route: cts
 	@$(stage) $(ROUTE_DIR) route $(ROUTE_DIR)/route.odb "$(BACKEND_SETTINGS)" \
-	  "$(CTS_DIR)/cts.odb $(SDC_FILES) flow/settings.tcl flow/route.tcl" -- \
+	  "$(CTS_DIR)/cts.odb $(SDC_FILES) $(LAYOUT_FILES) flow/route.tcl" -- \
 	  $(run_layout) flow/route.tcl
 
 # Parasitics come from a session of their own, since extraction drops
 # the router's patches from the database that it reads
 eco: route
 	@$(stage) $(ECO_DIR) extract $(ECO_DIR)/route.spef "$(BACKEND_SETTINGS)" \
-	  "$(ROUTE_DIR)/route.odb flow/settings.tcl flow/extract.tcl" -- \
+	  "$(ROUTE_DIR)/route.odb $(LAYOUT_FILES) flow/extract.tcl" -- \
 	  env EXTRACT_DB=$(ROUTE_DIR)/route.odb EXTRACT_SPEF=$(ECO_DIR)/route.spef \
 	  $(run_layout) flow/extract.tcl
 	@$(stage) $(ECO_DIR) eco $(ECO_DIR)/eco.odb "$(BACKEND_SETTINGS)" \
-	  "$(ROUTE_DIR)/route.odb $(ECO_DIR)/route.spef $(SDC_FILES) flow/settings.tcl flow/eco.tcl" -- \
+	  "$(ROUTE_DIR)/route.odb $(ECO_DIR)/route.spef $(SDC_FILES) $(LAYOUT_FILES) flow/eco.tcl" -- \
 	  $(run_layout) flow/eco.tcl
 
 finish: eco
 	@$(stage) $(FINAL_DIR) finish $(FINAL_DIR)/final.odb "$(BACKEND_SETTINGS)" \
-	  "$(ECO_DIR)/eco.odb $(STITCH_DIR)/scan_chains.txt $(SDC_FILES) flow/settings.tcl flow/finish.tcl" -- \
+	  "$(ECO_DIR)/eco.odb $(STITCH_DIR)/scan_chains.txt $(SDC_FILES) $(LAYOUT_FILES) flow/finish.tcl" -- \
 	  $(run_layout) flow/finish.tcl
 
 # ==================================================================
@@ -76,24 +76,24 @@ CHAIN_VIEW  = $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 # one session for each corner, so that each holds its own delays.
 views: $(FINAL_STAGE)
 	@$(stage) $(VIEWS_DIR) extract $(VIEWS_DIR)/$(DESIGN).spef "$(BACKEND_SETTINGS)" \
-	  "$(FINAL_DIR)/final.odb flow/settings.tcl flow/extract.tcl" -- \
+	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) flow/extract.tcl" -- \
 	  env EXTRACT_DB=$(FINAL_DIR)/final.odb EXTRACT_SPEF=$(VIEWS_DIR)/$(DESIGN).spef \
 	  $(run_layout) flow/extract.tcl
 	@for corner in slow fast; do \
 	  $(stage) $(VIEWS_DIR) view_$$corner $(VIEWS_DIR)/$(DESIGN)_$$corner.lib "$(BACKEND_SETTINGS)" \
-	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) flow/settings.tcl flow/timing_view.tcl" -- \
+	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) $(LAYOUT_FILES) flow/timing_view.tcl" -- \
 	    env VIEW_CORNER=$$corner $(run_layout) flow/timing_view.tcl || exit 1; \
 	done
 	@$(stage) $(VIEWS_DIR) abstract $(VIEWS_DIR)/$(DESIGN).lef "$(BACKEND_SETTINGS)" \
-	  "$(FINAL_DIR)/final.odb flow/settings.tcl flow/abstract_view.tcl" -- \
+	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) flow/abstract_view.tcl" -- \
 	  $(run_layout) flow/abstract_view.tcl
 	@for mode in $(VIEW_MODES); do \
 	  $(stage) $(VIEWS_DIR) sdc_$$mode $(VIEWS_DIR)/sdc/$$mode.sdc "$(BACKEND_SETTINGS)" \
-	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) flow/settings.tcl flow/constraints_view.tcl" -- \
+	    "$(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef $(SDC_FILES) $(LAYOUT_FILES) flow/constraints_view.tcl" -- \
 	    env VIEW_MODE=$$mode $(run_layout) flow/constraints_view.tcl || exit 1; \
 	done
 	@$(stage) $(VIEWS_DIR) chains $(CHAIN_VIEW) "$(BACKEND_SETTINGS)" \
-	  "$(FINAL_DIR)/final.odb flow/settings.tcl scripts/chain_order.tcl" -- \
+	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/chain_order.tcl" -- \
 	  env CHAIN_FILE=$(CHAIN_VIEW) $(run_layout) scripts/chain_order.tcl
 
 gds: $(FINAL_STAGE)
@@ -177,7 +177,7 @@ handoff-readback:
 	      echo "netlist $$mode: failed"; } >> $(READBACK_DIR)/netlist_$$mode.txt; fi; \
 	done
 	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
-	  --stitched $(READBACK_STITCHED) --settings flow/settings.tcl --record $(READBACK_DIR)/chains.txt)
+	  --stitched $(READBACK_STITCHED) $(SETTINGS_ARGS) --record $(READBACK_DIR)/chains.txt)
 	@failed=0; \
 	{ echo "Read-back of the hand-off views of $(DESIGN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Views in $(VIEWS_DIR), compared with $(FINAL_DIR)/final.odb"; \

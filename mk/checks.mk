@@ -78,7 +78,7 @@ check-hold:
 
 check-density: CHECK_INPUTS  = $(CHECK_DEF) $(CHECK_REGIONS)
 check-density: CHECK_COMMAND = python3 scripts/region_density.py --def $(CHECK_DEF) --lef $(LEF_LIST) \
-                               --regions $(CHECK_REGIONS) --settings flow/settings.tcl
+                               --regions $(CHECK_REGIONS) $(SETTINGS_ARGS)
 check-density: CHECK_FIGURES = ^(region|[a-z]+ +[0-9]|core_)
 check-density: CHECK_VERDICT = ^region_density
 check-density:
@@ -86,7 +86,7 @@ check-density:
 
 check-scan-chains: CHECK_INPUTS  = $(CHAIN_ORDER)
 check-scan-chains: CHECK_COMMAND = python3 scripts/scan_chains.py --chains $(CHAIN_ORDER) \
-                                   --settings flow/settings.tcl --lengths $(CHECKS_DIR)/chain_lengths.txt
+                                   $(SETTINGS_ARGS) --lengths $(CHECKS_DIR)/chain_lengths.txt
 check-scan-chains: CHECK_FIGURES = ^(PASS|FAIL|scan chains)
 check-scan-chains: CHECK_VERDICT = ^scan chains: passed
 check-scan-chains:
@@ -159,13 +159,13 @@ $(CELL_MODELS): scripts/cell_models.py $(wildcard models/cells/*.v)
 
 define netlist_sim
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' "-f $(CELL_MODELS)" "+incdir+tb" $(SIM_SOURCES) > $(CHECKS_DIR)/$@.f
+	@printf '%s\n' "-f $(CELL_MODELS)" "+incdir+$(TB_DIR)" $(SIM_SOURCES) > $(CHECKS_DIR)/$@.f
 	$(run_check)
 endef
 
 # Macro shells stand in for the models, since shifting drives their pins at random
 sim-scan: CHECK_INPUTS  = $(CHECK_NETLIST) $(CHECKS_DIR)/chain_lengths.txt
-sim-scan: SIM_SOURCES   = tb/scan_shift_macros.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv
+sim-scan: SIM_SOURCES   = $(TB_DIR)/scan_shift_macros.sv $(CHECK_NETLIST) $(TB_DIR)/scan_shift_tb.sv
 sim-scan: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top scan_shift_tb \
                           +chain_lengths=$(CHECKS_DIR)/chain_lengths.txt
 sim-scan: CHECK_FIGURES = ^(SCAN|ERROR)
@@ -174,7 +174,7 @@ sim-scan: check-scan-chains $(CELL_MODELS)
 	$(netlist_sim)
 
 sim-bist: CHECK_INPUTS  = $(CHECK_NETLIST)
-sim-bist: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/bist_netlist_tb.sv
+sim-bist: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/bist_netlist_tb.sv
 sim-bist: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb
 sim-bist: CHECK_FIGURES = ^(Status|BIST|ERROR)
 sim-bist: CHECK_VERDICT = ^BIST PASS
@@ -182,11 +182,11 @@ sim-bist: $(CELL_MODELS)
 	$(netlist_sim)
 
 # The fault schedule of the bench's bist_faults run
-BIST_FAULTS ?= $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+BIST_FAULTS ?= $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]; \
                  print(" ".join(word for run in runs for word in run.split() if word.startswith("+mem_fault=")))')
 
 sim-bist-faults: CHECK_INPUTS  = $(CHECK_NETLIST)
-sim-bist-faults: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/bist_netlist_tb.sv
+sim-bist-faults: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/bist_netlist_tb.sv
 sim-bist-faults: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb '$(BIST_FAULTS)'
 sim-bist-faults: CHECK_FIGURES = ^(Status|BIST|ERROR)
 sim-bist-faults: CHECK_VERDICT = ^BIST FAULTS PASS
@@ -194,7 +194,7 @@ sim-bist-faults: $(CELL_MODELS)
 	$(netlist_sim)
 
 sim-xcheck: CHECK_INPUTS  = $(CHECK_NETLIST)
-sim-xcheck: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) tb/xcheck_tb.sv
+sim-xcheck: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/xcheck_tb.sv
 sim-xcheck: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top xcheck_tb
 sim-xcheck: CHECK_FIGURES = ^(XCHECK|Checked|ERROR)
 sim-xcheck: CHECK_VERDICT = ^XCHECK PASS

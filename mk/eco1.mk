@@ -17,8 +17,8 @@ ECO1_CONES_DIR = $(ECO1_BUILD)/cones
 ECO1_FINAL_DIR = $(ECO1_BUILD)/final
 ECO1_VIEWS_DIR = $(ECO1_BUILD)/views
 
-# Files that the patched copy is made from
-ECO1_FROZEN = $(wildcard rtl/*.sv tb/* tests/cases/* models/*.v models/cells/*.v) design.json
+# The patched copy is made from release 1.0's own copy
+ECO1_FROZEN = $(RELEASE_DESIGN) $(RELEASE_FILES)
 
 .PHONY: eco1-source eco1-synth eco1-bench
 
@@ -29,17 +29,16 @@ ECO1_FROZEN = $(wildcard rtl/*.sv tb/* tests/cases/* models/*.v models/cells/*.v
 eco1-source:
 	@$(stage) $(ECO1_BUILD) source $(ECO1_DESIGN) "" \
 	  "$(ECO1_FROZEN) $(ECO1_PATCHES) scripts/eco_source.sh scripts/eco_design.py" -- \
-	  sh -c 'scripts/eco_source.sh $(ECO1_SOURCE) $(ECO1_PATCHES) && \
+	  sh -c 'scripts/eco_source.sh $(ECO1_SOURCE) $(RELEASE_TREE) $(ECO1_PATCHES) && \
 	         python3 scripts/eco_design.py --design $(ECO1_SOURCE)/design.json --source $(ECO1_SOURCE) --out $(ECO1_DESIGN)'
 
 # The release's synthesis settings on the patched RTL
 eco1-synth: eco1-source
-	@$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) \
-	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))"
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) DESIGN_FILE=$(ECO1_DESIGN)
 
-# Lock, design, bench, coverage and mutants on the patched copy
-eco1-bench: eco1-source
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants
+# Lock, design, bench, coverage and mutants on the patched copy, with the
+# copy as the project's root (bench-1.1 in mk/release.mk)
+eco1-bench: bench-1.1
 
 # ==================================================================
 # Cones and the ECO layout
@@ -61,14 +60,14 @@ eco1-cones: eco1-synth finish
 eco1-layout: eco1-cones views
 	@$(stage) $(ECO1_FINAL_DIR) eco $(ECO1_FINAL_DIR)/final.odb "$(BACKEND_SETTINGS)" \
 	  "$(RELEASE_FINAL)/final.odb $(RELEASE_FINAL)/scan_chains.txt $(VIEWS_DIR)/$(DESIGN).spef \
-	   $(ECO1_CONES_DIR)/edits.tcl $(SDC_FILES) flow/settings.tcl flow/functional_eco.tcl" -- \
+	   $(ECO1_CONES_DIR)/edits.tcl $(SDC_FILES) $(LAYOUT_FILES) flow/functional_eco.tcl" -- \
 	  env ECO_LAYOUT_DIR=$(ECO1_FINAL_DIR) ECO_START_DB=$(RELEASE_FINAL)/final.odb \
 	    ECO_START_SPEF=$(VIEWS_DIR)/$(DESIGN).spef ECO_START_CHAINS=$(RELEASE_FINAL)/scan_chains.txt \
 	    ECO_EDITS=$(ECO1_CONES_DIR)/edits.tcl $(run_layout) flow/functional_eco.tcl
 
 # The release's view, GDS and picture rules on the ECO database
 ECO1_DIRS = FINAL_DIR=$(ECO1_FINAL_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) CHECKS_DIR=$(ECO1_BUILD)/checks \
-            FINAL_STAGE= READBACK_STITCHED=$(ECO1_FINAL_DIR)/scan_chains.txt
+            FINAL_STAGE= READBACK_STITCHED=$(ECO1_FINAL_DIR)/scan_chains.txt TB_DIR=$(ECO1_SOURCE)/tb
 
 eco1-handoff: eco1-layout
 	@$(MAKE) --no-print-directory handoff $(ECO1_DIRS)
@@ -105,4 +104,4 @@ eco1-signoff: eco1-handoff
 # The ECO's final netlist against the patched RTL
 eco1-equivalence: eco1-synth
 	@$(MAKE) --no-print-directory equivalence BUILD=$(ECO1_BUILD) EQUIVALENCE_NETLIST=$(ECO1_FINAL_DIR)/final.v \
-	  RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))"
+	  DESIGN_FILE=$(ECO1_DESIGN)

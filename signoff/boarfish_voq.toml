@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 include = "signoff/boarfish_voq.limits.toml"
-design  = "design.json"
+design  = "build/release_1.0/design.json"
 
 [files]
 synth = "build/boarfish_voq/synth/synth.v"

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------
+# boarfish_voq_members.toml    Main-line bench at another member count
+# ------------------------------------------------------------------
+
+# The specification accepts 8 to 16 members with throughput unchanged,
+# so the main line's bench and its throughput and latency goals are run
+# at other counts too. make bench-members writes each count's design
+# description from design.json with only the MEMBERS define changed.
+include = "signoff/boarfish_voq_m16.limits.toml"
+name    = "boarfish_voq_m$members"
+design  = "build/bench_m$members/design.json"
+
+[vars]
+members = "13"

@@ -169,10 +169,18 @@ Open, or kept with a reason:
 
 ## Release 1.0
 
-Release 1.0 is commit 2dd6e2c (run 011). At any later commit,
-`make handoff` rebuilds its database and views in `build/boarfish_voq/`
-from the locked RTL, and `make signoff-release` signs off its
-configuration `boarfish_voq`. Release 1.1 is built from that database.
+Release 1.0 is commit 2dd6e2c (run 011). Its RTL, testbench and design
+description stand in `releases/1.0/`, and every release target runs on a
+copy in `build/release_1.0/tree/` that holds only the release's sources,
+its test cases and the shared macro models. `make release-handoff`
+rebuilds its database and views in `build/boarfish_voq/`, and
+`make signoff-1.0` signs off its configuration `boarfish_voq`. Release
+1.1 is built from that database (`make eco1-layout`, `make signoff-1.1`).
+`make bench-1.0` and `make bench-1.1` run each release's bench, coverage
+and mutant checks with its copy as the project's root, so that a path to
+a main-line file fails. `make release-rebuild-check` rebuilds both final
+databases and compares them byte for byte with those of runs 011 and 013
+(`releases/1.0/final_def.sha256`).
 
 ## Hand-off views
 
