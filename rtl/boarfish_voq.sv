@@ -76,6 +76,7 @@ module boarfish_voq #(
   logic [QUEUES-1:0]   xoff;
   logic [128*16-1:0]   quantum_flat;
   logic [128*13-1:0]   limit_flat;
+  logic [15:0]         member_enable;
   logic [128*13-1:0]   pending_flat;
   logic [63:0]         class_weight_flat;
   logic [7:0]          credit_limit;
@@ -158,6 +159,7 @@ module boarfish_voq #(
     .lookup_pending    (lookup_pending),
     .engine_hold       (engine_hold),
     .limit_flat        (limit_flat),
+    .member_enable     (member_enable),
     .inject_bit_a      (inject_bit_a),
     .inject_bit_b      (inject_bit_b),
     .inject_flip_a     (inject_flip_a),
@@ -244,6 +246,7 @@ module boarfish_voq #(
     .core_in_reset     (core_in_reset),
     .quantum_flat      (quantum_flat),
     .limit_flat        (limit_flat),
+    .member_enable     (member_enable),
     .class_weight_flat (class_weight_flat),
     .credit_limit      (credit_limit),
     .bp_tick           (bp_tick),

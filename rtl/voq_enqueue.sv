@@ -13,6 +13,7 @@ module voq_enqueue #(
   input  logic [31:0]       candidate_descriptor,
   input  logic [12:0]       lookup_pending,
   input  logic [128*13-1:0] limit_flat,
+  input  logic [15:0]       member_enable,
   input  logic [12:0]       free_count,
   input  logic [11:0]       allocate_index,
   output logic              accept,
@@ -48,6 +49,7 @@ module voq_enqueue #(
 
   logic [12:0] limit;
   logic        member_out_of_range;
+  logic        member_disabled;
   logic        at_limit;
   logic        no_free;
   logic [38:0] codeword;
@@ -61,11 +63,12 @@ module voq_enqueue #(
 
   assign limit = limit_flat[13 * candidate_queue +: 13];
   assign member_out_of_range = ({1'b0, candidate_queue[6:3]} >= 5'(MEMBERS));
+  assign member_disabled = !member_enable[candidate_queue[6:3]];
   assign at_limit = (lookup_pending >= limit);
   assign no_free = (free_count == 13'd0);
 
   always_comb begin
-    if (member_out_of_range) begin
+    if (member_out_of_range || member_disabled) begin
       refuse_reason = REASON_QUEUE;
     end else if (at_limit) begin
       refuse_reason = REASON_LIMIT;

@@ -34,6 +34,7 @@ module voq_queue_engine #(
   output logic              engine_hold,
 
   input  logic [128*13-1:0] limit_flat,
+  input  logic [15:0]       member_enable,
   input  logic [5:0]        inject_bit_a,
   input  logic [5:0]        inject_bit_b,
   input  logic              inject_flip_a,
@@ -288,6 +289,7 @@ module voq_queue_engine #(
     .candidate_descriptor (candidate[31:0]),
     .lookup_pending       (lookup_pending),
     .limit_flat           (limit_flat),
+    .member_enable        (member_enable),
     .free_count           (free_count),
     .allocate_index       (allocate_index),
     .accept               (accept),

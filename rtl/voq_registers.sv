@@ -22,6 +22,7 @@ module voq_registers #(
   output logic [128*16-1:0]    quantum_flat,
   output logic [128*13-1:0]    limit_flat,
   output logic [63:0]          class_weight_flat,
+  output logic [15:0]          member_enable,
   output logic [7:0]           credit_limit,
   output logic [15:0]          bp_tick,
   output logic [5:0]           inject_bit_a,
@@ -68,6 +69,7 @@ module voq_registers #(
   localparam logic [6:0] INDEX_OUTSTANDING  = 7'd12;
   localparam logic [6:0] INDEX_INJECT       = 7'd13;
   localparam logic [6:0] INDEX_MEMBERS      = 7'd14;
+  localparam logic [6:0] INDEX_MEMBER_ENABLE = 7'd15;
 
   localparam logic [15:0] QUANTUM_RESET = 16'd27648;
   localparam logic [12:0] LIMIT_RESET   = 13'd512;
@@ -299,6 +301,22 @@ module voq_registers #(
     end
   end
 
+  // Admission of each member's queues. Members at and above the member
+  // count have no bit, so they read 0 and ignore writes.
+  for (genvar member = 0; member < 16; member++) begin : g_member_enable
+    if (member < MEMBERS) begin : g_present
+      always_ff @(posedge clk) begin
+        if (core_reset) begin
+          member_enable[member] <= 1'b1;
+        end else if (control_write && index == INDEX_MEMBER_ENABLE) begin
+          member_enable[member] <= core_wdata[member];
+        end
+      end
+    end else begin : g_absent
+      assign member_enable[member] = 1'b0;
+    end
+  end
+
   // A write in the cycle of a use wins, so a new request is never lost
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -371,6 +389,7 @@ module voq_registers #(
         INDEX_INJECT:       control_value = {7'd0, inject_link, 6'd0, inject_flip_b, inject_flip_a,
                           2'd0, inject_bit_b, 2'd0, inject_bit_a};
         INDEX_MEMBERS:      control_value = 32'(MEMBERS);
+        INDEX_MEMBER_ENABLE: control_value = {16'd0, member_enable};
         default:            control_value = 32'd0;
       endcase
     end

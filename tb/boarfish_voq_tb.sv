@@ -51,6 +51,7 @@ module boarfish_voq_tb;
   localparam logic [11:0] ADDR_OUTSTANDING  = 12'h630;
   localparam logic [11:0] ADDR_INJECT       = 12'h634;
   localparam logic [11:0] ADDR_MEMBERS      = 12'h638;
+  localparam logic [11:0] ADDR_MEMBER_ENABLE = 12'h63C;
   localparam logic [11:0] ADDR_ENQ_COUNT    = 12'h640;
   localparam logic [11:0] ADDR_DEQ_COUNT    = 12'h644;
   localparam logic [11:0] ADDR_REFUSE_LIMIT = 12'h648;
@@ -60,6 +61,9 @@ module boarfish_voq_tb;
   localparam logic [11:0] ADDR_ECC_UNCORR   = 12'h658;
   localparam logic [11:0] ADDR_CREDIT_ERROR = 12'h65C;
   localparam logic [11:0] ADDR_XOFF         = 12'h680;
+
+  // One enable bit for each member that the design was built with
+  localparam logic [15:0] MEMBER_ENABLE_RESET = 16'((32'd1 << MEMBERS) - 32'd1);
 
   // ==========================================================================
   // Ports of the design

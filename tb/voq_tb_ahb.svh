@@ -43,8 +43,10 @@
                               output logic [31:0] read_data,
                               output bit          error,
                               input  bit          start_now);
-    int waited      = 0;
-    bit error_first = 1'b0;
+    int waited       = 0;
+    bit error_first  = 1'b0;
+    bit enable_write = write && address == ADDR_MEMBER_ENABLE && size == 3'd2;
+    int resets_at_start;
 
     read_data     = '0;
     error         = 1'b0;
@@ -59,6 +61,10 @@
     ahb_hwrite = write;
     ahb_hsize  = size;
     ahb_hwdata = random32();
+    if (enable_write) begin
+      resets_at_start = core_reset_count;
+      member_enable_write_start(write_data);
+    end
     while (ahb_hreadyout !== 1'b1) begin
       @(negedge hclk);
       waited++;
@@ -105,6 +111,10 @@
     if (!write && !error && $isunknown(read_data))
       fail($sformatf("AHB read of %03h returned unknown bits %08h", address, read_data));
     @(posedge hclk);
+
+    // the transfer ends at this edge
+    if (enable_write)
+      member_enable_write_done(!error, resets_at_start);
   endtask
 
   // ==========================================================================

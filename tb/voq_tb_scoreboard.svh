@@ -24,6 +24,14 @@
     int          total_outputs_lagged;
   } handshake_t;
 
+  // A write of MEMBER_ENABLE from its address phase to the edge that ends
+  // it, with a done cycle of -1 until then
+  typedef struct packed {
+    longint      start_cycle;
+    longint      done_cycle;
+    logic [15:0] value;
+  } enable_write_t;
+
   entry_t      queue_model [128][$];
   handshake_t  unresolved [$];
 
@@ -57,6 +65,12 @@
   longint      credit_limit_settle;
   int          bp_tick_mirror;
 
+  // MEMBER_ENABLE after the writes that have ended long ago, the later ones,
+  // and the core resets that end writes in flight
+  logic [15:0]   member_enable_base;
+  enable_write_t member_enable_writes [$];
+  int            core_reset_count;
+
   // eligibility state
   bit          credits_enabled;
   longint      credits_enabled_cycle;
@@ -84,6 +98,8 @@
   bit          measure_latency;
   longint      latency_handshake_cycle;
   int          latency_queue;
+  int          enable_window_accepted;
+  int          enable_window_refused;
   bit          trace = 1'b0;
 
   // ==========================================================================
@@ -124,6 +140,9 @@
     credit_limit_next     = 16;
     credit_limit_settle   = 0;
     bp_tick_mirror        = 1024;
+    member_enable_base    = MEMBER_ENABLE_RESET;
+    member_enable_writes.delete();
+    core_reset_count++;
     credits_enabled       = 1'b0;
     credits_enabled_cycle = 0;
     xoff_active           = 0;
@@ -146,6 +165,9 @@
     latency_samples     = 0;
     latency_handshake_cycle = 0;
     latency_queue       = 0;
+    enable_window_accepted = 0;
+    enable_window_refused  = 0;
+    core_reset_count    = 0;
     inject_bit_a        = 0;
     inject_bit_b        = 0;
     model_core_reset();
@@ -173,6 +195,65 @@
       if (queue_model[q][i].id == id) begin
         queue_model[q][i].accepted = 1'b1;
         return;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Member admission enable
+  // ==========================================================================
+
+  // A decision uses the old value before the transfer, either value during
+  // it and the new one once it has ended. The ports place a decision only
+  // between its handshake and the latest refusal report, REFUSE_WINDOW
+  // cycles later, so a handshake after the ending edge takes the new value
+  // and one that far ahead of the address phase the old.
+  function automatic void member_enable_write_start(logic [31:0] data);
+    enable_write_t write;
+    write.start_cycle = cycle;
+    write.done_cycle  = -1;
+    write.value       = data[15:0] & MEMBER_ENABLE_RESET;
+    member_enable_writes.push_back(write);
+  endfunction
+
+  // An ERROR response leaves the register as it was, and a core reset
+  // during the transfer sets it to its reset value whatever the response.
+  function automatic void member_enable_write_done(bit okay, int reset_count_at_start);
+    if (reset_count_at_start != core_reset_count || member_enable_writes.size() == 0)
+      return;
+    if (!okay)
+      void'(member_enable_writes.pop_back());
+    else
+      member_enable_writes[$].done_cycle = cycle;
+    while (member_enable_writes.size() > 0 && member_enable_writes[0].done_cycle >= 0
+           && member_enable_writes[0].done_cycle + 64 < cycle)
+      member_enable_base = member_enable_writes.pop_front().value;
+  endfunction
+
+  function automatic logic [15:0] member_enable_now();
+    logic [15:0] value = member_enable_base;
+    foreach (member_enable_writes[i])
+      if (member_enable_writes[i].done_cycle >= 0)
+        value = member_enable_writes[i].value;
+    return value;
+  endfunction
+
+  // Members that a decision on a handshake of this cycle may find enabled,
+  // and those that it may find disabled
+  function automatic void member_enable_choices(longint handshake_cycle, output logic [15:0] may_enable,
+                                                output logic [15:0] may_disable);
+    logic [15:0] value = member_enable_base;
+    int          i     = 0;
+    for (; i < member_enable_writes.size(); i++) begin
+      if (member_enable_writes[i].done_cycle < 0 || member_enable_writes[i].done_cycle >= handshake_cycle)
+        break;
+      value = member_enable_writes[i].value;
+    end
+    may_enable  = value;
+    may_disable = ~value;
+    for (; i < member_enable_writes.size(); i++)
+      if (member_enable_writes[i].start_cycle <= handshake_cycle + REFUSE_WINDOW) begin
+        may_enable  |= member_enable_writes[i].value;
+        may_disable |= ~member_enable_writes[i].value;
       end
   endfunction
 
@@ -237,12 +318,19 @@
   // Pending and free counts are bounded from the port: a grant is seen only
   // when its dequeue leaves, at most IN_FLIGHT grants later.
   function automatic void resolve_accept(handshake_t shake);
-    int q          = shake.queue_index;
-    int pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
-    int in_use_lo  = accepted_total - outputs_total - IN_FLIGHT;
+    int          q          = shake.queue_index;
+    int          pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
+    int          in_use_lo  = accepted_total - outputs_total - IN_FLIGHT;
+    logic [15:0] may_enable;
+    logic [15:0] may_disable;
 
+    member_enable_choices(shake.handshake_cycle, may_enable, may_disable);
     if (q / 8 >= MEMBERS)
       fail($sformatf("enqueue to %0s accepted, member out of range", queue_name(q)));
+    else if (!may_enable[q / 8])
+      fail($sformatf("enqueue to %0s accepted, member disabled in MEMBER_ENABLE", queue_name(q)));
+    else if (may_disable[q / 8])
+      enable_window_accepted++;
     if (pending_lo >= limit_mirror[q])
       fail($sformatf("enqueue to %0s accepted with at least %0d pending against limit %0d",
                      queue_name(q), pending_lo, limit_mirror[q]));
@@ -257,20 +345,28 @@
   endfunction
 
   function automatic void resolve_refuse(handshake_t shake, int reason);
-    int q          = shake.queue_index;
-    int member     = q / 8;
-    int pending_hi = accepted_queue[q] - shake.queue_outputs_before;
-    int pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
-    int in_use_hi  = accepted_total - shake.total_outputs_lagged;
-    bit found      = 1'b0;
+    int          q          = shake.queue_index;
+    int          member     = q / 8;
+    int          pending_hi = accepted_queue[q] - shake.queue_outputs_before;
+    int          pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
+    int          in_use_hi  = accepted_total - shake.total_outputs_lagged;
+    bit          found      = 1'b0;
+    logic [15:0] may_enable;
+    logic [15:0] may_disable;
+
+    member_enable_choices(shake.handshake_cycle, may_enable, may_disable);
+    if (member < MEMBERS && may_enable[member] && may_disable[member])
+      enable_window_refused++;
 
     case (reason)
-      3: if (member < MEMBERS)
-           fail($sformatf("refusal reason 3 (member out of range) for %0s, with %0d members",
+      3: if (member < MEMBERS && !may_disable[member])
+           fail($sformatf("refusal reason 3 (member out of range or disabled) for %0s, enabled with %0d members",
                           queue_name(q), MEMBERS));
       1: begin
         if (member >= MEMBERS)
           fail($sformatf("refusal reason 1 for %0s, member out of range comes first", queue_name(q)));
+        else if (!may_enable[member])
+          fail($sformatf("refusal reason 1 for %0s, member disabled comes first", queue_name(q)));
         if (pending_hi < limit_mirror[q])
           fail($sformatf("refusal reason 1 for %0s with at most %0d pending against limit %0d",
                          queue_name(q), pending_hi, limit_mirror[q]));
@@ -278,6 +374,8 @@
       2: begin
         if (member >= MEMBERS)
           fail($sformatf("refusal reason 2 for %0s, member out of range comes first", queue_name(q)));
+        else if (!may_enable[member])
+          fail($sformatf("refusal reason 2 for %0s, member disabled comes first", queue_name(q)));
         if (pending_lo >= limit_mirror[q])
           fail($sformatf("refusal reason 2 for %0s at its limit (%0d pending, limit %0d), reason 1 comes first",
                          queue_name(q), pending_lo, limit_mirror[q]));

@@ -53,6 +53,7 @@
       for (int q = 0; q < QUEUES; q++)
         ahb_check(ADDR_PENDING + 12'(4 * q), queue_model[q].size(),
                   $sformatf("PENDING[%0d]", q));
+    ahb_check(ADDR_MEMBER_ENABLE, member_enable_now(), "MEMBER_ENABLE");
   endtask
 
   task automatic wait_transmit_idle(int max_cycles);
@@ -98,6 +99,17 @@
       fail($sformatf("%0s: refusal of %0s with reason %0d, expected reason %0d",
                      what, queue_name(last_refusal_queue), last_refusal_reason, reason));
   endtask
+
+  function automatic int member_accepted(int member);
+    int total = 0;
+    for (int c = 0; c < 8; c++)
+      total += accepted_queue[member * 8 + c];
+    return total;
+  endfunction
+
+  function automatic logic [15:0] all_members_but(int member);
+    return MEMBER_ENABLE_RESET & ~(16'd1 << member);
+  endfunction
 
   task automatic release_all_xoff();
     for (int m = 0; m < MEMBERS; m++)
@@ -286,6 +298,14 @@
       expect_refusal(15 * 8 + 7,      3, "member 15, free list empty");
     end
 
+    // a disabled member comes before the limit and the free list
+    ahb_write(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET & ~16'h0003);
+    expect_refusal(8,  3, "disabled member, queue at its limit, free list empty");
+    expect_refusal(5,  3, "disabled member, queue at a lowered limit, free list empty");
+    expect_refusal(13, 3, "disabled member, queue below its limit, free list empty");
+    ahb_write(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET);
+    expect_refusal(8,  1, "member enabled again, queue at its limit");
+
     // member 1 and member 3 in XOFF, then grants start
     send_backpressure(1, 8'hFF, 8'hFF);
     send_backpressure(3, 8'hFF, 8'hFF);
@@ -320,18 +340,70 @@
       send_backpressure(m, 8'hFF, 8'hFF);
       expect_refusal(m * 8 + m % 8, 3, $sformatf("member %0d", m));
     end
-    if (refused_queue != 16 - MEMBERS + (MEMBERS < 16 ? 2 : 0))
+    if (refused_queue != 16 - MEMBERS + (MEMBERS < 16 ? 2 : 0) + 3)
       fail($sformatf("%0d refusals for a member out of range", refused_queue));
     for (int q = 0; q < QUEUES; q++)
       script_enqueue(q, 64);
     drain(4000, 1'b1);
     wait_transmit_idle(500);
     check_counters(1'b1, 1'b1);
+    run_member_admission();
 
     // the free list from its order after reset
     pulse_core_reset(10);
     wait_core_ready();
     run_link_collisions();
+  endtask
+
+  // ==========================================================================
+  // Member enables, one member at a time
+  // ==========================================================================
+
+  // Grants are held by a CREDIT_LIMIT of 0, so that pending and free counts
+  // are exact. Every queue holds two packets, and each member in turn is
+  // disabled while every member offers a packet in one class.
+  task automatic run_member_admission();
+    logic [31:0] pending;
+    logic [31:0] free_count;
+    int          refusals;
+
+    ahb_write(ADDR_CREDIT_LIMIT, 0);
+    wait_cycles(40);
+    for (int i = 0; i < 2; i++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, 64);
+    wait_script_taken(1000);
+
+    for (int m = 0; m < MEMBERS; m++) begin
+      int q = m * 8 + m % 8;
+      ahb_write(ADDR_MEMBER_ENABLE, all_members_but(m));
+      ahb_read(ADDR_PENDING + 12'(4 * q), pending);
+      ahb_read(ADDR_FREE_COUNT, free_count);
+      refusals = refused_queue;
+      for (int k = 0; k < MEMBERS; k++)
+        script_enqueue(k * 8 + m % 8, 64);
+      script_enqueue(q, 64);
+      wait_script_taken(400);
+      if (refused_queue != refusals + 2 || last_refusal_queue != q || last_refusal_reason != 3)
+        fail($sformatf("member %0d disabled: %0d refusals, the last for queue %0d with reason %0d, expected 2 for queue %0d with reason 3",
+                       m, refused_queue - refusals, last_refusal_queue, last_refusal_reason, q));
+      ahb_check(ADDR_PENDING + 12'(4 * q), pending, $sformatf("PENDING[%0d] after enqueues to its disabled member", q));
+      ahb_check(ADDR_FREE_COUNT, free_count - (MEMBERS - 1), $sformatf("FREE_COUNT with member %0d disabled", m));
+    end
+    ahb_write(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET);
+    check_counters(1'b1, 1'b1);
+
+    // every member admitted again
+    refusals = refused_queue;
+    for (int m = 0; m < MEMBERS; m++)
+      script_enqueue(m * 8 + m % 8, 64);
+    wait_script_taken(400);
+    if (refused_queue != refusals)
+      fail($sformatf("%0d refusals with every member enabled again", refused_queue - refusals));
+    ahb_write(ADDR_CREDIT_LIMIT, 16);
+    drain(4000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -633,6 +705,89 @@
     drain(6000, 1'b1);
     wait_transmit_idle(1000);
     check_counters(1'b1, 1'b1);
+    run_member_drain();
+  endtask
+
+  // A member disabled in mid-traffic keeps being served under XOFF and
+  // tight credits until its queues are empty, and is admitted again once
+  // enabled.
+  task automatic run_member_drain();
+    localparam int MEMBER = 6;
+    int accepted_before;
+    int refusals_before;
+    int outputs_held [8];
+
+    send_backpressure(MEMBER, 8'hFF, 8'hFF);
+    for (int i = 0; i < 12; i++)
+      for (int c = 0; c < 8; c++)
+        script_enqueue(MEMBER * 8 + c, 64);
+    enq_length_low  = 64;
+    enq_length_high = 1518;
+    enq_rate        = 2500;
+    enq_mode        = ENQ_RANDOM;
+    wait_script_taken(2000);
+    wait_cycles(400);
+
+    // admission stops while every queue of the member is held
+    ahb_write(ADDR_MEMBER_ENABLE, all_members_but(MEMBER));
+    wait_cycles(REFUSE_WINDOW + 2);
+    accepted_before = member_accepted(MEMBER);
+    refusals_before = refused_queue;
+
+    // half the classes released with four credits, the others in XOFF
+    ahb_write(ADDR_CREDIT_LIMIT, 4);
+    for (int c = 0; c < 8; c++)
+      outputs_held[c] = outputs_queue[MEMBER * 8 + c];
+    send_backpressure(MEMBER, 8'h0F, 8'h00);
+    wait_member_empty(MEMBER, 8'h0F, 8000, "disabled member with classes 4 to 7 in XOFF");
+    ahb_check(ADDR_XOFF + 12'(4 * MEMBER), 32'hF0, "XOFF of the disabled member");
+    for (int c = 4; c < 8; c++) begin
+      if (outputs_queue[MEMBER * 8 + c] != outputs_held[c])
+        fail($sformatf("%0s dequeued in XOFF while its member was disabled", queue_name(MEMBER * 8 + c)));
+      ahb_check(ADDR_PENDING + 12'(4 * (MEMBER * 8 + c)), queue_model[MEMBER * 8 + c].size(),
+                $sformatf("PENDING[%0d] in XOFF while its member was disabled", MEMBER * 8 + c));
+    end
+    send_backpressure(MEMBER, 8'hF0, 8'h00);
+    wait_member_empty(MEMBER, 8'hFF, 8000, "disabled member out of XOFF");
+    if (member_accepted(MEMBER) != accepted_before)
+      fail($sformatf("%0d enqueues to member %0d admitted while it was disabled",
+                     member_accepted(MEMBER) - accepted_before, MEMBER));
+    if (refused_queue == refusals_before)
+      fail($sformatf("no enqueue to the disabled member %0d in the traffic", MEMBER));
+
+    // admitted again under the same traffic
+    ahb_write(ADDR_CREDIT_LIMIT, 16);
+    ahb_write(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET);
+    wait_cycles(800);
+    if (member_accepted(MEMBER) == accepted_before)
+      fail($sformatf("no enqueue to member %0d admitted once it was enabled again", MEMBER));
+    enq_mode = ENQ_OFF;
+    drain(6000, 1'b1);
+    wait_transmit_idle(1000);
+    check_counters(1'b1, 1'b1);
+  endtask
+
+  // PENDING is polled until it reads 0 for each class selected, and the
+  // packets granted last must then have left.
+  task automatic wait_member_empty(int member, logic [7:0] classes, int max_cycles, string what);
+    longint      start = cycle;
+    logic [31:0] value;
+    for (int c = 0; c < 8; c++)
+      while (classes[c]) begin
+        ahb_read(ADDR_PENDING + 12'(4 * (member * 8 + c)), value);
+        if (value == 0)
+          break;
+        if (cycle - start > max_cycles) begin
+          fail($sformatf("%0s: PENDING[%0d] still %0d after %0d cycles", what, member * 8 + c, value, max_cycles));
+          return;
+        end
+        wait_cycles(50);
+      end
+    wait_cycles(20);
+    for (int c = 0; c < 8; c++)
+      if (classes[c] && queue_model[member * 8 + c].size() != 0)
+        fail($sformatf("%0s: PENDING[%0d] read 0 with %0d packets still to leave", what, member * 8 + c,
+                       queue_model[member * 8 + c].size()));
   endtask
 
   function automatic logic [7:0] xoff_bits(int member);
@@ -660,6 +815,7 @@
     ahb_check(ADDR_OUTSTANDING,  0,           $sformatf("OUTSTANDING %0s", when));
     ahb_check(ADDR_INJECT,       0,           $sformatf("INJECT %0s", when));
     ahb_check(ADDR_MEMBERS,      13,          $sformatf("MEMBERS %0s", when));
+    ahb_check(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET, $sformatf("MEMBER_ENABLE %0s", when));
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h %0s", address, when));
     for (int m = 0; m < MEMBERS; m++)
@@ -691,7 +847,7 @@
     logic [31:0] value;
     logic [31:0] data;
     bit          error;
-    logic [11:0] unmapped [$] = '{12'h63C, 12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
+    logic [11:0] unmapped [$] = '{12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
 
     watchdog_cycles = 150000;
     tx_empty_mode = TX_LOW;
@@ -715,6 +871,14 @@
     ahb_write(ADDR_INJECT, 32'h0000_2A15);
     ahb_check(ADDR_INJECT, 32'h0000_2A15, "INJECT bit fields");
     ahb_write(ADDR_INJECT, 0);
+
+    // one enable bit for each member below MEMBERS, left at 0 for the core
+    // reset below
+    check_read_write(ADDR_MEMBER_ENABLE, 32'(MEMBER_ENABLE_RESET), "MEMBER_ENABLE");
+    ahb_write(ADDR_MEMBER_ENABLE, 32'hFFFF_FFFF);
+    ahb_check(ADDR_MEMBER_ENABLE, 32'(MEMBER_ENABLE_RESET), "MEMBER_ENABLE after a write of ones");
+    ahb_write(ADDR_MEMBER_ENABLE, ~32'(MEMBER_ENABLE_RESET));
+    ahb_check(ADDR_MEMBER_ENABLE, 0, "MEMBER_ENABLE after ones at and above MEMBERS alone");
 
     // read-only registers ignore writes
     for (int q = 0; q < QUEUES; q += 9)
@@ -757,12 +921,14 @@
       if (size != 2) begin
         ahb_expect_error(1'b1, ADDR_QUANTUM + 12'(4 * 1), 3'(size), "wrong size");
         ahb_expect_error(1'b0, ADDR_STATUS, 3'(size), "wrong size");
+        ahb_expect_error(1'b1, ADDR_MEMBER_ENABLE, 3'(size), "wrong size");
       end
     for (int offset = 1; offset < 4; offset++) begin
       ahb_expect_error(1'b1, ADDR_QUANTUM + 12'(4 * 1 + offset), 3'd2, "misaligned");
       ahb_expect_error(1'b0, ADDR_STATUS + 12'(offset), 3'd2, "misaligned");
     end
     ahb_check(ADDR_QUANTUM + 12'(4 * 1), 32'h0000_4321, "QUANTUM[1] after wrong-size and misaligned writes");
+    ahb_check(ADDR_MEMBER_ENABLE, 0, "MEMBER_ENABLE after wrong-size writes");
 
     // IDLE and BUSY answered at once with OKAY
     for (int kind = 0; kind < 2; kind++) begin
@@ -885,9 +1051,11 @@
   // ==========================================================================
 
   task automatic run_resets();
+    localparam int RESET_MEMBER = 7;
     logic [31:0] data;
     bit          error;
     int          shakes;
+    int          refusals;
     realtime     release_time;
 
     watchdog_cycles = 60000;
@@ -963,8 +1131,18 @@
     end
     wait_cycles(500);
 
-    // core reset in mid-traffic: a read in flight, a read while held, and the
-    // enqueue source offering from the first cycle after release
+    // every member disabled ahead of the core reset, with the source on one
+    // member, whose enqueue then waits at the port through the reset
+    enq_queue_low  = RESET_MEMBER * 8;
+    enq_queue_high = RESET_MEMBER * 8 + 7;
+    refusals = refused_queue;
+    ahb_write(ADDR_MEMBER_ENABLE, 0);
+    wait_cycles(200);
+    if (refused_queue == refusals)
+      fail($sformatf("no enqueue to member %0d refused with every member disabled", RESET_MEMBER));
+
+    // core reset in mid-traffic: a read in flight, a read and a write while
+    // held, and the enqueue source offering from the first cycle after release
     release_time = 0.0;
     fork
       begin
@@ -991,6 +1169,17 @@
         if (rst_n !== 1'b0)
           fail("bench: the read meant for the core reset ended after the reset");
       end
+      begin
+        logic [31:0] value;
+        bit          failed;
+        bit          abandoned;
+        repeat (50) @(negedge clk);
+        ahb_access(1'b1, ADDR_MEMBER_ENABLE, 3'd2, 32'h0000_0000, value, failed, abandoned);
+        if (!failed)
+          fail("MEMBER_ENABLE write while the core is held in reset got OKAY, expected ERROR");
+        if (rst_n !== 1'b0)
+          fail("bench: the write meant for the core reset ended after the reset");
+      end
     join
     if (enq_valid !== 1'b1)
       fail("bench: no enqueue offered at the end of the core reset");
@@ -1000,15 +1189,21 @@
     // a read whose address phase is at the first edge that must be served
     repeat (AHB_SERVED_EDGE - 1) @(posedge hclk);
     @(negedge hclk);
-    ahb_transfer(1'b0, ADDR_MEMBERS, 3'd2, '0, data, error, 1'b1);
-    if (error || data !== 32'd13)
-      fail($sformatf("read at hclk edge %0d after rst_n rose: %0s %08h, expected OKAY 0000000d",
-                     AHB_SERVED_EDGE, error ? "ERROR" : "OKAY", data));
+    ahb_transfer(1'b0, ADDR_MEMBER_ENABLE, 3'd2, '0, data, error, 1'b1);
+    if (error || data !== 32'(MEMBER_ENABLE_RESET))
+      fail($sformatf("MEMBER_ENABLE read at hclk edge %0d after rst_n rose: %0s %08h, expected OKAY %08h",
+                     AHB_SERVED_EDGE, error ? "ERROR" : "OKAY", data, 32'(MEMBER_ENABLE_RESET)));
     shakes = handshakes_total;
     wait_core_ready();
     wait_cycles(4);
     if (handshakes_total == shakes)
       fail("enqueue offered from the end of the core reset was not taken once enq_ready rose");
+    wait_cycles(REFUSE_WINDOW);
+    if (refused_queue != 0 || member_accepted(RESET_MEMBER) == 0)
+      fail($sformatf("enqueue to member %0d in the first cycle after the core reset not admitted", RESET_MEMBER));
+    enq_queue_low  = 0;
+    enq_queue_high = QUEUES - 1;
+    ahb_check(ADDR_MEMBERS, MEMBERS, "MEMBERS after the core reset");
     ahb_check(ADDR_QUANTUM + 12'(4 * 7), 27648, "QUANTUM[7] after the core reset");
     ahb_check(ADDR_LIMIT   + 12'(4 * 9), 512,   "LIMIT[9] after the core reset");
     wait_cycles(1500);
@@ -1171,10 +1366,41 @@
     pulse_core_reset(10);
     wait_core_ready();
     run_byte_fairness();
+    run_member_enable_races();
 
     drain(4000, 1'b1);
     wait_transmit_idle(1000);
     check_counters(1'b1, 1'b1);
+  endtask
+
+  // MEMBER_ENABLE written while one member's enqueues arrive at full rate,
+  // at random phases. The scoreboard holds every handshake after the end of
+  // a transfer to the new value, and those that may be decided during it to
+  // either value.
+  task automatic run_member_enable_races();
+    localparam int MEMBER = 11;
+    int refusals = refused_queue;
+    int accepted = member_accepted(MEMBER);
+
+    enq_queue_low  = MEMBER * 8;
+    enq_queue_high = MEMBER * 8 + 7;
+    enq_mode       = ENQ_SATURATE;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_cycles(random_range(20, 60));
+      ahb_write(ADDR_MEMBER_ENABLE, all_members_but(MEMBER));
+      wait_cycles(random_range(20, 60));
+      ahb_write(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET);
+    end
+    wait_cycles(20);
+    enq_mode       = ENQ_OFF;
+    enq_queue_low  = 0;
+    enq_queue_high = QUEUES - 1;
+    note($sformatf("MEMBER_ENABLE written in a stream: %0d admitted and %0d refused, of which %0d and %0d may be decided during a transfer",
+                   member_accepted(MEMBER) - accepted, refused_queue - refusals,
+                   enable_window_accepted, enable_window_refused));
+    if (refused_queue - refusals < 12 * 8)
+      fail($sformatf("%0d refusals in 12 windows of at least 20 cycles with member %0d disabled",
+                     refused_queue - refusals, MEMBER));
   endtask
 
   // One backlogged queue whose packets exceed its quantum, all else idle.
