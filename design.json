@@ -32,6 +32,9 @@
     "rtl/boarfish_voq.sv"
   ],
   "inc": [],
+  "defines": {
+    "MEMBERS": 16
+  },
   "clocks": [
     {
       "port": "clk",

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module boarfish_voq #(
-  parameter int MEMBERS = 13
+  parameter int MEMBERS = `MEMBERS
 ) (
   input  logic        clk,
   input  logic        rst_n,

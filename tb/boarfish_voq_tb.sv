@@ -8,9 +8,9 @@ module boarfish_voq_tb;
   // Sizes and limits
   // ==========================================================================
 
-  // The design runs at its default member count, which the bench never
-  // overrides, so this value must follow the default of the design.
-  localparam int MEMBERS           = 13;
+  // The member count comes from the design description's define, which
+  // also sets the design's parameter, so the two can't differ.
+  localparam int MEMBERS           = `MEMBERS;
   localparam int QUEUES            = MEMBERS * 8;
   localparam int DESCRIPTORS       = 4096;
   localparam int MAX_ERRORS        = 20;

@@ -814,7 +814,7 @@
     ahb_check(ADDR_FREE_COUNT,   DESCRIPTORS, $sformatf("FREE_COUNT %0s", when));
     ahb_check(ADDR_OUTSTANDING,  0,           $sformatf("OUTSTANDING %0s", when));
     ahb_check(ADDR_INJECT,       0,           $sformatf("INJECT %0s", when));
-    ahb_check(ADDR_MEMBERS,      13,          $sformatf("MEMBERS %0s", when));
+    ahb_check(ADDR_MEMBERS,      MEMBERS,     $sformatf("MEMBERS %0s", when));
     ahb_check(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET, $sformatf("MEMBER_ENABLE %0s", when));
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h %0s", address, when));
@@ -896,7 +896,7 @@
     check_status(1'b0, "after a write");
     ahb_check(ADDR_FREE_COUNT,  DESCRIPTORS, "FREE_COUNT after a write");
     ahb_check(ADDR_OUTSTANDING, 0,           "OUTSTANDING after a write");
-    ahb_check(ADDR_MEMBERS,     13,          "MEMBERS after a write");
+    ahb_check(ADDR_MEMBERS,     MEMBERS,     "MEMBERS after a write");
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h after a write", address));
     for (int m = 0; m < MEMBERS; m++)
