@@ -2,7 +2,10 @@
 // voq_tb_cases.svh    Replay of scenario files
 // ----------------------------------------------------------------------------
 
+  // The released cases in index.txt stay as they were signed off, so the
+  // main line lists its own, the released ones among them, in main_index.txt
   localparam string CASE_FOLDER = "tests/cases/";
+  localparam string CASE_INDEX  = "main_index.txt";
 
   logic [43:0] case_ahb_queue [$];
   bit          case_ahb_busy = 1'b0;
@@ -82,8 +85,9 @@
         fail($sformatf("%0s line %0d not understood: %0s", path, line_number, line));
         continue;
       end
-      if (kind == "enq" && (number < 0 || number >= 128)) begin
-        fail($sformatf("%0s line %0d: queue %0d", path, line_number, number));
+      if (kind == "enq" && (number < 0 || number >= QUEUES)) begin
+        fail($sformatf("%0s line %0d: queue %0d, beyond the %0d members of the design",
+                       path, line_number, number, MEMBERS));
         continue;
       end
       event_at.push_back(at);
@@ -182,9 +186,9 @@
 
     watchdog_cycles = 300000;
     start_run();
-    index = $fopen({CASE_FOLDER, "index.txt"}, "r");
+    index = $fopen({CASE_FOLDER, CASE_INDEX}, "r");
     if (index == 0) begin
-      fail({CASE_FOLDER, "index.txt not found"});
+      fail({CASE_FOLDER, CASE_INDEX, " not found"});
       return;
     end
     while (!$feof(index)) begin

@@ -330,6 +330,7 @@
     drain(20000, 1'b1);
     wait_transmit_idle(1000);
     check_counters(1'b1, 1'b1);
+    ahb_write(ADDR_LIMIT + 12'(4 * 5), 512);
 
     // the last member in range, every member beyond it, and messages for
     // those members, which must touch no queue in range
@@ -1362,7 +1363,7 @@
     pulse_core_reset(10);
     wait_core_ready();
     for (int c = 0; c < 8; c++)
-      run_pair_fairness(1 * 8 + c, 9 * 8 + c);
+      run_pair_fairness(1 * 8 + c, (MEMBERS - 1) * 8 + c);
     pulse_core_reset(10);
     wait_core_ready();
     run_byte_fairness();
@@ -1378,7 +1379,7 @@
   // a transfer to the new value, and those that may be decided during it to
   // either value.
   task automatic run_member_enable_races();
-    localparam int MEMBER = 11;
+    localparam int MEMBER = MEMBERS - 1;
     int refusals = refused_queue;
     int accepted = member_accepted(MEMBER);
 
@@ -1466,14 +1467,14 @@
     ahb_write(ADDR_QUANTUM + 12'(4 * Q_B), 27648);
   endtask
 
-  // Three backlogged members in every class, members m and m + 8 among them,
+  // Three backlogged members in every class, the highest member among them,
   // with different quanta and packet lengths. From deficits of zero, a
   // queue's bytes over its quantum count its refills, less at most one
   // quantum, plus at most three packets. A queue made ready one refill late
   // adds one more, so any two queues of a class stay within three rounds.
   task automatic run_byte_fairness();
     localparam int SIZE = 3;
-    int members [SIZE] = '{1, 9, 3};
+    int members [SIZE] = '{1, MEMBERS - 1, 3};
     int quanta  [SIZE] = '{900, 1500, 2400};
     int longest [SIZE] = '{300, 500, 800};
     longint bytes_before [128];
