@@ -81,6 +81,16 @@ module voq_enqueue #(
 
   assign accept = decide && (refuse_reason == 2'd0);
 
+  // A MEMBER_ENABLE write lands here long before its transfer completes, so
+  // the ports can't show a decision that took the old value a cycle late.
+  // Every decision must follow the enable of its own cycle.
+  always_ff @(posedge clk) begin
+    if (!core_reset && decide) begin
+      assert ((refuse_reason == REASON_QUEUE) == (member_out_of_range || !member_enable[candidate_queue[6:3]]))
+        else $error("member %0d decided against MEMBER_ENABLE %04h", candidate_queue[6:3], member_enable);
+    end
+  end
+
   // Descriptor encoding with injected errors
   voq_secded_encode u_encode (
     .data     (candidate_descriptor),
