@@ -93,7 +93,7 @@
       "+test=bist +seed=9",
       "+test=dr +seed=10",
       "+test=cases +seed=11",
-      "+test=bist_faults +seed=12 +mem_fault=g_descriptor[1]:sa1:2047:38:1000:25000,g_bank[5]:sa0:0:0:27000:51000,u_tail_state:alias:90:37:53000:77000,g_descriptor[0]:alias:0:1024:79000:103000"
+      "+test=bist_faults +seed=12 +mem_fault=g_descriptor[1]:sa1:2047:38:1000:25000,g_bank[0]:sa1:3:7:1000:25000,g_bank[2]:sa0:127:63:1000:25000,u_head_state:sa1:64:11:1000:25000,g_bank[5]:sa0:0:0:27000:51000,g_bank[1]:sa0:77:40:27000:51000,g_bank[3]:sa1:12:25:27000:51000,u_tail_state:alias:90:37:53000:77000,g_bank[6]:sa0:33:50:53000:77000,g_descriptor[0]:alias:0:1024:79000:103000,g_bank[4]:sa1:100:0:79000:103000,g_bank[7]:sa0:64:32:79000:103000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -102,6 +102,13 @@
   int          enable_window_refused;
   bit          trace = 1'b0;
 
+  // grant order while every queue is backlogged
+  bit          order_check;
+  int          order_class;
+  int          order_last_member [8];
+  longint      order_deficit [128];
+  int          order_outputs;
+
   // ==========================================================================
   // Core reset
   // ==========================================================================
@@ -150,6 +157,13 @@
     link_error_stop       = 1'b0;
     inject_flip           = 2'b00;
     measure_latency       = 1'b0;
+    order_check           = 1'b0;
+    order_class           = 0;
+    order_outputs         = 0;
+    for (int c = 0; c < 8; c++)
+      order_last_member[c] = MEMBERS - 1;
+    for (int q = 0; q < 128; q++)
+      order_deficit[q] = 0;
   endfunction
 
   initial begin
@@ -501,6 +515,9 @@
       measure_latency = 1'b0;
     end
 
+    if (order_check)
+      check_order(q, int'(value[31:18]));
+
     if (queue_model[q].size() == 0) begin
       fail($sformatf("dequeue of %0s descriptor %08h with nothing queued (duplicate or stale)",
                      queue_name(q), value));
@@ -542,6 +559,55 @@
           unresolved.delete(i);
           break;
         end
+  endfunction
+
+  // ==========================================================================
+  // Grant order of a backlogged block
+  // ==========================================================================
+
+  // From a core reset, with every queue in range backlogged, out of XOFF and
+  // every CLASS_WEIGHT 1, each decision finds every class requesting, so the
+  // classes take turns. A class's turns come at least eight frames apart,
+  // after its last charge has landed, so its members follow deficit round
+  // robin on exact deficits. The first member above the last winner with a
+  // positive deficit is granted, and a class with none refills every member
+  // first. Quanta must be at least the longest packet, so that a refill
+  // always leaves a positive deficit. The run sets the deficits that its
+  // fill leaves, and the check stops once a queue may run dry within the
+  // grants in flight.
+  function automatic void check_order(int q, int length);
+    int c      = order_class;
+    int winner = -1;
+
+    for (int k = 0; k < QUEUES; k++)
+      if (queue_model[k].size() <= IN_FLIGHT + 1) begin
+        note($sformatf("grant order checked for %0d dequeues, until %0s ran low",
+                       order_outputs, queue_name(k)));
+        order_check = 1'b0;
+        return;
+      end
+
+    for (int pass = 0; pass < 2 && winner < 0; pass++) begin
+      if (pass == 1)
+        for (int m = 0; m < MEMBERS; m++)
+          order_deficit[m * 8 + c] += quantum_mirror[m * 8 + c];
+      for (int i = 1; i <= MEMBERS && winner < 0; i++) begin
+        int m = (order_last_member[c] + i) % MEMBERS;
+        if (order_deficit[m * 8 + c] > 0)
+          winner = m;
+      end
+    end
+
+    if (q != winner * 8 + c) begin
+      fail($sformatf("dequeue %0d of the backlogged block from %0s, expected %0s by the grant order",
+                     order_outputs, queue_name(q), queue_name(winner * 8 + c)));
+      order_check = 1'b0;
+      return;
+    end
+    order_deficit[q] -= length;
+    order_last_member[c] = winner;
+    order_class = (c + 1) % 8;
+    order_outputs++;
   endfunction
 
   // ==========================================================================

@@ -173,7 +173,7 @@
     int     enqueue_mpps;
     int     dequeue_mpps;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     tx_empty_mode = TX_LOW;
     start_run();
 
@@ -210,6 +210,32 @@
     drain(12000, 1'b1);
     wait_transmit_idle(2000);
     check_counters(1'b1, 1'b0);
+    run_long_packet_order();
+  endtask
+
+  // Packets of a third to three fifths of the quantum, so that every queue
+  // sends two or three a round and carries a negative deficit into each
+  // refill. The scoreboard follows the grant order on exact deficits. A
+  // class refills as soon as its first queue is ready, which the fill makes
+  // member 0's, so member 0 of every class starts with one quantum.
+  task automatic run_long_packet_order();
+    tx_empty_mode = TX_LOW;
+    pulse_core_reset(10);
+    wait_core_ready();
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, random_range(9216, 16383));
+    wait_script_taken(8000);
+
+    for (int c = 0; c < 8; c++)
+      order_deficit[c] = quantum_mirror[c];
+    order_check   = 1'b1;
+    tx_empty_mode = TX_AUTO;
+    drain(8000, 1'b1);
+    wait_transmit_idle(2000);
+    check_counters(1'b1, 1'b1);
+    if (order_outputs < 2 * QUEUES)
+      fail($sformatf("grant order of long packets checked for %0d dequeues only", order_outputs));
   endtask
 
   // ==========================================================================
@@ -706,7 +732,41 @@
     drain(6000, 1'b1);
     wait_transmit_idle(1000);
     check_counters(1'b1, 1'b1);
+    run_xoff_timeouts();
     run_member_drain();
+  endtask
+
+  // Every queue times out of XOFF. The members get their messages one after
+  // another, at different phases of the tick, each followed by a packet in
+  // every class. The scoreboard fails a dequeue before the seventh tick, and
+  // the first dequeue of each member must follow the eighth.
+  task automatic run_xoff_timeouts();
+    localparam int TICK = 48;
+    longint sent  [16];
+    longint first [16];
+
+    ahb_write(ADDR_BP_TICK, TICK);
+    for (int m = 0; m < MEMBERS; m++) begin
+      send_backpressure(m, 8'hFF, 8'hFF);
+      sent[m]  = xoff_cycle[m * 8];
+      first[m] = 0;
+      for (int c = 0; c < 8; c++)
+        script_enqueue(m * 8 + c, 64);
+      wait_script_taken(200);
+      wait_cycles(16);
+    end
+    drain(XOFF_TIMER * TICK + 2000, 1'b1);
+
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int c = 0; c < 8; c++)
+        if (first[m] == 0 || last_output_cycle[m * 8 + c] < first[m])
+          first[m] = last_output_cycle[m * 8 + c];
+      if (first[m] > sent[m] + XOFF_TIMER * TICK + XOFF_STOP + 8)
+        fail($sformatf("member %0d timed out of XOFF %0d cycles after its message, BP_TICK %0d",
+                       m, first[m] - sent[m], TICK));
+    end
+    wait_transmit_idle(1000);
+    ahb_write(ADDR_BP_TICK, 0);
   endtask
 
   // A member disabled in mid-traffic keeps being served under XOFF and
@@ -864,6 +924,12 @@
     for (int q = 0; q < QUEUES; q++) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after every queue was written", q));
       ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after every queue was written", q));
+    end
+
+    // a read leaves the register as it was, whatever write data it carries
+    for (int q = 0; q < QUEUES; q += QUEUES - 1) begin
+      ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] read again", q));
+      ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] read again", q));
     end
     for (int c = 0; c < 8; c++)
       check_read_write(ADDR_CLASS_WEIGHT + 12'(4 * c), 32'h0000_00FF, $sformatf("CLASS_WEIGHT[%0d]", c));
