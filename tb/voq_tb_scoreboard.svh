@@ -24,6 +24,14 @@
     int          total_outputs_lagged;
   } handshake_t;
 
+  // A write of MEMBER_ENABLE from its address phase to the edge that ends
+  // it, with a done cycle of -1 until then
+  typedef struct packed {
+    longint      start_cycle;
+    longint      done_cycle;
+    logic [15:0] value;
+  } enable_write_t;
+
   entry_t      queue_model [128][$];
   handshake_t  unresolved [$];
 
@@ -57,6 +65,12 @@
   longint      credit_limit_settle;
   int          bp_tick_mirror;
 
+  // MEMBER_ENABLE after the writes that have ended long ago, the later ones,
+  // and the core resets that end writes in flight
+  logic [15:0]   member_enable_base;
+  enable_write_t member_enable_writes [$];
+  int            core_reset_count;
+
   // eligibility state
   bit          credits_enabled;
   longint      credits_enabled_cycle;
@@ -84,7 +98,16 @@
   bit          measure_latency;
   longint      latency_handshake_cycle;
   int          latency_queue;
+  int          enable_window_accepted;
+  int          enable_window_refused;
   bit          trace = 1'b0;
+
+  // grant order while every queue is backlogged
+  bit          order_check;
+  int          order_class;
+  int          order_last_member [8];
+  longint      order_deficit [128];
+  int          order_outputs;
 
   // ==========================================================================
   // Core reset
@@ -124,6 +147,9 @@
     credit_limit_next     = 16;
     credit_limit_settle   = 0;
     bp_tick_mirror        = 1024;
+    member_enable_base    = MEMBER_ENABLE_RESET;
+    member_enable_writes.delete();
+    core_reset_count++;
     credits_enabled       = 1'b0;
     credits_enabled_cycle = 0;
     xoff_active           = 0;
@@ -131,6 +157,13 @@
     link_error_stop       = 1'b0;
     inject_flip           = 2'b00;
     measure_latency       = 1'b0;
+    order_check           = 1'b0;
+    order_class           = 0;
+    order_outputs         = 0;
+    for (int c = 0; c < 8; c++)
+      order_last_member[c] = MEMBERS - 1;
+    for (int q = 0; q < 128; q++)
+      order_deficit[q] = 0;
   endfunction
 
   initial begin
@@ -146,6 +179,9 @@
     latency_samples     = 0;
     latency_handshake_cycle = 0;
     latency_queue       = 0;
+    enable_window_accepted = 0;
+    enable_window_refused  = 0;
+    core_reset_count    = 0;
     inject_bit_a        = 0;
     inject_bit_b        = 0;
     model_core_reset();
@@ -173,6 +209,65 @@
       if (queue_model[q][i].id == id) begin
         queue_model[q][i].accepted = 1'b1;
         return;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Member admission enable
+  // ==========================================================================
+
+  // A decision uses the old value before the transfer, either value during
+  // it and the new one once it has ended. The ports place a decision only
+  // between its handshake and the latest refusal report, REFUSE_WINDOW
+  // cycles later, so a handshake after the ending edge takes the new value
+  // and one that far ahead of the address phase the old.
+  function automatic void member_enable_write_start(logic [31:0] data);
+    enable_write_t write;
+    write.start_cycle = cycle;
+    write.done_cycle  = -1;
+    write.value       = data[15:0] & MEMBER_ENABLE_RESET;
+    member_enable_writes.push_back(write);
+  endfunction
+
+  // An ERROR response leaves the register as it was, and a core reset
+  // during the transfer sets it to its reset value whatever the response.
+  function automatic void member_enable_write_done(bit okay, int reset_count_at_start);
+    if (reset_count_at_start != core_reset_count || member_enable_writes.size() == 0)
+      return;
+    if (!okay)
+      void'(member_enable_writes.pop_back());
+    else
+      member_enable_writes[$].done_cycle = cycle;
+    while (member_enable_writes.size() > 0 && member_enable_writes[0].done_cycle >= 0
+           && member_enable_writes[0].done_cycle + 64 < cycle)
+      member_enable_base = member_enable_writes.pop_front().value;
+  endfunction
+
+  function automatic logic [15:0] member_enable_now();
+    logic [15:0] value = member_enable_base;
+    foreach (member_enable_writes[i])
+      if (member_enable_writes[i].done_cycle >= 0)
+        value = member_enable_writes[i].value;
+    return value;
+  endfunction
+
+  // Members that a decision on a handshake of this cycle may find enabled,
+  // and those that it may find disabled
+  function automatic void member_enable_choices(longint handshake_cycle, output logic [15:0] may_enable,
+                                                output logic [15:0] may_disable);
+    logic [15:0] value = member_enable_base;
+    int          i     = 0;
+    for (; i < member_enable_writes.size(); i++) begin
+      if (member_enable_writes[i].done_cycle < 0 || member_enable_writes[i].done_cycle >= handshake_cycle)
+        break;
+      value = member_enable_writes[i].value;
+    end
+    may_enable  = value;
+    may_disable = ~value;
+    for (; i < member_enable_writes.size(); i++)
+      if (member_enable_writes[i].start_cycle <= handshake_cycle + REFUSE_WINDOW) begin
+        may_enable  |= member_enable_writes[i].value;
+        may_disable |= ~member_enable_writes[i].value;
       end
   endfunction
 
@@ -237,12 +332,19 @@
   // Pending and free counts are bounded from the port: a grant is seen only
   // when its dequeue leaves, at most IN_FLIGHT grants later.
   function automatic void resolve_accept(handshake_t shake);
-    int q          = shake.queue_index;
-    int pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
-    int in_use_lo  = accepted_total - outputs_total - IN_FLIGHT;
+    int          q          = shake.queue_index;
+    int          pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
+    int          in_use_lo  = accepted_total - outputs_total - IN_FLIGHT;
+    logic [15:0] may_enable;
+    logic [15:0] may_disable;
 
+    member_enable_choices(shake.handshake_cycle, may_enable, may_disable);
     if (q / 8 >= MEMBERS)
       fail($sformatf("enqueue to %0s accepted, member out of range", queue_name(q)));
+    else if (!may_enable[q / 8])
+      fail($sformatf("enqueue to %0s accepted, member disabled in MEMBER_ENABLE", queue_name(q)));
+    else if (may_disable[q / 8])
+      enable_window_accepted++;
     if (pending_lo >= limit_mirror[q])
       fail($sformatf("enqueue to %0s accepted with at least %0d pending against limit %0d",
                      queue_name(q), pending_lo, limit_mirror[q]));
@@ -257,20 +359,28 @@
   endfunction
 
   function automatic void resolve_refuse(handshake_t shake, int reason);
-    int q          = shake.queue_index;
-    int member     = q / 8;
-    int pending_hi = accepted_queue[q] - shake.queue_outputs_before;
-    int pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
-    int in_use_hi  = accepted_total - shake.total_outputs_lagged;
-    bit found      = 1'b0;
+    int          q          = shake.queue_index;
+    int          member     = q / 8;
+    int          pending_hi = accepted_queue[q] - shake.queue_outputs_before;
+    int          pending_lo = accepted_queue[q] - outputs_queue[q] - IN_FLIGHT;
+    int          in_use_hi  = accepted_total - shake.total_outputs_lagged;
+    bit          found      = 1'b0;
+    logic [15:0] may_enable;
+    logic [15:0] may_disable;
+
+    member_enable_choices(shake.handshake_cycle, may_enable, may_disable);
+    if (member < MEMBERS && may_enable[member] && may_disable[member])
+      enable_window_refused++;
 
     case (reason)
-      3: if (member < MEMBERS)
-           fail($sformatf("refusal reason 3 (member out of range) for %0s, with %0d members",
+      3: if (member < MEMBERS && !may_disable[member])
+           fail($sformatf("refusal reason 3 (member out of range or disabled) for %0s, enabled with %0d members",
                           queue_name(q), MEMBERS));
       1: begin
         if (member >= MEMBERS)
           fail($sformatf("refusal reason 1 for %0s, member out of range comes first", queue_name(q)));
+        else if (!may_enable[member])
+          fail($sformatf("refusal reason 1 for %0s, member disabled comes first", queue_name(q)));
         if (pending_hi < limit_mirror[q])
           fail($sformatf("refusal reason 1 for %0s with at most %0d pending against limit %0d",
                          queue_name(q), pending_hi, limit_mirror[q]));
@@ -278,6 +388,8 @@
       2: begin
         if (member >= MEMBERS)
           fail($sformatf("refusal reason 2 for %0s, member out of range comes first", queue_name(q)));
+        else if (!may_enable[member])
+          fail($sformatf("refusal reason 2 for %0s, member disabled comes first", queue_name(q)));
         if (pending_lo >= limit_mirror[q])
           fail($sformatf("refusal reason 2 for %0s at its limit (%0d pending, limit %0d), reason 1 comes first",
                          queue_name(q), pending_lo, limit_mirror[q]));
@@ -403,6 +515,9 @@
       measure_latency = 1'b0;
     end
 
+    if (order_check)
+      check_order(q, int'(value[31:18]));
+
     if (queue_model[q].size() == 0) begin
       fail($sformatf("dequeue of %0s descriptor %08h with nothing queued (duplicate or stale)",
                      queue_name(q), value));
@@ -444,6 +559,55 @@
           unresolved.delete(i);
           break;
         end
+  endfunction
+
+  // ==========================================================================
+  // Grant order of a backlogged block
+  // ==========================================================================
+
+  // From a core reset, with every queue in range backlogged, out of XOFF and
+  // every CLASS_WEIGHT 1, each decision finds every class requesting, so the
+  // classes take turns. A class's turns come at least eight frames apart,
+  // after its last charge has landed, so its members follow deficit round
+  // robin on exact deficits. The first member above the last winner with a
+  // positive deficit is granted, and a class with none refills every member
+  // first. Quanta must be at least the longest packet, so that a refill
+  // always leaves a positive deficit. The run sets the deficits that its
+  // fill leaves, and the check stops once a queue may run dry within the
+  // grants in flight.
+  function automatic void check_order(int q, int length);
+    int c      = order_class;
+    int winner = -1;
+
+    for (int k = 0; k < QUEUES; k++)
+      if (queue_model[k].size() <= IN_FLIGHT + 1) begin
+        note($sformatf("grant order checked for %0d dequeues, until %0s ran low",
+                       order_outputs, queue_name(k)));
+        order_check = 1'b0;
+        return;
+      end
+
+    for (int pass = 0; pass < 2 && winner < 0; pass++) begin
+      if (pass == 1)
+        for (int m = 0; m < MEMBERS; m++)
+          order_deficit[m * 8 + c] += quantum_mirror[m * 8 + c];
+      for (int i = 1; i <= MEMBERS && winner < 0; i++) begin
+        int m = (order_last_member[c] + i) % MEMBERS;
+        if (order_deficit[m * 8 + c] > 0)
+          winner = m;
+      end
+    end
+
+    if (q != winner * 8 + c) begin
+      fail($sformatf("dequeue %0d of the backlogged block from %0s, expected %0s by the grant order",
+                     order_outputs, queue_name(q), queue_name(winner * 8 + c)));
+      order_check = 1'b0;
+      return;
+    end
+    order_deficit[q] -= length;
+    order_last_member[c] = winner;
+    order_class = (c + 1) % 8;
+    order_outputs++;
   endfunction
 
   // ==========================================================================
