@@ -161,3 +161,14 @@ reason = "write data bits that no register of the map holds"
 workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# ==================================================================
+# Faults
+# ==================================================================
+
+# The admission decision must take MEMBER_ENABLE of its own cycle, which
+# the ports can't show. The enqueue unit's assertion catches a copy that
+# takes it one cycle late.
+[[fault]]
+patch = "tests/faults/member_enable_late.patch"
+fails = "bench"
