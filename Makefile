@@ -151,8 +151,10 @@ bench-m%:
 	python3 scripts/design_members.py --design $(DESIGN_FILE) --members $* --out build/bench_m$*/design.json
 	signoff run signoff/$(DESIGN)_members.toml -D members=$* --only design,bench,goals --out build/bench_m$*/signoff
 
-# What CI runs: every step, then one closing line
-TEST_STEPS = bench-1.1 release-ci-flow release-equivalence release-early release-check
+# What CI runs: every step, then one closing line. The benches of
+# releases 1.0 and 1.1 are held by the lock and run with make bench-1.0
+# and make bench-1.1.
+TEST_STEPS = bench bench-members ci-flow equivalence early check
 
 test:
 	@passed=0; failed=0; \
@@ -174,13 +176,13 @@ equivalence:
 # Sign-off
 # ==================================================================
 
-# The current release is 1.1: release 1.0's database with ECO 1 on it,
-# signed off as boarfish_voq_eco1 by the rules in mk/eco1.mk (make
-# signoff-1.1; make signoff-1.0 for release 1.0 alone).
+# make signoff runs the main line, the 16-member derivative. The current
+# release is 1.1, release 1.0's database with ECO 1 on it, signed off as
+# boarfish_voq_eco1 by make signoff-1.1 (mk/release.mk, mk/eco1.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-1.1
+signoff: signoff-config
 
 # One configuration: everything to GDS and the hand-off views, the
 # sign-off command on the final database, then the project's own checks
@@ -189,7 +191,7 @@ signoff: signoff-1.1
 # failure fails.
 SIGNOFF_DIR = $(BUILD)/signoff
 
-signoff-release: handoff
+signoff-config: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -49,7 +49,7 @@ eco1-%: release-source
 # Whole sign-off of each release, with the project's own checks
 .PHONY: signoff-1.0 signoff-1.1
 signoff-1.0: release-source
-	@$(MAKE) --no-print-directory signoff-release $(RELEASE_VARS)
+	@$(MAKE) --no-print-directory signoff-config $(RELEASE_VARS)
 
 signoff-1.1: release-source
 	@$(MAKE) --no-print-directory eco1-signoff $(RELEASE_VARS)
