@@ -40,3 +40,13 @@ set spare_island {
 set spare_tie        TIELOx1_ASAP7_75t_L
 set spare_pattern    spare_*
 set spare_clock      leaf
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+# Nets between the signal ports and their buffers are left to neither
+# repair nor restructuring, so every port keeps a buffer. The clock
+# ports get their trees, and the scan stitching connects the scan ports.
+set keep_port_nets 1
+set free_ports     {clk hclk tck scan_*}

@@ -40,6 +40,24 @@ set port_buffer BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm trst_n] getNet] getName] \
     -buffer_name trst_n_buffer -net_name trst_n_buffered
 
+# Repair can take a port's buffer into the logic behind it. Where the
+# settings ask, a net that joins a signal port to one buffer alone is
+# kept as it is, but for the ports that the settings leave free.
+if {[info exists keep_port_nets] && $keep_port_nets} {
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set free 0
+        foreach pattern $free_ports { if {[string match $pattern [$term getName]]} { set free 1 } }
+        if {$free} continue
+        set pins [$net getITerms]
+        if {[llength $pins] != 1} continue
+        set master [[[lindex $pins 0] getInst] getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        $net setDoNotTouch 1
+    }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # The detailed placer takes a partial blockage for a full one and would
