@@ -194,7 +194,7 @@ SIGNOFF_DIR = $(BUILD)/signoff
 signoff-config: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures || status=1; \
 	exit $$status
 

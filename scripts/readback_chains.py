@@ -17,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description="Read the chain order view back.")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--stitched", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", action="extend", required=True)
     parser.add_argument("--record", required=True)
     args = parser.parse_args()
 
@@ -26,7 +26,7 @@ def main():
 
     # The scan targets, by the project's own chain check
     check = subprocess.run([sys.executable, str(Path(__file__).with_name("scan_chains.py")),
-                            "--chains", args.chains, "--settings", args.settings],
+                            "--chains", args.chains, "--settings", *args.settings],
                            capture_output=True, text=True)
     rules = [line for line in check.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
     failures += check.returncode != 0 or not rules

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 """Density of each floorplan region and utilization of the whole core.
 
-Usage: region_density.py --def FILE --lef FILE... --regions regions.txt --settings flow/settings.tcl
+Usage: region_density.py --def FILE --lef FILE... --regions regions.txt --settings flow/settings.tcl [OVERLAY]
 A region's density is the area of the cells centred in it over its free
 area, which is what macros and their halos leave. Fill and decap cells
 are left out, taps are counted. Exits 1 when a region is over the limit.
@@ -22,10 +22,12 @@ from design_files import read_def, read_lef  # noqa: E402
 REGION_MAX_PERCENT = 60.0
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Values of 'set NAME VALUE' lines, later files over earlier ones."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-    for line in open(path):
+    lines = [line for path in paths for line in open(path)]
+    for line in lines:
         match = pattern.match(line.strip())
         if match:
             settings[match.group(1)] = match.group(2)
@@ -83,7 +85,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--regions", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", action="extend", required=True)
     parser.add_argument("--max-percent", type=float, default=REGION_MAX_PERCENT)
     args = parser.parse_args()
 

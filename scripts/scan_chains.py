@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 """Holds the chain order file to the scan targets.
 
-Usage: scan_chains.py --chains scan_chains.txt --settings flow/settings.tcl [--lengths FILE]
+Usage: scan_chains.py --chains scan_chains.txt --settings flow/settings.tcl [OVERLAY] [--lengths FILE]
 The file has one summary line a chain ('chain N scan_in scan_out registers
 lockup_latches inverting') and one line an element in shift order
 ('N position kind clock instance'). --lengths writes 'chain registers
@@ -21,10 +21,12 @@ from collections import defaultdict
 CHAIN_BALANCE = 0.02
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Values of 'set NAME VALUE' lines, later files over earlier ones."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\s+(\S+)\s*$")
-    for line in open(path):
+    lines = [line for path in paths for line in open(path)]
+    for line in lines:
         match = pattern.match(line.strip())
         if match:
             settings[match.group(1)] = match.group(2)
@@ -66,7 +68,7 @@ class Report:
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", action="extend", required=True)
     parser.add_argument("--lengths")
     args = parser.parse_args()
 
