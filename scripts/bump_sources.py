@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------
 """Writes the sign-off [power] table of feed points from a placed DEF.
 
-Usage: bump_sources.py --def placed.def --out FILE [--pitch 50 --offset 25 --pad 16]
-Bumps stand on a square grid from the die origin, VDD where the sum of
+Usage: bump_sources.py --def placed.def (--out FILE | --toml CONFIG) [--pitch 50 --offset 25 --pad 16]
+With --toml the sources of the configuration's [power] table are
+replaced and its other keys kept. Bumps stand on a square grid from the die origin, VDD where the sum of
 the column and row numbers is even. Each bump feeds its rail's M9 straps
 that lie whole under its pad, at their crossings with the rail's M8
 straps under the pad. Exits 1 when a bump finds no strap of its rail.
@@ -51,10 +52,40 @@ def under_pad(stripes, centre, pad):
                    if position - width / 2 >= centre - pad / 2 and position + width / 2 <= centre + pad / 2})
 
 
+MARK = "# Feed points written by scripts/bump_sources.py from"
+
+
+def replace_sources(path, generated):
+    """Puts the generated lines at the end of the [power] table in place of its sources."""
+    with open(path) as file:
+        lines = file.read().splitlines()
+    if "[power]" not in lines:
+        raise ValueError(f"{path}: no [power] table")
+    start = lines.index("[power]") + 1
+    end = start
+    while end < len(lines) and not lines[end].startswith(("[", "# ====")):
+        end += 1
+    kept, skipping = [], False
+    for line in lines[start:end]:
+        if skipping:
+            skipping = not line.startswith("]")
+        elif line.startswith("sources."):
+            skipping = not line.rstrip().endswith("]")
+        elif not line.startswith((MARK, "# (die ")):
+            kept.append(line)
+    while kept and not kept[-1].strip():
+        kept.pop()
+    lines[start:end] = kept + generated + [""]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--out", required=True)
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--out")
+    target.add_argument("--toml")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--offset", type=float, default=25.0)
     parser.add_argument("--pad", type=float, default=16.0)
@@ -86,29 +117,27 @@ def main():
             row += 1
         column += 1
 
-    lines = ["# Bump feed points of the derivative's outline, written by",
-             f"# scripts/bump_sources.py from {args.def_path}",
+    lines = [f"{MARK} {args.def_path}",
              f"# (die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, bumps on a {args.pitch:g} um pitch"
-             f" from {args.offset:g} um, {args.pad:g} um pads)",
-             "[power]",
-             'workload = "+test=workload +seed=1"',
-             'from_ns = "workload_start_ns"',
-             'to_ns = "workload_end_ns"']
+             f" from {args.offset:g} um, {args.pad:g} um pads)"]
     for rail in RAILS:
         points = [f'["M9", {x:7.2f}, {y:7.2f}]' for x, y in sources[rail]]
         rows = [", ".join(points[index:index + 3]) for index in range(0, len(points), 3)]
         lines.append(f"sources.{rail} = [")
         lines += [f"    {row}," if index < len(rows) - 1 else f"    {row}" for index, row in enumerate(rows)]
         lines.append("]")
-    with open(args.out, "w") as file:
-        file.write("\n".join(lines) + "\n")
+    if args.out:
+        with open(args.out, "w") as file:
+            file.write("\n".join(["[power]"] + lines) + "\n")
+    else:
+        replace_sources(args.toml, lines)
 
     for rail in RAILS:
         print(f"{rail}: {bumps[rail]} bumps, {len(sources[rail])} feed points")
     if faults:
         print(f"bump sources: {len(faults)} bumps reach no strap of their rail, first {faults[0]}")
         return 1
-    print(f"bump sources: written to {args.out}")
+    print(f"bump sources: written to {args.out or args.toml}")
     return 0
 
 

@@ -157,10 +157,65 @@ reason = "write data bits that no register of the map holds"
 # Power
 # ==================================================================
 
+# Each bump's 16 um pad feeds its rail's three M9 straps beneath it, at
+# their crossings with the rail's three M8 straps under the pad. Bumps
+# stand on a 50 um grid from the die origin, VDD where the sum of the
+# column and row numbers is even.
 [power]
 workload = "+test=workload +seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# Feed points written by scripts/bump_sources.py from build/boarfish_voq_m16/place/placed.def
+# (die 138.240 x 272.160 um, bumps on a 50 um pitch from 25 um, 16 um pads)
+sources.VDD = [
+    ["M9",   18.75,   18.75], ["M9",   18.75,   23.75], ["M9",   18.75,   28.75],
+    ["M9",   23.75,   18.75], ["M9",   23.75,   23.75], ["M9",   23.75,   28.75],
+    ["M9",   28.75,   18.75], ["M9",   28.75,   23.75], ["M9",   28.75,   28.75],
+    ["M9",   18.75,  118.75], ["M9",   18.75,  123.75], ["M9",   18.75,  128.75],
+    ["M9",   23.75,  118.75], ["M9",   23.75,  123.75], ["M9",   23.75,  128.75],
+    ["M9",   28.75,  118.75], ["M9",   28.75,  123.75], ["M9",   28.75,  128.75],
+    ["M9",   18.75,  218.75], ["M9",   18.75,  223.75], ["M9",   18.75,  228.75],
+    ["M9",   23.75,  218.75], ["M9",   23.75,  223.75], ["M9",   23.75,  228.75],
+    ["M9",   28.75,  218.75], ["M9",   28.75,  223.75], ["M9",   28.75,  228.75],
+    ["M9",   68.75,   68.75], ["M9",   68.75,   73.75], ["M9",   68.75,   78.75],
+    ["M9",   73.75,   68.75], ["M9",   73.75,   73.75], ["M9",   73.75,   78.75],
+    ["M9",   78.75,   68.75], ["M9",   78.75,   73.75], ["M9",   78.75,   78.75],
+    ["M9",   68.75,  168.75], ["M9",   68.75,  173.75], ["M9",   68.75,  178.75],
+    ["M9",   73.75,  168.75], ["M9",   73.75,  173.75], ["M9",   73.75,  178.75],
+    ["M9",   78.75,  168.75], ["M9",   78.75,  173.75], ["M9",   78.75,  178.75],
+    ["M9",  118.75,   18.75], ["M9",  118.75,   23.75], ["M9",  118.75,   28.75],
+    ["M9",  123.75,   18.75], ["M9",  123.75,   23.75], ["M9",  123.75,   28.75],
+    ["M9",  128.75,   18.75], ["M9",  128.75,   23.75], ["M9",  128.75,   28.75],
+    ["M9",  118.75,  118.75], ["M9",  118.75,  123.75], ["M9",  118.75,  128.75],
+    ["M9",  123.75,  118.75], ["M9",  123.75,  123.75], ["M9",  123.75,  128.75],
+    ["M9",  128.75,  118.75], ["M9",  128.75,  123.75], ["M9",  128.75,  128.75],
+    ["M9",  118.75,  218.75], ["M9",  118.75,  223.75], ["M9",  118.75,  228.75],
+    ["M9",  123.75,  218.75], ["M9",  123.75,  223.75], ["M9",  123.75,  228.75],
+    ["M9",  128.75,  218.75], ["M9",  128.75,  223.75], ["M9",  128.75,  228.75]
+]
+sources.VSS = [
+    ["M9",   21.25,   71.25], ["M9",   21.25,   76.25], ["M9",   21.25,   81.25],
+    ["M9",   26.25,   71.25], ["M9",   26.25,   76.25], ["M9",   26.25,   81.25],
+    ["M9",   31.25,   71.25], ["M9",   31.25,   76.25], ["M9",   31.25,   81.25],
+    ["M9",   21.25,  171.25], ["M9",   21.25,  176.25], ["M9",   21.25,  181.25],
+    ["M9",   26.25,  171.25], ["M9",   26.25,  176.25], ["M9",   26.25,  181.25],
+    ["M9",   31.25,  171.25], ["M9",   31.25,  176.25], ["M9",   31.25,  181.25],
+    ["M9",   71.25,   21.25], ["M9",   71.25,   26.25], ["M9",   71.25,   31.25],
+    ["M9",   76.25,   21.25], ["M9",   76.25,   26.25], ["M9",   76.25,   31.25],
+    ["M9",   81.25,   21.25], ["M9",   81.25,   26.25], ["M9",   81.25,   31.25],
+    ["M9",   71.25,  121.25], ["M9",   71.25,  126.25], ["M9",   71.25,  131.25],
+    ["M9",   76.25,  121.25], ["M9",   76.25,  126.25], ["M9",   76.25,  131.25],
+    ["M9",   81.25,  121.25], ["M9",   81.25,  126.25], ["M9",   81.25,  131.25],
+    ["M9",   71.25,  221.25], ["M9",   71.25,  226.25], ["M9",   71.25,  231.25],
+    ["M9",   76.25,  221.25], ["M9",   76.25,  226.25], ["M9",   76.25,  231.25],
+    ["M9",   81.25,  221.25], ["M9",   81.25,  226.25], ["M9",   81.25,  231.25],
+    ["M9",  121.25,   71.25], ["M9",  121.25,   76.25], ["M9",  121.25,   81.25],
+    ["M9",  126.25,   71.25], ["M9",  126.25,   76.25], ["M9",  126.25,   81.25],
+    ["M9",  131.25,   71.25], ["M9",  131.25,   76.25], ["M9",  131.25,   81.25],
+    ["M9",  121.25,  171.25], ["M9",  121.25,  176.25], ["M9",  121.25,  181.25],
+    ["M9",  126.25,  171.25], ["M9",  126.25,  176.25], ["M9",  126.25,  181.25],
+    ["M9",  131.25,  171.25], ["M9",  131.25,  176.25], ["M9",  131.25,  181.25]
+]
 
 # ==================================================================
 # Faults
