@@ -336,3 +336,200 @@ bump pitch, M7 at 10.8 um)
 This grid, run 006 placement      1.41%       1.46%       estimate
 This grid, frozen outline         1.38%       1.47%       sign-off
 ================================  ==========  ==========  ===================
+
+10. Derivative at 16 members
+============================
+
+The derivative ``boarfish_voq_m16`` builds the full stack of 16 members
+(128 queues) with the same macros, macro arrangement, bands, channels,
+pins and grid as release 1.x. Its layout is the release flow with the
+overlay ``flow/m16.tcl``, which the flow sources after
+``flow/settings.tcl`` when ``LAYOUT_OVERLAY`` names it. The overlay sets
+only what differs: the frozen outline and the spare cells. Without the
+overlay every stage runs exactly as for release 1.x. The figures below
+come from the run records *015 Sizing at 16 members* and *016 Floorplan
+and spare cells at 16 members*.
+
+.. figure:: images/m16_placement.png
+   :width: 300
+
+   The derivative placed in its frozen outline (run 016), drawn by
+   ``scripts/placement_picture.tcl`` from the placed DEF. North is up.
+
+10.1 Outline
+------------
+
+The outline is set from 54% utilization, counting standard cells with
+the spare cells, taps and macros over the core, with a height twice the
+width. It is derived from a placed design, because synthesis leaves out
+the port and repair buffers, the taps and the spares. The clock tree and
+hold buffers come later still, so the placed cell area is raised by the
+growth that release 1.0 showed from its placed to its final database,
+7,766.3 to 8,231.6 um2 of cells and taps (6.0%). The derivation from the
+first placement of run 016, in an outline derived from the netlist
+(133.920 x 263.520 um), is listed below.
+
+=========================================  ======================
+Figure                                     Value
+=========================================  ======================
+Placed cells with spares, and taps         9,265.6 um2
+Growth to the final database (6.0%)        555.9 um2
+Macros                                     9,582.9 um2
+Total                                      19,404.4 um2
+Core area at 54%                           35,934.1 um2
+Core (width x height)                      133.920 x 267.840 um
+Core area, rounded                         35,869.1 um2
+Die (width x height)                       138.240 x 272.160 um
+Die area                                   37,623.4 um2
+Utilization placed in this outline         52.5%
+=========================================  ======================
+
+The die is rounded as in section 1 and is held in ``frozen_die`` of the
+overlay. It is never enlarged. The extra height against release 1.x
+(10.8 um) goes to the north band, and the extra width (5.6 um) to the
+west band.
+
+10.2 Columns, bands and macros
+------------------------------
+
+The column widths of section 2 are kept. The bands that take the rest
+are listed below with the release's for comparison.
+
+=============  ==============  ==============
+Band           Release (um)    16 members (um)
+=============  ==============  ==============
+West band      29.88           35.49
+North band     78.24           89.04
+=============  ==============  ==============
+
+The macros keep their orientations, order and base of section 3, and
+the link columns are moved onto the M3 track grid in the same way. Their
+lower left corners, in um, are listed below.
+
+======================================  ===================  =======  =======  ======
+Instance (under ``u_queue_engine``)     Master               x        y        Orient
+======================================  ===================  =======  =======  ======
+``u_link_memory.g_bank[0..3]``          fakeregfile_128x64   37.654   12.960   MY
+``u_tail_state``                        fakeregfile_128x64   37.654   147.360  MY
+``u_link_memory.g_bank[4..7]``          fakeregfile_128x64   62.220   12.960   R0
+``u_head_state``                        fakeregfile_128x64   62.220   147.360  R0
+``g_descriptor[0]``                     fakeram7_2048x39     79.220   12.960   R0
+``g_descriptor[1]``                     fakeram7_2048x39     99.550   12.960   MY
+======================================  ===================  =======  =======  ======
+
+The nearest M3 tracks stand 3 nm outside the pins of both link columns
+and of the eastern descriptor macro, and 1 nm outside those of the
+western one, as in the release. In the middle thirds of the edges, the
+west edge runs from 90.72 to 181.44 um and the north edge from 46.08 to
+92.16 um.
+
+The placement blockages of section 4 keep their densities and rules.
+The loop channel blockage spans x 48.174 to 60.060 um, the escape
+channel blockage x 72.740 to 77.060 um, both from y 12.960 to 180.960
+um, and the north-west corner blockage spans x 2.160 to 54.114 um and
+y 130.960 to 215.960 um.
+
+10.3 Spare cells
+----------------
+
+Spare cells stand in islands on a regular grid over the standard-cell
+area. The specification sets their share and mix (*Boarfish-VOQ
+Specification*, section 10.3). The floorplan stage places them after
+the taps and before placement, fixed, so that they count toward
+utilization and region density and global placement works around them.
+
+Each region of section 5 is divided into equal cells of about the
+region's pitch, and an island stands at the middle of each. The north
+and west bands, where the scheduler, the register banks and admission
+sit, take a pitch of 30 x 30 um, and the other regions 60 x 60 um. A
+middle that falls on a macro or its halo moves to the nearest point
+beside it, which puts the islands of the link cluster into the loop
+channel and those of the east band into the strip east of the
+descriptor macros. The islands of each region are listed below.
+
+=============  ===========  ===============  =======
+Region         Pitch (um)   Grid             Islands
+=============  ===========  ===============  =======
+South band     60 x 60      2 x 1            2
+West band      30 x 30      1 x 6            6
+Link cluster   60 x 60      1 x 3 (channel)  3
+East band      60 x 60      1 x 3 (strip)    3
+North band     30 x 30      4 x 3            12
+Total                                        26
+=============  ===========  ===============  =======
+
+An island is packed into rows from the row of its middle outwards,
+6 um wide, around the taps. Each spare cell has its own tie cell
+(``TIELOx1_ASAP7_75t_L``) on its left, which drives every input of that
+cell alone, so that a later change that takes up one spare leaves the
+others tied. Instances are named ``spare_ISLAND_INDEX``, their tie cells
+``spare_ISLAND_INDEX_tie`` and the tie nets ``spare_ISLAND_INDEX_tied``.
+The 26 islands hold 858 spare cells and 858 tie cells, 133.8 um2, which
+is 1.4% of the placed cell area. The floorplan stage writes the list to
+``spare_cells.txt`` beside the floorplan, and ``scripts/spare_list.tcl``
+writes the hand-off list (cell, master, place, orientation and island)
+from the final database.
+
+10.4 Regions
+------------
+
+The regions are cut as in section 5. Their densities after placement in
+the frozen outline (run 016), spares counted, are listed below.
+
+=============  ============================================  ========  =======
+Region         Extent (um)                                   Free um2  Density
+=============  ============================================  ========  =======
+South band     x 2.160 to 136.080, y 2.160 to 12.960          1,294.4     5.4%
+West band      x 2.160 to 37.654, y 12.960 to 180.960         5,600.1    34.7%
+Link cluster   x 37.654 to 79.220, y 12.960 to 180.960        2,722.6    43.3%
+East band      x 79.220 to 136.080, y 12.960 to 180.960       2,358.7    26.4%
+North band     x 2.160 to 136.080, y 180.960 to 270.000      11,835.3    45.7%
+=============  ============================================  ========  =======
+
+The north band holds 5,410.8 um2 of cells, 59% of the die's, and stays
+14 points below the limit.
+
+10.5 Congestion
+---------------
+
+The place stage's global route of run 016 left 43 gcell edges over the
+adjusted capacity, all with free tracks, and the detailed router then
+finished with no violation. The share of gcells at each level, by
+region, is listed below.
+
+=============  =======  =====  =====  ==========  ==========  ==========
+Region         Gcells   Mean   Max    0.75 up     0.90 up     1.00 up
+=============  =======  =====  =====  ==========  ==========  ==========
+South band     4,465    0.42   0.92    1.63%       0.02%       0.00%
+West band      18,228   0.56   1.00   11.62%       0.95%       0.14%
+Link cluster   21,462   0.66   1.00   34.40%       4.87%       0.35%
+East band      29,400   0.60   1.03   21.54%       3.06%       0.42%
+North band     36,895   0.67   1.08   35.88%      11.79%       2.03%
+Die            115,434  0.61   1.08   25.25%       5.61%       0.84%
+=============  =======  =====  =====  ==========  ==========  ==========
+
+.. figure:: images/m16_congestion.png
+   :width: 300
+
+   Global-route congestion of the derivative (run 016), drawn by
+   ``scripts/congestion_map.py`` from the placement stage's gcell map.
+
+The fullest gcells lie in two horizontal stripes of the north band,
+10 to 35 um and 55 to 75 um above the column tops, and along the east
+side of the descriptor macros' upper half. The worst gcell (1.08) stands
+at x 61.8 um, 23 um above the top of the east link column.
+
+10.6 Power
+----------
+
+The grid of section 9 is kept. Bumps stand on the 50 um grid from the
+die origin, VDD where the sum of the column and row numbers is even:
+three columns (x 25, 75 and 125 um) and five rows (y 25 to 225 um), so
+8 VDD and 7 VSS bumps, as in the release. The wider core now holds the
+VSS straps east of the last bump column, so every pad feeds its rail's
+three M9 straps at their crossings with its three M8 straps, 72 points
+on VDD and 63 on VSS. ``scripts/bump_sources.py`` reads the straps from
+the placed DEF and writes these feed points into the ``[power]`` table
+of ``signoff/boarfish_voq_m16.toml``. Run on release 1.0's placed DEF,
+it gives the release's table exactly. The static drop on this outline
+has not been measured yet.
