@@ -78,6 +78,7 @@ Not checked
 
 - The testbench, equivalence and sign-off were not run at 16 members.
   The main line's RTL, with ``MEMBERS`` from its design description,
-  replaces the patched copy once it lands.
+  landed afterwards and synthesizes to this netlist byte for byte
+  (run 016).
 - Synthesis was run once, with the release's settings; no other
   settings were tried.

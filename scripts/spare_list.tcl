@@ -23,7 +23,8 @@ if {[llength $rows] == 0} { error "no spare cell matches $spare_pattern" }
 
 set file [open $::env(SPARE_FILE) w]
 puts $file "# Spare cells of $::env(DESIGN) in the final database, written by scripts/spare_list.tcl"
-puts $file "# Every input is tied low by a cell of its own (the name with _tie), every output is open."
+puts $file "# Each input but a flip-flop's clock is tied low by a tie cell of the spare's own (its name with _tie)."
+puts $file "# Every output is open."
 puts $file "# instance  master  x_um  y_um  orientation  island"
 foreach row [lsort -dictionary -index 0 $rows] {
     puts $file [format "%-16s %-22s %8.3f %8.3f %-3s %3d" {*}$row]
