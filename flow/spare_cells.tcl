@@ -2,8 +2,8 @@
 # spare_cells.tcl    Spare cell islands, tied and fixed
 # ------------------------------------------------------------------
 
-# A step of the floorplan, after the taps: it uses the floorplan's
-# regions, core box and halo, and writes the spare list beside it.
+# The floorplan sources this after the taps, because it reads the
+# floorplan's regions, core box, halo and macros.
 
 set spare_clock_net [[$block findBTerm clk] getNet]
 set tie_master [$db findMaster $spare_tie]
