@@ -473,7 +473,8 @@ def check_scan(report, design, settings, masters):
     balanced = bool(lengths) and min(lengths) > 0 and max(lengths) <= (1 + CHAIN_BALANCE) * min(lengths)
     report.rule("scan chains", not faults and unchained == 0 and balanced and not spares & visited,
                 f"{count} chains of {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0} flops, "
-                f"{unchained} scan flops off the chains, {len(spares & visited)} spare flops on them"
+                f"{unchained} scan flops off the chains"
+                + (f", {len(spares & visited)} of {len(spares)} spare flops on them" if spares else "")
                 + (f", {faults[:2]}" if faults else ""))
 
     plain = [name for name, component in components.items()
