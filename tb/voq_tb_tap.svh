@@ -151,6 +151,45 @@
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // IDCODE loaded and read in two parts each, through Pause-IR and Pause-DR,
+  // both left once for Shift and once for Update
+  task automatic tap_check_pauses();
+    logic        unused;
+    logic [63:0] first;
+    logic [63:0] second;
+
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(2, {62'd0, IR_IDCODE[1:0]}, first);
+    repeat (2) tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(2, {62'd0, IR_IDCODE[3:2]}, second);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if ({second[1:0], first[1:0]} !== 4'b0001)
+      fail($sformatf("IR capture value %04b through Pause-IR, expected 0001", {second[1:0], first[1:0]}));
+
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(12, {32'd0, random32()}, first);
+    repeat (3) tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(20, {32'd0, random32()}, second);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if ({second[19:0], first[11:0]} !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read through Pause-DR %08h, expected %08h", {second[19:0], first[11:0]}, IDCODE_VALUE));
+  endtask
+
   task automatic tap_check_idcode(string when);
     logic [63:0] value;
     tap_scan_dr(32, {32'd0, random32()}, value);

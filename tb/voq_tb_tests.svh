@@ -736,34 +736,45 @@
     run_member_drain();
   endtask
 
-  // Every queue times out of XOFF. The members get their messages one after
-  // another, at different phases of the tick, each followed by a packet in
-  // every class. The scoreboard fails a dequeue before the seventh tick, and
-  // the first dequeue of each member must follow the eighth.
+  // Every queue times out of XOFF. The members get their messages a little
+  // over a tick apart, so that each times out at a tick of its own and at a
+  // phase of its own, and each message is followed by a packet in every
+  // class. The scoreboard fails a dequeue before the seventh tick. Each
+  // member's first dequeue must follow the eighth tick, and its other seven
+  // close behind, because its queues share the message and the tick.
   task automatic run_xoff_timeouts();
-    localparam int TICK = 48;
+    localparam int TICK = 96;
     longint sent  [16];
     longint first [16];
+    longint last  [16];
 
     ahb_write(ADDR_BP_TICK, TICK);
     for (int m = 0; m < MEMBERS; m++) begin
       send_backpressure(m, 8'hFF, 8'hFF);
-      sent[m]  = xoff_cycle[m * 8];
-      first[m] = 0;
+      sent[m] = xoff_cycle[m * 8];
       for (int c = 0; c < 8; c++)
         script_enqueue(m * 8 + c, 64);
       wait_script_taken(200);
-      wait_cycles(16);
+      while (cycle < sent[m] + TICK + 17)
+        @(posedge clk);
     end
     drain(XOFF_TIMER * TICK + 2000, 1'b1);
 
     for (int m = 0; m < MEMBERS; m++) begin
-      for (int c = 0; c < 8; c++)
-        if (first[m] == 0 || last_output_cycle[m * 8 + c] < first[m])
+      first[m] = last_output_cycle[m * 8];
+      last[m]  = last_output_cycle[m * 8];
+      for (int c = 1; c < 8; c++) begin
+        if (last_output_cycle[m * 8 + c] < first[m])
           first[m] = last_output_cycle[m * 8 + c];
+        if (last_output_cycle[m * 8 + c] > last[m])
+          last[m] = last_output_cycle[m * 8 + c];
+      end
       if (first[m] > sent[m] + XOFF_TIMER * TICK + XOFF_STOP + 8)
         fail($sformatf("member %0d timed out of XOFF %0d cycles after its message, BP_TICK %0d",
                        m, first[m] - sent[m], TICK));
+      if (last[m] - first[m] > 2 * 8 + XOFF_STOP)
+        fail($sformatf("member %0d: its eight queues left XOFF over %0d cycles, one tick is %0d",
+                       m, last[m] - first[m], TICK));
     end
     wait_transmit_idle(1000);
     ahb_write(ADDR_BP_TICK, 0);
@@ -1055,6 +1066,25 @@
                      ecc_corrected, ecc_uncorrectable, 3 + 78));
     check_counters(1'b1, 1'b1);
 
+    // A data bit and a check bit flipped together give a syndrome one bit
+    // away from the data bit's column, so a decoder that ignores that bit of
+    // the syndrome corrects the data bit. Every pair is tried.
+    for (int j = 0; j < 32; j++)
+      for (int b = 0; b < 7; b++) begin
+        ahb_write(ADDR_INJECT, {14'd0, 2'b11, 2'd0, 6'(32 + b), 2'd0, 6'(j)});
+        inject_flip  = 2'b11;
+        inject_bit_a = j;
+        inject_bit_b = 32 + b;
+        script_enqueue(28 + b % 4, 64);
+        wait_script_taken(200);
+      end
+    drain(2000, 1'b1);
+    ahb_write(ADDR_INJECT, 0);
+    if (ecc_uncorrectable != 2 + 32 * 7)
+      fail($sformatf("%0d uncorrectable dequeues after a data bit and a check bit in every pair, expected %0d",
+                     ecc_uncorrectable, 2 + 32 * 7));
+    check_counters(1'b1, 1'b1);
+
     // link error: a bad link check stops the queue engine until a core reset
     run_link_error();
   endtask
@@ -1310,6 +1340,8 @@
     tap_load_ir(IR_IDCODE);
     tap_check_idcode("after loading IDCODE");
     tap_check_bypass(IR_BYPASS);
+    tap_check_pauses();
+    tap_check_bypass(IR_BYPASS);
     tap_reset_by_tms();
 
     // the queue memories hold data before BIST
@@ -1434,6 +1466,9 @@
     wait_core_ready();
     run_byte_fairness();
     run_member_enable_races();
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_refill_shares();
 
     drain(4000, 1'b1);
     wait_transmit_idle(1000);
@@ -1468,6 +1503,52 @@
     if (refused_queue - refusals < 12 * 8)
       fail($sformatf("%0d refusals in 12 windows of at least 20 cycles with member %0d disabled",
                      refused_queue - refusals, MEMBER));
+  endtask
+
+  // Every queue backlogged with packets of eight quanta, so that each packet
+  // waits for refills. A refill reaches every ready queue of a class alike
+  // and only a positive deficit is granted, so the members of a class take
+  // the same number of packets within a round and the one ahead from the
+  // start. The queues are filled with grants held, and the core reset after
+  // the run restores the quanta.
+  task automatic run_refill_shares();
+    localparam int QUANTUM = 64;
+    localparam int LENGTH  = 8 * QUANTUM;
+    int outputs_before;
+    int served [128];
+
+    for (int q = 0; q < QUEUES; q++)
+      ahb_write(ADDR_QUANTUM + 12'(4 * q), QUANTUM);
+    ahb_write(ADDR_CREDIT_LIMIT, 0);
+    wait_cycles(40);
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, LENGTH);
+    wait_script_taken(8000);
+
+    for (int q = 0; q < QUEUES; q++)
+      served[q] = outputs_queue[q];
+    outputs_before = outputs_total;
+    ahb_write(ADDR_CREDIT_LIMIT, 16);
+    while (outputs_total - outputs_before < 6 * QUEUES)
+      @(posedge clk);
+
+    for (int c = 0; c < 8; c++) begin
+      int least = 1 << 30;
+      int most  = 0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        int count = outputs_queue[m * 8 + c] - served[m * 8 + c];
+        if (count < least)
+          least = count;
+        if (count > most)
+          most = count;
+      end
+      if (most - least > 2)
+        fail($sformatf("class %0d with packets of eight quanta: members took %0d to %0d packets",
+                       c, least, most));
+    end
+    drain(8000, 1'b1);
+    wait_transmit_idle(1000);
   endtask
 
   // One backlogged queue whose packets exceed its quantum, all else idle.
