@@ -1087,6 +1087,35 @@
 
     // link error: a bad link check stops the queue engine until a core reset
     run_link_error();
+    run_free_link_error();
+  endtask
+
+  // A released descriptor's link written with a bad check is found when the
+  // free list hands the descriptor out again, since it goes back on top.
+  task automatic run_free_link_error();
+    localparam int Q_FREE = 10;
+    logic [31:0] value;
+
+    send_backpressure(Q_FREE / 8, 8'(1 << (Q_FREE % 8)), 8'(1 << (Q_FREE % 8)));
+    script_enqueue(Q_FREE, 64);
+    wait_script_taken(200);
+    ahb_write(ADDR_INJECT, 32'h0100_0000);
+    send_backpressure(Q_FREE / 8, 8'(1 << (Q_FREE % 8)), 8'h00);
+    wait_outputs(Q_FREE, outputs_queue[Q_FREE] + 1, 400, "packet whose release takes the bad link");
+    wait_cycles(20);
+    ahb_check(ADDR_INJECT, 32'h0000_0000, "INJECT link bit after the release");
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("STATUS %08h with a link error before the bad link was read", value));
+
+    script_enqueue(Q_FREE, 64);
+    wait_cycles(40);
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS %08h without link error after the free list handed out a link with a bad check", value));
+    link_error_stop = 1'b1;
+    pulse_core_reset(10);
+    wait_core_ready();
   endtask
 
   task automatic run_link_error();
