@@ -321,8 +321,8 @@ Address          Name                         Bits     Access        Reset
 0x62C            ``FREE_COUNT``               [12:0]   RO            4,096 once built
 0x630            ``OUTSTANDING``              [8:0]    RO            0
 0x634            ``INJECT``                   [24:0]   RW            0
-0x638            ``MEMBERS``                  [4:0]    RO            13
-0x63C            ``MEMBER_ENABLE``            [15:0]   RW            0x1FFF
+0x638            ``MEMBERS``                  [4:0]    RO            16 (1.x: 13)
+0x63C            ``MEMBER_ENABLE``            [15:0]   RW            0xFFFF (1.x: 0x1FFF)
 0x640            ``ENQ_COUNT``                [31:0]   RO            0
 0x644            ``DEQ_COUNT``                [31:0]   RO            0
 0x648            ``REFUSE_LIMIT_COUNT``       [31:0]   RO            0
@@ -343,8 +343,9 @@ yet granted. It rises at each admission and falls at each grant.
 
 ``MEMBER_ENABLE`` bit ``m`` enables admission to the eight queues of member
 ``m`` (section 3.2). The core reset sets every bit below ``MEMBERS``, which
-gives 0x1FFF at 13 members. Bits at and above ``MEMBERS`` read 0 and ignore
-writes. Release 1.0 has no ``MEMBER_ENABLE``. Its address is unmapped
+gives 0xFFFF at 16 members and 0x1FFF at the 13 members of release 1.x.
+Bits at and above ``MEMBERS`` read 0 and ignore writes. At 16 members no
+member is out of range, so reason 3 comes only from a disabled member. Release 1.0 has no ``MEMBER_ENABLE``. Its address is unmapped
 there, so it reads 0 and ignores writes, and every enqueue to a member
 below ``MEMBERS`` goes on to the limit and free checks.
 

@@ -70,12 +70,21 @@ Test                IEEE 1149.1 TAP, BIST controller, a March C- collar in every
 --------------------
 
 The number of stack members is the parameter ``MEMBERS``, which may be set
-from 8 to 16 and is 13. The queue count is ``8 * MEMBERS``, 104 queues, and
-queue ``q`` of member ``m`` and class ``c`` is ``q = 8 * m + c``. Every
-macro, port and register field keeps its full width at every setting, so the
-throughput and the descriptor count do not change with ``MEMBERS``. The
-read-only register ``MEMBERS`` reports the value (*Boarfish-VOQ Interface*,
-section 6.2).
+from 8 to 16. Release 1.x is built with 13 members and the main line with
+16, the full stack. The queue count is ``8 * MEMBERS``, 104 queues at 13
+members and 128 at 16, and queue ``q`` of member ``m`` and class ``c`` is
+``q = 8 * m + c``. Every macro, port and register field keeps its full
+width at every setting, so the throughput and the descriptor count do not
+change with ``MEMBERS``. The read-only register ``MEMBERS`` reports the
+value (*Boarfish-VOQ Interface*, section 6.2).
+
+Each configuration sets ``MEMBERS`` once, as the define ``MEMBERS`` in its
+design description. The top module's parameter takes the define and has no
+default, so a build without it fails to compile. The testbench reads the
+same define, and synthesis, sign-off and the benches of every level take
+it from the same place, so they can't disagree on the member count. The
+testbench passes at 8, 13 and 16 members (run record *014 Mutants at 16
+members*).
 
 The value is the one whose placed cell count comes nearest 48,000. The
 choice uses placed counts, because synthesis leaves out timing repair, the
@@ -288,13 +297,22 @@ the member check refuses with reason 3 both a member at or above
 ``MEMBERS`` and a member whose bit in ``MEMBER_ENABLE`` is 0, so a disabled
 member keeps the precedence of an absent one over reasons 1 and 2.
 
-``MEMBER_ENABLE`` holds one flip-flop for each member below ``MEMBERS``, 13
-in all. They are set by the core reset and written at word 15 of the
-control region (0x63C). The bits of members at and above ``MEMBERS`` are
-tied to 0. The decision selects the bit with the member field of the queue
-number (``q[6:3]``) beside the range compare, so the enable adds no cycle
-to the decision. A refused enqueue allocates nothing and leaves the pending
-counts alone, as every refusal does.
+``MEMBER_ENABLE`` holds one flip-flop for each member below ``MEMBERS``, 16
+in the main line and 13 in release 1.1. They are set by the core reset and
+written at word 15 of the control region (0x63C). The bits of members at
+and above ``MEMBERS`` are tied to 0. The decision selects the bit with the
+member field of the queue number (``q[6:3]``) beside the range compare, so
+the enable adds no cycle to the decision. A refused enqueue allocates
+nothing and leaves the pending counts alone, as every refusal does.
+
+A write reaches the register in the decode cycle of the core end of the
+crossing, and every decision from the next cycle on uses the new value. The
+transfer completes only after the acknowledge has crossed back to the
+fabric, several core cycles later, so the ports can't tell a decision that
+used the register a cycle late from one that used it at once. An assertion
+in the enqueue unit therefore holds every decision's member check to the
+enable of its own cycle, and a fault that delays the enable by one cycle is
+seen to fail it in the ``dr`` run.
 
 The enable gates admission only. The scheduler, the dequeue and the
 backpressure don't read it, so the queues of a disabled member are granted,
@@ -423,7 +441,7 @@ descriptors, and the queue count from ``MEMBERS``.
 =========================  =========  ===================================================
 Quantity                   Value      Derivation
 =========================  =========  ===================================================
-Queues                     104        13 members x 8 classes, 7-bit queue number
+Queues                     128        16 members x 8 classes, 7-bit queue number
 Descriptors                4,096      2 macros x 2,048 words, 12-bit index
 Link words                 1,024      4,096 links / 4 lanes = 8 banks x 128 words
 Pending count              13 bits    One queue may hold all 4,096 descriptors
