@@ -159,6 +159,44 @@
     ahb_results.delete(ticket);
   endtask
 
+  // Two reads back to back, the second's address phase held on the bus
+  // through the first's data phase, as an AHB-Lite master may pipeline them.
+  // The second request must wait until the core has dropped the first's
+  // acknowledge. It drives the bus itself, so it waits for the server.
+  task automatic ahb_read_pipelined(logic [11:0] first_address, logic [11:0] second_address,
+                                    output logic [31:0] first_data, output logic [31:0] second_data);
+    int waited = 0;
+
+    while (ahb_served != ahb_issued)
+      @(posedge hclk);
+    @(negedge hclk);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = first_address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = 3'd2;
+    while (ahb_hreadyout !== 1'b1)
+      @(negedge hclk);
+    @(negedge hclk);
+    ahb_haddr = second_address;
+    while (ahb_hreadyout !== 1'b1 && waited <= AHB_WAIT_LIMIT) begin
+      @(negedge hclk);
+      waited++;
+    end
+    first_data = ahb_hrdata;
+    @(negedge hclk);
+    ahb_drive_idle();
+    waited = 0;
+    while (ahb_hreadyout !== 1'b1 && waited <= AHB_WAIT_LIMIT) begin
+      @(negedge hclk);
+      waited++;
+    end
+    second_data = ahb_hrdata;
+    if (waited > AHB_WAIT_LIMIT || ahb_hresp !== 1'b0)
+      fail($sformatf("pipelined read of %03h after %03h not done with OKAY", second_address, first_address));
+    @(posedge hclk);
+  endtask
+
   // ==========================================================================
   // Register access
   // ==========================================================================

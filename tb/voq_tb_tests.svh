@@ -236,6 +236,25 @@
     check_counters(1'b1, 1'b1);
     if (order_outputs < 2 * QUEUES)
       fail($sformatf("grant order of long packets checked for %0d dequeues only", order_outputs));
+
+    // packets of exactly a third of the quantum, which charge each deficit
+    // to exactly zero, the edge between eligible and not
+    tx_empty_mode = TX_LOW;
+    pulse_core_reset(10);
+    wait_core_ready();
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, 9216);
+    wait_script_taken(8000);
+    for (int c = 0; c < 8; c++)
+      order_deficit[c] = quantum_mirror[c];
+    order_check   = 1'b1;
+    tx_empty_mode = TX_AUTO;
+    drain(8000, 1'b1);
+    wait_transmit_idle(2000);
+    check_counters(1'b1, 1'b1);
+    if (order_outputs < 2 * QUEUES)
+      fail($sformatf("grant order of packets of a third of the quantum checked for %0d dequeues only", order_outputs));
   endtask
 
   // ==========================================================================
@@ -690,20 +709,20 @@
     send_backpressure(3, 8'h04, 8'h00);
     drain(2000, 1'b1);
 
-    // every flag of one member while the next member runs, one member at a time
+    // every flag of one member while every other member runs, one member at
+    // a time, so that a message reaches no other member's queues
     for (int m = 0; m < MEMBERS; m++) begin
-      int next = (m + 1) % MEMBERS;
       int seen [8];
       send_backpressure(m, 8'hFF, 8'hFF);
       for (int c = 0; c < 8; c++) begin
         seen[c] = outputs_queue[m * 8 + c];
         script_enqueue(m * 8 + c, 64);
-        script_enqueue(next * 8 + c, 64);
       end
-      wait_script_taken(200);
-      for (int c = 0; c < 8; c++)
-        wait_outputs(next * 8 + c, outputs_queue[next * 8 + c] + (queue_model[next * 8 + c].size() != 0),
-                     400, $sformatf("member %0d beside member %0d in XOFF", next, m));
+      for (int k = 0; k < QUEUES; k++)
+        if (k / 8 != m)
+          script_enqueue(k, 64);
+      wait_script_taken(4 * QUEUES);
+      drain(4 * QUEUES, 1'b0);
       ahb_check(ADDR_XOFF + 12'(4 * m), 32'hFF, $sformatf("XOFF[%0d] with every class off", m));
       for (int c = 0; c < 8; c++)
         if (outputs_queue[m * 8 + c] != seen[c])
@@ -937,6 +956,16 @@
       ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after every queue was written", q));
     end
 
+    // reads back to back, the second taken as the first completes
+    for (int q = 0; q < QUEUES; q += 37) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      ahb_read_pipelined(ADDR_QUANTUM + 12'(4 * q), ADDR_LIMIT + 12'(4 * q), first, second);
+      if (first !== 32'(quantum_mirror[q]) || second !== 32'(limit_mirror[q]))
+        fail($sformatf("pipelined reads of QUANTUM[%0d] and LIMIT[%0d] gave %08h and %08h, expected %08h and %08h",
+                       q, q, first, second, quantum_mirror[q], limit_mirror[q]));
+    end
+
     // a read leaves the register as it was, whatever write data it carries
     for (int q = 0; q < QUEUES; q += QUEUES - 1) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] read again", q));
@@ -1023,6 +1052,12 @@
         fail($sformatf("%0s transfer not answered with zero-wait OKAY", kind == 0 ? "IDLE" : "BUSY"));
     end
     ahb_check(ADDR_QUANTUM, quantum_mirror[0], "QUANTUM[0] after IDLE and BUSY");
+
+    // writes to the other regions left the same word indices alone
+    for (int q = 0; q < QUEUES && q < 48; q++) begin
+      ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after the other regions were written", q));
+      ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after the other regions were written", q));
+    end
 
     // every register returns to its reset value with the core
     pulse_core_reset(10);
@@ -1120,11 +1155,17 @@
 
   task automatic run_link_error();
     localparam int Q_LINK = 9;
+    localparam int Q_HELD = 20;
     logic [31:0] value;
+    logic [31:0] pending;
+    logic [31:0] outstanding;
     int          outputs_before;
 
     ahb_write(ADDR_BP_TICK, 0);
     send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'(1 << (Q_LINK % 8)));
+    send_backpressure(Q_HELD / 8, 8'(1 << (Q_HELD % 8)), 8'(1 << (Q_HELD % 8)));
+    for (int i = 0; i < 12; i++)
+      script_enqueue(Q_HELD, 64);
     script_enqueue(Q_LINK, 64);
     wait_script_taken(200);
     outputs_before = outputs_queue[Q_LINK];
@@ -1138,6 +1179,7 @@
     ahb_check(ADDR_INJECT, 32'h0000_0000, "INJECT link bit after the link write");
 
     send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'h00);
+    send_backpressure(Q_HELD / 8, 8'(1 << (Q_HELD % 8)), 8'h00);
     wait_cycles(300);
     ahb_read(ADDR_STATUS, value);
     if (value[1] !== 1'b1) begin
@@ -1145,6 +1187,15 @@
       return;
     end
     link_error_stop = 1'b1;
+
+    // no grant after the stop, though another queue still holds packets
+    ahb_read(ADDR_PENDING + 12'(4 * Q_HELD), pending);
+    ahb_read(ADDR_OUTSTANDING, outstanding);
+    wait_cycles(200);
+    ahb_check(ADDR_PENDING + 12'(4 * Q_HELD), pending, $sformatf("PENDING[%0d] after the link error stop", Q_HELD));
+    ahb_check(ADDR_OUTSTANDING, outstanding, "OUTSTANDING after the link error stop");
+    if (pending == 0)
+      fail($sformatf("%0s drained before the link error stop", queue_name(Q_HELD)));
     if (outputs_queue[Q_LINK] - outputs_before > 1)
       fail($sformatf("%0d dequeues of %0s, only the descriptor ahead of the link with a bad check may leave",
                      outputs_queue[Q_LINK] - outputs_before, queue_name(Q_LINK)));
