@@ -1549,6 +1549,9 @@
     pulse_core_reset(10);
     wait_core_ready();
     run_refill_shares();
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_lone_queues();
 
     drain(4000, 1'b1);
     wait_transmit_idle(1000);
@@ -1629,6 +1632,36 @@
     end
     drain(8000, 1'b1);
     wait_transmit_idle(1000);
+  endtask
+
+  // Each queue alone, backlogged with packets of a third of its quantum,
+  // must take every grant slot. A refill costs no slot, because the queue
+  // competes in the decision of the refill cycle itself.
+  task automatic run_lone_queues();
+    localparam int PACKETS = 8;
+    localparam int LENGTH  = 9216;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    tx_latency_low  = 2;
+    tx_latency_high = 4;
+    for (int q = 0; q < QUEUES; q++) begin
+      int     start = outputs_queue[q];
+      longint previous;
+      send_backpressure(q / 8, 8'(1 << (q % 8)), 8'(1 << (q % 8)));
+      for (int i = 0; i < PACKETS; i++)
+        script_enqueue(q, LENGTH);
+      wait_script_taken(200);
+      send_backpressure(q / 8, 8'(1 << (q % 8)), 8'h00);
+      wait_outputs(q, start + 1, 200, "lone queue");
+      previous = last_output_cycle[q];
+      for (int i = 2; i <= PACKETS; i++) begin
+        wait_outputs(q, start + i, 200, "lone queue");
+        if (last_output_cycle[q] - previous != 2)
+          fail($sformatf("%0s alone with packets of a third of its quantum: dequeue %0d came %0d cycles after the one before",
+                         queue_name(q), i, last_output_cycle[q] - previous));
+        previous = last_output_cycle[q];
+      end
+    end
   endtask
 
   // One backlogged queue whose packets exceed its quantum, all else idle.
