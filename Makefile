@@ -195,7 +195,7 @@ signoff-config: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures || status=1; \
+	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures path-figures || status=1; \
 	exit $$status
 
 clean:

@@ -25,7 +25,7 @@ CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 MACRO_MODELS = models/fakeram7_2048x39.v models/fakeregfile_128x64.v
 LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
-.PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures port-figures check-vt \
+.PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures port-figures path-figures check-vt \
         check-hold check-density check-scan-chains capture-skew sim-scan sim-bist sim-bist-faults \
         sim-xcheck cell-models test-checks
 
@@ -146,6 +146,21 @@ port-figures:
 	    { echo "$@: no figures in $(CHECKS_DIR)/ports_$$corner.log"; exit 1; }; \
 	done
 	@cat $(PORT_FIGURES)
+
+# Setup slack of the watched internal paths at the slow corner: ECO 1's
+# admission path, the scheduler's grant-to-refill path and the arbiters
+PATH_FIGURES = $(CHECKS_DIR)/path_figures.rpt
+
+path-figures: CHECK_INPUTS = $(CHECK_DEF) $(CLOCK_TREE_SDC) $(CHECK_SPEF)
+path-figures:
+	@for file in $(CHECK_INPUTS); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)
+	@env PATH_DEF=$(CHECK_DEF) PATH_SPEF=$(CHECK_SPEF) PATH_SDC=$(CLOCK_TREE_SDC) \
+	  $(run_timing_check) scripts/path_figures.tcl > $(CHECKS_DIR)/paths.log 2>&1 || \
+	  { echo "$@: failed, log in $(CHECKS_DIR)/paths.log"; exit 1; }
+	@grep -E '^(path|worst|admission|grant_to_refill|member_arbiters|class_arbiter) ' $(CHECKS_DIR)/paths.log > $(PATH_FIGURES)
+	@test $$(wc -l < $(PATH_FIGURES)) -eq 6 || { echo "$@: figures missing, log in $(CHECKS_DIR)/paths.log"; exit 1; }
+	@cat $(PATH_FIGURES)
 
 # ==================================================================
 # Netlist simulations
