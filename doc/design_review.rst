@@ -343,3 +343,178 @@ survivors are in the release's own logic, most of them in the deficits,
 the backpressure timers and the arbiters, and the release's testbench on
 the release's RTL leaves the same 12 survivors at seed 2. They are not
 part of this change and stay open.
+
+7 Main line at 16 members
+=========================
+
+The main line builds release 1.1's function at 16 members, with the
+member admission enable written into the RTL and ``MEMBERS`` set by a
+define of the design description. The cases below come from the review
+of the 16-member derivative (D16) and from reading release 1.1's
+admission decision again. The runs are the main line's, at 16 members
+unless a row says otherwise.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+DR-25   A decision takes MEMBER_ENABLE a cycle  Moderate  An assertion in the enqueue unit holds    dr, run_member_enable_races
+        late. The core writes the register in             the member check of every decision to     (the assertion). The fault
+        the decode cycle of the crossing, and             the enable of its own cycle. The          patch member_enable_late
+        the transfer completes only after the             specification states that decisions from  delays the enable by a cycle,
+        acknowledge has crossed back, so a                the cycle after the write use the new     and the assertion fails in dr
+        design whose decision reads the enable            value.
+        through one more register (added for
+        timing, say) admits an enqueue to a
+        member already disabled and still
+        passes every run, which can judge only
+        handshakes after the completing edge.
+
+D16-2   The mutant bars fail at other seeds.    Serious   Runs aimed at those survivors: the grant  saturation, dr, xoff, bist,
+        Release 1.1 met them only at its                  order on exact deficits over every        bist_faults, registers; the
+        sign-off seed, and seeds 2 to 5 caught            queue, equal shares when every packet     mutant check at 16 members,
+        22 or 23 of 30, with survivors in the             waits for refills, each queue alone in    seeds 1 to 5 (run record 014
+        deficits, the XOFF timers and the                 every grant slot, an XOFF timeout of      Mutants at 16 members)
+        member arbiters, which all grow at 16             every member at a tick of its own, every
+        members.                                          other member served while one is in
+                                                          XOFF, every macro faulted once in BIST,
+                                                          every data bit paired with every check
+                                                          bit, the TAP's pause states, a bad
+                                                          free-list link, no grant after a link
+                                                          error, and registers read again after
+                                                          writes elsewhere. The survivors are
+                                                          argued in section 7.1.
+
+D16-6   MEMBERS set by make alone does not      Minor     MEMBERS is a define in each design        the bench at 8, 13 and 16
+        reach sign-off, which builds the RTL              description, taken by the top's           members (run record 014
+        and bench from the design description,            parameter with no default and by the      Mutants at 16 members), the
+        and below 12 members the member-enable            testbench. Every run picks members below  sign-off bench at 16
+        race run drives member 11, which is               MEMBERS, refusals for members out of
+        out of range, so its refusals pass                range are tested only below 16, and the
+        without testing the enable.                       main line replays its own index of
+                                                          cases, whose queues all belong to
+                                                          members below 8.
+======  ======================================  ========  ========================================  ==============================
+
+7.1 Mutants kept at 16 members
+------------------------------
+
+The mutant checks at the sign-off command's own draw, named S, and at
+seeds 1 to 5 (run record *014 Mutants at 16 members*) leave the
+survivors below, named by draw and number. Each ran through every bench
+run in the check itself. The first table holds those kept as
+equivalent or as not observable within the specification.
+
+==========  ================================================================================
+Mutant      Reason it is kept
+==========  ================================================================================
+Scan gates  S/23, 1/25, 2/27, 3/15, 4/22 and 5/24. Each holds or inverts one input of a scan
+            output gate: ``scan_mode``, or the chain tail, which in the RTL is the tie cell
+            that stands in for the chain's last register until stitching. The proof cuts the
+            tie cell out, so it can't replace these mutants. With the tie at 0 the output
+            reads 0 whatever ``scan_mode`` does, except for a tail held at 1 while
+            ``scan_mode`` is high, for which no run on both the RTL and the stitched netlist
+            can expect a value. In the stitched netlist the gate passes the chain, which the
+            scan shift simulation of every chain covers.
+S/11        The release's mutant 13 of section 5.1, bit 3 of the free list's allocation read
+            index inverted in the odd cycles, kept for the reason given there.
+S/90        The release's mutant 90 of section 5.1, the AHB-Lite slave's wait after a fabric
+            reset removed, kept for the reason given there.
+S/100       The release's mutant 99 of section 5.1, bit 0 of the core reset hold counter
+            held at 0, kept for the reason given there.
+S/102       The release's mutant 101 of section 5.1, the core reset taken off the credit
+            error flag, kept for the reason given there.
+1/8         Keeps the slave from raising ``ahb_hreadyout`` when the acknowledge arrives. It
+            rises one ``hclk`` cycle later from the idle state, with the same read data, so
+            every transfer takes one more wait state. The interface allows a transfer up to
+            16 ``hclk`` cycles after its address phase and doesn't fix the number of wait
+            states. Not observable within the specification.
+1/105       Stops bank 0's link write buffer from draining into the macro in a cycle with no
+            write to the bank and no read of the buffered word. The buffered lanes then stay
+            until a later write to the bank hits or displaces their word, which writes them
+            to the macro, and every read of the word merges them meanwhile, as it does while
+            they wait now. A core reset empties the buffer, and the free list is rebuilt
+            after it. Equivalent at the ports.
+2/8         Holds bit 1 of the core reset hold counter at 0 in the handshake's wait for a
+            low request, so that wait ends at a count of 2 instead of 0, two core cycles
+            early, while ``core_in_reset`` stays as it was. As for mutant 99 of section 5.1,
+            the interface allows either response before the 12th rising edge of ``hclk``
+            after ``rst_n`` rises. Not observable within the specification.
+2/24        Holds the core's copy of the fabric reset at released, so a fabric reset alone
+            no longer clears the core end of the register handshake. The fabric reset drops
+            the request, the handshake follows it back to idle, and the slave raises no
+            request before eight cycles have passed and the acknowledge reads low, so the
+            next transfer is served as before. A transfer abandoned by the reset may still
+            take effect in the core, which the interface allows. Not observable within the
+            specification.
+3/1         Lets the read data register also load while the slave waits to raise a request,
+            when the previous transfer's acknowledge may still be high. A load then needs
+            that transfer to have been a read, so it loads the data that the read has
+            already returned, and ``ahb_hrdata`` counts only in the last cycle of a read's
+            data phase, when it holds the new read's data. Equivalent at the ports.
+3/4         Holds bit 0 of ``~candidates + 1`` at 1 in the member arbiter of class 4. That
+            bit always equals ``candidates[0]``, so the mutant changes it only when
+            ``candidates[0]`` is 0, where the AND with ``candidates`` clears it again.
+            Equivalent.
+3/23        Inverts the free list's push flag where it is read, and so in its hold path too.
+            Every read of the flag is qualified by the even cycle of the frame, when the
+            flag holds the value loaded two cycles before, inverted twice. After a core
+            reset it reads 1 in the first even cycle, inside the build of the free list,
+            which sets the free count, the head and every link write over it. Equivalent at
+            the ports.
+4/14        Resets the free list's push flag to 1. It is loaded in the next even cycle, and
+            the push that it shows in that cycle falls inside the build of the free list,
+            which sets the free count, the head and every link write over it. Equivalent at
+            the ports.
+5/10        Holds the BIST controller's previous start value at 0, so the synchronized start
+            request, a level of about 16 core cycles, starts BIST in each of its cycles
+            instead of its first. Each start clears the results and the run that counts
+            begins about 16 cycles later, with the same results and well within the 50,000
+            cycles. A core reset that ends while the level is high would also start BIST, a
+            meeting that the specification leaves open. Not observable within the
+            specification.
+5/16        Lets the slave copy a waiting transfer into the crossing's held request
+            registers before the request may be raised, while it waits for the previous
+            acknowledge to fall or for the eight cycles after a fabric reset. The core takes
+            the held values only when it sees a new request, which comes as before, so only
+            a core that still serves a request abandoned by a fabric reset may take the
+            waiting transfer's values. That transfer has had its address phase, and a
+            register write is applied at some cycle of its transfer. Not observable within
+            the specification.
+5/106       Keeps bank 0's BIST collar running after the last March element, so it starts
+            the elements over while BIST mode lasts. Its done flag stays high and the
+            controller takes results only at the rise of done, and only a core reset leaves
+            BIST mode, which stops the collar. Equivalent at the ports.
+==========  ================================================================================
+
+The survivors below could be reached by a run, and none reaches them
+yet. They stay open, and every draw meets both bars without them.
+
+==========  ================================================================================
+Mutant      Why no run reaches it
+==========  ================================================================================
+S/109       Holds bank 4's match of a write against its buffered word at 1, so a write to
+            another word of the bank while the buffer is full merges the buffered lanes into
+            that word and drops the buffer. The directed scenarios of the cases run make
+            that meeting in bank 7 only, and bank 4 needs the same arrangement of queues at
+            its own descriptors.
+2/10        Holds bit 5 of queue 78's pending count at 0 where admission reads it, so the
+            queue's count goes wrong once it holds 32 descriptors. Only the admission run
+            holds that many in a queue, in member 1's queues. Taking every queue past 32
+            takes about 4,200 enqueues and as many dequeues, some 17,000 cycles, and each
+            higher bit twice that.
+4/94        Lets a write of any region at word index q write ``LIMIT[q]`` too, for the one
+            queue of the draw. The registers run writes each queue's quantum just before its
+            limit, which the limit write then repairs, and it reads the limits again after
+            the other regions' writes only at the indices 0 to 47 that the control region's
+            registers use. A second pass of writes and reads over every queue would reach it
+            in about 8,000 cycles.
+4/100       Registers the refill flags in the refill cycle instead of the charge cycle, so
+            that a refill decision sees flags that miss the charge applied just before it.
+            With every quantum at least three packets, as in every run that checks the grant
+            order, the flags are 1 either way, and the refill-shares run, whose quantum is
+            an eighth of its packets, did not show the difference in its packet counts.
+5/6         Inverts bit 15 of lane 0 of bank 6's link write buffer where it is merged into a
+            write. It needs the buffer to hold lane 0 of a word when a write to another lane
+            of that word arrives, and the directed scenarios of the cases run buffer lane 2
+            in banks 3, 4 and 7. A scenario for lane 0 needs another arrangement of queues.
+==========  ================================================================================
