@@ -60,6 +60,24 @@ if {[info exists keep_port_nets] && $keep_port_nets} {
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Global placement draws a kept port buffer toward its logic, leaving a
+# long wire at the port that its timing view doesn't see. Each such
+# buffer goes back to the core's edge beside its pin, and detailed
+# placement finds it a legal site there.
+if {[info exists keep_port_nets] && $keep_port_nets} {
+    set core [$block getCoreArea]
+    foreach term [$block getBTerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        lassign [$term getFirstPinLocation] found pin_x pin_y
+        if {!$found} continue
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+    }
+}
+
 # The detailed placer takes a partial blockage for a full one and would
 # empty the channels, so the blockages end with global placement
 foreach blockage [$block getBlockages] {
