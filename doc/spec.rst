@@ -835,6 +835,73 @@ netlist is run with the same faults (``make sim-bist-faults``). Each fault
 is found. The alias in the tail state writes into a lower word, so it is
 found by the descending elements alone.
 
+10.3 Spare cells
+----------------
+
+The 16-member derivative carries spare cells for later changes made in
+metal alone. Their share is set by what a change of ECO 1's kind takes at
+16 members. ECO 1 added 276 cells to the layout of release 1.0: 212 of
+logic, 13 of them registers, and 64 hold buffers, about five for each new
+register. The same change at 16 members needs 16 registers, and in
+proportion about 245 logic gates and 79 hold buffers. A change in metal
+can neither add nor upsize a cell, so the hold buffers must be there as
+spares too, five beside each spare flip-flop.
+
+The spares stand in 26 islands, 12 of them in the north band and 6 in
+the west band, where the scheduler, the register banks and admission sit
+(*Floorplan*, section 10.3). Every island holds the cells below, at the
+primary threshold voltage. ECO 1's logic besides its registers was 40
+inverters, 54 AND, OR, NAND and NOR gates and 105 AND-OR and OR-AND
+gates, so the two-input gates and the AOI and OAI gates take most of
+the logic. ASAP7 has no multiplexer cell, and an AO22 gate with a spare
+inverter on its select serves as one.
+
+=========================  =====  ===========================
+Cell                       Count  Use
+=========================  =====  ===========================
+``SDFHx1_ASAP7_75t_L``     2      Registers
+``BUFx2_ASAP7_75t_L``      10     Hold buffers, long wires
+``INVx2_ASAP7_75t_L``      4      Inverters
+``NAND2x1_ASAP7_75t_L``    3      AND with an inverter
+``NOR2x1_ASAP7_75t_L``     3      OR with an inverter
+``AOI21x1_ASAP7_75t_L``    2      AND-OR
+``AOI22x1_ASAP7_75t_L``    2      AND-OR
+``OAI21x1_ASAP7_75t_L``    2      OR-AND
+``OAI22x1_ASAP7_75t_L``    2      OR-AND
+``XOR2x1_ASAP7_75t_L``     1      Compare, parity
+``AO22x1_ASAP7_75t_L``     2      Two-input multiplexer
+=========================  =====  ===========================
+
+The pool against one change of ECO 1's kind at 16 members is below. The
+north band alone holds one such change.
+
+===============  ==========  ======  ==========  ======
+Kind             One change  Island  North band  Total
+===============  ==========  ======  ==========  ======
+Flip-flops       16          2       24          52
+Buffers          79          10      120         260
+Logic gates      245         21      252         546
+===============  ==========  ======  ==========  ======
+
+Every spare input is tied low by a tie cell of the spare's own, and
+every output is open. The spare flip-flops' data, scan input and scan
+enable are tied low. Their clock pins join the core clock tree before
+it is built, and the tree builder puts each on a nearby leaf. Sign-off
+holds every register to a clock through the built tree, with its pin
+slew and skew, and passes a tied spare flip-flop and one on a leaf
+alike (run 016). On a leaf, a spare taken up by a later change is
+already clocked as every register must be, with the tree built for its
+load, whereas a tied one would have to join a leaf in metal after the
+tree is fixed and change that leaf's load and skew. The constant data
+pin keeps a spare on the tree free of timing paths and crossings.
+
+The spares are placed and fixed in the floorplan, before placement and
+the clock tree, and they count toward the utilization and the region
+densities. The scan stitching skips them by name (``spare_*``), so they
+are the second exclusion from the scan chains after the TAP's
+flip-flops, and the chain order of the hand-off lists them as unchained.
+The hand-off also lists every spare with its cell, place and island.
+
 11 Floorplan
 ============
 
