@@ -236,6 +236,25 @@
     check_counters(1'b1, 1'b1);
     if (order_outputs < 2 * QUEUES)
       fail($sformatf("grant order of long packets checked for %0d dequeues only", order_outputs));
+
+    // packets of exactly a third of the quantum, which charge each deficit
+    // to exactly zero, the edge between eligible and not
+    tx_empty_mode = TX_LOW;
+    pulse_core_reset(10);
+    wait_core_ready();
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, 9216);
+    wait_script_taken(8000);
+    for (int c = 0; c < 8; c++)
+      order_deficit[c] = quantum_mirror[c];
+    order_check   = 1'b1;
+    tx_empty_mode = TX_AUTO;
+    drain(8000, 1'b1);
+    wait_transmit_idle(2000);
+    check_counters(1'b1, 1'b1);
+    if (order_outputs < 2 * QUEUES)
+      fail($sformatf("grant order of packets of a third of the quantum checked for %0d dequeues only", order_outputs));
   endtask
 
   // ==========================================================================
@@ -690,20 +709,20 @@
     send_backpressure(3, 8'h04, 8'h00);
     drain(2000, 1'b1);
 
-    // every flag of one member while the next member runs, one member at a time
+    // every flag of one member while every other member runs, one member at
+    // a time, so that a message reaches no other member's queues
     for (int m = 0; m < MEMBERS; m++) begin
-      int next = (m + 1) % MEMBERS;
       int seen [8];
       send_backpressure(m, 8'hFF, 8'hFF);
       for (int c = 0; c < 8; c++) begin
         seen[c] = outputs_queue[m * 8 + c];
         script_enqueue(m * 8 + c, 64);
-        script_enqueue(next * 8 + c, 64);
       end
-      wait_script_taken(200);
-      for (int c = 0; c < 8; c++)
-        wait_outputs(next * 8 + c, outputs_queue[next * 8 + c] + (queue_model[next * 8 + c].size() != 0),
-                     400, $sformatf("member %0d beside member %0d in XOFF", next, m));
+      for (int k = 0; k < QUEUES; k++)
+        if (k / 8 != m)
+          script_enqueue(k, 64);
+      wait_script_taken(4 * QUEUES);
+      drain(4 * QUEUES, 1'b0);
       ahb_check(ADDR_XOFF + 12'(4 * m), 32'hFF, $sformatf("XOFF[%0d] with every class off", m));
       for (int c = 0; c < 8; c++)
         if (outputs_queue[m * 8 + c] != seen[c])
@@ -736,34 +755,45 @@
     run_member_drain();
   endtask
 
-  // Every queue times out of XOFF. The members get their messages one after
-  // another, at different phases of the tick, each followed by a packet in
-  // every class. The scoreboard fails a dequeue before the seventh tick, and
-  // the first dequeue of each member must follow the eighth.
+  // Every queue times out of XOFF. The members get their messages a little
+  // over a tick apart, so that each times out at a tick of its own and at a
+  // phase of its own, and each message is followed by a packet in every
+  // class. The scoreboard fails a dequeue before the seventh tick. Each
+  // member's first dequeue must follow the eighth tick, and its other seven
+  // close behind, because its queues share the message and the tick.
   task automatic run_xoff_timeouts();
-    localparam int TICK = 48;
+    localparam int TICK = 96;
     longint sent  [16];
     longint first [16];
+    longint last  [16];
 
     ahb_write(ADDR_BP_TICK, TICK);
     for (int m = 0; m < MEMBERS; m++) begin
       send_backpressure(m, 8'hFF, 8'hFF);
-      sent[m]  = xoff_cycle[m * 8];
-      first[m] = 0;
+      sent[m] = xoff_cycle[m * 8];
       for (int c = 0; c < 8; c++)
         script_enqueue(m * 8 + c, 64);
       wait_script_taken(200);
-      wait_cycles(16);
+      while (cycle < sent[m] + TICK + 17)
+        @(posedge clk);
     end
     drain(XOFF_TIMER * TICK + 2000, 1'b1);
 
     for (int m = 0; m < MEMBERS; m++) begin
-      for (int c = 0; c < 8; c++)
-        if (first[m] == 0 || last_output_cycle[m * 8 + c] < first[m])
+      first[m] = last_output_cycle[m * 8];
+      last[m]  = last_output_cycle[m * 8];
+      for (int c = 1; c < 8; c++) begin
+        if (last_output_cycle[m * 8 + c] < first[m])
           first[m] = last_output_cycle[m * 8 + c];
+        if (last_output_cycle[m * 8 + c] > last[m])
+          last[m] = last_output_cycle[m * 8 + c];
+      end
       if (first[m] > sent[m] + XOFF_TIMER * TICK + XOFF_STOP + 8)
         fail($sformatf("member %0d timed out of XOFF %0d cycles after its message, BP_TICK %0d",
                        m, first[m] - sent[m], TICK));
+      if (last[m] - first[m] > 2 * 8 + XOFF_STOP)
+        fail($sformatf("member %0d: its eight queues left XOFF over %0d cycles, one tick is %0d",
+                       m, last[m] - first[m], TICK));
     end
     wait_transmit_idle(1000);
     ahb_write(ADDR_BP_TICK, 0);
@@ -926,6 +956,16 @@
       ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after every queue was written", q));
     end
 
+    // reads back to back, the second taken as the first completes
+    for (int q = 0; q < QUEUES; q += 37) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      ahb_read_pipelined(ADDR_QUANTUM + 12'(4 * q), ADDR_LIMIT + 12'(4 * q), first, second);
+      if (first !== 32'(quantum_mirror[q]) || second !== 32'(limit_mirror[q]))
+        fail($sformatf("pipelined reads of QUANTUM[%0d] and LIMIT[%0d] gave %08h and %08h, expected %08h and %08h",
+                       q, q, first, second, quantum_mirror[q], limit_mirror[q]));
+    end
+
     // a read leaves the register as it was, whatever write data it carries
     for (int q = 0; q < QUEUES; q += QUEUES - 1) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] read again", q));
@@ -1013,6 +1053,12 @@
     end
     ahb_check(ADDR_QUANTUM, quantum_mirror[0], "QUANTUM[0] after IDLE and BUSY");
 
+    // writes to the other regions left the same word indices alone
+    for (int q = 0; q < QUEUES && q < 48; q++) begin
+      ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after the other regions were written", q));
+      ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after the other regions were written", q));
+    end
+
     // every register returns to its reset value with the core
     pulse_core_reset(10);
     wait_core_ready();
@@ -1055,17 +1101,71 @@
                      ecc_corrected, ecc_uncorrectable, 3 + 78));
     check_counters(1'b1, 1'b1);
 
+    // A data bit and a check bit flipped together give a syndrome one bit
+    // away from the data bit's column, so a decoder that ignores that bit of
+    // the syndrome corrects the data bit. Every pair is tried.
+    for (int j = 0; j < 32; j++)
+      for (int b = 0; b < 7; b++) begin
+        ahb_write(ADDR_INJECT, {14'd0, 2'b11, 2'd0, 6'(32 + b), 2'd0, 6'(j)});
+        inject_flip  = 2'b11;
+        inject_bit_a = j;
+        inject_bit_b = 32 + b;
+        script_enqueue(28 + b % 4, 64);
+        wait_script_taken(200);
+      end
+    drain(2000, 1'b1);
+    ahb_write(ADDR_INJECT, 0);
+    if (ecc_uncorrectable != 2 + 32 * 7)
+      fail($sformatf("%0d uncorrectable dequeues after a data bit and a check bit in every pair, expected %0d",
+                     ecc_uncorrectable, 2 + 32 * 7));
+    check_counters(1'b1, 1'b1);
+
     // link error: a bad link check stops the queue engine until a core reset
     run_link_error();
+    run_free_link_error();
+  endtask
+
+  // A released descriptor's link written with a bad check is found when the
+  // free list hands the descriptor out again, since it goes back on top.
+  task automatic run_free_link_error();
+    localparam int Q_FREE = 10;
+    logic [31:0] value;
+
+    send_backpressure(Q_FREE / 8, 8'(1 << (Q_FREE % 8)), 8'(1 << (Q_FREE % 8)));
+    script_enqueue(Q_FREE, 64);
+    wait_script_taken(200);
+    ahb_write(ADDR_INJECT, 32'h0100_0000);
+    send_backpressure(Q_FREE / 8, 8'(1 << (Q_FREE % 8)), 8'h00);
+    wait_outputs(Q_FREE, outputs_queue[Q_FREE] + 1, 400, "packet whose release takes the bad link");
+    wait_cycles(20);
+    ahb_check(ADDR_INJECT, 32'h0000_0000, "INJECT link bit after the release");
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b0)
+      fail($sformatf("STATUS %08h with a link error before the bad link was read", value));
+
+    script_enqueue(Q_FREE, 64);
+    wait_cycles(40);
+    ahb_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("STATUS %08h without link error after the free list handed out a link with a bad check", value));
+    link_error_stop = 1'b1;
+    pulse_core_reset(10);
+    wait_core_ready();
   endtask
 
   task automatic run_link_error();
     localparam int Q_LINK = 9;
+    localparam int Q_HELD = 20;
     logic [31:0] value;
+    logic [31:0] pending;
+    logic [31:0] outstanding;
     int          outputs_before;
 
     ahb_write(ADDR_BP_TICK, 0);
     send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'(1 << (Q_LINK % 8)));
+    send_backpressure(Q_HELD / 8, 8'(1 << (Q_HELD % 8)), 8'(1 << (Q_HELD % 8)));
+    for (int i = 0; i < 12; i++)
+      script_enqueue(Q_HELD, 64);
     script_enqueue(Q_LINK, 64);
     wait_script_taken(200);
     outputs_before = outputs_queue[Q_LINK];
@@ -1079,6 +1179,7 @@
     ahb_check(ADDR_INJECT, 32'h0000_0000, "INJECT link bit after the link write");
 
     send_backpressure(Q_LINK / 8, 8'(1 << (Q_LINK % 8)), 8'h00);
+    send_backpressure(Q_HELD / 8, 8'(1 << (Q_HELD % 8)), 8'h00);
     wait_cycles(300);
     ahb_read(ADDR_STATUS, value);
     if (value[1] !== 1'b1) begin
@@ -1086,6 +1187,15 @@
       return;
     end
     link_error_stop = 1'b1;
+
+    // no grant after the stop, though another queue still holds packets
+    ahb_read(ADDR_PENDING + 12'(4 * Q_HELD), pending);
+    ahb_read(ADDR_OUTSTANDING, outstanding);
+    wait_cycles(200);
+    ahb_check(ADDR_PENDING + 12'(4 * Q_HELD), pending, $sformatf("PENDING[%0d] after the link error stop", Q_HELD));
+    ahb_check(ADDR_OUTSTANDING, outstanding, "OUTSTANDING after the link error stop");
+    if (pending == 0)
+      fail($sformatf("%0s drained before the link error stop", queue_name(Q_HELD)));
     if (outputs_queue[Q_LINK] - outputs_before > 1)
       fail($sformatf("%0d dequeues of %0s, only the descriptor ahead of the link with a bad check may leave",
                      outputs_queue[Q_LINK] - outputs_before, queue_name(Q_LINK)));
@@ -1310,6 +1420,8 @@
     tap_load_ir(IR_IDCODE);
     tap_check_idcode("after loading IDCODE");
     tap_check_bypass(IR_BYPASS);
+    tap_check_pauses();
+    tap_check_bypass(IR_BYPASS);
     tap_reset_by_tms();
 
     // the queue memories hold data before BIST
@@ -1434,6 +1546,12 @@
     wait_core_ready();
     run_byte_fairness();
     run_member_enable_races();
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_refill_shares();
+    pulse_core_reset(10);
+    wait_core_ready();
+    run_lone_queues();
 
     drain(4000, 1'b1);
     wait_transmit_idle(1000);
@@ -1468,6 +1586,82 @@
     if (refused_queue - refusals < 12 * 8)
       fail($sformatf("%0d refusals in 12 windows of at least 20 cycles with member %0d disabled",
                      refused_queue - refusals, MEMBER));
+  endtask
+
+  // Every queue backlogged with packets of eight quanta, so that each packet
+  // waits for refills. A refill reaches every ready queue of a class alike
+  // and only a positive deficit is granted, so the members of a class take
+  // the same number of packets within a round and the one ahead from the
+  // start. The queues are filled with grants held, and the core reset after
+  // the run restores the quanta.
+  task automatic run_refill_shares();
+    localparam int QUANTUM = 64;
+    localparam int LENGTH  = 8 * QUANTUM;
+    int outputs_before;
+    int served [128];
+
+    for (int q = 0; q < QUEUES; q++)
+      ahb_write(ADDR_QUANTUM + 12'(4 * q), QUANTUM);
+    ahb_write(ADDR_CREDIT_LIMIT, 0);
+    wait_cycles(40);
+    for (int round = 0; round < 12; round++)
+      for (int q = 0; q < QUEUES; q++)
+        script_enqueue(q, LENGTH);
+    wait_script_taken(8000);
+
+    for (int q = 0; q < QUEUES; q++)
+      served[q] = outputs_queue[q];
+    outputs_before = outputs_total;
+    ahb_write(ADDR_CREDIT_LIMIT, 16);
+    while (outputs_total - outputs_before < 6 * QUEUES)
+      @(posedge clk);
+
+    for (int c = 0; c < 8; c++) begin
+      int least = 1 << 30;
+      int most  = 0;
+      for (int m = 0; m < MEMBERS; m++) begin
+        int count = outputs_queue[m * 8 + c] - served[m * 8 + c];
+        if (count < least)
+          least = count;
+        if (count > most)
+          most = count;
+      end
+      if (most - least > 2)
+        fail($sformatf("class %0d with packets of eight quanta: members took %0d to %0d packets",
+                       c, least, most));
+    end
+    drain(8000, 1'b1);
+    wait_transmit_idle(1000);
+  endtask
+
+  // Each queue alone, backlogged with packets of a third of its quantum,
+  // must take every grant slot. A refill costs no slot, because the queue
+  // competes in the decision of the refill cycle itself.
+  task automatic run_lone_queues();
+    localparam int PACKETS = 8;
+    localparam int LENGTH  = 9216;
+
+    ahb_write(ADDR_BP_TICK, 0);
+    tx_latency_low  = 2;
+    tx_latency_high = 4;
+    for (int q = 0; q < QUEUES; q++) begin
+      int     start = outputs_queue[q];
+      longint previous;
+      send_backpressure(q / 8, 8'(1 << (q % 8)), 8'(1 << (q % 8)));
+      for (int i = 0; i < PACKETS; i++)
+        script_enqueue(q, LENGTH);
+      wait_script_taken(200);
+      send_backpressure(q / 8, 8'(1 << (q % 8)), 8'h00);
+      wait_outputs(q, start + 1, 200, "lone queue");
+      previous = last_output_cycle[q];
+      for (int i = 2; i <= PACKETS; i++) begin
+        wait_outputs(q, start + i, 200, "lone queue");
+        if (last_output_cycle[q] - previous != 2)
+          fail($sformatf("%0s alone with packets of a third of its quantum: dequeue %0d came %0d cycles after the one before",
+                         queue_name(q), i, last_output_cycle[q] - previous));
+        previous = last_output_cycle[q];
+      end
+    end
   endtask
 
   // One backlogged queue whose packets exceed its quantum, all else idle.
