@@ -150,6 +150,36 @@ a prefix OR over the request bits, in two levels of four, would take the
 ripple out; the RTL is not changed here. Hold stood at -12.7 ps with
 ideal clocks, before any hold repair.
 
+Placement with the port nets kept
+=================================
+
+The overlay then gained the setting that keeps every signal port's net
+to its buffer from placement on (commit a137280 and after). Placement
+was run again with it, in the same outline and with the same spares.
+The figures before and after are below.
+
+==============================================  ==============  ==============
+Figure                                          Before          Port nets kept
+==============================================  ==============  ==============
+Placed cells with spares                        57,858          57,853
+WNS, TNS (ps)                                   +97.6, 0.0      +105.1, 0.0
+Hold, ideal clocks (ps)                         -12.7           -12.4
+Member arbiters to the grant (ps)               +97.6           +138.4
+Arbiter pointers (ps)                           +145.7          +217.2
+Grant to refill (ps)                            +145.4          +163.0
+Any path into the refill flags (ps)             +120.0          +125.9
+Admission, from ``member_enable`` (ps)          +421.8          +418.1
+Link-follow loop, read data, read address (ps)  +313.7, +452.8  +297.1, +448.9
+Gcell edges over adjusted capacity              43              29
+Gcells at 1.00 or more, die and north band      0.84%, 2.03%    0.77%, 1.92%
+Densest region                                  north 45.7%     north 45.8%
+==============================================  ==============  ==============
+
+The worst path is now a deficit's carry into its own sign flag
+(``deficit[53][0]`` to ``positive[53]``, +105.1 ps), and the arbiter
+path moved by 41 ps with nothing changed in its logic, as between the
+two outlines above.
+
 Trial of the back end
 =====================
 
