@@ -381,7 +381,7 @@ Core (width x height)                      133.920 x 267.840 um
 Core area, rounded                         35,869.1 um2
 Die (width x height)                       138.240 x 272.160 um
 Die area                                   37,623.4 um2
-Utilization placed in this outline         52.5%
+Utilization placed in this outline         52.4%
 =========================================  ======================
 
 The die is rounded as in section 1 and is held in ``frozen_die`` of the

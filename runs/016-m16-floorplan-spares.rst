@@ -34,7 +34,7 @@ Figure                                   Netlist outline     Frozen outline
 Die (um)                                 133.920 x 263.520   138.240 x 272.160
 Placed cells with spares                 58,693              57,858
 Taps                                     6,883               7,027
-Utilization with taps and macros         56.1%               52.5%
+Utilization with taps and macros         56.1%               52.4%
 WNS, TNS (ps)                            -21.1, -21.1        +97.6, 0.0
 Hold, ideal clocks (ps)                  -27.5               -12.7
 Gcell edges over adjusted capacity       1,517               43
