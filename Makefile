@@ -102,7 +102,7 @@ synth:
 
 floorplan: synth
 	@$(stage) $(FLOORPLAN_DIR) floorplan $(FLOORPLAN_DIR)/floorplan.odb "$(LAYOUT_SETTINGS)" \
-	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) $(LAYOUT_FILES) flow/floorplan.tcl" -- \
+	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) $(LAYOUT_FILES) flow/floorplan.tcl flow/spare_cells.tcl" -- \
 	  $(run_layout) flow/floorplan.tcl
 
 scan: floorplan

@@ -72,6 +72,9 @@ VIEW_MODES  = func shift capture mbist
 FINAL_STAGE ?= finish
 CHAIN_VIEW  = $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 
+# The spare cell list, where the settings place spares
+SPARE_VIEW  = $(if $(LAYOUT_OVERLAY),$(if $(shell grep -l '^set spare_island' $(LAYOUT_OVERLAY)),$(VIEWS_DIR)/$(DESIGN)_spare_cells.txt))
+
 # Every view is written from the final database. The Liberty views take
 # one session for each corner, so that each holds its own delays.
 views: $(FINAL_STAGE)
@@ -95,6 +98,10 @@ views: $(FINAL_STAGE)
 	@$(stage) $(VIEWS_DIR) chains $(CHAIN_VIEW) "$(BACKEND_SETTINGS)" \
 	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/chain_order.tcl" -- \
 	  env CHAIN_FILE=$(CHAIN_VIEW) $(run_layout) scripts/chain_order.tcl
+	@if [ -n "$(SPARE_VIEW)" ]; then \
+	  $(stage) $(VIEWS_DIR) spares $(SPARE_VIEW) "$(BACKEND_SETTINGS)" \
+	    "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/spare_list.tcl" -- \
+	    env SPARE_FILE=$(SPARE_VIEW) $(run_layout) scripts/spare_list.tcl; fi
 
 gds: $(FINAL_STAGE)
 	@$(stage) $(FINAL_DIR) gds $(FINAL_DIR)/$(DESIGN).gds "$(GDS_FILES) $(LAYER_MAP) $(LEF_FILES)" \
