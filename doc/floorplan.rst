@@ -337,8 +337,8 @@ This grid, run 006 placement      1.41%       1.46%       estimate
 This grid, frozen outline         1.38%       1.47%       sign-off
 ================================  ==========  ==========  ===================
 
-10. Derivative at 16 members
-============================
+10 Derivative at 16 members
+===========================
 
 The derivative ``boarfish_voq_m16`` builds the full stack of 16 members
 (128 queues) with the same macros, macro arrangement, bands, channels,

@@ -34,9 +34,18 @@ partition, because about 48,000 cells and 12 macros sign off flat, and a
 partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
-This specification describes release 1.1, which is release 1.0 with ECO 1,
-the member admission enable (section 2.8). The ECO was made on the released
-database, and the ports and the outline are those of release 1.0.
+This specification describes the main line, the 16-member derivative
+``boarfish_voq_m16`` that is the base of release 2.0, and release 1.1, the
+current release. Release 1.1 is release 1.0 with ECO 1, the member
+admission enable (section 2.8), made on the released database, with the
+ports and the outline of release 1.0 and 13 members. The derivative has
+the function of release 1.1 at 16 members, with the same ports, clocks,
+modes, macros, BIST and targets, an outline and placement of its own
+(*Boarfish-VOQ Floorplan*, section 10) and spare cells (section 10.3).
+
+The derivative's RTL is frozen. From the freeze on, its outline is set and
+locked (die area 37,623.4 um2), and a change of its function is made as
+an ECO on its database, as ECO 1 was on release 1.0's.
 
 1.1 Units
 ---------
@@ -86,8 +95,10 @@ it from the same place, so they can't disagree on the member count. The
 testbench passes at 8, 13 and 16 members (run record *014 Mutants at 16
 members*).
 
-The value is the one whose placed cell count comes nearest 48,000. The
-choice uses placed counts, because synthesis leaves out timing repair, the
+For release 1.x the value is the one whose placed cell count comes nearest
+48,000. The derivative's value is 16 by its purpose, the full stack, and
+its planned size follows from it (section 4.7). The choice uses placed
+counts, because synthesis leaves out timing repair, the
 hold buffers at about 1,500 macro inputs and the clock tree. The placed
 counts of the current RTL, taps and macros excluded, are below. They are
 recorded in the run record *003 Sizing of MEMBERS by placed count*.
@@ -536,25 +547,38 @@ Scan ports, shift and capture  ``clk``     10,000       4,000         5,700
 The backpressure registers stand at the east edge, because 532 ps leaves no
 room for wire across the block.
 
-4.7 Cell estimate
------------------
+4.7 Cell budget
+---------------
 
-The estimate of placed cells by unit at 16 members is below. It is revised
-from the first placement.
+The plan's estimate of cells by unit, the synthesized count of the
+derivative at 16 members (run record *015 Sizing at 16 members*) and the
+budget that the derivative keeps from its RTL freeze on are below. The
+synthesized count is shared out by unit along the nearest register that
+each cell feeds, so a unit's figure is good to a few hundred cells. The
+budget is the synthesized count with about 5% of room, rounded, for
+changes after the freeze.
 
-=======================================================  ======
-Unit                                                     Cells
-=======================================================  ======
-Scheduler (deficits, credits, 8 member arbiters, class)  12,000
-Registers, AHB-Lite slave and crossing                   10,000
-Pending counts (128 of 13 bits)                          3,000
-Memory wrappers and BIST collars                         6,000
-Backpressure (128 XOFF flags and timers)                 4,000
-Enqueue, dequeue and hazard stage                        8,000
-TAP, BIST controller, clock gates, synchronizers         2,000
-Buffers from synthesis                                   3,000
-Total                                                    48,000
-=======================================================  ======
+=======================================================  ========  ============  ========
+Unit                                                     Estimate  Synthesized   Budget
+=======================================================  ========  ============  ========
+Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,200        20,200
+Registers, AHB-Lite slave and crossing                   10,000     9,821        10,300
+Pending counts (128 of 13 bits)                           3,000     7,800         8,200
+Memory wrappers and BIST collars                          6,000     2,093         2,200
+Backpressure (128 XOFF flags and timers)                  4,000     3,403         3,600
+Enqueue, dequeue and hazard stage                         8,000     6,970         7,300
+TAP, BIST controller, clock gates, synchronizers          2,000     2,345         2,500
+Buffers from synthesis                                    3,000       198           200
+Total                                                    48,000    51,830        54,500
+=======================================================  ========  ============  ========
+
+The scheduler and the pending counts exceed the plan's estimate, because
+synthesis builds the inverters behind the scan flip-flops' inverted
+outputs into the units and the deficit and count comparisons into wide
+logic. Placement, the clock tree, hold buffers and the 858 spare cells
+with their 858 tie cells bring the placed design to about 61,000 cells,
+against the planned size of about 60,000, which the specification's
+limits hold as ``cells = 60000`` (synthesis may reach 1.5 times that).
 
 5 Clocks
 ========

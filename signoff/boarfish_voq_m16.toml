@@ -218,6 +218,20 @@ sources.VSS = [
 ]
 
 # ==================================================================
+# Outline
+# ==================================================================
+
+# Set at RTL freeze and never grown. The core holds 54% utilization of
+# the placed standard cells with spares and taps (9,265.6 um2), raised by
+# release 1.0's 6.0% growth from placement to its final database, and the
+# macros (9,582.9 um2), height twice the width, snapped to the rows and
+# the M4 pitch, with a 2.16 um margin: 138.240 x 272.160 um, 37,623.4 um2
+# (Boarfish-VOQ Floorplan, section 10).
+[[goal]]
+figure = "die_area_um2"
+max    = 37623.4
+
+# ==================================================================
 # Faults
 # ==================================================================
 
