@@ -343,3 +343,52 @@ survivors are in the release's own logic, most of them in the deficits,
 the backpressure timers and the arbiters, and the release's testbench on
 the release's RTL leaves the same 12 survivors at seed 2. They are not
 part of this change and stay open.
+
+7 The 16-member derivative
+==========================
+
+The derivative builds release 1.1's function at 16 members, with an
+outline, a placement and spare cells of its own, while releases 1.0 and
+1.1 stay as released and buildable. Its plan was reviewed in the same way
+as the first plan, and the findings below were added from reading
+release 1.1. The runs and records named are those of the derivative.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+D16-1   Release benches read main-line files.   Serious   Release 1.0's RTL, testbench and design   bench-1.0 and bench-1.1 from
+        The released testbench opens                      description stand in ``releases/1.0``.    the copies, and the rebuild
+        ``tests/cases/index.txt`` from the                The locked cases stay where they are and  check (run 018: both final
+        project's root, and the release's                 the main line indexes its own. Every      DEFs equal to runs 011 and 013
+        design description, ECO copy and                  release target runs on a copy in the      byte for byte)
+        netlist benches took the root's files,            build folder that holds only the
+        so a main-line case at 16 members                 release's tree.
+        would fail the releases, and an edited
+        case would let them pass on cases they
+        were never signed off with.
+
+D16-3   The ``cells`` limit of 60,000 lets the  Minor     Not adopted. The derivative's member      size (run 017: 51,842
+        size check accept 90,000 synthesized              count is fixed at 16 by its purpose, so   synthesized cells), run 015
+        cells against about 51,000.                       its planned size is its own estimate,
+                                                          and the ceiling keeps room for synthesis
+                                                          settings, which alone can move the
+                                                          count by half.
+
+D16-4   Spare scan flip-flops stop the scan     Minor     The spares are the second exclusion from  Chain check and scan shift
+        stitching, which collects every scan              the chains. The stitching skips them by   simulation on run 017's final
+        flip-flop and stops on one whose scan             name, and the chain view lists them as    netlist (16 chains of 688 to
+        input is already connected.                       unchained.                                689, no spare on a chain),
+                                                                                                    the floorplan check's spare rule
+
+D16-5   Spares sized from ECO 1's 212 logic     Minor     The specification sizes the spares from   The spare list among the
+        cells fall short on buffers, since                all 276 cells, with about five spare      hand-off views and
+        ECO 1 also added 64 hold buffers, and             buffers beside each spare flip-flop, for  *Boarfish-VOQ Specification*,
+        a metal-only change can resize                    a change of 16 registers.                 section 10.3
+        nothing.
+
+D16-7   ECO 1's admission path cost release     Minor     The derivative synthesizes the path       Path figures of run 017
+        1.1 about 69 ps of setup, because the             whole. Its slack at the slow corner is    (admission +162.5 ps, worst
+        ECO rebuilt the admission net beside              +162.5 ps against release 1.1's +68.9 ps  +120.0 ps on grant to refill)
+        the frozen logic.                                 at sign-off, and the worst path is again
+                                                          the scheduler's grant to refill.
+======  ======================================  ========  ========================================  ==============================
