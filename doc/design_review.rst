@@ -344,30 +344,28 @@ the backpressure timers and the arbiters, and the release's testbench on
 the release's RTL leaves the same 12 survivors at seed 2. They are not
 part of this change and stay open.
 
-7 Main line at 16 members
-=========================
+7 The 16-member derivative
+==========================
 
-The main line builds release 1.1's function at 16 members, with the
-member admission enable written into the RTL and ``MEMBERS`` set by a
-define of the design description. The cases below come from the review
-of the 16-member derivative (D16) and from reading release 1.1's
-admission decision again. The runs are the main line's, at 16 members
-unless a row says otherwise.
+The derivative builds release 1.1's function at 16 members, with an
+outline, a placement and spare cells of its own, while releases 1.0 and
+1.1 stay as released and buildable. Its plan was reviewed in the same way
+as the first plan, and the findings below were added from reading
+release 1.1. The runs and records named are those of the derivative.
 
 ======  ======================================  ========  ========================================  ==============================
 ID      Failing case                            Severity  Fix, or reason for none                   Covered by
 ======  ======================================  ========  ========================================  ==============================
-DR-25   A decision takes MEMBER_ENABLE a cycle  Moderate  An assertion in the enqueue unit holds    dr, run_member_enable_races
-        late. The core writes the register in             the member check of every decision to     (the assertion). The fault
-        the decode cycle of the crossing, and             the enable of its own cycle. The          patch member_enable_late
-        the transfer completes only after the             specification states that decisions from  delays the enable by a cycle,
-        acknowledge has crossed back, so a                the cycle after the write use the new     and the assertion fails in dr
-        design whose decision reads the enable            value.
-        through one more register (added for
-        timing, say) admits an enqueue to a
-        member already disabled and still
-        passes every run, which can judge only
-        handshakes after the completing edge.
+D16-1   Release benches read main-line files.   Serious   Release 1.0's RTL, testbench and design   bench-1.0 and bench-1.1 from
+        The released testbench opens                      description stand in ``releases/1.0``.    the copies, and the rebuild
+        ``tests/cases/index.txt`` from the                The locked cases stay where they are and  check (run 018: both final
+        project's root, and the release's                 the main line indexes its own. Every      DEFs equal to runs 011 and 013
+        design description, ECO copy and                  release target runs on a copy in the      byte for byte)
+        netlist benches took the root's files,            build folder that holds only the
+        so a main-line case at 16 members                 release's tree.
+        would fail the releases, and an edited
+        case would let them pass on cases they
+        were never signed off with.
 
 D16-2   The mutant bars fail at other seeds.    Serious   Runs aimed at those survivors: the grant  saturation, dr, xoff, bist,
         Release 1.1 met them only at its                  order on exact deficits over every        bist_faults, registers; the
@@ -384,6 +382,25 @@ D16-2   The mutant bars fail at other seeds.    Serious   Runs aimed at those su
                                                           writes elsewhere. The survivors are
                                                           argued in section 7.1.
 
+D16-3   The ``cells`` limit of 60,000 lets the  Minor     Not adopted. The derivative's member      size (run 017: 51,842
+        size check accept 90,000 synthesized              count is fixed at 16 by its purpose, so   synthesized cells), run 015
+        cells against about 51,000.                       its planned size is its own estimate,
+                                                          and the ceiling keeps room for synthesis
+                                                          settings, which alone can move the
+                                                          count by half.
+
+D16-4   Spare scan flip-flops stop the scan     Minor     The spares are the second exclusion from  Chain check and scan shift
+        stitching, which collects every scan              the chains. The stitching skips them by   simulation on run 017's final
+        flip-flop and stops on one whose scan             name, and the chain view lists them as    netlist (16 chains of 688 to
+        input is already connected.                       unchained.                                689, no spare on a chain),
+                                                                                                    the floorplan check's spare rule
+
+D16-5   Spares sized from ECO 1's 212 logic     Minor     The specification sizes the spares from   The spare list among the
+        cells fall short on buffers, since                all 276 cells, with about five spare      hand-off views and
+        ECO 1 also added 64 hold buffers, and             buffers beside each spare flip-flop, for  *Boarfish-VOQ Specification*,
+        a metal-only change can resize                    a change of 16 registers.                 section 10.3
+        nothing.
+
 D16-6   MEMBERS set by make alone does not      Minor     MEMBERS is a define in each design        the bench at 8, 13 and 16
         reach sign-off, which builds the RTL              description, taken by the top's           members (run record 014
         and bench from the design description,            parameter with no default and by the      Mutants at 16 members), the
@@ -393,6 +410,24 @@ D16-6   MEMBERS set by make alone does not      Minor     MEMBERS is a define in
         without testing the enable.                       main line replays its own index of
                                                           cases, whose queues all belong to
                                                           members below 8.
+
+D16-7   ECO 1's admission path cost release     Minor     The derivative synthesizes the path       Path figures of run 017
+        1.1 about 69 ps of setup, because the             whole. Its slack at the slow corner is    (admission +162.5 ps, worst
+        ECO rebuilt the admission net beside              +162.5 ps against release 1.1's +68.9 ps  +120.0 ps on grant to refill)
+        the frozen logic.                                 at sign-off, and the worst path is again
+                                                          the scheduler's grant to refill.
+
+D16-8   A decision takes MEMBER_ENABLE a cycle  Moderate  An assertion in the enqueue unit holds    dr, run_member_enable_races
+        late. The core writes the register in             the member check of every decision to     (the assertion). The fault
+        the decode cycle of the crossing, and             the enable of its own cycle. The          patch member_enable_late
+        the transfer completes only after the             specification states that decisions from  delays the enable by a cycle,
+        acknowledge has crossed back, so a                the cycle after the write use the new     and the assertion fails in dr
+        design whose decision reads the enable            value.
+        through one more register (added for
+        timing, say) admits an enqueue to a
+        member already disabled and still
+        passes every run, which can judge only
+        handshakes after the completing edge.
 ======  ======================================  ========  ========================================  ==============================
 
 7.1 Mutants kept at 16 members

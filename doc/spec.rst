@@ -34,9 +34,18 @@ partition, because about 48,000 cells and 12 macros sign off flat, and a
 partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
-This specification describes release 1.1, which is release 1.0 with ECO 1,
-the member admission enable (section 2.8). The ECO was made on the released
-database, and the ports and the outline are those of release 1.0.
+This specification describes the main line, the 16-member derivative
+``boarfish_voq_m16`` that is the base of release 2.0, and release 1.1, the
+current release. Release 1.1 is release 1.0 with ECO 1, the member
+admission enable (section 2.8), made on the released database, with the
+ports and the outline of release 1.0 and 13 members. The derivative has
+the function of release 1.1 at 16 members, with the same ports, clocks,
+modes, macros, BIST and targets, an outline and placement of its own
+(*Boarfish-VOQ Floorplan*, section 10) and spare cells (section 10.3).
+
+The derivative's RTL is frozen. From the freeze on, its outline is set and
+locked (die area 37,623.4 um2), and a change of its function is made as
+an ECO on its database, as ECO 1 was on release 1.0's.
 
 1.1 Units
 ---------
@@ -86,8 +95,10 @@ it from the same place, so they can't disagree on the member count. The
 testbench passes at 8, 13 and 16 members (run record *014 Mutants at 16
 members*).
 
-The value is the one whose placed cell count comes nearest 48,000. The
-choice uses placed counts, because synthesis leaves out timing repair, the
+For release 1.x the value is the one whose placed cell count comes nearest
+48,000. The derivative's value is 16 by its purpose, the full stack, and
+its planned size follows from it (section 4.7). The choice uses placed
+counts, because synthesis leaves out timing repair, the
 hold buffers at about 1,500 macro inputs and the clock tree. The placed
 counts of the current RTL, taps and macros excluded, are below. They are
 recorded in the run record *003 Sizing of MEMBERS by placed count*.
@@ -536,25 +547,38 @@ Scan ports, shift and capture  ``clk``     10,000       4,000         5,700
 The backpressure registers stand at the east edge, because 532 ps leaves no
 room for wire across the block.
 
-4.7 Cell estimate
------------------
+4.7 Cell budget
+---------------
 
-The estimate of placed cells by unit at 16 members is below. It is revised
-from the first placement.
+The plan's estimate of cells by unit, the synthesized count of the
+derivative at 16 members (run record *015 Sizing at 16 members*) and the
+budget that the derivative keeps from its RTL freeze on are below. The
+synthesized count is shared out by unit along the nearest register that
+each cell feeds, so a unit's figure is good to a few hundred cells. The
+budget is the synthesized count with about 5% of room, rounded, for
+changes after the freeze.
 
-=======================================================  ======
-Unit                                                     Cells
-=======================================================  ======
-Scheduler (deficits, credits, 8 member arbiters, class)  12,000
-Registers, AHB-Lite slave and crossing                   10,000
-Pending counts (128 of 13 bits)                          3,000
-Memory wrappers and BIST collars                         6,000
-Backpressure (128 XOFF flags and timers)                 4,000
-Enqueue, dequeue and hazard stage                        8,000
-TAP, BIST controller, clock gates, synchronizers         2,000
-Buffers from synthesis                                   3,000
-Total                                                    48,000
-=======================================================  ======
+=======================================================  ========  ============  ========
+Unit                                                     Estimate  Synthesized   Budget
+=======================================================  ========  ============  ========
+Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,200        20,200
+Registers, AHB-Lite slave and crossing                   10,000     9,821        10,300
+Pending counts (128 of 13 bits)                           3,000     7,800         8,200
+Memory wrappers and BIST collars                          6,000     2,093         2,200
+Backpressure (128 XOFF flags and timers)                  4,000     3,403         3,600
+Enqueue, dequeue and hazard stage                         8,000     6,970         7,300
+TAP, BIST controller, clock gates, synchronizers          2,000     2,345         2,500
+Buffers from synthesis                                    3,000       198           200
+Total                                                    48,000    51,830        54,500
+=======================================================  ========  ============  ========
+
+The scheduler and the pending counts exceed the plan's estimate, because
+synthesis builds the inverters behind the scan flip-flops' inverted
+outputs into the units and the deficit and count comparisons into wide
+logic. Placement, the clock tree, hold buffers and the 858 spare cells
+with their 858 tie cells bring the placed design to about 61,000 cells,
+against the planned size of about 60,000, which the specification's
+limits hold as ``cells = 60000`` (synthesis may reach 1.5 times that).
 
 5 Clocks
 ========
@@ -852,6 +876,73 @@ is then unknown, so an injected fault must give a known wrong value. The
 netlist is run with the same faults (``make sim-bist-faults``). Each fault
 is found. The alias in the tail state writes into a lower word, so it is
 found by the descending elements alone.
+
+10.3 Spare cells
+----------------
+
+The 16-member derivative carries spare cells for later changes made in
+metal alone. Their share is set by what a change of ECO 1's kind takes at
+16 members. ECO 1 added 276 cells to the layout of release 1.0: 212 of
+logic, 13 of them registers, and 64 hold buffers, about five for each new
+register. The same change at 16 members needs 16 registers, and in
+proportion about 245 logic gates and 79 hold buffers. A change in metal
+can neither add nor upsize a cell, so the hold buffers must be there as
+spares too, five beside each spare flip-flop.
+
+The spares stand in 26 islands, 12 of them in the north band and 6 in
+the west band, where the scheduler, the register banks and admission sit
+(*Floorplan*, section 10.3). Every island holds the cells below, at the
+primary threshold voltage. ECO 1's logic besides its registers was 40
+inverters, 54 AND, OR, NAND and NOR gates and 105 AND-OR and OR-AND
+gates, so the two-input gates and the AOI and OAI gates take most of
+the logic. ASAP7 has no multiplexer cell, and an AO22 gate with a spare
+inverter on its select serves as one.
+
+=========================  =====  ===========================
+Cell                       Count  Use
+=========================  =====  ===========================
+``SDFHx1_ASAP7_75t_L``     2      Registers
+``BUFx2_ASAP7_75t_L``      10     Hold buffers, long wires
+``INVx2_ASAP7_75t_L``      4      Inverters
+``NAND2x1_ASAP7_75t_L``    3      AND with an inverter
+``NOR2x1_ASAP7_75t_L``     3      OR with an inverter
+``AOI21x1_ASAP7_75t_L``    2      AND-OR
+``AOI22x1_ASAP7_75t_L``    2      AND-OR
+``OAI21x1_ASAP7_75t_L``    2      OR-AND
+``OAI22x1_ASAP7_75t_L``    2      OR-AND
+``XOR2x1_ASAP7_75t_L``     1      Compare, parity
+``AO22x1_ASAP7_75t_L``     2      Two-input multiplexer
+=========================  =====  ===========================
+
+The pool against one change of ECO 1's kind at 16 members is below. The
+north band alone holds one such change.
+
+===============  ==========  ======  ==========  ======
+Kind             One change  Island  North band  Total
+===============  ==========  ======  ==========  ======
+Flip-flops       16          2       24          52
+Buffers          79          10      120         260
+Logic gates      245         21      252         546
+===============  ==========  ======  ==========  ======
+
+Every spare input is tied low by a tie cell of the spare's own, and
+every output is open. The spare flip-flops' data, scan input and scan
+enable are tied low. Their clock pins join the core clock tree before
+it is built, and the tree builder puts each on a nearby leaf. Sign-off
+holds every register to a clock through the built tree, with its pin
+slew and skew, and passes a tied spare flip-flop and one on a leaf
+alike (run 016). On a leaf, a spare taken up by a later change is
+already clocked as every register must be, with the tree built for its
+load, whereas a tied one would have to join a leaf in metal after the
+tree is fixed and change that leaf's load and skew. The constant data
+pin keeps a spare on the tree free of timing paths and crossings.
+
+The spares are placed and fixed in the floorplan, before placement and
+the clock tree, and they count toward the utilization and the region
+densities. The scan stitching skips them by name (``spare_*``), so they
+are the second exclusion from the scan chains after the TAP's
+flip-flops, and the chain order of the hand-off lists them as unchained.
+The hand-off also lists every spare with its cell, place and island.
 
 11 Floorplan
 ============
