@@ -1,3 +1,4 @@
++define+MEMBERS=16
 models/cells/ICGx2_ASAP7_75t_L.v
 models/cells/AND2x2_ASAP7_75t_L.v
 models/cells/TIELOx1_ASAP7_75t_L.v
