@@ -382,8 +382,8 @@ D16-2   The mutant bars fail at other seeds.    Serious   Runs aimed at those su
                                                           writes elsewhere. The survivors are
                                                           argued in section 7.1.
 
-D16-3   The ``cells`` limit of 60,000 lets the  Minor     Not adopted. The derivative's member      size (run 017: 51,842
-        size check accept 90,000 synthesized              count is fixed at 16 by its purpose, so   synthesized cells), run 015
+D16-3   The ``cells`` limit of 60,000 lets the  Minor     Not adopted. The derivative's member      size (run 017: 51,614 logic
+        size check accept 90,000 synthesized              count is fixed at 16 by its purpose, so   cells of 90,000), run 015
         cells against about 51,000.                       its planned size is its own estimate,
                                                           and the ceiling keeps room for synthesis
                                                           settings, which alone can move the
@@ -411,10 +411,10 @@ D16-6   MEMBERS set by make alone does not      Minor     MEMBERS is a define in
                                                           cases, whose queues all belong to
                                                           members below 8.
 
-D16-7   ECO 1's admission path cost release     Minor     The derivative synthesizes the path       Path figures of run 017
-        1.1 about 69 ps of setup, because the             whole. Its slack at the slow corner is    (admission +162.5 ps, worst
-        ECO rebuilt the admission net beside              +162.5 ps against release 1.1's +68.9 ps  +120.0 ps on grant to refill)
-        the frozen logic.                                 at sign-off, and the worst path is again
+D16-7   ECO 1's admission path cost release     Minor     The derivative synthesizes the path       Path figures of run 017,
+        1.1 about 69 ps of setup, because the             whole. Its slack at the slow corner is    pass 3 (admission +170.8 ps,
+        ECO rebuilt the admission net beside              +170.8 ps against release 1.1's +68.9 ps  worst +132.5 ps on grant to
+        the frozen logic.                                 at sign-off, and the worst path is again  refill; sign-off +148.3 ps)
                                                           the scheduler's grant to refill.
 
 D16-8   A decision takes MEMBER_ENABLE a cycle  Moderate  An assertion in the enqueue unit holds    dr, run_member_enable_races

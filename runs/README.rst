@@ -23,6 +23,11 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 011   ``011-release-1.0``             sign-off     +137.8     0.0       +8.8        none         0      17,603
 012   ``012-eco1-first-database``     sign-off     +68.9      0.0       +8.8        none         0      --
 013   ``013-release-1.1``             sign-off     +68.9      0.0       +8.8        none         0      17,620
+014   ``014-m16-mutants``             RTL          --         --        --          --           --     --
+015   ``015-m16-sizing``              placement    -21.1      -21.1     -27.5       none         --     18,848
+016   ``016-m16-floorplan-spares``    placement    +97.6      0.0       -12.7       none         --     18,807
+017   ``017-m16-first-pass``          sign-off     +148.3     0.0       +9.5        none         0      19,337
+018   ``018-release-rebuild``         GDS          --         --        --          --           --     --
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -33,7 +38,11 @@ give the others. Run 003 supersedes run 002. Overflow is over the full
 capacity of a gcell edge at global route; edges over the adjusted
 capacity are counted in the records. Run 009 read only the clock tree
 check and the flow's reports, and its record gives those figures.
-Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
+Runs 014 to 017 are the 16-member derivative. Run 014 gives mutant
+draws of the RTL only, runs 015 and 016 placements with ideal clocks
+(hold before repair), and run 017 the sign-off command's figures of its
+last pass. Run 018 rebuilt releases 1.0 and 1.1 and compared their final
+DEFs, and has no figures of its own. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
 its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
 run of release 1.1.

@@ -37,3 +37,22 @@ boarfish_voq_eco1,setup_slack_ns,0.068916
 boarfish_voq_eco1,synth_cells,45116
 boarfish_voq_eco1,timed_endpoints,81971
 boarfish_voq_eco1,wire_length_um,558622
+boarfish_voq_m16,bench_cycles,25646
+boarfish_voq_m16,bench_dequeue_mpps,400
+boarfish_voq_m16,bench_empty_latency_cycles,8
+boarfish_voq_m16,bench_enqueue_mpps,400
+boarfish_voq_m16,bench_workload_end_ns,32294
+boarfish_voq_m16,bench_workload_start_ns,237
+boarfish_voq_m16,cell_area_um2,9549.48
+boarfish_voq_m16,core_area_um2,35869.1
+boarfish_voq_m16,die_area_um2,37623.4
+boarfish_voq_m16,excepted_endpoints,490
+boarfish_voq_m16,exceptions,24
+boarfish_voq_m16,hold_slack_ns,0.009518
+boarfish_voq_m16,max_delays_ns,3.75
+boarfish_voq_m16,period_ns,1.25
+boarfish_voq_m16,power_mw,88.6646
+boarfish_voq_m16,setup_slack_ns,0.14828
+boarfish_voq_m16,synth_cells,51830
+boarfish_voq_m16,timed_endpoints,95243
+boarfish_voq_m16,wire_length_um,628229
