@@ -12,3 +12,12 @@ design  = "build/bench_m$members/design.json"
 
 [vars]
 members = "13"
+
+# The kit's models have the wrong ports or OR their writes
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
