@@ -10,25 +10,93 @@ pointers between operations in flight, applies per-member, per-class
 XOFF/XON from peers with a refresh timeout, and has AHB-Lite registers,
 full scan and March C- memory BIST through an IEEE 1149.1 TAP. It is
 one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros.
-The member count is the parameter `MEMBERS`; it is 13 (104 queues), set
-from placed cell counts as the specification describes.
+The member count is `MEMBERS`, one define in each configuration's design
+description. Releases 1.0 and 1.1 have 13 members (104 queues), set from
+placed cell counts as the specification describes. The main line is the
+16-member derivative `boarfish_voq_m16` (128 queues), the base of
+release 2.0.
 
-![Layout of boarfish_voq, release 1.1](doc/images/layout.png)
+![Layout of the 16-member derivative, run 017](doc/images/m16_layout.png)
 
 **Release 1.1 is commit a7e4ba4.** It is release 1.0 (commit 2dd6e2c)
 with ECO 1, the member admission enable, made on release 1.0's routed
 database. The design is **signed off** at that commit: run 013 in
-[runs/](runs/README.rst) ran `make signoff` from an empty build folder in
-a clean clone of it, which rebuilt release 1.0's database, applied ECO 1
+[runs/](runs/README.rst) ran `make signoff` (now `make signoff-1.1`)
+from an empty build folder in a clean clone of it, which rebuilt release 1.0's database, applied ECO 1
 and gave SIGNOFF PASS for the configuration `boarfish_voq_eco1`
 (29 checks passed, 5 not applicable). Every own check of the project,
 the equivalence of the ECO's netlist with the patched RTL and the
 read-back of every hand-off view passed on the ECO database in the same
 run. The check that the abstract view keeps release 1.0's pins was added
 after that commit and passed on the run's views. The pending list is
-empty. Later commits add that check and change documents and records
-only. The repository keeps no tags, so a release is named by its
-commit.
+empty. Later commits leave release 1.1's sources and database as they
+were, which run 018 shows byte for byte. The repository keeps no tags,
+so a release is named by its commit.
+
+**Release 1.1 is still the current release.** The main line is the
+16-member derivative, whose RTL is frozen and whose outline is set at
+commit 0f83788 (138.240 x 272.160 um). Run 017 took it through the whole
+flow to GDS three times; its last pass, at commit 13d74a9, gave
+SIGNOFF PASS (29 checks passed, 5 not applicable) for `boarfish_voq_m16`
+in the four modes, and every own check of the project and the read-back
+of every hand-off view passed on the same database. That run was made in
+the working tree, not from a clean clone. Later commits add records,
+documents and a unit bench's define, and change nothing that the run
+read. The derivative is not a release yet, and its section below lists
+what is open.
+
+## The 16-member derivative
+
+The derivative has release 1.1's function at 16 members, with the same
+ports, clocks, modes, macros, BIST and targets, and an outline, a
+placement and spare cells of its own:
+
+- `rtl/` and `tb/` are the main line: release 1.1's function with
+  `MEMBER_ENABLE` written in. `MEMBERS` is the define of `design.json`
+  (16), which the RTL's top parameter, the testbench, make and synthesis
+  read, with no default. The testbench runs at any count from 8 to 16
+  and passes at 8, 13 and 16 members with 400 Mpps each way and 8 cycles
+  of empty-queue latency (`make bench-members` checks 8 and 13 against
+  the specification's goals). An assertion in the enqueue unit holds
+  every admission decision to the `MEMBER_ENABLE` of its own cycle, and
+  the sign-off command plants a copy that takes it a cycle late as a
+  fault, which the bench catches.
+- Bench runs aimed at the survivors of release 1.1's other mutant draws
+  (deficits, XOFF timers, arbiters) bring every draw over both bars: the
+  sign-off draw and seeds 1 to 5 catch 26 to 28 of 30 mutants and 16 to
+  20 of 20 in control logic ([runs/014](runs/014-m16-mutants.rst)).
+- The outline is a portrait rectangle of 138.240 x 272.160 um from 54%
+  utilization with spares, taps and macros; the macro arrangement of
+  release 1.x is kept and the extra height goes to the north band
+  ([doc/floorplan.rst](doc/floorplan.rst), section 10;
+  [runs/015](runs/015-m16-sizing.rst) and
+  [runs/016](runs/016-m16-floorplan-spares.rst)). It is held as a goal on
+  the die area in `signoff/boarfish_voq_m16.toml`.
+- 858 spare cells in 26 islands, 52 of them scan flip-flops on leaves of
+  the core tree, every input tied by a tie cell of its own, placed and
+  fixed in the floorplan, skipped by the stitching and listed as
+  unchained; the specification, section 10.3, derives their share from
+  ECO 1's 276 cells.
+- The layout settings that differ from release 1.x stand in
+  `flow/m16.tcl`, which the flow reads over `flow/settings.tcl`; without
+  it every stage does what it did for the releases, which
+  `make release-rebuild-check` shows ([runs/018](runs/018-release-rebuild.rst)).
+
+Open for the derivative:
+
+- Five reachable mutants of the six draws are reached by no run yet (S/109,
+  2/10, 4/94, 4/100, 5/6), and 16 more are kept as equivalent or not
+  observable within the specification by argument, not by proof
+  (design review, section 7.1). Every draw meets both bars with them.
+- No mutant or coverage check ran at 8 or 13 members; the bench alone
+  runs there, in CI.
+- The split of the synthesized cells by unit in the specification,
+  section 4.7, was made in run 015 by a search that is not part of the
+  project, and is good to a few hundred cells a unit.
+- The integration notes and the TAP description give release 1.1's
+  figures. The derivative keeps release 1.0's IDCODE.
+- Each pass used one placement seed and the release's synthesis
+  settings.
 
 ## ECO 1
 
@@ -66,46 +134,61 @@ first ECO databases, whose patch failed the equivalence check, are in
 
 ## Targets and results
 
-Each target of the specification is listed with the figure measured in
-run 013 at commit a7e4ba4, beside release 1.0's from run 011. Timing
-figures are the sign-off command's, worst over the four modes at the
-slow, typical and fast corners with extracted parasitics and 5% OCV.
+Each target of the specification is listed with the figure measured on
+the 16-member derivative in run 017's third pass at commit 13d74a9, on
+release 1.1 in run 013 at commit a7e4ba4 and on release 1.0 in run 011.
+Timing figures are the sign-off command's, worst over the four modes at
+the slow, typical and fast corners with extracted parasitics and 5% OCV.
 Macro timing rests on typical-only views with a 10% derate, so those
-figures are estimates.
+figures are estimates. The state is the derivative's; both releases met
+every target.
 
-| Target | Limit | Release 1.1 (run 013) | Release 1.0 (run 011) | Source | State |
-|---|---|---|---|---|---|
-| Enqueue rate | at least 400 Mpps | 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Dequeue rate | at least 400 Mpps | 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Empty-queue latency | at most 11 cycles | 8 cycles | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +68.9 ps (func, SS) | +137.8 ps | sign-off | met |
-| Hold, four modes, SS/TT/FF | no violation | +8.8 ps (FF) | +8.8 ps | sign-off | met |
-| Core clock insertion, SS | at most 350 ps | 259.9 ps | 259.9 ps | own check | met |
-| Core clock skew, SS | at most 80 ps | 52.0 ps | 52.0 ps | own check | met |
-| SLVT share | at most 32% of cells | 2.6% | 2.7% | own check | met |
-| Hold buffers | under 8% of cell area | 4.21% | 4.16% | own check | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.53% VDD, 1.56% VSS at 86.6 mW | the same | sign-off | met |
-| Scan chains | 16, longest within 2% of shortest | 16 of 585 to 587 | 16 of 585 to 586 | own check | met |
-| Scan shift through every chain | passes on the final netlist | 9,918 bits checked | 9,899 bits | own check | met |
-| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | the same | own check | met |
-| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | the same | own check and bench `bist_faults` | met |
-| No unknown control output after reset | passes on the final netlist | 1,692 cycles | the same | own check | met |
-| Capture hold with either clock 60 ps late | no violation | +29.3 ps | +25.8 ps | own check | met |
-| Region density | about 60% of free area | 45.8% at most | 45.8% | own check | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | the same | sign-off | met |
-| Coverage | 90% of lines and branches | 98.4%, 95.3% | the same | sign-off | met |
-| Mutants | 85% of all, 70% of control | 93.3%, 85.0% | the same | sign-off | met |
-| Outline | 54% utilization, 2:1, die at most 34,663 um2 | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | the same | sign-off | met |
-| Size | about 48,000 placed cells, synthesis at most 72,000 | 53,111 placed, 45,116 synthesized | 52,952, 44,938 | sign-off | figure |
-| Equivalence of the final netlist | with the synthesis and with the RTL | both proved (patched RTL) | both proved | sign-off and own check | met |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | no change beyond the listed exceptions | -- | sign-off | met |
-| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | 0, 0, 276, 117, 805 | -- | sign-off | met |
-| Hand-off views read back | every view, and the LEF's pins equal to release 1.0's | 9 of 9, 324 pins equal | 9 of 9 | own check | met |
+| Target | Limit | Derivative (run 017) | Release 1.1 (run 013) | Release 1.0 (run 011) | Source | State |
+|---|---|---|---|---|---|---|
+| Enqueue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | 400 Mpps | bench `saturation` | met |
+| Dequeue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | 400 Mpps | bench `saturation` | met |
+| Empty-queue latency | at most 11 cycles | 8 cycles at 8, 13 and 16 members | 8 cycles | 8 cycles | bench `latency` | met |
+| Setup, four modes, SS/TT/FF | no violation | +148.3 ps (func, SS) | +68.9 ps (func, SS) | +137.8 ps | sign-off | met |
+| Hold, four modes, SS/TT/FF | no violation | +9.5 ps (FF) | +8.8 ps (FF) | +8.8 ps | sign-off | met |
+| Core clock insertion, SS | at most 350 ps | 249.2 ps | 259.9 ps | 259.9 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 55.9 ps | 52.0 ps | 52.0 ps | own check | met |
+| SLVT share | at most 32% of cells | 3.1% | 2.6% | 2.7% | own check | met |
+| Hold buffers | under 8% of cell area | 3.47% | 4.21% | 4.16% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.53% VDD, 1.51% VSS at 88.7 mW | 1.53% VDD, 1.56% VSS at 86.6 mW | the same | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689 | 16 of 585 to 587 | 16 of 585 to 586 | own check | met |
+| Scan shift through every chain | passes on the final netlist | 11,547 bits checked | 9,918 bits checked | 9,899 bits | own check | met |
+| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | 12 of 12 in 23,944 cycles | the same | own check | met |
+| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | 4 of 4 faults, then a clean pass | the same | own check and bench `bist_faults` | met |
+| No unknown control output after reset | passes on the final netlist | 1,692 cycles | 1,692 cycles | the same | own check | met |
+| Capture hold with either clock 60 ps late | no violation | +22.9 ps | +29.3 ps | +25.8 ps | own check | met |
+| Region density | about 60% of free area | 49.8% at most | 45.8% at most | 45.8% | own check | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | the same | sign-off | met |
+| Coverage | 90% of lines and branches | 98.7%, 98.1% | 98.4%, 95.3% | the same | sign-off | met |
+| Mutants | 85% of all, 70% of control | 93.3%, 80.0%; seeds 1 to 5 all over both bars | 93.3%, 85.0% | the same | sign-off | met |
+| Outline | 54% utilization, 2:1, set at RTL freeze | 53.9%, 138.240 x 272.160 um, 37,623.4 um2 (at most 37,623.4) | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | the same | sign-off | met |
+| Size | releases about 48,000 placed cells, the derivative about 60,000; synthesis at most 1.5 times | 62,801 placed with 1,716 spare and tie cells, 51,614 logic cells | 53,111 placed, 45,116 synthesized | 52,952, 44,938 | sign-off | figure |
+| Equivalence of the final netlist | with the synthesis and with the RTL | both proved | both proved (patched RTL) | both proved | sign-off and own check | met |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | -- | no change beyond the listed exceptions | -- | sign-off | release 1.1: met |
+| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | -- | 0, 0, 276, 117, 805 | -- | sign-off | release 1.1: met |
+| Hand-off views read back | every view, and the LEF's pins equal to release 1.0's | 9 of 9 | 9 of 9, 324 pins equal | 9 of 9 | own check | met |
 
 ## Sign-off excerpt
 
-A selection of the sign-off command's output lines in run 013, ending
-with its verdict:
+A selection of the sign-off command's output lines for the derivative in
+run 017's third pass, ending with its verdict:
+
+```
+PASS  electrical   25 of 25 items passed, 907 s
+PASS  slack        96 of 96 items passed, 926 s
+PASS  ir           2 of 2 items passed, 2003 s
+PASS  mutants      2 of 2 items passed, 2076 s
+PASS  goals        4 of 4 items passed, 0 s
+PASS  faults       1 of 1 items passed, 219 s
+figures: ... power_mw=88.665 period_ns=1.25 setup_slack_ns=0.14828 hold_slack_ns=0.009518 ...
+SIGNOFF PASS boarfish_voq_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+```
+
+The same for release 1.1 in run 013:
 
 ```
 PASS  frozen       7 of 7 items passed, 414 s
@@ -121,7 +204,8 @@ SIGNOFF PASS boarfish_voq_eco1: 29 passed; not applicable: antenna, rebuilt, lev
 
 ## Closed and open
 
-Closed at this release:
+This section is release 1.1's; the derivative's open items are in its
+own section above. Closed at release 1.1:
 
 - ECO 1 on one database built from a clean clone of the release commit,
   with every target above, the frozen check against release 1.0 and both
@@ -141,10 +225,13 @@ Open, or kept with a reason:
   not part of the bench. Draws with other seeds (2 to 5) catch only 22
   or 23 of 30 mutants and 13 to 17 of 20 in control logic, below the
   bars; their survivors lie in release logic, and release 1.0 shows the
-  same at seed 2 (design review, section 6.1).
+  same at seed 2 (design review, section 6.1). The main line's bench
+  meets both bars at seeds 1 to 5 (run 014); release 1.1's bench is
+  locked and keeps the gap.
 - The bench can't see from the ports when an enqueue is decided, so a
   design that used a new `MEMBER_ENABLE` value a few cycles late would
-  still pass (design review, section 6).
+  still pass (design review, section 6). The main line holds the
+  decision to its own cycle's value by an assertion (D16-8).
 - Mutant survivors 13, 23, 90, 99 and 101 are kept, each with its
   argument in the design review, section 5.1.
 - Macro timing and power rest on the kit's typical-only macro views with
@@ -184,10 +271,14 @@ databases and compares them byte for byte with those of runs 011 and 013
 
 ## Hand-off views
 
-`make signoff` writes every view from the ECO's final database, and
-reads each back in a fresh session, recording how it compares with the
-database in `views/readback.rpt`. The views, by their paths in the
-build folder (`build/boarfish_voq_eco1/`), replace release 1.0's:
+`make signoff-1.1` writes every view of release 1.1 from the ECO's
+final database into `build/boarfish_voq_eco1/views/`, and `make signoff`
+writes the derivative's into `build/boarfish_voq_m16/views/`, with the
+spare cell list `views/boarfish_voq_spare_cells.txt` (cell, master,
+place, orientation, island) and the spare flip-flops listed as unchained
+in the chain view. Each view is read back in a fresh session, recording
+how it compares with the database in `views/readback.rpt`. The views, by
+their paths in the build folder:
 
 | View | Path |
 |---|---|
@@ -195,7 +286,8 @@ build folder (`build/boarfish_voq_eco1/`), replace release 1.0's:
 | Abstract LEF, pins on their edges and layers, obstructions | `views/boarfish_voq.lef` |
 | Liberty, slow and fast corners, one session each | `views/boarfish_voq_slow.lib`, `views/boarfish_voq_fast.lib` |
 | Final netlist, which is the scan-inserted netlist | `views/boarfish_voq.v` |
-| Scan chain order: chain, ports, length, cells, lockup latches | `views/boarfish_voq_scan_chains.txt` |
+| Scan chain order: chain, ports, length, cells, lockup latches, unchained spare flip-flops | `views/boarfish_voq_scan_chains.txt` |
+| Spare cells of the derivative: cell, master, place, orientation, island | `views/boarfish_voq_spare_cells.txt` |
 | SPEF | `views/boarfish_voq.spef` |
 | SDC of each mode | `views/sdc/func.sdc`, `shift.sdc`, `capture.sdc`, `mbist.sdc` |
 | Read-back record | `views/readback.rpt` |
@@ -207,18 +299,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks of release 1.1 on the patched copy, the flow through placement and
-scan stitching, the equivalence check of that flow's netlist against the
-RTL, the early sign-off run on the stitched DEF and the floorplan and scan
-check. Release 1.0's RTL and testbench are held by the lock, so their own
-bench run (`make bench`) left CI to keep it near 20 minutes. `make
-signoff` rebuilds every result from a clean checkout: release 1.0's
-database, ECO 1 on it, the hand-off views, the whole sign-off of
-`boarfish_voq_eco1`, the project's own checks, the equivalence of the
-ECO's netlist against the patched RTL, the read-back of the views, the
-check of the abstract view's pins against release 1.0's and the clock and
-port figures of the integration notes. `make model` runs the Murphi models
+It runs, on the 16-member main line, the sign-off command's lock,
+design, bench, coverage and mutant checks, the bench with its
+throughput and latency goals at 8 and 13 members, the flow through
+placement, spare cells and scan stitching, the equivalence check of that
+flow's netlist against the RTL, the early sign-off run on the stitched
+DEF and the floorplan and scan check. It took 18 minutes 39 seconds at commit efd5c71 from a clean clone
+with an empty home folder. The benches of releases 1.0 and 1.1 are held
+by the lock, so they left CI and run with `make bench-1.0` and
+`make bench-1.1`.
+
+`make signoff` rebuilds the derivative from a clean checkout to GDS and
+the hand-off views, runs the whole sign-off of `boarfish_voq_m16`, the
+project's own checks, the read-back of the views and the clock, port and
+watched-path figures. `make signoff-1.1` does the same for release 1.1:
+release 1.0's database, ECO 1 on it, the sign-off of
+`boarfish_voq_eco1`, the equivalence of the ECO's netlist against the
+patched RTL and the check of the abstract view's pins against release
+1.0's. `make release-rebuild-check` compares the rebuilt release
+databases with the released ones. `make model` runs the Murphi models
 (outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off
@@ -230,15 +329,16 @@ sign-off bench, the ECO's proof and patches, and the models. The ASAP7 platform 
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of the main line, one module per file |
+| `releases/1.0/` | Release 1.0's RTL, testbench and design description, and the digests of the released final databases |
 | `models/` | Behavioural models of the two macro types, with injected faults, and of the kit cells the RTL instantiates |
 | `tb/` | Top-level testbench and the netlist benches (scan shift, BIST, injected-fault BIST, unknown outputs) |
-| `tests/` | Unit benches, replay scenarios (`tests/cases/`) and tests of the project's scripts |
+| `tests/` | Unit benches, replay scenarios (`tests/cases/`, with the main line's own index), fault patches that sign-off plants, and tests of the project's scripts |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of the modes `func`, `shift`, `capture`, `mbist`, and of the flow |
-| `flow/` | One Tcl script per layout stage, the functional ECO, and the hand-off views |
+| `flow/` | One Tcl script per layout stage, the derivative's settings over the release's, spare cells, the functional ECO, and the hand-off views |
 | `scripts/` | Pictures, GDS merge, read-back of the views and the project's own target checks |
-| `signoff/` | Sign-off configurations of release 1.0 and ECO 1, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of the derivative, of release 1.0, of ECO 1 and of the bench at other member counts, the specification's limits and the pending list |
 | `doc/` | Specification, interface, TAP, integration notes, floorplan, model checking, design review |
 | `runs/` | Table and records of the runs that decided something |
 | `eco/` | The RTL and testbench patches of ECO 1 |
