@@ -132,3 +132,13 @@ min    = 400
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max    = 11
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+# Frozen at RTL freeze from 54% utilization with the height twice the
+# width (138.240 x 272.160 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max    = 37623.4
