@@ -8,7 +8,11 @@ CHECKS_DIR  = $(BUILD)/checks
 FINAL_DIR  ?= $(BUILD)/final
 VIEWS_DIR  ?= $(BUILD)/views
 
-# Inputs, the final database unless given on the command line
+# Inputs, the final database unless given on the command line. The SPEF
+# is the hand-off view, the layout tool's extraction, which holds about
+# 9% more wire capacitance than the sign-off command's own extraction of
+# the same database. Setup therefore reads about 16 ps lower here on the
+# worst path, and hold up to 2 ps higher at the fast corner.
 CHECK_DEF        ?= $(FINAL_DIR)/final.def
 CHECK_SPEF       ?= $(VIEWS_DIR)/$(DESIGN).spef
 CHECK_NETLIST    ?= $(FINAL_DIR)/final.v

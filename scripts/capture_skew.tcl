@@ -35,7 +35,8 @@ proc require_file {path} {
 foreach lef [setting LEF_FILES] { read_lef [require_file $lef] }
 foreach lib [concat [setting FAST_LIBS] [setting MACRO_LIBS]] { read_liberty [require_file $lib] }
 read_def [require_file [setting CAPTURE_DEF]]
-read_spef [require_file [setting CAPTURE_SPEF]]
+source [file join [file dirname [info script]] parasitics.tcl]
+read_whole_spef [require_file [setting CAPTURE_SPEF]]
 
 # Port budgets count from the mean clock arrival, as in the flow and
 # at sign-off, which needs the tree marked as built before the SDC

@@ -46,7 +46,8 @@ set_propagated_clock [all_clocks]
 
 switch $parasitics {
     spef {
-        read_spef [require_file [setting CLOCK_TREE_SPEF]]
+        source [file join [file dirname [info script]] parasitics.tcl]
+        read_whole_spef [require_file [setting CLOCK_TREE_SPEF]]
         set parasitics_note "SPEF $::env(CLOCK_TREE_SPEF)"
     }
     extract {

@@ -5,14 +5,16 @@
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(PATH_DEF)
+source [file join [file dirname [info script]] parasitics.tcl]
 
-# Timed as sign-off times it, the parasitics read again for the loads
+# Parasitics before the constraints, whose port budgets read clock
+# arrivals, and again after their port loads
 read_spef $::env(PATH_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATH_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(PATH_SPEF)
+read_whole_spef $::env(PATH_SPEF)
 
 # Name, launching registers, capturing registers
 set watched {

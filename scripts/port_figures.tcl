@@ -8,14 +8,16 @@ set libs   [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corne
 foreach lib [concat $libs $::env(MACRO_LIBS)] { read_liberty $lib }
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(PORT_DEF)
+source [file join [file dirname [info script]] parasitics.tcl]
 
-# Timed as sign-off times it, the parasitics read again for the loads
+# Parasitics before the constraints, whose port budgets read clock
+# arrivals, and again after their port loads
 read_spef $::env(PORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(PORT_SPEF)
+read_whole_spef $::env(PORT_SPEF)
 
 # Worst slack over the ports or pins, and how many of them have a timed
 # path: from an input, to an output or a macro input, through a macro output
