@@ -45,7 +45,11 @@ modes, macros, BIST and targets, an outline and placement of its own
 
 The derivative's RTL is frozen. From the freeze on, its outline is set and
 locked (die area 37,623.4 um2), and a change of its function is made as
-an ECO on its database, as ECO 1 was on release 1.0's.
+an ECO on its database, as ECO 1 was on release 1.0's. The RTL has changed
+once since the freeze, in the TAP's IDCODE, whose part number is 0xB0A6 in
+place of release 1.x's 0xB0A5. The derivative's scan chains are about 100
+bits longer than those of release 1.x, and a tester chooses its pattern set
+by IDCODE, so the two parts must answer with different codes.
 
 1.1 Units
 ---------

@@ -58,16 +58,22 @@ the identification.
 4.1 IDCODE
 ----------
 
-The identification register holds 0x1B0A5001 and its fields are below.
+The identification register of the derivative holds 0x1B0A6001, and
+that of releases 1.0 and 1.1 holds 0x1B0A5001. The fields are below.
 
-=======  ==============  ========
-Bits     Field           Value
-=======  ==============  ========
-[31:28]  Version         0x1
-[27:12]  Part number     0xB0A5
-[11:1]   Manufacturer    0x000
-[0]      Fixed           1
-=======  ==============  ========
+=======  ==============  ===========  ===========
+Bits     Field           Derivative   Release 1.x
+=======  ==============  ===========  ===========
+[31:28]  Version         0x1          0x1
+[27:12]  Part number     0xB0A6       0xB0A5
+[11:1]   Manufacturer    0x000        0x000
+[0]      Fixed           1            1
+=======  ==============  ===========  ===========
+
+The two differ in the part number, not the version. A tester chooses the
+scan pattern set by IDCODE, and the derivative's 16 chains hold 688 to 689
+bits against 585 to 587 in release 1.x, so the derivative is a part of its
+own for test. The version field is left for a revision of one part.
 
 4.2 BYPASS
 ----------

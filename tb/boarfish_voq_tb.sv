@@ -34,7 +34,7 @@ module boarfish_voq_tb;
   // are quiet from the fourth rising edge after rst_n falls.
   localparam int RESET_ACT_EDGES   = 4;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B0A5001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B0A6001;
 
   // ==========================================================================
   // Register map

@@ -168,7 +168,7 @@ module boarfish_voq_smoke_tb;
     end
 
     read_idcode(rdata);
-    if (rdata !== 32'h1B0A5001) begin
+    if (rdata !== 32'h1B0A6001) begin
       fail($sformatf("IDCODE 0x%08x", rdata));
     end
 

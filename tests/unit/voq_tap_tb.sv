@@ -183,7 +183,7 @@ module voq_tap_tb;
   task automatic expect_idcode();
     logic [63:0] data_out;
     shift_data(32, 64'h0, data_out);
-    if (data_out[31:0] !== 32'h1B0A5001) begin
+    if (data_out[31:0] !== 32'h1B0A6001) begin
       fail($sformatf("IDCODE read 0x%08x", data_out[31:0]));
     end
   endtask
