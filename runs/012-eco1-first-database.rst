@@ -36,7 +36,7 @@ ever draw: a write to the control word 0x63C (ten address bits and the
 handshake state), or an empty free list (13 bits at zero). The script
 had reused nearly constant start nets for decodes that they were not,
 and its simulation never saw the difference. The project's equivalence
-step (eqcheck) found the same database not equivalent to the patched
+check found the same database not equivalent to the patched
 RTL (exit 1), which is the bad input that it was seen to fail on.
 
 Fix
@@ -62,8 +62,8 @@ Whole cones of ``control_read[0..12]`` and      --           14
 
 That is 212 cells added (13 registers), 117 removed and 24 pins rewired.
 On the second database the sign-off command passed ``equiv`` (6 of 6),
-``rtl`` (6 of 6), ``frozen`` (7 of 7) and ``slack``, and eqcheck proved
-the final netlist equivalent to the patched RTL.
+``rtl`` (6 of 6), ``frozen`` (7 of 7) and ``slack``, and the equivalence
+check proved the final netlist equivalent to the patched RTL.
 
 Setup margin
 ============

@@ -158,8 +158,10 @@ Every own check passed on the ECO database::
     BIST FAULTS PASS: 4 fault windows failed exactly their macros, then
         12 macros passed in 23295 core cycles
     XCHECK PASS
-    Verdict: EQUIVALENT (exit 0)   (eqcheck, final netlist against the patched RTL)
     handoff-readback: passed
+
+The equivalence check of the ECO's final netlist against the patched RTL
+ended with exit 0, equivalent.
 
 Hand-off views
 ==============
