@@ -10,6 +10,28 @@ only the release's tree, applies ECO 1 on it, and compares both final
 DEFs with the digests of runs 011 and 013 in
 ``releases/1.0/final_def.sha256``.
 
+Reference digests
+=================
+
+The records of runs 011 and 013 give no digest. The digests come from
+the sign-off command's own reports of those runs, whose ``inputs`` table
+lists the SHA-256 of every file that it judged. Those reports
+(``report.json`` in the sign-off folder of each run's build) were read
+on the machine that made both runs, after run 013, and give::
+
+    run 011  build/boarfish_voq/final/final.def       f6f3f5deec12afed91b9155a940421bc64d98b5385d952f0e4c79e0e8f19a1d3
+    run 013  build/boarfish_voq/final/final.def       f6f3f5deec12afed91b9155a940421bc64d98b5385d952f0e4c79e0e8f19a1d3
+    run 013  build/boarfish_voq_eco1/final/final.def  c286bd923ac570b48e75859d023bc56d8fc923c528486f37e6b29299fe0c88ac
+
+The file was written from those lines at commit 173e22d. It shows that
+a rebuild gives exactly the DEFs that runs 011 and 013 signed off, so
+their verdicts carry over to the rebuilt databases. It does not show
+that the GDS, the hand-off views or the own checks' figures are
+unchanged, since only the DEFs are compared, and the reports themselves
+are build output and are not in the project, so a new machine can check
+the rebuild against the digests but not the digests against the
+reports.
+
 Runs
 ====
 
