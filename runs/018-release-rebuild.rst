@@ -23,7 +23,7 @@ on the machine that made both runs, after run 013, and give::
     run 013  build/boarfish_voq/final/final.def       f6f3f5deec12afed91b9155a940421bc64d98b5385d952f0e4c79e0e8f19a1d3
     run 013  build/boarfish_voq_eco1/final/final.def  c286bd923ac570b48e75859d023bc56d8fc923c528486f37e6b29299fe0c88ac
 
-The file was written from those lines at commit 173e22d. It shows that
+The digests committed at 173e22d equal those lines. It shows that
 a rebuild gives exactly the DEFs that runs 011 and 013 signed off, so
 their verdicts carry over to the rebuilt databases. It does not show
 that the GDS, the hand-off views or the own checks' figures are
