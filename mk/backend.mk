@@ -149,7 +149,8 @@ READBACK_STITCHED ?= $(STITCH_DIR)/scan_chains.txt
 export READBACK_DIR
 
 READBACK_DATABASE = func_slow func_fast shift_slow capture_slow mbist_slow
-READBACK_RECORDS  = liberty_slow liberty_fast lef gds netlist_func netlist_shift netlist_capture netlist_mbist chains
+READBACK_RECORDS  = liberty_slow liberty_fast lef gds netlist_func netlist_shift netlist_capture netlist_mbist chains \
+                    $(if $(SPARE_VIEW),spares)
 
 # $(call readback,NAME,COMMAND): one session, its output in NAME.log
 define readback
@@ -188,6 +189,8 @@ handoff-readback:
 	done
 	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
 	  --stitched $(READBACK_STITCHED) $(SETTINGS_ARGS) --record $(READBACK_DIR)/chains.txt)
+	$(if $(SPARE_VIEW),$(call readback,spares,python3 scripts/readback_spares.py --spares $(SPARE_VIEW) \
+	  --def $(FINAL_DIR)/final.def --netlist $(READBACK_NETLIST) --record $(READBACK_DIR)/spares.txt))
 	@failed=0; \
 	{ echo "Read-back of the hand-off views of $(DESIGN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Views in $(VIEWS_DIR), compared with $(FINAL_DIR)/final.odb"; \
