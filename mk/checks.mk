@@ -31,7 +31,7 @@ LEF_LIST     = $(foreach lef,$(LEF_FILES),$(lef))
 
 .PHONY: checks layout-checks netlist-sims check-clock-tree clock-figures port-figures path-figures check-vt \
         check-hold check-density check-scan-chains capture-skew sim-scan sim-bist sim-bist-faults \
-        sim-xcheck cell-models test-checks
+        sim-xcheck cell-models test-checks unit-cells
 
 checks: layout-checks netlist-sims
 layout-checks: check-clock-tree check-vt check-hold check-density check-scan-chains capture-skew
@@ -165,6 +165,18 @@ path-figures:
 	@grep -E '^(path|worst|admission|grant_to_refill|member_arbiters|class_arbiter) ' $(CHECKS_DIR)/paths.log > $(PATH_FIGURES)
 	@test $$(wc -l < $(PATH_FIGURES)) -eq 6 || { echo "$@: figures missing, log in $(CHECKS_DIR)/paths.log"; exit 1; }
 	@cat $(PATH_FIGURES)
+
+# ==================================================================
+# Cells by unit
+# ==================================================================
+
+# The synthesized cells shared out by unit as in the specification's
+# cell budget. A cell that no unit takes fails the target.
+UNIT_CELLS = $(SYNTH_DIR)/unit_cells.rpt
+
+unit-cells: synth
+	python3 scripts/unit_cells.py --netlist $(SYNTH_DIR)/synth.v --lib $(SYNTH_LIBS) $(MACRO_LIBS) \
+	  --macros $(MACROS) --report $(UNIT_CELLS)
 
 # ==================================================================
 # Netlist simulations
