@@ -512,11 +512,24 @@ allow for.
   are of the ``func`` mode, in which they are held low.
 - The netlist leaves out the tap, decap and fill cells. The chains are
   stitched in the layout, so the final netlist is the scan-inserted one.
-- The SPEF is the layout tool's extraction. The sign-off command extracts
-  the layout again with its own tools. In the build of commit 46e65b4,
-  timed with the sign-off command's parasitics instead, the database had
-  14 ps more setup slack on its worst path, and the ports that the
-  readback samples moved by up to 8 ps.
+- The SPEF is the layout tool's extraction, which the block's own timing
+  scripts read too. The sign-off command extracts the layout again from
+  the same rules with its own tools, and finds about 9% less wire
+  capacitance and 2% more wire resistance over all nets. On run 017's
+  database of the 16-member derivative, run 021 (run record *021 Own
+  timing session*) read the worst setup path, grant to refill, at +132.5
+  ps with this SPEF and at +148.0 ps with the sign-off command's, where
+  sign-off reads +148.3 ps. The remaining 0.3 ps is the timer's, since the
+  block's own script in the sign-off command's timer, with its SPEF, reads
+  +148.3 ps. Release 1.0's database gave +123.2, +136.9 and +137.8 ps in
+  the same way. Setup read from this SPEF is therefore pessimistic, while
+  hold at the fast corner reads up to 1.7 ps better than with the sign-off
+  command's parasitics (``enq_*`` inputs +19.7 against +18.0 ps). Output
+  ports read 27 ps less setup slack in the block's own scripts than at
+  sign-off even with the sign-off command's SPEF (``deq_*`` outputs +235.8
+  against +262.6 ps at the slow corner), because the layout tool's timer
+  takes the clock at a port delay's reference pin early, as a capturing
+  clock, and the sign-off command takes its late arrival.
 - Each flat SDC names a register pin of the block as the reference of every
   port delay, the one nearest the mean clock arrival at the slow corner.
 
