@@ -43,16 +43,16 @@ boarfish_voq_m16,bench_empty_latency_cycles,8
 boarfish_voq_m16,bench_enqueue_mpps,400
 boarfish_voq_m16,bench_workload_end_ns,32294
 boarfish_voq_m16,bench_workload_start_ns,237
-boarfish_voq_m16,cell_area_um2,9549.48
+boarfish_voq_m16,cell_area_um2,9567.96
 boarfish_voq_m16,core_area_um2,35869.1
 boarfish_voq_m16,die_area_um2,37623.4
 boarfish_voq_m16,excepted_endpoints,490
 boarfish_voq_m16,exceptions,24
-boarfish_voq_m16,hold_slack_ns,0.009518
+boarfish_voq_m16,hold_slack_ns,0.008815
 boarfish_voq_m16,max_delays_ns,3.75
 boarfish_voq_m16,period_ns,1.25
-boarfish_voq_m16,power_mw,88.6646
-boarfish_voq_m16,setup_slack_ns,0.14828
-boarfish_voq_m16,synth_cells,51830
+boarfish_voq_m16,power_mw,88.6359
+boarfish_voq_m16,setup_slack_ns,0.151676
+boarfish_voq_m16,synth_cells,51829
 boarfish_voq_m16,timed_endpoints,95243
-boarfish_voq_m16,wire_length_um,628229
+boarfish_voq_m16,wire_length_um,607877
