@@ -83,16 +83,57 @@
     check_status(1'b1, $sformatf("after the buffered link at descriptor %0d", first + 2));
   endtask
 
+  // Descriptors first to first + 3 share one link word again. The tail queue
+  // takes first, the head queue first + 1 and the spare queue first + 2,
+  // which leaves and goes back on top of the free list. Two enqueues to the
+  // tail queue then take first + 2 and first + 3 while the head queue is
+  // granted. The first tail link write, to lane 0, meets the link read of
+  // first + 1 and is buffered, and the second, to lane 2 of the same word,
+  // is merged with it. The tail queue follows both links when released.
+  task automatic merged_link(int first);
+    int spare_outputs;
+
+    park_descriptors(first);
+    set_xoff(QUEUE_HEAD, 1'b1);
+    set_xoff(QUEUE_TAIL, 1'b1);
+    hold_one_credit();
+
+    script_enqueue(QUEUE_TAIL, 64);
+    script_enqueue(QUEUE_HEAD, 64);
+    script_enqueue(QUEUE_SPARE, 64);
+    wait_script_taken(200);
+    spare_outputs = outputs_queue[QUEUE_SPARE];
+    return_credits(1);
+    wait_outputs(QUEUE_SPARE, spare_outputs + 1, 200, "spare queue");
+    wait_cycles(20);
+    set_xoff(QUEUE_HEAD, 1'b0);
+    wait_cycles(20);
+
+    return_credits(1);
+    @(posedge clk);
+    script_enqueue(QUEUE_TAIL, 64);
+    script_enqueue(QUEUE_TAIL, 64);
+    wait_script_taken(200);
+    wait_cycles(20);
+
+    set_xoff(QUEUE_TAIL, 1'b0);
+    transmit_resume();
+    drain(2000, 1'b0);
+    wait_transmit_idle(500);
+    check_status(1'b1, $sformatf("after the merged link at descriptor %0d", first));
+  endtask
+
   // ==========================================================================
   // Scenario
   // ==========================================================================
 
-  // Banks 3, 4 and 7 in turn. Bank 4 buffers its link in lane 2. Bank 3
-  // buffers word 0 and bank 7 word 1, and in bank 7 the allocating queue's
-  // tail link write goes to word 0 while the buffer still holds word 1, so
-  // that each bank must match a write against its own buffer.
+  // Every bank merges a buffered lane 0 with a write to lane 2 of its word.
+  // Banks 3, 4 and 7 also buffer a link in lane 2. Bank 3 buffers word 0,
+  // and in banks 4 and 7 the allocating queue's tail link write goes to
+  // word 0 while the buffer still holds word 1, so that each bank must match
+  // a write against its own buffer.
   task automatic run_link_buffers();
-    note("link write buffers in banks 3, 4 and 7");
+    note("link write buffers in every bank");
     enq_mode      = ENQ_OFF;
     tx_auto       = 1'b0;
     tx_empty_mode = TX_LOW;
@@ -107,19 +148,22 @@
     tx_empty_mode = TX_HIGH;
     send_backpressure(MEMBERS - 1, 8'hFF, 8'hFF);
 
-    buffered_link(1536, 1'b0);
-    if (error_count != 0)
-      return;
-    buffered_link(2048, 1'b0);
-    if (error_count != 0)
-      return;
-    park_descriptors(3584);
-    set_xoff(QUEUE_ALLOCATE, 1'b1);
-    script_enqueue(QUEUE_ALLOCATE, 64);
-    wait_script_taken(200);
-    buffered_link(3588, 1'b1);
-    if (error_count != 0)
-      return;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank == 3)
+        buffered_link(1536, 1'b0);
+      if (bank == 4 || bank == 7) begin
+        park_descriptors(bank * 512);
+        set_xoff(QUEUE_ALLOCATE, 1'b1);
+        script_enqueue(QUEUE_ALLOCATE, 64);
+        wait_script_taken(200);
+        buffered_link(bank * 512 + 4, 1'b1);
+      end
+      if (error_count != 0)
+        return;
+      merged_link(bank * 512 + 8);
+      if (error_count != 0)
+        return;
+    end
 
     // every parked descriptor leaves in order
     ahb_write(ADDR_CREDIT_LIMIT, 16);

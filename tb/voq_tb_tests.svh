@@ -394,6 +394,7 @@
     wait_transmit_idle(500);
     check_counters(1'b1, 1'b1);
     run_member_admission();
+    run_pending_counts();
 
     // the free list from its order after reset
     pulse_core_reset(10);
@@ -450,6 +451,36 @@
     drain(4000, 1'b1);
     wait_transmit_idle(500);
     check_counters(1'b1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Pending counts past 32 in every queue
+  // ==========================================================================
+
+  // The descriptors can't hold 33 in every queue at once, so half the queues
+  // are filled at a time, with grants held by a CREDIT_LIMIT of 0.
+  task automatic run_pending_counts();
+    localparam int DEPTH = 33;
+
+    for (int half = 0; half < 2; half++) begin
+      int low  = half * QUEUES / 2;
+      int high = low + QUEUES / 2;
+
+      ahb_write(ADDR_CREDIT_LIMIT, 0);
+      wait_cycles(40);
+      for (int i = 0; i < DEPTH; i++)
+        for (int q = low; q < high; q++)
+          script_enqueue(q, 64);
+      wait_script_taken(4 * DEPTH * QUEUES / 2 + 400);
+      for (int q = low; q < high; q++)
+        ahb_check(ADDR_PENDING + 12'(4 * q), DEPTH, $sformatf("PENDING[%0d] with %0d descriptors held", q, DEPTH));
+      ahb_check(ADDR_FREE_COUNT, DESCRIPTORS - DEPTH * QUEUES / 2, "FREE_COUNT with half the queues filled");
+
+      ahb_write(ADDR_CREDIT_LIMIT, 16);
+      drain(4 * DEPTH * QUEUES / 2 + 2000, 1'b1);
+      wait_transmit_idle(500);
+      check_counters(1'b1, 1'b1);
+    end
   endtask
 
   // ==========================================================================
@@ -946,10 +977,12 @@
     check_register_defaults("at reset");
     ahb_check(ADDR_MEMBERS, MEMBERS, "MEMBERS against the testbench's member count");
 
-    // read-write registers keep their own bits only
+    // read-write registers keep their own bits only. Each limit is written
+    // ahead of the quantum of its index, so that the later check finds a
+    // quantum write that reached the limit.
     for (int q = 0; q < QUEUES; q++) begin
-      check_read_write(ADDR_QUANTUM + 12'(4 * q), 32'h0000_FFFF, $sformatf("QUANTUM[%0d]", q));
       check_read_write(ADDR_LIMIT   + 12'(4 * q), 32'h0000_1FFF, $sformatf("LIMIT[%0d]", q));
+      check_read_write(ADDR_QUANTUM + 12'(4 * q), 32'h0000_FFFF, $sformatf("QUANTUM[%0d]", q));
     end
     for (int q = 0; q < QUEUES; q++) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after every queue was written", q));
@@ -988,7 +1021,7 @@
     ahb_check(ADDR_MEMBER_ENABLE, 0, "MEMBER_ENABLE after ones at and above MEMBERS alone");
 
     // read-only registers ignore writes
-    for (int q = 0; q < QUEUES; q += 9)
+    for (int q = 0; q < QUEUES; q++)
       ahb_write(ADDR_PENDING + 12'(4 * q), random32());
     ahb_write(ADDR_STATUS,      random32());
     ahb_write(ADDR_FREE_COUNT,  random32());
@@ -1054,7 +1087,7 @@
     ahb_check(ADDR_QUANTUM, quantum_mirror[0], "QUANTUM[0] after IDLE and BUSY");
 
     // writes to the other regions left the same word indices alone
-    for (int q = 0; q < QUEUES && q < 48; q++) begin
+    for (int q = 0; q < QUEUES; q++) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after the other regions were written", q));
       ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after the other regions were written", q));
     end
@@ -1534,6 +1567,7 @@
     wait_core_ready();
     run_refill(17, 100, 1500, 40);
     run_refill(18, 1000, 16383, 8);
+    run_refill_latency(19, 100, 750, 12);
     pulse_core_reset(10);
     wait_core_ready();
     run_deficit_shares();
@@ -1676,6 +1710,47 @@
     drain(bound, 1'b1);
     note($sformatf("%0d packets of %0d bytes with quantum %0d on %0s in %0d cycles",
                    packets, length, quantum, queue_name(q), cycle - start));
+    ahb_write(ADDR_QUANTUM + 12'(4 * q), 27648);
+  endtask
+
+  // One packet at a time on one queue, with packets of seven and a half
+  // quanta. Each decision refills the queue until its deficit is positive
+  // and grants it in the decision of the last refill, so every refill
+  // beyond the first adds exactly one frame to the enqueue-to-dequeue
+  // latency. The bench follows the deficit from zero.
+  task automatic run_refill_latency(int q, int quantum, int length, int packets);
+    int deficit = 0;
+    int base    = 0;
+
+    ahb_write(ADDR_QUANTUM + 12'(4 * q), quantum);
+    for (int i = 0; i < packets; i++) begin
+      int     refills = 0;
+      int     shakes  = handshakes_total;
+      int     outputs = outputs_queue[q];
+      int     latency;
+      longint start   = cycle;
+
+      while (deficit + refills * quantum <= 0)
+        refills++;
+      script_enqueue(q, length);
+      while (handshakes_total == shakes) begin
+        @(posedge clk);
+        if (cycle - start > 200) begin
+          fail("enqueue not taken on an idle port");
+          return;
+        end
+      end
+      start = last_handshake_cycle;
+      wait_outputs(q, outputs + 1, 400, "refill latency");
+      latency = int'(last_output_cycle[q] - start);
+      if (i == 0)
+        base = latency;
+      else if (latency != base + 2 * (refills > 1 ? refills - 1 : 0))
+        fail($sformatf("%0s: packet %0d needed %0d refills and came %0d cycles after its enqueue, expected %0d",
+                       queue_name(q), i, refills, latency, base + 2 * (refills > 1 ? refills - 1 : 0)));
+      deficit += refills * quantum - length;
+      wait_cycles(40);
+    end
     ahb_write(ADDR_QUANTUM + 12'(4 * q), 27648);
   endtask
 
