@@ -127,13 +127,48 @@
   // Scenario
   // ==========================================================================
 
-  // Every bank merges a buffered lane 0 with a write to lane 2 of its word.
-  // Banks 3, 4 and 7 also buffer a link in lane 2. Bank 3 buffers word 0,
-  // and in banks 4 and 7 the allocating queue's tail link write goes to
-  // word 0 while the buffer still holds word 1, so that each bank must match
-  // a write against its own buffer.
+  // Banks 3, 4 and 7 in turn. Bank 4 buffers its link in lane 2. Bank 3
+  // buffers word 0 and bank 7 word 1, and in bank 7 the allocating queue's
+  // tail link write goes to word 0 while the buffer still holds word 1, so
+  // that each bank must match a write against its own buffer.
   task automatic run_link_buffers();
-    note("link write buffers in every bank");
+    note("link write buffers in banks 3, 4 and 7");
+    start_link_scenarios();
+
+    buffered_link(1536, 1'b0);
+    if (error_count != 0)
+      return;
+    buffered_link(2048, 1'b0);
+    if (error_count != 0)
+      return;
+    allocate_waiting(3584);
+    buffered_link(3588, 1'b1);
+    if (error_count != 0)
+      return;
+    release_parked();
+    run_link_merges();
+  endtask
+
+  // Every bank from a core reset, in turn: a buffered word 1 met by the
+  // allocating queue's tail link write to word 0, then a buffered lane 0
+  // merged with a write to lane 2 of word 2.
+  task automatic run_link_merges();
+    note("link write buffers merged in every bank");
+    start_link_scenarios();
+
+    for (int bank = 0; bank < 8; bank++) begin
+      allocate_waiting(bank * 512);
+      buffered_link(bank * 512 + 4, 1'b1);
+      if (error_count != 0)
+        return;
+      merged_link(bank * 512 + 8);
+      if (error_count != 0)
+        return;
+    end
+    release_parked();
+  endtask
+
+  task automatic start_link_scenarios();
     enq_mode      = ENQ_OFF;
     tx_auto       = 1'b0;
     tx_empty_mode = TX_LOW;
@@ -147,25 +182,18 @@
     ahb_write(ADDR_CREDIT_LIMIT, 1);
     tx_empty_mode = TX_HIGH;
     send_backpressure(MEMBERS - 1, 8'hFF, 8'hFF);
+  endtask
 
-    for (int bank = 0; bank < 8; bank++) begin
-      if (bank == 3)
-        buffered_link(1536, 1'b0);
-      if (bank == 4 || bank == 7) begin
-        park_descriptors(bank * 512);
-        set_xoff(QUEUE_ALLOCATE, 1'b1);
-        script_enqueue(QUEUE_ALLOCATE, 64);
-        wait_script_taken(200);
-        buffered_link(bank * 512 + 4, 1'b1);
-      end
-      if (error_count != 0)
-        return;
-      merged_link(bank * 512 + 8);
-      if (error_count != 0)
-        return;
-    end
+  // The allocating queue holds descriptor first, in XOFF
+  task automatic allocate_waiting(int first);
+    park_descriptors(first);
+    set_xoff(QUEUE_ALLOCATE, 1'b1);
+    script_enqueue(QUEUE_ALLOCATE, 64);
+    wait_script_taken(200);
+  endtask
 
-    // every parked descriptor leaves in order
+  // every parked descriptor leaves in order
+  task automatic release_parked();
     ahb_write(ADDR_CREDIT_LIMIT, 16);
     send_backpressure(MEMBERS - 1, 8'hFF, 8'h00);
     transmit_resume();
