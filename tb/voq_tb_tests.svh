@@ -1565,7 +1565,10 @@
     wait_core_ready();
     run_refill(17, 100, 1500, 40);
     run_refill(18, 1000, 16383, 8);
-    run_refill_latency(19, 100, 750, 12);
+    pulse_core_reset(10);
+    wait_core_ready();
+    for (int q = 0; q < QUEUES; q++)
+      run_refill_latency(q, 100, 750, 3);
     pulse_core_reset(10);
     wait_core_ready();
     run_deficit_shares();
@@ -1715,10 +1718,14 @@
   // quanta. Each decision refills the queue until its deficit is positive
   // and grants it in the decision of the last refill, so every refill
   // beyond the first adds exactly one frame to the enqueue-to-dequeue
-  // latency. The bench follows the deficit from zero.
+  // latency. The bench follows the deficit from zero, and the quantum
+  // stays until the next core reset. Every packet is offered an even
+  // number of cycles after the first, because the latency of an empty
+  // queue depends by a cycle on the frame phase of its enqueue.
   task automatic run_refill_latency(int q, int quantum, int length, int packets);
-    int deficit = 0;
-    int base    = 0;
+    int     deficit = 0;
+    int     base    = 0;
+    longint first   = 0;
 
     ahb_write(ADDR_QUANTUM + 12'(4 * q), quantum);
     for (int i = 0; i < packets; i++) begin
@@ -1730,6 +1737,10 @@
 
       while (deficit + refills * quantum <= 0)
         refills++;
+      if (i == 0)
+        first = cycle;
+      while ((cycle - first) % 2 != 0)
+        @(posedge clk);
       script_enqueue(q, length);
       while (handshakes_total == shakes) begin
         @(posedge clk);
@@ -1747,9 +1758,8 @@
         fail($sformatf("%0s: packet %0d needed %0d refills and came %0d cycles after its enqueue, expected %0d",
                        queue_name(q), i, refills, latency, base + 2 * (refills > 1 ? refills - 1 : 0)));
       deficit += refills * quantum - length;
-      wait_cycles(40);
+      wait_cycles(8);
     end
-    ahb_write(ADDR_QUANTUM + 12'(4 * q), 27648);
   endtask
 
   // Bytes served within a class follow the quanta within one round and the
