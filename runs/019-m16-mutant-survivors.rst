@@ -21,14 +21,17 @@ of run 014 again, with the same survivors, S/109 among them::
     PASS  mutants      2 of 2 items passed, 463 s
             note: survivor 109 (control): rtl/voq_link_memory.sv:103: 'buffer_word[bank] == write_index[8:2]' stuck at 1, in the logic of u_queue_engine.u_link_memory.g_bank[4].buffer_hits_write
 
-The draws before, on the bench of commit c9e3949, gave the results
-below, with the survivors of run 014 at each seed.
+The draws before at the seeds that held the five, on the bench of
+commit c9e3949 and in a clone at that commit, gave the results below,
+with the survivors of run 014 at each seed.
 
 ======  =======  ===========================  ===========================  =========================
 Seed    Commit   All logic (bar 26)           Control logic (bar 14)       Survivors
 ======  =======  ===========================  ===========================  =========================
 S       c9e3949  28 of 30, 1 more equivalent  16 of 20                     11, 23, 90, 100, 102, 109
+2       c9e3949  26 of 30, 1 more equivalent  20 of 20                     8, 10, 24, 27
 4       c9e3949  28 of 30                     18 of 20                     14, 22, 94, 100
+5       c9e3949  26 of 30                     19 of 20, 1 more equivalent  6, 10, 16, 24, 106
 ======  =======  ===========================  ===========================  =========================
 
 2 Cause and fix
@@ -194,8 +197,8 @@ option.
 
 - The sign-off draw and seeds 1 and 2 were not repeated on the bench of
   commit 33d24cf, whose dr run differs from theirs.
-- The draws before at seeds 1 to 3 and 5 were not run, since the bench
-  of commit c9e3949 is that of run 014's final draws.
+- The draws before at seeds 1 and 3, which held none of the five, were
+  not run. The bench of commit c9e3949 is that of run 014's final draws.
 - The netlist benches (gate-level simulation of the synthesized and
   final netlists) were not run with the extended runs, whose time on a
   netlist is not measured. The design, bench and coverage checks passed
