@@ -118,18 +118,19 @@ back.
 4 Draws after
 =============
 
-The checks after ran on the bench of the commit named. The two benches
-differ only in the dr run, which times the refills of every queue at
-commit 33d24cf and those of queue 19 alone at commit 6c6870c. The
-sign-off draw and seed 1 gave the same results on both. Every draw meets
-both bars, and none of the five survivors is left.
+The checks after ran on the bench of commit 33d24cf. The sign-off draw
+and seeds 1, 2 and 4 also ran on that of commit 6c6870c, which times the
+refills of queue 19 alone in the dr run and differs in nothing else.
+There 4/100 survived at seed 4, and the other three gave the results
+below. Every draw meets both bars, and none of the five survivors is
+left.
 
 ======  =======  ===========================  ===========================  =====================
 Seed    Commit   All logic (bar 26)           Control logic (bar 14)       Survivors
 ======  =======  ===========================  ===========================  =====================
 S       33d24cf  28 of 30, 1 more equivalent  17 of 20                     11, 23, 90, 100, 102
 1       33d24cf  28 of 30                     19 of 20                     8, 25, 105
-2       6c6870c  27 of 30, 1 more equivalent  20 of 20                     8, 24, 27
+2       33d24cf  27 of 30, 1 more equivalent  20 of 20                     8, 24, 27
 3       33d24cf  26 of 30                     20 of 20, 3 more equivalent  1, 4, 15, 23
 4       33d24cf  28 of 30                     20 of 20                     14, 22
 5       33d24cf  27 of 30                     19 of 20, 1 more equivalent  10, 16, 24, 106
@@ -196,8 +197,6 @@ option.
 7 Not run
 =========
 
-- Seed 2 was not repeated on the bench of commit 33d24cf, whose dr run
-  differs from that of its draw.
 - The draws before at seeds 1 and 3, which held none of the five, were
   not run. The bench of commit c9e3949 is that of run 014's final draws.
 - The netlist benches (gate-level simulation of the synthesized and
