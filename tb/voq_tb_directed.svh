@@ -83,6 +83,46 @@
     check_status(1'b1, $sformatf("after the buffered link at descriptor %0d", first + 2));
   endtask
 
+  // Descriptors first to first + 3 share one link word again. The tail queue
+  // takes first, the head queue first + 1 and the spare queue first + 2,
+  // which leaves and goes back on top of the free list. Two enqueues to the
+  // tail queue then take first + 2 and first + 3 while the head queue is
+  // granted. The first tail link write, to lane 0, meets the link read of
+  // first + 1 and is buffered, and the second, to lane 2 of the same word,
+  // is merged with it. The tail queue follows both links when released.
+  task automatic merged_link(int first);
+    int spare_outputs;
+
+    park_descriptors(first);
+    set_xoff(QUEUE_HEAD, 1'b1);
+    set_xoff(QUEUE_TAIL, 1'b1);
+    hold_one_credit();
+
+    script_enqueue(QUEUE_TAIL, 64);
+    script_enqueue(QUEUE_HEAD, 64);
+    script_enqueue(QUEUE_SPARE, 64);
+    wait_script_taken(200);
+    spare_outputs = outputs_queue[QUEUE_SPARE];
+    return_credits(1);
+    wait_outputs(QUEUE_SPARE, spare_outputs + 1, 200, "spare queue");
+    wait_cycles(20);
+    set_xoff(QUEUE_HEAD, 1'b0);
+    wait_cycles(20);
+
+    return_credits(1);
+    @(posedge clk);
+    script_enqueue(QUEUE_TAIL, 64);
+    script_enqueue(QUEUE_TAIL, 64);
+    wait_script_taken(200);
+    wait_cycles(20);
+
+    set_xoff(QUEUE_TAIL, 1'b0);
+    transmit_resume();
+    drain(2000, 1'b0);
+    wait_transmit_idle(500);
+    check_status(1'b1, $sformatf("after the merged link at descriptor %0d", first));
+  endtask
+
   // ==========================================================================
   // Scenario
   // ==========================================================================
@@ -93,6 +133,42 @@
   // that each bank must match a write against its own buffer.
   task automatic run_link_buffers();
     note("link write buffers in banks 3, 4 and 7");
+    start_link_scenarios();
+
+    buffered_link(1536, 1'b0);
+    if (error_count != 0)
+      return;
+    buffered_link(2048, 1'b0);
+    if (error_count != 0)
+      return;
+    allocate_waiting(3584);
+    buffered_link(3588, 1'b1);
+    if (error_count != 0)
+      return;
+    release_parked();
+    run_link_merges();
+  endtask
+
+  // Every bank from a core reset, in turn: a buffered word 1 met by the
+  // allocating queue's tail link write to word 0, then a buffered lane 0
+  // merged with a write to lane 2 of word 2.
+  task automatic run_link_merges();
+    note("link write buffers merged in every bank");
+    start_link_scenarios();
+
+    for (int bank = 0; bank < 8; bank++) begin
+      allocate_waiting(bank * 512);
+      buffered_link(bank * 512 + 4, 1'b1);
+      if (error_count != 0)
+        return;
+      merged_link(bank * 512 + 8);
+      if (error_count != 0)
+        return;
+    end
+    release_parked();
+  endtask
+
+  task automatic start_link_scenarios();
     enq_mode      = ENQ_OFF;
     tx_auto       = 1'b0;
     tx_empty_mode = TX_LOW;
@@ -106,22 +182,18 @@
     ahb_write(ADDR_CREDIT_LIMIT, 1);
     tx_empty_mode = TX_HIGH;
     send_backpressure(MEMBERS - 1, 8'hFF, 8'hFF);
+  endtask
 
-    buffered_link(1536, 1'b0);
-    if (error_count != 0)
-      return;
-    buffered_link(2048, 1'b0);
-    if (error_count != 0)
-      return;
-    park_descriptors(3584);
+  // The allocating queue holds descriptor first, in XOFF
+  task automatic allocate_waiting(int first);
+    park_descriptors(first);
     set_xoff(QUEUE_ALLOCATE, 1'b1);
     script_enqueue(QUEUE_ALLOCATE, 64);
     wait_script_taken(200);
-    buffered_link(3588, 1'b1);
-    if (error_count != 0)
-      return;
+  endtask
 
-    // every parked descriptor leaves in order
+  // every parked descriptor leaves in order
+  task automatic release_parked();
     ahb_write(ADDR_CREDIT_LIMIT, 16);
     send_backpressure(MEMBERS - 1, 8'hFF, 8'h00);
     transmit_resume();
