@@ -6,7 +6,11 @@
 # so the main line's bench and its throughput and latency goals are run
 # at other counts too. make bench-members writes each count's design
 # description from design.json with only the MEMBERS define changed.
-include = "signoff/boarfish_voq_m16.limits.toml"
+# The derivative's limits also hold its outline as a goal, which a run
+# of the RTL alone can't measure, so the bench goals of those limits
+# stand here instead of an include of them.
+kind    = "block"
+kit     = "asap7"
 name    = "boarfish_voq_m$members"
 design  = "build/bench_m$members/design.json"
 
@@ -21,3 +25,20 @@ model = ["models/fakeram7_2048x39.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# ==================================================================
+# Bench goals of the specification
+# ==================================================================
+
+[[goal]]
+figure = "bench_enqueue_mpps"
+min    = 400
+
+[[goal]]
+figure = "bench_dequeue_mpps"
+min    = 400
+
+# Enqueue to dequeue output on an empty queue
+[[goal]]
+figure = "bench_empty_latency_cycles"
+max    = 11
