@@ -434,9 +434,10 @@ D16-8   A decision takes MEMBER_ENABLE a cycle  Moderate  An assertion in the en
 ------------------------------
 
 The mutant checks at the sign-off command's own draw, named S, and at
-seeds 1 to 5 (run record *014 Mutants at 16 members*) leave the
-survivors below, named by draw and number. Each ran through every bench
-run in the check itself. The first table holds those kept as
+seeds 1 to 5 (run records *014 Mutants at 16 members* and *019 Mutant
+survivors at 16 members*, the latter on the bench of commit 33d24cf)
+leave the survivors below, named by draw and number. Each ran through
+every bench run in the check itself. The table holds those kept as
 equivalent or as not observable within the specification.
 
 ==========  ================================================================================
@@ -521,35 +522,71 @@ S/102       The release's mutant 101 of section 5.1, the core reset taken off th
             BIST mode, which stops the collar. Equivalent at the ports.
 ==========  ================================================================================
 
-The survivors below could be reached by a run, and none reaches them
-yet. They stay open, and every draw meets both bars without them.
+No survivor that a run could reach is left open. S/109, 2/10, 4/94,
+4/100 and 5/6 are caught by the cases, admission, registers and dr runs,
+and every draw meets both bars (run record *019 Mutant survivors at 16
+members*).
 
-==========  ================================================================================
-Mutant      Why no run reaches it
-==========  ================================================================================
-S/109       Holds bank 4's match of a write against its buffered word at 1, so a write to
-            another word of the bank while the buffer is full merges the buffered lanes into
-            that word and drops the buffer. The directed scenarios of the cases run make
-            that meeting in bank 7 only, and bank 4 needs the same arrangement of queues at
-            its own descriptors.
-2/10        Holds bit 5 of queue 78's pending count at 0 where admission reads it, so the
-            queue's count goes wrong once it holds 32 descriptors. Only the admission run
-            holds that many in a queue, in member 1's queues. Taking every queue past 32
-            takes about 4,200 enqueues and as many dequeues, some 17,000 cycles, and each
-            higher bit twice that.
-4/94        Lets a write of any region at word index q write ``LIMIT[q]`` too, for the one
-            queue of the draw. The registers run writes each queue's quantum just before its
-            limit, which the limit write then repairs, and it reads the limits again after
-            the other regions' writes only at the indices 0 to 47 that the control region's
-            registers use. A second pass of writes and reads over every queue would reach it
-            in about 8,000 cycles.
-4/100       Registers the refill flags in the refill cycle instead of the charge cycle, so
-            that a refill decision sees flags that miss the charge applied just before it.
-            With every quantum at least three packets, as in every run that checks the grant
-            order, the flags are 1 either way, and the refill-shares run, whose quantum is
-            an eighth of its packets, did not show the difference in its packet counts.
-5/6         Inverts bit 15 of lane 0 of bank 6's link write buffer where it is merged into a
-            write. It needs the buffer to hold lane 0 of a word when a write to another lane
-            of that word arrives, and the directed scenarios of the cases run buffer lane 2
-            in banks 3, 4 and 7. A scenario for lane 0 needs another arrangement of queues.
-==========  ================================================================================
+8 Release 2.0
+=============
+
+Release 2.0 is the derivative of section 7, signed off from a clean
+clone. The findings below came from reading the derivative's first full
+pass (run record *017 First pass at 16 members*), its records and
+configuration, its floorplan and its pictures, without a flow run.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+R2-1    The derivative answers IDCODE           Major     IDCODE 0x1B0A6001, a part number of its   bench runs bist and resets and
+        0x1B0A5001, as releases 1.0 and 1.1               own (0xB0A6), since a tester takes the    the BIST simulation of the
+        do, while its 16 chains hold 688 to               pattern set by IDCODE. The one RTL        final netlist read the new
+        689 bits against 585 to 587. A tester             change after the freeze, given in the     value; both failed when made
+        that chooses patterns by IDCODE                   specification's freeze note and the TAP   to expect the old one. The
+        shifts the wrong lengths into one of              description, section 4.1. Release 1.0's   flow, the equivalence checks
+        the parts.                                        copy keeps its value.                     and the whole sign-off ran
+                                                                                                    again (runs 022 and 023)
+
+R2-2    The release digests' source is not      Major     Run 018 gives the digests' source, the    Run 018; ``make signoff-1.1``
+        shown, and release 1.1 had not been               sign-off reports of runs 011 and 013,     and ``make release-rebuild-
+        signed off since the derivative                   and what they show. Release 1.1 is        check`` in the release run
+        changed the own checks that its                   signed off again from the release clone.  (run 023)
+        sign-off target runs.
+
+R2-3    Five mutants that a run can reach       Minor     Runs extended from the specification.     cases, admission, registers
+        survive every run: S/109 (bank 4's                ``cases`` merges a buffered lane 0 and    and dr; the mutant checks at
+        buffer match held at 1), 2/10 (bit 5              meets a buffered word with a write to     the sign-off draw and seeds 1
+        of queue 78's pending count at                    another in every bank, ``admission``      to 5, each over both bars (run
+        admission), 4/94 (a write of any                  holds 33 descriptors in every queue,      record *019 Mutant survivors
+        region at index q also writes                     ``registers`` writes every read-only      at 16 members*)
+        ``LIMIT[q]``), 4/100 (a refill flag               index and reads back every quantum and
+        registered in the refill cycle) and               limit, and ``dr`` times every queue's
+        5/6 (bit 15 of bank 6's buffered lane             refills. The bench keeps 12 runs
+        0 inverted at the merge).                         (27.1 s).
+
+R2-4    Two run records name the equivalence    Minor     The records speak of the equivalence      --
+        checker's tool, and one holds its                 check, and the tool's verdict line left
+        verdict line.                                     the excerpt for a sentence.
+
+R2-5    The cells by unit of the                Minor     ``make unit-cells`` counts them from the  Run record *021 Own timing
+        specification, section 4.7, came from             synthesized netlist, fails on a cell      session*
+        a search outside the project and could            that no unit takes, and its rows add up
+        not be renewed or checked.                        to the netlist. Section 4.7 quotes it
+                                                          beside run 015's split.
+
+R2-6    The own timing session reads the        Minor     The cause is the SPEF. The own session    Run record *021 Own timing
+        worst path about 16 ps below sign-off             reads the hand-off SPEF of the layout     session*
+        (+132.5 against +148.3 ps on run 017),            tool's extraction, with 9.4% more wire
+        on both releases and the derivative.              capacitance than sign-off's extraction;
+        A SPEF that annotates one net, or one             with sign-off's SPEF the gap is 0.3 ps.
+        from before the finishing stage, also             It is kept as a setup-pessimistic model,
+        gave figures.                                     and the integration notes, section 12,
+                                                          give its offsets. Every own timing
+                                                          session now fails unless each loaded
+                                                          driver is fully annotated.
+
+R2-7    No coverage ran below 16 members,       Minor     Coverage run once at 8 members as a       Run record *020 Coverage at 8
+        so nothing showed that the bench                  record: 861 of 872 lines and 421 of 429   members*
+        reaches the same code at 8.                       branches, with the same uncovered lines
+                                                          and branches as at 16 members.
+======  ======================================  ========  ========================================  ==============================

@@ -12,24 +12,27 @@ Boarfish-VOQ Integration Notes
 One Boarfish-VOQ instance serves each 200G stack port. Its west edge faces
 the ingress pipeline, its east edge faces stack-port transmit and receive,
 its north edge the AHB-Lite fabric, and its south edge the chip's test
-controller and scan channels. The block is 132.624 x 261.360 um, routes its
+controller and scan channels. The block is 138.240 x 272.160 um, routes its
 signals on M1 to M7 and takes its supplies on M8 and M9 from bumps above
 it. These notes give what the chip must provide around the block. The
 ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
 
-These notes describe release 1.1, which is release 1.0 with the member
-admission enable (section 7) made as an ECO on the released database. The
-changes that an integrator of release 1.0 must allow for are given in
-section 13.
+These notes describe release 2.0, the 16-member derivative
+``boarfish_voq_m16`` with 128 queues. It has the function of release 1.1
+at 16 members, with an outline, a placement and spare cells of its own.
+The changes that an integrator of release 1.1 must allow for are given in
+section 13, and the spare cells and their use in a change made in metal
+alone in section 14. Releases 1.0 and 1.1 (13 members) keep the figures of
+their own release runs, runs 011 and 013.
 
-The figures in these notes are those of release 1.1. They come from run
-013, the release run of release 1.1, which built release 1.0's database,
-applied ECO 1 to it and ran the whole sign-off on the result. The reports
-of the ECO database are in its own build folder, ``build/boarfish_voq_eco1``,
-and are written by the targets of ``make eco1-figures`` and
-``make eco1-checks``. Each table names the make target whose report holds
-its figures, so that they can be renewed from the release build. The sign-off command's figures come from its report
-of run 013.
+The figures in these notes come from run 022, which built the database
+of the release's RTL, constraints and layout scripts from a clean clone,
+ran the project's own checks on it and the sign-off command's power,
+drop, clock and timing checks. The reports are in the build folder
+``build/boarfish_voq_m16``, written by ``make signoff``. Each table names
+the make target whose report holds its figures, so that they can be
+renewed from the release build. The sign-off command's figures come from
+its reports of run 022.
 
 2 Clocks
 ========
@@ -44,9 +47,9 @@ are below, with the centre of each pin in block coordinates.
 Clock      Pin                       Layer  Functional  Scan shift and      Reset of the
                                                         capture             domain
 =========  ========================  =====  ==========  ==================  =================
-``clk``    West edge, y = 174.156    M4     800 MHz     100 MHz             ``rst_n``
-``hclk``   North edge, x = 81.324    M5     400 MHz     100 MHz             ``ahb_hresetn``
-``tck``    South edge, x = 68.364    M5     50 MHz      50 MHz              ``trst_n``
+``clk``    West edge, y = 181.260    M4     800 MHz     100 MHz             ``rst_n``
+``hclk``   North edge, x = 63.660    M5     400 MHz     100 MHz             ``ahb_hresetn``
+``tck``    South edge, x = 74.892    M5     50 MHz      50 MHz              ``trst_n``
 =========  ========================  =====  ==========  ==================  =================
 
 In the scan modes ``clk`` and ``hclk`` are driven at 100 MHz from one
@@ -74,24 +77,25 @@ pair of sinks with the common part of their paths credited. The limits of
 the specification, at most 350 ps of insertion and 80 ps of skew, apply to
 ``clk`` at the slow corner.
 
-=========  ======  =====  ==============  ============  ==============  ========
-Clock      Corner  Sinks  Earliest (ps)   Mean (ps)     Latest (ps)     Skew
-                                                                        (ps)
-=========  ======  =====  ==============  ============  ==============  ========
-``clk``    Slow    9,314  199.7           227.8         259.9           52.0
-``clk``    Fast    9,314  112.0           129.3         153.1           37.6
-``hclk``   Slow    87     227.6           243.2         259.1           7.1
-``hclk``   Fast    87     134.6           143.7         153.1           4.5
-=========  ======  =====  ==============  ============  ==============  ========
+=========  ======  ======  ==============  ============  ==============  ========
+Clock      Corner  Sinks   Earliest (ps)   Mean (ps)     Latest (ps)     Skew
+                                                                         (ps)
+=========  ======  ======  ==============  ============  ==============  ========
+``clk``    Slow    11,001  197.8           225.2         261.4           56.1
+``clk``    Fast    11,001  111.0           129.2         153.1           38.5
+``hclk``   Slow    87      225.7           243.6         261.5           13.3
+``hclk``   Fast    87      134.6           146.9         159.0           11.5
+=========  ======  ======  ==============  ============  ==============  ========
 
-The figures are those of ``make eco1-figures``
-(``checks/clock_figures.rpt`` in the ECO's build folder). The latest ``clk``
-sink is a quantum register behind its clock gate. The sign-off command's
-clocks check in run 013 gave mean arrivals within 1 ps of these figures:
-227.2 ps and 129.7 ps for ``clk``, 242.2 ps and 143.2 ps for ``hclk``, and
-91.3 ps and 53.5 ps for ``tck``, at the slow and fast corners.
-``tck`` reaches 111 registers, six of them on its falling edge, and needs
-no balancing with the neighbours.
+The figures are those of ``make clock-figures``
+(``checks/clock_figures.rpt``). The ``clk`` sinks include 52 spare scan
+flip-flops on leaves of the tree (section 14). The latest ``clk`` sink is a
+quantum register behind its clock gate. The sign-off command's clocks check
+in run 022 gave mean arrivals within 4.5 ps of these figures: 226.9 ps and
+130.7 ps for ``clk``, 248.0 ps and 150.8 ps for ``hclk``, and 131.9 ps and
+74.4 ps for ``tck``, at the slow and fast corners. ``tck`` reaches 111
+registers, six of them on its falling edge, and needs no balancing with the
+neighbours.
 
 The Liberty views hold the insertion delay of each clock pin as its minimum
 and maximum clock tree path, for the chip's tree builder to balance
@@ -111,19 +115,18 @@ and the TAP outputs change on the falling edge of ``tck``.
 Edge   Ports                             Clock     Layer  Outside     Outside      Worst             Worst
                                                           input (ps)  output (ps)  setup, slow (ps)  hold, fast (ps)
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
-West   ``enq_*`` in                      ``clk``   M4     500                      477.1             23.5
-West   ``enq_*`` out                     ``clk``   M4                 500          472.0             31.5
-East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      414.5             29.1
-East   ``deq_*`` out                     ``clk``   M4                 625          174.7             33.1
-East   ``bp_*``                          ``clk``   M4     680                      324.7             23.4
-North  ``ahb_*`` in                      ``hclk``  M5     1,100                    859.9             8.7
-North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,163.1           46.9
-South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,154.8          9.6
-South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,290.5           10,021.7
+West   ``enq_*`` in                      ``clk``   M4     500                      479.7             28.1
+West   ``enq_*`` out                     ``clk``   M4                 500          480.3             34.7
+East   ``deq_credit``, ``deq_tx_empty``  ``clk``   M4     600                      381.0             35.1
+East   ``deq_*`` out                     ``clk``   M4                 625          249.1             32.9
+East   ``bp_*``                          ``clk``   M4     680                      273.9             48.3
+North  ``ahb_*`` in                      ``hclk``  M5     1,100                    882.8             19.3
+North  ``ahb_*`` out                     ``hclk``  M5                 1,100        1,063.5           57.5
+South  ``tms``, ``tdi``                  ``tck``   M5     8,000                    11,189.9          14.4
+South  ``tdo``, ``tdo_en``               ``tck``   M5                 8,000        1,282.8           10,030.0
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
 
-The slacks are those of ``make eco1-figures`` (``checks/port_figures.rpt``
-in the ECO's build folder). The minimum outside delay is 0 on every port.
+The slacks are those of ``make port-figures`` (``checks/port_figures.rpt``). The minimum outside delay is 0 on every port.
 In the scan modes every port, the scan ports included, has 4,000 ps
 outside at 100 MHz. Port drivers are ``BUFx4_ASAP7_75t_R`` and loads
 10 fF.
@@ -247,8 +250,8 @@ holding test patterns.
 
 When a stack member leaves the stack, because its stack link goes down or
 the unit restarts, software stops new descriptors to the member's eight
-queues and lets what they hold drain to transmit. In release 1.1 this is
-done with the member's bit in ``MEMBER_ENABLE`` (*Boarfish-VOQ Interface*,
+queues and lets what they hold drain to transmit. From release 1.1 on this
+is done with the member's bit in ``MEMBER_ENABLE`` (*Boarfish-VOQ Interface*,
 section 6.2). While the bit is 0, every enqueue to the member is refused
 with reason 3 and reported, and the ingress pipeline releases its buffer as
 for any refusal (section 6). The member's queues are scheduled, credited
@@ -325,8 +328,8 @@ Outside the scan modes, in functional use and in BIST, ``scan_in``,
 the ``func`` and ``mbist`` modes assume it. In both scan modes ``trst_n``
 is held low, so that the TAP, which is not scanned, can't start BIST or
 change the status that the core synchronizes. ``rst_n`` and
-``ahb_hresetn`` are held high during shift. A full load or unload takes 587
-shift cycles, 5.87 us at 100 MHz.
+``ahb_hresetn`` are held high during shift. A full load or unload takes 689
+shift cycles, 6.89 us at 100 MHz.
 
 8.2 Chains
 ----------
@@ -341,16 +344,16 @@ passes the chain while ``scan_mode`` is high and does not invert.
 Chains   Scan inputs        Scan outputs        Registers  Lockup   Inverting
                                                            latches
 =======  =================  ==================  =========  =======  =========
-0 to 4   ``scan_in[0:4]``   ``scan_out[0:4]``   586        0        No
-5 to 7   ``scan_in[5:7]``   ``scan_out[5:7]``   585        0        Yes
-8        ``scan_in[8]``     ``scan_out[8]``     586        0        No
-9 to 14  ``scan_in[9:14]``  ``scan_out[9:14]``  587        0        Yes
-15       ``scan_in[15]``    ``scan_out[15]``    585        1        Yes
+0 to 4   ``scan_in[0:4]``   ``scan_out[0:4]``   689        0        Yes
+5 to 14  ``scan_in[5:14]``  ``scan_out[5:14]``  688        0        No
+15       ``scan_in[15]``    ``scan_out[15]``    688        1        No
 =======  =================  ==================  =========  =======  =========
 
-Chain 15 holds the 498 last ``clk`` registers of the placement order at
-positions 0 to 497, then the lockup latch, then the 87 ``hclk`` registers
-at positions 498 to 584. Every other chain holds ``clk`` registers only.
+Chain 15 holds the 601 last ``clk`` registers of the placement order at
+positions 0 to 600, then the lockup latch, then the 87 ``hclk`` registers
+at positions 601 to 687. Every other chain holds ``clk`` registers only.
+The 52 spare flip-flops (section 14) are on no chain, and the chain order
+view lists them as unchained.
 
 8.3 Lockup latch
 ----------------
@@ -378,12 +381,12 @@ the fast corner with either clock 60 ps late, is below.
 Paths                           Timed (ps)      Capture clock 60 ps
                                                 late (ps)
 ==============================  ==============  ======================
-``hclk`` to ``clk``             89.3            29.3
-``clk`` to ``hclk``             90.8            30.8
+``hclk`` to ``clk``             90.2            30.2
+``clk`` to ``hclk``             89.3            29.3
 ==============================  ==============  ======================
 
-The figures are those of ``make capture-skew``, which ``make eco1-checks``
-runs on the ECO database (``checks/capture-skew.log``).
+The figures are those of ``make capture-skew``, which ``make signoff``
+runs on the final database (``checks/capture-skew.log``).
 
 9 Memory BIST
 =============
@@ -414,8 +417,7 @@ VDD      (25, 25), (25, 125), (25, 225), (75, 75), (75, 175), (125, 25), (125, 1
 VSS      (25, 75), (25, 175), (75, 25), (75, 125), (75, 225), (125, 75), (125, 175)
 =======  ==========================================================================
 
-The pads of the column at x = 125 um reach only two VSS straps, because the
-third lies beyond the core.
+Every pad reaches three straps of its net.
 
 10.2 Static IR drop
 -------------------
@@ -432,20 +434,19 @@ the share.
 ===  =========  ========  =========  ========
 Net  Limit (%)  Drop (%)  Drop (mV)  Left (%)
 ===  =========  ========  =========  ========
-VDD  2.4        1.53      10.7       0.87
-VSS  2.4        1.56      10.9       0.84
+VDD  2.4        1.51      10.5       0.89
+VSS  2.4        1.47      10.3       0.93
 ===  =========  ========  =========  ========
 
-The workload's power is 86.6 mW, of which 74.0 mW is in the macros, taken
+The workload's power is 88.6 mW, of which 74.0 mW is in the macros, taken
 from their typical Liberty views and the specification's 5 mW and 1.5 mW a
-macro. The worst drop of both nets lies at the clock buffers in the channel
-beside the west link column, at (43.1, 88.8) um on VDD and (43.1, 112.3) um
-on VSS. A chip that feeds the block through a grid of its own
-instead of bumps on it must keep that grid's drop to the block's M9 within
-what is left, at the same power.
+macro. The worst drop of both nets lies at macro clock buffers, at (59.5,
+112.1) um on VDD and (48.8, 44.8) um on VSS. A chip that feeds the block
+through a grid of its own instead of bumps on it must keep that grid's drop
+to the block's M9 within what is left, at the same power.
 
 The drops, the power and the places of the worst drop are the sign-off
-command's in run 013, and equal release 1.0's to the figures given.
+command's in run 022.
 
 11 Estimates
 ============
@@ -457,9 +458,9 @@ fixed macro powers, and are estimates.
 ====================================  ============================================================
 Figure                                What rests on the macro views
 ====================================  ============================================================
-Setup and hold at macro pins          Every path into or out of a macro. The worst are 117.5 ps
-                                      of setup at the slow corner and 18.6 ps of hold at the fast
-                                      corner (``make eco1-figures``)
+Setup and hold at macro pins          Every path into or out of a macro. The worst are 171.6 ps
+                                      of setup at the slow corner and 16.2 ps of hold at the fast
+                                      corner (``make port-figures``)
 Link-follow loop and BIST collars     Macro read data and the collar paths of the ``mbist`` mode
 Clock insertion and skew              The macros' clock pin loads, which each macro clock pin's
                                       own buffer drives
@@ -473,11 +474,13 @@ port has its own register.
 12 Hand-off views
 =================
 
-Every view of release 1.1 is written from the ECO database by
-``make eco1-handoff``, and ``make eco1-readback`` reads each one back in a
+Every view of release 2.0 is written from the final database by
+``make handoff``, and ``make handoff-readback`` reads each one back in a
 fresh session and records in ``views/readback.rpt`` how it compares with
-the database. The views are below, by their paths in the ECO's build folder
-(``build/boarfish_voq_eco1``).
+the database. ``make signoff`` runs both. The views are below, by their
+paths in the build folder (``build/boarfish_voq_m16``). Those of release
+1.1 are written into ``build/boarfish_voq_eco1`` by ``make signoff-1.1``,
+and the two sets must not be mixed.
 
 =============================  =======================================  =========================================
 View                           File                                     Read back
@@ -488,6 +491,8 @@ Liberty, slow corner           ``views/boarfish_voq_slow.lib``          Pins, ar
 Liberty, fast corner           ``views/boarfish_voq_fast.lib``          Pins, area, an arc of each port group
 Netlist, scan inserted         ``views/boarfish_voq.v``                 Cell count, chain registers
 Scan chain order               ``views/boarfish_voq_scan_chains.txt``   Rules, equal to the stitched order
+Spare cells                    ``views/boarfish_voq_spare_cells.txt``   Place, fixing and island in the DEF,
+                                                                        ties and open outputs in the netlist
 Parasitics                     ``views/boarfish_voq.spef``              Annotation of every driver with a load
 Constraints of each mode       ``views/sdc/func.sdc``, ``shift.sdc``,   Read, worst slacks equal to the source
                                ``capture.sdc``, ``mbist.sdc``           constraints on the database
@@ -503,13 +508,14 @@ allow for.
   The supply pins are the M9 straps, and the signal pins sit on the edges
   on M4 (west and east) and M5 (north and south).
 - The Liberty views give nominal delays for their delay arcs, while their
-  setup and hold arcs hold the block's 5% derates. The chip must derate the
-  instance by 5% early and late, as the block's constraints do. With that
-  derate the readback of run 013 found every port arc within 3.7 ps of
-  the database, and without it the output arcs up to 29 ps optimistic. The area of a
-  view is the sum of its cells' Liberty areas, 17,496.5 um2, not the
-  outline's 34,662.6 um2. The scan ports have no arcs, because the views
-  are of the ``func`` mode, in which they are held low.
+  setup and hold arcs hold the block's 5% derates. The chip must derate
+  the instance by 5% early and late, as the block's constraints do. With
+  that derate the readback of run 022 found every sampled port arc of both
+  views within 2.1 ps of the database, and without it the output arcs up
+  to 25 ps optimistic. The area of a view is the sum of its cells' Liberty
+  areas, 19,027.6 um2, not the outline's 37,623.4 um2. The scan ports have
+  no arcs, because the views are of the ``func`` mode, in which they are
+  held low.
 - The netlist leaves out the tap, decap and fill cells. The chains are
   stitched in the layout, so the final netlist is the scan-inserted one.
 - The SPEF is the layout tool's extraction, which the block's own timing
@@ -533,10 +539,69 @@ allow for.
 - Each flat SDC names a register pin of the block as the reference of every
   port delay, the one nearest the mean clock arrival at the slow corner.
 
-13 Changes from release 1.0
+13 Changes between releases
 ===========================
 
-The changes of release 1.1 that the chip must allow for are below.
+13.1 Release 2.0 against release 1.1
+------------------------------------
+
+Release 2.0 is a new part rather than a revision of release 1.1. Its
+changes that the chip must allow for are below.
+
+==================  ===================================================================
+Item                Change in release 2.0
+==================  ===================================================================
+Members and queues  16 members and 128 queues, against 13 and 104. ``MEMBERS`` reads 16,
+                    ``MEMBER_ENABLE`` resets to 0xFFFF, and the queue registers of queues
+                    104 to 127 and ``XOFF[13]`` to ``XOFF[15]`` are mapped
+Outline and pins    138.240 x 272.160 um, against 132.624 x 261.360 um. The ports, their
+                    edges and layers are those of release 1.1, and their positions along
+                    the edges are new (section 2.1 and the abstract LEF)
+Bumps               The same bump grid and the same bumps, each pad reaching three
+                    straps (section 10.1)
+Test                IDCODE 0x1B0A6001, against 0x1B0A5001 (part number 0xB0A6). New chain
+                    lengths and order (section 8.2), and 52 spare flip-flops that are on
+                    no chain
+Spare cells         858 spare cells in 26 islands, with a tie cell each (section 14)
+Views               Every view of section 12 is new, and the spare cell list is added
+==================  ===================================================================
+
+Software written for release 1.1 runs on release 2.0 if it takes the
+queue range from ``MEMBERS``, as *Boarfish-VOQ Interface*, section 6.2,
+says it should. Software that wrote 13 members into its tables must be
+changed. The registers, their addresses and their reset values below queue
+104 and member 13 are those of release 1.1. A tester tells the parts apart
+by IDCODE and must load the pattern set of release 2.0, whose chains are
+about 100 bits longer.
+
+The figures of the database that differ are below, release 1.1's from run
+013 and release 2.0's from run 022.
+
+==============================================  ===============  ===============
+Figure                                          Release 1.1      Release 2.0
+==============================================  ===============  ===============
+Scan chain registers                            9,378            11,013
+Registers per chain                             585 to 587       688 to 689
+Shift cycles of a full load or unload           587              689
+Inverting chains                                5 to 7, 9 to 15  0 to 4
+Bits checked by the scan shift simulation       9,918            11,547
+``clk`` sinks                                   9,314            11,001
+``clk`` mean arrival, slow and fast (ps)        227.8, 129.3     225.2, 129.2
+``clk`` insertion and skew, slow (ps)           259.9, 52.0      261.4, 56.1
+Setup of ``deq_*`` out, slow (ps)               174.7            249.1
+Setup at macro pins, slow (ps)                  117.5            171.6
+Capture hold, ``clk`` to ``hclk`` (ps)          90.8, 30.8       89.3, 29.3
+Capture hold, ``hclk`` to ``clk`` (ps)          89.3, 29.3       90.2, 30.2
+Liberty area (um2)                              17,496.5         19,027.6
+Workload power (mW)                             86.6             88.6
+BIST cycles                                     23,944           23,944
+==============================================  ===============  ===============
+
+13.2 Release 1.1 against release 1.0
+------------------------------------
+
+The changes of release 1.1 against release 1.0 are below, for a chip that
+moves from release 1.0 to 1.1.
 
 ==================  ===================================================================
 Item                Change in release 1.1
@@ -589,3 +654,44 @@ Software written for release 1.0 runs unchanged on release 1.1, because a
 core reset enables every member. The IDCODE is the same in both releases,
 so software that serves both tells them apart by ``MEMBER_ENABLE``, which
 reads non-zero after a core reset only in release 1.1.
+
+14 Spare cells
+==============
+
+The block carries 858 spare cells for a later change made in metal alone,
+in 26 islands, each island with 2 scan flip-flops, 10 buffers and 21 logic
+gates. Their kinds and the share they cover are given in the
+specification, section 10.3. Every spare is placed and fixed, every input
+of a spare is tied low by a tie cell of its own (the spare's name with
+``_tie``), every output is open, and the clock pin of each spare flip-flop
+is on a leaf of the ``clk`` tree. The list ``views/boarfish_voq_spare_cells.txt``
+gives each spare's cell, place, orientation and island, and
+``make handoff-readback`` checks it against the final DEF and netlist.
+
+A change in metal takes up a spare in the steps below. The base layers,
+the cells and their places stay as they are.
+
+=====  ==========================================================================
+Step   Action
+=====  ==========================================================================
+1      Choose spares in the island nearest the logic that changes. The north
+       and west bands, where the scheduler, the registers and admission sit,
+       hold 18 of the 26 islands
+2      Cut the wire from the spare's tie cell to each input that the change
+       uses, and wire that input to its new driver. Inputs that stay unused
+       stay on the tie
+3      Wire the spare's output to its loads, cutting their old drivers where
+       the change replaces them
+4      For a spare flip-flop, wire ``D``. Its clock is already on a leaf. To
+       put it on a scan chain, cut the chain between two registers and wire
+       ``SI`` and ``SE`` in, then hand off the new chain order; otherwise list
+       it as unscanned
+5      Mend hold on the new paths with spare buffers in series, at about five
+       a new register, as ECO 1 needed
+6      Extract the changed layout and run the whole sign-off, the scan and BIST
+       simulations and the read-back of the views again
+=====  ==========================================================================
+
+A spare flip-flop on a leaf adds its clock pin load to that leaf whether
+it is used or not, so taking it up leaves the tree and its skew as signed
+off.

@@ -19,9 +19,13 @@ outcome wherever requests meet on one queue, address or resource. Cycles are
 core clock (``clk``) cycles unless another clock is named. Queue ``q`` of
 member ``m`` and class ``c`` is ``q = 8 * m + c``.
 
-This document describes release 1.1. It is release 1.0 with the member
-admission enable (``MEMBER_ENABLE``, section 6.2) added, and the ports of
-the two releases are the same.
+This document describes release 2.0, the 16-member derivative, with 128
+queues. Releases 1.0 and 1.1 have 13 members and 104 queues, release 1.1
+is release 1.0 with the member admission enable (``MEMBER_ENABLE``,
+section 6.2) added, and where a release differs in what software or a
+tester sees, the text says so. The ports of the three releases are the
+same, and their places on the outline are given in *Boarfish-VOQ
+Integration Notes*, section 2.
 
 2 Ports
 =======

@@ -34,9 +34,9 @@ partition, because about 48,000 cells and 12 macros sign off flat, and a
 partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
-This specification describes the main line, the 16-member derivative
-``boarfish_voq_m16`` that is the base of release 2.0, and release 1.1, the
-current release. Release 1.1 is release 1.0 with ECO 1, the member
+This specification describes release 2.0, the 16-member derivative
+``boarfish_voq_m16``, and releases 1.0 and 1.1 where they differ. Release
+1.1 is release 1.0 with ECO 1, the member
 admission enable (section 2.8), made on the released database, with the
 ports and the outline of release 1.0 and 13 members. The derivative has
 the function of release 1.1 at 16 members, with the same ports, clocks,

@@ -10,7 +10,8 @@ Boarfish-VOQ TAP Instructions
 ========
 
 Boarfish-VOQ has an IEEE 1149.1 test access port that starts memory BIST on
-its 12 macros and reads the result. The TAP controller follows the standard
+its 12 macros and reads the result. This description is of release 2.0,
+and releases 1.0 and 1.1 differ from it only in the IDCODE (section 4.1). The TAP controller follows the standard
 state diagram, with a 4-bit instruction register and the data registers
 below. The block has no boundary-scan register, so the boundary-scan
 instructions are not provided and their codes select BYPASS.
@@ -222,11 +223,11 @@ its instruction load 40. The whole sequence takes 1,359 TCK cycles, which
 is 21,744 core cycles, against the limit of 50,000.
 
 The BIST simulation of the final netlist (``make sim-bist``) reads IDCODE
-before the start and then reads the status every 100 TCK cycles. In the
-release run of release 1.1 (run 013), ``make eco1-checks`` ran it on the
-netlist of the ECO database, and it read 0x1000FFF after 23,944 core
-cycles, as in release 1.0, and 0x0000FFF after the core reset that
-followed.
+before the start and then reads the status every 100 TCK cycles. In run
+022, on release 2.0's database, ``make signoff`` ran it on the final
+netlist. It read IDCODE 0x1B0A6001 first, then the status 0x1000FFF
+after 23,944 core cycles, as in releases 1.0 and 1.1, and 0x0000FFF after
+the core reset that followed. The simulation fails on any other IDCODE.
 
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.

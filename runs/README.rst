@@ -26,8 +26,12 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 014   ``014-m16-mutants``             RTL          --         --        --          --           --     --
 015   ``015-m16-sizing``              placement    -21.1      -21.1     -27.5       none         --     18,848
 016   ``016-m16-floorplan-spares``    placement    +97.6      0.0       -12.7       none         --     18,807
-017   ``017-m16-first-pass``          sign-off     +148.3     0.0       +9.5        none         0      19,337
+017   ``017-m16-first-pass``          sign-off     +148.3     0.0       +9.5        none         0      19,132
 018   ``018-release-rebuild``         GDS          --         --        --          --           --     --
+019   ``019-m16-mutant-survivors``    RTL          --         --        --          --           --     --
+020   ``020-coverage-8-members``      RTL          --         --        --          --           --     --
+021   ``021-own-timing-session``      synthesis    --         --        --          --           --     --
+022   ``022-m16-idcode``              GDS          +151.7     0.0       +8.8        none         0      19,151
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -42,7 +46,12 @@ Runs 014 to 017 are the 16-member derivative. Run 014 gives mutant
 draws of the RTL only, runs 015 and 016 placements with ideal clocks
 (hold before repair), and run 017 the sign-off command's figures of its
 last pass. Run 018 rebuilt releases 1.0 and 1.1 and compared their final
-DEFs, and has no figures of its own. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
+DEFs, and has no figures of its own. Runs 019 and 020 are mutant and
+coverage checks of the 16-member RTL, and run 021 timed run 017's
+database again in the project's own session and synthesized the main
+line for the cells by unit; none has figures of the table's kind. Run
+022 gives the sign-off command's figures of the checks that it ran on
+the database with the derivative's own IDCODE. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
 its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
 run of release 1.1.

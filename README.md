@@ -11,45 +11,42 @@ XOFF/XON from peers with a refresh timeout, and has AHB-Lite registers,
 full scan and March C- memory BIST through an IEEE 1149.1 TAP. It is
 one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros.
 The member count is `MEMBERS`, one define in each configuration's design
-description. Releases 1.0 and 1.1 have 13 members (104 queues), set from
-placed cell counts as the specification describes. The main line is the
-16-member derivative `boarfish_voq_m16` (128 queues), the base of
-release 2.0.
+description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
+(128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
+queues), set from placed cell counts as the specification describes.
 
 ![Layout of the 16-member derivative, run 017](doc/images/m16_layout.png)
 
-**Release 1.1 is commit a7e4ba4.** It is release 1.0 (commit 2dd6e2c)
-with ECO 1, the member admission enable, made on release 1.0's routed
-database. The design is **signed off** at that commit: run 013 in
+**Release 1.1 is the current release, commit a7e4ba4,** until release
+2.0's release run has passed. It is release 1.0 (commit 2dd6e2c, run
+011) with ECO 1, the member admission enable, made on release 1.0's
+routed database, and it is **signed off** at that commit: run 013 in
 [runs/](runs/README.rst) ran `make signoff` (now `make signoff-1.1`)
-from an empty build folder in a clean clone of it, which rebuilt release 1.0's database, applied ECO 1
-and gave SIGNOFF PASS for the configuration `boarfish_voq_eco1`
-(29 checks passed, 5 not applicable). Every own check of the project,
-the equivalence of the ECO's netlist with the patched RTL and the
-read-back of every hand-off view passed on the ECO database in the same
-run. The check that the abstract view keeps release 1.0's pins was added
-after that commit and passed on the run's views. The pending list is
-empty. Later commits leave release 1.1's sources and database as they
-were, which run 018 shows byte for byte. The repository keeps no tags,
-so a release is named by its commit.
+from an empty build folder in a clean clone of it and gave SIGNOFF PASS
+for `boarfish_voq_eco1`, with every own check, the equivalence of the
+ECO's netlist with the patched RTL and the read-back of every hand-off
+view passing in the same run. Later commits leave release 1.1's sources
+and database as they were, which run 018 shows byte for byte. The
+repository keeps no tags, so a release is named by its commit.
 
-**Release 1.1 is still the current release.** The main line is the
-16-member derivative, whose RTL is frozen and whose outline is set at
-commit 0f83788 (138.240 x 272.160 um). Run 017 took it through the whole
-flow to GDS three times; its last pass, at commit 13d74a9, gave
-SIGNOFF PASS (29 checks passed, 5 not applicable) for `boarfish_voq_m16`
-in the four modes, and every own check of the project and the read-back
-of every hand-off view passed on the same database. That run was made in
-the working tree, not from a clean clone. Later commits add records,
-documents and a unit bench's define, and change nothing that the run
-read. The derivative is not a release yet, and its section below lists
-what is open.
+**Release 2.0 is the 16-member derivative, ready for its release run.**
+Its RTL was frozen and its outline set at commit 0f83788, and the one
+RTL change after the freeze gives it an IDCODE of its own (commit
+c9e3949). Run 017 took the frozen RTL through the whole flow with
+SIGNOFF PASS in the working tree. Run 022 took the RTL with the new
+IDCODE from a clean clone through the flow, every own check, the
+read-back of every view and the equivalence checks, and the sign-off
+command's power, drop, clock, timing, routing, placement and size
+checks, all passing; the whole sign-off did not complete there, because
+the kernel stopped it for memory. Its figures are in the table below.
 
-## The 16-member derivative
+## Release 2.0, the 16-member derivative
 
-The derivative has release 1.1's function at 16 members, with the same
+Release 2.0 has release 1.1's function at 16 members, with the same
 ports, clocks, modes, macros, BIST and targets, and an outline, a
-placement and spare cells of its own:
+placement, spare cells and an IDCODE of its own. What changed against
+release 1.1, and what software and a tester see, is in
+[doc/integration.rst](doc/integration.rst), section 13.
 
 - `rtl/` and `tb/` are the main line: release 1.1's function with
   `MEMBER_ENABLE` written in. `MEMBERS` is the define of `design.json`
@@ -61,42 +58,39 @@ placement and spare cells of its own:
   every admission decision to the `MEMBER_ENABLE` of its own cycle, and
   the sign-off command plants a copy that takes it a cycle late as a
   fault, which the bench catches.
-- Bench runs aimed at the survivors of release 1.1's other mutant draws
-  (deficits, XOFF timers, arbiters) bring every draw over both bars: the
-  sign-off draw and seeds 1 to 5 catch 26 to 28 of 30 mutants and 16 to
-  20 of 20 in control logic ([runs/014](runs/014-m16-mutants.rst)).
+- IDCODE 0x1B0A6001, part number 0xB0A6 against release 1.x's 0xB0A5,
+  because a tester chooses its patterns by IDCODE and the chains are
+  about 100 bits longer ([doc/tap.rst](doc/tap.rst), section 4.1;
+  [runs/022](runs/022-m16-idcode.rst)).
+- The bench, in twelve runs of 27 s, catches every mutant that a run can
+  reach: the sign-off draw and seeds 1 to 5 catch 26 to 28 of 30 mutants
+  and 17 to 20 of 20 in control logic, and the survivors left are argued
+  as equivalent or not observable in the design review, section 7.1
+  ([runs/014](runs/014-m16-mutants.rst),
+  [runs/019](runs/019-m16-mutant-survivors.rst)). Coverage is 98.7% of
+  lines and 98.1% of branches at 16 members, and was run once at 8
+  members with the same lines left uncovered
+  ([runs/020](runs/020-coverage-8-members.rst)).
 - The outline is a portrait rectangle of 138.240 x 272.160 um from 54%
   utilization with spares, taps and macros; the macro arrangement of
   release 1.x is kept and the extra height goes to the north band
   ([doc/floorplan.rst](doc/floorplan.rst), section 10;
   [runs/015](runs/015-m16-sizing.rst) and
-  [runs/016](runs/016-m16-floorplan-spares.rst)). It is held as a goal on
-  the die area in `signoff/boarfish_voq_m16.toml`.
+  [runs/016](runs/016-m16-floorplan-spares.rst)). The specification's
+  limits hold it as a goal on the die area.
 - 858 spare cells in 26 islands, 52 of them scan flip-flops on leaves of
   the core tree, every input tied by a tie cell of its own, placed and
   fixed in the floorplan, skipped by the stitching and listed as
   unchained; the specification, section 10.3, derives their share from
-  ECO 1's 276 cells.
+  ECO 1's 276 cells, and the integration notes, section 14, say how a
+  change in metal takes one up. The spare list is a hand-off view that
+  is read back against the final DEF and netlist.
 - The layout settings that differ from release 1.x stand in
   `flow/m16.tcl`, which the flow reads over `flow/settings.tcl`; without
   it every stage does what it did for the releases, which
   `make release-rebuild-check` shows ([runs/018](runs/018-release-rebuild.rst)).
-
-Open for the derivative:
-
-- Five reachable mutants of the six draws are reached by no run yet (S/109,
-  2/10, 4/94, 4/100, 5/6), and 16 more are kept as equivalent or not
-  observable within the specification by argument, not by proof
-  (design review, section 7.1). Every draw meets both bars with them.
-- No mutant or coverage check ran at 8 or 13 members; the bench alone
-  runs there, in CI.
-- The split of the synthesized cells by unit in the specification,
-  section 4.7, was made in run 015 by a search that is not part of the
-  project, and is good to a few hundred cells a unit.
-- The integration notes and the TAP description give release 1.1's
-  figures. The derivative keeps release 1.0's IDCODE.
-- Each pass used one placement seed and the release's synthesis
-  settings.
+- `make unit-cells` counts the synthesized cells by unit for the
+  specification, section 4.7 ([runs/021](runs/021-own-timing-session.rst)).
 
 ## ECO 1
 
@@ -204,36 +198,58 @@ SIGNOFF PASS boarfish_voq_eco1: 29 passed; not applicable: antenna, rebuilt, lev
 
 ## Closed and open
 
-This section is release 1.1's; the derivative's open items are in its
-own section above. Closed at release 1.1:
+Closed for release 2.0 (design review, section 8):
 
-- ECO 1 on one database built from a clean clone of the release commit,
-  with every target above, the frozen check against release 1.0 and both
-  equivalence checks (the final netlist against the patched synthesis
-  netlist and against the patched RTL).
-- The ECO's own cases in the design review, section 6 (DR-22 to DR-24),
-  each covered by the patched testbench.
+- R2-1: the derivative's own IDCODE, the one RTL change after the
+  freeze, read through the TAP by the bench and by the BIST simulation
+  of the final netlist, each seen to fail when made to expect the old
+  value; the flow, every own check and both equivalence checks ran again
+  on it (run 022).
+- R2-2: run 018 says where the release digests come from (the sign-off
+  reports of runs 011 and 013) and what they show.
+- R2-3: the five reachable mutant survivors are caught by the bench
+  (run 019).
+- R2-4: the run records speak of the equivalence check, not of its tool.
+- R2-5: `make unit-cells` writes the cells by unit that the
+  specification, section 4.7, quotes (run 021).
+- R2-6: the own timing session reads setup about 16 ps below sign-off
+  because it reads the hand-off SPEF, whose extraction holds 9.4% more
+  wire capacitance; with sign-off's SPEF the gap is 0.3 ps. The own
+  sessions now fail on a SPEF that leaves a loaded driver unannotated
+  (run 021).
+- R2-7: coverage at 8 members (run 020).
 
 Open, or kept with a reason:
 
-- Setup slack is +68.9 ps against release 1.0's +137.8 ps: the admission
-  path now passes the enable select and the rebuilt admission net, and
-  the ECO may change new cells only (runs 012 and 013).
-- The mutant draw of the ECO configuration places no mutant in the new
-  logic. It was mutated by hand in the simulator (134 of 135 caught, the
-  survivor argued in the design review, section 6.1); those runs are
-  not part of the bench. Draws with other seeds (2 to 5) catch only 22
-  or 23 of 30 mutants and 13 to 17 of 20 in control logic, below the
-  bars; their survivors lie in release logic, and release 1.0 shows the
-  same at seed 2 (design review, section 6.1). The main line's bench
-  meets both bars at seeds 1 to 5 (run 014); release 1.1's bench is
-  locked and keeps the gap.
-- The bench can't see from the ports when an enqueue is decided, so a
-  design that used a new `MEMBER_ENABLE` value a few cycles late would
-  still pass (design review, section 6). The main line holds the
-  decision to its own cycle's value by an assertion (D16-8).
-- Mutant survivors 13, 23, 90, 99 and 101 are kept, each with its
-  argument in the design review, section 5.1.
+- Release 2.0's own figures: setup read by the project's own timing
+  session is pessimistic by the SPEF's difference, fast-corner hold up to
+  1.7 ps optimistic, and output ports 27 ps pessimistic from the layout
+  tool's reference-pin timing (integration notes, section 12). The
+  sign-off command's figures are the signed-off ones.
+- The specification's cell budget by unit was set from run 015's split,
+  which `make unit-cells` does not reproduce: under the generated split
+  the memory wrappers are 1,543 cells over their budget and the test
+  unit 1,387 under, while the total is 2,671 under (specification,
+  section 4.7).
+- 16 mutant survivors of the derivative's draws are kept as equivalent
+  or not observable within the specification by argument, not by proof
+  (design review, section 7.1). No mutant check ran at 8 or 13 members.
+- Each layout pass used one placement seed and the release's synthesis
+  settings. A change of one constant (the IDCODE) moved the placement
+  enough to change the wire length by 3.2% (run 022).
+- Releases 1.0 and 1.1 share IDCODE 0x1B0A5001, although ECO 1 added 13
+  registers to chains 8 to 14, so a tester can't tell their pattern sets
+  apart by IDCODE. The releases are locked and keep it.
+- Release 1.1's setup slack is +68.9 ps against release 1.0's +137.8 ps:
+  the admission path passes the enable select and the rebuilt admission
+  net, and the ECO may change new cells only (runs 012 and 013).
+- Release 1.1's bench is locked and keeps its gap: draws at seeds 2 to 5
+  catch only 22 or 23 of 30 mutants and 13 to 17 of 20 in control logic;
+  the hand mutants of ECO 1's logic are not part of that bench, and it
+  can't see from the ports when an enqueue is decided (design review,
+  sections 6 and 6.1).
+- Mutant survivors 13, 23, 90, 99 and 101 of release 1.0 are kept, each
+  with its argument in the design review, section 5.1.
 - Macro timing and power rest on the kit's typical-only macro views with
   a 10% derate and the specification's macro powers: those figures are
   estimates, as [doc/integration.rst](doc/integration.rst) lists.
@@ -243,18 +259,12 @@ Open, or kept with a reason:
   injected fault must give a known wrong value; the faults that March C-
   misses in these macros are listed in the specification.
 - BIST results are cleared when the core and TAP resets are asserted
-  together, as at power-on. The TAP has no boundary-scan register, and
-  its IDCODE is release 1.0's.
-- The ECO's bound on rerouted nets is a rule of thumb set from the
-  record before the run (twice the touched nets), not a derivation of
-  what the router takes up.
-- Not applicable in the sign-off command: antenna (the kit has no
-  antenna rules), rebuilt and levels (one flat block with no hardened
-  macro), faults (no project-specific fault is listed), record (the run
-  wrote the configuration's rows into runs/signoff.csv rather than
-  comparing with them).
+  together, as at power-on. The TAP has no boundary-scan register.
+- ECO 1's bound on rerouted nets is a rule of thumb set from the record
+  before the run (twice the touched nets), not a derivation of what the
+  router takes up.
 
-## Release 1.0
+## Releases 1.0 and 1.1
 
 Release 1.0 is commit 2dd6e2c (run 011). Its RTL, testbench and design
 description stand in `releases/1.0/`, and every release target runs on a
@@ -277,7 +287,10 @@ writes the derivative's into `build/boarfish_voq_m16/views/`, with the
 spare cell list `views/boarfish_voq_spare_cells.txt` (cell, master,
 place, orientation, island) and the spare flip-flops listed as unchained
 in the chain view. Each view is read back in a fresh session, recording
-how it compares with the database in `views/readback.rpt`. The views, by
+how it compares with the database in `views/readback.rpt`; the spare
+list is read back against the final DEF (place, fixing, island, no spare
+unlisted) and the hand-off netlist (inputs on their own ties, clock on a
+tree leaf, outputs open). The views, by
 their paths in the build folder:
 
 | View | Path |
@@ -304,8 +317,8 @@ design, bench, coverage and mutant checks, the bench with its
 throughput and latency goals at 8 and 13 members, the flow through
 placement, spare cells and scan stitching, the equivalence check of that
 flow's netlist against the RTL, the early sign-off run on the stitched
-DEF and the floorplan and scan check. It took 18 minutes 39 seconds at commit efd5c71 from a clean clone
-with an empty home folder. The benches of releases 1.0 and 1.1 are held
+DEF and the floorplan and scan check. It took 19 minutes 33 seconds at
+commit c6d6a4f from a clean clone with an empty home folder. The benches of releases 1.0 and 1.1 are held
 by the lock, so they left CI and run with `make bench-1.0` and
 `make bench-1.1`.
 
