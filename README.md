@@ -15,30 +15,33 @@ description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 (128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
 queues), set from placed cell counts as the specification describes.
 
-![Layout of the 16-member derivative, run 017](doc/images/m16_layout.png)
+![Layout of release 2.0, run 023](doc/images/m16_layout.png)
 
-**Release 1.1 is the current release, commit a7e4ba4,** until release
-2.0's release run has passed. It is release 1.0 (commit 2dd6e2c, run
-011) with ECO 1, the member admission enable, made on release 1.0's
-routed database, and it is **signed off** at that commit: run 013 in
-[runs/](runs/README.rst) ran `make signoff` (now `make signoff-1.1`)
-from an empty build folder in a clean clone of it and gave SIGNOFF PASS
-for `boarfish_voq_eco1`, with every own check, the equivalence of the
-ECO's netlist with the patched RTL and the read-back of every hand-off
-view passing in the same run. Later commits leave release 1.1's sources
-and database as they were, which run 018 shows byte for byte. The
-repository keeps no tags, so a release is named by its commit.
+**Release 2.0 is commit f88f391, and it is the current release.** It is
+release 1.1's function at 16 members, with an outline, a placement, spare
+cells and an IDCODE of its own. The design is **signed off** at that
+commit: run 023 ([runs/023](runs/023-release-2.0.rst)) cloned it into a folder of its
+own with an empty build folder and an empty home folder, and
+`make signoff SIGNOFF_FLAGS=--release` built it from synthesis to GDS and
+the hand-off views and gave SIGNOFF PASS for `boarfish_voq_m16` with the
+release bars (30 checks passed, 4 not applicable). Nothing was open, the
+record check applied, and every own check of the project and the
+read-back of every hand-off view, the spare cell list among them, passed
+on the same database in the same run. In the same clone,
+`make signoff-1.1` gave SIGNOFF PASS for release 1.1
+(`boarfish_voq_eco1`) with its record check against run 013, and
+`make release-rebuild-check` rebuilt the final DEFs of releases 1.0 and
+1.1 byte for byte. The pending list is empty. Later commits add the
+run's record, the README and the layout picture, and change nothing that
+the run read. The repository keeps no tags, so a release is named by its
+commit.
 
-**Release 2.0 is the 16-member derivative, ready for its release run.**
-Its RTL was frozen and its outline set at commit 0f83788, and the one
-RTL change after the freeze gives it an IDCODE of its own (commit
-c9e3949). Run 017 took the frozen RTL through the whole flow with
-SIGNOFF PASS in the working tree. Run 022 took the RTL with the new
-IDCODE from a clean clone through the flow, every own check, the
-read-back of every view and the equivalence checks, and the sign-off
-command's power, drop, clock, timing, routing, placement and size
-checks, all passing; the whole sign-off did not complete there, because
-the kernel stopped it for memory. Its figures are in the table below.
+**Release 1.1 is commit a7e4ba4** (run 013), release 1.0 with ECO 1, the
+member admission enable, made on release 1.0's routed database, and
+**release 1.0 is commit 2dd6e2c** (run 011). Both have 13 members, stay
+buildable from this line's sources, and `make signoff-1.0` and
+`make signoff-1.1` sign them off again, as the section on them below
+describes.
 
 ## Release 2.0, the 16-member derivative
 
@@ -129,71 +132,75 @@ first ECO databases, whose patch failed the equivalence check, are in
 ## Targets and results
 
 Each target of the specification is listed with the figure measured on
-the 16-member derivative in run 017's third pass at commit 13d74a9, on
-release 1.1 in run 013 at commit a7e4ba4 and on release 1.0 in run 011.
-Timing figures are the sign-off command's, worst over the four modes at
-the slow, typical and fast corners with extracted parasitics and 5% OCV.
-Macro timing rests on typical-only views with a 10% derate, so those
-figures are estimates. The state is the derivative's; both releases met
-every target.
+release 2.0 in run 023, its release run at commit f88f391, and on
+release 1.1 in run 013 at commit a7e4ba4 (release 1.0's figures are in
+[runs/011](runs/011-release-1.0.rst)). Timing figures are the sign-off
+command's, worst over the four modes at the slow, typical and fast
+corners with extracted parasitics and 5% OCV. Macro timing rests on
+typical-only views with a 10% derate, so those figures are estimates.
+Both releases met every target.
 
-| Target | Limit | Derivative (run 017) | Release 1.1 (run 013) | Release 1.0 (run 011) | Source | State |
-|---|---|---|---|---|---|---|
-| Enqueue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Dequeue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | 400 Mpps | bench `saturation` | met |
-| Empty-queue latency | at most 11 cycles | 8 cycles at 8, 13 and 16 members | 8 cycles | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +148.3 ps (func, SS) | +68.9 ps (func, SS) | +137.8 ps | sign-off | met |
-| Hold, four modes, SS/TT/FF | no violation | +9.5 ps (FF) | +8.8 ps (FF) | +8.8 ps | sign-off | met |
-| Core clock insertion, SS | at most 350 ps | 249.2 ps | 259.9 ps | 259.9 ps | own check | met |
-| Core clock skew, SS | at most 80 ps | 55.9 ps | 52.0 ps | 52.0 ps | own check | met |
-| SLVT share | at most 32% of cells | 3.1% | 2.6% | 2.7% | own check | met |
-| Hold buffers | under 8% of cell area | 3.47% | 4.21% | 4.16% | own check | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.53% VDD, 1.51% VSS at 88.7 mW | 1.53% VDD, 1.56% VSS at 86.6 mW | the same | sign-off | met |
-| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689 | 16 of 585 to 587 | 16 of 585 to 586 | own check | met |
-| Scan shift through every chain | passes on the final netlist | 11,547 bits checked | 9,918 bits checked | 9,899 bits | own check | met |
-| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | 12 of 12 in 23,944 cycles | the same | own check | met |
-| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | 4 of 4 faults, then a clean pass | the same | own check and bench `bist_faults` | met |
-| No unknown control output after reset | passes on the final netlist | 1,692 cycles | 1,692 cycles | the same | own check | met |
-| Capture hold with either clock 60 ps late | no violation | +22.9 ps | +29.3 ps | +25.8 ps | own check | met |
-| Region density | about 60% of free area | 49.8% at most | 45.8% at most | 45.8% | own check | met |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | the same | sign-off | met |
-| Coverage | 90% of lines and branches | 98.7%, 98.1% | 98.4%, 95.3% | the same | sign-off | met |
-| Mutants | 85% of all, 70% of control | 93.3%, 80.0%; seeds 1 to 5 all over both bars | 93.3%, 85.0% | the same | sign-off | met |
-| Outline | 54% utilization, 2:1, set at RTL freeze | 53.9%, 138.240 x 272.160 um, 37,623.4 um2 (at most 37,623.4) | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | the same | sign-off | met |
-| Size | releases about 48,000 placed cells, the derivative about 60,000; synthesis at most 1.5 times | 62,801 placed with 1,716 spare and tie cells, 51,614 logic cells | 53,111 placed, 45,116 synthesized | 52,952, 44,938 | sign-off | figure |
-| Equivalence of the final netlist | with the synthesis and with the RTL | both proved | both proved (patched RTL) | both proved | sign-off and own check | met |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | -- | no change beyond the listed exceptions | -- | sign-off | release 1.1: met |
-| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | -- | 0, 0, 276, 117, 805 | -- | sign-off | release 1.1: met |
-| Hand-off views read back | every view, and the LEF's pins equal to release 1.0's | 9 of 9 | 9 of 9, 324 pins equal | 9 of 9 | own check | met |
+| Target | Limit | Release 2.0 (run 023) | Release 1.1 (run 013) | Source | State |
+|---|---|---|---|---|---|
+| Enqueue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | bench `saturation` | met |
+| Dequeue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | bench `saturation` | met |
+| Empty-queue latency | at most 11 cycles | 8 cycles at 8, 13 and 16 members | 8 cycles | bench `latency` | met |
+| Setup, four modes, SS/TT/FF | no violation | +151.7 ps (func, SS) | +68.9 ps (func, SS) | sign-off | met |
+| Hold, four modes, SS/TT/FF | no violation | +8.8 ps (FF) | +8.8 ps (FF) | sign-off | met |
+| Core clock insertion, SS | at most 350 ps | 261.4 ps | 259.9 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 56.1 ps | 52.0 ps | own check | met |
+| SLVT share | at most 32% of cells | 1.0% | 2.6% | own check | met |
+| Hold buffers | under 8% of cell area | 3.85% | 4.21% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.51% VDD, 1.47% VSS at 88.6 mW | 1.53% VDD, 1.56% VSS at 86.6 mW | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689 | 16 of 585 to 587 | own check | met |
+| Scan shift through every chain | passes on the final netlist | 11,547 bits checked | 9,918 bits checked | own check | met |
+| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | 12 of 12 in 23,944 cycles | own check | met |
+| BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | 4 of 4 faults, then a clean pass | own check and bench `bist_faults` | met |
+| IDCODE through the TAP | the part's own code | 0x1B0A6001, and a run expecting 0x1B0A5001 fails | 0x1B0A5001 | bench and own check | met |
+| No unknown control output after reset | passes on the final netlist | 1,692 cycles | 1,692 cycles | own check | met |
+| Capture hold with either clock 60 ps late | no violation | +29.3 ps | +29.3 ps | own check | met |
+| Region density | about 60% of free area | 48.8% at most | 45.8% at most | own check | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off | met |
+| Coverage | 90% of lines and branches | 98.7%, 98.1% (at 8 members 98.7%, 98.1%) | 98.4%, 95.3% | sign-off | met |
+| Mutants | 85% of all, 70% of control | 93.3%, 85.0%; seeds 1 to 5 all over both bars | 93.3%, 85.0% | sign-off | met |
+| Outline | 54% utilization, 2:1, set at RTL freeze | 54.0%, 138.240 x 272.160 um, 37,623.4 um2 (at most 37,623.4) | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | sign-off | met |
+| Size | releases 1.x about 48,000 placed cells, release 2.0 about 60,000; synthesis at most 1.5 times | 62,913 placed with 1,716 spare and tie cells, 51,546 logic cells | 53,111 placed, 45,116 synthesized | sign-off | figure |
+| Equivalence of the final netlist | with the synthesis and with the RTL | both proved | both proved (patched RTL) | sign-off and own check | met |
+| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | -- | no change beyond the listed exceptions | sign-off | release 1.1: met |
+| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | -- | 0, 0, 276, 117, 805 | sign-off | release 1.1: met |
+| Hand-off views read back | every view, and for release 1.1 the LEF's pins equal to release 1.0's | 10 of 10, the spare list among them | 9 of 9, 324 pins equal | own check | met |
 
 ## Sign-off excerpt
 
-A selection of the sign-off command's output lines for the derivative in
-run 017's third pass, ending with its verdict:
+A selection of the sign-off command's output lines for release 2.0 in
+run 023 (`make signoff SIGNOFF_FLAGS=--release`), ending with its
+verdict:
 
 ```
-PASS  electrical   25 of 25 items passed, 907 s
-PASS  slack        96 of 96 items passed, 926 s
-PASS  ir           2 of 2 items passed, 2003 s
-PASS  mutants      2 of 2 items passed, 2076 s
-PASS  goals        4 of 4 items passed, 0 s
-PASS  faults       1 of 1 items passed, 219 s
-figures: ... power_mw=88.665 period_ns=1.25 setup_slack_ns=0.14828 hold_slack_ns=0.009518 ...
-SIGNOFF PASS boarfish_voq_m16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+PASS  equiv        6 of 6 items passed, 804 s
+PASS  lvs          7 of 7 items passed, 964 s
+PASS  slack        96 of 96 items passed, 1069 s
+PASS  drc          3 of 3 items passed, 1828 s
+PASS  ir           2 of 2 items passed, 2087 s
+PASS  mutants      2 of 2 items passed, 2117 s
+PASS  goals        5 of 5 items passed, 0 s
+PASS  faults       1 of 1 items passed, 300 s
+PASS  record       21 of 21 items passed, 0 s
+figures: ... power_mw=88.636 period_ns=1.25 setup_slack_ns=0.15168 hold_slack_ns=0.008815 ...
+SIGNOFF PASS boarfish_voq_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 ```
 
-The same for release 1.1 in run 013:
+The same for release 1.1 in the same clone (`make signoff-1.1`):
 
 ```
-PASS  frozen       7 of 7 items passed, 414 s
-PASS  slack        96 of 96 items passed, 660 s
-PASS  equiv        6 of 6 items passed, 846 s
-PASS  crossings    17 of 17 items passed, 857 s
-PASS  lvs          7 of 7 items passed, 960 s
-PASS  mutants      2 of 2 items passed, 1914 s
-PASS  goals        9 of 9 items passed, 0 s
+PASS  frozen       7 of 7 items passed, 508 s
+PASS  slack        96 of 96 items passed, 724 s
+PASS  equiv        6 of 6 items passed, 744 s
+PASS  lvs          7 of 7 items passed, 972 s
+PASS  mutants      2 of 2 items passed, 2051 s
+PASS  record       21 of 21 items passed, 0 s
 figures: ... power_mw=86.594 period_ns=1.25 setup_slack_ns=0.068916 hold_slack_ns=0.008778 ...
-SIGNOFF PASS boarfish_voq_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS boarfish_voq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
 ## Closed and open
@@ -277,7 +284,12 @@ rebuilds its database and views in `build/boarfish_voq/`, and
 and mutant checks with its copy as the project's root, so that a path to
 a main-line file fails. `make release-rebuild-check` rebuilds both final
 databases and compares them byte for byte with those of runs 011 and 013
-(`releases/1.0/final_def.sha256`).
+(`releases/1.0/final_def.sha256`, whose source run 018 gives). In run
+023, at release 2.0's commit, both DEFs were equal and `make signoff-1.1`
+gave SIGNOFF PASS for release 1.1 with its record check against run 013,
+after the derivative had changed own checks that it runs (the density,
+chain and chain read-back scripts, and the timing sessions' SPEF guard).
+`make signoff-1.0` was last run whole in run 011.
 
 ## Hand-off views
 
@@ -318,8 +330,9 @@ throughput and latency goals at 8 and 13 members, the flow through
 placement, spare cells and scan stitching, the equivalence check of that
 flow's netlist against the RTL, the early sign-off run on the stitched
 DEF and the floorplan and scan check. It took 19 minutes 33 seconds at
-commit c6d6a4f from a clean clone with an empty home folder. The benches of releases 1.0 and 1.1 are held
-by the lock, so they left CI and run with `make bench-1.0` and
+commit c6d6a4f from a clean clone with an empty home folder, with 6
+steps passed and none failed. The benches of releases 1.0 and 1.1 are
+held by the lock, so they left CI and run with `make bench-1.0` and
 `make bench-1.1`.
 
 `make signoff` rebuilds the derivative from a clean checkout to GDS and
@@ -330,8 +343,11 @@ release 1.0's database, ECO 1 on it, the sign-off of
 `boarfish_voq_eco1`, the equivalence of the ECO's netlist against the
 patched RTL and the check of the abstract view's pins against release
 1.0's. `make release-rebuild-check` compares the rebuilt release
-databases with the released ones. `make model` runs the Murphi models
-(outside CI).
+databases with the released ones. `make equivalence
+EQUIVALENCE_NETLIST=build/boarfish_voq_m16/final/final.v` proves the
+final netlist equal to the RTL with the project's own equivalence check,
+`make unit-cells` counts the synthesized cells by unit, and `make model`
+runs the Murphi models (outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), and the synthesis, layout,
