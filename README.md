@@ -329,9 +329,11 @@ design, bench, coverage and mutant checks, the bench with its
 throughput and latency goals at 8 and 13 members, the flow through
 placement, spare cells and scan stitching, the equivalence check of that
 flow's netlist against the RTL, the early sign-off run on the stitched
-DEF and the floorplan and scan check. It took 19 minutes 33 seconds at
-commit c6d6a4f from a clean clone with an empty home folder, with 6
-steps passed and none failed. The benches of releases 1.0 and 1.1 are
+DEF and the floorplan and scan check. From a clean clone with an empty
+home folder it passed all six steps in 19 minutes 33 seconds at commit
+c6d6a4f and in 22 minutes 43 seconds at commit 3605ca8, which changed
+only documents and records, so the time varies by a few minutes with
+the machine's load. The benches of releases 1.0 and 1.1 are
 held by the lock, so they left CI and run with `make bench-1.0` and
 `make bench-1.1`.
 
