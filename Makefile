@@ -26,6 +26,8 @@ include tools/tools.mk
 -include mk/release.mk
 ifeq ($(IN_RELEASE),1)
 -include mk/eco1.mk
+else
+-include mk/eco2.mk
 endif
 
 .DEFAULT_GOAL := place
