@@ -14,7 +14,8 @@ RELEASE_DESIGN = $(RELEASE_BUILD)/design.json
 RELEASE_VARS = IN_RELEASE=1 NAME=$(DESIGN) BUILD=build/$(DESIGN) DESIGN_FILE=$(RELEASE_DESIGN) \
                TB_DIR=$(RELEASE_TREE)/tb SIGNOFF=signoff/$(DESIGN).toml LAYOUT_OVERLAY=
 
-# Final databases of runs 011 (release 1.0) and 013 (release 1.1)
+# Final databases of runs 011 (release 1.0), 013 (release 1.1) and 023
+# (release 2.0, the main line)
 RELEASE_DIGESTS = $(RELEASE_SOURCE)/final_def.sha256
 
 .PHONY: release-source bench-1.0 bench-1.1 release-rebuild-check
@@ -85,7 +86,8 @@ bench-1.1: eco1-source
 # Rebuild check
 # ==================================================================
 
-# Release 1.0's final database and ECO 1's on it are rebuilt from the
-# committed sources and must equal runs 011 and 013 byte for byte
-release-rebuild-check: release-finish eco1-layout
+# Release 1.0's final database, ECO 1's on it and release 2.0's are
+# rebuilt from the committed sources and must equal runs 011, 013 and 023
+# byte for byte
+release-rebuild-check: release-finish eco1-layout finish
 	sha256sum -c $(RELEASE_DIGESTS)
