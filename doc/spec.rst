@@ -554,43 +554,49 @@ room for wire across the block.
 4.7 Cell budget
 ---------------
 
-The plan's estimate of cells by unit, the synthesized counts of the
-derivative at 16 members and the budget that the derivative keeps from
-its RTL freeze on are below. The budget is run 015's count with about 5%
-of room, rounded, for changes after the freeze. Run 015's split (run
-record *015 Sizing at 16 members*) came from a search outside the
-project. Run 021's split is written by ``make unit-cells`` at commit
-f3d3c6a, which holds the derivative's own IDCODE. It takes every
-register, macro and other named instance by its instance path, every
-other cell with the nearest named instance that it feeds, and a cell that
-feeds only ports with the nearest named instance that drives it.
+The plan's estimate of cells by unit, the synthesized count of each unit
+at 16 members and the budget that the derivative keeps from its RTL
+freeze on are below. The counts are written by ``make unit-cells`` from
+release 2.0's synthesized netlist, and run 021 gave the same figures at
+commit f3d3c6a. The target takes every register, macro and other
+instance that synthesis keeps under its module path by that name, every
+other cell with the nearest named instance that it feeds, and a cell
+that feeds only ports with the nearest named instance that drives it.
 Synthesis buffers count on their own, and a cell that no unit takes
-fails the target. A cell between two units counts with the nearer one, so
-a unit's figure is good to a few hundred cells.
+fails the target. A cell between two units counts with the nearer one,
+so a unit's figure is good to a few hundred cells. The budget of a unit
+is its count with about 5% of room for changes after the freeze,
+rounded to the nearest hundred.
 
-=======================================================  ========  ========  ========  ========
-Unit                                                     Estimate  Run 015   Run 021   Budget
-=======================================================  ========  ========  ========  ========
-Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,200    19,455    20,200
-Registers, AHB-Lite slave and crossing                   10,000     9,821     9,226    10,300
-Pending counts (128 of 13 bits)                           3,000     7,800     7,609     8,200
-Memory wrappers and BIST collars                          6,000     2,093     3,743     2,200
-Backpressure (128 XOFF flags and timers)                  4,000     3,403     3,404     3,600
-Enqueue, dequeue and hazard stage                         8,000     6,970     7,014     7,300
-TAP, BIST controller, clock gates, synchronizers          2,000     2,345     1,113     2,500
-Buffers from synthesis                                    3,000       198       265       200
-Total                                                    48,000    51,830    51,829    54,500
-=======================================================  ========  ========  ========  ========
+=======================================================  ========  ===========  ========
+Unit                                                     Estimate  Synthesized  Budget
+=======================================================  ========  ===========  ========
+Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,455       20,400
+Registers, AHB-Lite slave and crossing                   10,000     9,226        9,700
+Pending counts (128 of 13 bits)                           3,000     7,609        8,000
+Memory wrappers and BIST collars                          6,000     3,743        3,900
+Backpressure (128 XOFF flags and timers)                  4,000     3,404        3,600
+Enqueue, dequeue and hazard stage                         8,000     7,014        7,400
+TAP, BIST controller, clock gates, synchronizers          2,000     1,113        1,200
+Buffers from synthesis                                    3,000       265          300
+Total                                                    48,000    51,829       54,500
+=======================================================  ========  ===========  ========
 
-The totals exclude the 12 macros. Run 021's rows add up to the 51,841
-instances of the synthesized netlist with the macros, one cell fewer
-than run 015's. The two splits differ by up to 1,650 cells a unit, and
-run 015's search is not kept, so the difference can't be traced cell by
-cell. Run 021 puts with the memory wrappers the 1,628 cells that drive
-the link banks' macro pins and the 1,124 that feed their collars'
-registers. Against the budget, the memory wrappers are 1,543 cells over
-and the buffers 65, while the test unit is 1,387 under and the total
-2,671 under.
+The totals exclude the 12 macros, and the rows add up to the 51,841
+instances of the synthesized netlist with the macros.
+
+The budget was first split from run 015's counts (run record *015
+Sizing at 16 members*). That split came from a search that is not in the
+project, which took only registers and macros by name and put every
+other cell with the nearest register or macro input. It can't be run
+again, and the target doesn't reproduce it. Against it the memory
+wrappers were 1,543 cells over their budget and the test unit 1,387
+under, with the total 2,671 under. The budget of every unit is now set
+from the target's split, which the project can renew from any
+synthesized netlist. The total stays at 54,500, because run 015's
+netlist had 51,830 cells, one more than release 2.0's, whose IDCODE
+change removed one. The correction moves figures only, and no logic was
+added or removed.
 
 The scheduler and the pending counts exceed the plan's estimate, because
 synthesis builds the inverters behind the scan flip-flops' inverted
