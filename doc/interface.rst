@@ -19,13 +19,14 @@ outcome wherever requests meet on one queue, address or resource. Cycles are
 core clock (``clk``) cycles unless another clock is named. Queue ``q`` of
 member ``m`` and class ``c`` is ``q = 8 * m + c``.
 
-This document describes release 2.0, the 16-member derivative, with 128
-queues. Releases 1.0 and 1.1 have 13 members and 104 queues, release 1.1
-is release 1.0 with the member admission enable (``MEMBER_ENABLE``,
-section 6.2) added, and where a release differs in what software or a
-tester sees, the text says so. The ports of the three releases are the
-same, and their places on the outline are given in *Boarfish-VOQ
-Integration Notes*, section 2.
+This document describes releases 2.0 and 2.1, the 16-member derivative,
+with 128 queues. Release 2.1 is release 2.0 with the backpressure class
+enable (``BP_CLASS_ENABLE``, section 5) added. Releases 1.0 and 1.1 have
+13 members and 104 queues, and release 1.1 is release 1.0 with the member
+admission enable (``MEMBER_ENABLE``, section 6.2) added. Where a release
+differs in what software or a tester sees, the text says so. The ports of
+the four releases are the same, and their places on the outline are given
+in *Boarfish-VOQ Integration Notes*, section 2.
 
 2 Ports
 =======
@@ -283,6 +284,25 @@ of that queue appear on ``deq_valid`` after cycle ``m``, and none after
 cycle ``m + 9``. After an XON in cycle ``m``, or a timeout, the queue can be
 granted again from cycle ``m + 5``.
 
+In release 2.1 the register ``BP_CLASS_ENABLE`` (section 6.2) sets the
+classes whose XOFF is applied, so that a peer's XOFF can stop the
+lossless classes alone while the lossy ones are still granted. A message
+selects class ``c`` when its mask bit ``bp_data[4 + c]`` is 1 and either
+bit ``c`` of ``BP_CLASS_ENABLE`` is 1 or the state bit ``bp_data[12 + c]``
+is 0 (XON). A selected class is applied as above. For a disabled class an
+XOFF state is therefore not applied, so it neither sets the flag nor
+loads the refresh timer, while an XON state is applied as usual. The
+other classes of the same message follow their own bits. At the reset
+value 0xFF every class is enabled and messages act as in release 2.0.
+
+Clearing a class's bit does not clear its flags. A flag that is in XOFF
+when its class is disabled returns to XON at the next XON for its queue
+or at its timeout, which no later XOFF can put off, so the timeout comes
+at most ``8 x BP_TICK`` cycles after the last XOFF that was applied. With
+``BP_TICK`` at 0 there is no timeout and the flag waits for an XON, which
+is why a disabled class still takes XON. ``XOFF[m]`` shows every flag, a
+disabled class's included.
+
 6 Registers
 ===========
 
@@ -335,6 +355,7 @@ Address          Name                         Bits     Access        Reset
 0x654            ``ECC_CORRECTED_COUNT``      [31:0]   RO            0
 0x658            ``ECC_UNCORRECTABLE_COUNT``  [31:0]   RO            0
 0x65C            ``CREDIT_ERROR_COUNT``       [31:0]   RO            0
+0x660            ``BP_CLASS_ENABLE``          [7:0]    RW            0xFF (2.1 only)
 0x680 + 4m       ``XOFF[m]``                  [7:0]    RO            0
 ===============  ===========================  =======  ============  ====================
 
@@ -352,6 +373,15 @@ Bits at and above ``MEMBERS`` read 0 and ignore writes. At 16 members no
 member is out of range, so reason 3 comes only from a disabled member. Release 1.0 has no ``MEMBER_ENABLE``. Its address is unmapped
 there, so it reads 0 and ignores writes, and every enqueue to a member
 below ``MEMBERS`` goes on to the limit and free checks.
+
+``BP_CLASS_ENABLE`` bit ``c`` enables XOFF for class ``c`` of every member
+(section 5). It is word 24 of the control region and exists in release
+2.1 only. The core reset sets it to 0xFF, and bits [31:8] read 0 and
+ignore writes. In releases 2.0, 1.1 and 1.0 the address is unmapped, so
+it reads 0 and ignores writes, and every XOFF is applied. Software tells
+release 2.1 from release 2.0 by this register, which reads 0xFF after a
+core reset only in release 2.1, and a tester by IDCODE (*Boarfish-VOQ TAP
+Instructions*, section 4.1).
 
 The counters are 32 bits, wrap, and count the events below.
 
@@ -424,6 +454,8 @@ Register              Used
 ``BP_TICK``           The interval running at the write ends at the old or the new value, and
                       later intervals use the new value
 ``INJECT``            By the next descriptor or link write after the transfer completes
+``BP_CLASS_ENABLE``   By backpressure messages taken after the transfer completes. Clearing
+                      a bit leaves a flag already in XOFF as it is (section 5)
 ====================  ========================================================================
 
 A read of a changing register (``PENDING``, ``FREE_COUNT``, ``OUTSTANDING``,
@@ -489,8 +521,9 @@ Port or function       During and after a core reset alone
 ``deq_credit``         Ignored until credits are enabled by ``deq_tx_empty``
 ``bp_valid``           Ignored during the reset. Messages from the fifth edge are applied
 Queues                 Every queue empty, every descriptor free, deficits 0, XOFF cleared
-Registers              Reset values, with every member enabled in ``MEMBER_ENABLE``.
-                       ``STATUS`` 0 until the free list is built
+Registers              Reset values, with every member enabled in ``MEMBER_ENABLE`` and,
+                       in release 2.1, every class in ``BP_CLASS_ENABLE``. ``STATUS`` 0
+                       until the free list is built
 AHB-Lite               ERROR for every transfer while the core is in reset, for a
                        transfer in flight when it starts, and for a short window after it.
                        ERROR responses begin no later than eight ``hclk`` cycles after
@@ -588,6 +621,9 @@ XOFF message and a grant of the queue                    Grants until cycle ``m 
 XOFF message and a tick for its queue in one cycle       The message wins, and the timer restarts
                                                          at 8
 Two messages for one queue in consecutive cycles         Applied in order, the later holds
+Write of ``BP_CLASS_ENABLE`` and a message (2.1)         Old or new value during the transfer
+XOFF for a disabled class whose flag is in XOFF (2.1)    Not applied. The timer runs on, and the flag
+                                                         clears at an XON or the timeout
 Refill and an XOFF of the same queue in one cycle        Order free
 Write of ``QUANTUM`` and a refill                        Old or new value during the transfer, and
                                                          one decision may differ from the deficit
