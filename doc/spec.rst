@@ -35,10 +35,12 @@ partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
 This specification describes release 2.0, the 16-member derivative
-``boarfish_voq_m16``, and releases 1.0 and 1.1 where they differ. Release
-1.1 is release 1.0 with ECO 1, the member
-admission enable (section 2.8), made on the released database, with the
-ports and the outline of release 1.0 and 13 members. The derivative has
+``boarfish_voq_m16``, release 2.1, and releases 1.0 and 1.1 where they
+differ. Release 1.1 is release 1.0 with ECO 1, the member admission
+enable (section 2.8), made on the released database, with the ports and
+the outline of release 1.0 and 13 members. Release 2.1 is release 2.0
+with ECO 2, the backpressure class enable (section 2.9), made in metal
+alone on release 2.0's routed database (section 10.4). The derivative has
 the function of release 1.1 at 16 members, with the same ports, clocks,
 modes, macros, BIST and targets, an outline and placement of its own
 (*Boarfish-VOQ Floorplan*, section 10) and spare cells (section 10.3).
@@ -49,7 +51,10 @@ an ECO on its database, as ECO 1 was on release 1.0's. The RTL has changed
 once since the freeze, in the TAP's IDCODE, whose part number is 0xB0A6 in
 place of release 1.x's 0xB0A5. The derivative's scan chains are about 100
 bits longer than those of release 1.x, and a tester chooses its pattern set
-by IDCODE, so the two parts must answer with different codes.
+by IDCODE, so the two parts must answer with different codes. Release 2.1
+answers 0x2B0A6001, the same part number with version 2, because ECO 2
+lengthens some of its chains and a tester must tell the revision from
+release 2.0 (0x1B0A6001).
 
 1.1 Units
 ---------
@@ -71,7 +76,8 @@ Hazard stage        Forwards head, tail, next pointer and list-empty state
 Scheduler           Pending counts, eligibility, deficit round robin across
                     members, weighted round robin across classes, packet
                     credits, one grant every two cycles
-Backpressure        XOFF flag and refresh timer for each member and class
+Backpressure        XOFF flag and refresh timer for each member and class, and
+                    in release 2.1 the class enable on each message's select
 Registers           Quanta, limits, class weights, member enables, credits,
                     timeout, status and counters in the core domain, reached from
                     the AHB-Lite slave through a request and acknowledge crossing
@@ -341,6 +347,42 @@ Notes*, section 7).
 Release 1.0 has no member enable. Its member check is the range compare
 alone, and 0x63C is unmapped there. A member that leaves the stack then
 keeps being admitted up to the limits of its queues.
+
+2.9 Backpressure class enable
+-----------------------------
+
+The system's flow control makes some traffic classes lossless and the
+rest lossy, as priority flow control is enabled per priority on an
+Ethernet port. A peer's XOFF must then stop only the lossless classes. In
+release 2.0 an XOFF for a lossy class stalls its queues, while the shared
+packet buffer could drop for that class instead. Release 2.1 adds
+``BP_CLASS_ENABLE`` at word 24 of the control region (0x660), eight
+flip-flops set to 0xFF by the core reset, so that every class takes XOFF
+as in release 2.0 until software writes the register.
+
+The enable gates the class select of a message before the message
+register. Select bit ``c`` of the register loads
+
+    select[c] = bp_data[4 + c] AND (BP_CLASS_ENABLE[c] OR NOT bp_data[12 + c])
+
+so a disabled class's XOFF addresses no queue, sets no flag and reloads
+no refresh timer, while its XON is applied as before. A gate on the flag
+update alone would fail, because a peer that refreshes XOFF within the
+shortest timeout (7,168 cycles at the reset ``BP_TICK``) would still
+reload the timer and hold a flag set before the write for good. Gating
+the select with the enable alone would drop XON as well, and with
+``BP_TICK`` at 0 a flag set before the write would then never clear.
+With the gate above, a flag in XOFF when its class is disabled clears at the next XON
+or at its timeout. The flags, timers, ``XOFF[m]`` reads, the scheduler,
+admission and every other register are those of release 2.0.
+
+The write reaches the register in the decode cycle of the core end of
+the crossing, so every message taken after the transfer completes uses
+the new value, and a message taken during the transfer may use either.
+The RTL change is written in the same form as the gate above, because
+the equivalence check of the ECO compares the message register's next
+state. The outcomes at the ports are given in *Boarfish-VOQ Interface*,
+sections 5 and 6.3.
 
 3 Memories
 ==========
@@ -969,6 +1011,88 @@ densities. The scan stitching skips them by name (``spare_*``), so they
 are the second exclusion from the scan chains after the TAP's
 flip-flops, and the chain order of the hand-off lists them as unchained.
 The hand-off also lists every spare with its cell, place and island.
+
+10.4 ECO 2 in metal
+-------------------
+
+Release 2.1 is made from release 2.0's routed database by changing metal
+and via shapes alone. Every cell of release 2.0 keeps its master and
+place, fill and taps included. The change takes up spare cells of
+section 10.3, and a gate that it replaces stays in place without loads.
+Release 2.0's RTL and testbench stay as released, and the change is a
+patch of each, applied to a copy in the build folder
+``build/boarfish_voq_eco2``. Its sign-off configuration
+``signoff/boarfish_voq_eco2.toml`` keeps release 2.0's limits, compares
+the final layout with release 2.0's final database, and allows only the
+metal and via layers to change.
+
+A scripted stage compares the synthesis of the patched RTL with release
+2.0's final netlist and maps the difference onto the spare kinds. The
+edit is made at single points, listed below, and not by copying the
+read cones of the new word, which took about 150 of ECO 1's 212 logic
+cells and would need more gates than the islands by the register bank
+hold. A mapping that would need a copied cone fails and names it. The
+stage proves the mapped logic equal to the patched netlist between
+registers and writes the ECO record, the spares taken with their islands
+and nets, before the layout run. The edits and the islands that serve
+them are below.
+
+==================================================  ==========================================
+Edit                                                Islands
+==================================================  ==========================================
+Decode of word 24, shared by the write and the      North band, by the register bank
+read
+Next state of each enable bit, with its reset       North band, by the register bank
+(the eight flip-flops)
+One OR term at the D input of each read data bit    North band, by the register bank
+[7:0]
+Class gate on each select bit of the message        East band, by the backpressure message
+register                                            registers (3 islands)
+IDCODE bits 28 and 29                               South band, by the TAP (2 islands)
+==================================================  ==========================================
+
+The edits take about 45 gates and the 8 flip-flops, and hold buffers
+come on top, about five for each new register as in ECO 1, so about 40.
+The four islands by the register bank hold 84 gates, 8 flip-flops and
+40 buffers, and the north band 252 gates, 24 flip-flops and 120
+buffers. The east band's three islands hold 63 gates for the class
+gates. The enable wires run from the north band to the east edge, about
+a die width, and take spare buffers where the wire needs them. The class
+gate puts one more gate on the path from the ``bp_*`` inputs to their
+first register, within the 532 ps that section 4.6 leaves, while the
+enable wire is a path between registers with a whole cycle. The spares
+that the layout run (run 025) took are listed by island in
+*Boarfish-VOQ Integration Notes*, section 14.
+
+The eight enable registers are spare scan flip-flops, already on leaves
+of the core clock tree, so the tree and its skew are those of release
+2.0. Each joins a scan chain near it by a cut between two ``clk``
+registers. None is cut into the ``hclk`` segment that ends chain 15,
+because a ``clk`` register there would need two lockup latches and no
+spare kind is a latch. At most two join one chain, so the longest chain
+holds at most 691 registers against the shortest's 688, within the 2%
+(13 registers). The chain order of the hand-off and the scan shift
+simulation of the final netlist give the new order. The chains of
+release 2.1 hold the registers below.
+
+@@FIGURE: registers per chain of release 2.1, and the chains that took the eight registers@@
+
+The patched testbench adds the reset value and read-back of
+``BP_CLASS_ENABLE``, XOFF and XON to enabled and disabled classes of
+several members, a flag in XOFF when its class is disabled clearing at
+its timeout and, with ``BP_TICK`` at 0, at an XON, a message in the cycle
+of the write, and the grants that follow each (run 024). The netlist
+simulations run on the ECO's final netlist, and the BIST simulation
+reads IDCODE 0x2B0A6001. The figures of release 2.1 at sign-off (run
+027) are below.
+
+====================================  =====================================================
+Figure                                Release 2.1
+====================================  =====================================================
+Worst setup, slow corner (ps)         @@FIGURE: worst setup slack, slow corner@@
+Worst hold, fast corner (ps)          @@FIGURE: worst hold slack, fast corner@@
+Static IR drop, VDD and VSS (%)       @@FIGURE: static IR drop, VDD and VSS@@
+====================================  =====================================================
 
 11 Floorplan
 ============
