@@ -10,10 +10,10 @@ Boarfish-VOQ TAP Instructions
 ========
 
 Boarfish-VOQ has an IEEE 1149.1 test access port that starts memory BIST on
-its 12 macros and reads the result. This description is of release 2.0,
-and releases 1.0 and 1.1 differ from it only in the IDCODE (section 4.1). The TAP controller follows the standard
-state diagram, with a 4-bit instruction register and the data registers
-below. The block has no boundary-scan register, so the boundary-scan
+its 12 macros and reads the result. This description is of release 2.1,
+and releases 2.0, 1.1 and 1.0 differ from it only in the IDCODE (section
+4.1). The TAP controller follows the standard state diagram, with a 4-bit
+instruction register and the data registers below. The block has no boundary-scan register, so the boundary-scan
 instructions are not provided and their codes select BYPASS.
 
 The TAP runs on ``tck`` at up to 50 MHz. ``tms`` and ``tdi`` are sampled on
@@ -59,22 +59,26 @@ the identification.
 4.1 IDCODE
 ----------
 
-The identification register of the derivative holds 0x1B0A6001, and
-that of releases 1.0 and 1.1 holds 0x1B0A5001. The fields are below.
+The identification register holds the value of its release, given
+below with its fields.
 
-=======  ==============  ===========  ===========
-Bits     Field           Derivative   Release 1.x
-=======  ==============  ===========  ===========
-[31:28]  Version         0x1          0x1
-[27:12]  Part number     0xB0A6       0xB0A5
-[11:1]   Manufacturer    0x000        0x000
-[0]      Fixed           1            1
-=======  ==============  ===========  ===========
+=======  ==============  ===========  ===========  ===========
+Bits     Field           Release 2.1  Release 2.0  Release 1.x
+=======  ==============  ===========  ===========  ===========
+[31:0]   Whole register  0x2B0A6001   0x1B0A6001   0x1B0A5001
+[31:28]  Version         0x2          0x1          0x1
+[27:12]  Part number     0xB0A6       0xB0A6       0xB0A5
+[11:1]   Manufacturer    0x000        0x000        0x000
+[0]      Fixed           1            1            1
+=======  ==============  ===========  ===========  ===========
 
-The two differ in the part number, not the version. A tester chooses the
-scan pattern set by IDCODE, and the derivative's 16 chains hold 688 to 689
-bits against 585 to 587 in release 1.x, so the derivative is a part of its
-own for test. The version field is left for a revision of one part.
+A tester chooses the scan pattern set by IDCODE. The derivative's 16
+chains hold 688 to 689 bits in release 2.0 against 585 to 587 in release
+1.x, so the derivative is a part of its own for test, with its own part
+number. Release 2.1 is a revision of the derivative and keeps its part
+number with version 2. Its eight new registers join the chains, so some
+of its chains are longer than release 2.0's. They hold
+@@FIGURE: bits per chain of release 2.1@@.
 
 4.2 BYPASS
 ----------
@@ -228,6 +232,8 @@ before the start and then reads the status every 100 TCK cycles. In run
 netlist. It read IDCODE 0x1B0A6001 first, then the status 0x1000FFF
 after 23,944 core cycles, as in releases 1.0 and 1.1, and 0x0000FFF after
 the core reset that followed. The simulation fails on any other IDCODE.
+On release 2.1's final netlist it runs from the ECO's patched testbench
+and expects 0x2B0A6001.
 
 After BIST the queue memories hold test patterns, so the block must be
 given a core reset before traffic. The reset leaves the results readable.
