@@ -20,10 +20,13 @@ ports, registers and protocols are specified in *Boarfish-VOQ Interface*.
 These notes describe release 2.0, the 16-member derivative
 ``boarfish_voq_m16`` with 128 queues. It has the function of release 1.1
 at 16 members, with an outline, a placement and spare cells of its own.
-The changes that an integrator of release 1.1 must allow for are given in
-section 13, and the spare cells and their use in a change made in metal
-alone in section 14. Releases 1.0 and 1.1 (13 members) keep the figures of
-their own release runs, runs 011 and 013.
+Release 2.1 is release 2.0 with one register added in metal alone, the
+backpressure class enable, and it keeps release 2.0's ports, pins,
+outline, clocks and modes. The changes that an integrator must allow for
+between releases are given in section 13, and the spare cells and their
+use in a change made in metal alone in section 14. Releases 1.0 and 1.1
+(13 members) keep the figures of their own release runs, runs 011 and
+013.
 
 The figures in these notes come from run 022, which built the database
 of the release's RTL, constraints and layout scripts from a clean clone,
@@ -176,7 +179,8 @@ Step   Action
 3      Release ``rst_n``. AHB-Lite transfers get ERROR until the core is out of reset
 4      Wait for ``STATUS[0]`` (free list built) or for ``enq_ready``. Program
        ``QUANTUM``, ``LIMIT``, ``CLASS_WEIGHT``, ``CREDIT_LIMIT`` and ``BP_TICK``,
-       and clear the ``MEMBER_ENABLE`` bit of every member that is not in the stack
+       and clear the ``MEMBER_ENABLE`` bit of every member that is not in the stack.
+       In release 2.1, clear the ``BP_CLASS_ENABLE`` bit of every lossy class
 5      Raise ``deq_tx_empty`` from transmit to enable credits, then send traffic
 =====  ================================================================================
 
@@ -353,7 +357,11 @@ Chain 15 holds the 601 last ``clk`` registers of the placement order at
 positions 0 to 600, then the lockup latch, then the 87 ``hclk`` registers
 at positions 601 to 687. Every other chain holds ``clk`` registers only.
 The 52 spare flip-flops (section 14) are on no chain, and the chain order
-view lists them as unchained.
+view lists them as unchained. In release 2.1 eight of them, the
+registers of ``BP_CLASS_ENABLE``, are on chains, each cut in between two
+``clk`` registers and never in the ``hclk`` segment of chain 15, with at
+most two on one chain. The chains of release 2.1 are given in section
+13.1.
 
 8.3 Lockup latch
 ----------------
@@ -480,7 +488,9 @@ fresh session and records in ``views/readback.rpt`` how it compares with
 the database. ``make signoff`` runs both. The views are below, by their
 paths in the build folder (``build/boarfish_voq_m16``). Those of release
 1.1 are written into ``build/boarfish_voq_eco1`` by ``make signoff-1.1``,
-and the two sets must not be mixed.
+and those of release 2.1 from the ECO's final database into
+``build/boarfish_voq_eco2``. The sets of different releases must not be
+mixed.
 
 =============================  =======================================  =========================================
 View                           File                                     Read back
@@ -542,7 +552,44 @@ allow for.
 13 Changes between releases
 ===========================
 
-13.1 Release 2.0 against release 1.1
+13.1 Release 2.1 against release 2.0
+------------------------------------
+
+Release 2.1 is release 2.0 with ECO 2, the backpressure class enable,
+made in metal alone on release 2.0's routed database. Its figures come
+from the ECO record of run 025 and the release run 027. What software,
+the tester and the chip see of it against release 2.0 is below.
+
+==================  ===================================================================
+Item                Change in release 2.1
+==================  ===================================================================
+Registers           ``BP_CLASS_ENABLE`` at 0x660, bits [7:0], reset 0xFF. The XOFF of a
+                    disabled class is not applied, and its XON is (*Boarfish-VOQ
+                    Interface*, section 5). Every other register is unchanged
+Test                IDCODE 0x2B0A6001, against 0x1B0A6001 (version 2, same part
+                    number). The eight new registers are on the chains, so the chain
+                    lengths and order are new
+Spare cells         The spares that ECO 2 took are marked as used in the spare list
+                    (section 14)
+Views               Every view of section 12 but the TAP instructions is written again
+                    from the ECO database and replaces that of release 2.0
+Unchanged           Ports, pins, their positions and layers, the outline, the order of
+                    the pins in the abstract LEF, bumps, clocks, modes and macros
+==================  ===================================================================
+
+Software written for release 2.0 runs unchanged on release 2.1, because
+a core reset enables every class and messages then act as in release
+2.0. Software that serves both tells them apart by ``BP_CLASS_ENABLE``,
+which reads 0xFF after a core reset in release 2.1 and 0 in release 2.0.
+A tester tells them apart by IDCODE and must load the pattern set of
+release 2.1, whose chains are below.
+
+@@FIGURE: registers per chain of release 2.1, its lockup latch, its inverting chains, the shift cycles of a full load, and the chains and positions of the eight new registers@@
+
+The chip's floorplan and its routing to the block are kept, and its
+timing, LVS and scan patterns are run again with release 2.1's views.
+
+13.2 Release 2.0 against release 1.1
 ------------------------------------
 
 Release 2.0 is a new part rather than a revision of release 1.1. Its
@@ -597,7 +644,7 @@ Workload power (mW)                             86.6             88.6
 BIST cycles                                     23,944           23,944
 ==============================================  ===============  ===============
 
-13.2 Release 1.1 against release 1.0
+13.3 Release 1.1 against release 1.0
 ------------------------------------
 
 The changes of release 1.1 against release 1.0 are below, for a chip that
@@ -695,3 +742,29 @@ Step   Action
 A spare flip-flop on a leaf adds its clock pin load to that leaf whether
 it is used or not, so taking it up leaves the tree and its skew as signed
 off.
+
+ECO 2 took up spares of release 2.0 to make release 2.1: the eight
+registers of ``BP_CLASS_ENABLE`` and their decode and read-back by the
+register bank in the north band, the class gates by the backpressure
+message registers in the east band, the two IDCODE bits by the TAP in
+the south band, and buffers for hold and for the enable wires. The
+spares that it took and those left for a later change are below, by
+region and island, from the ECO record of run 025, each as flip-flops,
+buffers and logic gates. Every island holds 2 flip-flops, 10 buffers and
+21 logic gates.
+
+=============  ========  ======  ============================  ============================
+Region         Islands   Spares  Taken                         Left
+=============  ========  ======  ============================  ============================
+South band     0, 1      66      @@FIGURE: taken, south@@      @@FIGURE: left, south@@
+West band      2 to 7    198     @@FIGURE: taken, west@@       @@FIGURE: left, west@@
+Link cluster   8 to 10   99      @@FIGURE: taken, link@@       @@FIGURE: left, link@@
+East band      11 to 13  99      @@FIGURE: taken, east@@       @@FIGURE: left, east@@
+North band     14 to 25  396     @@FIGURE: taken, north@@      @@FIGURE: left, north@@
+Total          26        858     @@FIGURE: taken, total@@      @@FIGURE: left, total@@
+=============  ========  ======  ============================  ============================
+
+The spare list of release 2.1 marks each taken spare as used. A taken
+spare is connected, and a taken flip-flop is on its chain. Every other
+spare is still tied, unchained and listed as in release 2.0, and the
+read-back checks both against the ECO record.
