@@ -590,3 +590,121 @@ R2-7    No coverage ran below 16 members,       Minor     Coverage run once at 8
         reaches the same code at 8.                       branches, with the same uncovered lines
                                                           and branches as at 16 members.
 ======  ======================================  ========  ========================================  ==============================
+
+9 ECO 2, release 2.1
+====================
+
+ECO 2 adds ``BP_CLASS_ENABLE`` at 0x660 to release 2.0 in metal alone, on
+its routed database, so that a peer's XOFF stops only the classes that
+software enables. Release 2.1 is the ECO's final database. The plan of
+the change was given with the requirements, the rest of the plan and
+release 2.0 as it landed to a reviewer with no part in it, who worked
+cases through it and recomputed its budgets in the same way as for the
+first plan. Its findings and their fixes are below, followed by two
+items of the release, R21-1 and R21-2. The runs named are those of the ECO: the
+bench of the patched RTL (run 024), the mapping and layout (run 025), the
+sign-off with the record check (run 026) and the release run (run 027).
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+ECO2-1  The class gate drops XON or keeps the   Serious   Class c is selected when its mask bit is  Run 024 (XON to a disabled
+        refresh. With ``BP_TICK`` at 0 and                1 and either its enable bit is 1 or its   class with ``BP_TICK`` at 0, a
+        queue 46 (member 5, class 6) in XOFF,             state bit is XON, before the message      refreshed XOFF timing out on a
+        software writes 0xBF and the peer                 register. The RTL patch has that form     disabled class), the planted
+        sends XON. A select gated by the                  too, because the equivalence check        fault of ECO2-7
+        enable alone drops that XON, and the              compares the register's next state.
+        queue is never granted again. A gate
+        on the flag update alone still reloads
+        the timer, so a peer that repeats XOFF
+        every 4,096 cycles, inside the
+        shortest timeout of 7,168, holds the
+        queue as release 2.0 does.
+
+ECO2-2  Copied cones overrun the spares. ECO    Serious   Edits at single points: the decode of     The ECO record, with the
+        1's patch on all layers copied the                word 24, the next state of each enable    spares taken by island,
+        read cones of the control words for               bit with its reset, one OR term at each   written before the layout (run
+        its one new word, about 150 of its 212            read data bit, the class gates and the    025)
+        cells. Eight such cones built from the            two IDCODE bits, about 45 gates and 8
+        spare kinds need about 150 to 250                 flip-flops. A mapping that would need a
+        gates, and the four islands by the                copied cone fails and names it.
+        register bank hold 84.
+
+ECO2-3  The project's spare and chain scripts   Serious   Both scripts read the ECO record's list   The spare read-back in the
+        reject a taken spare. The spare                   of taken spares. Release 2.1's spare      release run (run 027), seen to
+        read-back wants every ``spare_*``                 list marks those as used, and every       fail with a taken spare left
+        input on its tie and every spare in               other spare is checked as before.         off the record
+        the list, and the chain order lists               Earlier releases sign off again from the
+        every spare flip-flop as unchained, so            release clone, because scripts that they
+        release 2.1's read-back fails on the              run changed.
+        eight registers and its chain view
+        lists them twice.
+
+ECO2-4  The configuration's name did not match  Serious   The configuration is                      The lock check in CI
+        the locked limits. The plan first                 ``signoff/boarfish_voq_eco2.toml``, with
+        named it ``boarfish_voq_m16_eco1``,               the build folder
+        while the lock holds the limits                   ``build/boarfish_voq_eco2/``.
+        ``boarfish_voq_eco2.limits.toml`` in
+        ``signoff/``, so the configuration
+        would fail the lock check when it
+        first landed.
+
+ECO2-5  The chain nearest the register bank     Minor     Each enable register is cut in between    The chain check and the scan
+        can be in its ``hclk`` segment. Chain             two ``clk`` registers, never in the       shift simulation of the ECO's
+        15 ends with the AHB-Lite slave's 87              ``hclk`` segment, with at most two on     final netlist (runs 025 and
+        ``hclk`` registers beside the register            one chain, so the longest chain holds at  027)
+        bank, and a ``clk`` register cut in               most 691 registers against 688.
+        among them makes two domain changes,
+        while no spare kind is a lockup latch.
+
+ECO2-6  Release 2.0 can't be rebuilt byte for   Minor     The full digest from a rebuild at         The release rebuild check with
+        byte. Run 023 records only the first              f88f391 whose digest begins as run 023's  three DEFs (run 027)
+        digits of its final DEF's digest, and             is committed (R21-1).
+        the committed digests are those of
+        releases 1.0 and 1.1.
+
+ECO2-7  The planted fault can fail for the      Minor     The fault is planted as a change of the   The faults check, with the
+        wrong reason. The XON fault lies in               ECO's RTL patch, and the run record       failing item in the record
+        lines that the ECO's patch adds, so               shows that the item that fails is the     (run 026)
+        planted in ``rtl/`` it stops the patch            XON case.
+        from applying, and the bench fails
+        without any test seeing an XON
+        dropped.
+
+R21-1   Release 2.0's final DEF is not in the   Minor     Release 2.0's final DEF joins the         The release rebuild check with
+        rebuild check. A change of a shared               rebuild check with its full SHA-256       three DEFs (run 027)
+        flow script for ECO 2 could then move             digest, given below the table, from a
+        release 2.0's database unseen, and the            rebuild of run 023's commit f88f391.
+        ECO would start from a database that
+        its release no longer builds.
+
+R21-2   The specification's cell budget by      Minor     The budget of each unit is the target's   ``make unit-cells`` on release
+        unit (section 4.7) came from run 015's            count on release 2.0's synthesized        2.0's synthesized netlist
+        split, made by a search that is not in            netlist with about 5% of room, and the    (51,829 cells, rows adding up
+        the project, and ``make unit-cells``              total stays at 54,500. The target         to the netlist)
+        doesn't reproduce it. Under the                   assigns cells by the instance names that
+        generated split the memory wrappers               synthesis keeps. No logic was added or
+        stood 1,543 cells over their budget               removed.
+        and the test unit 1,387 under, so the
+        budget could be neither checked nor
+        renewed.
+======  ======================================  ========  ========================================  ==============================
+
+The full SHA-256 digest of release 2.0's final DEF (R21-1), from the
+rebuild at f88f391 whose digest begins as run 023's, is below.
+
+    adc28c2a11f13c808729cf313de95e2ec114eb447eae52ccc82b474b4ab9c0c7
+
+The review also checked the following and found them sound: 0x660 as
+word 24 of the control region, reading 0 on release 2.0, the reset
+value, the write's window, the need for XON with ``BP_TICK`` at 0 and
+the timers under the gate of ECO2-1, the absence of a new crossing (the
+read data stays behind the qualified acknowledge), the spare flip-flops
+on leaves of the ungated core clock, so that the clock tree is kept,
+chains of at most 697 registers against 688 (1.3%) even with all eight
+on one chain, the IDCODE change in bits 28 and 29 alone at the 20 ns
+TCK period in the two south islands, the class gates in the three east
+islands, about 40 hold buffers against 120 in the north band, the
+configuration's keep list, which rightly leaves out the netlist and the
+logic, and its goals of no cell added or removed, which match the rule
+that a replaced gate stays in place.
