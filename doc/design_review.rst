@@ -601,9 +601,10 @@ the change was given with the requirements, the rest of the plan and
 release 2.0 as it landed to a reviewer with no part in it, who worked
 cases through it and recomputed its budgets in the same way as for the
 first plan. Its findings and their fixes are below, followed by two
-items of the release, R21-1 and R21-2. The runs named are those of the ECO: the
-bench of the patched RTL (run 024), the mapping and layout (run 025), the
-sign-off with the record check (run 026) and the release run (run 027).
+items of the release, R21-1 and R21-2. The runs named are those of the
+ECO, namely the bench of the patched RTL (run 024), the mapping and
+layout (run 025), the sign-off with the record check (run 026) and the
+release run (run 027).
 
 ======  ======================================  ========  ========================================  ==============================
 ID      Failing case                            Severity  Fix, or reason for none                   Covered by
