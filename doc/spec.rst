@@ -368,12 +368,12 @@ register. Select bit ``c`` of the register loads
 so a disabled class's XOFF addresses no queue, sets no flag and reloads
 no refresh timer, while its XON is applied as before. A gate on the flag
 update alone would fail, because a peer that refreshes XOFF within the
-shortest timeout (7,168 cycles at the reset ``BP_TICK``) would still
-reload the timer and hold a flag set before the write for good. Gating
-the select with the enable alone would drop XON as well, and with
+shortest timeout (7,168 cycles at the reset value of ``BP_TICK``) would
+still reload the timer and hold a flag set before the write for good.
+Gating the select with the enable alone would drop XON as well, and with
 ``BP_TICK`` at 0 a flag set before the write would then never clear.
-With the gate above, a flag in XOFF when its class is disabled clears at the next XON
-or at its timeout. The flags, timers, ``XOFF[m]`` reads, the scheduler,
+With the gate above, a flag in XOFF when its class is disabled clears at
+the next XON or at its timeout. The flags, timers, ``XOFF[m]`` reads, the scheduler,
 admission and every other register are those of release 2.0.
 
 The write reaches the register in the decode cycle of the core end of
