@@ -35,10 +35,12 @@ partition edge would cut the link-follow loop and add its delay to the
 clock insertion cap.
 
 This specification describes release 2.0, the 16-member derivative
-``boarfish_voq_m16``, and releases 1.0 and 1.1 where they differ. Release
-1.1 is release 1.0 with ECO 1, the member
-admission enable (section 2.8), made on the released database, with the
-ports and the outline of release 1.0 and 13 members. The derivative has
+``boarfish_voq_m16``, release 2.1, and releases 1.0 and 1.1 where they
+differ. Release 1.1 is release 1.0 with ECO 1, the member admission
+enable (section 2.8), made on the released database, with the ports and
+the outline of release 1.0 and 13 members. Release 2.1 is release 2.0
+with ECO 2, the backpressure class enable (section 2.9), made in metal
+alone on release 2.0's routed database (section 10.4). The derivative has
 the function of release 1.1 at 16 members, with the same ports, clocks,
 modes, macros, BIST and targets, an outline and placement of its own
 (*Boarfish-VOQ Floorplan*, section 10) and spare cells (section 10.3).
@@ -49,7 +51,10 @@ an ECO on its database, as ECO 1 was on release 1.0's. The RTL has changed
 once since the freeze, in the TAP's IDCODE, whose part number is 0xB0A6 in
 place of release 1.x's 0xB0A5. The derivative's scan chains are about 100
 bits longer than those of release 1.x, and a tester chooses its pattern set
-by IDCODE, so the two parts must answer with different codes.
+by IDCODE, so the two parts must answer with different codes. Release 2.1
+answers 0x2B0A6001, the same part number with version 2, because ECO 2
+lengthens some of its chains and a tester must tell the revision from
+release 2.0 (0x1B0A6001).
 
 1.1 Units
 ---------
@@ -71,7 +76,8 @@ Hazard stage        Forwards head, tail, next pointer and list-empty state
 Scheduler           Pending counts, eligibility, deficit round robin across
                     members, weighted round robin across classes, packet
                     credits, one grant every two cycles
-Backpressure        XOFF flag and refresh timer for each member and class
+Backpressure        XOFF flag and refresh timer for each member and class, and
+                    in release 2.1 the class enable on each message's select
 Registers           Quanta, limits, class weights, member enables, credits,
                     timeout, status and counters in the core domain, reached from
                     the AHB-Lite slave through a request and acknowledge crossing
@@ -342,6 +348,42 @@ Release 1.0 has no member enable. Its member check is the range compare
 alone, and 0x63C is unmapped there. A member that leaves the stack then
 keeps being admitted up to the limits of its queues.
 
+2.9 Backpressure class enable
+-----------------------------
+
+The system's flow control makes some traffic classes lossless and the
+rest lossy, as priority flow control is enabled per priority on an
+Ethernet port. A peer's XOFF must then stop only the lossless classes. In
+release 2.0 an XOFF for a lossy class stalls its queues, while the shared
+packet buffer could drop for that class instead. Release 2.1 adds
+``BP_CLASS_ENABLE`` at word 24 of the control region (0x660), eight
+flip-flops set to 0xFF by the core reset, so that every class takes XOFF
+as in release 2.0 until software writes the register.
+
+The enable gates the class select of a message before the message
+register. Select bit ``c`` of the register loads
+
+    select[c] = bp_data[4 + c] AND (BP_CLASS_ENABLE[c] OR NOT bp_data[12 + c])
+
+so a disabled class's XOFF addresses no queue, sets no flag and reloads
+no refresh timer, while its XON is applied as before. A gate on the flag
+update alone would fail, because a peer that refreshes XOFF within the
+shortest timeout (7,168 cycles at the reset value of ``BP_TICK``) would
+still reload the timer and hold a flag set before the write for good.
+Gating the select with the enable alone would drop XON as well, and with
+``BP_TICK`` at 0 a flag set before the write would then never clear.
+With the gate above, a flag in XOFF when its class is disabled clears at
+the next XON or at its timeout. The flags, timers, ``XOFF[m]`` reads, the scheduler,
+admission and every other register are those of release 2.0.
+
+The write reaches the register in the decode cycle of the core end of
+the crossing, so every message taken after the transfer completes uses
+the new value, and a message taken during the transfer may use either.
+The RTL change is written in the same form as the gate above, because
+the equivalence check of the ECO compares the message register's next
+state. The outcomes at the ports are given in *Boarfish-VOQ Interface*,
+sections 5 and 6.3.
+
 3 Memories
 ==========
 
@@ -554,43 +596,49 @@ room for wire across the block.
 4.7 Cell budget
 ---------------
 
-The plan's estimate of cells by unit, the synthesized counts of the
-derivative at 16 members and the budget that the derivative keeps from
-its RTL freeze on are below. The budget is run 015's count with about 5%
-of room, rounded, for changes after the freeze. Run 015's split (run
-record *015 Sizing at 16 members*) came from a search outside the
-project. Run 021's split is written by ``make unit-cells`` at commit
-f3d3c6a, which holds the derivative's own IDCODE. It takes every
-register, macro and other named instance by its instance path, every
-other cell with the nearest named instance that it feeds, and a cell that
-feeds only ports with the nearest named instance that drives it.
+The plan's estimate of cells by unit, the synthesized count of each unit
+at 16 members and the budget that the derivative keeps from its RTL
+freeze on are below. The counts are written by ``make unit-cells`` from
+release 2.0's synthesized netlist, and run 021 gave the same figures at
+commit f3d3c6a. The target takes every register, macro and other
+instance that synthesis keeps under its module path by that name, every
+other cell with the nearest named instance that it feeds, and a cell
+that feeds only ports with the nearest named instance that drives it.
 Synthesis buffers count on their own, and a cell that no unit takes
-fails the target. A cell between two units counts with the nearer one, so
-a unit's figure is good to a few hundred cells.
+fails the target. A cell between two units counts with the nearer one,
+so a unit's figure is good to a few hundred cells. The budget of a unit
+is its count with about 5% of room for changes after the freeze,
+rounded to the nearest hundred.
 
-=======================================================  ========  ========  ========  ========
-Unit                                                     Estimate  Run 015   Run 021   Budget
-=======================================================  ========  ========  ========  ========
-Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,200    19,455    20,200
-Registers, AHB-Lite slave and crossing                   10,000     9,821     9,226    10,300
-Pending counts (128 of 13 bits)                           3,000     7,800     7,609     8,200
-Memory wrappers and BIST collars                          6,000     2,093     3,743     2,200
-Backpressure (128 XOFF flags and timers)                  4,000     3,403     3,404     3,600
-Enqueue, dequeue and hazard stage                         8,000     6,970     7,014     7,300
-TAP, BIST controller, clock gates, synchronizers          2,000     2,345     1,113     2,500
-Buffers from synthesis                                    3,000       198       265       200
-Total                                                    48,000    51,830    51,829    54,500
-=======================================================  ========  ========  ========  ========
+=======================================================  ========  ===========  ========
+Unit                                                     Estimate  Synthesized  Budget
+=======================================================  ========  ===========  ========
+Scheduler (deficits, credits, 16-input member arbiters)  12,000    19,455       20,400
+Registers, AHB-Lite slave and crossing                   10,000     9,226        9,700
+Pending counts (128 of 13 bits)                           3,000     7,609        8,000
+Memory wrappers and BIST collars                          6,000     3,743        3,900
+Backpressure (128 XOFF flags and timers)                  4,000     3,404        3,600
+Enqueue, dequeue and hazard stage                         8,000     7,014        7,400
+TAP, BIST controller, clock gates, synchronizers          2,000     1,113        1,200
+Buffers from synthesis                                    3,000       265          300
+Total                                                    48,000    51,829       54,500
+=======================================================  ========  ===========  ========
 
-The totals exclude the 12 macros. Run 021's rows add up to the 51,841
-instances of the synthesized netlist with the macros, one cell fewer
-than run 015's. The two splits differ by up to 1,650 cells a unit, and
-run 015's search is not kept, so the difference can't be traced cell by
-cell. Run 021 puts with the memory wrappers the 1,628 cells that drive
-the link banks' macro pins and the 1,124 that feed their collars'
-registers. Against the budget, the memory wrappers are 1,543 cells over
-and the buffers 65, while the test unit is 1,387 under and the total
-2,671 under.
+The totals exclude the 12 macros, and the rows add up to the 51,841
+instances of the synthesized netlist with the macros.
+
+The budget was first split from run 015's counts (run record *015
+Sizing at 16 members*). That split came from a search that is not in the
+project, which took only registers and macros by name and put every
+other cell with the nearest register or macro input. It can't be run
+again, and the target doesn't reproduce it. Against it the memory
+wrappers were 1,543 cells over their budget and the test unit 1,387
+under, with the total 2,671 under. The budget of every unit is now set
+from the target's split, which the project can renew from any
+synthesized netlist. The total stays at 54,500, because run 015's
+netlist had 51,830 cells, one more than release 2.0's, whose IDCODE
+change removed one. The correction moves figures only, and no logic was
+added or removed.
 
 The scheduler and the pending counts exceed the plan's estimate, because
 synthesis builds the inverters behind the scan flip-flops' inverted
@@ -963,6 +1011,88 @@ densities. The scan stitching skips them by name (``spare_*``), so they
 are the second exclusion from the scan chains after the TAP's
 flip-flops, and the chain order of the hand-off lists them as unchained.
 The hand-off also lists every spare with its cell, place and island.
+
+10.4 ECO 2 in metal
+-------------------
+
+Release 2.1 is made from release 2.0's routed database by changing metal
+and via shapes alone. Every cell of release 2.0 keeps its master and
+place, fill and taps included. The change takes up spare cells of
+section 10.3, and a gate that it replaces stays in place without loads.
+Release 2.0's RTL and testbench stay as released, and the change is a
+patch of each, applied to a copy in the build folder
+``build/boarfish_voq_eco2``. Its sign-off configuration
+``signoff/boarfish_voq_eco2.toml`` keeps release 2.0's limits, compares
+the final layout with release 2.0's final database, and allows only the
+metal and via layers to change.
+
+A scripted stage compares the synthesis of the patched RTL with release
+2.0's final netlist and maps the difference onto the spare kinds. The
+edit is made at single points, listed below, and not by copying the
+read cones of the new word, which took about 150 of ECO 1's 212 logic
+cells and would need more gates than the islands by the register bank
+hold. A mapping that would need a copied cone fails and names it. The
+stage proves the mapped logic equal to the patched netlist between
+registers and writes the ECO record, the spares taken with their islands
+and nets, before the layout run. The edits and the islands that serve
+them are below.
+
+==================================================  ==========================================
+Edit                                                Islands
+==================================================  ==========================================
+Decode of word 24, shared by the write and the      North band, by the register bank
+read
+Next state of each enable bit, with its reset       North band, by the register bank
+(the eight flip-flops)
+One OR term at the D input of each read data bit    North band, by the register bank
+[7:0]
+Class gate on each select bit of the message        East band, by the backpressure message
+register                                            registers (3 islands)
+IDCODE bits 28 and 29                               South band, by the TAP (2 islands)
+==================================================  ==========================================
+
+The edits take about 45 gates and the 8 flip-flops, and hold buffers
+come on top, about five for each new register as in ECO 1, so about 40.
+The four islands by the register bank hold 84 gates, 8 flip-flops and
+40 buffers, and the north band 252 gates, 24 flip-flops and 120
+buffers. The east band's three islands hold 63 gates for the class
+gates. The enable wires run from the north band to the east edge, about
+a die width, and take spare buffers where the wire needs them. The class
+gate puts one more gate on the path from the ``bp_*`` inputs to their
+first register, within the 532 ps that section 4.6 leaves, while the
+enable wire is a path between registers with a whole cycle. The spares
+that the layout run (run 025) took are listed by island in
+*Boarfish-VOQ Integration Notes*, section 14.
+
+The eight enable registers are spare scan flip-flops, already on leaves
+of the core clock tree, so the tree and its skew are those of release
+2.0. Each joins a scan chain near it by a cut between two ``clk``
+registers. None is cut into the ``hclk`` segment that ends chain 15,
+because a ``clk`` register there would need two lockup latches and no
+spare kind is a latch. At most two join one chain, so the longest chain
+holds at most 691 registers against the shortest's 688, within the 2%
+(13 registers). The chain order of the hand-off and the scan shift
+simulation of the final netlist give the new order. The chains of
+release 2.1 hold the registers below.
+
+@@FIGURE: registers per chain of release 2.1, and the chains that took the eight registers@@
+
+The patched testbench adds the reset value and read-back of
+``BP_CLASS_ENABLE``, XOFF and XON to enabled and disabled classes of
+several members, a flag in XOFF when its class is disabled clearing at
+its timeout and, with ``BP_TICK`` at 0, at an XON, a message in the cycle
+of the write, and the grants that follow each (run 024). The netlist
+simulations run on the ECO's final netlist, and the BIST simulation
+reads IDCODE 0x2B0A6001. The figures of release 2.1 at sign-off (run
+027) are below.
+
+====================================  =====================================================
+Figure                                Release 2.1
+====================================  =====================================================
+Worst setup, slow corner (ps)         @@FIGURE: worst setup slack, slow corner@@
+Worst hold, fast corner (ps)          @@FIGURE: worst hold slack, fast corner@@
+Static IR drop, VDD and VSS (%)       @@FIGURE: static IR drop, VDD and VSS@@
+====================================  =====================================================
 
 11 Floorplan
 ============
