@@ -21,13 +21,33 @@ foreach inst [$block getInsts] {
 }
 if {[llength $rows] == 0} { error "no spare cell matches $spare_pattern" }
 
+# Spares taken up by a change in metal, from the change's record
+set taken_file [expr {[info exists ::env(TAKEN_SPARES)] ? $::env(TAKEN_SPARES) : ""}]
+if {$taken_file ne ""} {
+    source scripts/taken_spares.tcl
+    set taken [read_taken_spares $taken_file $block]
+}
+
+# The list, with a use column only where a change takes spares up
 set file [open $::env(SPARE_FILE) w]
 puts $file "# Spare cells of $::env(DESIGN) in the final database, written by scripts/spare_list.tcl"
-puts $file "# Each input but a flip-flop's clock is tied low by a tie cell of the spare's own (its name with _tie)."
-puts $file "# Every output is open."
-puts $file "# instance  master  x_um  y_um  orientation  island"
+if {$taken_file eq ""} {
+    puts $file "# Each input but a flip-flop's clock is tied low by a tie cell of the spare's own (its name with _tie)."
+    puts $file "# Every output is open."
+    puts $file "# instance  master  x_um  y_um  orientation  island"
+} else {
+    puts $file "# Each input but a flip-flop's clock of a free spare is tied low by a tie cell of the spare's own"
+    puts $file "# (its name with _tie), and every output is open. A used spare is wired by a change in metal,"
+    puts $file "# as [file tail $taken_file] records."
+    puts $file "# instance  master  x_um  y_um  orientation  island  use"
+}
 foreach row [lsort -dictionary -index 0 $rows] {
-    puts $file [format "%-16s %-22s %8.3f %8.3f %-3s %3d" {*}$row]
+    set line [format "%-16s %-22s %8.3f %8.3f %-3s %3d" {*}$row]
+    if {$taken_file ne ""} {
+        append line [expr {[dict exists $taken [lindex $row 0]] ? "  used" : "  free"}]
+    }
+    puts $file $line
 }
 close $file
 puts "Spare cells: [llength $rows] written to $::env(SPARE_FILE)"
+if {$taken_file ne ""} { puts "Spare cells: [dict size $taken] used, from $taken_file" }
