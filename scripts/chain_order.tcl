@@ -120,6 +120,40 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend summary [list $chain $input $output $registers $latches $inverted]
 }
 
+# ==================================================================
+# Spare flip-flops
+# ==================================================================
+
+# A spare flip-flop joins a chain only when a change in metal takes it
+# up and its record says so. Every other one stays off the chains.
+set spares {}
+set taken  {}
+if {[info exists spare_pattern]} {
+    foreach inst [$block getInsts] {
+        if {[string match $spare_pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+            lappend spares [$inst getName]
+        }
+    }
+}
+if {[info exists ::env(TAKEN_SPARES)] && $::env(TAKEN_SPARES) ne ""} {
+    if {![info exists spare_pattern]} { error "the settings name no spare cells" }
+    source scripts/taken_spares.tcl
+    set taken [read_taken_spares $::env(TAKEN_SPARES) $block]
+}
+
+set chained {}
+foreach row $rows {
+    lassign $row chain position kind clock name
+    if {$name ni $spares} continue
+    if {![dict exists $taken $name]} {
+        error "spare flip-flop $name is on chain $chain, not on a record of taken spares"
+    }
+    lappend chained $name
+}
+foreach name [dict keys $taken] {
+    if {$name in $spares && $name ni $chained} { error "taken spare flip-flop $name is on no chain" }
+}
+
 set file [open $chain_file w]
 puts $file "# Scan chains of $::env(DESIGN) in shift order, traced in the final database"
 puts $file "# chain  scan_in  scan_out  registers  lockup_latches  inverting"
@@ -127,18 +161,13 @@ foreach row $summary { puts $file "chain [join $row { }]" }
 puts $file "# chain  position  kind  clock  instance"
 foreach row $rows { puts $file [join $row { }] }
 
-# Spare flip-flops are off the chains, with their scan pins tied, so
+# Spare flip-flops left off the chains, with their scan pins tied, so
 # that a later change can take them up in metal. The chain readers skip
 # these lines as comments.
 if {[info exists spare_pattern]} {
-    set spares {}
-    foreach inst [$block getInsts] {
-        if {[string match $spare_pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
-            lappend spares [$inst getName]
-        }
-    }
     puts $file "# unchained  clock  instance"
     foreach name [lsort -dictionary $spares] {
+        if {$name in $chained} continue
         puts $file "# unchained [clock_port [$block findInst $name]] $name"
     }
 }
