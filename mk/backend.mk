@@ -75,6 +75,13 @@ CHAIN_VIEW  = $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 # The spare cell list, where the settings place spares
 SPARE_VIEW  = $(if $(LAYOUT_OVERLAY),$(if $(shell grep -l '^set spare_island' $(LAYOUT_OVERLAY)),$(VIEWS_DIR)/$(DESIGN)_spare_cells.txt))
 
+# A change in metal names the spares that it takes up in a record of its
+# own. The chain and spare views and the read-back then hold every spare
+# to it; left empty, they stay as for a release that takes none.
+TAKEN_SPARES ?=
+taken_inputs = $(if $(TAKEN_SPARES), $(TAKEN_SPARES) scripts/taken_spares.tcl)
+taken_env    = $(if $(TAKEN_SPARES), TAKEN_SPARES=$(TAKEN_SPARES))
+
 # Every view is written from the final database. The Liberty views take
 # one session for each corner, so that each holds its own delays.
 views: $(FINAL_STAGE)
@@ -96,12 +103,12 @@ views: $(FINAL_STAGE)
 	    env VIEW_MODE=$$mode $(run_layout) flow/constraints_view.tcl || exit 1; \
 	done
 	@$(stage) $(VIEWS_DIR) chains $(CHAIN_VIEW) "$(BACKEND_SETTINGS)" \
-	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/chain_order.tcl" -- \
-	  env CHAIN_FILE=$(CHAIN_VIEW) $(run_layout) scripts/chain_order.tcl
+	  "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/chain_order.tcl$(taken_inputs)" -- \
+	  env CHAIN_FILE=$(CHAIN_VIEW)$(taken_env) $(run_layout) scripts/chain_order.tcl
 	@if [ -n "$(SPARE_VIEW)" ]; then \
 	  $(stage) $(VIEWS_DIR) spares $(SPARE_VIEW) "$(BACKEND_SETTINGS)" \
-	    "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/spare_list.tcl" -- \
-	    env SPARE_FILE=$(SPARE_VIEW) $(run_layout) scripts/spare_list.tcl; fi
+	    "$(FINAL_DIR)/final.odb $(LAYOUT_FILES) scripts/spare_list.tcl$(taken_inputs)" -- \
+	    env SPARE_FILE=$(SPARE_VIEW)$(taken_env) $(run_layout) scripts/spare_list.tcl; fi
 
 gds: $(FINAL_STAGE)
 	@$(stage) $(FINAL_DIR) gds $(FINAL_DIR)/$(DESIGN).gds "$(GDS_FILES) $(LAYER_MAP) $(LEF_FILES)" \
@@ -190,7 +197,8 @@ handoff-readback:
 	$(call readback,chains,python3 scripts/readback_chains.py --chains $(READBACK_CHAINS) \
 	  --stitched $(READBACK_STITCHED) $(SETTINGS_ARGS) --record $(READBACK_DIR)/chains.txt)
 	$(if $(SPARE_VIEW),$(call readback,spares,python3 scripts/readback_spares.py --spares $(SPARE_VIEW) \
-	  --def $(FINAL_DIR)/final.def --netlist $(READBACK_NETLIST) --record $(READBACK_DIR)/spares.txt))
+	  --def $(FINAL_DIR)/final.def --netlist $(READBACK_NETLIST)$(if $(TAKEN_SPARES), --taken $(TAKEN_SPARES) \
+	  --chains $(READBACK_CHAINS) --lef $(CELL_LEFS)) --record $(READBACK_DIR)/spares.txt))
 	@failed=0; \
 	{ echo "Read-back of the hand-off views of $(DESIGN), commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes')"; \
 	  echo "Views in $(VIEWS_DIR), compared with $(FINAL_DIR)/final.odb"; \
