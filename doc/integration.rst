@@ -692,6 +692,15 @@ Step   Action
        simulations and the read-back of the views again
 =====  ==========================================================================
 
+The change keeps a record of the spares that it takes up, one a line with
+instance, master, island and use. Given that record (``TAKEN_SPARES`` in
+make), the spare list adds a column that marks each spare used or free, and
+the chain order view lists only the free spare flip-flops as unchained. The
+read-back then requires each used spare to have every pin wired and its
+output loaded, and each used flip-flop to have ``D``, ``SI`` and ``SE`` off
+its tie and a place on a chain. Every other spare is checked as before, and
+one that is wired but missing from the record fails.
+
 A spare flip-flop on a leaf adds its clock pin load to that leaf whether
 it is used or not, so taking it up leaves the tree and its skew as signed
 off.
