@@ -153,16 +153,31 @@ bench-m%:
 	python3 scripts/design_members.py --design $(DESIGN_FILE) --members $* --out build/bench_m$*/design.json
 	signoff run signoff/$(DESIGN)_members.toml -D members=$* --only design,bench,goals --out build/bench_m$*/signoff
 
-# What CI runs: every step, then one closing line. The benches of
-# releases 1.0 and 1.1 are held by the lock and run with make bench-1.0
-# and make bench-1.1.
-TEST_STEPS = bench bench-members ci-flow equivalence early check
+# What CI runs, in two lanes side by side: the benches, and the flow with
+# its checks. Each step writes its log under build/test; the logs follow
+# in order, then one closing line. The benches of releases 1.0 and 1.1
+# are held by the lock and run with make bench-1.0 and make bench-1.1.
+TEST_BENCHES = bench bench-members bench-2.1
+TEST_FLOW    = ci-flow equivalence early check
+TEST_DIR     = build/test
 
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	@run_lane() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > $(TEST_DIR)/$$step.log 2>&1; then echo passed > $(TEST_DIR)/$$step.status; \
+	    else echo failed > $(TEST_DIR)/$$step.status; fi; \
+	  done; \
+	}; \
+	run_lane $(TEST_BENCHES) & \
+	run_lane $(TEST_FLOW) & \
+	wait; \
+	passed=0; failed=0; \
+	for step in $(TEST_BENCHES) $(TEST_FLOW); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  cat $(TEST_DIR)/$$step.log; \
+	  if [ "$$(cat $(TEST_DIR)/$$step.status 2>/dev/null)" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -216,3 +216,50 @@ sources.VSS = [
     ["M9",  126.25,  171.25], ["M9",  126.25,  176.25], ["M9",  126.25,  181.25],
     ["M9",  131.25,  171.25], ["M9",  131.25,  176.25], ["M9",  131.25,  181.25]
 ]
+
+# ==================================================================
+# Frozen against release 2.0
+# ==================================================================
+
+# A change in metal alone: every cell of release 2.0 keeps its master,
+# place and orientation, fill and taps included, and only the wires and
+# vias of the nets that the change touches are drawn again
+[frozen]
+start  = "build/boarfish_voq_m16/final/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
+          "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "ECO 2 takes up spare cells of release 2.0 in metal"
+
+# ==================================================================
+# ECO targets
+# ==================================================================
+
+# No cell of release 2.0 is added, removed, resized or moved: the change
+# takes up spares that are already placed.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# Bound from the ECO record that scripts/eco_spares.py writes before the
+# layout run (build/boarfish_voq_eco2/spares/record.txt): the change
+# gives 174 nets new pins and cuts 105 tie nets, 279 nets in all. Hold
+# may take up to five spare buffers for each of the 8 new registers, and
+# each such buffer changes three nets (its tie net, its output and the
+# net that it now loads), 120 more. The sum, 399, is doubled for the
+# nets beside them that the router takes up again: 798.
+[[goal]]
+figure = "nets_rerouted"
+max    = 798
