@@ -216,3 +216,16 @@ sources.VSS = [
     ["M9",  126.25,  171.25], ["M9",  126.25,  176.25], ["M9",  126.25,  181.25],
     ["M9",  131.25,  171.25], ["M9",  131.25,  176.25], ["M9",  131.25,  181.25]
 ]
+
+# ==================================================================
+# Faults
+# ==================================================================
+
+# A disabled class must still take XON, or a flag set before the class
+# was disabled waits for ever with BP_TICK at 0. The gate exists only in
+# the patched copy, so the fault changes the RTL patch, and the class_xon
+# run must be the one that fails.
+[[fault]]
+patch = "tests/faults/bp_class_xon_dropped.patch"
+build = "make eco2-source"
+fails = "bench:run/test=class_xon,seed=5"
