@@ -584,7 +584,27 @@ which reads 0xFF after a core reset in release 2.1 and 0 in release 2.0.
 A tester tells them apart by IDCODE and must load the pattern set of
 release 2.1, whose chains are below.
 
-@@FIGURE: registers per chain of release 2.1, its lockup latch, its inverting chains, the shift cycles of a full load, and the chains and positions of the eight new registers@@
+The table below gives release 2.1's chains. A full load shifts 690
+cycles, one more than release 2.0's 689, and the scan bits grow from
+11,547 to 11,555. Chain 15 keeps its lockup latch before the ``hclk``
+segment. Each new register is a scan flip-flop with only an inverted
+output, and each of chains 5, 7, 8 and 11 took two, so every chain keeps
+its inversion. The chain order view names every register in shift
+order.
+
+==========  =========  =============  =========  ======================
+Chains      Registers  Lockup latch   Inverting  New registers
+==========  =========  =============  =========  ======================
+0 to 4      689        none           yes        none
+5           690        none           no         enable bits 2 and 3
+6           688        none           no         none
+7           690        none           no         enable bits 0 and 1
+8           690        none           no         enable bits 6 and 7
+9, 10       688        none           no         none
+11          690        none           no         enable bits 4 and 5
+12 to 14    688        none           no         none
+15          688        1              no         none
+==========  =========  =============  =========  ======================
 
 The chip's floorplan and its routing to the block are kept, and its
 timing, LVS and scan patterns are run again with release 2.1's views.
@@ -753,25 +773,27 @@ it is used or not, so taking it up leaves the tree and its skew as signed
 off.
 
 ECO 2 took up spares of release 2.0 to make release 2.1: the eight
-registers of ``BP_CLASS_ENABLE`` and their decode and read-back by the
-register bank in the north band, the class gates by the backpressure
-message registers in the east band, the two IDCODE bits by the TAP in
-the south band, and buffers for hold and for the enable wires. The
-spares that it took and those left for a later change are below, by
-region and island, from the ECO record of run 025, each as flip-flops,
-buffers and logic gates. Every island holds 2 flip-flops, 10 buffers and
-21 logic gates.
+registers of ``BP_CLASS_ENABLE`` with their next state, decode and
+read-back in the north and west bands, where release 2.0 placed the
+register handshake, the write data and the read registers of the
+control words, the class gates at the east end of the north band and in
+island 13, by the backpressure message registers, the two IDCODE bits in
+islands 2 and 3 by the TAP, and 85 buffers for the long nets of the
+change. Hold needed no spare buffer. The spares that it took and those
+left for a later change are below, by region and island, from the ECO
+record of run 025, each as flip-flops, buffers and logic gates. Every
+island holds 2 flip-flops, 10 buffers and 21 logic gates.
 
-=============  ========  ======  ============================  ============================
-Region         Islands   Spares  Taken                         Left
-=============  ========  ======  ============================  ============================
-South band     0, 1      66      @@FIGURE: taken, south@@      @@FIGURE: left, south@@
-West band      2 to 7    198     @@FIGURE: taken, west@@       @@FIGURE: left, west@@
-Link cluster   8 to 10   99      @@FIGURE: taken, link@@       @@FIGURE: left, link@@
-East band      11 to 13  99      @@FIGURE: taken, east@@       @@FIGURE: left, east@@
-North band     14 to 25  396     @@FIGURE: taken, north@@      @@FIGURE: left, north@@
-Total          26        858     @@FIGURE: taken, total@@      @@FIGURE: left, total@@
-=============  ========  ======  ============================  ============================
+=============  ========  ======  ====================  ====================
+Region         Islands   Spares  Taken                 Left
+=============  ========  ======  ====================  ====================
+South band     0, 1      66      0 + 0 + 0 = 0         4 + 20 + 42 = 66
+West band      2 to 7    198     2 + 23 + 33 = 58      10 + 37 + 93 = 140
+Link cluster   8 to 10   99      0 + 5 + 0 = 5         6 + 25 + 63 = 94
+East band      11 to 13  99      0 + 6 + 2 = 8         6 + 24 + 61 = 91
+North band     14 to 25  396     6 + 51 + 42 = 99      18 + 69 + 210 = 297
+Total          26        858     8 + 85 + 77 = 170     44 + 175 + 469 = 688
+=============  ========  ======  ====================  ====================
 
 The spare list of release 2.1 marks each taken spare as used. A taken
 spare is connected, and a taken flip-flop is on its chain. Every other

@@ -1040,29 +1040,38 @@ them are below.
 ==================================================  ==========================================
 Edit                                                Islands
 ==================================================  ==========================================
-Decode of word 24, shared by the write and the      North band, by the register bank
-read
-Next state of each enable bit, with its reset       North band, by the register bank
-(the eight flip-flops)
-One OR term at the D input of each read data bit    North band, by the register bank
-[7:0]
-Class gate on each select bit of the message        East band, by the backpressure message
-register                                            registers (3 islands)
-IDCODE bits 28 and 29                               South band, by the TAP (2 islands)
+Decode of word 24, shared by the write and the      North band, by the register handshake and
+read                                                address registers
+Next state of each enable bit, with its reset       North band and west band, between the
+(the eight flip-flops)                              decode and the write data registers
+One OR term at the D input of each read data bit    West band and north band, by the read
+[7:0]                                               registers of the control words
+Class gate on each select bit of the message        North-east corner, by the backpressure
+register                                            message registers (islands 17, 21, 25, 13)
+IDCODE bits 28 and 29                               West band by the TAP (islands 2 and 3)
 ==================================================  ==========================================
 
-The edits take about 45 gates and the 8 flip-flops, and hold buffers
-come on top, about five for each new register as in ECO 1, so about 40.
-The four islands by the register bank hold 84 gates, 8 flip-flops and
-40 buffers, and the north band 252 gates, 24 flip-flops and 120
-buffers. The east band's three islands hold 63 gates for the class
-gates. The enable wires run from the north band to the east edge, about
-a die width, and take spare buffers where the wire needs them. The class
-gate puts one more gate on the path from the ``bp_*`` inputs to their
-first register, within the 532 ps that section 4.6 leaves, while the
-enable wire is a path between registers with a whole cycle. The spares
-that the layout run (run 025) took are listed by island in
-*Boarfish-VOQ Integration Notes*, section 14.
+Release 2.0's placement put the write data registers and six of the
+eight read registers of the control words in the west band, at about
+y = 115 to 130 um, below the handshake and address registers in the
+north band, so the register logic takes islands of both bands. The
+backpressure message registers sit in the north-east corner, where the
+``bp_*`` pins are, and the islands at the east end of the north band
+are nearer to them than those of the east band. The TAP's registers sit
+at about y = 50 um, beside islands 2 and 3.
+
+Each group of edits is synthesized onto the spare kinds alone, timed
+for depth at 300 ps. The mapping of run 025 takes 77 gates and the 8
+flip-flops, against the plan's estimate of about 45 gates, because the
+timed decode is wider than a minimum one. Every net of the change that
+runs more than 40 um from its driver gets a chain of spare buffers, one
+for each 40 um, to each cluster of far loads, because a spare gate of
+the smallest size can't drive such a wire within the slew limit: 85
+buffers. Hold is mended with further spare buffers in series where a
+new data pin falls under 10 ps of margin at the layout's own estimate.
+In all the change takes 170 of the 858 spares. The spares that it took
+and left are listed by island in *Boarfish-VOQ Integration Notes*,
+section 14.
 
 The eight enable registers are spare scan flip-flops, already on leaves
 of the core clock tree, so the tree and its skew are those of release
@@ -1075,7 +1084,21 @@ holds at most 691 registers against the shortest's 688, within the 2%
 simulation of the final netlist give the new order. The chains of
 release 2.1 hold the registers below.
 
-@@FIGURE: registers per chain of release 2.1, and the chains that took the eight registers@@
+==========  =========  ===================  =================================
+Chains      Registers  New registers        Place of each new register
+==========  =========  ===================  =================================
+0 to 4      689        none
+5           690        enable bits 2 and 3  before ``g_queue[110].limit[9]``
+6           688        none
+7           690        enable bits 0 and 1  before ``deficit[33][0]`` and
+                                            ``deficit[33][2]``
+8           690        enable bits 6 and 7  before ``g_queue[31].quantum[7]``
+                                            and ``g_queue[110].limit[3]``
+9, 10       688        none
+11          690        enable bits 4 and 5  before ``count[50][1]`` and
+                                            ``count[54][3]``
+12 to 15    688        none
+==========  =========  ===================  =================================
 
 The patched testbench adds the reset value and read-back of
 ``BP_CLASS_ENABLE``, XOFF and XON to enabled and disabled classes of

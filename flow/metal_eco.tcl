@@ -108,9 +108,10 @@ puts "ECO edits: [dict size $taken] spares taken up"
 # Hold
 # ==================================================================
 
-# Nets whose pins changed are routed again, so they take estimates
-# from the global route; every other net keeps the release's
-# parasitics
+# Hold is judged on estimates from the global route for every net. The
+# release's parasitics can't serve: a net that gained or lost a pin no
+# longer matches them, and the timer then joins its new loads to the
+# driver without a wire.
 proc changed_nets {} {
     set result {}
     foreach net [$::block getNets] {
@@ -129,8 +130,6 @@ proc route_changed {} {
     }
     global_route -end_incremental -congestion_report_file $::out/congestion.rpt
     estimate_parasitics -global_routing
-    read_spef -corner slow $::env(ECO_START_SPEF)
-    read_spef -corner fast $::env(ECO_START_SPEF)
 }
 
 # Data pins that the change drives: the loads of its new nets

@@ -42,11 +42,16 @@ SPARE_KINDS = ("BUFx2_ASAP7_75t_L", "INVx2_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", 
 SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_BUFFER = "BUFx2_ASAP7_75t_L"
 
-# A net of the change longer than this, driver to load, gets a spare
-# buffer near each cluster of far loads, and a second one half way
-# when the buffer would stand twice as far from the driver
-BUFFER_SPAN_UM = 80.0
-CLUSTER_UM = 40.0
+# A net of the change longer than this, driver to load, gets a chain of
+# spare buffers to each cluster of far loads, one for each span
+BUFFER_SPAN_UM = 40.0
+CLUSTER_UM = 25.0
+
+# Combinational depth that the mapping of each group is timed for, ps
+MAPPING_PERIOD_PS = 300
+
+# Passes that move each gate to the spare nearest the pins on its nets
+PLACEMENT_PASSES = 4
 
 # Proof rounds that may each add differing endpoints
 PROOF_ROUNDS = 8
@@ -256,9 +261,17 @@ def map_group(group, inputs, defines, outputs, mapper, work):
     lines.append("endmodule")
     source = f"{work}/eco_{group}.sv"
     mapped = f"{work}/eco_{group}.v"
+    constraints = f"{work}/eco_{group}.sdc"
     with open(source, "w") as file:
         file.write("\n".join(lines) + "\n")
-    result = subprocess.run(mapper.split() + [f"eco_{group}", source, mapped, " ".join(SPARE_KINDS)],
+
+    # Timed from every input to every output, so that the logic is built
+    # for depth and not for area
+    with open(constraints, "w") as file:
+        file.write(f"create_clock -name eco -period {MAPPING_PERIOD_PS}\n")
+        file.write("set_input_delay 0 -clock eco [all_inputs]\n")
+        file.write("set_output_delay 0 -clock eco [all_outputs]\n")
+    result = subprocess.run(mapper.split() + [f"eco_{group}", source, mapped, " ".join(SPARE_KINDS), constraints],
                             capture_output=True, text=True)
     with open(f"{work}/eco_{group}.log", "w") as file:
         file.write(result.stdout + result.stderr)
@@ -553,8 +566,6 @@ def main():
         free[master].remove(best)
         assignment[(group, name)] = best
         places[best] = (spares[best][1], spares[best][2])
-        for net in connections.values():
-            release_pins[net].append(best)
 
     # Registers: the spare flip-flop of the group nearest the gates on
     # its data and output nets
@@ -574,6 +585,45 @@ def main():
         free[SPARE_FLOP].remove(best)
         flop_of[register] = best
         places[best] = (spares[best][1], spares[best][2])
+
+    # Each gate, then each register, moves to the free spare of its kind
+    # nearest the mean place of every other pin on its nets
+    def pin_places(net, own):
+        found = [places[name] for name in release_pins.get(net, [])[:24] if name in places and name != own]
+        for (group_name, name), spare in assignment.items():
+            if spare != own and net in gate_connections[(group_name, name)].values():
+                found.append(places[spare])
+        for register, spare in flop_of.items():
+            if spare != own and net in register_nets[register]:
+                found.append(places[spare])
+        return found
+
+    gate_connections = {(group, name): connections for group, name, master, connections in gate_list}
+    register_nets = {}
+    for key, (net, register) in new_register_net.items():
+        register_nets[register] = {net} | {endpoint_nets[point] for point, cell in endpoint_names.items()
+                                           if cell == register}
+
+    def move(current, master, nets, allowed):
+        found = [place for net in nets for place in pin_places(net, current)]
+        if not found:
+            return current
+        target = (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
+        free[master].append(current)
+        candidates = [spare for spare in free[master] if spares[spare][3] in allowed]
+        best = min(candidates, key=lambda spare: abs(spares[spare][1] - target[0]) + abs(spares[spare][2] - target[1]))
+        free[master].remove(best)
+        places[best] = (spares[best][1], spares[best][2])
+        return best
+
+    for placement_pass in range(PLACEMENT_PASSES):
+        for group, name, master, connections in gate_list:
+            assignment[(group, name)] = move(assignment[(group, name)], master, set(connections.values()),
+                                             islands_of[group])
+        for register in list(flop_of):
+            signal = next(k for k, (n, r) in new_register_net.items() if r == register).split("[")[0]
+            flop_of[register] = move(flop_of[register], SPARE_FLOP, register_nets[register],
+                                     islands_of[points.registers[signal][2]])
 
     # ==============================================================
     # Edits
@@ -669,9 +719,8 @@ def main():
         for cluster in clusters:
             fx = sum(places[instance][0] for instance, _ in cluster) / len(cluster)
             fy = sum(places[instance][1] for instance, _ in cluster) / len(cluster)
-            stops = [(fx, fy)]
-            if abs(fx - dx) + abs(fy - dy) > 2 * BUFFER_SPAN_UM:
-                stops.insert(0, ((fx + dx) / 2, (fy + dy) / 2))
+            count = max(1, int((abs(fx - dx) + abs(fy - dy)) // BUFFER_SPAN_UM))
+            stops = [(dx + (fx - dx) * step / count, dy + (fy - dy) * step / count) for step in range(1, count + 1)]
             feed = net
             for sx, sy in stops:
                 candidates = free[SPARE_BUFFER]
