@@ -3,14 +3,14 @@
 # map_spares.sh    Synthesis of ECO logic onto spare kinds
 # ------------------------------------------------------------------
 #
-# map_spares.sh TOP SOURCE OUT "KIND..."
+# map_spares.sh TOP SOURCE OUT "KIND..." SDC
 #
 # Synthesis with every cell of $SYNTH_LIBS barred but the spare kinds,
 # so that each gate of OUT can be given a spare of its own. The macro
 # libraries are not read, since the ECO logic holds no macro.
 set -euo pipefail
 
-top=$1 source=$2 out=$3 kinds=$4
+top=$1 source=$2 out=$3 kinds=$4 constraints=$5
 
 cells=$(for lib in $SYNTH_LIBS; do
     case $lib in *.gz) zcat "$lib" ;; *) cat "$lib" ;; esac
@@ -25,4 +25,4 @@ for cell in $cells; do
     esac
 done
 
-gatesyn --top "$top" --threads 1 "${args[@]}" -o "$out" "$source"
+gatesyn --top "$top" --threads 1 --sdc "$constraints" "${args[@]}" -o "$out" "$source"
