@@ -725,3 +725,46 @@
      wait_cycles(1500);
  
      // TAP reset in mid-traffic, IDCODE read in the first scan after it
+@@ -1440,6 +1470,8 @@
+     logic [24:0] result;
+     longint      start;
+     logic [31:0] value;
++    logic        unused;
++    logic [63:0] shifted;
+ 
+     watchdog_cycles = 120000;
+     start_run();
+@@ -1525,6 +1557,33 @@
+     enq_mode = ENQ_OFF;
+     drain(3000, 1'b1);
+     wait_transmit_idle(500);
++    check_counters(1'b1, 1'b1);
++
++    // A start request raised while the core is held in reset is not taken,
++    // and it is no new rising edge when the reset ends six cycles later,
++    // ten cycles before the request falls.
++    tap_load_ir(IR_MBIST_START);
++    tap_step(1'b1, 1'b0, unused);
++    tap_step(1'b0, 1'b0, unused);
++    tap_step(1'b0, 1'b0, unused);
++    tap_shift(1, 64'd1, shifted);
++    @(negedge clk);
++    rst_n = 1'b0;
++    tap_step(1'b1, 1'b0, unused);
++    tap_step(1'b0, 1'b0, unused);
++    repeat (6) @(negedge clk);
++    rst_n = 1'b1;
++    wait_core_ready();
++    wait_cycles(40);
++    check_status(credits_enabled, "after a BIST start in a core reset");
++    tap_read_status(status);
++    if (status !== 25'd0)
++      fail($sformatf("MBIST_STATUS %07h after a BIST start in a core reset, expected zero", status));
++    enq_mode = ENQ_RANDOM;
++    wait_cycles(500);
++    enq_mode = ENQ_OFF;
++    drain(3000, 1'b1);
++    wait_transmit_idle(500);
+     check_counters(1'b1, 1'b1);
+ 
+     note($sformatf("tdo_en checked at %0d TCK edges, %0d of them in Shift-IR or Shift-DR",
