@@ -198,8 +198,14 @@ passes, and a copy with ``start_previous`` held at 0 fails::
 The specification does not state this outcome in its table of BIST
 entry and exit, where the interface would give it a row of its own.
 
-The draw at seed 5 was not yet run again on the bench of commit
-59a9b63.
+The draw at seed 5, run again on the copy of commit 59a9b63 with four
+cores, caught 5/9 in the bist run and left run 019's survivors but
+5/10, which stays caught::
+
+    PASS  mutants      2 of 2 items passed, 719 s
+    all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    9,all,caught,"test=bist,seed=9",rtl/voq_bist_controller.sv:50: u_bist_controller.start_previous stuck at 0
 
 The coverage check ran once, on the same copy of commit 9396c15::
 
@@ -225,7 +231,8 @@ are all reached, and the eight branches not reached are run 020's.
 - The bench ran in the simulator at commit 9396c15, every run passing
   with the cycle counts and figures of the bench check, and the copy
   gated by the enable alone failing the class_xon run there with the
-  same first line. The bist run of commit 59a9b63 was not run there.
+  same first line. The bist run of commit 59a9b63 passed there too,
+  at the same 38,320 cycles.
 - The unit benches of ``tests/unit`` test release 2.0's RTL and still
   expect IDCODE 0x1B0A6001. The ECO's copy does not include them.
 - The copy whose enable is 40 cycles late was caught by the first
