@@ -602,9 +602,9 @@ release 2.0 as it landed to a reviewer with no part in it, who worked
 cases through it and recomputed its budgets in the same way as for the
 first plan. Its findings and their fixes are below, followed by two
 items of the release, R21-1 and R21-2. The runs named are those of the
-ECO, namely the bench of the patched RTL (run 024), the mapping and
-layout (run 025), the sign-off with the record check (run 026) and the
-release run (run 027).
+ECO, namely the bench of the patched RTL (run 024) and the mapping and
+layout (run 025). The whole sign-off of the ECO and its release run have
+not run yet, and the rows say which covers wait for them.
 
 ======  ======================================  ========  ========================================  ==============================
 ID      Failing case                            Severity  Fix, or reason for none                   Covered by
@@ -631,10 +631,12 @@ ECO2-2  Copied cones overrun the spares. ECO    Serious   Edits at single points
         gates, and the four islands by the                copied cone fails and names it.
         register bank hold 84.
 
-ECO2-3  The project's spare and chain scripts   Serious   Both scripts read the ECO record's list   The spare read-back in the
-        reject a taken spare. The spare                   of taken spares. Release 2.1's spare      release run (run 027), seen to
-        read-back wants every ``spare_*``                 list marks those as used, and every       fail with a taken spare left
-        input on its tie and every spare in               other spare is checked as before.         off the record
+ECO2-3  The project's spare and chain scripts   Serious   Both scripts read the ECO record's list   Run 025: the chain order and
+        reject a taken spare. The spare                   of taken spares. Release 2.1's spare      read-back seen to fail with a
+        read-back wants every ``spare_*``                 list marks those as used, and every       taken spare left off the
+        input on its tie and every spare in               other spare is checked as before.         record; the read-back of the
+                                                                                                    ECO's views waits for the
+                                                                                                    release run
         the list, and the chain order lists               Earlier releases sign off again from the
         every spare flip-flop as unchained, so            release clone, because scripts that they
         release 2.1's read-back fails on the              run changed.
@@ -652,28 +654,28 @@ ECO2-4  The configuration's name did not match  Serious   The configuration is  
 
 ECO2-5  The chain nearest the register bank     Minor     Each enable register is cut in between    The chain check and the scan
         can be in its ``hclk`` segment. Chain             two ``clk`` registers, never in the       shift simulation of the ECO's
-        15 ends with the AHB-Lite slave's 87              ``hclk`` segment, with at most two on     final netlist (runs 025 and
-        ``hclk`` registers beside the register            one chain, so the longest chain holds at  027)
+        15 ends with the AHB-Lite slave's 87              ``hclk`` segment, with at most two on     final netlist (run 025, 688
+        ``hclk`` registers beside the register            one chain, so the longest chain holds at  to 690)
         bank, and a ``clk`` register cut in               most 691 registers against 688.
         among them makes two domain changes,
         while no spare kind is a lockup latch.
 
 ECO2-6  Release 2.0 can't be rebuilt byte for   Minor     The full digest from a rebuild at         The release rebuild check with
-        byte. Run 023 records only the first              f88f391 whose digest begins as run 023's  three DEFs (run 027)
+        byte. Run 023 records only the first              f88f391 whose digest begins as run 023's  three DEFs, not yet run
         digits of its final DEF's digest, and             is committed (R21-1).
         the committed digests are those of
         releases 1.0 and 1.1.
 
-ECO2-7  The planted fault can fail for the      Minor     The fault is planted as a change of the   The faults check, with the
-        wrong reason. The XON fault lies in               ECO's RTL patch, and the run record       failing item in the record
-        lines that the ECO's patch adds, so               shows that the item that fails is the     (run 026)
+ECO2-7  The planted fault can fail for the      Minor     The fault is planted as a change of the   The faults check, failing at
+        wrong reason. The XON fault lies in               ECO's RTL patch, and the run record       ``run/test=class_xon`` (run
+        lines that the ECO's patch adds, so               shows that the item that fails is the     024)
         planted in ``rtl/`` it stops the patch            XON case.
         from applying, and the bench fails
         without any test seeing an XON
         dropped.
 
 R21-1   Release 2.0's final DEF is not in the   Minor     Release 2.0's final DEF joins the         The release rebuild check with
-        rebuild check. A change of a shared               rebuild check with its full SHA-256       three DEFs (run 027)
+        rebuild check. A change of a shared               rebuild check with its full SHA-256       three DEFs, not yet run
         flow script for ECO 2 could then move             digest, given below the table, from a
         release 2.0's database unseen, and the            rebuild of run 023's commit f88f391.
         ECO would start from a database that

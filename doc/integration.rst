@@ -557,7 +557,7 @@ allow for.
 
 Release 2.1 is release 2.0 with ECO 2, the backpressure class enable,
 made in metal alone on release 2.0's routed database. Its figures come
-from the ECO record of run 025 and the release run 027. What software,
+from the ECO record and the layout of run 025. What software,
 the tester and the chip see of it against release 2.0 is below.
 
 ==================  ===================================================================

@@ -12,8 +12,12 @@
 # The class gates go by the backpressure message registers in the
 # north-east corner, the IDCODE bits by the TAP.
 group north   4 5 6 7 14 15 16 18 19 20 22 23 24
-group east    17 21 25 13
+group east    17 21 25
 group south   0 1 2 3
+
+# Three islands hold six AOI21 cells, so two of the eight class gates
+# are built from NAND2 cells and inverters in the same islands
+group east_nand  17 21 25  kinds INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L
 
 # ==================================================================
 # Release signals that the edits read
@@ -50,7 +54,8 @@ point north u_registers.bp_class_enable[*] D 8 = reset || (write24 ? wdata[*] : 
 point north u_registers.control_read[*] D 8 = old || (decode24 && enable[*])
 
 # Class gate on the message select: a disabled class takes XON only
-point east u_backpressure.message_select[*] D 8 = old && (enable[*] || !state_in[*])
+point east      u_backpressure.message_select[*] D 0:6 = old && (enable[*] || !state_in[*])
+point east_nand u_backpressure.message_select[*] D 6:8 = old && (enable[*] || !state_in[*])
 
 # IDCODE version 2: bit 28 captures 0 and bit 29 captures 1
 define south capture_idcode = (tap_state == 4'h6) && (instruction == 4'b0001)

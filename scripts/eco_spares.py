@@ -26,6 +26,7 @@ commands, the ECO record and the list of taken spares are written.
 
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import subprocess
@@ -44,14 +45,20 @@ SPARE_BUFFER = "BUFx2_ASAP7_75t_L"
 
 # A net of the change longer than this, driver to load, gets a chain of
 # spare buffers to each cluster of far loads, one for each span
-BUFFER_SPAN_UM = 40.0
-CLUSTER_UM = 25.0
+BUFFER_SPAN_UM = 32.0
+CLUSTER_UM = 20.0
 
 # Combinational depth that the mapping of each group is timed for, ps
 MAPPING_PERIOD_PS = 300
 
 # Passes that move each gate to the spare nearest the pins on its nets
 PLACEMENT_PASSES = 4
+
+# Loads that a spare gate or register drives itself
+MAX_FANOUT = 4
+
+# Release nets with more pins than this don't place the gates on them
+WIDE_NET = 8
 
 # Proof rounds that may each add differing endpoints
 PROOF_ROUNDS = 8
@@ -70,6 +77,7 @@ def fail(message):
 class Points:
     def __init__(self):
         self.groups = {}
+        self.kinds = {}
         self.signals = {}
         self.registers = {}
         self.defines = defaultdict(list)
@@ -89,7 +97,10 @@ def read_points(path):
         words = line.split()
         where = f"{path}:{number}"
         if words[0] == "group":
-            points.groups[words[1]] = [int(word) for word in words[2:]]
+            islands = words[2:words.index("kinds")] if "kinds" in words else words[2:]
+            points.groups[words[1]] = [int(word) for word in islands]
+            if "kinds" in words:
+                points.kinds[words[1]] = tuple(words[words.index("kinds") + 1:])
         elif words[0] == "signal":
             if len(words) < 5 or words[3] not in ("register", "pin"):
                 fail(f"{where}: signal NAME WIDTH register NAME | pin INSTANCE PIN")
@@ -104,12 +115,12 @@ def read_points(path):
                 fail(f"{where}: define GROUP NAME = EXPRESSION")
             points.defines[match.group(1)].append((match.group(2), match.group(3)))
         elif words[0] == "point":
-            match = re.match(r"point\s+(\w+)\s+(\S+)\s+(\w+)\s+(\d+)\s*=\s*(.+)$", line)
+            match = re.match(r"point\s+(\w+)\s+(\S+)\s+(\w+)\s+(\d+)(?::(\d+))?\s*=\s*(.+)$", line)
             if not match:
-                fail(f"{where}: point GROUP INSTANCE PIN BITS = EXPRESSION")
-            group, instance, pin, bits, expression = match.groups()
-            bits = int(bits)
-            for bit in (range(bits) if "[*]" in instance else [None]):
+                fail(f"{where}: point GROUP INSTANCE PIN BITS|FIRST:END = EXPRESSION")
+            group, instance, pin, first, end, expression = match.groups()
+            bits = range(int(first), int(end)) if end else range(int(first))
+            for bit in (bits if "[*]" in instance else [None]):
                 points.points.append((group, expand(instance, bit), pin, expand(expression, bit)))
         else:
             fail(f"{where}: unparsed line")
@@ -247,7 +258,7 @@ def prove_except(new, other, held, exclude, skipped, work):
 # ==================================================================
 
 
-def map_group(group, inputs, defines, outputs, mapper, work):
+def map_group(group, inputs, defines, outputs, mapper, work, kinds):
     """Writes one module of the group's edits and maps it onto spare kinds."""
     lines = [f"module eco_{group} ("]
     ports = [f"  input  logic {name}" for name in inputs] + [f"  output logic {name}" for name, _ in outputs]
@@ -271,7 +282,7 @@ def map_group(group, inputs, defines, outputs, mapper, work):
         file.write(f"create_clock -name eco -period {MAPPING_PERIOD_PS}\n")
         file.write("set_input_delay 0 -clock eco [all_inputs]\n")
         file.write("set_output_delay 0 -clock eco [all_outputs]\n")
-    result = subprocess.run(mapper.split() + [f"eco_{group}", source, mapped, " ".join(SPARE_KINDS), constraints],
+    result = subprocess.run(mapper.split() + [f"eco_{group}", source, mapped, " ".join(kinds), constraints],
                             capture_output=True, text=True)
     with open(f"{work}/eco_{group}.log", "w") as file:
         file.write(result.stdout + result.stderr)
@@ -345,7 +356,25 @@ def main():
     if unlisted:
         fail(f"new registers without an entry: {' '.join(unlisted)}")
 
-    differing = differing_endpoints(new, start, held, args.exclude_output, args.work)
+    # The differing endpoints depend on the two netlists alone, and their
+    # proof takes minutes, so they are kept in the work folder by digest
+    digest = hashlib.sha256()
+    for path in (args.new, args.start):
+        digest.update(open(path, "rb").read())
+    digest.update(" ".join(sorted(args.hold + args.exclude_output)).encode())
+    cache = f"{args.work}/differing.txt"
+    differing = None
+    if os.path.exists(cache):
+        lines = open(cache).read().splitlines()
+        if lines and lines[0] == digest.hexdigest():
+            differing = {tuple(line.split("\t")) for line in lines[1:]}
+            print(f"eco_spares: {len(differing)} differing endpoints from {cache}")
+    if differing is None:
+        differing = differing_endpoints(new, start, held, args.exclude_output, args.work)
+        with open(cache, "w") as file:
+            file.write(digest.hexdigest() + "\n")
+            for name, pin in sorted(differing):
+                file.write(f"{name}\t{pin}\n")
     endpoint_names = {}
     for group, instance, pin, expression in points.points:
         matches = [name for name in list(start.netlist.instances) + added_registers
@@ -464,7 +493,11 @@ def main():
                 inputs[f"old_p{index}"] = ("old", f"p{index}")
                 expression = re.sub(r"\bold\b", f"old_p{index}", expression)
             outputs.append((f"out_p{index}", expression))
-        gates, aliases = map_group(group, list(inputs), body, outputs, args.mapper, args.work)
+        kinds = points.kinds.get(group, SPARE_KINDS)
+        unknown = sorted(set(kinds) - set(SPARE_KINDS))
+        if unknown:
+            fail(f"group {group} names kinds that no spare has: {' '.join(unknown)}")
+        gates, aliases = map_group(group, list(inputs), body, outputs, args.mapper, args.work, kinds)
         mapped_groups[group] = (inputs, gates, aliases, items)
         print(f"eco_spares: group {group}: {len(items)} edit points, {len(gates)} gates")
 
@@ -588,8 +621,11 @@ def main():
 
     # Each gate, then each register, moves to the free spare of its kind
     # nearest the mean place of every other pin on its nets
+    # A release net with many pins, such as the core reset's, spreads over
+    # the die and would pull a gate away from its other nets
     def pin_places(net, own):
-        found = [places[name] for name in release_pins.get(net, [])[:24] if name in places and name != own]
+        release = release_pins.get(net, [])
+        found = [places[name] for name in release if name in places and name != own] if len(release) <= WIDE_NET else []
         for (group_name, name), spare in assignment.items():
             if spare != own and net in gate_connections[(group_name, name)].values():
                 found.append(places[spare])
@@ -604,8 +640,27 @@ def main():
         register_nets[register] = {net} | {endpoint_nets[point] for point, cell in endpoint_names.items()
                                            if cell == register}
 
+    # Each net counts once, by the mean place of its other pins, so that
+    # a net with many pins can't outweigh the gate's other nets
+    # A gate on the path from a release endpoint's old net to the
+    # endpoint carries the latest arrival, so it stands by the endpoint
+    anchors = defaultdict(list)
+    for index, (group, instance, pin, expression) in enumerate(points.points):
+        cell = endpoint_names[(instance, pin)]
+        if cell in added_registers or cell not in places:
+            continue
+        anchors[endpoint_nets[(instance, pin)]].append(places[cell])
+        if re.search(r"\bold\b", expression):
+            anchors[start.netlist.instances[cell][1][pin]].append(places[cell])
+
     def move(current, master, nets, allowed):
-        found = [place for net in nets for place in pin_places(net, current)]
+        anchored = [place for net in nets for place in anchors.get(net, [])]
+        found = [(sum(x for x, _ in anchored) / len(anchored), sum(y for _, y in anchored) / len(anchored))] \
+            if anchored else []
+        for net in nets if not anchored else []:
+            others = pin_places(net, current)
+            if others:
+                found.append((sum(x for x, _ in others) / len(others), sum(y for _, y in others) / len(others)))
         if not found:
             return current
         target = (sum(x for x, _ in found) / len(found), sum(y for _, y in found) / len(found))
@@ -739,6 +794,46 @@ def main():
             for instance, pin in cluster:
                 connect(instance, pin, feed)
     print(f"eco_spares: {len(buffers)} spare buffers on long nets")
+
+    # A gate or register of the smallest size drives at most MAX_FANOUT
+    # loads; the rest go in groups to spare buffers near each group
+    fanout_buffers = 0
+    for spare in sorted(set(taken) | set(flop_of.values())):
+        master = instances[spare][0]
+        if master == SPARE_BUFFER:
+            continue
+        for pin, net in list(instances[spare][1].items()):
+            if pin in cells[master].inputs or net.endswith("_tied"):
+                continue
+            loads = sorted(((instance, load_pin) for instance, (load_master, pins) in instances.items()
+                            for load_pin, other in pins.items()
+                            if other == net and load_pin in cells[load_master].inputs and instance in places),
+                           key=lambda item: (abs(places[item[0]][0] - places[spare][0])
+                                             + abs(places[item[0]][1] - places[spare][1])))
+            if len(loads) <= MAX_FANOUT:
+                continue
+            kept = loads[:MAX_FANOUT - 1]
+            rest = loads[MAX_FANOUT - 1:]
+            for start_index in range(0, len(rest), MAX_FANOUT):
+                chunk = rest[start_index:start_index + MAX_FANOUT]
+                cx = sum(places[instance][0] for instance, _ in chunk) / len(chunk)
+                cy = sum(places[instance][1] for instance, _ in chunk) / len(chunk)
+                candidates = free[SPARE_BUFFER]
+                if not candidates:
+                    fail("no free spare buffer left")
+                best = min(candidates, key=lambda other: abs(spares[other][1] - cx) + abs(spares[other][2] - cy))
+                free[SPARE_BUFFER].remove(best)
+                places[best] = (spares[best][1], spares[best][2])
+                output = fresh_net()
+                create(output)
+                connect(best, "A", net)
+                connect(best, "Y", output)
+                taken[best] = (SPARE_BUFFER, spares[best][3], "buffer")
+                buffers.append((best, net))
+                fanout_buffers += 1
+                for instance, load_pin in chunk:
+                    connect(instance, load_pin, output)
+    print(f"eco_spares: {fanout_buffers} spare buffers for fanout")
 
     # ==============================================================
     # Scan chains
