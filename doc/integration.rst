@@ -585,23 +585,25 @@ A tester tells them apart by IDCODE and must load the pattern set of
 release 2.1, whose chains are below.
 
 The table below gives release 2.1's chains. A full load shifts 690
-cycles, one more than release 2.0's 689, and the scan bits grow from
-11,547 to 11,555. Chain 15 keeps its lockup latch before the ``hclk``
-segment. Each new register is a scan flip-flop with only an inverted
-output, and each of chains 5, 7, 8 and 11 took two, so every chain keeps
-its inversion. The chain order view names every register in shift
-order.
+cycles, one more than release 2.0's 689, and the chains hold 11,021
+registers against 11,013. Chain 15 keeps its lockup latch before the
+``hclk`` segment. Each new register is a scan flip-flop with only an
+inverted output, so chains 3 and 11, which took one each, change their
+inversion, while chains 5, 7 and 8 took two and keep theirs. The chain
+order view names every register in shift order.
 
 ==========  =========  =============  =========  ======================
 Chains      Registers  Lockup latch   Inverting  New registers
 ==========  =========  =============  =========  ======================
-0 to 4      689        none           yes        none
-5           690        none           no         enable bits 2 and 3
+0 to 2      689        none           yes        none
+3           690        none           no         enable bit 1
+4           689        none           yes        none
+5           690        none           no         enable bits 3 and 6
 6           688        none           no         none
-7           690        none           no         enable bits 0 and 1
-8           690        none           no         enable bits 6 and 7
+7           690        none           no         enable bits 0 and 4
+8           690        none           no         enable bits 5 and 7
 9, 10       688        none           no         none
-11          690        none           no         enable bits 4 and 5
+11          689        none           yes        enable bit 2
 12 to 14    688        none           no         none
 15          688        1              no         none
 ==========  =========  =============  =========  ======================
@@ -776,11 +778,11 @@ ECO 2 took up spares of release 2.0 to make release 2.1: the eight
 registers of ``BP_CLASS_ENABLE`` with their next state, decode and
 read-back in the north and west bands, where release 2.0 placed the
 register handshake, the write data and the read registers of the
-control words, the class gates at the east end of the north band and in
-island 13, by the backpressure message registers, the two IDCODE bits in
-islands 2 and 3 by the TAP, and 85 buffers for the long nets of the
-change. Hold needed no spare buffer. The spares that it took and those
-left for a later change are below, by region and island, from the ECO
+control words, the class gates in islands 17, 21 and 25 at the east end
+of the north band, by the backpressure message registers, the two IDCODE
+bits in islands 2 and 3 by the TAP, 112 buffers for the long nets and
+loads of the change, and 2 buffers for hold. The spares that it took
+and those left for a later change are below, by region, from the ECO
 record of run 025, each as flip-flops, buffers and logic gates. Every
 island holds 2 flip-flops, 10 buffers and 21 logic gates.
 
@@ -788,11 +790,11 @@ island holds 2 flip-flops, 10 buffers and 21 logic gates.
 Region         Islands   Spares  Taken                 Left
 =============  ========  ======  ====================  ====================
 South band     0, 1      66      0 + 0 + 0 = 0         4 + 20 + 42 = 66
-West band      2 to 7    198     2 + 23 + 33 = 58      10 + 37 + 93 = 140
-Link cluster   8 to 10   99      0 + 5 + 0 = 5         6 + 25 + 63 = 94
-East band      11 to 13  99      0 + 6 + 2 = 8         6 + 24 + 61 = 91
-North band     14 to 25  396     6 + 51 + 42 = 99      18 + 69 + 210 = 297
-Total          26        858     8 + 85 + 77 = 170     44 + 175 + 469 = 688
+West band      2 to 7    198     3 + 38 + 38 = 79      9 + 22 + 88 = 119
+Link cluster   8 to 10   99      0 + 10 + 0 = 10       6 + 20 + 63 = 89
+East band      11 to 13  99      0 + 0 + 0 = 0         6 + 30 + 63 = 99
+North band     14 to 25  396     5 + 66 + 41 = 112     19 + 54 + 211 = 284
+Total          26        858     8 + 114 + 79 = 201    44 + 146 + 467 = 657
 =============  ========  ======  ====================  ====================
 
 The spare list of release 2.1 marks each taken spare as used. A taken

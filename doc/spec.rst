@@ -1047,7 +1047,7 @@ Next state of each enable bit, with its reset       North band and west band, be
 One OR term at the D input of each read data bit    West band and north band, by the read
 [7:0]                                               registers of the control words
 Class gate on each select bit of the message        North-east corner, by the backpressure
-register                                            message registers (islands 17, 21, 25, 13)
+register                                            message registers (islands 17, 21, 25)
 IDCODE bits 28 and 29                               West band by the TAP (islands 2 and 3)
 ==================================================  ==========================================
 
@@ -1061,17 +1061,26 @@ are nearer to them than those of the east band. The TAP's registers sit
 at about y = 50 um, beside islands 2 and 3.
 
 Each group of edits is synthesized onto the spare kinds alone, timed
-for depth at 300 ps. The mapping of run 025 takes 77 gates and the 8
-flip-flops, against the plan's estimate of about 45 gates, because the
-timed decode is wider than a minimum one. Every net of the change that
-runs more than 40 um from its driver gets a chain of spare buffers, one
-for each 40 um, to each cluster of far loads, because a spare gate of
-the smallest size can't drive such a wire within the slew limit: 85
-buffers. Hold is mended with further spare buffers in series where a
-new data pin falls under 10 ps of margin at the layout's own estimate.
-In all the change takes 170 of the 858 spares. The spares that it took
-and left are listed by island in *Boarfish-VOQ Integration Notes*,
-section 14.
+for depth at 300 ps. The three islands by the message registers hold six
+AOI21 cells, so six class gates take an AOI21 and an inverter each, and
+the other two are built from NAND2 cells and an inverter. The gates are
+placed on spares in passes that move each to the free spare nearest the
+other pins of its nets. A gate on the path from a release endpoint's own
+net to that endpoint carries the latest arrival, so it stands by the
+endpoint. The mapping of run 025 takes 79 gates and the 8 flip-flops,
+against the plan's estimate of about 45 gates, because the timed decode
+is wider than a minimum one and two class gates take three cells. A spare
+gate of the smallest size can't drive a long wire within the slew limit,
+so every net of the change that runs more than 32 um from its driver
+gets a chain of spare buffers, one for each 32 um, to each cluster of
+far loads, a spare gate drives at most four loads itself, and each new
+register drives a spare buffer beside it that carries its functional
+loads. That takes 112 buffers. Hold is mended with further spare buffers
+in series where a new data pin falls under 10 ps of margin at the
+layout's own estimate, which took 2, both on scan inputs that a new
+register now drives. In all the change takes 201 of the 858 spares. The
+spares that it took and left are listed by island in *Boarfish-VOQ
+Integration Notes*, section 14.
 
 The eight enable registers are spare scan flip-flops, already on leaves
 of the core clock tree, so the tree and its skew are those of release
@@ -1087,16 +1096,17 @@ release 2.1 hold the registers below.
 ==========  =========  ===================  =================================
 Chains      Registers  New registers        Place of each new register
 ==========  =========  ===================  =================================
-0 to 4      689        none
-5           690        enable bits 2 and 3  before ``g_queue[110].limit[9]``
+0 to 2      689        none
+3           690        enable bit 1         before ``g_queue[38].limit[6]``
+4           689        none
+5           690        enable bits 3 and 6  before ``g_queue[110].limit[9]``
 6           688        none
-7           690        enable bits 0 and 1  before ``deficit[33][0]`` and
+7           690        enable bits 0 and 4  before ``deficit[33][0]`` and
                                             ``deficit[33][2]``
-8           690        enable bits 6 and 7  before ``g_queue[31].quantum[7]``
+8           690        enable bits 5 and 7  before ``g_queue[31].quantum[7]``
                                             and ``g_queue[110].limit[3]``
 9, 10       688        none
-11          690        enable bits 4 and 5  before ``count[50][1]`` and
-                                            ``count[54][3]``
+11          689        enable bit 2         before ``count[50][1]``
 12 to 15    688        none
 ==========  =========  ===================  =================================
 

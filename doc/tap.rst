@@ -78,8 +78,8 @@ chains hold 688 to 689 bits in release 2.0 against 585 to 587 in release
 number. Release 2.1 is a revision of the derivative and keeps its part
 number with version 2. Its eight new registers join the chains, so some
 of its chains are longer than release 2.0's. They hold
-688 to 690 bits: chains 5, 7, 8 and 11 hold 690, chains 0 to 4 hold
-689 and the others 688.
+688 to 690 bits: chains 3, 5, 7 and 8 hold 690, chains 0 to 2, 4 and
+11 hold 689, and the others 688.
 
 4.2 BYPASS
 ----------

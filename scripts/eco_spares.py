@@ -795,12 +795,36 @@ def main():
                 connect(instance, pin, feed)
     print(f"eco_spares: {len(buffers)} spare buffers on long nets")
 
-    # A gate or register of the smallest size drives at most MAX_FANOUT
-    # loads; the rest go in groups to spare buffers near each group
+    # A new register's output is weak and also carries its scan chain, so
+    # a spare buffer beside it drives every functional load
     fanout_buffers = 0
-    for spare in sorted(set(taken) | set(flop_of.values())):
+    for register, spare in sorted(flop_of.items()):
+        net = instances[spare][1]["QN"]
+        loads = [(instance, load_pin) for instance, (load_master, pins) in instances.items()
+                 for load_pin, other in pins.items()
+                 if other == net and load_pin in cells[load_master].inputs]
+        candidates = free[SPARE_BUFFER]
+        if not candidates:
+            fail("no free spare buffer left")
+        best = min(candidates, key=lambda other: abs(spares[other][1] - places[spare][0])
+                   + abs(spares[other][2] - places[spare][1]))
+        free[SPARE_BUFFER].remove(best)
+        places[best] = (spares[best][1], spares[best][2])
+        output = fresh_net()
+        create(output)
+        connect(best, "A", net)
+        connect(best, "Y", output)
+        taken[best] = (SPARE_BUFFER, spares[best][3], "buffer")
+        buffers.append((best, net))
+        fanout_buffers += 1
+        for instance, load_pin in loads:
+            connect(instance, load_pin, output)
+
+    # A gate of the smallest size drives at most MAX_FANOUT loads; the
+    # rest go in groups to spare buffers near each group
+    for spare in sorted(taken):
         master = instances[spare][0]
-        if master == SPARE_BUFFER:
+        if master in (SPARE_BUFFER, SPARE_FLOP):
             continue
         for pin, net in list(instances[spare][1].items()):
             if pin in cells[master].inputs or net.endswith("_tied"):

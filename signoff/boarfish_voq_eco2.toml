@@ -232,96 +232,105 @@ layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9",
 reason = "ECO 2 takes up spare cells of release 2.0 in metal"
 # The nets whose wires and vias the change draws again, which the layer
 # items name: written by scripts/rerouted_nets.py from the ECO record
-# and the two final DEFs of run 025
+# and the two final DEFs of run 025's last layout
 except = [
-    # nets of the ECO record: new nets, nets that gained or lost a pin, cut tie nets (410)
+    # nets of the ECO record: new nets, nets that gained or lost a pin, cut tie nets (468)
     "_000144_", "_000145_", "_000146_", "_000147_", "_000148_", "_000149_",
     "_000150_", "_000151_", "_000152_", "_000153_", "_000922_", "_003718_",
-    "_004564_", "_004580_", "_005918_", "_005919_", "_005920_", "_005921_",
-    "_005922_", "_005923_", "_005924_", "_005925_", "_007345_", "_007346_",
-    "_007347_", "_007356_", "_007357_", "_007358_", "_007359_", "_007601_",
-    "_008547_", "_010526_", "_010527_", "_010528_", "_010529_", "_010685_",
-    "_010690_", "_028975_", "_028976_", "_040110_", "_040112_", "_040117_",
-    "_040120_", "_042861_", "_042862_", "_042863_", "_042913_", "eco2_enable_0__n",
-    "eco2_enable_1__n", "eco2_enable_2__n", "eco2_enable_3__n", "eco2_enable_4__n", "eco2_enable_5__n", "eco2_enable_6__n",
-    "eco2_enable_7__n", "eco2_n1", "eco2_n10", "eco2_n100", "eco2_n101", "eco2_n102",
-    "eco2_n103", "eco2_n104", "eco2_n105", "eco2_n106", "eco2_n107", "eco2_n108",
-    "eco2_n109", "eco2_n11", "eco2_n110", "eco2_n111", "eco2_n112", "eco2_n113",
-    "eco2_n114", "eco2_n115", "eco2_n116", "eco2_n117", "eco2_n118", "eco2_n119",
-    "eco2_n12", "eco2_n120", "eco2_n121", "eco2_n122", "eco2_n123", "eco2_n124",
-    "eco2_n125", "eco2_n126", "eco2_n127", "eco2_n128", "eco2_n129", "eco2_n13",
-    "eco2_n130", "eco2_n131", "eco2_n132", "eco2_n133", "eco2_n134", "eco2_n135",
-    "eco2_n136", "eco2_n137", "eco2_n138", "eco2_n139", "eco2_n14", "eco2_n140",
-    "eco2_n141", "eco2_n142", "eco2_n143", "eco2_n144", "eco2_n145", "eco2_n146",
-    "eco2_n147", "eco2_n148", "eco2_n149", "eco2_n15", "eco2_n150", "eco2_n151",
-    "eco2_n152", "eco2_n153", "eco2_n154", "eco2_n155", "eco2_n156", "eco2_n157",
-    "eco2_n158", "eco2_n159", "eco2_n16", "eco2_n160", "eco2_n161", "eco2_n162",
-    "eco2_n17", "eco2_n18", "eco2_n19", "eco2_n2", "eco2_n20", "eco2_n21",
-    "eco2_n22", "eco2_n23", "eco2_n24", "eco2_n25", "eco2_n26", "eco2_n27",
-    "eco2_n28", "eco2_n29", "eco2_n3", "eco2_n30", "eco2_n31", "eco2_n32",
-    "eco2_n33", "eco2_n34", "eco2_n35", "eco2_n36", "eco2_n37", "eco2_n38",
-    "eco2_n39", "eco2_n4", "eco2_n40", "eco2_n41", "eco2_n42", "eco2_n43",
-    "eco2_n44", "eco2_n45", "eco2_n46", "eco2_n47", "eco2_n48", "eco2_n49",
-    "eco2_n5", "eco2_n50", "eco2_n51", "eco2_n52", "eco2_n53", "eco2_n54",
-    "eco2_n55", "eco2_n56", "eco2_n57", "eco2_n58", "eco2_n59", "eco2_n6",
-    "eco2_n60", "eco2_n61", "eco2_n62", "eco2_n63", "eco2_n64", "eco2_n65",
-    "eco2_n66", "eco2_n67", "eco2_n68", "eco2_n69", "eco2_n7", "eco2_n70",
-    "eco2_n71", "eco2_n72", "eco2_n73", "eco2_n74", "eco2_n75", "eco2_n76",
-    "eco2_n77", "eco2_n78", "eco2_n79", "eco2_n8", "eco2_n80", "eco2_n81",
-    "eco2_n82", "eco2_n83", "eco2_n84", "eco2_n85", "eco2_n86", "eco2_n87",
-    "eco2_n88", "eco2_n89", "eco2_n9", "eco2_n90", "eco2_n91", "eco2_n92",
-    "eco2_n93", "eco2_n94", "eco2_n95", "eco2_n96", "eco2_n97", "eco2_n98",
-    "eco2_n99", "net10430", "net10431", "net10433", "net10438", "net10453",
-    "net10458", "net10466", "net10467", "net10484", "net11003", "net9841",
-    "net9847", "net9848", "net9858", "net9860", "net9864", "net9874",
-    "scan_enable_0_186_y", "scan_enable_0_270_y", "scan_enable_0_276_y", "scan_enable_0_286_y", "scan_enable_0_411_y", "scan_enable_0_413_y",
-    "spare_10_10_tied", "spare_10_11_tied", "spare_10_7_tied", "spare_10_8_tied", "spare_10_9_tied", "spare_13_10_tied",
-    "spare_13_11_tied", "spare_13_22_tied", "spare_13_23_tied", "spare_13_2_tied", "spare_13_3_tied", "spare_13_8_tied",
-    "spare_13_9_tied", "spare_14_10_tied", "spare_14_11_tied", "spare_14_14_tied", "spare_14_15_tied", "spare_14_16_tied",
-    "spare_14_17_tied", "spare_14_18_tied", "spare_14_19_tied", "spare_14_1_tied", "spare_14_20_tied", "spare_14_21_tied",
-    "spare_14_26_tied", "spare_14_27_tied", "spare_14_31_tied", "spare_14_32_tied", "spare_14_3_tied", "spare_14_4_tied",
-    "spare_14_5_tied", "spare_14_6_tied", "spare_14_7_tied", "spare_14_8_tied", "spare_14_9_tied", "spare_15_0_tied",
-    "spare_15_10_tied", "spare_15_11_tied", "spare_15_16_tied", "spare_15_17_tied", "spare_15_18_tied", "spare_15_1_tied",
-    "spare_15_26_tied", "spare_15_27_tied", "spare_15_2_tied", "spare_15_3_tied", "spare_15_4_tied", "spare_15_5_tied",
-    "spare_15_6_tied", "spare_15_7_tied", "spare_15_8_tied", "spare_15_9_tied", "spare_16_0_tied", "spare_16_10_tied",
-    "spare_16_9_tied", "spare_17_10_tied", "spare_17_11_tied", "spare_17_15_tied", "spare_17_22_tied", "spare_17_23_tied",
-    "spare_17_2_tied", "spare_17_3_tied", "spare_17_4_tied", "spare_17_5_tied", "spare_17_6_tied", "spare_17_7_tied",
-    "spare_17_8_tied", "spare_17_9_tied", "spare_18_16_tied", "spare_18_17_tied", "spare_18_18_tied", "spare_18_19_tied",
-    "spare_18_20_tied", "spare_18_3_tied", "spare_18_4_tied", "spare_18_5_tied", "spare_19_0_tied", "spare_19_16_tied",
-    "spare_19_17_tied", "spare_19_18_tied", "spare_19_1_tied", "spare_19_3_tied", "spare_19_4_tied", "spare_19_5_tied",
-    "spare_19_6_tied", "spare_20_10_tied", "spare_20_11_tied", "spare_20_7_tied", "spare_20_8_tied", "spare_21_10_tied",
-    "spare_21_12_tied", "spare_21_13_tied", "spare_21_14_tied", "spare_21_15_tied", "spare_21_22_tied", "spare_21_23_tied",
-    "spare_21_7_tied", "spare_21_9_tied", "spare_22_15_tied", "spare_22_16_tied", "spare_22_20_tied", "spare_25_10_tied",
-    "spare_25_13_tied", "spare_25_14_tied", "spare_25_15_tied", "spare_25_22_tied", "spare_25_23_tied", "spare_25_4_tied",
-    "spare_25_5_tied", "spare_25_6_tied", "spare_25_7_tied", "spare_25_9_tied", "spare_2_15_tied", "spare_2_16_tied",
-    "spare_2_17_tied", "spare_2_18_tied", "spare_3_13_tied", "spare_3_14_tied", "spare_3_15_tied", "spare_3_16_tied",
-    "spare_3_17_tied", "spare_3_18_tied", "spare_3_19_tied", "spare_3_20_tied", "spare_3_21_tied", "spare_5_10_tied",
-    "spare_5_11_tied", "spare_5_13_tied", "spare_5_14_tied", "spare_5_15_tied", "spare_5_31_tied", "spare_5_32_tied",
-    "spare_5_4_tied", "spare_5_5_tied", "spare_5_6_tied", "spare_5_7_tied", "spare_5_8_tied", "spare_5_9_tied",
-    "spare_6_10_tied", "spare_6_11_tied", "spare_6_13_tied", "spare_6_14_tied", "spare_6_15_tied", "spare_6_26_tied",
-    "spare_6_27_tied", "spare_6_2_tied", "spare_6_31_tied", "spare_6_32_tied", "spare_6_7_tied", "spare_6_8_tied",
-    "spare_7_0_tied", "spare_7_10_tied", "spare_7_11_tied", "spare_7_12_tied", "spare_7_15_tied", "spare_7_18_tied",
-    "spare_7_19_tied", "spare_7_1_tied", "spare_7_26_tied", "spare_7_27_tied", "spare_7_2_tied", "spare_7_31_tied",
-    "spare_7_32_tied", "spare_7_3_tied", "spare_7_4_tied", "spare_7_5_tied", "spare_7_6_tied", "spare_7_7_tied",
-    "spare_7_8_tied", "spare_7_9_tied",
-    # nets that the router drew again beside them, or whose pins moved to a new net (101)
-    "_000160_", "_000167_", "_000176_", "_000188_", "_000205_", "_000285_",
-    "_000289_", "_000295_", "_000301_", "_000305_", "_000315_", "_000316_",
-    "_000335_", "_000411_", "_000413_", "_000423_", "_000463_", "_000465_",
-    "_000677_", "_000817_", "_000828_", "_000832_", "_000945_", "_000949_",
-    "_001330_", "_001336_", "_001338_", "_001340_", "_001521_", "_001554_",
-    "_001767_", "_001845_", "_001850_", "_001852_", "_001855_", "_001923_",
-    "_001942_", "_001946_", "_001989_", "_002015_", "_002065_", "_002149_",
-    "_010716_", "_030649_", "_034073_", "_034098_", "_034473_", "_037419_",
-    "_037470_", "_037582_", "_037585_", "_037649_", "_037671_", "_037672_",
-    "_037723_", "_037866_", "_038285_", "_040726_", "_042124_", "_042165_",
-    "_042166_", "_042174_", "_042180_", "_045188_", "_045301_", "_045816_",
-    "_054270_", "clknet_2_4__f_clk", "clknet_leaf_24_clk", "clknet_leaf_26_clk", "clknet_leaf_6_clk", "net1026",
-    "net1033", "net1133", "net1214", "net1223", "net1288", "net1289",
-    "net1520", "net1681", "net1768", "net1894", "net3687", "net3901",
-    "net3922", "net4472", "net4599", "net4656", "net4657", "net4667",
-    "net4677", "net4736", "net5528", "net5895", "net5898", "net6228",
-    "net6255", "net6269", "net6588", "net687", "scan_enable_0_280_y",
+    "_004580_", "_005918_", "_005919_", "_005920_", "_005921_", "_005922_",
+    "_005923_", "_005924_", "_005925_", "_007345_", "_007346_", "_007347_",
+    "_007356_", "_007357_", "_007358_", "_007359_", "_007601_", "_008547_",
+    "_010526_", "_010527_", "_010528_", "_010529_", "_010685_", "_010690_",
+    "_028975_", "_028976_", "_040110_", "_040112_", "_040117_", "_040120_",
+    "_042861_", "_042862_", "_042863_", "_042913_", "eco2_enable_0__n", "eco2_enable_1__n",
+    "eco2_enable_2__n", "eco2_enable_3__n", "eco2_enable_4__n", "eco2_enable_5__n", "eco2_enable_6__n", "eco2_enable_7__n",
+    "eco2_n1", "eco2_n10", "eco2_n100", "eco2_n101", "eco2_n102", "eco2_n103",
+    "eco2_n104", "eco2_n105", "eco2_n106", "eco2_n107", "eco2_n108", "eco2_n109",
+    "eco2_n11", "eco2_n110", "eco2_n111", "eco2_n112", "eco2_n113", "eco2_n114",
+    "eco2_n115", "eco2_n116", "eco2_n117", "eco2_n118", "eco2_n119", "eco2_n12",
+    "eco2_n120", "eco2_n121", "eco2_n122", "eco2_n123", "eco2_n124", "eco2_n125",
+    "eco2_n126", "eco2_n127", "eco2_n128", "eco2_n129", "eco2_n13", "eco2_n130",
+    "eco2_n131", "eco2_n132", "eco2_n133", "eco2_n134", "eco2_n135", "eco2_n136",
+    "eco2_n137", "eco2_n138", "eco2_n139", "eco2_n14", "eco2_n140", "eco2_n141",
+    "eco2_n142", "eco2_n143", "eco2_n144", "eco2_n145", "eco2_n146", "eco2_n147",
+    "eco2_n148", "eco2_n149", "eco2_n15", "eco2_n150", "eco2_n151", "eco2_n152",
+    "eco2_n153", "eco2_n154", "eco2_n155", "eco2_n156", "eco2_n157", "eco2_n158",
+    "eco2_n159", "eco2_n16", "eco2_n160", "eco2_n161", "eco2_n162", "eco2_n163",
+    "eco2_n164", "eco2_n165", "eco2_n166", "eco2_n167", "eco2_n168", "eco2_n169",
+    "eco2_n17", "eco2_n170", "eco2_n171", "eco2_n172", "eco2_n173", "eco2_n174",
+    "eco2_n175", "eco2_n176", "eco2_n177", "eco2_n178", "eco2_n179", "eco2_n18",
+    "eco2_n180", "eco2_n181", "eco2_n182", "eco2_n183", "eco2_n184", "eco2_n185",
+    "eco2_n186", "eco2_n187", "eco2_n188", "eco2_n189", "eco2_n19", "eco2_n190",
+    "eco2_n191", "eco2_n2", "eco2_n20", "eco2_n21", "eco2_n22", "eco2_n23",
+    "eco2_n24", "eco2_n25", "eco2_n26", "eco2_n27", "eco2_n28", "eco2_n29",
+    "eco2_n3", "eco2_n30", "eco2_n31", "eco2_n32", "eco2_n33", "eco2_n34",
+    "eco2_n35", "eco2_n36", "eco2_n37", "eco2_n38", "eco2_n39", "eco2_n4",
+    "eco2_n40", "eco2_n41", "eco2_n42", "eco2_n43", "eco2_n44", "eco2_n45",
+    "eco2_n46", "eco2_n47", "eco2_n48", "eco2_n49", "eco2_n5", "eco2_n50",
+    "eco2_n51", "eco2_n52", "eco2_n53", "eco2_n54", "eco2_n55", "eco2_n56",
+    "eco2_n57", "eco2_n58", "eco2_n59", "eco2_n6", "eco2_n60", "eco2_n61",
+    "eco2_n62", "eco2_n63", "eco2_n64", "eco2_n65", "eco2_n66", "eco2_n67",
+    "eco2_n68", "eco2_n69", "eco2_n7", "eco2_n70", "eco2_n71", "eco2_n72",
+    "eco2_n73", "eco2_n74", "eco2_n75", "eco2_n76", "eco2_n77", "eco2_n78",
+    "eco2_n79", "eco2_n8", "eco2_n80", "eco2_n81", "eco2_n82", "eco2_n83",
+    "eco2_n84", "eco2_n85", "eco2_n86", "eco2_n87", "eco2_n88", "eco2_n89",
+    "eco2_n9", "eco2_n90", "eco2_n91", "eco2_n92", "eco2_n93", "eco2_n94",
+    "eco2_n95", "eco2_n96", "eco2_n97", "eco2_n98", "eco2_n99", "net10430",
+    "net10431", "net10433", "net10438", "net10453", "net10458", "net10466",
+    "net10467", "net10484", "net10970", "net11003", "net9841", "net9847",
+    "net9848", "net9858", "net9860", "net9864", "net9874", "scan_enable_0_142_y",
+    "scan_enable_0_186_y", "scan_enable_0_270_y", "scan_enable_0_276_y", "scan_enable_0_286_y", "scan_enable_0_413_y", "spare_10_10_tied",
+    "spare_10_11_tied", "spare_10_2_tied", "spare_10_3_tied", "spare_10_4_tied", "spare_10_5_tied", "spare_10_6_tied",
+    "spare_10_7_tied", "spare_10_8_tied", "spare_10_9_tied", "spare_14_10_tied", "spare_14_11_tied", "spare_14_13_tied",
+    "spare_14_14_tied", "spare_14_15_tied", "spare_14_16_tied", "spare_14_17_tied", "spare_14_18_tied", "spare_14_19_tied",
+    "spare_14_1_tied", "spare_14_20_tied", "spare_14_26_tied", "spare_14_27_tied", "spare_14_2_tied", "spare_14_31_tied",
+    "spare_14_32_tied", "spare_14_3_tied", "spare_14_4_tied", "spare_14_5_tied", "spare_14_6_tied", "spare_14_7_tied",
+    "spare_14_8_tied", "spare_14_9_tied", "spare_15_0_tied", "spare_15_10_tied", "spare_15_11_tied", "spare_15_16_tied",
+    "spare_15_17_tied", "spare_15_18_tied", "spare_15_1_tied", "spare_15_2_tied", "spare_15_31_tied", "spare_15_32_tied",
+    "spare_15_3_tied", "spare_15_4_tied", "spare_15_5_tied", "spare_15_6_tied", "spare_15_7_tied", "spare_15_8_tied",
+    "spare_15_9_tied", "spare_16_0_tied", "spare_16_10_tied", "spare_16_11_tied", "spare_16_6_tied", "spare_16_7_tied",
+    "spare_16_8_tied", "spare_16_9_tied", "spare_17_10_tied", "spare_17_11_tied", "spare_17_16_tied", "spare_17_22_tied",
+    "spare_17_23_tied", "spare_17_2_tied", "spare_17_3_tied", "spare_17_4_tied", "spare_17_5_tied", "spare_17_8_tied",
+    "spare_17_9_tied", "spare_18_10_tied", "spare_18_11_tied", "spare_18_16_tied", "spare_18_17_tied", "spare_18_18_tied",
+    "spare_18_20_tied", "spare_18_2_tied", "spare_18_3_tied", "spare_18_4_tied", "spare_18_5_tied", "spare_18_6_tied",
+    "spare_18_7_tied", "spare_19_10_tied", "spare_19_11_tied", "spare_19_18_tied", "spare_19_1_tied", "spare_19_5_tied",
+    "spare_20_4_tied", "spare_20_5_tied", "spare_20_6_tied", "spare_20_7_tied", "spare_20_8_tied", "spare_20_9_tied",
+    "spare_21_10_tied", "spare_21_11_tied", "spare_21_12_tied", "spare_21_13_tied", "spare_21_14_tied", "spare_21_15_tied",
+    "spare_21_16_tied", "spare_21_17_tied", "spare_21_18_tied", "spare_21_22_tied", "spare_21_23_tied", "spare_21_2_tied",
+    "spare_21_3_tied", "spare_21_4_tied", "spare_21_6_tied", "spare_21_7_tied", "spare_21_9_tied", "spare_22_15_tied",
+    "spare_25_10_tied", "spare_25_12_tied", "spare_25_13_tied", "spare_25_14_tied", "spare_25_15_tied", "spare_25_22_tied",
+    "spare_25_23_tied", "spare_25_4_tied", "spare_25_5_tied", "spare_25_6_tied", "spare_25_7_tied", "spare_25_9_tied",
+    "spare_2_15_tied", "spare_2_16_tied", "spare_2_17_tied", "spare_2_18_tied", "spare_2_2_tied", "spare_2_3_tied",
+    "spare_2_5_tied", "spare_3_13_tied", "spare_3_14_tied", "spare_3_15_tied", "spare_3_16_tied", "spare_3_17_tied",
+    "spare_3_18_tied", "spare_3_19_tied", "spare_3_20_tied", "spare_3_21_tied", "spare_3_7_tied", "spare_4_26_tied",
+    "spare_4_27_tied", "spare_4_2_tied", "spare_4_3_tied", "spare_4_4_tied", "spare_4_5_tied", "spare_4_6_tied",
+    "spare_5_10_tied", "spare_5_11_tied", "spare_5_12_tied", "spare_5_13_tied", "spare_5_14_tied", "spare_5_15_tied",
+    "spare_5_26_tied", "spare_5_27_tied", "spare_5_2_tied", "spare_5_3_tied", "spare_5_4_tied", "spare_5_5_tied",
+    "spare_5_6_tied", "spare_5_7_tied", "spare_6_10_tied", "spare_6_11_tied", "spare_6_14_tied", "spare_6_15_tied",
+    "spare_6_16_tied", "spare_6_1_tied", "spare_6_20_tied", "spare_6_26_tied", "spare_6_27_tied", "spare_6_2_tied",
+    "spare_6_31_tied", "spare_6_32_tied", "spare_6_3_tied", "spare_6_4_tied", "spare_6_5_tied", "spare_6_6_tied",
+    "spare_6_7_tied", "spare_6_8_tied", "spare_6_9_tied", "spare_7_0_tied", "spare_7_10_tied", "spare_7_11_tied",
+    "spare_7_15_tied", "spare_7_16_tied", "spare_7_17_tied", "spare_7_18_tied", "spare_7_19_tied", "spare_7_1_tied",
+    "spare_7_20_tied", "spare_7_21_tied", "spare_7_2_tied", "spare_7_31_tied", "spare_7_32_tied", "spare_7_3_tied",
+    "spare_7_4_tied", "spare_7_5_tied", "spare_7_6_tied", "spare_7_7_tied", "spare_7_8_tied", "spare_7_9_tied",
+    # nets of the spare buffers put in series for hold (4)
+    "eco2_hold1", "eco2_hold2", "spare_16_2_tied", "spare_5_9_tied",
+    # nets that the router drew again beside them, or whose pins moved to a new net (87)
+    "_000155_", "_000160_", "_000161_", "_000165_", "_000166_", "_000187_",
+    "_000205_", "_000283_", "_000284_", "_000285_", "_000299_", "_000315_",
+    "_000319_", "_000331_", "_000411_", "_000420_", "_000421_", "_000463_",
+    "_000590_", "_000668_", "_000677_", "_000684_", "_000691_", "_000817_",
+    "_000828_", "_000939_", "_000943_", "_000945_", "_000973_", "_000975_",
+    "_000977_", "_001521_", "_001598_", "_002149_", "_002801_", "_003045_",
+    "_016984_", "_031373_", "_031374_", "_033517_", "_034473_", "_037418_",
+    "_037425_", "_037486_", "_037585_", "_037649_", "_037658_", "_037659_",
+    "_037664_", "_037665_", "_037671_", "_037672_", "_037683_", "_037720_",
+    "_038354_", "_039057_", "_040843_", "_040965_", "_042165_", "_042166_",
+    "clknet_leaf_273_clk", "net1015", "net1033", "net1133", "net1147", "net1153",
+    "net1223", "net1279", "net1520", "net1681", "net1727", "net2178",
+    "net3856", "net3901", "net4540", "net4599", "net4656", "net4667",
+    "net5147", "net5484", "net5895", "net5898", "net6228", "net6255",
+    "net6269", "net6588", "net6643",
 ]
 
 # ==================================================================
@@ -348,14 +357,14 @@ max    = 0
 
 # Bound from the ECO record that scripts/eco_spares.py writes before the
 # layout run (build/boarfish_voq_eco2/spares/record.txt): the change
-# gives 240 nets new pins and cuts 170 tie nets, 410 nets in all. Hold
+# gives 269 nets new pins and cuts 199 tie nets, 468 nets in all. Hold
 # may take up to five spare buffers for each of the 8 new registers, and
 # each such buffer changes three nets (its tie net, its output and the
-# net that it now loads), 120 more. The sum, 530, is doubled for the
-# nets beside them that the router takes up again: 1060.
+# net that it now loads), 120 more. The sum, 588, is doubled for the
+# nets beside them that the router takes up again: 1176.
 [[goal]]
 figure = "nets_rerouted"
-max    = 1060
+max    = 1176
 
 # ==================================================================
 # Faults
