@@ -155,3 +155,11 @@ eco2-mapping-fault: eco2-synth views
 	@grep -E 'differs from the patched synthesis at .*message_select' $(ECO2_FAULT_DIR)/mapping.log || \
 	  { echo "eco2-mapping-fault: failed for another reason, log in $(ECO2_FAULT_DIR)/mapping.log"; exit 1; }
 	@echo "eco2-mapping-fault: the wrong mapping failed its proof, as it must"
+
+# The README's picture of release 2.1, with the taken spares marked
+.PHONY: eco2-layout-picture
+
+eco2-layout-picture:
+	@$(MAKE) --no-print-directory picture $(ECO2_DIRS)
+	python3 scripts/mark_picture.py --png $(ECO2_FINAL_DIR)/$(DESIGN).png --def $(ECO2_FINAL_DIR)/final.def \
+	  --taken $(ECO2_FINAL_DIR)/taken_spares.txt --out doc/images/eco2_layout.png

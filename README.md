@@ -15,33 +15,60 @@ description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 (128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
 queues), set from placed cell counts as the specification describes.
 
-![Layout of release 2.0, run 023](doc/images/m16_layout.png)
+![Layout of release 2.1, run 027, with the spares that ECO 2 took up in red](doc/images/eco2_layout.png)
 
-**Release 2.0 is commit f88f391, and it is the current release.** It is
-release 1.1's function at 16 members, with an outline, a placement, spare
-cells and an IDCODE of its own. The design is **signed off** at that
-commit: run 023 ([runs/023](runs/023-release-2.0.rst)) cloned it into a folder of its
-own with an empty build folder and an empty home folder, and
-`make signoff SIGNOFF_FLAGS=--release` built it from synthesis to GDS and
-the hand-off views and gave SIGNOFF PASS for `boarfish_voq_m16` with the
-release bars (30 checks passed, 4 not applicable). Nothing was open, the
-record check applied, and every own check of the project and the
-read-back of every hand-off view, the spare cell list among them, passed
-on the same database in the same run. In the same clone,
-`make signoff-1.1` gave SIGNOFF PASS for release 1.1
-(`boarfish_voq_eco1`) with its record check against run 013, and
-`make release-rebuild-check` rebuilt the final DEFs of releases 1.0 and
-1.1 byte for byte. The pending list is empty. Later commits add the
-run's record, the README and the layout picture, and change nothing that
-the run read. The repository keeps no tags, so a release is named by its
-commit.
+@@RELEASE21@@
 
-**Release 1.1 is commit a7e4ba4** (run 013), release 1.0 with ECO 1, the
-member admission enable, made on release 1.0's routed database, and
-**release 1.0 is commit 2dd6e2c** (run 011). Both have 13 members, stay
-buildable from this line's sources, and `make signoff-1.0` and
-`make signoff-1.1` sign them off again, as the section on them below
-describes.
+**Release 2.0 is commit f88f391** (run 023), the 16-member derivative,
+and the database that release 2.1 is made from. **Release 1.1 is commit
+a7e4ba4** (run 013), release 1.0 with ECO 1, the member admission
+enable, and **release 1.0 is commit 2dd6e2c** (run 011). Releases 1.x
+have 13 members. All three stay buildable from this line's sources, as
+the sections on them below describe.
+
+## Release 2.1, ECO 2 in metal
+
+Release 2.1 adds the register `BP_CLASS_ENABLE` at 0x660 to release 2.0:
+a peer's XOFF stops only the traffic classes whose bit is set, so that
+lossy classes are dropped by the shared packet buffer instead of
+stalling, while XON is taken by every class. Its IDCODE is 0x2B0A6001.
+The interface and specification describe the register, and the
+integration notes, section 13.1, say what software, the tester and the
+chip see against release 2.0. The change is made in metal alone on
+release 2.0's routed database, by taking up its spare cells:
+
+- Release 2.0's RTL and testbench stay as released. The change is
+  `eco/bp_class_enable_rtl.patch` and `eco/bp_class_enable_tb.patch`,
+  which `make eco2-source` applies to a copy in `build/boarfish_voq_eco2/`.
+  The bench's twelve runs on the patched copy catch each new case on a
+  bad RTL copy, hold both mutant bars at the sign-off draw and at seeds 1
+  to 5, and the sign-off command plants a change of the RTL patch that
+  drops XON on a disabled class, which fails exactly the `class_xon` run
+  ([runs/024](runs/024-eco2-bench.rst)).
+- `scripts/eco_spares.py` (`make eco2-spares`) finds the 18 endpoints
+  where the patched synthesis differs from release 2.0's final netlist,
+  by simulation and then by proof, and requires a single-point edit for
+  each in `eco/bp_class_enable_points.txt`: the decode of word 24, the
+  next state of each enable bit with its reset, an OR term at each read
+  data bit, the class gate on each message select bit and the two IDCODE
+  bits. A differing endpoint without one would need its cone copied and
+  stops the script. Each island group's logic is synthesized onto the
+  spare kinds alone, gates, registers and buffers take the nearest free
+  spares, the enable registers join scan chains between two `clk`
+  registers, and the result is proved equal to the patched synthesis
+  between registers before the ECO record is written. A wrong mapping
+  fails its proof (`make eco2-mapping-fault`).
+- `flow/metal_eco.tcl` (`make eco2-layout`) reconnects the spares on
+  release 2.0's routed database, cuts them from their ties, mends hold
+  with spare buffers in series, and routes the touched nets again. No
+  cell is added, removed, resized or moved.
+- `signoff/boarfish_voq_eco2.toml` compares the final layout with
+  release 2.0's (ports, pins, pin order, outline, placement, base layers,
+  clock tree, and the metal and via layers with the nets drawn again
+  listed), and bounds the change by its goals.
+- The spare list of release 2.1 marks each taken spare as used, and the
+  chain order and the spare read-back take the ECO's list of taken
+  spares ([runs/025](runs/025-eco2-spares-layout.rst)).
 
 ## Release 2.0, the 16-member derivative
 
@@ -324,18 +351,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs, on the 16-member main line, the sign-off command's lock,
-design, bench, coverage and mutant checks, the bench with its
-throughput and latency goals at 8 and 13 members, the flow through
-placement, spare cells and scan stitching, the equivalence check of that
-flow's netlist against the RTL, the early sign-off run on the stitched
-DEF and the floorplan and scan check. From a clean clone with an empty
-home folder it passed all six steps in 19 minutes 33 seconds at commit
-c6d6a4f and in 22 minutes 43 seconds at commit 3605ca8, which changed
-only documents and records, so the time varies by a few minutes with
-the machine's load. The benches of releases 1.0 and 1.1 are
-held by the lock, so they left CI and run with `make bench-1.0` and
-`make bench-1.1`.
+It runs two lanes side by side. The first runs, on the 16-member main
+line, the sign-off command's lock, design, bench, coverage and mutant
+checks, the bench with its throughput and latency goals at 8 and 13
+members, and the lock, design and bench checks of ECO 2 on its patched
+copy (`make bench-2.1`; its coverage and mutants run in its sign-off).
+The second runs the flow through placement, spare cells and scan
+stitching, the equivalence check of that flow's netlist against the RTL,
+the early sign-off run on the stitched DEF and the floorplan and scan
+check. Each step's log goes to `build/test/`, and the logs follow in
+order with one closing line. From a clean clone with an empty home
+folder it passed all seven steps in 26 minutes 16 seconds at commit
+f42d2fa, on a machine that was running sign-off and layout jobs of its
+own at the same time. The benches of releases 1.0 and 1.1 are held by
+the lock, so they run with `make bench-1.0` and `make bench-1.1`.
 
 `make signoff` rebuilds the derivative from a clean checkout to GDS and
 the hand-off views, runs the whole sign-off of `boarfish_voq_m16`, the
