@@ -117,9 +117,13 @@ eco2-figures:
 eco2-lef-pins:
 	python3 scripts/compare_lef_pins.py --before $(VIEWS_DIR)/$(DESIGN).lef --after $(ECO2_VIEWS_DIR)/$(DESIGN).lef
 
-# The ECO's final netlist against the patched RTL
+# The ECO's final netlist against the patched RTL. The checker pairs
+# registers by name or by the synthesis stages, so its copy gives each
+# taken spare flip-flop its register's name from the ECO record.
 eco2-equivalence: eco2-synth
-	@$(MAKE) --no-print-directory equivalence BUILD=$(ECO2_BUILD) EQUIVALENCE_NETLIST=$(ECO2_FINAL_DIR)/final.v \
+	python3 scripts/rename_spares.py --netlist $(ECO2_FINAL_DIR)/final.v --taken $(ECO2_FINAL_DIR)/taken_spares.txt \
+	  --synth $(ECO2_SYNTH_DIR)/synth.v --out $(ECO2_FINAL_DIR)/final_named.v
+	@$(MAKE) --no-print-directory equivalence BUILD=$(ECO2_BUILD) EQUIVALENCE_NETLIST=$(ECO2_FINAL_DIR)/final_named.v \
 	  DESIGN_FILE=$(ECO2_DESIGN)
 
 # Release 2.0's database, ECO 2 on it, then the sign-off command on the

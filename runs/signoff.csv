@@ -37,6 +37,25 @@ boarfish_voq_eco1,setup_slack_ns,0.068916
 boarfish_voq_eco1,synth_cells,45116
 boarfish_voq_eco1,timed_endpoints,81971
 boarfish_voq_eco1,wire_length_um,558622
+boarfish_voq_eco2,bench_cycles,25646
+boarfish_voq_eco2,bench_dequeue_mpps,400
+boarfish_voq_eco2,bench_empty_latency_cycles,8
+boarfish_voq_eco2,bench_enqueue_mpps,400
+boarfish_voq_eco2,bench_workload_end_ns,32294
+boarfish_voq_eco2,bench_workload_start_ns,237
+boarfish_voq_eco2,cell_area_um2,9567.96
+boarfish_voq_eco2,core_area_um2,35869.1
+boarfish_voq_eco2,die_area_um2,37623.4
+boarfish_voq_eco2,excepted_endpoints,490
+boarfish_voq_eco2,exceptions,24
+boarfish_voq_eco2,hold_slack_ns,0.008811
+boarfish_voq_eco2,max_delays_ns,3.75
+boarfish_voq_eco2,period_ns,1.25
+boarfish_voq_eco2,power_mw,88.6612
+boarfish_voq_eco2,setup_slack_ns,0.060977
+boarfish_voq_eco2,synth_cells,51563
+boarfish_voq_eco2,timed_endpoints,95307
+boarfish_voq_eco2,wire_length_um,614418
 boarfish_voq_m16,bench_cycles,25646
 boarfish_voq_m16,bench_dequeue_mpps,400
 boarfish_voq_m16,bench_empty_latency_cycles,8

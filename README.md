@@ -17,7 +17,10 @@ queues), set from placed cell counts as the specification describes.
 
 ![Layout of release 2.1, run 027, with the spares that ECO 2 took up in red](doc/images/eco2_layout.png)
 
-@@RELEASE21@@
+**Release 2.1** is release 2.0 with ECO 2, the backpressure class
+enable, made in metal alone on release 2.0's routed database. Its layout
+passed the sign-off command's checks that run 025 ran on it, but it has
+no release run yet, so release 2.0 stays the current release.
 
 **Release 2.0 is commit f88f391** (run 023), the 16-member derivative,
 and the database that release 2.1 is made from. **Release 1.1 is commit
