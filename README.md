@@ -15,7 +15,7 @@ description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 (128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
 queues), set from placed cell counts as the specification describes.
 
-![Layout of release 2.1, run 027, with the spares that ECO 2 took up in red](doc/images/eco2_layout.png)
+![Layout of release 2.0, run 023](doc/images/m16_layout.png)
 
 **Release 2.1** is release 2.0 with ECO 2, the backpressure class
 enable, made in metal alone on release 2.0's routed database. Its layout
@@ -235,73 +235,94 @@ SIGNOFF PASS boarfish_voq_eco1: 30 passed; not applicable: antenna, rebuilt, lev
 
 ## Closed and open
 
-Closed for release 2.0 (design review, section 8):
+Closed for release 2.1 (design review, section 9):
 
-- R2-1: the derivative's own IDCODE, the one RTL change after the
-  freeze, read through the TAP by the bench and by the BIST simulation
-  of the final netlist, each seen to fail when made to expect the old
-  value; the flow, every own check and both equivalence checks ran again
-  on it (run 022).
-- R2-2: run 018 says where the release digests come from (the sign-off
-  reports of runs 011 and 013) and what they show.
-- R2-3: the five reachable mutant survivors are caught by the bench
-  (run 019).
-- R2-4: the run records speak of the equivalence check, not of its tool.
-- R2-5: `make unit-cells` writes the cells by unit that the
-  specification, section 4.7, quotes (run 021).
-- R2-6: the own timing session reads setup about 16 ps below sign-off
-  because it reads the hand-off SPEF, whose extraction holds 9.4% more
-  wire capacitance; with sign-off's SPEF the gap is 0.3 ps. The own
-  sessions now fail on a SPEF that leaves a loaded driver unannotated
-  (run 021).
-- R2-7: coverage at 8 members (run 020).
+- ECO2-1: the class gate is on the message select, mask bit AND (enable
+  bit OR state bit XON), in the RTL patch and in the spares alike; the
+  bench's `class_xon` run and a refreshed XOFF timing out on a disabled
+  class cover it, and the planted fault that drops XON fails exactly the
+  `class_xon` run (run 024).
+- ECO2-2: every differing endpoint is a single-point edit, and a mapping
+  that would need a copied cone stops and names the endpoint; the ECO
+  record lists the spares by island before the layout (run 025).
+- ECO2-3: the spare list, the chain order and the spare read-back take
+  the list of taken spares; the read-back was seen to fail with a taken
+  spare left off the record (run 025).
+- ECO2-4: the configuration is `signoff/boarfish_voq_eco2.toml` with its
+  build folder `build/boarfish_voq_eco2/` (lock check in CI).
+- ECO2-5: the eight registers sit between two `clk` registers on chains
+  3, 5, 7, 8 and 11, never in the `hclk` segment, at most two on a chain,
+  688 to 690 registers (run 025).
+- ECO2-6 and R21-1: release 2.0's full final DEF digest, from run 023's
+  rebuild at f88f391, is committed beside releases 1.0 and 1.1, and
+  `make release-rebuild-check` compares all three.
+- ECO2-7: the XON fault is planted as a change of the ECO's RTL patch,
+  rebuilt by `make eco2-source`, and fails `run/test=class_xon`.
+- R21-2: the specification's cell budget by unit is the split that
+  `make unit-cells` writes from release 2.0's synthesis, with about 5% of
+  room a unit and the total unchanged; the earlier split came from a
+  search outside the project.
 
 Open, or kept with a reason:
 
-- Release 2.0's own figures: setup read by the project's own timing
-  session is pessimistic by the SPEF's difference, fast-corner hold up to
-  1.7 ps optimistic, and output ports 27 ps pessimistic from the layout
-  tool's reference-pin timing (integration notes, section 12). The
-  sign-off command's figures are the signed-off ones.
-- The specification's cell budget by unit was set from run 015's split,
-  which `make unit-cells` does not reproduce: under the generated split
-  the memory wrappers are 1,543 cells over their budget and the test
-  unit 1,387 under, while the total is 2,671 under (specification,
-  section 4.7).
+- Release 2.1 has had no release run. Its last layout passed the
+  sign-off command's slack, electrical, frozen and goals checks and the
+  figure checks of run 026, and the project's own checks and read-back;
+  lock, design, coverage, mutants, gatesim, equiv, rtl, structure,
+  crossings, clocks, grid, ir, drc, lvs and faults have not run on it.
+- Release 2.1's setup slack is +61.0 ps against release 2.0's +151.7
+  ps: the worst paths are ECO 2's own, through spare gates of the
+  smallest size buffered every 32 um across the north and west bands.
+- ECO 2 took 79 gates against the plan's estimate of about 45, because
+  the decode is synthesized for depth, and 112 buffers for long nets and
+  fanout, 201 spares in all; 657 are left, none taken from the east and
+  south bands (integration notes, section 14).
+- The spare mapping's placement and buffering rules (passes to the
+  nearest free spare, a buffer every 32 um, four loads a gate) were set
+  over the six layouts of run 025, each judged by the sign-off command's
+  slack and electrical checks, not derived in advance.
+- The project's equivalence check pairs registers by name, so it reads a
+  copy of the ECO netlist in which the eight taken spare flip-flops bear
+  their registers' names from the ECO record; without that it found no
+  relation between them and gave no verdict (run 025).
+- Release 2.0's figures from the project's own timing session: setup
+  pessimistic by the SPEF's difference, fast-corner hold up to 1.7 ps
+  optimistic, output ports 27 ps pessimistic (integration notes,
+  section 12). The sign-off command's figures are the signed-off ones.
 - 16 mutant survivors of the derivative's draws are kept as equivalent
-  or not observable within the specification by argument, not by proof
-  (design review, section 7.1). No mutant check ran at 8 or 13 members.
+  or not observable by argument, not by proof (design review, section
+  7.1). No mutant check ran at 8 or 13 members. No drawn mutant falls in
+  ECO 2's lines, so bad RTL copies stand in for them (run 024).
+- The bench's BIST start case assumes that a start request rising while
+  the core is in reset starts nothing; the interface does not state it.
 - Each layout pass used one placement seed and the release's synthesis
-  settings. A change of one constant (the IDCODE) moved the placement
-  enough to change the wire length by 3.2% (run 022).
+  settings.
 - Releases 1.0 and 1.1 share IDCODE 0x1B0A5001, although ECO 1 added 13
-  registers to chains 8 to 14, so a tester can't tell their pattern sets
-  apart by IDCODE. The releases are locked and keep it.
-- Release 1.1's setup slack is +68.9 ps against release 1.0's +137.8 ps:
-  the admission path passes the enable select and the rebuilt admission
-  net, and the ECO may change new cells only (runs 012 and 013).
-- Release 1.1's bench is locked and keeps its gap: draws at seeds 2 to 5
-  catch only 22 or 23 of 30 mutants and 13 to 17 of 20 in control logic;
-  the hand mutants of ECO 1's logic are not part of that bench, and it
-  can't see from the ports when an enqueue is decided (design review,
-  sections 6 and 6.1).
-- Mutant survivors 13, 23, 90, 99 and 101 of release 1.0 are kept, each
-  with its argument in the design review, section 5.1.
+  registers to chains 8 to 14. The releases are locked and keep it.
+- Release 1.1's setup slack is +68.9 ps against release 1.0's +137.8 ps,
+  and its locked bench keeps its gaps (design review, sections 6 and
+  6.1); mutant survivors 13, 23, 90, 99 and 101 of release 1.0 are kept
+  with their arguments in section 5.1.
 - Macro timing and power rest on the kit's typical-only macro views with
   a 10% derate and the specification's macro powers: those figures are
   estimates, as [doc/integration.rst](doc/integration.rst) lists.
 - The macros' GDS cells are empty black boxes, because the kit's
   fakeram and fakeregfile macros have no layout.
-- In simulation a BIST read that returns X sets no fail bit, so an
-  injected fault must give a known wrong value; the faults that March C-
-  misses in these macros are listed in the specification.
+- In simulation a BIST read that returns X sets no fail bit; the faults
+  that March C- misses in these macros are listed in the specification.
 - BIST results are cleared when the core and TAP resets are asserted
   together, as at power-on. The TAP has no boundary-scan register.
-- ECO 1's bound on rerouted nets is a rule of thumb set from the record
-  before the run (twice the touched nets), not a derivation of what the
-  router takes up.
+- The bounds on rerouted nets of both ECOs are rules of thumb set from
+  their records before the layout (twice the touched nets with room for
+  hold buffers), not derivations of what the router takes up.
 
-## Releases 1.0 and 1.1
+## Releases 2.0, 1.1 and 1.0
+
+Release 2.0 is the main line's sources, `rtl/` and `tb/`, which the lock
+holds as released: `make handoff` rebuilds its database and views in
+`build/boarfish_voq_m16/`, and `make signoff` signs off its
+configuration `boarfish_voq_m16`. Release 2.1 is built on that database
+(`make eco2-layout`, `make eco2-signoff`).
 
 Release 1.0 is commit 2dd6e2c (run 011). Its RTL, testbench and design
 description stand in `releases/1.0/`, and every release target runs on a
@@ -311,29 +332,29 @@ rebuilds its database and views in `build/boarfish_voq/`, and
 `make signoff-1.0` signs off its configuration `boarfish_voq`. Release
 1.1 is built from that database (`make eco1-layout`, `make signoff-1.1`).
 `make bench-1.0` and `make bench-1.1` run each release's bench, coverage
-and mutant checks with its copy as the project's root, so that a path to
-a main-line file fails. `make release-rebuild-check` rebuilds both final
-databases and compares them byte for byte with those of runs 011 and 013
-(`releases/1.0/final_def.sha256`, whose source run 018 gives). In run
-023, at release 2.0's commit, both DEFs were equal and `make signoff-1.1`
-gave SIGNOFF PASS for release 1.1 with its record check against run 013,
-after the derivative had changed own checks that it runs (the density,
-chain and chain read-back scripts, and the timing sessions' SPEF guard).
-`make signoff-1.0` was last run whole in run 011.
+and mutant checks with its copy as the project's root.
+
+`make release-rebuild-check` rebuilds the final databases of releases
+1.0, 1.1 and 2.0 and compares them byte for byte with those of runs 011,
+013 and 023 (`releases/1.0/final_def.sha256`; release 2.0's digest is
+that of run 023's rebuild at f88f391). It has not run since release 2.0's
+digest was added.
 
 ## Hand-off views
 
-`make signoff-1.1` writes every view of release 1.1 from the ECO's
-final database into `build/boarfish_voq_eco1/views/`, and `make signoff`
-writes the derivative's into `build/boarfish_voq_m16/views/`, with the
-spare cell list `views/boarfish_voq_spare_cells.txt` (cell, master,
-place, orientation, island) and the spare flip-flops listed as unchained
-in the chain view. Each view is read back in a fresh session, recording
-how it compares with the database in `views/readback.rpt`; the spare
-list is read back against the final DEF (place, fixing, island, no spare
-unlisted) and the hand-off netlist (inputs on their own ties, clock on a
-tree leaf, outputs open). The views, by
-their paths in the build folder:
+`make eco2-signoff` writes every view of release 2.1 from the ECO's
+final database into `build/boarfish_voq_eco2/views/`, `make signoff`
+writes release 2.0's into `build/boarfish_voq_m16/views/`, and
+`make signoff-1.1` release 1.1's into `build/boarfish_voq_eco1/views/`.
+Release 2.1's spare list marks each spare that ECO 2 took up as used,
+as `build/boarfish_voq_eco2/final/taken_spares.txt` records, and its
+chain order holds the eight new registers in their chains. Each view is
+read back in a fresh session, recording how it compares with the
+database in `views/readback.rpt`; the spare list is read back against
+the final DEF (place, fixing, island, no spare unlisted), the hand-off
+netlist (a free spare's inputs on its own tie and outputs open, a taken
+spare wired, loaded and, for a flip-flop, on its chain) and the record
+of taken spares. The views, by their paths in the build folder:
 
 | View | Path |
 |---|---|
@@ -342,7 +363,7 @@ their paths in the build folder:
 | Liberty, slow and fast corners, one session each | `views/boarfish_voq_slow.lib`, `views/boarfish_voq_fast.lib` |
 | Final netlist, which is the scan-inserted netlist | `views/boarfish_voq.v` |
 | Scan chain order: chain, ports, length, cells, lockup latches, unchained spare flip-flops | `views/boarfish_voq_scan_chains.txt` |
-| Spare cells of the derivative: cell, master, place, orientation, island | `views/boarfish_voq_spare_cells.txt` |
+| Spare cells of the derivative: cell, master, place, orientation, island, and in release 2.1 used or free | `views/boarfish_voq_spare_cells.txt` |
 | SPEF | `views/boarfish_voq.spef` |
 | SDC of each mode | `views/sdc/func.sdc`, `shift.sdc`, `capture.sdc`, `mbist.sdc` |
 | Read-back record | `views/readback.rpt` |
@@ -369,19 +390,21 @@ f42d2fa, on a machine that was running sign-off and layout jobs of its
 own at the same time. The benches of releases 1.0 and 1.1 are held by
 the lock, so they run with `make bench-1.0` and `make bench-1.1`.
 
-`make signoff` rebuilds the derivative from a clean checkout to GDS and
-the hand-off views, runs the whole sign-off of `boarfish_voq_m16`, the
-project's own checks, the read-back of the views and the clock, port and
-watched-path figures. `make signoff-1.1` does the same for release 1.1:
-release 1.0's database, ECO 1 on it, the sign-off of
-`boarfish_voq_eco1`, the equivalence of the ECO's netlist against the
-patched RTL and the check of the abstract view's pins against release
-1.0's. `make release-rebuild-check` compares the rebuilt release
-databases with the released ones. `make equivalence
-EQUIVALENCE_NETLIST=build/boarfish_voq_m16/final/final.v` proves the
-final netlist equal to the RTL with the project's own equivalence check,
-`make unit-cells` counts the synthesized cells by unit, and `make model`
-runs the Murphi models (outside CI).
+`make eco2-signoff` rebuilds release 2.0 from a clean checkout, makes
+ECO 2 on it (the patched copy and its synthesis, the mapping onto the
+spares, the layout in metal) and writes release 2.1's views, runs the
+whole sign-off of `boarfish_voq_eco2`, the project's own checks on the
+ECO's database, the equivalence of its netlist against the patched RTL,
+the read-back of its views and the check of its abstract view's pins
+against release 2.0's. `make eco2-layout-picture` draws its layout with
+the taken spares marked. `make signoff` does the same for release 2.0,
+and `make signoff-1.1` and `make signoff-1.0` for releases 1.1 and 1.0.
+`make release-rebuild-check` compares the rebuilt release databases
+with the released ones. `make equivalence
+EQUIVALENCE_NETLIST=build/boarfish_voq_m16/final/final.v` proves release
+2.0's final netlist equal to the RTL with the project's own equivalence
+check, `make unit-cells` counts the synthesized cells by unit, and
+`make model` runs the Murphi models (outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), and the synthesis, layout,
@@ -399,10 +422,10 @@ sign-off bench, the ECO's proof and patches, and the models. The ASAP7 platform 
 | `tests/` | Unit benches, replay scenarios (`tests/cases/`, with the main line's own index), fault patches that sign-off plants, and tests of the project's scripts |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC of the modes `func`, `shift`, `capture`, `mbist`, and of the flow |
-| `flow/` | One Tcl script per layout stage, the derivative's settings over the release's, spare cells, the functional ECO, and the hand-off views |
-| `scripts/` | Pictures, GDS merge, read-back of the views and the project's own target checks |
-| `signoff/` | Sign-off configurations of the derivative, of release 1.0, of ECO 1 and of the bench at other member counts, the specification's limits and the pending list |
+| `flow/` | One Tcl script per layout stage, the derivative's settings over the release's, spare cells, the functional ECO, the ECO in metal on spares, and the hand-off views |
+| `scripts/` | Pictures, GDS merge, the ECO mapping scripts, read-back of the views and the project's own target checks |
+| `signoff/` | Sign-off configurations of the derivative, of release 1.0, of ECO 1, of ECO 2 and of the bench at other member counts, the specification's limits and the pending list |
 | `doc/` | Specification, interface, TAP, integration notes, floorplan, model checking, design review |
 | `runs/` | Table and records of the runs that decided something |
-| `eco/` | The RTL and testbench patches of ECO 1 |
+| `eco/` | The RTL and testbench patches of ECO 1 and ECO 2, and ECO 2's edit points |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
