@@ -193,9 +193,10 @@ equivalence:
 # Sign-off
 # ==================================================================
 
-# make signoff runs the main line, the 16-member derivative. The current
-# release is 1.1, release 1.0's database with ECO 1 on it, signed off as
-# boarfish_voq_eco1 by make signoff-1.1 (mk/release.mk, mk/eco1.mk).
+# make signoff runs the main line, release 2.0, the 16-member derivative.
+# Release 2.1 is its database with ECO 2 on it, signed off as
+# boarfish_voq_eco2 by make eco2-signoff (mk/eco2.mk); releases 1.0 and
+# 1.1 by make signoff-1.0 and make signoff-1.1 (mk/release.mk, mk/eco1.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 

@@ -602,9 +602,9 @@ release 2.0 as it landed to a reviewer with no part in it, who worked
 cases through it and recomputed its budgets in the same way as for the
 first plan. Its findings and their fixes are below, followed by two
 items of the release, R21-1 and R21-2. The runs named are those of the
-ECO, namely the bench of the patched RTL (run 024) and the mapping and
-layout (run 025). The whole sign-off of the ECO and its release run have
-not run yet, and the rows say which covers wait for them.
+ECO, namely the bench of the patched RTL (run 024), the mapping and
+layout (run 025) and the release run of release 2.1 (run 027), which
+gave SIGNOFF PASS.
 
 ======  ======================================  ========  ========================================  ==============================
 ID      Failing case                            Severity  Fix, or reason for none                   Covered by
@@ -613,8 +613,8 @@ ECO2-1  The class gate drops XON or keeps the   Serious   Class c is selected wh
         refresh. With ``BP_TICK`` at 0 and                1 and either its enable bit is 1 or its   class with ``BP_TICK`` at 0, a
         queue 46 (member 5, class 6) in XOFF,             state bit is XON, before the message      refreshed XOFF timing out on a
         software writes 0xBF and the peer                 register. The RTL patch has that form     disabled class), the planted
-        sends XON. A select gated by the                  too, because the equivalence check        fault of ECO2-7
-        enable alone drops that XON, and the              compares the register's next state.
+        sends XON. A select gated by the                  too, because the equivalence check        fault of ECO2-7, caught again
+        enable alone drops that XON, and the              compares the register's next state.       in run 027
         queue is never granted again. A gate
         on the flag update alone still reloads
         the timer, so a peer that repeats XOFF
@@ -635,11 +635,9 @@ ECO2-3  The project's spare and chain scripts   Serious   Both scripts read the 
         reject a taken spare. The spare                   of taken spares. Release 2.1's spare      read-back seen to fail with a
         read-back wants every ``spare_*``                 list marks those as used, and every       taken spare left off the
         input on its tie and every spare in               other spare is checked as before.         record; the read-back of the
-                                                                                                    ECO's views waits for the
-                                                                                                    release run
-        the list, and the chain order lists               Earlier releases sign off again from the
-        every spare flip-flop as unchained, so            release clone, because scripts that they
-        release 2.1's read-back fails on the              run changed.
+        the list, and the chain order lists               Earlier releases sign off again from the  ECO's views with its 201 taken
+        every spare flip-flop as unchained, so            release clone, because scripts that they  spares (run 027); release 2.0
+        release 2.1's read-back fails on the              run changed.                              signed off again (run 027)
         eight registers and its chain view
         lists them twice.
 
@@ -655,13 +653,13 @@ ECO2-4  The configuration's name did not match  Serious   The configuration is  
 ECO2-5  The chain nearest the register bank     Minor     Each enable register is cut in between    The chain check and the scan
         can be in its ``hclk`` segment. Chain             two ``clk`` registers, never in the       shift simulation of the ECO's
         15 ends with the AHB-Lite slave's 87              ``hclk`` segment, with at most two on     final netlist (run 025, 688
-        ``hclk`` registers beside the register            one chain, so the longest chain holds at  to 690)
+        ``hclk`` registers beside the register            one chain, so the longest chain holds at  to 690; run 027, 11,571 bits)
         bank, and a ``clk`` register cut in               most 691 registers against 688.
         among them makes two domain changes,
         while no spare kind is a lockup latch.
 
 ECO2-6  Release 2.0 can't be rebuilt byte for   Minor     The full digest from a rebuild at         The release rebuild check with
-        byte. Run 023 records only the first              f88f391 whose digest begins as run 023's  three DEFs, not yet run
+        byte. Run 023 records only the first              f88f391 whose digest begins as run 023's  three DEFs, all equal (run 027)
         digits of its final DEF's digest, and             is committed (R21-1).
         the committed digests are those of
         releases 1.0 and 1.1.
@@ -675,7 +673,7 @@ ECO2-7  The planted fault can fail for the      Minor     The fault is planted a
         dropped.
 
 R21-1   Release 2.0's final DEF is not in the   Minor     Release 2.0's final DEF joins the         The release rebuild check with
-        rebuild check. A change of a shared               rebuild check with its full SHA-256       three DEFs, not yet run
+        rebuild check. A change of a shared               rebuild check with its full SHA-256       three DEFs, all equal (run 027)
         flow script for ECO 2 could then move             digest, given below the table, from a
         release 2.0's database unseen, and the            rebuild of run 023's commit f88f391.
         ECO would start from a database that

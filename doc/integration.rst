@@ -556,9 +556,11 @@ allow for.
 ------------------------------------
 
 Release 2.1 is release 2.0 with ECO 2, the backpressure class enable,
-made in metal alone on release 2.0's routed database. Its figures come
-from the ECO record and the layout of run 025. What software,
-the tester and the chip see of it against release 2.0 is below.
+made in metal alone on release 2.0's routed database, and signed off in
+its release run (run 027). Its figures come from the ECO record and the
+layout of run 025, which run 027 rebuilt from a clean clone with the
+same figures. What software, the tester and the chip see of it against
+release 2.0 is below.
 
 ==================  ===================================================================
 Item                Change in release 2.1

@@ -1116,8 +1116,9 @@ several members, a flag in XOFF when its class is disabled clearing at
 its timeout and, with ``BP_TICK`` at 0, at an XON, a message in the cycle
 of the write, and the grants that follow each (run 024). The netlist
 simulations run on the ECO's final netlist, and the BIST simulation
-reads IDCODE 0x2B0A6001. The sign-off command's figures of the layout
-of run 025 are below against release 2.0's (run 023).
+reads IDCODE 0x2B0A6001. The sign-off command's figures of release
+2.1's release run (run 027, on the layout that run 025 reached) are
+below against release 2.0's (run 023).
 
 ====================================  ===============  ===============
 Figure                                Release 2.0      Release 2.1
@@ -1126,6 +1127,7 @@ Worst setup, slow corner (ps)         +151.7           +61.0
 Worst hold, fast corner (ps)          +8.8             +8.8
 Wire length (um)                      607,877          614,420
 Power of the workload (mW)            88.64            88.66
+Static IR drop, VDD and VSS (%)       1.51, 1.47       1.51, 1.47
 ====================================  ===============  ===============
 
 11 Floorplan

@@ -36,6 +36,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 024   ``024-eco2-bench``              RTL          --         --        --          --           --     --
 025   ``025-eco2-spares-layout``      sign-off     +61.0      0.0       +8.8        none         0      19,151
 026   ``026-eco2-record``             sign-off     +61.0      0.0       +8.8        none         --     19,151
+027   ``027-release-2.1``             sign-off     +61.0      0.0       +8.8        none         0      19,151
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -63,7 +64,9 @@ whose row gives the sign-off command's figures of the checks that it ran
 on the last of its layouts; the area is unchanged, since the change
 takes up cells that release 2.0 placed. Run 026 is the sign-off
 command's record run of the figure checks on that layout, which wrote
-release 2.1's row of ``signoff.csv``; it ran no DRC. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
+release 2.1's row of ``signoff.csv``; it ran no DRC. Run 027 is the release run of
+release 2.1, whose figures equal run 026's, with release 2.0 signed off
+again beside it. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
 its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
 run of release 1.1.

@@ -15,12 +15,14 @@ description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 (128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
 queues), set from placed cell counts as the specification describes.
 
-![Layout of release 2.0, run 023](doc/images/m16_layout.png)
+![Layout of release 2.1, run 027, with the 201 spares that ECO 2 took up marked in white](doc/images/eco2_layout.png)
 
-**Release 2.1** is release 2.0 with ECO 2, the backpressure class
-enable, made in metal alone on release 2.0's routed database. Its layout
-passed the sign-off command's checks that run 025 ran on it, but it has
-no release run yet, so release 2.0 stays the current release.
+**Release 2.1 is commit dd6ec9a** (run 027), the current release:
+release 2.0 with ECO 2, the backpressure class enable, made in metal
+alone on release 2.0's routed database by taking up 201 of its 858
+spare cells. The sign-off command gave SIGNOFF PASS for it with the
+release bars, and every own check, the equivalence check and the
+read-back of its views passed on the same database.
 
 **Release 2.0 is commit f88f391** (run 023), the 16-member derivative,
 and the database that release 2.1 is made from. **Release 1.1 is commit
@@ -162,75 +164,84 @@ first ECO databases, whose patch failed the equivalence check, are in
 ## Targets and results
 
 Each target of the specification is listed with the figure measured on
-release 2.0 in run 023, its release run at commit f88f391, and on
-release 1.1 in run 013 at commit a7e4ba4 (release 1.0's figures are in
+release 2.1 in run 027, its release run at commit dd6ec9a, and on
+release 2.0 in run 023 at commit f88f391 (release 1.1's figures are in
+[runs/013](runs/013-release-1.1.rst) and release 1.0's in
 [runs/011](runs/011-release-1.0.rst)). Timing figures are the sign-off
 command's, worst over the four modes at the slow, typical and fast
 corners with extracted parasitics and 5% OCV. Macro timing rests on
 typical-only views with a 10% derate, so those figures are estimates.
 Both releases met every target.
 
-| Target | Limit | Release 2.0 (run 023) | Release 1.1 (run 013) | Source | State |
+| Target | Limit | Release 2.1 (run 027) | Release 2.0 (run 023) | Source | State |
 |---|---|---|---|---|---|
-| Enqueue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | bench `saturation` | met |
-| Dequeue rate | at least 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | 400 Mpps | bench `saturation` | met |
-| Empty-queue latency | at most 11 cycles | 8 cycles at 8, 13 and 16 members | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +151.7 ps (func, SS) | +68.9 ps (func, SS) | sign-off | met |
+| Enqueue rate | at least 400 Mpps | 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | bench `saturation` | met |
+| Dequeue rate | at least 400 Mpps | 400 Mpps | 400 Mpps at 16 members (and at 8 and 13) | bench `saturation` | met |
+| Empty-queue latency | at most 11 cycles | 8 cycles | 8 cycles at 8, 13 and 16 members | bench `latency` | met |
+| Setup, four modes, SS/TT/FF | no violation | +61.0 ps (func, SS, at an ECO 2 class gate) | +151.7 ps (func, SS) | sign-off | met |
 | Hold, four modes, SS/TT/FF | no violation | +8.8 ps (FF) | +8.8 ps (FF) | sign-off | met |
-| Core clock insertion, SS | at most 350 ps | 261.4 ps | 259.9 ps | own check | met |
-| Core clock skew, SS | at most 80 ps | 56.1 ps | 52.0 ps | own check | met |
-| SLVT share | at most 32% of cells | 1.0% | 2.6% | own check | met |
-| Hold buffers | under 8% of cell area | 3.85% | 4.21% | own check | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.51% VDD, 1.47% VSS at 88.6 mW | 1.53% VDD, 1.56% VSS at 86.6 mW | sign-off | met |
-| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689 | 16 of 585 to 587 | own check | met |
-| Scan shift through every chain | passes on the final netlist | 11,547 bits checked | 9,918 bits checked | own check | met |
+| Core clock insertion, SS | at most 350 ps | 261.6 ps | 261.4 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 56.1 ps | 56.1 ps | own check | met |
+| SLVT share | at most 32% of cells | 1.0% | 1.0% | own check | met |
+| Hold buffers | under 8% of cell area | 3.85%, and 2 spare buffers in series | 3.85% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.51% VDD, 1.47% VSS at 88.7 mW | 1.51% VDD, 1.47% VSS at 88.6 mW | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 690 | 16 of 688 to 689 | own check | met |
+| Scan shift through every chain | passes on the final netlist | 11,571 bits checked | 11,547 bits checked | own check | met |
 | BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 23,944 cycles | 12 of 12 in 23,944 cycles | own check | met |
 | BIST with injected faults | exactly the faulted macro fails, result kept over a core reset | 4 of 4 faults, then a clean pass | 4 of 4 faults, then a clean pass | own check and bench `bist_faults` | met |
-| IDCODE through the TAP | the part's own code | 0x1B0A6001, and a run expecting 0x1B0A5001 fails | 0x1B0A5001 | bench and own check | met |
+| IDCODE through the TAP | the part's own code | 0x2B0A6001 | 0x1B0A6001, and a run expecting 0x1B0A5001 fails | bench and own check | met |
 | No unknown control output after reset | passes on the final netlist | 1,692 cycles | 1,692 cycles | own check | met |
-| Capture hold with either clock 60 ps late | no violation | +29.3 ps | +29.3 ps | own check | met |
-| Region density | about 60% of free area | 48.8% at most | 45.8% at most | own check | met |
+| Capture hold with either clock 60 ps late | no violation | +29.4 ps | +29.3 ps | own check | met |
+| Region density | about 60% of free area | 48.8% at most | 48.8% at most | own check | met |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off | met |
-| Coverage | 90% of lines and branches | 98.7%, 98.1% (at 8 members 98.7%, 98.1%) | 98.4%, 95.3% | sign-off | met |
-| Mutants | 85% of all, 70% of control | 93.3%, 85.0%; seeds 1 to 5 all over both bars | 93.3%, 85.0% | sign-off | met |
-| Outline | 54% utilization, 2:1, set at RTL freeze | 54.0%, 138.240 x 272.160 um, 37,623.4 um2 (at most 37,623.4) | 54.0%, 132.624 x 261.360 um, 34,662.6 um2 | sign-off | met |
-| Size | releases 1.x about 48,000 placed cells, release 2.0 about 60,000; synthesis at most 1.5 times | 62,913 placed with 1,716 spare and tie cells, 51,546 logic cells | 53,111 placed, 45,116 synthesized | sign-off | figure |
-| Equivalence of the final netlist | with the synthesis and with the RTL | both proved | both proved (patched RTL) | sign-off and own check | met |
-| ECO frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | -- | no change beyond the listed exceptions | sign-off | release 1.1: met |
-| ECO bounds | none moved or resized; at most 424 added, 117 removed, 1,308 nets rerouted | -- | 0, 0, 276, 117, 805 | sign-off | release 1.1: met |
-| Hand-off views read back | every view, and for release 1.1 the LEF's pins equal to release 1.0's | 10 of 10, the spare list among them | 9 of 9, 324 pins equal | own check | met |
+| Coverage | 90% of lines and branches | 98.7%, 98.1% of the patched RTL | 98.7%, 98.1% (at 8 members 98.7%, 98.1%) | sign-off | met |
+| Mutants | 85% of all, 70% of control | 93.3%, 85.0% | 93.3%, 85.0%; seeds 1 to 5 all over both bars | sign-off | met |
+| Outline | 54% utilization, 2:1, set at RTL freeze | release 2.0's, 37,623.4 um2 | 54.0%, 138.240 x 272.160 um, 37,623.4 um2 (at most 37,623.4) | sign-off | met |
+| Size | release 2.0 about 60,000 placed cells; synthesis at most 1.5 times | release 2.0's 62,913 placed cells; 51,331 logic cells in the patched synthesis | 62,913 placed with 1,716 spare and tie cells, 51,546 logic cells | sign-off | figure |
+| Equivalence of the final netlist | with the synthesis and with the RTL | both proved (patched RTL) | both proved | sign-off and own check | met |
+| ECO frozen against release 2.0 | ports, pins, pin order, outline, placement, base layers, clock tree; metal and vias only on listed nets | no change beyond the 559 listed nets | -- | sign-off | met |
+| ECO bounds | none moved, resized, added or removed; at most 1,176 nets rerouted | 0, 0, 0, 0, 559 | -- | sign-off | met |
+| Hand-off views read back | every view, and for an ECO the LEF's pins equal to its start's | 10 of 10, the spare list with the taken spares; 324 pins equal | 10 of 10, the spare list among them | own check | met |
+
+Release 1.1 (run 013) was signed off against release 1.0 with the
+same limits and its own ECO bounds: setup +68.9 ps, hold +8.8 ps, 276
+cells added and 117 removed, 805 nets rerouted.
 
 ## Sign-off excerpt
 
-A selection of the sign-off command's output lines for release 2.0 in
-run 023 (`make signoff SIGNOFF_FLAGS=--release`), ending with its
-verdict:
+A selection of the sign-off command's output lines for release 2.1 in
+run 027 (`make eco2-signoff SIGNOFF_FLAGS=--release` in a clean clone
+of dd6ec9a), ending with its verdict:
 
 ```
-PASS  equiv        6 of 6 items passed, 804 s
-PASS  lvs          7 of 7 items passed, 964 s
-PASS  slack        96 of 96 items passed, 1069 s
-PASS  drc          3 of 3 items passed, 1828 s
-PASS  ir           2 of 2 items passed, 2087 s
-PASS  mutants      2 of 2 items passed, 2117 s
-PASS  goals        5 of 5 items passed, 0 s
-PASS  faults       1 of 1 items passed, 300 s
+PASS  frozen       26 of 26 items passed, 636 s
+PASS  slack        96 of 96 items passed, 918 s
+PASS  lvs          7 of 7 items passed, 1144 s
+PASS  equiv        6 of 6 items passed, 1271 s
+PASS  drc          3 of 3 items passed, 2210 s
+PASS  mutants      2 of 2 items passed, 2391 s
+PASS  ir           2 of 2 items passed, 2572 s
+PASS  goals        9 of 9 items passed, 0 s
+PASS  faults       1 of 1 items passed, 190 s
+PASS  record       21 of 21 items passed, 0 s
+figures: ... wire_length_um=6.1442e+05 power_mw=88.661 period_ns=1.25 setup_slack_ns=0.060977 hold_slack_ns=0.008811 ...
+SIGNOFF PASS boarfish_voq_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+```
+
+Release 2.0 was signed off again in run 027, from a clean clone of
+dd6ec9a (`make signoff SIGNOFF_FLAGS=--release`), because scripts that
+its views and checks run changed for release 2.1; every figure equals
+run 023's:
+
+```
+PASS  equiv        6 of 6 items passed, 813 s
+PASS  slack        96 of 96 items passed, 1587 s
+PASS  drc          3 of 3 items passed, 2288 s
+PASS  ir           2 of 2 items passed, 2512 s
+PASS  mutants      2 of 2 items passed, 2616 s
 PASS  record       21 of 21 items passed, 0 s
 figures: ... power_mw=88.636 period_ns=1.25 setup_slack_ns=0.15168 hold_slack_ns=0.008815 ...
 SIGNOFF PASS boarfish_voq_m16: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-```
-
-The same for release 1.1 in the same clone (`make signoff-1.1`):
-
-```
-PASS  frozen       7 of 7 items passed, 508 s
-PASS  slack        96 of 96 items passed, 724 s
-PASS  equiv        6 of 6 items passed, 744 s
-PASS  lvs          7 of 7 items passed, 972 s
-PASS  mutants      2 of 2 items passed, 2051 s
-PASS  record       21 of 21 items passed, 0 s
-figures: ... power_mw=86.594 period_ns=1.25 setup_slack_ns=0.068916 hold_slack_ns=0.008778 ...
-SIGNOFF PASS boarfish_voq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 ```
 
 ## Closed and open
@@ -241,7 +252,7 @@ Closed for release 2.1 (design review, section 9):
   bit OR state bit XON), in the RTL patch and in the spares alike; the
   bench's `class_xon` run and a refreshed XOFF timing out on a disabled
   class cover it, and the planted fault that drops XON fails exactly the
-  `class_xon` run (run 024).
+  `class_xon` run (runs 024 and 027).
 - ECO2-2: every differing endpoint is a single-point edit, and a mapping
   that would need a copied cone stops and names the endpoint; the ECO
   record lists the spares by island before the layout (run 025).
@@ -252,10 +263,11 @@ Closed for release 2.1 (design review, section 9):
   build folder `build/boarfish_voq_eco2/` (lock check in CI).
 - ECO2-5: the eight registers sit between two `clk` registers on chains
   3, 5, 7, 8 and 11, never in the `hclk` segment, at most two on a chain,
-  688 to 690 registers (run 025).
+  688 to 690 registers (runs 025 and 027).
 - ECO2-6 and R21-1: release 2.0's full final DEF digest, from run 023's
   rebuild at f88f391, is committed beside releases 1.0 and 1.1, and
-  `make release-rebuild-check` compares all three.
+  `make release-rebuild-check` compares all three; in run 027 all three
+  were equal.
 - ECO2-7: the XON fault is planted as a change of the ECO's RTL patch,
   rebuilt by `make eco2-source`, and fails `run/test=class_xon`.
 - R21-2: the specification's cell budget by unit is the split that
@@ -265,11 +277,10 @@ Closed for release 2.1 (design review, section 9):
 
 Open, or kept with a reason:
 
-- Release 2.1 has had no release run. Its last layout passed the
-  sign-off command's slack, electrical, frozen and goals checks and the
-  figure checks of run 026, and the project's own checks and read-back;
-  lock, design, coverage, mutants, gatesim, equiv, rtl, structure,
-  crossings, clocks, grid, ir, drc, lvs and faults have not run on it.
+- The sign-off command's DRC checks a drawn fifth of the die's windows:
+  79 of 392 in release 2.1's release run. A run of the DRC check alone with
+  another draw (`--seed 1`) passed on 79 more windows, which may overlap
+  the first; the rest of the die was not checked.
 - Release 2.1's setup slack is +61.0 ps against release 2.0's +151.7
   ps: the worst paths are ECO 2's own, through spare gates of the
   smallest size buffered every 32 um across the north and west bands.
@@ -337,8 +348,8 @@ and mutant checks with its copy as the project's root.
 `make release-rebuild-check` rebuilds the final databases of releases
 1.0, 1.1 and 2.0 and compares them byte for byte with those of runs 011,
 013 and 023 (`releases/1.0/final_def.sha256`; release 2.0's digest is
-that of run 023's rebuild at f88f391). It has not run since release 2.0's
-digest was added.
+that of run 023's rebuild at f88f391). In run 027, at dd6ec9a, all
+three were equal.
 
 ## Hand-off views
 
