@@ -636,9 +636,9 @@ ECO2-3  The project's spare and chain scripts   Serious   Both scripts read the 
         read-back wants every ``spare_*``                 list marks those as used, and every       taken spare left off the
         input on its tie and every spare in               other spare is checked as before.         record; the read-back of the
         the list, and the chain order lists               Earlier releases sign off again from the  ECO's views with its 201 taken
-        every spare flip-flop as unchained, so            release clone, because scripts that they  spares (run 027); release 2.0
-        release 2.1's read-back fails on the              run changed.                              signed off again (run 027)
-        eight registers and its chain view
+        every spare flip-flop as unchained, so            release clone, because scripts that they  spares (run 027); releases
+        release 2.1's read-back fails on the              run changed.                              1.0, 1.1 and 2.0 signed off
+        eight registers and its chain view                                                          again (run 027)
         lists them twice.
 
 ECO2-4  The configuration's name did not match  Serious   The configuration is                      The lock check in CI

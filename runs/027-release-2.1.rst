@@ -11,6 +11,8 @@ edited during the runs::
     env HOME=<empty> make eco2-signoff SIGNOFF_FLAGS=--release     # first clone
     env HOME=<empty> make release-rebuild-check                    # second clone, beside it
     env HOME=<empty> make signoff SIGNOFF_FLAGS=--release          # second clone, afterwards
+    env HOME=<empty> make signoff-1.1                              # second clone, then
+    env HOME=<empty> make signoff-1.0                              # second clone, last
 
 ``make eco2-signoff`` builds release 2.0's database from the main line's
 sources, patches a copy of them with ECO 2, synthesizes the copy, maps
@@ -164,6 +166,50 @@ buffers 3.85%, chains of 688 to 689, 11,547 scan bits, BIST in 23,944
 cycles, four faults, capture hold +29.3 ps, and the read-back passed
 with the spare list of 858 free spares.
 
+Releases 1.1 and 1.0 were then signed off again in the second clone,
+one after the other, for the same reason::
+
+    env HOME=<empty> make signoff-1.1
+    env HOME=<empty> make signoff-1.0
+
+``make signoff-1.1`` took 57 minutes 11 seconds and ended with exit
+status 0::
+
+    PASS  frozen       7 of 7 items passed, 579 s
+    PASS  slack        96 of 96 items passed, 1018 s
+    PASS  equiv        6 of 6 items passed, 1117 s
+    PASS  drc          3 of 3 items passed, 2116 s
+    PASS  mutants      2 of 2 items passed, 2415 s
+    PASS  ir           2 of 2 items passed, 2637 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... wire_length_um=5.5862e+05 power_mw=86.594 period_ns=1.25 setup_slack_ns=0.068916 hold_slack_ns=0.008778 ...
+    SIGNOFF PASS boarfish_voq_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals run 013's, and the own checks gave run 013's figures
+again: insertion 259.9 ps, skew 52.0 ps, SLVT 2.6%, hold buffers 4.21%,
+chains of 585 to 587, 9,918 scan bits, BIST in 23,944 cycles, four
+faults, capture hold +29.3 ps; the equivalence check proved the ECO's
+final netlist equal to the patched RTL, the read-back passed, and the
+abstract view keeps release 1.0's 324 pins and outline.
+
+``make signoff-1.0`` took 41 minutes 44 seconds and ended with exit
+status 0::
+
+    PASS  equiv        6 of 6 items passed, 801 s
+    PASS  slack        96 of 96 items passed, 821 s
+    PASS  drc          3 of 3 items passed, 1548 s
+    PASS  ir           2 of 2 items passed, 1641 s
+    PASS  mutants      2 of 2 items passed, 1733 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... power_mw=86.565 period_ns=1.25 setup_slack_ns=0.13781 hold_slack_ns=0.008763 ...
+    SIGNOFF PASS boarfish_voq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures are run 011's (setup +137.8 ps, 86.565 mW), and the own
+checks passed with insertion 259.9 ps, skew 52.0 ps, SLVT 2.7%, hold
+buffers 4.16%, chains of 585 to 586, 9,899 scan bits, BIST in 23,944
+cycles and four faults, and the read-back passed.
+
 Against release 2.0
 ===================
 
@@ -204,11 +250,25 @@ Picture
 ``doc/images/eco2_layout.png``, the final layout with each of the 201
 taken spares marked in white.
 
+Other DRC draws
+===============
+
+The DRC check ran alone three more times on release 2.1's GDS in the
+first clone, with other draws of windows::
+
+    signoff run signoff/boarfish_voq_eco2.toml --only drc --seed N -j 4 --out build/boarfish_voq_eco2/so_drcN
+
+Seeds 1, 2 and 3 each passed on 79 windows, with no violation (2,570,
+1,903 and 2,510 s, beside the other runs). The draws may overlap, and
+the windows that no draw took were not checked.
+
 Not run
 =======
 
-- Release 1.1 was not signed off again in this run; its final DEF equals
-  run 013's digest. Release 1.0 was not signed off again either.
-- The DRC windows that the command did not draw were not checked.
 - No mutant was drawn in ECO 2's lines; the bad RTL copies of run 024
   stand in for them.
+- The mutant draws at seeds 1 to 5 on the patched RTL were not run
+  again; run 024 ran them on the same sources.
+- The project's own equivalence check of release 2.0's final netlist
+  (``make equivalence``) was not run; the sign-off command's equiv check
+  passed on it.

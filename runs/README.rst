@@ -66,7 +66,7 @@ takes up cells that release 2.0 placed. Run 026 is the sign-off
 command's record run of the figure checks on that layout, which wrote
 release 2.1's row of ``signoff.csv``; it ran no DRC. Run 027 is the release run of
 release 2.1, whose figures equal run 026's, with release 2.0 signed off
-again beside it. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
+again beside it, and releases 1.1 and 1.0 after it. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
 its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
 run of release 1.1.

@@ -278,9 +278,9 @@ Closed for release 2.1 (design review, section 9):
 Open, or kept with a reason:
 
 - The sign-off command's DRC checks a drawn fifth of the die's windows:
-  79 of 392 in release 2.1's release run. A run of the DRC check alone with
-  another draw (`--seed 1`) passed on 79 more windows, which may overlap
-  the first; the rest of the die was not checked.
+  79 of 392 in release 2.1's release run. Three runs of the DRC check alone
+  with other draws (`--seed 1` to `3`) passed on 79 windows each, which
+  may overlap; windows that no draw took were not checked.
 - Release 2.1's setup slack is +61.0 ps against release 2.0's +151.7
   ps: the worst paths are ECO 2's own, through spare gates of the
   smallest size buffered every 32 um across the north and west bands.
@@ -349,7 +349,9 @@ and mutant checks with its copy as the project's root.
 1.0, 1.1 and 2.0 and compares them byte for byte with those of runs 011,
 013 and 023 (`releases/1.0/final_def.sha256`; release 2.0's digest is
 that of run 023's rebuild at f88f391). In run 027, at dd6ec9a, all
-three were equal.
+three were equal, and releases 2.0, 1.1 and 1.0 were signed off again
+from the same clone with their recorded figures, because scripts that
+their views and checks run changed for release 2.1.
 
 ## Hand-off views
 
@@ -396,9 +398,10 @@ stitching, the equivalence check of that flow's netlist against the RTL,
 the early sign-off run on the stitched DEF and the floorplan and scan
 check. Each step's log goes to `build/test/`, and the logs follow in
 order with one closing line. From a clean clone with an empty home
-folder it passed all seven steps in 26 minutes 16 seconds at commit
-f42d2fa, on a machine that was running sign-off and layout jobs of its
-own at the same time. The benches of releases 1.0 and 1.1 are held by
+folder, through `.ci/run`, it passed all seven steps in 12 minutes 53
+seconds at commit 014903e beside a release build, and in 22 minutes 54
+seconds at commit 4e040ec on a machine that was running a whole sign-off
+and a DRC run at the same time. The benches of releases 1.0 and 1.1 are held by
 the lock, so they run with `make bench-1.0` and `make bench-1.1`.
 
 `make eco2-signoff` rebuilds release 2.0 from a clean checkout, makes
