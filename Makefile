@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 # The top module, and the configuration that make builds. The main line
-# is the 16-member derivative; mk/release.mk builds releases 1.0 and 1.1.
+# is the 16-member derivative; mk/release.mk builds releases 1.0, 1.1,
+# 2.0 and 2.1 from their own copies under releases/.
 DESIGN      := boarfish_voq
 NAME        ?= boarfish_voq_m16
 DESIGN_FILE ?= design.json
@@ -12,7 +13,11 @@ BUILD       ?= build/$(NAME)
 SIGNOFF     ?= signoff/$(NAME).toml
 TB_DIR      ?= tb
 
-# Layout settings of the configuration, read over flow/settings.tcl
+# Constraints and layout settings of the configuration. The base
+# settings are read first and the overlay over them; a release's make
+# names its own released copies.
+CONSTRAINTS    ?= constraints
+LAYOUT_BASE    ?= flow/settings.tcl
 LAYOUT_OVERLAY ?= $(wildcard flow/m16.tcl)
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -26,7 +31,8 @@ include tools/tools.mk
 -include mk/release.mk
 ifeq ($(IN_RELEASE),1)
 -include mk/eco1.mk
-else
+endif
+ifeq ($(IN_RELEASE),2)
 -include mk/eco2.mk
 endif
 
@@ -41,7 +47,7 @@ endif
 design_key = $(shell python3 scripts/design_key.py $(DESIGN_FILE) $(1))
 RTL_FILES := $(call design_key,files)
 MEMBERS   := $(call design_key,defines.MEMBERS)
-FLOW_SDC  ?= constraints/flow.sdc
+FLOW_SDC   = $(CONSTRAINTS)/flow.sdc
 
 # ==================================================================
 # Libraries
@@ -57,10 +63,13 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 
-# LVT is the primary threshold voltage and SLVT comes only from repair.
-# The RVT buffers are read for the port drivers of the constraints alone.
+# LVT is the primary threshold voltage. SYNTH_VTS names the flavours
+# that synthesis may map to; the releases keep LVT alone, so that SLVT
+# came only from repair. The RVT buffers are read for the port drivers
+# of the constraints alone.
+SYNTH_VTS  ?= LVT
 port_libs   = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-SYNTH_LIBS  = $(call cell_libs,LVT,SS) $(call port_libs,SS)
+SYNTH_LIBS  = $(foreach vt,$(SYNTH_VTS),$(call cell_libs,$(vt),SS)) $(call port_libs,SS)
 SLOW_LIBS   = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(call port_libs,SS)
 FAST_LIBS   = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(call port_libs,FF)
 MACRO_LIBS  = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -73,7 +82,7 @@ LEF_FILES   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 export DESIGN MEMBERS THREADS RTL_FILES FLOW_SDC SYNTH_LIBS SLOW_LIBS FAST_LIBS \
-       MACRO_LIBS LEF_FILES DONT_USE_CELLS LAYOUT_OVERLAY
+       MACRO_LIBS LEF_FILES DONT_USE_CELLS LAYOUT_BASE LAYOUT_OVERLAY
 
 # ==================================================================
 # Stages
@@ -89,10 +98,10 @@ export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PDN_DIR PLACE_DIR
 stage = scripts/stage.sh
 
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(LEF_FILES)
-LAYOUT_FILES    = flow/settings.tcl $(LAYOUT_OVERLAY)
+LAYOUT_FILES    = $(LAYOUT_BASE) $(LAYOUT_OVERLAY)
 SETTINGS_ARGS   = $(foreach file,$(LAYOUT_FILES),--settings $(file))
 
-.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff signoff-release clean
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) lists no RTL files"; exit 1; }
@@ -155,9 +164,10 @@ bench-m%:
 
 # What CI runs, in two lanes side by side: the benches, and the flow with
 # its checks. Each step writes its log under build/test; the logs follow
-# in order, then one closing line. The benches of releases 1.0 and 1.1
-# are held by the lock and run with make bench-1.0 and make bench-1.1.
-TEST_BENCHES = bench bench-members bench-2.1
+# in order, then one closing line. The benches of the released parts are
+# held by the lock and run with make bench-1.0, bench-1.1, bench-2.0 and
+# bench-2.1.
+TEST_BENCHES = bench bench-members
 TEST_FLOW    = ci-flow equivalence early check
 TEST_DIR     = build/test
 
@@ -193,11 +203,10 @@ equivalence:
 # Sign-off
 # ==================================================================
 
-# make signoff runs the main line, release 2.0, the 16-member derivative.
-# Release 2.1 is its database with ECO 2 on it, signed off as
-# boarfish_voq_eco2 by make eco2-signoff (mk/eco2.mk); releases 1.0 and
-# 1.1 by make signoff-1.0 and make signoff-1.1 (mk/release.mk, mk/eco1.mk).
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# make signoff runs the main line. The released parts sign off from their own copies (mk/release.mk): release
+# 2.0 by make signoff-2.0, release 2.1, ECO 2 on it, by make eco2-signoff
+# (mk/eco2.mk), releases 1.0 and 1.1 by make signoff-1.0 and make
+# signoff-1.1 (mk/eco1.mk). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: signoff-config

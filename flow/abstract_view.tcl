@@ -2,7 +2,7 @@
 # abstract_view.tcl    Abstract LEF and netlist of the block
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(VIEWS_DIR)
 file mkdir $out
 

@@ -2,7 +2,7 @@
 # constraints_view.tcl    Flat constraints of one mode
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out  $::env(VIEWS_DIR)/sdc
 set mode $::env(VIEW_MODE)
 file mkdir $out

@@ -2,7 +2,7 @@
 # cts.tcl    Clock trees, then setup and hold repair
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(CTS_DIR)
 file mkdir $out
 

@@ -2,7 +2,7 @@
 # eco.tcl    Last setup and hold repair on the routed database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(ECO_DIR)
 file mkdir $out
 

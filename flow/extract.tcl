@@ -2,7 +2,7 @@
 # extract.tcl    Parasitics of a routed database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 read_db $::env(EXTRACT_DB)
 set_thread_count $::env(THREADS)
 

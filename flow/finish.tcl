@@ -2,7 +2,7 @@
 # finish.tcl    Fill, supply connections and the final database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(FINAL_DIR)
 file mkdir $out
 

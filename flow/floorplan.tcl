@@ -2,7 +2,7 @@
 # floorplan.tcl    Outline, macros, pins, rows and taps
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(FLOORPLAN_DIR)
 
 foreach lef $::env(LEF_FILES) { read_lef $lef }

@@ -2,7 +2,7 @@
 # functional_eco.tcl    Functional ECO on the released routed database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(ECO_LAYOUT_DIR)
 file mkdir $out
 

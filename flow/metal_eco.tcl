@@ -2,7 +2,7 @@
 # metal_eco.tcl    Metal-only ECO on spare cells of a routed release
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(ECO_LAYOUT_DIR)
 file mkdir $out
 

@@ -2,7 +2,7 @@
 # pdn.tcl    Power grid from the rails to the bump straps
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(PDN_DIR)
 
 read_db $::env(SCAN_DIR)/scan.odb

@@ -2,7 +2,7 @@
 # place.tcl    Global and detailed placement, congestion map
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(PLACE_DIR)
 file mkdir $out
 

@@ -2,7 +2,7 @@
 # route.tcl    Global route, then detailed route
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(ROUTE_DIR)
 file mkdir $out
 

@@ -2,7 +2,7 @@
 # scan_stitch.tcl    Scan chains stitched by placement
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(STITCH_DIR)
 file mkdir $out
 

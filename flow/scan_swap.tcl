@@ -2,7 +2,7 @@
 # scan_swap.tcl    Scan flip-flops in place of plain ones
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(SCAN_DIR)
 
 read_db $::env(FLOORPLAN_DIR)/floorplan.odb

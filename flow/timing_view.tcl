@@ -2,7 +2,7 @@
 # timing_view.tcl    Liberty view of the routed block, one corner
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out    $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set libs   [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]

@@ -128,9 +128,9 @@ picture: $(FINAL_STAGE)
 handoff: views gds picture
 	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).gds
 
-# The README's picture of the final layout: the main line's, or in the
-# releases' make the picture of release 1.1
-LAYOUT_PICTURE ?= doc/images/$(if $(IN_RELEASE),layout.png,m16_layout.png)
+# The README's picture of the final layout; each release's make names
+# its own
+LAYOUT_PICTURE ?= doc/images/m16_layout.png
 
 layout-picture: picture
 	cp $(FINAL_DIR)/$(DESIGN).png $(LAYOUT_PICTURE)

@@ -18,11 +18,11 @@ CHECK_SPEF       ?= $(VIEWS_DIR)/$(DESIGN).spef
 CHECK_NETLIST    ?= $(FINAL_DIR)/final.v
 CHAIN_ORDER      ?= $(FINAL_DIR)/scan_chains.txt
 CHECK_REGIONS    ?= $(FLOORPLAN_DIR)/regions.txt
-CLOCK_TREE_SDC   ?= constraints/func.sdc
+CLOCK_TREE_SDC   ?= $(CONSTRAINTS)/func.sdc
 CHECK_PARASITICS ?= spef
 HOLD_NAMES       ?=
 CAPTURE_DEF      ?= $(CHECK_DEF)
-CAPTURE_SDC      ?= constraints/capture.sdc
+CAPTURE_SDC      ?= $(CONSTRAINTS)/capture.sdc
 CAPTURE_SPEF     ?= $(CHECK_SPEF)
 
 CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f

@@ -4,19 +4,21 @@
 
 ECO2          = $(DESIGN)_eco2
 ECO2_BUILD    = build/$(ECO2)
-ECO2_TREE     = $(ECO2_BUILD)/tree
 ECO2_SOURCE   = $(ECO2_BUILD)/source
 ECO2_DESIGN   = $(ECO2_BUILD)/design.json
 ECO2_SIGNOFF  = signoff/$(ECO2).toml
 ECO2_PATCHES  = eco/bp_class_enable_rtl.patch $(wildcard eco/bp_class_enable_tb.patch)
 
-# Release 2.0 is the main line's final database
-ECO2_START = build/$(DESIGN)_m16
+# Release 2.0's final database, which this make builds
+ECO2_START = $(BUILD)
 
 ECO2_SYNTH_DIR  = $(ECO2_BUILD)/synth
 ECO2_SPARES_DIR = $(ECO2_BUILD)/spares
 ECO2_FINAL_DIR  = $(ECO2_BUILD)/final
 ECO2_VIEWS_DIR  = $(ECO2_BUILD)/views
+
+# The patched copy is made from release 2.0's own copy
+ECO2_FROZEN = $(RELEASE2_DESIGN) $(RELEASE2_FILES)
 
 .PHONY: eco2-source eco2-synth bench-2.1
 
@@ -24,19 +26,10 @@ ECO2_VIEWS_DIR  = $(ECO2_BUILD)/views
 # Patched sources and their synthesis
 # ==================================================================
 
-# Release 2.0's sources as the main line holds them, copied alone and
-# patched
-ECO2_FROZEN = $(wildcard rtl/* tb/* tests/cases/* models/*.v models/cells/*.v constraints/*) \
-              design.json doc/spec.rst model/voq_reference.py flow/settings.tcl
-
 eco2-source:
 	@$(stage) $(ECO2_BUILD) source $(ECO2_DESIGN) "" \
 	  "$(ECO2_FROZEN) $(ECO2_PATCHES) scripts/eco_source.sh scripts/eco_design.py" -- \
-	  sh -c 'rm -rf $(ECO2_TREE) && mkdir -p $(ECO2_TREE)/tests $(ECO2_TREE)/doc $(ECO2_TREE)/model $(ECO2_TREE)/flow && \
-	         cp -r rtl tb design.json models constraints $(ECO2_TREE)/ && cp -r tests/cases $(ECO2_TREE)/tests/ && \
-	         cp doc/spec.rst $(ECO2_TREE)/doc/ && cp model/voq_reference.py $(ECO2_TREE)/model/ && \
-	         cp flow/settings.tcl $(ECO2_TREE)/flow/ && \
-	         scripts/eco_source.sh $(ECO2_SOURCE) $(ECO2_TREE) $(ECO2_PATCHES) && \
+	  sh -c 'scripts/eco_source.sh $(ECO2_SOURCE) $(RELEASE2_TREE) $(ECO2_PATCHES) && \
 	         python3 scripts/eco_design.py --design $(ECO2_SOURCE)/design.json --source $(ECO2_SOURCE) --out $(ECO2_DESIGN)'
 
 # Release 2.0's synthesis settings on the patched RTL

@@ -2,7 +2,7 @@
 # chain_order.tcl    Scan chain order traced in the final database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 read_db $::env(FINAL_DIR)/final.odb
 set block [ord::get_db_block]
 set chain_file $::env(CHAIN_FILE)

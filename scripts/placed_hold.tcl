@@ -2,7 +2,7 @@
 # placed_hold.tcl    Hold at the fast corner on the placed design
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set out $::env(PLACE_DIR)
 
 read_db $out/placed.odb

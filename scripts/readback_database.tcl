@@ -2,7 +2,7 @@
 # readback_database.tcl    Reference figures of the final database
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 set mode   $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 set libs   [dict get [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]

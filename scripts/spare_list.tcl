@@ -2,7 +2,7 @@
 # spare_list.tcl    Spare cells of the final database for hand-off
 # ------------------------------------------------------------------
 
-source flow/settings.tcl
+source $::env(LAYOUT_BASE)
 if {![info exists spare_pattern]} { error "the settings name no spare cells" }
 read_db $::env(FINAL_DIR)/final.odb
 set block [ord::get_db_block]

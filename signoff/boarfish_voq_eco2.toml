@@ -16,19 +16,19 @@ gds   = "build/boarfish_voq_eco2/final/boarfish_voq.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["releases/2.0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["releases/2.0/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["releases/2.0/constraints/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
+sdc  = ["releases/2.0/constraints/mbist.sdc"]
 
 # ==================================================================
 # Macros

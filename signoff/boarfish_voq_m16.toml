@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 include = "signoff/boarfish_voq_m16.limits.toml"
-design  = "design.json"
+design  = "build/release_2.0/design.json"
 
 [files]
 synth = "build/boarfish_voq_m16/synth/synth.v"
@@ -16,19 +16,19 @@ gds   = "build/boarfish_voq_m16/final/boarfish_voq.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["releases/2.0/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["releases/2.0/constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["releases/2.0/constraints/capture.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
+sdc  = ["releases/2.0/constraints/mbist.sdc"]
 
 # ==================================================================
 # Macros
@@ -238,6 +238,8 @@ max    = 37623.4
 # The admission decision must take MEMBER_ENABLE of its own cycle, which
 # the ports can't show. The enqueue unit's assertion catches a copy that
 # takes it one cycle late.
+# Release 2.0's RTL stands in releases/2.0 and is read from its copy.
 [[fault]]
-patch = "tests/faults/member_enable_late.patch"
+patch = "tests/faults/member_enable_late_2.0.patch"
+build = "make release2-source"
 fails = "bench"

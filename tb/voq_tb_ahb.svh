@@ -46,6 +46,7 @@
     int waited       = 0;
     bit error_first  = 1'b0;
     bit enable_write = write && address == ADDR_MEMBER_ENABLE && size == 3'd2;
+    bit class_write  = write && address == ADDR_BP_CLASS_ENABLE && size == 3'd2;
     int resets_at_start;
 
     read_data     = '0;
@@ -61,10 +62,11 @@
     ahb_hwrite = write;
     ahb_hsize  = size;
     ahb_hwdata = random32();
-    if (enable_write) begin
-      resets_at_start = core_reset_count;
+    resets_at_start = core_reset_count;
+    if (enable_write)
       member_enable_write_start(write_data);
-    end
+    if (class_write)
+      class_enable_write_start(write_data);
     while (ahb_hreadyout !== 1'b1) begin
       @(negedge hclk);
       waited++;
@@ -115,6 +117,8 @@
     // the transfer ends at this edge
     if (enable_write)
       member_enable_write_done(!error, resets_at_start);
+    if (class_write)
+      class_enable_write_done(!error, resets_at_start);
   endtask
 
   // ==========================================================================

@@ -24,8 +24,8 @@
     int          total_outputs_lagged;
   } handshake_t;
 
-  // A write of MEMBER_ENABLE from its address phase to the edge that ends
-  // it, with a done cycle of -1 until then
+  // A write of MEMBER_ENABLE or BP_CLASS_ENABLE from its address phase to
+  // the edge that ends it, with a done cycle of -1 until then
   typedef struct packed {
     longint      start_cycle;
     longint      done_cycle;
@@ -70,6 +70,15 @@
   logic [15:0]   member_enable_base;
   enable_write_t member_enable_writes [$];
   int            core_reset_count;
+
+  // BP_CLASS_ENABLE kept the same way, and the XOFF messages that met a
+  // write of it, each of which may have taken either value
+  logic [7:0]    class_enable_base;
+  enable_write_t class_enable_writes [$];
+  bit            xoff_either [128];
+  longint        xoff_either_cycle [128];
+  int            class_log_queue [$];
+  int            class_log_kind [$];
 
   // eligibility state
   bit          credits_enabled;
@@ -125,6 +134,7 @@
       quantum_mirror[q]    = 27648;
       xoff_model[q]        = 1'b0;
       xoff_cycle[q]        = 0;
+      xoff_either[q]       = 1'b0;
       xoff_outputs[q]      = 0;
       last_output_cycle[q] = 0;
     end
@@ -149,6 +159,8 @@
     bp_tick_mirror        = 1024;
     member_enable_base    = MEMBER_ENABLE_RESET;
     member_enable_writes.delete();
+    class_enable_base     = 8'hFF;
+    class_enable_writes.delete();
     core_reset_count++;
     credits_enabled       = 1'b0;
     credits_enabled_cycle = 0;
@@ -268,6 +280,60 @@
       if (member_enable_writes[i].start_cycle <= handshake_cycle + REFUSE_WINDOW) begin
         may_enable  |= member_enable_writes[i].value;
         may_disable |= ~member_enable_writes[i].value;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Class flow-control enable
+  // ==========================================================================
+
+  // A message taken at a rising edge after the write's ending edge uses the
+  // new value, and one taken before its address phase the old value.
+  function automatic void class_enable_write_start(logic [31:0] data);
+    enable_write_t write;
+    write.start_cycle = cycle;
+    write.done_cycle  = -1;
+    write.value       = {8'd0, data[7:0]};
+    class_enable_writes.push_back(write);
+  endfunction
+
+  function automatic void class_enable_write_done(bit okay, int reset_count_at_start);
+    if (reset_count_at_start != core_reset_count || class_enable_writes.size() == 0)
+      return;
+    if (!okay)
+      void'(class_enable_writes.pop_back());
+    else
+      class_enable_writes[$].done_cycle = cycle;
+    while (class_enable_writes.size() > 0 && class_enable_writes[0].done_cycle >= 0
+           && class_enable_writes[0].done_cycle + 64 < cycle)
+      class_enable_base = class_enable_writes.pop_front().value[7:0];
+  endfunction
+
+  function automatic logic [7:0] class_enable_now();
+    logic [7:0] value = class_enable_base;
+    foreach (class_enable_writes[i])
+      if (class_enable_writes[i].done_cycle >= 0)
+        value = class_enable_writes[i].value[7:0];
+    return value;
+  endfunction
+
+  // Classes that a message taken in this cycle may find enabled, and those
+  // that it may find disabled
+  function automatic void class_enable_choices(longint taken_cycle, output logic [7:0] may_enable,
+                                               output logic [7:0] may_disable);
+    logic [7:0] value = class_enable_base;
+    int         i     = 0;
+    for (; i < class_enable_writes.size(); i++) begin
+      if (class_enable_writes[i].done_cycle < 0 || class_enable_writes[i].done_cycle >= taken_cycle)
+        break;
+      value = class_enable_writes[i].value[7:0];
+    end
+    may_enable  = value;
+    may_disable = ~value;
+    for (; i < class_enable_writes.size(); i++)
+      if (class_enable_writes[i].start_cycle < taken_cycle) begin
+        may_enable  |= class_enable_writes[i].value[7:0];
+        may_disable |= ~class_enable_writes[i].value[7:0];
       end
   endfunction
 
@@ -478,7 +544,8 @@
     if (link_error_stop)
       fail($sformatf("dequeue of %0s after the link error stop", queue_name(q)));
 
-    if (xoff_model[q] && !(bp_tick_mirror != 0 && cycle > xoff_cycle[q] + (XOFF_TIMER - 1) * bp_tick_mirror)) begin
+    if (xoff_model[q] && !xoff_either[q]
+        && !(bp_tick_mirror != 0 && cycle > xoff_cycle[q] + (XOFF_TIMER - 1) * bp_tick_mirror)) begin
       xoff_outputs[q]++;
       if (cycle > xoff_cycle[q] + XOFF_STOP)
         fail($sformatf("dequeue of %0s in XOFF, %0d cycles after the XOFF message",
@@ -630,22 +697,54 @@
     end
   endfunction
 
+  // The XOFF state of a disabled class is dropped and leaves its timer
+  // running, while XON is taken whatever the enable. Each XOFF is logged as
+  // taken (0), dropped (1) or met by a write (2).
   function automatic void record_backpressure(logic [31:0] message);
-    int member = int'(message[3:0]);
+    int         member = int'(message[3:0]);
+    logic [7:0] may_enable;
+    logic [7:0] may_disable;
     if (trace)
       note($sformatf("backpressure member %0d mask %02h state %02h", member, message[11:4], message[19:12]));
     if (member >= MEMBERS)
       return;
+    class_enable_choices(cycle, may_enable, may_disable);
     for (int c = 0; c < 8; c++)
       if (message[4 + c]) begin
         int q = member * 8 + c;
-        if (message[12 + c]) begin
+        if (!message[12 + c]) begin
+          xoff_model[q]  = 1'b0;
+          xoff_either[q] = 1'b0;
+        end else if (may_enable[c] && may_disable[c]) begin
+          xoff_either[q]       = 1'b1;
+          xoff_either_cycle[q] = cycle;
+          class_log_queue.push_back(q);
+          class_log_kind.push_back(2);
+        end else if (may_enable[c]) begin
           xoff_model[q]   = 1'b1;
           xoff_cycle[q]   = cycle;
           xoff_outputs[q] = 0;
-        end else
-          xoff_model[q] = 1'b0;
+          xoff_either[q]  = 1'b0;
+          class_log_queue.push_back(q);
+          class_log_kind.push_back(0);
+        end else begin
+          class_log_queue.push_back(q);
+          class_log_kind.push_back(1);
+        end
       end
+  endfunction
+
+  // A flag read back settles a message that met a write. A flag found set
+  // that was clear before was set by that message.
+  function automatic void resolve_either(int q, bit flag);
+    if (!xoff_either[q])
+      return;
+    if (flag && !xoff_model[q]) begin
+      xoff_cycle[q]   = xoff_either_cycle[q];
+      xoff_outputs[q] = 0;
+    end
+    xoff_model[q]  = flag;
+    xoff_either[q] = 1'b0;
   endfunction
 
   // A queue left in XOFF returns to XON within eight ticks of its last message.

@@ -299,6 +299,7 @@
     drain(2000, 1'b1);
     wait_transmit_idle(500);
     check_counters(1'b1, 1'b0);
+    run_credits();
   endtask
 
   // ==========================================================================
@@ -535,18 +536,22 @@
   endtask
 
   // ==========================================================================
-  // credits: post-reset enable, starvation, stray credit pulses
+  // Credits: post-reset enable, starvation, stray credit pulses
   // ==========================================================================
 
+  // Run from a core reset at the end of the latency run, which leaves
+  // nothing queued or outstanding
   task automatic run_credits();
     int base;
     int errors_before;
     logic [31:0] value;
 
-    watchdog_cycles = 60000;
     tx_empty_mode = TX_LOW;
     tx_auto       = 1'b0;
-    start_run();
+    pulse_core_reset(10);
+    wait_core_ready();
+    wait_cycles(8);
+    check_status(1'b0, "after the core reset ahead of the credit checks");
 
     // nothing leaves before deq_tx_empty is seen, whatever credits arrive
     for (int i = 0; i < 10; i++)
@@ -784,6 +789,7 @@
     check_counters(1'b1, 1'b1);
     run_xoff_timeouts();
     run_member_drain();
+    run_class_enable();
   endtask
 
   // Every queue times out of XOFF. The members get their messages a little
@@ -938,6 +944,7 @@
     ahb_check(ADDR_INJECT,       0,           $sformatf("INJECT %0s", when));
     ahb_check(ADDR_MEMBERS,      MEMBERS,     $sformatf("MEMBERS %0s", when));
     ahb_check(ADDR_MEMBER_ENABLE, MEMBER_ENABLE_RESET, $sformatf("MEMBER_ENABLE %0s", when));
+    ahb_check(ADDR_BP_CLASS_ENABLE, 32'h0000_00FF, $sformatf("BP_CLASS_ENABLE %0s", when));
     for (logic [11:0] address = ADDR_ENQ_COUNT; address <= ADDR_CREDIT_ERROR; address += 4)
       ahb_check(address, 0, $sformatf("counter %03h %0s", address, when));
     for (int m = 0; m < MEMBERS; m++)
@@ -969,7 +976,7 @@
     logic [31:0] value;
     logic [31:0] data;
     bit          error;
-    logic [11:0] unmapped [$] = '{12'h660, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
+    logic [11:0] unmapped [$] = '{12'h664, 12'h67C, 12'h6C0, 12'h700, 12'h9A4, 12'hFFC};
 
     watchdog_cycles = 150000;
     tx_empty_mode = TX_LOW;
@@ -1018,6 +1025,19 @@
     ahb_write(ADDR_MEMBER_ENABLE, ~32'(MEMBER_ENABLE_RESET));
     ahb_check(ADDR_MEMBER_ENABLE, 0, "MEMBER_ENABLE after ones at and above MEMBERS alone");
 
+    // eight class enables, left at 0 for the core reset below
+    check_read_write(ADDR_BP_CLASS_ENABLE, 32'h0000_00FF, "BP_CLASS_ENABLE");
+    check_read_write(ADDR_BP_CLASS_ENABLE, 32'h0000_00FF, "BP_CLASS_ENABLE written again");
+    ahb_write(ADDR_BP_CLASS_ENABLE, 32'hFFFF_FFFF);
+    ahb_check(ADDR_BP_CLASS_ENABLE, 32'h0000_00FF, "BP_CLASS_ENABLE after a write of ones");
+    ahb_write(ADDR_BP_CLASS_ENABLE, 32'hFFFF_FF00);
+    ahb_check(ADDR_BP_CLASS_ENABLE, 0, "BP_CLASS_ENABLE after ones in bits [31:8] alone");
+
+    // word 24 of the queue regions is not the control word
+    ahb_write(ADDR_QUANTUM + 12'(4 * 24), 32'h0000_FFFF);
+    ahb_write(ADDR_LIMIT   + 12'(4 * 24), 32'h0000_1FFF);
+    ahb_check(ADDR_BP_CLASS_ENABLE, 0, "BP_CLASS_ENABLE after QUANTUM[24] and LIMIT[24] were written");
+
     // read-only registers ignore writes
     for (int q = 0; q < QUEUES; q++)
       ahb_write(ADDR_PENDING + 12'(4 * q), random32());
@@ -1065,8 +1085,13 @@
       ahb_expect_error(1'b1, ADDR_QUANTUM + 12'(4 * 1 + offset), 3'd2, "misaligned");
       ahb_expect_error(1'b0, ADDR_STATUS + 12'(offset), 3'd2, "misaligned");
     end
+    for (int size = 0; size < 8; size++)
+      if (size != 2)
+        ahb_expect_error(1'b1, ADDR_BP_CLASS_ENABLE, 3'(size), "wrong size");
+    ahb_expect_error(1'b1, ADDR_BP_CLASS_ENABLE + 12'd2, 3'd2, "misaligned");
     ahb_check(ADDR_QUANTUM + 12'(4 * 1), 32'h0000_4321, "QUANTUM[1] after wrong-size and misaligned writes");
     ahb_check(ADDR_MEMBER_ENABLE, 0, "MEMBER_ENABLE after wrong-size writes");
+    ahb_check(ADDR_BP_CLASS_ENABLE, 0, "BP_CLASS_ENABLE after wrong-size and misaligned writes");
 
     // IDLE and BUSY answered at once with OKAY
     for (int kind = 0; kind < 2; kind++) begin
@@ -1085,6 +1110,7 @@
     ahb_check(ADDR_QUANTUM, quantum_mirror[0], "QUANTUM[0] after IDLE and BUSY");
 
     // writes to the other regions left the same word indices alone
+    ahb_check(ADDR_BP_CLASS_ENABLE, 0, "BP_CLASS_ENABLE after the read-only and unmapped writes");
     for (int q = 0; q < QUEUES; q++) begin
       ahb_check(ADDR_QUANTUM + 12'(4 * q), quantum_mirror[q], $sformatf("QUANTUM[%0d] after the other regions were written", q));
       ahb_check(ADDR_LIMIT   + 12'(4 * q), limit_mirror[q],   $sformatf("LIMIT[%0d] after the other regions were written", q));
@@ -1272,6 +1298,7 @@
     tx_latency_high = 20;
     ahb_write(ADDR_QUANTUM + 12'(4 * 7), 32'h1234);
     ahb_write(ADDR_LIMIT   + 12'(4 * 9), 300);
+    ahb_write(ADDR_BP_CLASS_ENABLE, 32'h96);
     enq_rate = 3500;
     enq_mode = ENQ_RANDOM;
     wait_cycles(1500);
@@ -1314,6 +1341,7 @@
     ahb_check(ADDR_LIMIT + 12'(4 * 9), 301, "LIMIT[9] written in the first cycle after the fabric reset");
     limit_mirror[9] = 301;
     ahb_check(ADDR_QUANTUM + 12'(4 * 7), 32'h1234, "QUANTUM[7] kept through the fabric reset");
+    ahb_check(ADDR_BP_CLASS_ENABLE, 32'h96, "BP_CLASS_ENABLE kept through the fabric reset");
 
     // one-cycle fabric resets at every point of a read, each followed by a
     // read of another register in the first cycle after it
@@ -1345,6 +1373,7 @@
     enq_queue_high = RESET_MEMBER * 8 + 7;
     refusals = refused_queue;
     ahb_write(ADDR_MEMBER_ENABLE, 0);
+    ahb_write(ADDR_BP_CLASS_ENABLE, 0);
     wait_cycles(200);
     if (refused_queue == refusals)
       fail($sformatf("no enqueue to member %0d refused with every member disabled", RESET_MEMBER));
@@ -1414,6 +1443,7 @@
     ahb_check(ADDR_MEMBERS, MEMBERS, "MEMBERS after the core reset");
     ahb_check(ADDR_QUANTUM + 12'(4 * 7), 27648, "QUANTUM[7] after the core reset");
     ahb_check(ADDR_LIMIT   + 12'(4 * 9), 512,   "LIMIT[9] after the core reset");
+    ahb_check(ADDR_BP_CLASS_ENABLE, 32'hFF, "BP_CLASS_ENABLE after the core reset");
     wait_cycles(1500);
 
     // TAP reset in mid-traffic, IDCODE read in the first scan after it
@@ -1440,6 +1470,8 @@
     logic [24:0] result;
     longint      start;
     logic [31:0] value;
+    logic        unused;
+    logic [63:0] shifted;
 
     watchdog_cycles = 120000;
     start_run();
@@ -1522,6 +1554,33 @@
 
     enq_mode = ENQ_RANDOM;
     wait_cycles(2000);
+    enq_mode = ENQ_OFF;
+    drain(3000, 1'b1);
+    wait_transmit_idle(500);
+    check_counters(1'b1, 1'b1);
+
+    // A start request raised while the core is held in reset is not taken,
+    // and it is no new rising edge when the reset ends six cycles later,
+    // ten cycles before the request falls.
+    tap_load_ir(IR_MBIST_START);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1, 64'd1, shifted);
+    @(negedge clk);
+    rst_n = 1'b0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    wait_cycles(40);
+    check_status(credits_enabled, "after a BIST start in a core reset");
+    tap_read_status(status);
+    if (status !== 25'd0)
+      fail($sformatf("MBIST_STATUS %07h after a BIST start in a core reset, expected zero", status));
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(500);
     enq_mode = ENQ_OFF;
     drain(3000, 1'b1);
     wait_transmit_idle(500);
