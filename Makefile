@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------
 
 # The top module, and the configuration that make builds. The main line
-# is the 16-member derivative; mk/release.mk builds releases 1.0, 1.1,
+# is release 3.0, the 1 GHz part; mk/release.mk builds releases 1.0, 1.1,
 # 2.0 and 2.1 from their own copies under releases/.
 DESIGN      := boarfish_voq
-NAME        ?= boarfish_voq_m16
+NAME        ?= boarfish_voq_1g
 DESIGN_FILE ?= design.json
 THREADS     ?= 4
 BUILD       ?= build/$(NAME)
@@ -203,7 +203,8 @@ equivalence:
 # Sign-off
 # ==================================================================
 
-# make signoff runs the main line. The released parts sign off from their own copies (mk/release.mk): release
+# make signoff runs the main line, release 3.0, the 1 GHz part. The
+# released parts sign off from their own copies (mk/release.mk): release
 # 2.0 by make signoff-2.0, release 2.1, ECO 2 on it, by make eco2-signoff
 # (mk/eco2.mk), releases 1.0 and 1.1 by make signoff-1.0 and make
 # signoff-1.1 (mk/eco1.mk). SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -86,7 +86,7 @@
       "+test=saturation +seed=2",
       "+test=latency +seed=3",
       "+test=admission +seed=4",
-      "+test=credits +seed=5",
+      "+test=class_xon +seed=5",
       "+test=xoff +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8",

@@ -130,7 +130,7 @@ handoff: views gds picture
 
 # The README's picture of the final layout; each release's make names
 # its own
-LAYOUT_PICTURE ?= doc/images/m16_layout.png
+LAYOUT_PICTURE ?= doc/images/layout_1g.png
 
 layout-picture: picture
 	cp $(FINAL_DIR)/$(DESIGN).png $(LAYOUT_PICTURE)

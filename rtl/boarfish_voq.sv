@@ -81,6 +81,7 @@ module boarfish_voq #(
   logic [63:0]         class_weight_flat;
   logic [7:0]          credit_limit;
   logic [15:0]         bp_tick;
+  logic [7:0]          bp_class_enable;
   logic [8:0]          outstanding;
   logic                credits_enabled;
   logic                credit_error;
@@ -218,12 +219,13 @@ module boarfish_voq #(
   voq_backpressure #(
     .MEMBERS (MEMBERS)
   ) u_backpressure (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .bp_valid   (bp_valid),
-    .bp_data    (bp_data),
-    .bp_tick    (bp_tick),
-    .xoff       (xoff)
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .bp_valid     (bp_valid),
+    .bp_data      (bp_data),
+    .bp_tick      (bp_tick),
+    .class_enable (bp_class_enable),
+    .xoff         (xoff)
   );
 
   // ================================================================
@@ -250,6 +252,7 @@ module boarfish_voq #(
     .class_weight_flat (class_weight_flat),
     .credit_limit      (credit_limit),
     .bp_tick           (bp_tick),
+    .bp_class_enable   (bp_class_enable),
     .inject_bit_a      (inject_bit_a),
     .inject_bit_b      (inject_bit_b),
     .inject_flip_a     (inject_flip_a),

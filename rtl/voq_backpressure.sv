@@ -13,6 +13,7 @@ module voq_backpressure #(
   input  logic [31:0]            bp_data,
 
   input  logic [15:0]            bp_tick,
+  input  logic [7:0]             class_enable,
 
   output logic [MEMBERS*8-1:0]   xoff
 );
@@ -41,9 +42,11 @@ module voq_backpressure #(
     end
   end
 
+  // A disabled class takes XON alone. Its XOFF addresses no queue, so
+  // it neither sets a flag nor reloads a refresh timer.
   always_ff @(posedge clk) begin
     message_member <= bp_data[3:0];
-    message_select <= bp_data[11:4];
+    message_select <= bp_data[11:4] & (class_enable | ~bp_data[19:12]);
     message_state <= bp_data[19:12];
   end
 

@@ -25,6 +25,7 @@ module voq_registers #(
   output logic [15:0]          member_enable,
   output logic [7:0]           credit_limit,
   output logic [15:0]          bp_tick,
+  output logic [7:0]           bp_class_enable,
   output logic [5:0]           inject_bit_a,
   output logic [5:0]           inject_bit_b,
   output logic                 inject_flip_a,
@@ -70,6 +71,7 @@ module voq_registers #(
   localparam logic [6:0] INDEX_INJECT       = 7'd13;
   localparam logic [6:0] INDEX_MEMBERS      = 7'd14;
   localparam logic [6:0] INDEX_MEMBER_ENABLE = 7'd15;
+  localparam logic [6:0] INDEX_BP_CLASS_ENABLE = 7'd24;
 
   localparam logic [15:0] QUANTUM_RESET = 16'd27648;
   localparam logic [12:0] LIMIT_RESET   = 13'd512;
@@ -317,6 +319,14 @@ module voq_registers #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bp_class_enable <= 8'hFF;
+    end else if (control_write && index == INDEX_BP_CLASS_ENABLE) begin
+      bp_class_enable <= core_wdata[7:0];
+    end
+  end
+
   // A write in the cycle of a use wins, so a new request is never lost
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -390,6 +400,7 @@ module voq_registers #(
                           2'd0, inject_bit_b, 2'd0, inject_bit_a};
         INDEX_MEMBERS:      control_value = 32'(MEMBERS);
         INDEX_MEMBER_ENABLE: control_value = {16'd0, member_enable};
+        INDEX_BP_CLASS_ENABLE: control_value = {24'd0, bp_class_enable};
         default:            control_value = 32'd0;
       endcase
     end

@@ -24,7 +24,7 @@ module voq_tap #(
   localparam logic [3:0]  INSTRUCTION_MBIST_START  = 4'b1000;
   localparam logic [3:0]  INSTRUCTION_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  INSTRUCTION_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE             = 32'h1B0A6001;
+  localparam logic [31:0] IDCODE_VALUE             = 32'h3B0A6001;
 
   localparam int STATUS_BITS = 2 * MACROS + 1;
 

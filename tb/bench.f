@@ -6,7 +6,7 @@
 //   +test=saturation +seed=2
 //   +test=latency +seed=3
 //   +test=admission +seed=4
-//   +test=credits +seed=5
+//   +test=class_xon +seed=5
 //   +test=xoff +seed=6
 //   +test=registers +seed=7
 //   +test=resets +seed=8

@@ -36,7 +36,7 @@ module boarfish_voq_tb;
   // are quiet from the fourth rising edge after rst_n falls.
   localparam int RESET_ACT_EDGES   = 4;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B0A6001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h3B0A6001;
 
   // ==========================================================================
   // Register map
@@ -62,6 +62,7 @@ module boarfish_voq_tb;
   localparam logic [11:0] ADDR_ECC_CORR     = 12'h654;
   localparam logic [11:0] ADDR_ECC_UNCORR   = 12'h658;
   localparam logic [11:0] ADDR_CREDIT_ERROR = 12'h65C;
+  localparam logic [11:0] ADDR_BP_CLASS_ENABLE = 12'h660;
   localparam logic [11:0] ADDR_XOFF         = 12'h680;
 
   // One enable bit for each member that the design was built with
@@ -230,6 +231,7 @@ module boarfish_voq_tb;
   `include "voq_tb_tap.svh"
   `include "voq_tb_assertions.svh"
   `include "voq_tb_tests.svh"
+  `include "voq_tb_class_enable.svh"
   `include "voq_tb_cases.svh"
   `include "voq_tb_bist_faults.svh"
   `include "voq_tb_directed.svh"
@@ -251,7 +253,7 @@ module boarfish_voq_tb;
       "saturation":  run_saturation();
       "latency":     run_latency();
       "admission":   run_admission();
-      "credits":     run_credits();
+      "class_xon":   run_class_xon();
       "xoff":        run_xoff();
       "registers":   run_registers();
       "resets":      run_resets();
