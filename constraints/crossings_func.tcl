@@ -19,7 +19,7 @@ set_max_delay 2500 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_
 # request is seen, two core cycles after the first stage. Bounding both
 # to one core cycle keeps the data settled before it is taken.
 set request_ends [get_cells {*u_request_sync*stage1* *core_address* *core_write* *core_wdata*}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $request_ends
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $request_ends
 
 # ==================================================================
 # Core to fabric
@@ -32,4 +32,4 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to $request_en
 # stage. Bounding all of them to one core cycle keeps the data settled
 # before it is taken.
 set acknowledge_ends [get_cells {*u_acknowledge_sync*stage1* *u_core_reset_sync*stage1* *ahb_hrdata*}]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_ends
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_ends

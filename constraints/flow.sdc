@@ -25,10 +25,10 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # so that hold repair covers the scan modes too.
 set_input_delay  {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
 set_input_delay  {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_input_delay  {*}[at_mean_arrival tck] -max 0 [get_ports trst_n]
 set_input_delay  {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks tck]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks tck]
 
 source $sdc_dir/crossings_func.tcl
 source $sdc_dir/crossings_tap.tcl
