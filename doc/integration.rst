@@ -24,7 +24,8 @@ Release 2.1 is release 2.0 with one register added in metal alone, the
 backpressure class enable, and it keeps release 2.0's ports, pins,
 outline, clocks and modes. The changes that an integrator must allow for
 between releases are given in section 13, and the spare cells and their
-use in a change made in metal alone in section 14. Releases 1.0 and 1.1
+use in a change made in metal alone in section 14. Release 3.0, the
+1 GHz speed grade of release 2.1, is in development (section 13.1). Releases 1.0 and 1.1
 (13 members) keep the figures of their own release runs, runs 011 and
 013.
 
@@ -552,7 +553,48 @@ allow for.
 13 Changes between releases
 ===========================
 
-13.1 Release 2.1 against release 2.0
+13.1 Release 3.0 against release 2.1
+------------------------------------
+
+Release 3.0 is the 1 GHz speed grade of release 2.1. It has release
+2.1's function and register map at 16 members, with ECO 2 written into
+the RTL, and it is laid out anew on all layers inside release 2.0's
+outline and pins (*Boarfish-VOQ Specification*, section 13). It is in
+development. The RTL is release 2.1's and its first placement at 1 GHz
+is recorded in run 028; nothing below is a signed-off figure of release
+3.0. What the chip must allow for against release 2.1 is below.
+
+==================  ===================================================================
+Item                Change in release 3.0
+==================  ===================================================================
+Core clock          ``clk`` at 1 GHz in ``func`` and ``mbist``, with 30 ps of setup
+                    uncertainty. ``hclk`` (400 MHz), TCK (50 MHz), the scan modes
+                    (100 MHz) and every hold uncertainty are unchanged
+Port budgets        The external budgets keep their figures in ps (section 3), so the
+                    time left inside the block at 1 GHz is 470 ps for ``enq_*``,
+                    345 ps for ``deq_*`` outputs, 370 ps for ``deq_*`` inputs and
+                    290 ps for ``bp_*``
+Throughput          One enqueue and one dequeue every two core cycles, 500 Mpps each
+                    way. Latency in cycles, XOFF stop, packets in flight and credits
+                    are release 2.1's
+Test                IDCODE 0x3B0A6001 (version 3). The netlist and the chains are new,
+                    so the tester needs release 3.0's pattern set and chain order. BIST
+                    runs at 1 GHz
+Power and IR        Measured with the ``workload`` run, which offers 372.5 Mpps at
+                    1 GHz, above the 297.6 Mpps of line rate, and with the macro powers
+                    scaled by the clock (6.25 mW for each descriptor macro and
+                    1.875 mW for each 128x64 macro). Both figures are upper bounds,
+                    because at line rate the accesses per second do not grow with the
+                    clock
+Unchanged           Ports, pins, their positions and layers, the outline, bumps, the
+                    clock pins and insertion cap (350 ps) and skew (80 ps), modes and
+                    macros
+==================  ===================================================================
+
+Software written for release 2.1 runs unchanged on release 3.0. A tester
+tells the two apart by IDCODE.
+
+13.2 Release 2.1 against release 2.0
 ------------------------------------
 
 Release 2.1 is release 2.0 with ECO 2, the backpressure class enable,
@@ -613,7 +655,7 @@ Chains      Registers  Lockup latch   Inverting  New registers
 The chip's floorplan and its routing to the block are kept, and its
 timing, LVS and scan patterns are run again with release 2.1's views.
 
-13.2 Release 2.0 against release 1.1
+13.3 Release 2.0 against release 1.1
 ------------------------------------
 
 Release 2.0 is a new part rather than a revision of release 1.1. Its
@@ -668,7 +710,7 @@ Workload power (mW)                             86.6             88.6
 BIST cycles                                     23,944           23,944
 ==============================================  ===============  ===============
 
-13.3 Release 1.1 against release 1.0
+13.4 Release 1.1 against release 1.0
 ------------------------------------
 
 The changes of release 1.1 against release 1.0 are below, for a chip that

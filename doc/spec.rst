@@ -36,7 +36,8 @@ clock insertion cap.
 
 This specification describes release 2.0, the 16-member derivative
 ``boarfish_voq_m16``, release 2.1, and releases 1.0 and 1.1 where they
-differ. Release 1.1 is release 1.0 with ECO 1, the member admission
+differ. Release 3.0, the 1 GHz speed grade of release 2.1, is described
+in section 13. Release 1.1 is release 1.0 with ECO 1, the member admission
 enable (section 2.8), made on the released database, with the ports and
 the outline of release 1.0 and 13 members. Release 2.1 is release 2.0
 with ECO 2, the backpressure class enable (section 2.9), made in metal
@@ -1181,7 +1182,180 @@ Run              Checks                                                      Fig
 
 The measured figures are recorded in the run records and the README.
 
-13 References
+13 Speed grade, release 3.0
+===========================
+
+13.1 Function and identity
+--------------------------
+
+Release 3.0 is the chip's faster part. Its core clock runs at 1 GHz,
+because the block shares ``clk`` with the ingress and stack-port
+neighbours and matches their insertion delay. The function is release
+2.1's at 16 members, with ECO 2 written into the RTL (section 2.9), and
+every port keeps its cycle behaviour: one enqueue and one dequeue every
+two core cycles, an empty-queue latency of 8 or 9 cycles (section 2.2),
+and the XOFF stop, in-flight and credit bounds of sections 2.6 and 4.4.
+The block is laid out anew on all layers inside release 2.0's outline,
+pins, macro arrangement, power grid, bump map and clock structure, so
+that it takes release 2.0's place in the chip and its abstract view is
+release 2.0's.
+
+The IDCODE is 0x3B0A6001, version 3 of part 0xB0A6. The register map is
+release 2.1's, but the netlist and the scan chains are new, so a tester
+must tell the part from releases 2.0 (0x1B0A6001) and 2.1 (0x2B0A6001)
+before it shifts a pattern. The sign-off configuration is
+``boarfish_voq_1g``, which ``make`` builds by default.
+
+13.2 Clocks
+-----------
+
+Only the core clock's functional period changes. The clock ratio to the
+fabric clock moves from 2:1 to 2.5:1 and to TCK from 16:1 to 20:1.
+
+=========  ========  ==================  ==================  ===============  ============
+Clock      Port      func and mbist      shift and capture   Setup            Hold
+                     period (ns)         period (ns)         uncertainty      uncertainty
+=========  ========  ==================  ==================  ===============  ============
+Core       ``clk``   1.0                 10                  30 ps            10 ps
+Fabric     ``hclk``  2.5                 10                  75 ps            10 ps
+TCK        ``tck``   20                  20                  600 ps           10 ps
+=========  ========  ==================  ==================  ===============  ============
+
+The testbench runs every case at the period of the configuration's core
+clock, with ``hclk`` at 2.5 ns and ``tck`` at 20 ns beside it, and the
+netlist simulations take all three periods from the design description.
+BIST runs at the core clock, 1 GHz in ``mbist``, and its sequence at 20
+core cycles a TCK cycle stays inside the 50,000-cycle limit (section
+10.2).
+
+13.3 Budgets at 1 GHz
+---------------------
+
+The external port budgets are the neighbours' launch and the wire
+between the blocks, which a faster clock does not shorten, so they keep
+their figures in ps and the time left inside the block shrinks. The
+table gives the time left for each interface of the core clock. The
+``ahb_*``, TAP and scan budgets are those of section 4.6.
+
+=====================  ===========  ============  ====================  ====================
+Ports                  Period (ps)  Budget (ps)   Left at 1 GHz (ps)    Left at 800 MHz (ps)
+=====================  ===========  ============  ====================  ====================
+``enq_*`` in and out   1,000        500           470                   712
+``deq_*`` out          1,000        625           345                   587
+``deq_*`` in           1,000        600           370                   612
+``bp_*`` in            1,000        680           290                   532
+=====================  ===========  ============  ====================  ====================
+
+Each of these ports has its register at the die edge, so the 290 ps of
+the backpressure inputs and the 345 ps of the dequeue outputs hold the
+port buffer, one register and a few microns of wire.
+
+The link-follow loop keeps one cycle. Its two paths have the budgets
+below at the slow corner, after the uncertainty and the derated macro
+delays of section 4.5.
+
+====================================================  ===========  ===========
+Item                                                  Read path    Address
+                                                      (ps)         path (ps)
+====================================================  ===========  ===========
+Clock period                                          1,000        1,000
+Setup uncertainty                                     -30          -30
+Macro clock to read data, 218 ps with 10% derate      -240
+Macro address setup, 50 ps with 10% derate                         -55
+Left                                                  730          915
+====================================================  ===========  ===========
+
+13.4 Crossing bounds at 1 GHz
+-----------------------------
+
+Each crossing path is bounded by a maximum delay from its launch,
+without clock latency, and its hold check is dropped in the functional
+modes. The bound must let the receiving side take a settled value. Every
+bound that was one core cycle at 800 MHz is one core cycle at 1 GHz,
+1,000 ps. The table gives, for each, the time at which the value is
+used, counted from the edge at which the first synchronizer stage can
+first take the new level, and the margin that the bound leaves.
+
+==============================  ======  ==========================================  ===========
+Path                            Bound   Value used                                  Margin (ps)
+                                (ps)
+==============================  ======  ==========================================  ===========
+Register request and its held   1,000   Two core cycles after the first stage,      1,000
+transfer, ``hclk`` to ``clk``           2,000 ps
+Acknowledge, core-in-reset      1,000   Two fabric cycles after the first stage,    4,000
+flag and read data, ``clk`` to          5,000 ps
+``hclk``
+BIST start, ``tck`` to ``clk``  1,000   Level held one TCK period, 20,000 ps        19,000
+TAP reset into the BIST         1,000   Level held at least one TCK period,         19,000
+controller, ``tck`` to ``clk``          20,000 ps
+BIST status, ``clk`` to         1,000   Read by the TAP at least one TCK period     19,000
+``tck``                                 after done, 20,000 ps
+``rst_n`` and ``trst_n`` to     1,000   Within the cycle of assertion, so that the  None needed
+their synchronizers                     reset counts of section 6 hold
+``ahb_hresetn`` into the core   2,500   One fabric cycle, as at 800 MHz, then two   Unchanged
+                                        core cycles of synchronizer
+==============================  ======  ==========================================  ===========
+
+The handshake of the register crossing counts edges, not time. A fabric
+access waits for the synchronized acknowledge, so a faster core clock
+leaves its result as it is and can only shorten it.
+
+13.5 Throughput, latency and power
+----------------------------------
+
+One operation a frame at 1 GHz is 500 Mpps each way, against the
+297.6 Mpps of 64-byte packets at 200G, a headroom of 1.68. The
+empty-queue latency is held to 9 cycles, the figure of section 2.2,
+rather than the requirement's 11, so that a pipeline frame added for
+timing fails the goal.
+
+The ``workload`` run offers 3,725 enqueues in every 10,000 core cycles
+at any period, which is 298 Mpps at 800 MHz and 372.5 Mpps at 1 GHz. The
+1 GHz part's power and static IR drop are therefore measured above line
+rate, and the macro powers are scaled by the clock, 6.25 mW for each
+descriptor macro and 1.875 mW for each 128x64 macro. Both figures are
+upper bounds, because at line rate the accesses per second do not grow
+with the clock and only the clocking does. The IR limit stays 2.4% at
+the workload's own power (section 9).
+
+13.6 Released parts
+-------------------
+
+Releases 1.0, 1.1, 2.0 and 2.1 stay buildable byte for byte. Every file
+that a released part's build or sign-off reads and that the 1 GHz work
+changes has a released copy under ``releases/``, or a make setting that
+each release's make pins to its released value. ``make
+release-rebuild-check`` rebuilds the four final DEFs and compares them
+with committed digests.
+
+=======  ==============================  ==========================  ===========================
+Release  Sources                         Settings                    Make targets
+=======  ==============================  ==========================  ===========================
+1.0      ``releases/1.0/``: RTL,         ``releases/1.0/``:          ``release-*``,
+         testbench, design description   constraints,                ``signoff-1.0``,
+                                         ``flow/settings.tcl``       ``bench-1.0``
+1.1      Release 1.0's, with the ECO 1   As release 1.0              ``eco1-*``,
+         patches of ``eco/``                                         ``signoff-1.1``,
+                                                                     ``bench-1.1``
+2.0      ``releases/2.0/``: RTL,         ``releases/2.0/``:          ``release2-*``,
+         testbench, design description,  constraints,                ``signoff-2.0``,
+         main-line case index            ``flow/settings.tcl``,      ``bench-2.0``
+                                         ``flow/m16.tcl``
+2.1      Release 2.0's, with the ECO 2   As release 2.0              ``eco2-*``,
+         patches of ``eco/``                                         ``eco2-signoff``,
+                                                                     ``bench-2.1``
+3.0      ``rtl/``, ``tb/``,              ``constraints/``,           ``make``, ``make signoff``
+         ``design.json``                 ``flow/settings.tcl`` and
+                                         its overlay
+=======  ==============================  ==========================  ===========================
+
+Each release's make copies the release's tree alone into the build
+folder and reads its constraints and settings from its copies. Synthesis
+of a release maps to LVT alone, as when it was released. The flow
+scripts under ``flow/`` and ``scripts/`` are shared, and a change to one
+of them must leave the four digests unchanged.
+
+14 References
 =============
 
 The documents cited are below. All three are in Chinese, and their titles

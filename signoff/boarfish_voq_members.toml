@@ -30,15 +30,18 @@ model = ["models/fakeregfile_128x64.v"]
 # Bench goals of the specification
 # ==================================================================
 
+# The main line is the 1 GHz part: one enqueue and one dequeue every two
+# core cycles, and the specification's 8 or 9 cycles of empty-queue
+# latency
 [[goal]]
 figure = "bench_enqueue_mpps"
-min    = 400
+min    = 500
 
 [[goal]]
 figure = "bench_dequeue_mpps"
-min    = 400
+min    = 500
 
 # Enqueue to dequeue output on an empty queue
 [[goal]]
 figure = "bench_empty_latency_cycles"
-max    = 11
+max    = 9

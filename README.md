@@ -38,7 +38,7 @@ a peer's XOFF stops only the traffic classes whose bit is set, so that
 lossy classes are dropped by the shared packet buffer instead of
 stalling, while XON is taken by every class. Its IDCODE is 0x2B0A6001.
 The interface and specification describe the register, and the
-integration notes, section 13.1, say what software, the tester and the
+integration notes, section 13.2, say what software, the tester and the
 chip see against release 2.0. The change is made in metal alone on
 release 2.0's routed database, by taking up its spare cells:
 
