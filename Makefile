@@ -18,7 +18,7 @@ TB_DIR      ?= tb
 # names its own released copies.
 CONSTRAINTS    ?= constraints
 LAYOUT_BASE    ?= flow/settings.tcl
-LAYOUT_OVERLAY ?= $(wildcard flow/m16.tcl)
+LAYOUT_OVERLAY ?= flow/m16.tcl flow/1g.tcl
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

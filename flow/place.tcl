@@ -58,7 +58,137 @@ if {[info exists keep_port_nets] && $keep_port_nets} {
     }
 }
 
+# Regions of the north band, where the settings ask. Each spans a share
+# of the band's width and takes the registers that its patterns name and
+# the logic that drives them alone. The placer keeps every other cell
+# out of a region, so logic shared with other registers stays outside.
+proc drives_only {inst members} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} { return 0 }
+        }
+    }
+    return 1
+}
+
+if {[info exists place_regions]} {
+    lassign [dict get $regions north] north_x0 north_y0 north_x1 north_y1
+    set north_width [expr {$north_x1 - $north_x0}]
+    foreach {name left right patterns} $place_regions {
+        set members {}
+        foreach pattern $patterns {
+            foreach cell [get_cells -quiet $pattern] { dict set members [[sta::sta_to_db_inst $cell] getName] 1 }
+        }
+        if {[dict size $members] == 0} { error "region $name: no cell matches $patterns" }
+        set registers [dict size $members]
+
+        set work [dict keys $members]
+        while {[llength $work] > 0} {
+            set work [lassign $work member]
+            foreach iterm [[$block findInst $member] getITerms] {
+                if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set inst [$driver getInst]
+                    set master [$inst getMaster]
+                    if {[dict exists $members [$inst getName]] || [$inst isFixed] || [$master isBlock]
+                        || [$master isSequential]} continue
+                    if {[drives_only $inst $members]} {
+                        dict set members [$inst getName] 1
+                        lappend work [$inst getName]
+                    }
+                }
+            }
+        }
+
+        set region [odb::dbRegion_create $block $name]
+        set x0 [expr {round(($north_x0 + $left * $north_width) * $dbu)}]
+        set x1 [expr {round(($north_x0 + $right * $north_width) * $dbu)}]
+        odb::dbBox_create $region $x0 [expr {round($north_y0 * $dbu)}] $x1 [expr {round($north_y1 * $dbu)}]
+        foreach member [dict keys $members] { $region addInst [$block findInst $member] }
+        puts [format "Region %s: %.2f to %.2f um of the north band, %d registers and %d cells of their logic" \
+            $name [um $x0] [um $x1] $registers [expr {[dict size $members] - $registers}]]
+    }
+}
+
+# Port registers in a strip along their edge, where the settings ask:
+# the register that an output's kept buffer reads, and every register
+# that an input's kept buffer drives, each through one inverter or
+# buffer at most, since the flip-flops have inverted outputs alone
+proc is_repeater {inst} {
+    regexp {^(INV|BUF)} [[$inst getMaster] getName]
+}
+
+proc neighbours {inst direction} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {($direction eq "back" && ![$iterm isInputSignal]) || ($direction eq "ahead" && ![$iterm isOutputSignal])} continue
+        foreach pin [$net getITerms] {
+            if {[$pin getInst] eq $inst} continue
+            if {($direction eq "back" && [$pin isOutputSignal]) || ($direction eq "ahead" && [$pin isInputSignal])} {
+                lappend found [$pin getInst]
+            }
+        }
+    }
+    return $found
+}
+
+proc port_registers {pattern} {
+    set registers {}
+    foreach term [$::block getBTerms] {
+        if {![string match $pattern [$term getName]] || [set net [$term getNet]] eq "NULL"} continue
+        if {![$net isDoNotTouch]} continue
+        set direction [expr {[$term getIoType] eq "INPUT" ? "ahead" : "back"}]
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        foreach inst [neighbours $buffer $direction] {
+            if {[is_repeater $inst]} {
+                set next [neighbours $inst $direction]
+            } else {
+                set next [list $inst]
+            }
+            foreach candidate $next {
+                if {[[$candidate getMaster] isSequential]} { lappend registers $candidate }
+            }
+        }
+    }
+    lsort -unique $registers
+}
+
+set edge_regions {}
+if {[info exists edge_registers]} {
+    set core [$block getCoreArea]
+    foreach {side width patterns} $edge_registers {
+        set registers {}
+        foreach pattern $patterns { lappend registers {*}[port_registers $pattern] }
+        if {[llength $registers] == 0} { error "edge registers: no register behind $patterns" }
+        set strip [expr {round($width * $dbu)}]
+        if {$side eq "east"} {
+            set x0 [expr {[$core xMax] - $strip}]
+            set x1 [$core xMax]
+        } else {
+            set x0 [$core xMin]
+            set x1 [expr {[$core xMin] + $strip}]
+        }
+        set region [odb::dbRegion_create $block ${side}_ports]
+        odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+        foreach inst $registers { $region addInst $inst }
+        puts [format "Region %s_ports: %d registers within %.2f um of the %s edge" $side [llength $registers] $width $side]
+        lappend edge_regions $region
+    }
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The scheduler's region leaves a seam of crowded routes along its edge,
+# so a second pass without it goes on from these places and lets cells
+# cross the edge
+if {[info exists place_regions]} {
+    foreach {name left right patterns} $place_regions { odb::dbRegion_destroy [$block findRegion $name] }
+    global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+}
 
 # Global placement draws a kept port buffer toward its logic, leaving a
 # long wire at the port that its timing view doesn't see. Each such
@@ -102,8 +232,18 @@ if {$scheduler_padding > 0 && [llength $crowded] > 0} {
 
 estimate_parasitics -placement
 repair_design
+
+# Setup repair, sizing and threshold swaps included, where the settings ask
+if {[info exists place_repair_setup] && $place_repair_setup} {
+    repair_timing -setup
+}
+
 detailed_placement
 check_placement
+
+# The edge strips end with placement, so the later stages and the DEF
+# see the cells alone
+foreach region $edge_regions { odb::dbRegion_destroy $region }
 
 # ==================================================================
 # Reports

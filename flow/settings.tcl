@@ -115,9 +115,10 @@ set scheduler_padding  1
 set place_seed         1
 
 # ==================================================================
-# Overlay of a derived layout
+# Overlays of derived layouts
 # ==================================================================
 
-if {[info exists ::env(LAYOUT_OVERLAY)] && $::env(LAYOUT_OVERLAY) ne ""} {
-    source $::env(LAYOUT_OVERLAY)
+# The overlays are read in their order, each over the ones before
+if {[info exists ::env(LAYOUT_OVERLAY)]} {
+    foreach overlay $::env(LAYOUT_OVERLAY) { source $overlay }
 }

@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------
+# 1g.tcl    Layout settings of the 1 GHz speed grade
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+# Setup repair after global placement
+set place_repair_setup 1
+
+# Region of the scheduler in the north band, as shares of the band's
+# width from its west end. Global placement first keeps the deficits and
+# their quanta, the flags, the ready bits, the arbiters and the grant in
+# it, with the logic that drives them alone, and then goes on without it.
+# The pending counts and limits of admission take the rest of the band.
+# The share follows the two sides' register area (1,803 and 1,249 um2).
+set place_regions {
+    scheduler  0.00 0.58 {u_scheduler.u_deficit.* u_scheduler.ready* u_scheduler.held_* u_scheduler.grant_*
+                          u_scheduler.g_member*.* u_scheduler.u_class_arbiter.* u_registers.g_queue*.quantum*
+                          u_registers.g_queue*.u_quantum_gate.*}
+}
+
+# Registers of the dequeue and backpressure ports in a strip along the
+# east edge, since their budgets leave 345 and 290 ps inside the block
+set edge_registers {east 6.0 {deq_* bp_*}}
