@@ -230,16 +230,32 @@ clean:
 	rm -rf $(BUILD)
 
 # ==================================================================
-# Placement pictures and hold at the fast corner
+# Placement pictures, path groups and hold at the fast corner
 # ==================================================================
 
-.PHONY: place-pictures place-hold
+.PHONY: place-pictures place-paths place-hold
+
+PLACE_PICTURE    ?= doc/images/1g_placement.png
+PLACE_CONGESTION ?= doc/images/1g_congestion.png
 
 place-pictures: place
-	env PICTURE_WIDTH=300 PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_PNG=doc/images/placement.png \
+	env PICTURE_WIDTH=300 PICTURE_DEF=$(PLACE_DIR)/placed.def PICTURE_PNG=$(PLACE_PICTURE) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/placement_picture.tcl
 	python3 scripts/congestion_map.py --map $(PLACE_DIR)/congestion_map.txt --regions $(FLOORPLAN_DIR)/regions.txt \
-	  --png doc/images/congestion.png > $(PLACE_DIR)/congestion_map.rpt
+	  --png $(PLACE_CONGESTION) > $(PLACE_DIR)/congestion_map.rpt
+
+# Setup slack of the placed design by path group at the slow corner, in
+# the functional mode and in BIST mode
+GROUP_MODES = func mbist
+
+place-paths: place
+	@for mode in $(GROUP_MODES); do \
+	  env GROUP_MODE=$$mode GROUP_SDC=$(CONSTRAINTS)/$$mode.sdc $(run_layout) scripts/path_groups.tcl \
+	    > $(PLACE_DIR)/path_groups_$$mode.log 2>&1 || \
+	    { echo "place-paths: $$mode failed, log in $(PLACE_DIR)/path_groups_$$mode.log"; exit 1; }; \
+	done
+	@cat $(PLACE_DIR)/path_groups_func.rpt
+	@tail -n +2 $(PLACE_DIR)/path_groups_mbist.rpt
 
 place-hold: place
 	$(run_layout) scripts/placed_hold.tcl
