@@ -57,7 +57,7 @@ if {$mode eq "func"} {
         link_read        [list -from [macro_pins rdata_out*]] \
         link_address     [list -to [macro_pins raddr_in*]] \
         grant_to_refill  [list -from [get_cells $scheduler.held_*] -to [get_cells $scheduler.u_deficit.refill_positive*]] \
-        charge_flags     [list -from [get_cells $scheduler.held_*] -to [get_cells $scheduler.u_deficit.positive*]] \
+        deficits         [list -to [get_cells $scheduler.u_deficit.*]] \
         admission        [list -from [get_cells u_queue_engine.fifo_count*] -to [get_cells u_queue_engine.free_count*]] \
         admission_ready  [list -from [get_cells u_queue_engine.fifo_count*] -to [get_cells $scheduler.ready*]] \
         class_arbiter    [list -to [get_cells $scheduler.u_class_arbiter.*]] \
