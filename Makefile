@@ -28,6 +28,7 @@ include tools/tools.mk
 -include model/model.mk
 -include mk/backend.mk
 -include mk/checks.mk
+-include mk/bench.mk
 -include mk/release.mk
 ifeq ($(IN_RELEASE),1)
 -include mk/eco1.mk
