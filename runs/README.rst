@@ -37,6 +37,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 025   ``025-eco2-spares-layout``      sign-off     +61.0      0.0       +8.8        none         0      19,151
 026   ``026-eco2-record``             sign-off     +61.0      0.0       +8.8        none         --     19,151
 027   ``027-release-2.1``             sign-off     +61.0      0.0       +8.8        none         0      19,151
+028   ``028-1g-placement``            placement    +74.3      0.0       -11.9       none         --     19,104
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -69,4 +70,6 @@ release 2.1, whose figures equal run 026's, with release 2.0 signed off
 again beside it, and releases 1.1 and 1.0 after it. Runs 012 and 013 are ECO 1 on release 1.0's database. Run 012's row gives
 its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
-run of release 1.1.
+run of release 1.1. Run 028 is the first placement of the
+1 GHz part, release 3.0, on release 2.1's RTL, with ideal clocks and
+hold before repair.
