@@ -33,7 +33,8 @@
   ],
   "inc": [],
   "defines": {
-    "MEMBERS": 16
+    "MEMBERS": 16,
+    "IDCODE": "32'h3B0A6001"
   },
   "clocks": [
     {

@@ -29,14 +29,18 @@ module boarfish_voq_tb;
   localparam int BIST_ENTRY_CYCLES = 16;
 
   // AHB-Lite transfers are served again from this rising edge of hclk after
-  // rst_n rises, at the nominal clock ratio.
+  // rst_n rises. The window ends about 16 core cycles and two fabric cycles
+  // after the release, so the bound holds for a core clock of up to about
+  // 1.3 ns beside the 2.5 ns fabric clock.
   localparam int AHB_SERVED_EDGE   = 12;
 
   // The reset passes two synchronizer stages and a register, and the outputs
   // are quiet from the fourth rising edge after rst_n falls.
   localparam int RESET_ACT_EDGES   = 4;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h3B0A6001;
+  // The part's IDCODE comes from the design description, and a build
+  // without it stops here.
+  localparam logic [31:0] IDCODE_VALUE = `IDCODE;
 
   // ==========================================================================
   // Register map
@@ -162,7 +166,9 @@ module boarfish_voq_tb;
   int unsigned seed        = 1;
   int          error_count = 0;
   longint      cycle       = 0;
-  real         clk_period_ns = 1.25;
+  real         clk_period_ns  = 1.25;
+  real         hclk_period_ns = 2.5;
+  real         tck_period_ns  = 20.0;
   logic [63:0] random_state  = 64'h9E3779B97F4A7C15;
 
   // Every run must end well inside this bound of core cycles.
@@ -202,19 +208,22 @@ module boarfish_voq_tb;
   // Clocks
   // ==========================================================================
 
-  // The three clocks keep their ratios when +period_ns moves the core clock,
-  // and start at unrelated offsets because they are asynchronous.
+  // +period_ns moves the core clock alone. The fabric clock and TCK keep
+  // their own periods, and both start at unrelated offsets because the
+  // three clocks are asynchronous.
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("hclk_period_ns=%f", hclk_period_ns));
+    void'($value$plusargs("tck_period_ns=%f", tck_period_ns));
     fork
       forever #(clk_period_ns * 0.5ns) clk = ~clk;
       begin
         #(clk_period_ns * 0.29ns);
-        forever #(clk_period_ns * 1.0ns) hclk = ~hclk;
+        forever #(hclk_period_ns * 0.5ns) hclk = ~hclk;
       end
       begin
         #(clk_period_ns * 3.7ns);
-        forever #(clk_period_ns * 8.0ns) tck = ~tck;
+        forever #(tck_period_ns * 0.5ns) tck = ~tck;
       end
     join_none
   end
@@ -246,7 +255,8 @@ module boarfish_voq_tb;
     random_state = 64'h9E3779B97F4A7C15 ^ {32'(seed), 32'(seed * 32'h2545F491)};
     if (random_state == 0)
       random_state = 64'h1;
-    note($sformatf("seed %0d, core clock %0.3f ns", seed, clk_period_ns));
+    note($sformatf("seed %0d, core clock %0.3f ns, fabric clock %0.3f ns, TCK %0.3f ns",
+                   seed, clk_period_ns, hclk_period_ns, tck_period_ns));
 
     case (test_name)
       "workload":    run_workload();
