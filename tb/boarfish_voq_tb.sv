@@ -244,6 +244,7 @@ module boarfish_voq_tb;
   `include "voq_tb_cases.svh"
   `include "voq_tb_bist_faults.svh"
   `include "voq_tb_directed.svh"
+  `include "voq_tb_refill_charge.svh"
 
   // ==========================================================================
   // Main sequence
@@ -269,7 +270,10 @@ module boarfish_voq_tb;
       "resets":      run_resets();
       "bist":        run_bist();
       "bist_faults": run_bist_faults();
-      "dr":          run_design_review();
+      "dr": begin
+        run_design_review();
+        run_refill_charge();
+      end
       "cases":       run_cases();
       default:       fail($sformatf("unknown test '%0s'", test_name));
     endcase
