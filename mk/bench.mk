@@ -1,12 +1,46 @@
 # ------------------------------------------------------------------
-# bench.mk    Main-line bench on planted faults
+# bench.mk    Main-line bench on variants and planted faults
 # ------------------------------------------------------------------
+
+# ==================================================================
+# Variants of the design description
+# ==================================================================
+
+# Each variant is design.json with one clock period or define changed,
+# written into build/bench_VARIANT and run with the variant configuration
+BENCH_VARIANT_CONFIG = tests/cases/bench_variant.toml
+
+.PHONY: bench-1.25 idcode-fault refill-charge-fault
+
+# Release 2.1's bench goals on the main line's RTL at release 2.1's
+# core clock
+bench-1.25:
+	@mkdir -p build/bench_1.25
+	python3 scripts/design_variant.py --design $(DESIGN_FILE) --clock clk --period 1.25 \
+	  --out build/bench_1.25/design.json
+	signoff run $(BENCH_VARIANT_CONFIG) -D variant=1.25 --only design,bench,goals --out build/bench_1.25/signoff
+
+# The bench built to expect release 2.1's IDCODE must fail each run that
+# reads the IDCODE, and at the IDCODE check
+IDCODE_FAULT      = 32'h2B0A6001
+IDCODE_FAULT_DIR  = build/bench_idcode_fault
+IDCODE_FAULT_RUNS = test=resets,seed=8 test=bist,seed=9
+
+idcode-fault:
+	@mkdir -p $(IDCODE_FAULT_DIR)
+	python3 scripts/design_variant.py --design $(DESIGN_FILE) --define "IDCODE=$(IDCODE_FAULT)" \
+	  --out $(IDCODE_FAULT_DIR)/design.json
+	@if signoff run $(BENCH_VARIANT_CONFIG) -D variant=idcode_fault --only design,bench \
+	    --out $(IDCODE_FAULT_DIR)/signoff > $(IDCODE_FAULT_DIR)/signoff.log 2>&1; then \
+	  echo "idcode-fault: the bench passed expecting $(IDCODE_FAULT)"; exit 1; fi
+	@for run in $(IDCODE_FAULT_RUNS); do \
+	  grep -m 1 -E 'BENCH ERROR .*IDCODE .*expected 2b0a6001' $(IDCODE_FAULT_DIR)/signoff/bench/run.$$run.log || \
+	    { echo "idcode-fault: $$run did not fail at the IDCODE, log in $(IDCODE_FAULT_DIR)"; exit 1; }; done
+	@echo "idcode-fault: every run that reads the IDCODE failed, as it must"
 
 # ==================================================================
 # Planted faults
 # ==================================================================
-
-.PHONY: refill-charge-fault
 
 # A refill written in the odd cycle, where a charge to the same queue
 # takes the update alone. The sources are copied with the sign-off
