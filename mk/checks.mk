@@ -190,9 +190,16 @@ $(CELL_MODELS): scripts/cell_models.py $(wildcard models/cells/*.v)
 
 define netlist_sim
 	@mkdir -p $(CHECKS_DIR)
-	@printf '%s\n' "-f $(CELL_MODELS)" "+incdir+$(TB_DIR)" $(SIM_SOURCES) > $(CHECKS_DIR)/$@.f
+	@printf '%s\n' "-f $(CELL_MODELS)" "+incdir+$(TB_DIR)" $(SIM_DEFINES) $(SIM_SOURCES) > $(CHECKS_DIR)/$@.f
 	$(run_check)
 endef
+
+# The BIST and unknown-output benches take the clock periods and the
+# IDCODE of the configuration from its design description. The released
+# parts' own benches ignore both.
+SIM_CLOCKS ?= $(shell python3 -c 'import json; clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open("$(DESIGN_FILE)"))["clocks"]}; \
+                print("+period_ns=%s +hclk_period_ns=%s +tck_period_ns=%s" % (clocks["clk"], clocks["hclk"], clocks["tck"]))')
+SIM_IDCODE ?= $(shell python3 scripts/design_key.py $(DESIGN_FILE) defines.IDCODE 2>/dev/null)
 
 # Macro shells stand in for the models, since shifting drives their pins at random
 sim-scan: CHECK_INPUTS  = $(CHECK_NETLIST) $(CHECKS_DIR)/chain_lengths.txt
@@ -205,9 +212,10 @@ sim-scan: check-scan-chains $(CELL_MODELS)
 	$(netlist_sim)
 
 sim-bist: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-bist: SIM_DEFINES   = $(if $(SIM_IDCODE),"+define+IDCODE=$(SIM_IDCODE)")
 sim-bist: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/bist_netlist_tb.sv
-sim-bist: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb
-sim-bist: CHECK_FIGURES = ^(Status|BIST|ERROR)
+sim-bist: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb $(SIM_CLOCKS)
+sim-bist: CHECK_FIGURES = ^(Clocks|IDCODE|Status|BIST|ERROR)
 sim-bist: CHECK_VERDICT = ^BIST PASS
 sim-bist: $(CELL_MODELS)
 	$(netlist_sim)
@@ -217,17 +225,20 @@ BIST_FAULTS ?= $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_
                  print(" ".join(word for run in runs for word in run.split() if word.startswith("+mem_fault=")))')
 
 sim-bist-faults: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-bist-faults: SIM_DEFINES   = $(if $(SIM_IDCODE),"+define+IDCODE=$(SIM_IDCODE)")
 sim-bist-faults: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/bist_netlist_tb.sv
-sim-bist-faults: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb '$(BIST_FAULTS)'
-sim-bist-faults: CHECK_FIGURES = ^(Status|BIST|ERROR)
+sim-bist-faults: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top bist_netlist_tb '$(BIST_FAULTS)' \
+                                 $(SIM_CLOCKS)
+sim-bist-faults: CHECK_FIGURES = ^(Clocks|IDCODE|Status|BIST|ERROR)
 sim-bist-faults: CHECK_VERDICT = ^BIST FAULTS PASS
 sim-bist-faults: $(CELL_MODELS)
 	$(netlist_sim)
 
 sim-xcheck: CHECK_INPUTS  = $(CHECK_NETLIST)
+sim-xcheck: SIM_DEFINES   = $(if $(SIM_IDCODE),"+define+IDCODE=$(SIM_IDCODE)")
 sim-xcheck: SIM_SOURCES   = $(MACRO_MODELS) $(CHECK_NETLIST) $(TB_DIR)/xcheck_tb.sv
-sim-xcheck: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top xcheck_tb
-sim-xcheck: CHECK_FIGURES = ^(XCHECK|Checked|ERROR)
+sim-xcheck: CHECK_COMMAND = $(run_netlist_sim) -f $(CHECKS_DIR)/$@.f --top xcheck_tb $(SIM_CLOCKS)
+sim-xcheck: CHECK_FIGURES = ^(Clocks|IDCODE|XCHECK|Checked|ERROR)
 sim-xcheck: CHECK_VERDICT = ^XCHECK PASS
 sim-xcheck: $(CELL_MODELS)
 	$(netlist_sim)

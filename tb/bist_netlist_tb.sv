@@ -35,6 +35,9 @@ module bist_netlist_tb;
   int     core_cycles = 0;
   int     errors = 0;
   longint watchdog_cycles = 80000;
+  real    clk_period_ns;
+  real    hclk_period_ns;
+  real    tck_period_ns;
 
   boarfish_voq dut (
     .clk               (clk),
@@ -78,9 +81,28 @@ module bist_netlist_tb;
   // Clocks
   // ================================================================
 
-  always #0.625 clk = ~clk;
-  always #1.25  hclk = ~hclk;
-  always #10    tck = ~tck;
+  // The periods come from the design description through make, and the
+  // fabric clock and TCK start at offsets unrelated to the core clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)
+        || !$value$plusargs("hclk_period_ns=%f", hclk_period_ns)
+        || !$value$plusargs("tck_period_ns=%f", tck_period_ns)) begin
+      $error("BIST FAIL: +period_ns, +hclk_period_ns and +tck_period_ns are all needed");
+      $finish;
+    end
+    $display("Clocks: clk %0.3f ns, hclk %0.3f ns, tck %0.3f ns", clk_period_ns, hclk_period_ns, tck_period_ns);
+    fork
+      forever #(clk_period_ns / 2.0) clk = ~clk;
+      begin
+        #(clk_period_ns * 0.29);
+        forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(clk_period_ns * 3.7);
+        forever #(tck_period_ns / 2.0) tck = ~tck;
+      end
+    join_none
+  end
 
   always @(posedge clk) core_cycles <= core_cycles + 1;
 
@@ -188,6 +210,7 @@ module bist_netlist_tb;
     // Identification
     tap_start();
     tap_scan_dr(32, 64'd0, value);
+    $display("IDCODE %h read, %h expected", value[31:0], IDCODE_VALUE);
     if (value[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE read %h, expected %h", value[31:0], IDCODE_VALUE));
 

@@ -5,7 +5,7 @@
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_START  = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h3B0A6001;
+  localparam logic [31:0] IDCODE_VALUE    = `IDCODE;
 
   // TMS and TDI change at the falling edge of TCK, TDO is read at the rising edge
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);

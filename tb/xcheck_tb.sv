@@ -49,7 +49,10 @@ module xcheck_tb;
   localparam int READY_LIMIT    = 2000;
   localparam int TRAFFIC_CYCLES = 1500;
 
-  int errors = 0;
+  int  errors = 0;
+  real clk_period_ns;
+  real hclk_period_ns;
+  real tck_period_ns;
 
   initial $timeformat(-9, 1, " ns", 10);
   int core_cycles = 0;
@@ -101,9 +104,28 @@ module xcheck_tb;
   // Clocks
   // ================================================================
 
-  always #0.625 clk = ~clk;
-  always #1.25  hclk = ~hclk;
-  always #10    tck = ~tck;
+  // The periods come from the design description through make, and the
+  // fabric clock and TCK start at offsets unrelated to the core clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)
+        || !$value$plusargs("hclk_period_ns=%f", hclk_period_ns)
+        || !$value$plusargs("tck_period_ns=%f", tck_period_ns)) begin
+      $error("XCHECK FAIL: +period_ns, +hclk_period_ns and +tck_period_ns are all needed");
+      $finish;
+    end
+    $display("Clocks: clk %0.3f ns, hclk %0.3f ns, tck %0.3f ns", clk_period_ns, hclk_period_ns, tck_period_ns);
+    fork
+      forever #(clk_period_ns / 2.0) clk = ~clk;
+      begin
+        #(clk_period_ns * 0.29);
+        forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(clk_period_ns * 3.7);
+        forever #(tck_period_ns / 2.0) tck = ~tck;
+      end
+    join_none
+  end
 
   always @(posedge clk) core_cycles <= core_cycles + 1;
 
@@ -246,8 +268,9 @@ module xcheck_tb;
     tap_start();
     tap_checked = 1'b1;
     tap_scan_dr(32, 64'd0, value);
+    $display("IDCODE %h read, %h expected", value[31:0], IDCODE_VALUE);
     if (value[31:0] !== IDCODE_VALUE)
-      fail($sformatf("IDCODE read %h", value[31:0]));
+      fail($sformatf("IDCODE read %h, expected %h", value[31:0], IDCODE_VALUE));
     tap_load_ir(IR_MBIST_STATUS, captured);
     tap_scan_dr(25, 64'd0, value);
     if ($isunknown(value[24:0]))
