@@ -168,7 +168,7 @@ module voq_tap #(
     end
   end
 
-  // Held for one TCK period, which is sixteen core clock periods
+  // Held for one TCK period, twenty core clock periods at 1 GHz
   always_ff @(posedge tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
       bist_start_request <= 1'b0;
