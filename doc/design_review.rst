@@ -709,3 +709,86 @@ islands, about 40 hold buffers against 120 in the north band, the
 configuration's keep list, which rightly leaves out the netlist and the
 logic, and its goals of no cell added or removed, which match the rule
 that a replaced gate stays in place.
+
+10 Speed grade, release 3.0
+===========================
+
+Release 3.0 runs the core clock at 1 GHz with release 2.1's function
+and release 2.0's outline and pins. The plan of the speed grade and the
+1 GHz part's limits were given with the requirements, the rest of the
+plan and the project as release 2.1 left it to one reviewer with no
+part in them, who hunted failures against the budgets and at limits,
+errors and mode changes, and recomputed the shift of every watched path
+to 1 GHz. The findings and their fixes are below. The runs named are
+the freeze of the released parts with its rebuild checks (run 029), the
+testbench made ready for any core clock (run 030) and the first
+placement of the unchanged RTL at 1 GHz (run 028).
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+SG-1    The released parts read the main        Serious   Before the first 1 GHz edit, releases     Run 029: the rebuild check of
+        line's constraints and flow settings.             1.0 and 2.0 got their own constraints,    four DEFs at the freezing
+        The 800 MHz period stands as literals             layout settings and design description    commit 012fa5c and again at
+        in the clock and crossing                         under ``releases/``, every release        9f3c62f, all equal. The
+        constraints, and the release tree                 target runs on a copy of its folder,      re-sign-off of the released
+        script copies the main line's                     and synthesis of a release maps to LVT    parts is left to the next
+        ``constraints/`` and settings. Once               alone. The rebuild check compares four    release run
+        the main line says 1,000 ps, no                   DEFs, release 2.1's against the full
+        released DEF matches its digest, and a            digest of run 027's rebuild of dd6ec9a.
+        re-sign-off times release 2.0 at about
+        -91 ps, 2.1 at -182, 1.1 at -174 and
+        1.0 at -105; keeping 1,250 in the SDC
+        fails the 1 GHz part's SDC check.
+
+SG-2    The bench top, left open, holds every   Serious   The bench is made ready for any clock     The lock check, which holds
+        cycle bound of the testbench, and its             first, and the whole testbench is then    every file of ``tb/`` from the
+        latency bound is 11 rather than the               locked before any timing change of the    next job on, and the latency
+        RTL's 8 or 9. Registering the member              RTL. The 1 GHz part's latency goal is 9   goal in every sign-off of
+        arbiters' winners adds a frame, and               cycles, the specification's RTL figure.   ``boarfish_voq_1g`` (8 cycles
+        latency goes from 8 to 10 cycles while                                                      in run 030)
+        both the bench's bound and the
+        requirement's 11 still pass.
+
+SG-3    The netlist benches hard-code 800 MHz.  Serious   The BIST and unknown-output benches and   Run 030: the BIST and
+        The BIST and unknown-output benches of            their TAP include take the three clock    unknown-output simulations at
+        the final netlist run ``clk`` at                  periods and the IDCODE from the design    1 GHz, 400 MHz and 50 MHz
+        1.25 ns and TCK at 16 core cycles, so             description before the testbench is       on run 028's stitched netlist,
+                                                                                                    and on the final netlist in a
+                                                                                                    later job
+        release 3.0's BIST would be shown at              locked.
+        release 2.0's clocks, and a locked
+        file can't be mended.
+
+SG-4    A refill spread into the odd cycle      Serious   A restructured refill computes its        Run 030: the refill-and-charge
+        meets the length charge. A queue, the             condition in the odd cycle from           case, seen to fail on an RTL
+        last with a positive deficit in its               registered flags and still writes every   copy that loses one of the two
+        class, granted at g and g+2 is charged            deficit in the even cycle, or the merged  updates; the pipeline model
+        at g+4 and g+6. A refill decided at               update is budgeted. A case in which a     when the refill changes (next
+        g+5 and applied in g+6 meets the                  refill meets a charge is added to the     job)
+        second charge on the same deficit, and            bench before the lock.
+        either every update becomes a
+        three-operand add on the path being
+        shortened or one update is lost.
+
+SG-5    The workload offers 3,725 enqueues in   Minor     The specification (section 13.5) and the  The power and IR checks of
+        10,000 cycles at any period, line rate            integration notes (section 13.1) say      ``boarfish_voq_1g`` (later
+        at 800 MHz and 372.5 Mpps at 1 GHz,               that the 1 GHz part's power and IR are    jobs), and those documents
+        while the macro powers were scaled as             measured at 372.5 Mpps offered with the
+        if the accesses grew with the clock.              macro powers scaled by the clock, and
+        Power and IR are then above line rate,            that both are upper bounds.
+        on the safe side, but not the peak
+        workload's.
+======  ======================================  ========  ========================================  ==============================
+
+The review also checked the following and found them sound: the shift
+of 242.5 ps for each path at 1 GHz and the link-follow loop's read
+budget of 730 ps (about +71 ps left on release 2.0's placement), the
+port budgets left inside the block (470, 345, 370 and 290 ps, thin on
+the dequeue outputs and on backpressure with the class gate in), the
+crossings at 2.5:1, whose cycle-counted bounds only shrink and whose
+held-data bounds stay safe, the BIST sequence at 20:1 (about 27,200 of
+50,000 cycles), insertion delay and skew (261.4 and 56.1 ps at
+800 MHz), IR headroom (about 1.9% against 2.4%), the throughput figure,
+which the bench computes from the clock period, and the new IDCODE
+reaching every bench through the open files.

@@ -38,6 +38,8 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 026   ``026-eco2-record``             sign-off     +61.0      0.0       +8.8        none         --     19,151
 027   ``027-release-2.1``             sign-off     +61.0      0.0       +8.8        none         0      19,151
 028   ``028-1g-placement``            placement    +74.3      0.0       -11.9       none         --     19,104
+029   ``029-release-freeze``          GDS          --         --        --          --           --     --
+030   ``030-testbench-any-clock``     RTL          --         --        --          --           --     --
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -72,4 +74,6 @@ its last database, judged by sign-off runs of some checks only, whose
 record gives the figures of the first one too; run 013 is the release
 run of release 1.1. Run 028 is the first placement of the
 1 GHz part, release 3.0, on release 2.1's RTL, with ideal clocks and
-hold before repair.
+hold before repair. Run 029 is the freeze of the released parts with
+the rebuild of their four final databases, and run 030 the testbench
+made ready for any core clock, at 1.25 and 1.0 ns.
