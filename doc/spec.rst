@@ -1152,15 +1152,20 @@ latency figures are limits of the block.
 ===============  ==========================================================  ==============================
 Run              Checks                                                      Figure
 ===============  ==========================================================  ==============================
-``workload``     Line-rate 64-byte traffic (297.6 Mpps offered) over all     Activity for power
-                 queues with random descriptors
+``workload``     Line-rate 64-byte traffic over all queues with random       Activity for power
+                 descriptors, 3,725 enqueues offered in 10,000 cycles
+                 (297.6 Mpps at 800 MHz, 372.5 Mpps at 1 GHz)
 ``saturation``   Enqueue offered every cycle, all queues backlogged          ``enqueue_mpps`` and
                                                                              ``dequeue_mpps``, at least 400
-``latency``      Empty queue, idle scheduler, credit available               ``empty_latency_cycles``,
-                                                                             at most 11
+                                                                             (500 for release 3.0)
+``latency``      Empty queue, idle scheduler, credit available; then the     ``empty_latency_cycles``,
+                 credit limit, starved credits and the enable after a core   at most 11 (9 for release
+                 reset                                                       3.0)
 ``admission``    Limit, empty free list, member range, refusal reports,
                  link-word collisions in every bank
-``credits``      Credit limit, starved credits, enable after a core reset
+``class_xon``    The class enable of section 2.9: XOFF and XON to enabled
+                 and disabled classes, XON with ``BP_TICK`` at 0, a message
+                 in the cycle of the write
 ``xoff``         XOFF, XON, timeout, packets in flight after XOFF, each
                  member in XOFF in turn while the next one runs
 ``registers``    Every register, ERROR responses, SEC-DED and link errors,
@@ -1174,11 +1179,18 @@ Run              Checks                                                      Fig
                  across a core reset, and a clean run follows
 ``dr``           Single-packet queues at full rate, one backlogged queue
                  with packets longer than its quantum, byte shares within
-                 a class under unequal quanta
+                 a class under unequal quanta, then a refill in the frame
+                 of a length charge to the same queue, checked against
+                 exact deficits (section 13.5)
 ``cases``        Scenarios from model checking and hand-written cases,
                  then a link write buffered in banks 3, 4 and 7, held by
                  an allocation read and followed later by a dequeue
 ===============  ==========================================================  ==============================
+
+Every run takes the core period from the configuration, with ``hclk`` at
+2.5 ns and TCK at 20 ns beside it, and the IDCODE from the design
+description. The table lists release 2.1's and release 3.0's runs;
+releases 1.0 to 2.0 have a ``credits`` run in place of ``class_xon``.
 
 The measured figures are recorded in the run records and the README.
 
@@ -1317,6 +1329,16 @@ descriptor macro and 1.875 mW for each 128x64 macro. Both figures are
 upper bounds, because at line rate the accesses per second do not grow
 with the clock and only the clocking does. The IR limit stays 2.4% at
 the workload's own power (section 9).
+
+A length charge lands in the odd cycle of the frame and a refill in the
+even cycle, so the two never update one deficit in the same cycle. A
+refill moved into the odd cycle for timing would meet the second charge
+of the last positive queue of its class when that queue is granted in
+two frames in a row, and must then either keep the two apart or apply
+both. The ``dr`` run holds such a case. It fills three members of one
+class with grants held, so that one queue stays the last positive one,
+and checks every dequeue against exact deficits, with at least two
+refills falling in the frame of a charge to the same queue.
 
 13.6 Released parts
 -------------------
