@@ -9,10 +9,11 @@ eight classes at whole-packet granularity, forwards head, tail and next
 pointers between operations in flight, applies per-member, per-class
 XOFF/XON from peers with a refresh timeout, and has AHB-Lite registers,
 full scan and March C- memory BIST through an IEEE 1149.1 TAP. It is
-one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros.
+one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros,
+and release 3.0, in development, runs it at 1 GHz.
 The member count is `MEMBERS`, one define in each configuration's design
 description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
-(128 queues), the main line. Releases 1.0 and 1.1 have 13 members (104
+(128 queues), and the main line builds release 3.0 on it. Releases 1.0 and 1.1 have 13 members (104
 queues), set from placed cell counts as the specification describes.
 
 ![Layout of release 2.1, run 027, with the 201 spares that ECO 2 took up marked in white](doc/images/eco2_layout.png)
@@ -30,6 +31,24 @@ a7e4ba4** (run 013), release 1.0 with ECO 1, the member admission
 enable, and **release 1.0 is commit 2dd6e2c** (run 011). Releases 1.x
 have 13 members. All three stay buildable from this line's sources, as
 the sections on them below describe.
+
+## Release 3.0, the 1 GHz speed grade, in development
+
+The main line is release 3.0: release 2.1's function at 16 members,
+with ECO 2 written into `rtl/`, the IDCODE 0x3B0A6001, and `clk` at
+1 GHz (`hclk` 400 MHz, TCK 50 MHz), to be laid out anew inside release
+2.0's outline and pins with every port's cycle behaviour unchanged
+(specification, section 13). Its configuration is `boarfish_voq_1g`,
+which `make` builds by default. It is not signed off, and `make signoff`
+has not been run on it. Its state by run is below.
+
+| Run | What it showed | Open |
+|---|---|---|
+| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at the freezing commit 012fa5c and again at 9f3c62f | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
+| [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description. At 1.0 ns: every clock item, 500/500 Mpps, 8 cycles; at 1.25 ns (`make bench-1.25`): 400/400 Mpps, 8 cycles; coverage 98.7%/98.1%, mutants 28/30 and 17/20. The refill-and-charge case fails on a bad RTL copy (`make refill-charge-fault`), and a bench expecting 0x2B0A6001 fails (`make idcode-fault`). BIST (24,330 cycles, 0x3B0A6001 read) and unknown-output netlist runs at 1 GHz, 400 MHz and 50 MHz | The netlist runs used run 028's stitched netlist, not a final one; scan shift not run. From the next job on, `tb/` is locked whole |
+| [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, at the slow corner with ideal clocks, every path group met, 7.6% SLVT, 53.3% utilization, north band 45.6% | Placement estimates only: no clock tree, routing, hold repair or sign-off timing. The scheduler's groups (+79.5 to +106.1 ps) carry the RTL changes planned in the record for the next job |
+
+![Placement of release 3.0's unchanged RTL at 1 GHz, run 028](doc/images/1g_placement.png)
 
 ## Release 2.1, ECO 2 in metal
 
@@ -83,8 +102,8 @@ placement, spare cells and an IDCODE of its own. What changed against
 release 1.1, and what software and a tester see, is in
 [doc/integration.rst](doc/integration.rst), section 13.
 
-- `rtl/` and `tb/` are the main line: release 1.1's function with
-  `MEMBER_ENABLE` written in. `MEMBERS` is the define of `design.json`
+- Release 2.0's `rtl/` and `tb/`, now held in `releases/2.0/`, were
+  release 1.1's function with `MEMBER_ENABLE` written in. `MEMBERS` is the define of `design.json`
   (16), which the RTL's top parameter, the testbench, make and synthesis
   read, with no default. The testbench runs at any count from 8 to 16
   and passes at 8, 13 and 16 members with 400 Mpps each way and 8 cycles
@@ -326,37 +345,48 @@ Open, or kept with a reason:
 - The bounds on rerouted nets of both ECOs are rules of thumb set from
   their records before the layout (twice the touched nets with room for
   hold buffers), not derivations of what the router takes up.
+- The 87 neighbouring nets at the end of the except list of ECO 2's
+  `[frozen]` table were read from the difference between the ECO's
+  final layout and release 2.0's (`scripts/rerouted_nets.py`), after the
+  layout run, not predicted from the ECO record. Listing them keeps the
+  frozen check's layer items from judging those nets at all, so what
+  limits the router's changes beside the ECO's own nets is the
+  `nets_rerouted` goal (559 drawn again against a bound of 1,176), not
+  the layer comparison.
 
-## Releases 2.0, 1.1 and 1.0
+## Released parts
 
-Release 2.0 is the main line's sources, `rtl/` and `tb/`, which the lock
-holds as released: `make handoff` rebuilds its database and views in
-`build/boarfish_voq_m16/`, and `make signoff` signs off its
-configuration `boarfish_voq_m16`. Release 2.1 is built on that database
-(`make eco2-layout`, `make eco2-signoff`).
+Each released part builds from its own copy of what it read when it was
+released, so that the main line's 1 GHz work can't move it.
+`releases/1.0/` holds release 1.0's RTL, testbench, design description,
+constraints and layout settings, and `releases/2.0/` release 2.0's, with
+its layout overlay and its main-line case index. Every release target
+runs in a make of its own on a copy of that folder in `build/release_1.0/tree/` or
+`build/release_2.0/tree/`, with the release's build folder, constraints
+and settings, and with synthesis mapping to LVT alone as when it was
+released (specification, section 13.6). Releases 1.1 and 2.1 are the
+ECOs on those databases, from the patches in `eco/`.
 
-Release 1.0 is commit 2dd6e2c (run 011). Its RTL, testbench and design
-description stand in `releases/1.0/`, and every release target runs on a
-copy in `build/release_1.0/tree/` that holds only the release's sources,
-its test cases and the shared macro models. `make release-handoff`
-rebuilds its database and views in `build/boarfish_voq/`, and
-`make signoff-1.0` signs off its configuration `boarfish_voq`. Release
-1.1 is built from that database (`make eco1-layout`, `make signoff-1.1`).
-`make bench-1.0` and `make bench-1.1` run each release's bench, coverage
-and mutant checks with its copy as the project's root.
+| Release | Commit, run | Database | Sign-off | Bench |
+|---|---|---|---|---|
+| 2.1 | dd6ec9a, run 027 | `make eco2-layout` | `make eco2-signoff` | `make bench-2.1` |
+| 2.0 | f88f391, run 023 | `make release2-finish` | `make signoff-2.0` | `make bench-2.0` |
+| 1.1 | a7e4ba4, run 013 | `make eco1-layout` | `make signoff-1.1` | `make bench-1.1` |
+| 1.0 | 2dd6e2c, run 011 | `make release-finish` | `make signoff-1.0` | `make bench-1.0` |
 
-`make release-rebuild-check` rebuilds the final databases of releases
-1.0, 1.1 and 2.0 and compares them byte for byte with those of runs 011,
-013 and 023 (`releases/1.0/final_def.sha256`; release 2.0's digest is
-that of run 023's rebuild at f88f391). In run 027, at dd6ec9a, all
-three were equal, and releases 2.0, 1.1 and 1.0 were signed off again
-from the same clone with their recorded figures, because scripts that
-their views and checks run changed for release 2.1.
+`make release-rebuild-check` rebuilds the four final databases and
+compares them byte for byte with the digests in
+`releases/1.0/final_def.sha256` and `releases/2.0/final_def.sha256`
+(release 2.1's from run 027's rebuild of dd6ec9a).
+In run 029 all four were equal at the freezing commit 012fa5c and again
+at 9f3c62f. Releases 2.0 and 2.1's benches passed from their copies
+(400/400 Mpps, 8 cycles), and every released part signs off again in
+the next release run, because scripts that their sign-off runs changed.
 
 ## Hand-off views
 
 `make eco2-signoff` writes every view of release 2.1 from the ECO's
-final database into `build/boarfish_voq_eco2/views/`, `make signoff`
+final database into `build/boarfish_voq_eco2/views/`, `make signoff-2.0`
 writes release 2.0's into `build/boarfish_voq_m16/views/`, and
 `make signoff-1.1` release 1.1's into `build/boarfish_voq_eco1/views/`.
 Release 2.1's spare list marks each spare that ECO 2 took up as used,
@@ -388,37 +418,47 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs two lanes side by side. The first runs, on the 16-member main
-line, the sign-off command's lock, design, bench, coverage and mutant
-checks, the bench with its throughput and latency goals at 8 and 13
-members, and the lock, design and bench checks of ECO 2 on its patched
-copy (`make bench-2.1`; its coverage and mutants run in its sign-off).
-The second runs the flow through placement, spare cells and scan
-stitching, the equivalence check of that flow's netlist against the RTL,
-the early sign-off run on the stitched DEF and the floorplan and scan
-check. Each step's log goes to `build/test/`, and the logs follow in
-order with one closing line. From a clean clone with an empty home
-folder, through `.ci/run`, it passed all seven steps in 12 minutes 53
-seconds at commit 014903e beside a release build, and in 22 minutes 54
-seconds at commit 4e040ec on a machine that was running a whole sign-off
-and a DRC run at the same time. The benches of releases 1.0 and 1.1 are held by
-the lock, so they run with `make bench-1.0` and `make bench-1.1`.
+It runs two lanes side by side. The first runs, on the 1 GHz main
+line (`boarfish_voq_1g`), the sign-off command's lock, design, bench,
+coverage and mutant checks, and the bench with its throughput and
+latency goals at 8 and 13 members. The second runs the flow through
+placement, spare cells and scan stitching at 1 GHz, the equivalence
+check of that flow's netlist against the RTL, the early sign-off run on
+the stitched DEF and the floorplan and scan check. Each step's log goes
+to `build/test/`, and the logs follow in order with one closing line.
+From a clean clone of 9f30231 with an empty home folder, through
+`.ci/run`, it passed all six steps in 13 minutes 5 seconds: 500/500
+Mpps and 8 cycles at 16, 8 and 13 members, coverage 98.7% and 98.1%,
+mutants 28 of 30 and 17 of 20, and the stitched netlist equivalent to
+the RTL. The benches of the released parts are held by the lock, so
+they run outside it, with `make bench-1.0`, `bench-1.1`, `bench-2.0`
+and `bench-2.1`.
 
-`make eco2-signoff` rebuilds release 2.0 from a clean checkout, makes
-ECO 2 on it (the patched copy and its synthesis, the mapping onto the
-spares, the layout in metal) and writes release 2.1's views, runs the
-whole sign-off of `boarfish_voq_eco2`, the project's own checks on the
-ECO's database, the equivalence of its netlist against the patched RTL,
-the read-back of its views and the check of its abstract view's pins
-against release 2.0's. `make eco2-layout-picture` draws its layout with
-the taken spares marked. `make signoff` does the same for release 2.0,
-and `make signoff-1.1` and `make signoff-1.0` for releases 1.1 and 1.0.
-`make release-rebuild-check` compares the rebuilt release databases
-with the released ones. `make equivalence
+`make signoff` rebuilds the main line from a clean checkout to GDS,
+runs the whole sign-off of `boarfish_voq_1g` and the project's own
+checks; release 3.0 is laid out only to placement so far, and it has
+not been run. `make place-paths` times the placed design by path group
+in `func` and `mbist`, and `make place-pictures` draws the placement
+and its congestion map. `make bench-1.25` runs the main line's bench at
+release 2.1's 1.25 ns, and `make refill-charge-fault` and `make
+idcode-fault` show the bench failing on a bad RTL copy and on a wrong
+IDCODE.
+
+The released parts are built and signed off from their own copies, as
+the section on them says. `make eco2-signoff` rebuilds release 2.0 from
+a clean checkout, makes ECO 2 on it (the patched copy and its
+synthesis, the mapping onto the spares, the layout in metal) and writes
+release 2.1's views, runs the whole sign-off of `boarfish_voq_eco2`,
+the project's own checks on the ECO's database, the equivalence of its
+netlist against the patched RTL, the read-back of its views and the
+check of its abstract view's pins against release 2.0's. `make
+eco2-layout-picture` draws its layout with the taken spares marked.
+`make signoff-2.0`, `make signoff-1.1` and `make signoff-1.0` do the
+same for releases 2.0, 1.1 and 1.0. `make release2-equivalence
 EQUIVALENCE_NETLIST=build/boarfish_voq_m16/final/final.v` proves release
-2.0's final netlist equal to the RTL with the project's own equivalence
-check, `make unit-cells` counts the synthesized cells by unit, and
-`make model` runs the Murphi models (outside CI).
+2.0's final netlist equal to its RTL with the project's own equivalence check,
+`make unit-cells` counts the synthesized cells by unit, and `make model`
+runs the Murphi models (outside CI).
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), and the synthesis, layout,
@@ -429,16 +469,16 @@ sign-off bench, the ECO's proof and patches, and the models. The ASAP7 platform 
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the main line, one module per file |
-| `releases/1.0/` | Release 1.0's RTL, testbench and design description, and the digests of the released final databases |
+| `rtl/` | SystemVerilog RTL of the main line, release 3.0, one module per file |
+| `releases/1.0/`, `releases/2.0/` | Each release's RTL, testbench, design description, constraints and layout settings, and the digests of its final databases |
 | `models/` | Behavioural models of the two macro types, with injected faults, and of the kit cells the RTL instantiates |
-| `tb/` | Top-level testbench and the netlist benches (scan shift, BIST, injected-fault BIST, unknown outputs) |
+| `tb/` | Top-level testbench and the netlist benches (scan shift, BIST, injected-fault BIST, unknown outputs), and `tb/pending`, the list of open sign-off items |
 | `tests/` | Unit benches, replay scenarios (`tests/cases/`, with the main line's own index), fault patches that sign-off plants, and tests of the project's scripts |
 | `model/` | Murphi models and the Python reference model |
-| `constraints/` | SDC of the modes `func`, `shift`, `capture`, `mbist`, and of the flow |
-| `flow/` | One Tcl script per layout stage, the derivative's settings over the release's, spare cells, the functional ECO, the ECO in metal on spares, and the hand-off views |
+| `constraints/` | SDC of the main line at 1 GHz, by mode (`func`, `shift`, `capture`, `mbist`) and for the flow |
+| `flow/` | One Tcl script per layout stage, the main line's settings with the 16-member and 1 GHz overlays, spare cells, the functional ECO, the ECO in metal on spares, and the hand-off views |
 | `scripts/` | Pictures, GDS merge, the ECO mapping scripts, read-back of the views and the project's own target checks |
-| `signoff/` | Sign-off configurations of the derivative, of release 1.0, of ECO 1, of ECO 2 and of the bench at other member counts, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of release 3.0 (`boarfish_voq_1g`), of releases 2.0 and 1.0, of ECO 1 and ECO 2 and of the bench at other member counts, and the specification's limits |
 | `doc/` | Specification, interface, TAP, integration notes, floorplan, model checking, design review |
 | `runs/` | Table and records of the runs that decided something |
 | `eco/` | The RTL and testbench patches of ECO 1 and ECO 2, and ECO 2's edit points |
