@@ -276,7 +276,8 @@ Not checked
   placement estimate with ideal clocks.
 - Hold was read at placement only, before repair.
 - Each setting ran on one placement seed.
-- The rebuild check of the four released DEFs against their digests was
-  not run in this job; only release 2.0's placement was compared.
+- The rebuild check of the four released DEFs was not run by this
+  record, which compared only release 2.0's placement; run 029 ran it at
+  9f3c62f, after these changes, and all four were equal.
 - The benches' lane of ``make test`` was not run here, so the whole CI
   time was not measured.

@@ -13,8 +13,9 @@ one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros,
 and release 3.0, in development, runs it at 1 GHz.
 The member count is `MEMBERS`, one define in each configuration's design
 description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
-(128 queues), and the main line builds release 3.0 on it. Releases 1.0 and 1.1 have 13 members (104
-queues), set from placed cell counts as the specification describes.
+(128 queues), and the main line builds release 3.0 on it. Releases 1.0
+and 1.1 have 13 members (104 queues), set from placed cell counts as the
+specification describes.
 
 ![Layout of release 2.1, run 027, with the 201 spares that ECO 2 took up marked in white](doc/images/eco2_layout.png)
 
@@ -29,8 +30,9 @@ read-back of its views passed on the same database.
 and the database that release 2.1 is made from. **Release 1.1 is commit
 a7e4ba4** (run 013), release 1.0 with ECO 1, the member admission
 enable, and **release 1.0 is commit 2dd6e2c** (run 011). Releases 1.x
-have 13 members. All three stay buildable from this line's sources, as
-the sections on them below describe.
+have 13 members. All four releases stay buildable from their own
+copies under `releases/`, as the section on the released parts below
+describes.
 
 ## Release 3.0, the 1 GHz speed grade, in development
 
