@@ -117,6 +117,43 @@ Given 0x2B0A6001 both netlist benches failed. Release 2.0's own
 unknown-output bench still builds and runs under the changed make rule,
 which passes plusargs that it ignores.
 
+Mutant draws at other seeds
+===========================
+
+The derivative's configuration met both mutant bars at the sign-off
+command's own draw and at seeds 1 to 5 (run 014). Release 3.0's RTL
+holds ECO 2 written in, which could move the draw, so the main line was
+drawn again at seeds 1 to 5 with ``signoff run
+signoff/boarfish_voq_1g.toml --only mutants --seed N`` at commit
+5d98c59. Every draw met both bars, seed 3 exactly at the bar of 26.
+
+==========  ==============  ==============  ============================================
+Draw        All (bar 26)    Control (14)    Survivors
+==========  ==============  ==============  ============================================
+Own draw    28 of 30        17 of 20        11, 23, 90, 100, 102 (the CI draw)
+Seed 1      29 of 30        19 of 20        25 (a scan output gate's chain tail), 105
+                                            (bank 0's link write buffer drain)
+Seed 2      27 of 30        20 of 20        8 (a bit of the core reset hold), 24 (the
+                                            fabric reset synchronizer's second stage),
+                                            27 (a scan output gate's ``scan_mode``)
+Seed 3      26 of 30        20 of 20        1 (the AHB slave's read completion), 4 (a
+                                            member arbiter's increment, bit 0), 15 (a
+                                            scan output gate), 23 (the free list's push
+                                            valid)
+Seed 4      28 of 30        20 of 20        14 (the free list's push valid reset value),
+                                            22 (a scan output gate's chain tail)
+Seed 5      28 of 30        19 of 20        16 (the AHB slave's request allowed), 24 (a
+                                            scan output gate), 106 (a BIST collar's
+                                            running reset value)
+==========  ==============  ==============  ============================================
+
+Every survivor carries the draw and number of one that the design
+review keeps at 16 members, with its reason, in section 7.1 (S/11,
+S/23, S/90, S/100, S/102, 1/25, 1/105, 2/8, 2/24, 2/27, 3/1, 3/4, 3/15,
+3/23, 4/14, 4/22, 5/16, 5/24 and 5/106), so ECO 2's lines moved no
+draw. None lies in the class enable or the refill. The reasons were
+not argued again for the new RTL.
+
 Weaknesses and what was not run
 ===============================
 
@@ -135,5 +172,5 @@ Weaknesses and what was not run
   two refills meet a charge.
 - In the BIST-with-faults netlist run at 1 GHz the first fault window
   ends 1,286 core cycles after the run is seen done.
-- Not run: the netlist benches on a final netlist, the released parts' netlist
-  benches, and mutant draws at other seeds.
+- Not run: the netlist benches on a final netlist and the released
+  parts' netlist benches.
