@@ -150,8 +150,8 @@ Seed 5      28 of 30        19 of 20        16 (the AHB slave's request allowed)
 Every survivor carries the draw and number of one that the design
 review keeps at 16 members, with its reason, in section 7.1 (S/11,
 S/23, S/90, S/100, S/102, 1/25, 1/105, 2/8, 2/24, 2/27, 3/1, 3/4, 3/15,
-3/23, 4/14, 4/22, 5/16, 5/24 and 5/106), so ECO 2's lines moved no
-draw. None lies in the class enable or the refill. The reasons were
+3/23, 4/14, 4/22, 5/16, 5/24 and 5/106), so no new survivor came with
+ECO 2's lines. None lies in the class enable or the refill. The reasons were
 not argued again for the new RTL.
 
 Weaknesses and what was not run

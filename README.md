@@ -47,7 +47,7 @@ has not been run on it. Its state by run is below.
 | Run | What it showed | Open |
 |---|---|---|
 | [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at the freezing commit 012fa5c and again at 9f3c62f | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
-| [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description. At 1.0 ns: every clock item, 500/500 Mpps, 8 cycles; at 1.25 ns (`make bench-1.25`): 400/400 Mpps, 8 cycles; coverage 98.7%/98.1%, mutants 28/30 and 17/20. The refill-and-charge case fails on a bad RTL copy (`make refill-charge-fault`), and a bench expecting 0x2B0A6001 fails (`make idcode-fault`). BIST (24,330 cycles, 0x3B0A6001 read), unknown-output and scan shift (11,539 bits) netlist runs at 1 GHz, 400 MHz and 50 MHz | The netlist runs used run 028's stitched netlist, not a final one. From the next job on, `tb/` is locked whole |
+| [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description. At 1.0 ns: every clock item, 500/500 Mpps, 8 cycles; at 1.25 ns (`make bench-1.25`): 400/400 Mpps, 8 cycles; coverage 98.7%/98.1%, mutants 28/30 and 17/20, and both bars met at seeds 1 to 5. The refill-and-charge case fails on a bad RTL copy (`make refill-charge-fault`), and a bench expecting 0x2B0A6001 fails (`make idcode-fault`). BIST (24,330 cycles, 0x3B0A6001 read), unknown-output and scan shift (11,539 bits) netlist runs at 1 GHz, 400 MHz and 50 MHz | The netlist runs used run 028's stitched netlist, not a final one. From the next job on, `tb/` is locked whole |
 | [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, at the slow corner with ideal clocks, every path group met, 7.6% SLVT, 53.3% utilization, north band 45.6% | Placement estimates only: no clock tree, routing, hold repair or sign-off timing. The scheduler's groups (+79.5 to +106.1 ps) carry the RTL changes planned in the record for the next job |
 
 ![Placement of release 3.0's unchanged RTL at 1 GHz, run 028](doc/images/1g_placement.png)
