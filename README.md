@@ -428,8 +428,9 @@ placement, spare cells and scan stitching at 1 GHz, the equivalence
 check of that flow's netlist against the RTL, the early sign-off run on
 the stitched DEF and the floorplan and scan check. Each step's log goes
 to `build/test/`, and the logs follow in order with one closing line.
-From a clean clone of 9f30231 with an empty home folder, through
-`.ci/run`, it passed all six steps in 13 minutes 5 seconds: 500/500
+From clean clones with an empty home folder, through `.ci/run`, it
+passed all six steps in 13 minutes 5 seconds at 9f30231 and in 11
+minutes 48 seconds at b5845d3: 500/500
 Mpps and 8 cycles at 16, 8 and 13 members, coverage 98.7% and 98.1%,
 mutants 28 of 30 and 17 of 20, and the stitched netlist equivalent to
 the RTL. The benches of the released parts are held by the lock, so
