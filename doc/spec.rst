@@ -1377,6 +1377,57 @@ of a release maps to LVT alone, as when it was released. The flow
 scripts under ``flow/`` and ``scripts/`` are shared, and a change to one
 of them must leave the four digests unchanged.
 
+13.7 Spare cells
+----------------
+
+Release 3.0 keeps release 2.0's 26 island places and their fine grid in
+the north and west bands, and derives the contents again from what the
+two changes took. ECO 2, the one change made in metal, took 8
+flip-flops, 114 buffers and 79 logic gates of release 2.0's spares, so
+buffers ran short first: 112 of them carried its long nets, which cross
+the die from the register bank to the backpressure registers. ECO 1 was
+made on all layers and took no spares, but a change of its kind at 16
+members needs about 16 flip-flops, 245 logic gates and 79 hold buffers
+(section 10.3). The use of ECO 2 by region is below, with release 2.0's
+pool beside it, each as flip-flops, buffers and logic gates.
+
+==============  ========  ====================  =====================
+Region          Islands   ECO 2 took            Release 2.0's pool
+==============  ========  ====================  =====================
+West band       6         3 + 38 + 38           12 + 60 + 126
+Link cluster    3         0 + 10 + 0            6 + 30 + 63
+North band      12        5 + 66 + 41           24 + 120 + 252
+Other regions   5         0 + 0 + 0             10 + 50 + 105
+==============  ========  ====================  =====================
+
+The mix is set by two rules. Every region keeps at least twice what ECO 2
+took there of each kind, and the north band alone holds one change of
+ECO 1's kind at 16 members beside a change of ECO 2's kind. The buffers
+bind. The west band needs 76 over 6 islands, 13 an island, and the north
+band needs 66 for ECO 2 and 79 hold buffers for ECO 1, 145 over 12
+islands, 13 an island. Each island therefore gets 16 buffers, six more
+than release 2.0's. The logic gates stay at 21 an island, since the
+north band needs 245 of its 252 for ECO 1's kind, and the flip-flops
+stay at 2 an island, 24 in the north band against 16.
+
+=========================  ===========  ===========  =========================
+Cell                       Release 2.0  Release 3.0  Release 3.0 in all
+=========================  ===========  ===========  =========================
+``SDFHx1_ASAP7_75t_L``     2            2            52
+``BUFx2_ASAP7_75t_L``      10           16           416
+Logic gates of section     21           21           546
+10.3, inverters included
+Island                     33           39           1,014
+=========================  ===========  ===========  =========================
+
+The 156 added buffers and their tie cells take 18.2 um2, under 0.1% of
+the core, and the outline and its 54% utilization stay as frozen. Every
+spare is placed and fixed in the floorplan before placement, every input
+is tied low by a tie cell of the spare's own, the spare flip-flops are
+on leaves of the core clock tree and off the scan chains, and the
+hand-off lists every spare with its cell, place and island, as in
+section 10.3.
+
 14 References
 =============
 

@@ -3,6 +3,26 @@
 # ------------------------------------------------------------------
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+# Release 2.0's islands with six more buffers each, since a change in
+# metal runs short of buffers first (specification, section 10.3)
+set spare_island {
+    SDFHx1_ASAP7_75t_L    2
+    BUFx2_ASAP7_75t_L    16
+    INVx2_ASAP7_75t_L     4
+    NAND2x1_ASAP7_75t_L   3
+    NOR2x1_ASAP7_75t_L    3
+    AOI21x1_ASAP7_75t_L   2
+    AOI22x1_ASAP7_75t_L   2
+    OAI21x1_ASAP7_75t_L   2
+    OAI22x1_ASAP7_75t_L   2
+    XOR2x1_ASAP7_75t_L    1
+    AO22x1_ASAP7_75t_L    2
+}
+
+# ==================================================================
 # Placement
 # ==================================================================
 
@@ -23,4 +43,6 @@ set place_regions {
 
 # Registers of the dequeue and backpressure ports in a strip along the
 # east edge, since their budgets leave 345 and 290 ps inside the block
-set edge_registers {east 6.0 {deq_* bp_*}}
+set edge_registers     {east 6.0 {deq_* bp_*}}
+set edge_register_gates 1
+

@@ -150,7 +150,15 @@ proc port_registers {pattern} {
                 set next [list $inst]
             }
             foreach candidate $next {
-                if {[[$candidate getMaster] isSequential]} { lappend registers $candidate }
+                if {[[$candidate getMaster] isSequential]} {
+                    lappend registers $candidate
+                } elseif {$direction eq "ahead" && [info exists ::edge_register_gates] && $::edge_register_gates} {
+                    # An input's register often sits behind one gate (its
+                    # synchronous reset), which the strip must take too
+                    foreach sink [neighbours $candidate ahead] {
+                        if {[[$sink getMaster] isSequential]} { lappend registers $sink }
+                    }
+                }
             }
         }
     }
