@@ -234,7 +234,7 @@ clean:
 # Placement pictures, path groups and hold at the fast corner
 # ==================================================================
 
-.PHONY: place-pictures place-paths place-hold
+.PHONY: place-pictures place-paths final-paths place-hold
 
 PLACE_PICTURE    ?= doc/images/1g_placement.png
 PLACE_CONGESTION ?= doc/images/1g_congestion.png
@@ -249,14 +249,27 @@ place-pictures: place
 # the functional mode and in BIST mode
 GROUP_MODES = func mbist
 
-place-paths: place
+# $(call path_groups,TARGET,DIR,DATABASE,SPEF)
+define path_groups
 	@for mode in $(GROUP_MODES); do \
-	  env GROUP_MODE=$$mode GROUP_SDC=$(CONSTRAINTS)/$$mode.sdc $(run_layout) scripts/path_groups.tcl \
-	    > $(PLACE_DIR)/path_groups_$$mode.log 2>&1 || \
-	    { echo "place-paths: $$mode failed, log in $(PLACE_DIR)/path_groups_$$mode.log"; exit 1; }; \
+	  env GROUP_MODE=$$mode GROUP_SDC=$(CONSTRAINTS)/$$mode.sdc GROUP_DIR=$(2) GROUP_DB=$(3) GROUP_SPEF=$(4) \
+	    $(run_layout) scripts/path_groups.tcl > $(2)/path_groups_$$mode.log 2>&1 || \
+	    { echo "$(1): $$mode failed, log in $(2)/path_groups_$$mode.log"; exit 1; }; \
 	done
-	@cat $(PLACE_DIR)/path_groups_func.rpt
-	@tail -n +2 $(PLACE_DIR)/path_groups_mbist.rpt
+	@cat $(2)/path_groups_func.rpt
+	@tail -n +2 $(2)/path_groups_mbist.rpt
+endef
+
+place-paths: place
+	$(call path_groups,place-paths,$(PLACE_DIR),$(PLACE_DIR)/placed.odb,)
+
+# The same groups on the final database, with the hand-off parasitics
+# and the built clock tree
+final-paths:
+	@for file in $(FINAL_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef; do \
+	  test -f $$file || { echo "final-paths: $$file is missing, run make views first"; exit 1; }; done
+	@mkdir -p $(CHECKS_DIR)
+	$(call path_groups,final-paths,$(CHECKS_DIR),$(FINAL_DIR)/final.odb,$(VIEWS_DIR)/$(DESIGN).spef)
 
 place-hold: place
 	$(run_layout) scripts/placed_hold.tcl

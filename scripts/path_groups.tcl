@@ -1,16 +1,30 @@
 # ------------------------------------------------------------------
-# path_groups.tcl    Placed setup slack by path group
+# path_groups.tcl    Setup slack by path group
 # ------------------------------------------------------------------
 
 source $::env(LAYOUT_BASE)
 set mode $::env(GROUP_MODE)
-set out  $::env(PLACE_DIR)
+set out  $::env(GROUP_DIR)
 
-read_db $out/placed.odb
+# Placed database with estimated parasitics and ideal clocks, or a
+# routed one with its extracted parasitics and the built tree
+read_db $::env(GROUP_DB)
 read_libraries
-read_sdc $::env(GROUP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(GROUP_SPEF)] && $::env(GROUP_SPEF) ne ""} {
+    source [file join [file dirname [info script]] parasitics.tcl]
+
+    # Parasitics before the constraints, whose port budgets read clock
+    # arrivals, and again after their port loads
+    read_spef $::env(GROUP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(GROUP_SDC)
+    set_propagated_clock [all_clocks]
+    read_whole_spef $::env(GROUP_SPEF)
+} else {
+    read_sdc $::env(GROUP_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 
@@ -89,6 +103,7 @@ proc path_shape {path_end} {
     set wire    0.0
     set longest 0.0
     set next    ""
+    set start   [$path_end startpoint]
     foreach pin [[$path_end path] pins] {
         lassign [sta::pin_location $pin] x y
         if {[$pin is_driver]} {
@@ -101,6 +116,10 @@ proc path_shape {path_end} {
         } else {
             set next [list $x $y]
         }
+
+        # The pins run from the end back, and a propagated clock's
+        # tree follows the start
+        if {$pin eq $start} break
     }
     list [expr {$cells - 1}] $wire $longest
 }
