@@ -149,6 +149,13 @@ port-figures:
 	  grep -E "^$$corner " $(CHECKS_DIR)/ports_$$corner.log >> $(PORT_FIGURES) || \
 	    { echo "$@: no figures in $(CHECKS_DIR)/ports_$$corner.log"; exit 1; }; \
 	done
+	@echo >> $(PORT_FIGURES)
+	@grep -m 1 -E '^arrival +corner' $(CHECKS_DIR)/ports_slow.log >> $(PORT_FIGURES)
+	@for corner in slow fast; do \
+	  test $$(grep -cE "^arrival +$$corner " $(CHECKS_DIR)/ports_$$corner.log) -eq 5 || \
+	    { echo "$@: port register arrivals missing, log in $(CHECKS_DIR)/ports_$$corner.log"; exit 1; }; \
+	  grep -E "^arrival +$$corner " $(CHECKS_DIR)/ports_$$corner.log >> $(PORT_FIGURES); \
+	done
 	@cat $(PORT_FIGURES)
 
 # Setup slack of the watched internal paths at the slow corner: ECO 1's

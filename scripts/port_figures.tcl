@@ -62,3 +62,45 @@ foreach {edge group} $groups {
     if {$setup eq "-" || $hold eq "-"} { error "$group has no timed path" }
     puts [format "%-6s %-6s %-13s %5d %5d %10s %9s" $corner $edge $group [llength $ports] $timed $setup $hold]
 }
+
+# ==================================================================
+# Clock arrival at the port registers
+# ==================================================================
+
+# The registers behind each port of the core clock, with the earliest
+# and latest arrival of the clock at their pins and the spread between
+# them, early against late
+proc port_register_clocks {ports} {
+    set clock_pins {}
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $ends {
+            if {[get_property $pin is_port]} continue
+            foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+                lappend clock_pins [get_full_name $clock_pin]
+            }
+        }
+    }
+    lsort -unique $clock_pins
+}
+
+puts [format "%-7s %-6s %-6s %-13s %9s %11s %9s %9s" arrival corner edge group registers earliest_ps latest_ps spread_ps]
+foreach {edge group} {west enq_inputs west enq_outputs east deq_inputs east deq_outputs east bp_inputs} {
+    set names [port_register_clocks [set ::$group]]
+    if {[llength $names] == 0} { error "$group: no register behind its ports" }
+    set early {}
+    set late {}
+    foreach name $names {
+        set pin [get_pins $name]
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late  [get_property $pin arrival_max_rise]
+    }
+    set earliest [tcl::mathfunc::min {*}$early]
+    set latest   [tcl::mathfunc::max {*}$late]
+    puts [format "%-7s %-6s %-6s %-13s %9d %11.1f %9.1f %9.1f" arrival $corner $edge $group [llength $names] \
+        $earliest $latest [expr {$latest - $earliest}]]
+}
