@@ -1428,6 +1428,39 @@ on leaves of the core clock tree and off the scan chains, and the
 hand-off lists every spare with its cell, place and island, as in
 section 10.3.
 
+13.8 Layout at 1 GHz and RTL freeze
+-----------------------------------
+
+The unchanged RTL was laid out at 1 GHz through routing, the repair
+stage on the routed database, fill and GDS (run 031). Every path group
+met on the routed database after the flow's own repair, so the RTL takes
+no timing change, and the scheduler's restructuring planned in run 028
+is left for a faster grade. The routed setup margins by group, from the
+project's own timing session with the hand-off parasitics, are below.
+That session reads up to about 16 ps under the sign-off command on long
+paths. A change in metal on release 3.0 starts from these margins.
+
+==================================  ============
+Group                               Setup (ps)
+==================================  ============
+Grant to refill                     +87.4
+Any path into the deficits          +85.5
+Admission to the free count         +72.8
+Admission to the ready bits         +70.0
+Class arbiter                       +88.7
+Member arbiters                     +117.6
+Arbiters to the grant               +83.3
+Link read data onward               +125.8
+``bp_*`` inputs                     +45.8
+``deq_*`` outputs                   +96.1
+==================================  ============
+
+The RTL of release 3.0 is frozen as it stands at commit 58c3119, the
+last commit that changed ``rtl/``, which is release 2.1's function with
+ECO 2 written in and the IDCODE 0x3B0A6001. A later change of the RTL
+needs a reason from a report, a review or a failing test, and its
+review joins the design review.
+
 14 References
 =============
 

@@ -40,6 +40,8 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 028   ``028-1g-placement``            placement    +74.3      0.0       -11.9       none         --     19,104
 029   ``029-release-freeze``          GDS          --         --        --          --           --     --
 030   ``030-testbench-any-clock``     RTL          --         --        --          --           --     --
+031   ``031-1g-first-pass``           sign-off     +45.3      0.0       +9.3        none         0      19,528
+032   ``032-1g-record``               sign-off     +45.3      0.0       +9.3        none         --     19,528
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -76,4 +78,7 @@ run of release 1.1. Run 028 is the first placement of the
 1 GHz part, release 3.0, on release 2.1's RTL, with ideal clocks and
 hold before repair. Run 029 is the freeze of the released parts with
 the rebuild of their four final databases, and run 030 the testbench
-made ready for any core clock, at 1.25 and 1.0 ns.
+made ready for any core clock, at 1.25 and 1.0 ns. Run 031 is the first
+full pass of release 3.0 at 1 GHz, whose sign-off run passed every check
+but the record, and run 032 the record run of the figure checks on the
+same database, which wrote release 3.0's row of ``signoff.csv``.
