@@ -721,8 +721,9 @@ part in them, who hunted failures against the budgets and at limits,
 errors and mode changes, and recomputed the shift of every watched path
 to 1 GHz. The findings and their fixes are below. The runs named are
 the freeze of the released parts with its rebuild checks (run 029), the
-testbench made ready for any core clock (run 030) and the first
-placement of the unchanged RTL at 1 GHz (run 028).
+testbench made ready for any core clock (run 030), the first
+placement of the unchanged RTL at 1 GHz (run 028) and its first full
+pass through sign-off (run 031).
 
 ======  ======================================  ========  ========================================  ==============================
 ID      Failing case                            Severity  Fix, or reason for none                   Covered by
@@ -746,35 +747,33 @@ SG-2    The bench top, left open, holds every   Serious   The bench is made read
         latency bound is 11 rather than the               locked before any timing change of the    next job on, and the latency
         RTL's 8 or 9. Registering the member              RTL. The 1 GHz part's latency goal is 9   goal in every sign-off of
         arbiters' winners adds a frame, and               cycles, the specification's RTL figure.   ``boarfish_voq_1g`` (8 cycles
-        latency goes from 8 to 10 cycles while                                                      in run 030)
+        latency goes from 8 to 10 cycles while                                                      in runs 030 to 032)
         both the bench's bound and the
         requirement's 11 still pass.
 
 SG-3    The netlist benches hard-code 800 MHz.  Serious   The BIST and unknown-output benches and   Run 030: the BIST and
         The BIST and unknown-output benches of            their TAP include take the three clock    unknown-output simulations at
         the final netlist run ``clk`` at                  periods and the IDCODE from the design    1 GHz, 400 MHz and 50 MHz
-        1.25 ns and TCK at 16 core cycles, so             description before the testbench is       on run 028's stitched netlist,
-                                                                                                    and on the final netlist in a
-                                                                                                    later job
-        release 3.0's BIST would be shown at              locked.
-        release 2.0's clocks, and a locked
-        file can't be mended.
+        1.25 ns and TCK at 16 core cycles, so             description before the testbench is       on run 028's stitched netlist.
+        release 3.0's BIST would be shown at              locked.                                   Run 031: the same runs on the
+        release 2.0's clocks, and a locked                                                          final netlist (BIST in 24,330
+        file can't be mended.                                                                       cycles, 0x3B0A6001 read)
 
 SG-4    A refill spread into the odd cycle      Serious   A restructured refill computes its        Run 030: the refill-and-charge
         meets the length charge. A queue, the             condition in the odd cycle from           case, seen to fail on an RTL
         last with a positive deficit in its               registered flags and still writes every   copy that loses one of the two
-        class, granted at g and g+2 is charged            deficit in the even cycle, or the merged  updates; the pipeline model
-        at g+4 and g+6. A refill decided at               update is budgeted. A case in which a     when the refill changes (next
-        g+5 and applied in g+6 meets the                  refill meets a charge is added to the     job)
+        class, granted at g and g+2 is charged            deficit in the even cycle, or the merged  updates. The refill did not
+        at g+4 and g+6. A refill decided at               update is budgeted. A case in which a     change (run 031), so the
+        g+5 and applied in g+6 meets the                  refill meets a charge is added to the     pipeline model stands
         second charge on the same deficit, and            bench before the lock.
         either every update becomes a
         three-operand add on the path being
         shortened or one update is lost.
 
 SG-5    The workload offers 3,725 enqueues in   Minor     The specification (section 13.5) and the  The power and IR checks of
-        10,000 cycles at any period, line rate            integration notes (section 13.1) say      ``boarfish_voq_1g`` (later
-        at 800 MHz and 372.5 Mpps at 1 GHz,               that the 1 GHz part's power and IR are    jobs), and those documents
-        while the macro powers were scaled as             measured at 372.5 Mpps offered with the
+        10,000 cycles at any period, line rate            integration notes (section 13.1) say      ``boarfish_voq_1g`` (run 031:
+        at 800 MHz and 372.5 Mpps at 1 GHz,               that the 1 GHz part's power and IR are    111.0 mW, 1.91% and 1.77%),
+        while the macro powers were scaled as             measured at 372.5 Mpps offered with the   and those documents
         if the accesses grew with the clock.              macro powers scaled by the clock, and
         Power and IR are then above line rate,            that both are upper bounds.
         on the safe side, but not the peak
