@@ -114,8 +114,20 @@ synth:
 
 floorplan: synth
 	@$(stage) $(FLOORPLAN_DIR) floorplan $(FLOORPLAN_DIR)/floorplan.odb "$(LAYOUT_SETTINGS)" \
-	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) $(LAYOUT_FILES) flow/floorplan.tcl flow/spare_cells.tcl" -- \
+	  "$(SYNTH_DIR)/synth.v $(FLOW_SDC) $(LAYOUT_FILES) $(PIN_FILE) flow/floorplan.tcl flow/spare_cells.tcl" -- \
 	  $(run_layout) flow/floorplan.tcl
+
+# Release 3.0 takes release 2.0's place in the chip and keeps its pins.
+# Their shapes are written from release 2.0's floorplan into a committed
+# list, which the 1 GHz settings name; the released parts place their
+# pins as before.
+PIN_FILE = $(if $(IN_RELEASE),,flow/release2_pins.txt)
+
+.PHONY: pin-list
+pin-list:
+	@$(MAKE) --no-print-directory release2-floorplan
+	env PIN_DEF=build/$(DESIGN)_m16/floorplan/floorplan.def PIN_LIST=$(PIN_FILE) PIN_SOURCE="release 2.0's floorplan" \
+	  $(run_layout) scripts/pin_list.tcl
 
 scan: floorplan
 	@$(stage) $(SCAN_DIR) scan $(SCAN_DIR)/scan.odb "$(LAYOUT_SETTINGS)" \
@@ -224,8 +236,19 @@ signoff-config: handoff
 	@status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures path-figures || status=1; \
+	$(MAKE) --no-print-directory -k handoff-readback clock-figures port-figures path-figures $(MAIN_CHECKS) || status=1; \
 	exit $$status
+
+# Release 3.0 takes release 2.0's place in the chip, so its abstract
+# view must keep release 2.0's outline, pins and pin order. The released
+# parts have no such check.
+MAIN_CHECKS = $(if $(IN_RELEASE),,lef-pins)
+RELEASE2_LEF = build/$(DESIGN)_m16/views/$(DESIGN).lef
+
+.PHONY: lef-pins
+lef-pins: views
+	@$(MAKE) --no-print-directory release2-views
+	python3 scripts/compare_lef_pins.py --before $(RELEASE2_LEF) --after $(VIEWS_DIR)/$(DESIGN).lef
 
 clean:
 	rm -rf $(BUILD)

@@ -291,7 +291,25 @@ foreach bterm [$block getBTerms] {
     }
 }
 lassign $pin_layers pin_horizontal pin_vertical
-place_pins -hor_layers $pin_horizontal -ver_layers $pin_vertical
+if {[info exists pin_file]} {
+    # Every pin where a list from an earlier release puts it
+    set listed {}
+    set file [open $pin_file]
+    foreach line [split [read $file] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} { error "pin list: no port $name" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend listed $name
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[lsearch -exact $listed [$bterm getName]] < 0} { error "pin list: port [$bterm getName] is not listed" }
+    }
+    puts "Pins: [llength $listed] placed from $pin_file"
+} else {
+    place_pins -hor_layers $pin_horizontal -ver_layers $pin_vertical
+}
 
 # ==================================================================
 # Taps
