@@ -533,3 +533,26 @@ the placed DEF and writes these feed points into the ``[power]`` table
 of ``signoff/boarfish_voq_m16.toml``. Run on release 1.0's placed DEF,
 it gives the release's table exactly. The static drop on this outline
 has not been measured yet.
+
+11 Speed grade at 1 GHz, release 3.0
+====================================
+
+Release 3.0 keeps the outline, macro arrangement, grid, bumps and clock
+structure of section 10. The pin placer assigns pins from the netlist's
+connections, so a new synthesis would move them along their edges. The
+1 GHz settings therefore place every pin where release 2.0's floorplan
+put it, from ``flow/release2_pins.txt`` (port, layer, centre, width and
+height), which ``make pin-list`` writes from release 2.0's floorplan.
+The floorplan stops on a port that the list lacks or a listed name that
+is no port, and ``make lef-pins`` compares the final abstract view's
+pins, pin order and outline with release 2.0's.
+
+Placement adds two regions for the 1 GHz part. The scheduler's deficits,
+quanta, flags, ready bits, arbiters and grant with the logic that drives
+them alone are held in the west 58% of the north band for a first
+global placement, and then released for an incremental pass. The
+registers of the ``deq_*`` and ``bp_*`` ports, with the register behind
+the first gate of each input, stand in a strip 6 um wide along the east
+edge, because those budgets leave 345, 370 and 290 ps inside the block.
+The spare islands keep their places and hold 16 buffers each
+(*Boarfish-VOQ Specification*, section 13.7).

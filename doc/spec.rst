@@ -1432,7 +1432,8 @@ section 10.3.
 -----------------------------------
 
 The unchanged RTL was laid out at 1 GHz through routing, the repair
-stage on the routed database, fill and GDS (run 031). Every path group
+stage on the routed database, fill and GDS, with release 2.0's pins
+(run 033). Every path group
 met on the routed database after the flow's own repair, so the RTL takes
 no timing change, and the scheduler's restructuring planned in run 028
 is left for a faster grade. The routed setup margins by group, from the
@@ -1443,16 +1444,16 @@ paths. A change in metal on release 3.0 starts from these margins.
 ==================================  ============
 Group                               Setup (ps)
 ==================================  ============
-Grant to refill                     +87.4
-Any path into the deficits          +85.5
-Admission to the free count         +72.8
-Admission to the ready bits         +70.0
-Class arbiter                       +88.7
-Member arbiters                     +117.6
-Arbiters to the grant               +83.3
-Link read data onward               +125.8
-``bp_*`` inputs                     +45.8
-``deq_*`` outputs                   +96.1
+Grant to refill                     +80.4
+Any path into the deficits          +68.2
+Admission to the free count         +79.6
+Admission to the ready bits         +82.3
+Class arbiter                       +88.2
+Member arbiters                     +107.3
+Arbiters to the grant               +61.3
+Link read data onward               +161.3
+``bp_*`` inputs                     +50.2
+``deq_*`` outputs                   +112.4
 ==================================  ============
 
 The RTL of release 3.0 is frozen as it stands at commit 58c3119, the

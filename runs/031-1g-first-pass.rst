@@ -249,6 +249,25 @@ clocks, ``clk`` at 1.0 ns, ``hclk`` at 2.5 ns and TCK at 20 ns::
 The read-back of every view passed (Liberty at both corners, LEF, GDS,
 the netlist in four modes, chains and spares).
 
+Pins differ from release 2.0's
+==============================
+
+After this run a comparison of the abstract view with release 2.0's
+was added (``make lef-pins``, part of ``make signoff`` on the main
+line). On this database it failed::
+
+    differs: pin ahb_haddr[0] differs
+    ...
+    lef pins: failed (252 differences)
+
+The floorplan had placed the pins with the pin placer, as for every
+release, and the placer assigns positions from the netlist's
+connections, so the 1 GHz netlist got pins of its own on the same
+edges and layers. Release 3.0 must keep release 2.0's pins, so this
+database is not release 3.0's. The floorplan now places every pin from
+a list written from release 2.0's floorplan, and run 033 repeats the
+pass on it. The figures above stand for this database alone.
+
 Not run or not checked
 ======================
 

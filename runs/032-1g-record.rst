@@ -24,3 +24,7 @@ setup +45.3 ps, hold +9.3 ps, 111.0 mW, 769,953 um of wire, 53,322
 synthesized cells, 500 Mpps each way and 8 cycles of latency. The run
 ran no DRC and no check that records nothing. The next whole sign-off
 run compares its figures with this row.
+
+Run 031's pins turned out to differ from release 2.0's, so run 033
+replaced this row with the figures of the layout with release 2.0's
+pins.
