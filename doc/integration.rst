@@ -595,7 +595,7 @@ Software written for release 2.1 runs unchanged on release 3.0. A tester
 tells the two apart by IDCODE.
 
 The figures of release 3.0's final database are below, from the
-sign-off command and the project's own checks in runs 031 and 032,
+sign-off command and the project's own checks in run 033,
 beside release 2.1's from run 027. Macro timing and power rest on
 typical-only views and the specification's macro powers, so the
 figures that include them are estimates.
@@ -604,22 +604,22 @@ figures that include them are estimates.
 Figure                             Release 2.1       Release 3.0
 =================================  ================  ================
 Core clock                         800 MHz           1 GHz
-Setup slack, worst mode            +61.0 ps          +45.3 ps
-Hold slack, fast corner            +8.8 ps           +9.3 ps
-``clk`` insertion, slow corner     261.6 ps          330.2 ps
-``clk`` skew, slow corner          56.1 ps           70.0 ps
-SLVT share of cells                1.0%              16.1%
-Hold buffer area                   3.85%             3.84%
-Power, ``workload`` run            88.7 mW           111.0 mW
-IR drop, VDD and VSS               1.51%, 1.47%      1.91%, 1.77%
-Placed cells                       62,913            67,956
+Setup slack, worst mode            +61.0 ps          +51.8 ps
+Hold slack, fast corner            +8.8 ps           +9.7 ps
+``clk`` insertion, slow corner     261.6 ps          325.8 ps
+``clk`` skew, slow corner          56.1 ps           68.7 ps
+SLVT share of cells                1.0%              16.5%
+Hold buffer area                   3.85%             4.22%
+Power, ``workload`` run            88.7 mW           111.2 mW
+IR drop, VDD and VSS               1.51%, 1.47%      1.77%, 1.87%
+Placed cells                       62,913            67,916
 Spare cells                        858 (201 taken)   1,014
 =================================  ================  ================
 
 Release 2.1's SLVT and hold buffer figures are release 2.0's, since
 ECO 2 changed no cell. Release 3.0's worst setup path is a
 ``bp_*`` input, whose hold bound took five hold buffers, and the
-scheduler's path groups end at +70.0 to +117.6 ps in the project's own
+scheduler's path groups end at +61.3 to +107.3 ps in the project's own
 timing session, which reads up to about 16 ps under the sign-off
 command (section 12). A change in metal on release 3.0 starts from
 those margins.

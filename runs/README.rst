@@ -42,6 +42,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 030   ``030-testbench-any-clock``     RTL          --         --        --          --           --     --
 031   ``031-1g-first-pass``           sign-off     +45.3      0.0       +9.3        none         0      19,528
 032   ``032-1g-record``               sign-off     +45.3      0.0       +9.3        none         --     19,528
+033   ``033-1g-signoff``              sign-off     +51.8      0.0       +9.7        none         0      19,589
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -81,4 +82,6 @@ the rebuild of their four final databases, and run 030 the testbench
 made ready for any core clock, at 1.25 and 1.0 ns. Run 031 is the first
 full pass of release 3.0 at 1 GHz, whose sign-off run passed every check
 but the record, and run 032 the record run of the figure checks on the
-same database, which wrote release 3.0's row of ``signoff.csv``.
+same database, which wrote release 3.0's row of ``signoff.csv``. Run 031's
+pins were not release 2.0's, so run 033 repeated the pass with them,
+wrote the row again and gave SIGNOFF PASS on that database.
