@@ -200,6 +200,24 @@ at 20 ns::
 
 The read-back of every view passed, the spare list among them.
 
+Released parts and CI
+=====================
+
+``make release-rebuild-check`` ran from clean clones with an empty
+home, at 348cefb after the strip and spare changes (31.7 minutes) and at
+043f012 after the pin list (38.5 minutes), beside other runs. All four
+final DEFs equalled their digests both times::
+
+    build/boarfish_voq/final/final.def: OK
+    build/boarfish_voq_eco1/final/final.def: OK
+    build/boarfish_voq_m16/final/final.def: OK
+    build/boarfish_voq_eco2/final/final.def: OK
+
+A rebuild of this configuration's layout with 4 threads, against the
+8 of run 031's placement and clock tree, gave a byte-equal final DEF
+and GDS on run 031's settings. ``.ci/run`` from a clean clone of ad66b21
+with an empty home passed all six steps in 13 minutes 34 seconds.
+
 Not run or not checked
 ======================
 

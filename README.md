@@ -38,19 +38,67 @@ describes.
 
 The main line is release 3.0: release 2.1's function at 16 members,
 with ECO 2 written into `rtl/`, the IDCODE 0x3B0A6001, and `clk` at
-1 GHz (`hclk` 400 MHz, TCK 50 MHz), to be laid out anew inside release
-2.0's outline and pins with every port's cycle behaviour unchanged
+1 GHz (`hclk` 400 MHz, TCK 50 MHz), laid out anew inside release 2.0's
+outline and pins with every port's cycle behaviour unchanged
 (specification, section 13). Its configuration is `boarfish_voq_1g`,
-which `make` builds by default. It is not signed off, and `make signoff`
-has not been run on it. Its state by run is below.
+which `make` builds by default. Its RTL is frozen at commit 58c3119
+with no timing change, because every path group met on the routed
+database (specification, section 13.8). It is not yet a release: the
+release run from a clean clone, with the released parts signed off
+again, is the next step. Its state by run is below.
 
 | Run | What it showed | Open |
 |---|---|---|
-| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at the freezing commit 012fa5c and again at 9f3c62f | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
-| [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description. At 1.0 ns: every clock item, 500/500 Mpps, 8 cycles; at 1.25 ns (`make bench-1.25`): 400/400 Mpps, 8 cycles; coverage 98.7%/98.1%, mutants 28/30 and 17/20, and both bars met at seeds 1 to 5. The refill-and-charge case fails on a bad RTL copy (`make refill-charge-fault`), and a bench expecting 0x2B0A6001 fails (`make idcode-fault`). BIST (24,330 cycles, 0x3B0A6001 read), unknown-output and scan shift (11,539 bits) netlist runs at 1 GHz, 400 MHz and 50 MHz | The netlist runs used run 028's stitched netlist, not a final one. From the next job on, `tb/` is locked whole |
-| [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, at the slow corner with ideal clocks, every path group met, 7.6% SLVT, 53.3% utilization, north band 45.6% | Placement estimates only: no clock tree, routing, hold repair or sign-off timing. The scheduler's groups (+79.5 to +106.1 ps) carry the RTL changes planned in the record for the next job |
+| [033](runs/033-1g-signoff.rst) | With release 2.0's pins, at commit 043f012: SIGNOFF PASS in every mode at both corners, setup +51.8 ps, hold +9.7 ps; every own check and netlist simulation passed on the same database: insertion 325.8 ps, skew 68.7 ps, SLVT 16.5%, hold buffers 4.22%, IR 1.77% VDD and 1.87% VSS, 16 chains of 688 to 689 with one lockup latch, BIST in 24,330 cycles with 0x3B0A6001 read, the LEF's pins and outline equal to release 2.0's. No RTL change was needed | The release run from a clean clone, with the released parts signed off again |
+| [032](runs/032-1g-record.rst) | The record run on run 031's database, which wrote the configuration's first row of `runs/signoff.csv` | Superseded by run 033's row |
+| [031](runs/031-1g-first-pass.rst) | The first full pass at 1 GHz: every sign-off check but the record passed (setup +45.3 ps, hold +9.3 ps). The east strip now takes the register behind each input's gate (`deq_*` in from +110.3 to +292.0 ps at placement), and the islands hold 16 buffers each (1,014 spares) | Its pins were the pin placer's, not release 2.0's (252 differed), so run 033 repeated the pass |
+| [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description; 500/500 Mpps and 8 cycles at 1.0 ns, release 2.1's figures at 1.25 ns; coverage 98.7%/98.1%, mutants 28/30 and 17/20, both bars met at seeds 1 to 5 | `tb/` is locked whole from then on |
+| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at 012fa5c and 9f3c62f, and again from clean clones at 348cefb and 043f012, after the 1 GHz pin and placement changes (run 033) | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
+| [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, every path group met | The planned scheduler changes stay there for a faster grade |
 
-![Placement of release 3.0's unchanged RTL at 1 GHz, run 028](doc/images/1g_placement.png)
+![Layout of release 3.0 at 1 GHz with release 2.0's pins, run 033](doc/images/layout_1g.png)
+
+Release 3.0's figures on its final database (run 033, commit 043f012)
+against the specification's targets, with the 1 GHz part's limits, are
+below. Timing is the sign-off command's, worst over the four modes at
+the slow, typical and fast corners. Macro timing and power rest on
+typical-only views, so those figures are estimates.
+
+| Target | Limit | Release 3.0 (run 033) | Source | State |
+|---|---|---|---|---|
+| Enqueue and dequeue rate | at least 400 Mpps, 500 at 1 GHz | 500 and 500 Mpps | bench `saturation` | met |
+| Empty-queue latency | at most 11 cycles, goal 9 | 8 cycles | bench `latency` | met |
+| Setup, four modes, SS/TT/FF | no violation | +51.8 ps (func and mbist, SS, at a bp_* input) | sign-off | met |
+| Hold, four modes, SS/TT/FF | no violation | +9.7 ps (FF) | sign-off | met |
+| Core clock insertion, SS | at most 350 ps | 325.8 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 68.7 ps | own check | met |
+| SLVT share | at most 32% of cells | 16.5% | own check | met |
+| Hold buffers | under 8% of cell area | 4.22% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.77% VDD and 1.87% VSS at 111.2 mW | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689, one lockup latch | own check | met |
+| Scan shift through every chain | passes on the final netlist | 11,539 bits checked | own check | met |
+| BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 24,330 cycles, 0x3B0A6001 read | own check | met |
+| BIST with injected faults | exactly the faulted macro fails | 4 of 4 faults, then a clean pass | own check | met |
+| No unknown control output after reset | passes on the final netlist | 1,683 cycles | own check | met |
+| Region density | about 60% of free area | 48.4% at most | own check | met |
+| Router violations, DRC, LVS | none | 0, pass, pass | sign-off | met |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | 98.7%, 98.1%; 93.3%, 85.0% | sign-off | met |
+| Outline and pins | release 2.0's | 138.240 x 272.160 um, 324 pins equal to release 2.0's LEF | own check | met |
+
+Sign-off excerpt of run 033 (`make signoff` at commit 043f012):
+
+```
+PASS  equiv        6 of 6 items passed, 603 s
+PASS  bench        17 of 17 items passed, 928 s
+PASS  slack        96 of 96 items passed, 1402 s
+PASS  drc          3 of 3 items passed, 1416 s
+PASS  mutants      2 of 2 items passed, 1750 s
+PASS  ir           2 of 2 items passed, 1810 s
+PASS  clocks       44 of 44 items passed, 3243 s
+PASS  record       21 of 21 items passed, 0 s
+figures: ... wire_length_um=7.7716e+05 power_mw=111.16 period_ns=1 setup_slack_ns=0.051841 hold_slack_ns=0.009724 ...
+SIGNOFF PASS boarfish_voq_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+```
 
 ## Release 2.1, ECO 2 in metal
 
@@ -267,6 +315,33 @@ SIGNOFF PASS boarfish_voq_m16: 30 passed; not applicable: frozen, antenna, rebui
 
 ## Closed and open
 
+Open for release 3.0, or kept with a reason:
+
+- Release 3.0 is signed off in the working tree (run 033), not yet from a
+  clean clone with the release bars, and the released parts have not
+  signed off again since scripts that they run changed. Both are the
+  release run's.
+- The locked testbench has a comment error: a comment in
+  `tb/voq_tb_tests.svh` gives "ten cycles" where the 20:1 clock ratio
+  gives fourteen. The check beside it holds, and the locked file stays
+  as it is.
+- The BIST entry bound of 16 core cycles would fail above about 1.2 GHz
+  with TCK at 50 MHz, and `AHB_SERVED_EDGE` 12 holds up to about a
+  1.3 ns core clock beside a 2.5 ns `hclk`. Both hold at 1 GHz.
+- Clock insertion is 325.8 ps of the 350 ps cap and skew 68.7 of 80 ps,
+  against 261.6 and 56.1 ps at 800 MHz; the cause of the rise was not
+  traced.
+- Release 2.0's pins cost the placement 26 ps and added crowded gcells
+  over the pending counts (run 033). Every edge kept free tracks and
+  routing was clean, but the sign-off DRC samples 79 of 392 windows, so
+  the crowded spots may not have been among them.
+- One placement seed was run for each layout. Release 2.0's figures
+  moved to 1 GHz in run 028 come from mixed sources (runs 016, 017,
+  022).
+- The scheduler's restructuring planned in run 028 was not made, since
+  every group met; a metal change starts from +61.3 ps on the arbiters'
+  grant in the project's own session.
+
 Closed for release 2.1 (design review, section 9):
 
 - ECO2-1: the class gate is on the message select, mask bit AND (enable
@@ -381,7 +456,9 @@ compares them byte for byte with the digests in
 `releases/1.0/final_def.sha256` and `releases/2.0/final_def.sha256`
 (release 2.1's from run 027's rebuild of dd6ec9a).
 In run 029 all four were equal at the freezing commit 012fa5c and again
-at 9f3c62f. Releases 2.0 and 2.1's benches passed from their copies
+at 9f3c62f, and from clean clones with an empty home at 348cefb and
+043f012 (run 033), after the 1 GHz work's changes to the shared flow.
+Releases 2.0 and 2.1's benches passed from their copies
 (400/400 Mpps, 8 cycles), and every released part signs off again in
 the next release run, because scripts that their sign-off runs changed.
 
@@ -391,6 +468,9 @@ the next release run, because scripts that their sign-off runs changed.
 final database into `build/boarfish_voq_eco2/views/`, `make signoff-2.0`
 writes release 2.0's into `build/boarfish_voq_m16/views/`, and
 `make signoff-1.1` release 1.1's into `build/boarfish_voq_eco1/views/`.
+`make signoff` writes release 3.0's into `build/boarfish_voq_1g/views/`,
+with 1,014 spares in the spare list, and `make lef-pins` compares its
+abstract view's pins, pin order and outline with release 2.0's.
 Release 2.1's spare list marks each spare that ECO 2 took up as used,
 as `build/boarfish_voq_eco2/final/taken_spares.txt` records, and its
 chain order holds the eight new registers in their chains. Each view is
@@ -429,8 +509,8 @@ check of that flow's netlist against the RTL, the early sign-off run on
 the stitched DEF and the floorplan and scan check. Each step's log goes
 to `build/test/`, and the logs follow in order with one closing line.
 From clean clones with an empty home folder, through `.ci/run`, it
-passed all six steps in 13 minutes 5 seconds at 9f30231 and in 11
-minutes 48 seconds at b5845d3: 500/500
+passed all six steps in 13 minutes 5 seconds at 9f30231, in 11
+minutes 48 seconds at b5845d3 and in 13 minutes 34 seconds at ad66b21: 500/500
 Mpps and 8 cycles at 16, 8 and 13 members, coverage 98.7% and 98.1%,
 mutants 28 of 30 and 17 of 20, and the stitched netlist equivalent to
 the RTL. The benches of the released parts are held by the lock, so
@@ -439,9 +519,12 @@ and `bench-2.1`.
 
 `make signoff` rebuilds the main line from a clean checkout to GDS,
 runs the whole sign-off of `boarfish_voq_1g` and the project's own
-checks; release 3.0 is laid out only to placement so far, and it has
-not been run. `make place-paths` times the placed design by path group
-in `func` and `mbist`, and `make place-pictures` draws the placement
+checks, with the comparison of the abstract view's pins and outline
+with release 2.0's (`make lef-pins`); run 033 took 68 minutes for it on
+a built layout. `make place-paths` times the placed design by path group
+in `func` and `mbist`, `make final-paths` the final database with the
+hand-off parasitics, `make pin-list` writes release 2.0's pins again
+from its floorplan, and `make place-pictures` draws the placement
 and its congestion map. `make bench-1.25` runs the main line's bench at
 release 2.1's 1.25 ns, and `make refill-charge-fault` and `make
 idcode-fault` show the bench failing on a bad RTL copy and on a wrong
