@@ -17,6 +17,9 @@ SIM_SEED ?= 1
 # Four-state netlist simulation with the cells' timing left out
 run_netlist_sim = $(SIMULATOR) sim -nospecify --seed $(SIM_SEED)
 
+# Four-state simulation of the RTL with an own bench
+run_rtl_sim = $(SIMULATOR) sim --seed $(SIM_SEED)
+
 # A timing session that runs one script and ends
 run_timing_check = $(LAYOUT) -exit
 
