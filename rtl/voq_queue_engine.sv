@@ -73,14 +73,12 @@ module voq_queue_engine #(
 
   logic        port_valid;
   logic [38:0] port_data;
-  logic [1:0]  fifo_count;
-  logic [1:0]  fifo_count_next;
-  logic [38:0] fifo_entry_0;
-  logic [38:0] fifo_entry_1;
+  logic        skid_valid;
+  logic [38:0] skid_data;
   logic        candidate_valid;
   logic [38:0] candidate;
   logic        decide;
-  logic        take_fifo;
+  logic        take_skid;
   logic        append_port;
 
   logic        accept;
@@ -212,10 +210,11 @@ module voq_queue_engine #(
   // ---------------------------------------------------------------------------
   // Enqueue port and skid buffer
   // ---------------------------------------------------------------------------
-  // The port register takes every handshake. The oldest request is decided in
-  // the next even cycle, straight from the port register when the buffer is
-  // empty. Ready is registered, so it assumes a handshake in the current cycle
-  // and leaves room for one more in the next.
+  // The port register takes every handshake. A request that reaches it in an
+  // even cycle is decided there, one that reaches it in an odd cycle waits in
+  // the skid buffer for the next even cycle. Ready is registered and falls for
+  // the cycle after a handshake in an even cycle, whose request then waits, so
+  // that every request is decided at h+1 or h+2.
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -229,43 +228,25 @@ module voq_queue_engine #(
     port_data <= enq_data[38:0];
   end
 
-  assign candidate_valid = (fifo_count != 2'd0) || port_valid;
-  assign candidate = (fifo_count != 2'd0) ? fifo_entry_0 : port_data;
+  assign candidate_valid = skid_valid || port_valid;
+  assign candidate = skid_valid ? skid_data : port_data;
   assign decide = frame_even && candidate_valid && !hold;
-  assign take_fifo = decide && (fifo_count != 2'd0);
-  assign append_port = port_valid && !(decide && (fifo_count == 2'd0));
-
-  always_comb begin
-    fifo_count_next = fifo_count;
-    if (take_fifo && !append_port) begin
-      fifo_count_next = fifo_count - 2'd1;
-    end else if (!take_fifo && append_port) begin
-      fifo_count_next = fifo_count + 2'd1;
-    end
-  end
+  assign take_skid = decide && skid_valid;
+  assign append_port = port_valid && !(decide && !skid_valid);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      fifo_count <= 2'd0;
+      skid_valid <= 1'b0;
       enq_ready <= 1'b0;
     end else begin
-      fifo_count <= fifo_count_next;
-      enq_ready <= !hold && ((fifo_count_next + {1'b0, enq_ready}) <= 2'd2);
+      skid_valid <= append_port || (skid_valid && !take_skid);
+      enq_ready <= !hold && !(enq_valid && enq_ready && frame_even);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_fifo) begin
-      fifo_entry_0 <= (fifo_count == 2'd2) ? fifo_entry_1 : port_data;
-      if (fifo_count == 2'd2) begin
-        fifo_entry_1 <= port_data;
-      end
-    end else if (append_port) begin
-      if (fifo_count == 2'd0) begin
-        fifo_entry_0 <= port_data;
-      end else begin
-        fifo_entry_1 <= port_data;
-      end
+    if (append_port) begin
+      skid_data <= port_data;
     end
   end
 
