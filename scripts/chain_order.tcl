@@ -33,9 +33,9 @@ proc through_buffers {net} {
         if {[is_port $from]} { return [list $from $inverted] }
         set inst   [$from getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB)} $master]} {
+        if {[regexp {^(BUF|CKBUF|HB)} $master]} {
             set net [input_net $inst A]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             set net [input_net $inst A]
             set inverted [expr {!$inverted}]
         } else {
