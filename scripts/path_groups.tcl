@@ -67,13 +67,14 @@ proc ports {pattern direction} {
 set groups {}
 if {$mode eq "func"} {
     set scheduler u_scheduler
+    set candidate [get_cells -quiet {u_queue_engine.fifo_count* u_queue_engine.skid_* u_queue_engine.port_*}]
     lappend groups \
         link_read        [list -from [macro_pins rdata_out*]] \
         link_address     [list -to [macro_pins raddr_in*]] \
         grant_to_refill  [list -from [get_cells $scheduler.held_*] -to [get_cells $scheduler.u_deficit.refill_positive*]] \
         deficits         [list -to [get_cells $scheduler.u_deficit.*]] \
-        admission        [list -from [get_cells u_queue_engine.fifo_count*] -to [get_cells u_queue_engine.free_count*]] \
-        admission_ready  [list -from [get_cells u_queue_engine.fifo_count*] -to [get_cells $scheduler.ready*]] \
+        admission        [list -from $candidate -to [get_cells u_queue_engine.free_count*]] \
+        admission_ready  [list -from $candidate -to [get_cells $scheduler.ready*]] \
         class_arbiter    [list -to [get_cells $scheduler.u_class_arbiter.*]] \
         member_arbiters  [list -to [get_cells $scheduler.g_member*.u_member_arbiter.*]] \
         grant            [list -to [get_cells $scheduler.grant_*]] \
