@@ -102,7 +102,7 @@ LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIB
 LAYOUT_FILES    = $(LAYOUT_BASE) $(LAYOUT_OVERLAY)
 SETTINGS_ARGS   = $(foreach file,$(LAYOUT_FILES),--settings $(file))
 
-.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench test signoff clean
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench port-cycles enqueue-ready-fault test signoff clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) lists no RTL files"; exit 1; }
@@ -175,12 +175,44 @@ bench-m%:
 	python3 scripts/design_members.py --design $(DESIGN_FILE) --members $* --out build/bench_m$*/design.json
 	signoff run signoff/$(DESIGN)_members.toml -D members=$* --only design,bench,goals --out build/bench_m$*/signoff
 
+# Cycle bounds at the ports at a fixed phase: refusal reports and the
+# empty-queue latency behind a burst of enqueues, and the latency of each
+# refill. PORT_RTL_DIR lets the planted fault below run it on a copy.
+PORT_CYCLES_DIR ?= $(BUILD)/port_cycles
+PORT_RTL_DIR    ?= .
+IDCODE          := $(call design_key,defines.IDCODE)
+
+port-cycles:
+	@mkdir -p $(PORT_CYCLES_DIR)
+	@cd $(PORT_RTL_DIR) && $(run_rtl_sim) -DMEMBERS=$(MEMBERS) "-DIDCODE=$(IDCODE)" \
+	  $(addprefix $(CURDIR)/,$(wildcard models/cells/*.v) $(MACRO_MODELS)) $(RTL_FILES) \
+	  $(CURDIR)/tests/unit/port_cycles_tb.sv --top port_cycles_tb > $(abspath $(PORT_CYCLES_DIR))/sim.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|PASS|FAIL)|after its handshake|refill latencies' $(abspath $(PORT_CYCLES_DIR))/sim.log; \
+	  test $$status -eq 0 && grep -q '^PASS port_cycles_tb' $(abspath $(PORT_CYCLES_DIR))/sim.log
+
+# The enqueue port before its mend must fail the port cycle bounds
+PORT_FAULT_PATCH = tests/faults/enqueue_ready_late.patch
+PORT_FAULT_DIR   = $(BUILD)/faults/enqueue_ready_late
+
+enqueue-ready-fault:
+	@rm -rf $(PORT_FAULT_DIR)
+	@mkdir -p $(PORT_FAULT_DIR)/tree
+	@cp -r rtl $(PORT_FAULT_DIR)/tree/
+	patch -p1 -F0 -N --no-backup-if-mismatch -d $(PORT_FAULT_DIR)/tree -i $(abspath $(PORT_FAULT_PATCH))
+	@if $(MAKE) --no-print-directory port-cycles PORT_RTL_DIR=$(PORT_FAULT_DIR)/tree \
+	    PORT_CYCLES_DIR=$(PORT_FAULT_DIR)/sim > $(PORT_FAULT_DIR)/port_cycles.log 2>&1; then \
+	  echo "enqueue-ready-fault: the port bounds passed on the bad copy"; exit 1; fi
+	@grep -m 1 -E 'refusal .* reported 6 cycles after its handshake' $(PORT_FAULT_DIR)/sim/sim.log && \
+	  grep -m 1 -E 'output 12 cycles after its handshake behind a burst' $(PORT_FAULT_DIR)/sim/sim.log || \
+	  { echo "enqueue-ready-fault: failed for another reason, log in $(PORT_FAULT_DIR)/sim/sim.log"; exit 1; }
+	@echo "enqueue-ready-fault: the bad copy reported in the sixth cycle and took 12 cycles, as it must"
+
 # What CI runs, in two lanes side by side: the benches, and the flow with
 # its checks. Each step writes its log under build/test; the logs follow
 # in order, then one closing line. The benches of the released parts are
 # held by the lock and run with make bench-1.0, bench-1.1, bench-2.0 and
 # bench-2.1.
-TEST_BENCHES = bench bench-members
+TEST_BENCHES = bench bench-members port-cycles
 TEST_FLOW    = ci-flow equivalence early check
 TEST_DIR     = build/test
 
