@@ -122,14 +122,23 @@ Port               Dir   Width  Function
 
 An enqueue is transferred at a rising edge of ``clk`` at which
 ``enq_valid`` and ``enq_ready`` are both high. ``enq_data`` must be stable
-while ``enq_valid`` is high and not yet taken. A skid buffer of two lets
-``enq_ready`` be high in consecutive cycles, and under a sustained offer the
-block takes one enqueue every two cycles.
+while ``enq_valid`` is high and not yet taken. ``enq_ready`` can be high in
+consecutive cycles, and under a sustained offer the block takes one
+enqueue every two cycles. Every transfer is decided one or two cycles
+after it is taken.
 
 ``enq_ready`` is low while the core is in reset, while the free list is
-being built after a core reset, in BIST mode, and after a link error. It is
-also low for a cycle when the skid buffer is full. Every transfer is either
-admitted or refused and reported, and a refused enqueue counts as taken.
+being built after a core reset, in BIST mode, and after a link error.
+Otherwise it is low for one cycle at a time, after a transfer that waits a
+cycle for its decision. Every transfer is either admitted or refused and
+reported, and a refused enqueue counts as taken.
+
+In releases 1.0 to 2.1 ``enq_ready`` also rises while two earlier
+transfers wait for their decisions. After enqueues taken in consecutive
+cycles, a sustained offer then keeps two transfers ahead of each new one,
+so a refusal can be reported in the sixth cycle after its handshake and an
+enqueue to an empty queue can reach ``deq_valid`` 12 cycles after its
+handshake. From an idle port they keep the figures of this section.
 
 The packet length is any value from 0 to 16,383. It is stored and charged as
 given.
@@ -173,9 +182,10 @@ range alone.
 A refused enqueue is reported for one cycle on ``enq_refuse_valid``, with
 ``enq_refuse_data`` equal to ``enq_data[38:0]`` as given and the reason on
 ``enq_refuse_reason``. Reports come in handshake order, at most one in any
-two consecutive cycles, and no later than the fifth cycle after the
-handshake. The report has no ready signal, and its receiver must take every
-report, because the buffer of a refused descriptor is released by its owner.
+two consecutive cycles, in the second or third cycle after the cycle of the
+handshake (releases 1.0 to 2.1 in section 3.1). The report has no ready
+signal, and its receiver must take every report, because the buffer of a
+refused descriptor is released by its owner.
 ``enq_refuse_data`` and ``enq_refuse_reason`` have no meaning while
 ``enq_refuse_valid`` is low.
 

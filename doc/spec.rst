@@ -178,8 +178,8 @@ admission decision and cycle ``g`` the odd cycle in which a grant is valid.
 Enqueue cycle     Step
 ================  ============================================================================
 h                 Handshake, ``enq_data`` into the port register
-h+1 or h+2        Decision ``d`` (even) from the port register, or from the skid buffer
-                  one frame later. Member range and enable, ``PENDING[q]`` against
+h+1 or h+2        Decision ``d`` (even), at h+1 from the port register, at h+2 from the
+                  skid buffer. Member range and enable, ``PENDING[q]`` against
                   ``LIMIT[q]``, free count. Allocation of the free-list head, SEC-DED
                   encoding, error injection. ``admit_valid``, pending count and free
                   count change at the end of ``d``. Tail state read
@@ -225,6 +225,11 @@ Decision to grant, slot parity included    3             3
 Grant to ``deq_valid``                     6             4
 Total                                      11            8 or 9
 =========================================  ============  =========
+
+The figures also hold behind a burst of enqueues, because ``enq_ready``
+falls for the cycle after a handshake whose request must wait in the skid
+buffer, so no request waits behind another. Releases 1.0 to 2.1 hold them
+only from an idle port (*Boarfish-VOQ Interface*, section 3.1).
 
 2.3 Link-follow loop
 --------------------
