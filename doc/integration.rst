@@ -62,11 +62,11 @@ tester source (section 8).
 ``clk`` must run at least as fast as ``hclk`` whenever register transfers
 are made. After an abandoned transfer the slave waits a fixed number of
 ``hclk`` cycles before its next request, and that wait covers a late
-acknowledge from the core only at that ratio. The bound after which
-transfers are served again following a core reset (*Boarfish-VOQ
-Interface*, section 8.1) is counted at the nominal 800 MHz and 400 MHz. It
-rests on a fixed number of ``clk`` cycles, so it grows in ``hclk`` cycles
-when ``clk`` runs slower.
+acknowledge from the core only at that ratio. After a core reset a
+transfer is served from the third rising edge of ``hclk`` after the 16th
+rising edge of ``clk`` after ``rst_n`` rises. That is within the 12 ``hclk``
+edges of the bound in *Boarfish-VOQ Interface*, section 8.1, while ``clk``
+runs at 1.25 ns or faster beside ``hclk`` at 2.5 ns.
 
 2.2 Insertion delay and skew
 ----------------------------
@@ -192,10 +192,10 @@ Test-Logic-Reset, and is released only for test access.
 ============================
 
 Transmit returns one credit for each packet it has sent, as a one-cycle
-pulse on ``deq_credit``. The credit limit must cover the credit loop, from a
-grant to the return of its credit into the block, at two cycles a credit.
-The reset limit of 16 covers a loop of 32 core cycles (40 ns), so a loop
-longer than that needs a larger ``CREDIT_LIMIT`` to keep the port at line
+pulse on ``deq_credit``. A credit limit of C keeps the port at one packet a
+frame when each credit comes on ``deq_credit`` no later than 2C - 7 cycles
+after its packet's ``deq_valid``. The reset limit of 16 allows 25 cycles, and
+a slower return needs a larger ``CREDIT_LIMIT`` to keep the port at line
 rate.
 
 After a core reset the block has no record of the packets that transmit

@@ -122,10 +122,10 @@ Port               Dir   Width  Function
 
 An enqueue is transferred at a rising edge of ``clk`` at which
 ``enq_valid`` and ``enq_ready`` are both high. ``enq_data`` must be stable
-while ``enq_valid`` is high and not yet taken. ``enq_ready`` can be high in
-consecutive cycles, and under a sustained offer the block takes one
-enqueue every two cycles. Every transfer is decided one or two cycles
-after it is taken.
+while ``enq_valid`` is high and not yet taken, and ``enq_valid`` may fall
+before its transfer is taken. ``enq_ready`` can be high in consecutive
+cycles, and under a sustained offer the block takes one enqueue every two
+cycles. Every transfer is decided one or two cycles after it is taken.
 
 ``enq_ready`` is low while the core is in reset, while the free list is
 being built after a core reset, in BIST mode, and after a link error.
@@ -221,7 +221,10 @@ granted in that class. Across classes, each class has a budget of
 ``CLASS_WEIGHT[c]`` grants a round (a weight of 0 counts as 1). The grant
 goes to the next class in round-robin order after the class last granted
 that has an eligible queue and budget left. When no class with an eligible
-queue has budget left, every budget is reloaded from ``CLASS_WEIGHT``.
+queue has budget left, every budget is reloaded from ``CLASS_WEIGHT`` as the
+next grant is made. No reload takes place while no queue is eligible, for
+example while the credits are spent, so the class weights hold while the
+port is limited by credits.
 
 Each queue has a signed deficit, 0 after reset. The packet length is taken
 off the deficit when the descriptor is read, a few cycles after the grant.
@@ -291,8 +294,8 @@ XOFF stops only grants. A message that sets XOFF in cycle ``m`` stops the
 queue's grants from cycle ``m + 4``, and packets granted before that still
 leave. With the grant-to-output budget of six cycles, at most five packets
 of that queue appear on ``deq_valid`` after cycle ``m``, and none after
-cycle ``m + 9``. After an XON in cycle ``m``, or a timeout, the queue can be
-granted again from cycle ``m + 5``.
+cycle ``m + 9``. An XON takes the same path, so after an XON in cycle ``m``
+the queue can be granted again from cycle ``m + 4``.
 
 In release 2.1 the register ``BP_CLASS_ENABLE`` (section 6.2) sets the
 classes whose XOFF is applied, so that a peer's XOFF can stop the
@@ -530,10 +533,14 @@ Port or function       During and after a core reset alone
 ``deq_valid``          Low. Packets in flight are lost
 ``deq_credit``         Ignored until credits are enabled by ``deq_tx_empty``
 ``bp_valid``           Ignored during the reset. Messages from the fifth edge are applied
-Queues                 Every queue empty, every descriptor free, deficits 0, XOFF cleared
+Queues                 Every queue empty, every descriptor free, deficits 0, XOFF cleared.
+                       The round robins start from class 0 and member 0 with every class
+                       budget empty, so the first grant goes to the lowest eligible class
+                       and member and reloads the budgets
 Registers              Reset values, with every member enabled in ``MEMBER_ENABLE`` and,
-                       in release 2.1, every class in ``BP_CLASS_ENABLE``. ``STATUS`` 0
-                       until the free list is built
+                       in release 2.1, every class in ``BP_CLASS_ENABLE``. ``STATUS`` 0, or
+                       0x4 once ``deq_tx_empty`` has been seen, until the free list is
+                       built
 AHB-Lite               ERROR for every transfer while the core is in reset, for a
                        transfer in flight when it starts, and for a short window after it.
                        ERROR responses begin no later than eight ``hclk`` cycles after
@@ -582,10 +589,10 @@ are output with undefined contents or not at all.
 =====================================  ==================================================
 Event                                  Outcome
 =====================================  ==================================================
-Update-DR of MBIST_START with 1        BIST mode set and ``enq_ready`` low within 16
-                                       ``clk`` cycles of the falling edge of ``tck`` in
-                                       Update-DR. Done bits cleared, March C- started on
-                                       all 12 macros
+Update-DR of MBIST_START with 1        BIST mode set and ``enq_ready`` low within 8
+                                       ``clk`` cycles of the rising edge of ``tck`` that
+                                       leaves Update-DR. Done bits cleared, March C-
+                                       started on all 12 macros
 During the run                         ``enq_ready`` low, no grant, ``deq_valid`` low.
                                        AHB-Lite served as usual
 End of the run                         A done bit for each macro, a fail bit for each
@@ -598,6 +605,14 @@ Core reset, ``trst_n`` high            BIST mode ends, the free list is rebuilt 
 Core reset, ``trst_n`` low             As above, and the results are cleared
 TAP reset or fabric reset alone        No effect on the run or the results
 =====================================  ==================================================
+
+The start request rises at the rising edge of ``tck`` that leaves
+Update-DR and is taken in the core clock domain. A start request raised
+while the core is in reset (section 8.1) starts nothing, and neither does
+one raised less than two ``clk`` cycles after ``rst_n`` rises, because the
+core reset may not have ended when the request is taken. A request raised
+later starts BIST after the reset, and a core reset that begins after BIST
+mode is set ends BIST.
 
 10 Where requests meet
 ======================
@@ -623,7 +638,11 @@ Link read and write of one word in one cycle             The write waits in the 
 Release and allocation of descriptors in one frame       A released descriptor is counted free once linked,
                                                          and is admitted again no later than ten cycles
                                                          after its ``deq_valid``
-Grant and credit pulse in one cycle                      ``OUTSTANDING`` unchanged
+Grant and credit pulse in one cycle                      ``OUTSTANDING`` unchanged, also from 0, and no
+                                                         error. The grant is four cycles before its
+                                                         ``deq_valid``. A pulse one cycle before the
+                                                         grant with nothing outstanding is an error, as
+                                                         the next row gives
 Credit pulse with ``OUTSTANDING`` 0, credits enabled     Ignored, ``CREDIT_ERROR_COUNT`` + 1
 Credit pulse before credits are enabled                  Ignored, not counted
 XOFF message and a grant of the queue                    Grants until cycle ``m + 3`` may pass

@@ -548,10 +548,11 @@ were granted before they were charged.
 
 Credits are counted in packets in the scheduler. A grant takes one in the
 grant cycle, so the grants that are on their way to the port can never
-exceed the credit limit. A credit limit of ``C`` keeps the port at one
-packet a frame when the credit loop (grant to the credit's return into the
-scheduler) is at most ``2 x C`` core cycles. The reset limit of 16 allows a
-loop of 32 cycles (40 ns).
+exceed the credit limit. A credit pulse frees a grant three cycles after
+it is sampled, and a grant comes four cycles before its ``deq_valid``. A
+credit limit of C therefore keeps the port at one packet a frame when each
+credit comes on ``deq_credit`` no later than 2C - 7 cycles after its
+packet's ``deq_valid``. The reset limit of 16 allows 25 cycles.
 
 4.5 Link-follow loop timing
 ---------------------------

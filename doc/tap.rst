@@ -93,10 +93,10 @@ The start register is one bit and captures 0. Update-DR with a 1 in it
 raises the start request, a level held for one TCK period. The request
 crosses into the core clock, where its rising edge sets BIST mode, clears
 the done bits and starts March C- on all 12 macros at once. BIST mode
-follows the falling edge of ``tck`` in Update-DR within the bound given in
-*Boarfish-VOQ Interface*, section 9. Update-DR with a 0 does nothing. A
-start during a run starts every macro again. BIST mode ends only with a
-core reset.
+follows the rising edge of ``tck`` that leaves Update-DR within 8 ``clk``
+cycles, the bound given in *Boarfish-VOQ Interface*, section 9. Update-DR
+with a 0 does nothing. A start during a run starts every macro again. BIST
+mode ends only with a core reset.
 
 4.4 MBIST_STATUS
 ----------------
