@@ -18,25 +18,25 @@ boarfish_voq,setup_slack_ns,0.13781
 boarfish_voq,synth_cells,44938
 boarfish_voq,timed_endpoints,81867
 boarfish_voq,wire_length_um,554775
-boarfish_voq_1g,bench_cycles,25148
+boarfish_voq_1g,bench_cycles,24980
 boarfish_voq_1g,bench_dequeue_mpps,500
 boarfish_voq_1g,bench_empty_latency_cycles,8
 boarfish_voq_1g,bench_enqueue_mpps,500
-boarfish_voq_1g,bench_workload_end_ns,25341
+boarfish_voq_1g,bench_workload_end_ns,25173
 boarfish_voq_1g,bench_workload_start_ns,192
-boarfish_voq_1g,cell_area_um2,10005.7
+boarfish_voq_1g,cell_area_um2,9949.9
 boarfish_voq_1g,core_area_um2,35869.1
 boarfish_voq_1g,die_area_um2,37623.4
 boarfish_voq_1g,excepted_endpoints,494
 boarfish_voq_1g,exceptions,24
-boarfish_voq_1g,hold_slack_ns,0.009724
+boarfish_voq_1g,hold_slack_ns,0.007008
 boarfish_voq_1g,max_delays_ns,3.5
 boarfish_voq_1g,period_ns,1
-boarfish_voq_1g,power_mw,111.161
-boarfish_voq_1g,setup_slack_ns,0.051841
-boarfish_voq_1g,synth_cells,53322
-boarfish_voq_1g,timed_endpoints,95307
-boarfish_voq_1g,wire_length_um,777163
+boarfish_voq_1g,power_mw,111.321
+boarfish_voq_1g,setup_slack_ns,0.01818
+boarfish_voq_1g,synth_cells,52945
+boarfish_voq_1g,timed_endpoints,94987
+boarfish_voq_1g,wire_length_um,770954
 boarfish_voq_eco1,bench_cycles,24625
 boarfish_voq_eco1,bench_dequeue_mpps,400
 boarfish_voq_eco1,bench_empty_latency_cycles,8
