@@ -16,9 +16,11 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_whole_spef $::env(PATH_SPEF)
 
-# Name, launching registers, capturing registers
+# Name, launching registers, capturing registers. Admission starts at the
+# registers that feed the enqueue candidate, with or without a skid count.
 set watched {
-    admission        u_queue_engine.fifo_count*                  u_queue_engine.free_count*
+    admission        {u_queue_engine.fifo_count* u_queue_engine.skid_* u_queue_engine.port_*}
+                                                                 u_queue_engine.free_count*
     grant_to_refill  u_scheduler.held_*                          u_scheduler.u_deficit.refill_positive*
     member_arbiters  *                                           u_scheduler.g_member*.u_member_arbiter.*
     class_arbiter    *                                           u_scheduler.u_class_arbiter.*
