@@ -791,3 +791,60 @@ held-data bounds stay safe, the BIST sequence at 20:1 (about 27,200 of
 800 MHz), IR headroom (about 1.9% against 2.4%), the throughput figure,
 which the bench computes from the clock period, and the new IDCODE
 reaching every bench through the open files.
+
+10.1 Enqueue port after the RTL freeze
+--------------------------------------
+
+The enqueue port's ready was changed after release 3.0's RTL freeze
+(run 034), because under a held offer it let two requests wait ahead of
+each new one. Ready now falls for the cycle after a handshake in an even
+cycle of the frame, and the skid buffer has one entry. The change was
+given with the requirements, the specification's sections 2 and 13 and
+the interface's sections 3, 6.3, 8, 9 and 10 to one reviewer with no
+part in it, who simulated the queue engine and the block on the new and
+the old RTL with a bench of the reviewer's own and the project's
+``port_cycles`` bench. The findings and their fixes are below.
+
+======  ======================================  ========  ========================================  ==============================
+ID      Failing case                            Severity  Fix, or reason for none                   Covered by
+======  ======================================  ========  ========================================  ==============================
+EP-1    ``make path-figures``, part of          Serious   The admission path starts at the          ``make path-figures`` on run
+        ``make signoff``, watched the                     registers that feed the enqueue           034's layout (+66.9 ps), and
+        admission path from the skid buffer's             candidate, with or without a skid         ``make signoff`` in run 034
+        count, which the changed netlist no               count, as the path groups do.
+        longer has, so it would stop with no
+        register to start from and fail the
+        sign-off target.
+
+EP-2    ``enq_ready`` is still high in the      Minor     None in the RTL: ``enq_ready`` is         The reviewer's engine bench
+        first cycle of BIST mode or of a link             registered, and BIST and a link error     (request taken in the cycle in
+        error. A request waits in the skid                end only with a core reset, which drops   which BIST mode rose), and
+        entry, BIST mode rises and a second               both requests. Release 2.1's port takes   interface section 3.1 and
+        request is taken, which overwrites the            the second request the same way. The      specification section 6
+        first. Neither is decided or reported.            interface and the specification now
+                                                          say that such a transfer is dropped
+                                                          without a report.
+
+EP-3    Sentences still gave the old port:      Minor     The documents now give the port as it     Documents only
+        the RTL freeze at 58c3119, release                is, with releases 1.0 to 2.1 as the
+        3.0 with release 2.1's cycle                      exception (interface section 3.1).
+        behaviour at every port and no timing
+        change, and the interface's scope as
+        releases 2.0 and 2.1.
+======  ======================================  ========  ========================================  ==============================
+
+The review found these sound. Held offers starting in either cycle of
+the frame took 200 enqueues in 398 and 399 cycles, every one decided at
+h+1 or h+2. 12,000 cycles of random offers between 10% and 100%, with
+offers withdrawn, gave 4,234 handshakes, 929 decided at h+1 and 3,305 at
+h+2, in handshake order, each once, every report one cycle after its
+decision, and ``enq_ready`` never low two cycles running under an offer.
+The skid entry is never full when a request reaches the port register in
+an even cycle outside a hold. A core reset in mid-burst clears both
+registers, and the next 40 requests were decided normally. The even-cycle
+uses of the candidate (tail state read, pending lookup, hazard stage) are
+unchanged except for the multiplexer's select, and ``LIMIT`` and
+``MEMBER_ENABLE`` writes are tied to the decision, so an earlier decision
+changes no promised outcome. The old engine decided 397 of 400 held
+offers later than h+2.
+

@@ -19,14 +19,16 @@ outcome wherever requests meet on one queue, address or resource. Cycles are
 core clock (``clk``) cycles unless another clock is named. Queue ``q`` of
 member ``m`` and class ``c`` is ``q = 8 * m + c``.
 
-This document describes releases 2.0 and 2.1, the 16-member derivative,
-with 128 queues. Release 2.1 is release 2.0 with the backpressure class
-enable (``BP_CLASS_ENABLE``, section 5) added. Releases 1.0 and 1.1 have
-13 members and 104 queues, and release 1.1 is release 1.0 with the member
-admission enable (``MEMBER_ENABLE``, section 6.2) added. Where a release
-differs in what software or a tester sees, the text says so. The ports of
-the four releases are the same, and their places on the outline are given
-in *Boarfish-VOQ Integration Notes*, section 2.
+This document describes releases 2.0, 2.1 and 3.0, the 16-member
+derivative, with 128 queues. Release 2.1 is release 2.0 with the
+backpressure class enable (``BP_CLASS_ENABLE``, section 5) added, and
+release 3.0 is release 2.1 at a 1 GHz core clock, with the enqueue port of
+section 3.1. Releases 1.0 and 1.1 have 13 members and 104 queues, and
+release 1.1 is release 1.0 with the member admission enable
+(``MEMBER_ENABLE``, section 6.2) added. Where a release differs in what
+software or a tester sees, the text says so. The ports of the five
+releases are the same, and their places on the outline are given in
+*Boarfish-VOQ Integration Notes*, section 2.
 
 2 Ports
 =======
@@ -37,7 +39,8 @@ and every output comes from a register. The clock and reset ports are below.
 =================  ====  =====  ============================================================
 Port               Dir   Width  Function
 =================  ====  =====  ============================================================
-``clk``            in    1      Core clock, 800 MHz, middle of the west edge
+``clk``            in    1      Core clock, 1 GHz in release 3.0 and 800 MHz before, middle of
+                                the west edge
 ``rst_n``          in    1      Core reset, active low, asynchronous, middle of the west edge
 ``hclk``           in    1      Fabric clock, 400 MHz, middle of the north edge
 ``ahb_hresetn``    in    1      Fabric reset, active low, synchronous to ``hclk``
@@ -131,7 +134,10 @@ cycles. Every transfer is decided one or two cycles after it is taken.
 being built after a core reset, in BIST mode, and after a link error.
 Otherwise it is low for one cycle at a time, after a transfer that waits a
 cycle for its decision. Every transfer is either admitted or refused and
-reported, and a refused enqueue counts as taken.
+reported, and a refused enqueue counts as taken. The exception is a
+transfer not yet decided when BIST mode is set or a link error is flagged,
+one taken in that cycle included, since ``enq_ready`` falls a cycle later.
+It is dropped without a report.
 
 In releases 1.0 to 2.1 ``enq_ready`` also rises while two earlier
 transfers wait for their decisions. After enqueues taken in consecutive

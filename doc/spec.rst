@@ -706,7 +706,10 @@ BIST status (25 bits)           ``clk``      ``tck``      Two-stage synchronizer
 Each domain has its own reset port, and each can be asserted alone. The core
 and fabric domains use synchronous resets throughout, because no ASAP7 scan
 flip-flop has an asynchronous reset. No port accepts a transfer while the
-logic behind it is in reset or under BIST.
+logic behind it is in reset or under BIST, except the enqueue port in the
+cycle in which BIST mode is set, because ``enq_ready`` is registered. That
+transfer is dropped without a decision (*Boarfish-VOQ Interface*,
+section 3.1).
 
 =================  =======  ==============================================================
 Reset              Domain   Handling
@@ -1213,6 +1216,8 @@ neighbours and matches their insertion delay. The function is release
 every port keeps its cycle behaviour: one enqueue and one dequeue every
 two core cycles, an empty-queue latency of 8 or 9 cycles (section 2.2),
 and the XOFF stop, in-flight and credit bounds of sections 2.6 and 4.4.
+The enqueue port differs from release 2.1's behind a burst of enqueues,
+where it still decides every request at h+1 or h+2 (section 2.2).
 The block is laid out anew on all layers inside release 2.0's outline,
 pins, macro arrangement, power grid, bump map and clock structure, so
 that it takes release 2.0's place in the chip and its abstract view is
