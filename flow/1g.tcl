@@ -53,3 +53,12 @@ set place_regions {
 set edge_registers     {east 6.0 {deq_* bp_*}}
 set edge_register_gates 1
 
+
+# ==================================================================
+# Clock tree on the routed database
+# ==================================================================
+
+# Routed tree nets give their buffer loads edges of 30 to 90 ps. One net
+# routed round the west link column gave 107 to 112 ps at its nine loads
+# in the channel, and their sinks came 40 ps after the rest (run 034).
+set clock_split_slew 100

@@ -48,6 +48,61 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# ==================================================================
+# Tree nets with slow far loads
+# ==================================================================
+
+# A tree net routed round a macro column can reach its far loads with an
+# edge so slow that the leaves behind them come tens of ps after the rest
+# of the tree. Loads of a tree buffer slower than clock_split_slew move to
+# a buffer of their own among them, fed from the tree buffer's input.
+proc split_slow_clock_loads {limit} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set count 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+            set slew [get_property [sta::db_to_sta_pin $iterm] slew_max_rise]
+            if {$slew > $limit} { lappend slow $iterm }
+        }
+        if {[llength $slow] == 0} continue
+
+        set x 0
+        set y 0
+        foreach iterm $slow {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set buffer [odb::dbInst_create $::block $master clock_split_$count]
+        set split_net [odb::dbNet_create $::block clock_split_${count}_clk]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $slow {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $buffer setLocation [expr {$x / [llength $slow]}] [expr {$y / [llength $slow]}]
+        $buffer setPlacementStatus PLACED
+        puts "Clock split: [llength $slow] loads of [$net getName] over $limit ps on [$buffer getName]"
+        incr count
+    }
+}
+
+if {[info exists clock_split_slew]} {
+    split_slow_clock_loads $clock_split_slew
+}
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5
