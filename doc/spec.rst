@@ -794,6 +794,13 @@ target is at most 350 ps of insertion delay and 80 ps of skew at the slow
 corner, over every sink including macro clock pins, BIST collars and
 lockup latches.
 
+A tree net routed round a macro column can reach its far loads with a
+slow edge that the placement estimate does not show. In release 3.0 the
+repair stage on the routed database therefore moves every load of a tree
+buffer whose edge is slower than 100 ps onto a buffer of its own among
+those loads, fed from the tree buffer's input. Tree buffers elsewhere
+give their loads edges of 30 to 90 ps.
+
 Each ``QUANTUM`` and each ``LIMIT`` register has its own clock gate, 208 at
 13 members. The gate is enabled by the register's write decode, so the
 flip-flops need no hold multiplexer, and it is forced on during a core
