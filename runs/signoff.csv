@@ -24,7 +24,7 @@ boarfish_voq_1g,bench_empty_latency_cycles,8
 boarfish_voq_1g,bench_enqueue_mpps,500
 boarfish_voq_1g,bench_workload_end_ns,25173
 boarfish_voq_1g,bench_workload_start_ns,192
-boarfish_voq_1g,cell_area_um2,9949.9
+boarfish_voq_1g,cell_area_um2,9958.07
 boarfish_voq_1g,core_area_um2,35869.1
 boarfish_voq_1g,die_area_um2,37623.4
 boarfish_voq_1g,excepted_endpoints,494
@@ -32,11 +32,11 @@ boarfish_voq_1g,exceptions,24
 boarfish_voq_1g,hold_slack_ns,0.007008
 boarfish_voq_1g,max_delays_ns,3.5
 boarfish_voq_1g,period_ns,1
-boarfish_voq_1g,power_mw,111.321
-boarfish_voq_1g,setup_slack_ns,0.01818
+boarfish_voq_1g,power_mw,111.31
+boarfish_voq_1g,setup_slack_ns,0.008974
 boarfish_voq_1g,synth_cells,52945
 boarfish_voq_1g,timed_endpoints,94987
-boarfish_voq_1g,wire_length_um,770954
+boarfish_voq_1g,wire_length_um,771046
 boarfish_voq_eco1,bench_cycles,24625
 boarfish_voq_eco1,bench_dequeue_mpps,400
 boarfish_voq_eco1,bench_empty_latency_cycles,8
