@@ -180,7 +180,7 @@ bench-m%:
 # refill. PORT_RTL_DIR lets the planted fault below run it on a copy.
 PORT_CYCLES_DIR ?= $(BUILD)/port_cycles
 PORT_RTL_DIR    ?= .
-IDCODE          := $(call design_key,defines.IDCODE)
+IDCODE           = $(call design_key,defines.IDCODE)
 
 port-cycles:
 	@mkdir -p $(PORT_CYCLES_DIR)
