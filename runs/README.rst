@@ -43,6 +43,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 031   ``031-1g-first-pass``           sign-off     +45.3      0.0       +9.3        none         0      19,528
 032   ``032-1g-record``               sign-off     +45.3      0.0       +9.3        none         --     19,528
 033   ``033-1g-signoff``              sign-off     +51.8      0.0       +9.7        none         0      19,589
+034   ``034-1g-enqueue-port``         sign-off     +9.0       0.0       +7.0        none         0      19,541
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -84,4 +85,8 @@ full pass of release 3.0 at 1 GHz, whose sign-off run passed every check
 but the record, and run 032 the record run of the figure checks on the
 same database, which wrote release 3.0's row of ``signoff.csv``. Run 031's
 pins were not release 2.0's, so run 033 repeated the pass with them,
-wrote the row again and gave SIGNOFF PASS on that database.
+wrote the row again and gave SIGNOFF PASS on that database. Run 034 is
+release 3.0 with the enqueue port mended, laid out again, with the
+clock split on the routed database; its row gives the sign-off
+command's figures, which ended SIGNOFF OPEN on the locked bench's dr
+run.
