@@ -79,7 +79,8 @@ driven by the constraints' port driver (``BUFx4_ASAP7_75t_R``), with the
 extracted parasitics and the 5% early and late derates. Skew is the worst
 pair of sinks with the common part of their paths credited. The limits of
 the specification, at most 350 ps of insertion and 80 ps of skew, apply to
-``clk`` at the slow corner.
+``clk`` at the slow corner. The figures are release 2.0's and 2.1's.
+Release 3.0's, which differ, are in section 13.1.
 
 =========  ======  ======  ==============  ============  ==============  ========
 Clock      Corner  Sinks   Earliest (ps)   Mean (ps)     Latest (ps)     Skew
@@ -112,7 +113,7 @@ Every input of the core and fabric domains goes into a register at the port,
 and every output comes from a register. The outside delay of each
 interface is below, counted from the mean clock arrival of section 2.2,
 with the worst slack that the block leaves at its ports in the functional
-mode. Reserved input bits that the block does not read have no timed path,
+mode, for releases 2.0 and 2.1 (release 3.0 in section 13.1). Reserved input bits that the block does not read have no timed path,
 and the TAP outputs change on the falling edge of ``tck``.
 
 =====  ================================  ========  =====  ==========  ===========  ================  ===============
@@ -560,9 +561,10 @@ Release 3.0 is the 1 GHz speed grade of release 2.1. It has release
 2.1's function and register map at 16 members, with ECO 2 written into
 the RTL, and it is laid out anew on all layers inside release 2.0's
 outline and pins (*Boarfish-VOQ Specification*, section 13). It is in
-development and not yet released. Its RTL is frozen and is release
-2.1's function with no timing change. What the chip must allow for
-against release 2.1 is below.
+development and not yet released. Its RTL is frozen, and it differs from
+release 2.1's only in the enqueue port, which decides every transfer one
+or two cycles after it is taken, also behind a burst. What the chip must
+allow for against release 2.1 is below.
 
 ==================  ===================================================================
 Item                Change in release 3.0
@@ -575,8 +577,12 @@ Port budgets        The external budgets keep their figures in ps (section 3), s
                     345 ps for ``deq_*`` outputs, 370 ps for ``deq_*`` inputs and
                     290 ps for ``bp_*``
 Throughput          One enqueue and one dequeue every two core cycles, 500 Mpps each
-                    way. Latency in cycles, XOFF stop, packets in flight and credits
-                    are release 2.1's
+                    way. XOFF stop, packets in flight and credits are release 2.1's
+Enqueue port        ``enq_ready`` is low for the cycle after a transfer that waits a
+                    cycle for its decision. Refusals come two or three cycles after
+                    the handshake and an empty queue's latency is 8 or 9 cycles, also
+                    behind a burst, where release 2.1 took up to six and 12
+                    (*Boarfish-VOQ Interface*, section 3.1)
 Test                IDCODE 0x3B0A6001 (version 3). The netlist and the chains are new,
                     so the tester needs release 3.0's pattern set and chain order. BIST
                     runs at 1 GHz
@@ -586,6 +592,10 @@ Power and IR        Measured with the ``workload`` run, which offers 372.5 Mpps 
                     1.875 mW for each 128x64 macro). Both figures are upper bounds,
                     because at line rate the accesses per second do not grow with the
                     clock
+Clock arrival       Mean ``clk`` arrival 237.1 ps at the slow corner and 138.1 ps at
+                    the fast one, and ``hclk`` 236.9 and 140.2 ps, against release
+                    2.1's 226.9, 130.7, 248.0 and 150.8 ps. The port budgets count
+                    from these
 Unchanged           Ports, pins, their positions and layers, the outline, bumps, the
                     clock pins and insertion cap (350 ps) and skew (80 ps), modes and
                     macros
@@ -595,7 +605,7 @@ Software written for release 2.1 runs unchanged on release 3.0. A tester
 tells the two apart by IDCODE.
 
 The figures of release 3.0's final database are below, from the
-sign-off command and the project's own checks in run 033,
+sign-off command and the project's own checks in run 034,
 beside release 2.1's from run 027. Macro timing and power rest on
 typical-only views and the specification's macro powers, so the
 figures that include them are estimates.
@@ -604,25 +614,44 @@ figures that include them are estimates.
 Figure                             Release 2.1       Release 3.0
 =================================  ================  ================
 Core clock                         800 MHz           1 GHz
-Setup slack, worst mode            +61.0 ps          +51.8 ps
-Hold slack, fast corner            +8.8 ps           +9.7 ps
-``clk`` insertion, slow corner     261.6 ps          325.8 ps
-``clk`` skew, slow corner          56.1 ps           68.7 ps
-SLVT share of cells                1.0%              16.5%
-Hold buffer area                   3.85%             4.22%
-Power, ``workload`` run            88.7 mW           111.2 mW
-IR drop, VDD and VSS               1.51%, 1.47%      1.77%, 1.87%
-Placed cells                       62,913            67,916
+Setup slack, worst mode            +61.0 ps          +9.0 ps
+Hold slack, fast corner            +8.8 ps           +7.0 ps
+``clk`` insertion, slow corner     261.6 ps          279.0 ps
+``clk`` skew, slow corner          56.1 ps           65.7 ps
+SLVT share of cells                1.0%              18.8%
+Hold buffer area                   3.85%             3.71%
+Power, ``workload`` run            88.7 mW           111.3 mW
+IR drop, VDD and VSS               1.51%, 1.47%      1.90%, 1.78%
+Placed cells                       62,913            67,765
 Spare cells                        858 (201 taken)   1,014
 =================================  ================  ================
 
 Release 2.1's SLVT and hold buffer figures are release 2.0's, since
-ECO 2 changed no cell. Release 3.0's worst setup path is a
-``bp_*`` input, whose hold bound took five hold buffers, and the
-scheduler's path groups end at +61.3 to +107.3 ps in the project's own
-timing session, which reads up to about 16 ps under the sign-off
-command (section 12). A change in metal on release 3.0 starts from
-those margins.
+ECO 2 changed no cell. Release 3.0's worst setup path runs from the
+enqueue skid flag to a pending count, and the scheduler's path groups
+end at +3.6 to +104.2 ps in the project's own timing session, which
+reads up to about 16 ps under the sign-off command (section 12). A
+change in metal on release 3.0 starts from those margins.
+
+Release 3.0's port budgets count from its mean arrivals given above, and
+the worst slacks that it leaves at its ports in the
+functional mode are below, from ``make port-figures`` on run 034's
+final database. The outside delays are those of section 3.
+
+=====  ================================  ================  ===============
+Edge   Ports                             Worst             Worst
+                                         setup, slow (ps)  hold, fast (ps)
+=====  ================================  ================  ===============
+West   ``enq_*`` in                      245.8             24.0
+West   ``enq_*`` out                     174.9             39.3
+East   ``deq_credit``, ``deq_tx_empty``  174.4             23.0
+East   ``deq_*`` out                     97.5              33.1
+East   ``bp_*``                          41.2              21.8
+North  ``ahb_*`` in                      853.0             8.7
+North  ``ahb_*`` out                     1,118.8           56.2
+South  ``tms``, ``tdi``                  11,246.8          12.2
+South  ``tdo``, ``tdo_en``               1,277.7           10,026.5
+=====  ================================  ================  ===============
 
 13.2 Release 2.1 against release 2.0
 ------------------------------------

@@ -1449,36 +1449,41 @@ section 10.3.
 13.8 Layout at 1 GHz and RTL freeze
 -----------------------------------
 
-The unchanged RTL was laid out at 1 GHz through routing, the repair
-stage on the routed database, fill and GDS, with release 2.0's pins
-(run 033). Every path group
-met on the routed database after the flow's own repair, so the RTL takes
-no timing change, and the scheduler's restructuring planned in run 028
-is left for a faster grade. The routed setup margins by group, from the
-project's own timing session with the hand-off parasitics, are below.
-That session reads up to about 16 ps under the sign-off command on long
-paths. A change in metal on release 3.0 starts from these margins.
+The RTL is laid out at 1 GHz through routing, the repair stage on the
+routed database, fill and GDS, with release 2.0's pins (run 034). Every
+path group meets on the routed database after the flow's own repair, so
+the scheduler's restructuring planned in run 028 is left for a faster
+grade. The routed setup margins by group, from the project's own timing
+session with the hand-off parasitics, are below. That session reads up
+to about 16 ps under the sign-off command on long paths. A change in
+metal on release 3.0 starts from these margins.
 
 ==================================  ============
 Group                               Setup (ps)
 ==================================  ============
-Grant to refill                     +80.4
-Any path into the deficits          +68.2
-Admission to the free count         +79.6
-Admission to the ready bits         +82.3
-Class arbiter                       +88.2
-Member arbiters                     +107.3
-Arbiters to the grant               +61.3
-Link read data onward               +161.3
-``bp_*`` inputs                     +50.2
-``deq_*`` outputs                   +112.4
+Grant to refill                     +73.5
+Any path into the deficits          +73.5
+Admission to the free count         +43.6
+Admission to the ready bits         +3.6
+Class arbiter                       +78.6
+Member arbiters                     +104.2
+Arbiters to the grant               +44.8
+Link read data onward               +103.4
+``bp_*`` inputs                     +41.2
+``deq_*`` outputs                   +97.5
 ==================================  ============
 
-The RTL of release 3.0 is frozen as it stands at commit 58c3119, the
-last commit that changed ``rtl/``, which is release 2.1's function with
-ECO 2 written in and the IDCODE 0x3B0A6001. A later change of the RTL
-needs a reason from a report, a review or a failing test, and its
-review joins the design review.
+Admission starts at the skid flag, which selects the enqueue candidate
+for 39 bits and feeds the pending lookup, and it has the least margin.
+The sign-off command gives +9.0 ps on its worst path, from that flag to a
+pending count.
+
+The RTL of release 3.0 is frozen as it stands at commit fea5888, the
+last commit that changed ``rtl/``. It is release 2.1's function with
+ECO 2 written in, the IDCODE 0x3B0A6001 and the enqueue port of
+*Boarfish-VOQ Interface*, section 3.1. A later change of the RTL needs a
+reason from a report, a review or a failing test, and its review joins
+the design review.
 
 14 References
 =============
