@@ -89,6 +89,18 @@ the run now stops. On a faulty copy with ``hclk`` at 2.45 ns the dr run
 fails at the enqueue unit's ``MEMBER_ENABLE`` assertion. The 8 and 13
 member configurations fail the same run and are listed too.
 
+At 13 members the ``xoff`` run failed as well, at its drain check of a
+disabled member::
+
+    BENCH ERROR [xoff] cycle 20231: disabled member out of XOFF: PENDING[54] read 0 with 1 packets still to leave
+
+The bench's model holds an enqueue from its handshake until its refusal,
+and the check counts the model's queue. A probe showed an enqueue to
+queue 54 taken at cycle 20230 and refused with reason 3 at 20232, one
+cycle after the check, so the packet counted was one that never entered.
+The random stream of the RTL before the mend put no enqueue there. This
+run is listed for the 13-member configuration.
+
 ``make bench-without-dr`` measures coverage and mutants on the other
 eleven runs: 16 of 16 bench items, coverage 3 of 3, and both mutant bars
 passed with seven survivors. One is new, ``!take_skid`` inverted in
