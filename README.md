@@ -39,65 +39,82 @@ describes.
 The main line is release 3.0: release 2.1's function at 16 members,
 with ECO 2 written into `rtl/`, the IDCODE 0x3B0A6001, and `clk` at
 1 GHz (`hclk` 400 MHz, TCK 50 MHz), laid out anew inside release 2.0's
-outline and pins with every port's cycle behaviour unchanged
-(specification, section 13). Its configuration is `boarfish_voq_1g`,
-which `make` builds by default. Its RTL is frozen at commit 58c3119
-with no timing change, because every path group met on the routed
-database (specification, section 13.8). It is not yet a release: the
-release run from a clean clone, with the released parts signed off
-again, is the next step. Its state by run is below.
+outline and pins (specification, section 13). Its enqueue port decides
+every transfer one or two cycles after it is taken, also behind a burst
+of enqueues, where release 2.1's could take up to five (interface,
+section 3.1). Its configuration is `boarfish_voq_1g`, which `make`
+builds by default. Its RTL is frozen at commit fea5888 (specification,
+section 13.8).
+
+**Release 3.0 is not signed off.** `make signoff` at commit 6d0bc46
+(run 034) gave SIGNOFF OPEN: 25 checks passed, and bench, coverage,
+mutants, gatesim and faults are open, all on one run of the locked
+testbench. Its refill-latency case in `run/test=dr,seed=10` offers its
+first packet after an AHB write and reads the one-cycle difference of an
+empty queue's latency between the two cycles of the frame as a refill
+frame, so it depends on where that write ends against `clk`; the RTL
+before the mend fails it too with `hclk` at 2.45 to 2.6 ns other than
+2.5 (run 034). The items stand in `tb/pending`, and the own stand-ins
+(`make port-cycles`, `make bench-without-dr`) pass. The release run from
+a clean clone, with the released parts signed off again, has not been
+made. Its state by run is below.
 
 | Run | What it showed | Open |
 |---|---|---|
-| [033](runs/033-1g-signoff.rst) | With release 2.0's pins, at commit 043f012: SIGNOFF PASS in every mode at both corners, setup +51.8 ps, hold +9.7 ps; every own check and netlist simulation passed on the same database: insertion 325.8 ps, skew 68.7 ps, SLVT 16.5%, hold buffers 4.22%, IR 1.77% VDD and 1.87% VSS, 16 chains of 688 to 689 with one lockup latch, BIST in 24,330 cycles with 0x3B0A6001 read, the LEF's pins and outline equal to release 2.0's. No RTL change was needed | The release run from a clean clone, with the released parts signed off again |
+| [034](runs/034-1g-enqueue-port.rst) | The enqueue port mended (refusals at most 3 cycles after the handshake and 9 cycles of latency behind a burst, from 6 and 12), laid out again at commit 6ff81f5. The first layout missed the skew target (81.3 ps) on one routed tree net round the west link column; the repair stage now splits slow far loads (827b30e): insertion 279.0 ps, skew 65.7 ps. `make signoff` at 6d0bc46: SIGNOFF OPEN, setup +9.0 ps, hold +7.0 ps, every own check and netlist simulation passed | The locked bench's dr run and the checks that need it (`tb/pending`); the release run |
+| [033](runs/033-1g-signoff.rst) | With release 2.0's pins, at commit 043f012, before the port was mended: SIGNOFF PASS in every mode at both corners, setup +51.8 ps, hold +9.7 ps | Superseded by run 034 |
 | [032](runs/032-1g-record.rst) | The record run on run 031's database, which wrote the configuration's first row of `runs/signoff.csv` | Superseded by run 033's row |
 | [031](runs/031-1g-first-pass.rst) | The first full pass at 1 GHz: every sign-off check but the record passed (setup +45.3 ps, hold +9.3 ps). The east strip now takes the register behind each input's gate (`deq_*` in from +110.3 to +292.0 ps at placement), and the islands hold 16 buffers each (1,014 spares) | Its pins were the pin placer's, not release 2.0's (252 differed), so run 033 repeated the pass |
 | [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description; 500/500 Mpps and 8 cycles at 1.0 ns, release 2.1's figures at 1.25 ns; coverage 98.7%/98.1%, mutants 28/30 and 17/20, both bars met at seeds 1 to 5 | `tb/` is locked whole from then on |
-| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at 012fa5c and 9f3c62f, and again from clean clones at 348cefb and 043f012, after the 1 GHz pin and placement changes (run 033) | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
+| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at 012fa5c and 9f3c62f, and again from clean clones at 348cefb, 043f012 and bca9850 | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
 | [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, every path group met | The planned scheduler changes stay there for a faster grade |
 
-![Layout of release 3.0 at 1 GHz with release 2.0's pins, run 033](doc/images/layout_1g.png)
+![Layout of release 3.0 at 1 GHz with release 2.0's pins, run 034](doc/images/layout_1g.png)
 
-Release 3.0's figures on its final database (run 033, commit 043f012)
-against the specification's targets, with the 1 GHz part's limits, are
-below. Timing is the sign-off command's, worst over the four modes at
-the slow, typical and fast corners. Macro timing and power rest on
-typical-only views, so those figures are estimates.
+Release 3.0's figures on its final database (run 034, `make signoff` at
+commit 6d0bc46) against the specification's targets, with the 1 GHz
+part's limits, are below. Timing is the sign-off command's, worst over
+the four modes at the slow, typical and fast corners. Macro timing and
+power rest on typical-only views, so those figures are estimates.
 
-| Target | Limit | Release 3.0 (run 033) | Source | State |
+| Target | Limit | Release 3.0 (run 034) | Source | State |
 |---|---|---|---|---|
 | Enqueue and dequeue rate | at least 400 Mpps, 500 at 1 GHz | 500 and 500 Mpps | bench `saturation` | met |
-| Empty-queue latency | at most 11 cycles, goal 9 | 8 cycles | bench `latency` | met |
-| Setup, four modes, SS/TT/FF | no violation | +51.8 ps (func and mbist, SS, at a bp_* input) | sign-off | met |
-| Hold, four modes, SS/TT/FF | no violation | +9.7 ps (FF) | sign-off | met |
-| Core clock insertion, SS | at most 350 ps | 325.8 ps | own check | met |
-| Core clock skew, SS | at most 80 ps | 68.7 ps | own check | met |
-| SLVT share | at most 32% of cells | 16.5% | own check | met |
-| Hold buffers | under 8% of cell area | 4.22% | own check | met |
-| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.77% VDD and 1.87% VSS at 111.2 mW | sign-off | met |
-| Scan chains | 16, longest within 2% of shortest | 16 of 688 to 689, one lockup latch | own check | met |
-| Scan shift through every chain | passes on the final netlist | 11,539 bits checked | own check | met |
+| Empty-queue latency | at most 11 cycles, goal 9 | 8 cycles from an idle port, 9 behind a burst | bench `latency`, `make port-cycles` | met |
+| Refusal report | second or third cycle after the handshake | 2 or 3 cycles, also behind a burst | `make port-cycles` | met |
+| Setup, four modes, SS/TT/FF | no violation | +9.0 ps (func, SS, enqueue skid flag to a pending count) | sign-off | met |
+| Hold, four modes, SS/TT/FF | no violation | +7.0 ps (FF) | sign-off | met |
+| Core clock insertion, SS | at most 350 ps | 279.0 ps | own check | met |
+| Core clock skew, SS | at most 80 ps | 65.7 ps | own check | met |
+| SLVT share | at most 32% of cells | 18.8% | own check | met |
+| Hold buffers | under 8% of cell area | 3.71% | own check | met |
+| Static IR drop | 3% at 1.25 times the workload, 2.4% at it | 1.90% VDD and 1.78% VSS at 111.3 mW | sign-off | met |
+| Scan chains | 16, longest within 2% of shortest | 16 of 686 to 687, one lockup latch | own check | met |
+| Scan shift through every chain | passes on the final netlist | 11,515 bits checked | own check | met |
 | BIST through the TAP | every macro passes, status read back, within 50,000 cycles | 12 of 12 in 24,330 cycles, 0x3B0A6001 read | own check | met |
 | BIST with injected faults | exactly the faulted macro fails | 4 of 4 faults, then a clean pass | own check | met |
 | No unknown control output after reset | passes on the final netlist | 1,683 cycles | own check | met |
-| Region density | about 60% of free area | 48.4% at most | own check | met |
+| Region density | about 60% of free area | 48.7% at most | own check | met |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off | met |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% | 98.7%, 98.1%; 93.3%, 85.0% | sign-off | met |
+| Testbench on the RTL and netlists | every run passes | 16 of 17 runs; the dr run fails on the RTL and both netlists | sign-off | open (`tb/pending`) |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% | not measured by sign-off; both bars met without the dr run | `make bench-without-dr` | open (`tb/pending`) |
 | Outline and pins | release 2.0's | 138.240 x 272.160 um, 324 pins equal to release 2.0's LEF | own check | met |
 
-Sign-off excerpt of run 033 (`make signoff` at commit 043f012):
+Sign-off excerpt of run 034 (`make signoff` at commit 6d0bc46):
 
 ```
-PASS  equiv        6 of 6 items passed, 603 s
-PASS  bench        17 of 17 items passed, 928 s
-PASS  slack        96 of 96 items passed, 1402 s
-PASS  drc          3 of 3 items passed, 1416 s
-PASS  mutants      2 of 2 items passed, 1750 s
-PASS  ir           2 of 2 items passed, 1810 s
-PASS  clocks       44 of 44 items passed, 3243 s
+PASS  equiv        6 of 6 items passed, 350 s
+PASS  slack        96 of 96 items passed, 551 s
+OPEN  bench        16 of 17 items passed, 649 s
+OPEN  mutants      0 of 1 items passed, 721 s
+OPEN  gatesim      22 of 24 items passed, 822 s
+PASS  drc          3 of 3 items passed, 840 s
+PASS  ir           2 of 2 items passed, 993 s
+PASS  clocks       44 of 44 items passed, 1075 s
+OPEN  faults       1 of 2 items passed, 165 s
 PASS  record       21 of 21 items passed, 0 s
-figures: ... wire_length_um=7.7716e+05 power_mw=111.16 period_ns=1 setup_slack_ns=0.051841 hold_slack_ns=0.009724 ...
-SIGNOFF PASS boarfish_voq_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+figures: ... wire_length_um=7.7105e+05 power_mw=111.31 period_ns=1 setup_slack_ns=0.008974 hold_slack_ns=0.007008 ...
+SIGNOFF OPEN boarfish_voq_1g (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: frozen, antenna, rebuilt, levels
 ```
 
 ## Release 2.1, ECO 2 in metal
@@ -317,30 +334,49 @@ SIGNOFF PASS boarfish_voq_m16: 30 passed; not applicable: frozen, antenna, rebui
 
 Open for release 3.0, or kept with a reason:
 
-- Release 3.0 is signed off in the working tree (run 033), not yet from a
-  clean clone with the release bars, and the released parts have not
-  signed off again since scripts that they run changed. Both are the
-  release run's.
+- The locked testbench's dr run fails at its refill-latency case on the
+  mended enqueue port, and the sign-off command's bench, coverage,
+  mutants, gatesim and faults checks are open with it (`tb/pending`, run
+  034). The case reads the frame phase of its first handshake, which
+  follows where an AHB write ends against `clk`; the RTL before the mend
+  fails it too at fabric periods near 2.5 ns. The bench is locked, so
+  the case can't be mended here. `make port-cycles` checks the latencies
+  that it meant to check, and `make bench-without-dr` runs coverage and
+  mutants on the other eleven runs (both bars met, seven survivors, one
+  of them in the skid logic and unobservable while `enq_refuse_valid`
+  is low). The `member_enable_late` fault was seen to fail the dr run
+  only with `hclk` at 2.45 ns, outside the command.
+- At 13 members the locked bench's `xoff` run fails its drain check of a
+  disabled member, which counts an enqueue taken one cycle earlier and
+  refused one cycle later as a packet still to leave (`tb/pending`, run
+  034).
+- The locked bench's refusal window counts from the falling edge after a
+  report's launch, so a report in the sixth cycle after its handshake
+  passes it; the replay case of bursts passes on the RTL before the mend
+  too (run 034).
+- Release 3.0 is not signed off from a clean clone with the release
+  bars, and the released parts have not signed off again since scripts
+  that they run changed. Both are the release run's.
+- Setup is +9.0 ps at sign-off, against +51.8 ps before the mend: the
+  skid flag now selects the enqueue candidate, and admission to the
+  ready bits has +3.6 ps in the project's session.
+- `enq_ready` is still high in the first cycle of BIST mode or of a link
+  error, as in release 2.1; a transfer taken then is dropped without a
+  report (design review 10.1, EP-2).
 - The locked testbench has a comment error: a comment in
   `tb/voq_tb_tests.svh` gives "ten cycles" where the 20:1 clock ratio
   gives fourteen. The check beside it holds, and the locked file stays
   as it is.
-- The BIST entry bound of 16 core cycles would fail above about 1.2 GHz
-  with TCK at 50 MHz, and `AHB_SERVED_EDGE` 12 holds up to about a
-  1.3 ns core clock beside a 2.5 ns `hclk`. Both hold at 1 GHz.
-- Clock insertion is 325.8 ps of the 350 ps cap and skew 68.7 of 80 ps,
-  against 261.6 and 56.1 ps at 800 MHz; the cause of the rise was not
-  traced.
-- Release 2.0's pins cost the placement 26 ps and added crowded gcells
-  over the pending counts (run 033). Every edge kept free tracks and
-  routing was clean, but the sign-off DRC samples 79 of 392 windows, so
-  the crowded spots may not have been among them.
+- `AHB_SERVED_EDGE` 12 in the locked bench holds up to about a 1.3 ns
+  core clock beside a 2.5 ns `hclk`, and holds at 1 GHz.
+- The placement has 2,443 gcell edges over their adjusted capacity, all
+  with free tracks, and routing was clean, but the sign-off DRC samples
+  79 of 392 windows, so the crowded spots may not have been among them.
 - One placement seed was run for each layout. Release 2.0's figures
   moved to 1 GHz in run 028 come from mixed sources (runs 016, 017,
   022).
 - The scheduler's restructuring planned in run 028 was not made, since
-  every group met; a metal change starts from +61.3 ps on the arbiters'
-  grant in the project's own session.
+  every group met.
 
 Closed for release 2.1 (design review, section 9):
 
@@ -400,8 +436,6 @@ Open, or kept with a reason:
   or not observable by argument, not by proof (design review, section
   7.1). No mutant check ran at 8 or 13 members. No drawn mutant falls in
   ECO 2's lines, so bad RTL copies stand in for them (run 024).
-- The bench's BIST start case assumes that a start request rising while
-  the core is in reset starts nothing; the interface does not state it.
 - Each layout pass used one placement seed and the release's synthesis
   settings.
 - Releases 1.0 and 1.1 share IDCODE 0x1B0A5001, although ECO 1 added 13
@@ -502,25 +536,28 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs two lanes side by side. The first runs, on the 1 GHz main
 line (`boarfish_voq_1g`), the sign-off command's lock, design, bench,
-coverage and mutant checks, and the bench with its throughput and
-latency goals at 8 and 13 members. The second runs the flow through
+coverage and mutant checks, the same without the dr run (`make
+bench-without-dr`, since the dr run is open), the bench with its
+throughput and latency goals at 8 and 13 members, and the own bench of
+the ports' cycle bounds (`make port-cycles`). The second runs the flow through
 placement, spare cells and scan stitching at 1 GHz, the equivalence
 check of that flow's netlist against the RTL, the early sign-off run on
 the stitched DEF and the floorplan and scan check. Each step's log goes
 to `build/test/`, and the logs follow in order with one closing line.
-From clean clones with an empty home folder, through `.ci/run`, it
-passed all six steps in 13 minutes 5 seconds at 9f30231, in 11
-minutes 48 seconds at b5845d3 and in 13 minutes 34 seconds at ad66b21: 500/500
-Mpps and 8 cycles at 16, 8 and 13 members, coverage 98.7% and 98.1%,
-mutants 28 of 30 and 17 of 20, and the stitched netlist equivalent to
-the RTL. The benches of the released parts are held by the lock, so
+From a clean clone with an empty home folder, through `.ci/run`, it
+passed all eight steps in 9 minutes 38 seconds at 499e5ba, with the dr
+run, coverage and mutants of the first step, the dr run at 8 and 13
+members and the `xoff` run at 13 open as `tb/pending` lists: 500/500 Mpps
+and 8 cycles at 16, 8 and 13 members, both mutant bars and coverage met
+without the dr run, the port cycle bounds met, and the stitched netlist
+equivalent to the RTL. The benches of the released parts are held by the lock, so
 they run outside it, with `make bench-1.0`, `bench-1.1`, `bench-2.0`
 and `bench-2.1`.
 
 `make signoff` rebuilds the main line from a clean checkout to GDS,
 runs the whole sign-off of `boarfish_voq_1g` and the project's own
 checks, with the comparison of the abstract view's pins and outline
-with release 2.0's (`make lef-pins`); run 033 took 68 minutes for it on
+with release 2.0's (`make lef-pins`); run 034 took 24 minutes for it on
 a built layout. `make place-paths` times the placed design by path group
 in `func` and `mbist`, `make final-paths` the final database with the
 hand-off parasitics, `make pin-list` writes release 2.0's pins again
@@ -528,7 +565,8 @@ from its floorplan, and `make place-pictures` draws the placement
 and its congestion map. `make bench-1.25` runs the main line's bench at
 release 2.1's 1.25 ns, and `make refill-charge-fault` and `make
 idcode-fault` show the bench failing on a bad RTL copy and on a wrong
-IDCODE.
+IDCODE. `make enqueue-ready-fault` shows `make port-cycles` failing on
+the enqueue port as it was before its mend.
 
 The released parts are built and signed off from their own copies, as
 the section on them says. `make eco2-signoff` rebuilds release 2.0 from
