@@ -872,7 +872,7 @@
     for (int c = 4; c < 8; c++) begin
       if (outputs_queue[MEMBER * 8 + c] != outputs_held[c])
         fail($sformatf("%0s dequeued in XOFF while its member was disabled", queue_name(MEMBER * 8 + c)));
-      ahb_check(ADDR_PENDING + 12'(4 * (MEMBER * 8 + c)), queue_model[MEMBER * 8 + c].size(),
+      ahb_check(ADDR_PENDING + 12'(4 * (MEMBER * 8 + c)), admitted_in_model(MEMBER * 8 + c),
                 $sformatf("PENDING[%0d] in XOFF while its member was disabled", MEMBER * 8 + c));
     end
     send_backpressure(MEMBER, 8'hF0, 8'h00);
@@ -913,10 +913,21 @@
       end
     wait_cycles(20);
     for (int c = 0; c < 8; c++)
-      if (classes[c] && queue_model[member * 8 + c].size() != 0)
+      if (classes[c] && admitted_in_model(member * 8 + c) != 0)
         fail($sformatf("%0s: PENDING[%0d] read 0 with %0d packets still to leave", what, member * 8 + c,
-                       queue_model[member * 8 + c].size()));
+                       admitted_in_model(member * 8 + c)));
   endtask
+
+  // Packets of a queue admitted and not yet output. An enqueue whose
+  // decision is not yet known is left out: its member is disabled, so it
+  // is refused, and the scoreboard fails it if it is admitted.
+  function automatic int admitted_in_model(int q);
+    int count = 0;
+    foreach (queue_model[q][i])
+      if (queue_model[q][i].accepted)
+        count++;
+    return count;
+  endfunction
 
   function automatic logic [7:0] xoff_bits(int member);
     logic [7:0] bits;
@@ -1796,8 +1807,13 @@
 
       while (deficit + refills * quantum <= 0)
         refills++;
-      if (i == 0)
+      // the first offer also starts at a rising edge of clk, not at the
+      // hclk edge that ends the write above, so every handshake falls in
+      // the same cycle of the frame
+      if (i == 0) begin
+        @(posedge clk);
         first = cycle;
+      end
       while ((cycle - first) % 2 != 0)
         @(posedge clk);
       script_enqueue(q, length);
