@@ -212,7 +212,7 @@ enqueue-ready-fault:
 # in order, then one closing line. The benches of the released parts are
 # held by the lock and run with make bench-1.0, bench-1.1, bench-2.0 and
 # bench-2.1.
-TEST_BENCHES = bench bench-without-dr bench-members port-cycles
+TEST_BENCHES = bench bench-members port-cycles
 TEST_FLOW    = ci-flow equivalence early check
 TEST_DIR     = build/test
 

@@ -10,7 +10,7 @@
 # written into build/bench_VARIANT and run with the variant configuration
 BENCH_VARIANT_CONFIG = tests/cases/bench_variant.toml
 
-.PHONY: bench-1.25 bench-without-dr idcode-fault refill-charge-fault
+.PHONY: bench-1.25 idcode-fault refill-charge-fault
 
 # Release 2.1's bench goals on the main line's RTL at release 2.1's
 # core clock
@@ -19,16 +19,6 @@ bench-1.25:
 	python3 scripts/design_variant.py --design $(DESIGN_FILE) --clock clk --period 1.25 \
 	  --out build/bench_1.25/design.json
 	signoff run $(BENCH_VARIANT_CONFIG) -D variant=1.25 --only design,bench,goals --out build/bench_1.25/signoff
-
-# Coverage and mutants need every bench run to pass, and the dr run's
-# refill-latency case is open (tb/pending), so they are measured here on
-# the other eleven runs
-bench-without-dr:
-	@mkdir -p build/bench_without_dr
-	python3 scripts/design_variant.py --design $(DESIGN_FILE) --drop-run dr \
-	  --out build/bench_without_dr/design.json
-	signoff run $(BENCH_VARIANT_CONFIG) -D variant=without_dr --only design,bench,coverage,mutants \
-	  --out build/bench_without_dr/signoff
 
 # The bench built to expect release 2.1's IDCODE must fail each run that
 # reads the IDCODE, and at the IDCODE check

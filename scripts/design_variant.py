@@ -1,16 +1,14 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# design_variant.py    Design description with a clock, define or run changed
+# design_variant.py    Design description with a clock or define changed
 # ------------------------------------------------------------------
-"""Writes a copy of a design description with a clock period, defines or bench runs changed.
+"""Writes a copy of a design description with a clock period or defines changed.
 
 Usage: design_variant.py --design design.json --out FILE
                          [--clock clk --period NS] [--define NAME=VALUE]...
-                         [--drop-run TEST]...
 A changed clock takes the period as both period_ns and target_ns. A define
-must already stand in the description, and its value is taken as text. A
-dropped run is the bench run whose plusargs hold +test=TEST, which must
-exist. Paths stay relative to the project's root.
+must already stand in the description, and its value is taken as text.
+Paths stay relative to the project's root.
 """
 
 import argparse
@@ -25,7 +23,6 @@ def main():
     parser.add_argument("--clock")
     parser.add_argument("--period", type=float)
     parser.add_argument("--define", action="append", default=[])
-    parser.add_argument("--drop-run", action="append", default=[])
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -49,14 +46,6 @@ def main():
             print(f"design_variant: {args.design} defines no {name}", file=sys.stderr)
             return 1
         defines[name] = value
-
-    runs = design.get("bench", {}).get("plusargs") or []
-    for test in args.drop_run:
-        kept = [run for run in runs if f"+test={test}" not in run.split()]
-        if len(kept) != len(runs) - 1:
-            print(f"design_variant: {args.design} has no single bench run +test={test}", file=sys.stderr)
-            return 1
-        runs[:] = kept
 
     with open(args.out, "w") as file:
         json.dump(design, file, indent=2)
