@@ -44,6 +44,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 032   ``032-1g-record``               sign-off     +45.3      0.0       +9.3        none         --     19,528
 033   ``033-1g-signoff``              sign-off     +51.8      0.0       +9.7        none         0      19,589
 034   ``034-1g-enqueue-port``         sign-off     +9.0       0.0       +7.0        none         0      19,541
+035   ``035-1g-signoff-pass``         sign-off     +9.0       0.0       +7.0        none         0      19,541
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -89,4 +90,5 @@ wrote the row again and gave SIGNOFF PASS on that database. Run 034 is
 release 3.0 with the enqueue port mended, laid out again, with the
 clock split on the routed database; its row gives the sign-off
 command's figures, which ended SIGNOFF OPEN on the locked bench's dr
-run.
+run. Run 035 signed off run 034's database again with the corrected
+locked bench, to SIGNOFF PASS, and its figures equal run 034's.
