@@ -10,7 +10,7 @@ pointers between operations in flight, applies per-member, per-class
 XOFF/XON from peers with a refresh timeout, and has AHB-Lite registers,
 full scan and March C- memory BIST through an IEEE 1149.1 TAP. It is
 one flat block, `boarfish_voq`, in ASAP7 at 800 MHz with 12 SRAM macros,
-and release 3.0, in development, runs it at 1 GHz.
+and release 3.0 runs it at 1 GHz.
 The member count is `MEMBERS`, one define in each configuration's design
 description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 (128 queues), and the main line builds release 3.0 on it. Releases 1.0
@@ -34,7 +34,7 @@ have 13 members. All four releases stay buildable from their own
 copies under `releases/`, as the section on the released parts below
 describes.
 
-## Release 3.0, the 1 GHz speed grade, in development
+## Release 3.0, the 1 GHz speed grade
 
 The main line is release 3.0: release 2.1's function at 16 members,
 with ECO 2 written into `rtl/`, the IDCODE 0x3B0A6001, and `clk` at
@@ -46,22 +46,17 @@ section 3.1). Its configuration is `boarfish_voq_1g`, which `make`
 builds by default. Its RTL is frozen at commit fea5888 (specification,
 section 13.8).
 
-**Release 3.0 is not signed off.** `make signoff` at commit 6d0bc46
-(run 034) gave SIGNOFF OPEN: 25 checks passed, and bench, coverage,
-mutants, gatesim and faults are open, all on one run of the locked
-testbench. Its refill-latency case in `run/test=dr,seed=10` offers its
-first packet after an AHB write and reads the one-cycle difference of an
-empty queue's latency between the two cycles of the frame as a refill
-frame, so it depends on where that write ends against `clk`; the RTL
-before the mend fails it too with `hclk` at 2.45 to 2.6 ns other than
-2.5 (run 034). The items stand in `tb/pending`, and the own stand-ins
-(`make port-cycles`, `make bench-without-dr`) pass. The release run from
-a clean clone, with the released parts signed off again, has not been
-made. Its state by run is below.
+**Release 3.0 is signed off at commit af093fc** (run 035): `make
+signoff` gave SIGNOFF PASS for `boarfish_voq_1g`, and every own check
+passed on the same final database, the layout built in run 034.
+Release 3.0 has not yet been signed off from a clean clone with the
+release bars, and the released parts have not been signed off again.
+Its state by run is below.
 
 | Run | What it showed | Open |
 |---|---|---|
-| [034](runs/034-1g-enqueue-port.rst) | The enqueue port mended (refusals at most 3 cycles after the handshake and 9 cycles of latency behind a burst, from 6 and 12), laid out again at commit 6ff81f5. The first layout missed the skew target (81.3 ps) on one routed tree net round the west link column; the repair stage now splits slow far loads (827b30e): insertion 279.0 ps, skew 65.7 ps. `make signoff` at 6d0bc46: SIGNOFF OPEN, setup +9.0 ps, hold +7.0 ps, every own check and netlist simulation passed | The locked bench's dr run and the checks that need it (`tb/pending`); the release run |
+| [035](runs/035-1g-signoff-pass.rst) | With the corrected locked bench, `make signoff` at af093fc on run 034's database: SIGNOFF PASS, bench 17 of 17, coverage 98.7%/98.1%, mutants 28 of 30 and 16 of 20, netlist benches 24 of 24, both planted faults caught; every figure equals run 034's | The release run |
+| [034](runs/034-1g-enqueue-port.rst) | The enqueue port mended (refusals at most 3 cycles after the handshake and 9 cycles of latency behind a burst, from 6 and 12), laid out again at commit 6ff81f5. The first layout missed the skew target (81.3 ps) on one routed tree net round the west link column; the repair stage now splits slow far loads (827b30e): insertion 279.0 ps, skew 65.7 ps. `make signoff` at 6d0bc46: SIGNOFF OPEN, setup +9.0 ps, hold +7.0 ps, every own check and netlist simulation passed | Superseded by run 035 |
 | [033](runs/033-1g-signoff.rst) | With release 2.0's pins, at commit 043f012, before the port was mended: SIGNOFF PASS in every mode at both corners, setup +51.8 ps, hold +9.7 ps | Superseded by run 034 |
 | [032](runs/032-1g-record.rst) | The record run on run 031's database, which wrote the configuration's first row of `runs/signoff.csv` | Superseded by run 033's row |
 | [031](runs/031-1g-first-pass.rst) | The first full pass at 1 GHz: every sign-off check but the record passed (setup +45.3 ps, hold +9.3 ps). The east strip now takes the register behind each input's gate (`deq_*` in from +110.3 to +292.0 ps at placement), and the islands hold 16 buffers each (1,014 spares) | Its pins were the pin placer's, not release 2.0's (252 differed), so run 033 repeated the pass |
@@ -71,13 +66,14 @@ made. Its state by run is below.
 
 ![Layout of release 3.0 at 1 GHz with release 2.0's pins, run 034](doc/images/layout_1g.png)
 
-Release 3.0's figures on its final database (run 034, `make signoff` at
-commit 6d0bc46) against the specification's targets, with the 1 GHz
-part's limits, are below. Timing is the sign-off command's, worst over
-the four modes at the slow, typical and fast corners. Macro timing and
+Release 3.0's figures on its final database (run 035, `make signoff` at
+commit af093fc, on run 034's layout) against the specification's
+targets, with the 1 GHz part's limits, are below. Timing is the sign-off
+command's, worst over the four modes at the slow, typical and fast
+corners. Macro timing and
 power rest on typical-only views, so those figures are estimates.
 
-| Target | Limit | Release 3.0 (run 034) | Source | State |
+| Target | Limit | Release 3.0 (run 035) | Source | State |
 |---|---|---|---|---|
 | Enqueue and dequeue rate | at least 400 Mpps, 500 at 1 GHz | 500 and 500 Mpps | bench `saturation` | met |
 | Empty-queue latency | at most 11 cycles, goal 9 | 8 cycles from an idle port, 9 behind a burst | bench `latency`, `make port-cycles` | met |
@@ -96,25 +92,28 @@ power rest on typical-only views, so those figures are estimates.
 | No unknown control output after reset | passes on the final netlist | 1,683 cycles | own check | met |
 | Region density | about 60% of free area | 48.7% at most | own check | met |
 | Router violations, DRC, LVS | none | 0, pass, pass | sign-off | met |
-| Testbench on the RTL and netlists | every run passes | 16 of 17 runs; the dr run fails on the RTL and both netlists | sign-off | open (`tb/pending`) |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% | not measured by sign-off; both bars met without the dr run | `make bench-without-dr` | open (`tb/pending`) |
+| Testbench on the RTL and netlists | every run passes | 12 of 12 runs on the RTL, the synthesized and the final netlist | sign-off | met |
+| Coverage | 90% of lines and branches | 98.7%, 98.1% | sign-off | met |
+| Mutants | 85% of all, 70% of control | 93.3% (28 of 30), 80.0% (16 of 20) | sign-off | met |
+| Planted faults | each fails the bench | 2 of 2 (`bp_class_xon_main`, `member_enable_late`) | sign-off | met |
 | Outline and pins | release 2.0's | 138.240 x 272.160 um, 324 pins equal to release 2.0's LEF | own check | met |
 
-Sign-off excerpt of run 034 (`make signoff` at commit 6d0bc46):
+Sign-off excerpt of run 035 (`make signoff` at commit af093fc):
 
 ```
-PASS  equiv        6 of 6 items passed, 350 s
-PASS  slack        96 of 96 items passed, 551 s
-OPEN  bench        16 of 17 items passed, 649 s
-OPEN  mutants      0 of 1 items passed, 721 s
-OPEN  gatesim      22 of 24 items passed, 822 s
-PASS  drc          3 of 3 items passed, 840 s
-PASS  ir           2 of 2 items passed, 993 s
-PASS  clocks       44 of 44 items passed, 1075 s
-OPEN  faults       1 of 2 items passed, 165 s
+PASS  equiv        6 of 6 items passed, 271 s
+PASS  slack        96 of 96 items passed, 355 s
+PASS  bench        17 of 17 items passed, 442 s
+PASS  coverage     3 of 3 items passed, 576 s
+PASS  drc          3 of 3 items passed, 814 s
+PASS  gatesim      24 of 24 items passed, 828 s
+PASS  clocks       44 of 44 items passed, 954 s
+PASS  mutants      2 of 2 items passed, 1001 s
+PASS  ir           2 of 2 items passed, 1011 s
+PASS  faults       2 of 2 items passed, 153 s
 PASS  record       21 of 21 items passed, 0 s
 figures: ... wire_length_um=7.7105e+05 power_mw=111.31 period_ns=1 setup_slack_ns=0.008974 hold_slack_ns=0.007008 ...
-SIGNOFF OPEN boarfish_voq_1g (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, faults; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS boarfish_voq_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 ```
 
 ## Release 2.1, ECO 2 in metal
@@ -334,32 +333,24 @@ SIGNOFF PASS boarfish_voq_m16: 30 passed; not applicable: frozen, antenna, rebui
 
 Open for release 3.0, or kept with a reason:
 
-- The locked testbench's dr run fails at its refill-latency case on the
-  mended enqueue port, and the sign-off command's bench, coverage,
-  mutants, gatesim and faults checks are open with it (`tb/pending`, run
-  034). The case reads the frame phase of its first handshake, which
-  follows where an AHB write ends against `clk`; the RTL before the mend
-  fails it too at fabric periods near 2.5 ns. The bench is locked, so
-  the case can't be mended here. `make port-cycles` checks the latencies
-  that it meant to check, and `make bench-without-dr` runs coverage and
-  mutants on the other eleven runs (both bars met, seven survivors, one
-  of them in the skid logic and unobservable while `enq_refuse_valid`
-  is low). The `member_enable_late` fault was seen to fail the dr run
-  only with `hclk` at 2.45 ns, outside the command.
-- At 13 members the locked bench's `xoff` run fails its drain check of a
-  disabled member, which counts an enqueue taken one cycle earlier and
-  refused one cycle later as a packet still to leave (`tb/pending`, run
-  034).
 - The locked bench's refusal window counts from the falling edge after a
   report's launch, so a report in the sixth cycle after its handshake
   passes it; the replay case of bursts passes on the RTL before the mend
   too (run 034).
-- Release 3.0 is not signed off from a clean clone with the release
-  bars, and the released parts have not signed off again since scripts
-  that they run changed. Both are the release run's.
+- Release 3.0 is signed off in the working tree (run 035), not from a
+  clean clone with the release bars, and the released parts have not
+  signed off again since scripts that they run changed. Both are the
+  release run's.
 - Setup is +9.0 ps at sign-off, against +51.8 ps before the mend: the
-  skid flag now selects the enqueue candidate, and admission to the
-  ready bits has +3.6 ps in the project's session.
+  skid flag now selects the enqueue candidate. The project's own
+  sessions, which time the hand-off parasitics, read +0.6 ps on the same
+  path (`make path-figures`) and +3.6 ps for admission to the ready bits
+  (`make final-paths`).
+- Mutant 90 of the sign-off draw, `!take_skid` inverted in the skid
+  flag's next state, survives. It leaves the flag set only in the odd
+  cycle after a decision, where nothing is decided, so it changes
+  `enq_refuse_data` only while `enq_refuse_valid` is low. It is kept by
+  that argument, not by a proof (run 035).
 - `enq_ready` is still high in the first cycle of BIST mode or of a link
   error, as in release 2.1; a transfer taken then is dropped without a
   report (design review 10.1, EP-2).
@@ -536,28 +527,25 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs two lanes side by side. The first runs, on the 1 GHz main
 line (`boarfish_voq_1g`), the sign-off command's lock, design, bench,
-coverage and mutant checks, the same without the dr run (`make
-bench-without-dr`, since the dr run is open), the bench with its
-throughput and latency goals at 8 and 13 members, and the own bench of
-the ports' cycle bounds (`make port-cycles`). The second runs the flow through
-placement, spare cells and scan stitching at 1 GHz, the equivalence
-check of that flow's netlist against the RTL, the early sign-off run on
-the stitched DEF and the floorplan and scan check. Each step's log goes
-to `build/test/`, and the logs follow in order with one closing line.
-From a clean clone with an empty home folder, through `.ci/run`, it
-passed all eight steps in 9 minutes 38 seconds at 499e5ba, with the dr
-run, coverage and mutants of the first step, the dr run at 8 and 13
-members and the `xoff` run at 13 open as `tb/pending` lists: 500/500 Mpps
-and 8 cycles at 16, 8 and 13 members, both mutant bars and coverage met
-without the dr run, the port cycle bounds met, and the stitched netlist
-equivalent to the RTL. The benches of the released parts are held by the lock, so
+coverage and mutant checks, the bench with its throughput and latency
+goals at 8 and 13 members, and the own bench of the ports' cycle bounds
+(`make port-cycles`). The second runs the flow through placement, spare
+cells and scan stitching at 1 GHz, the equivalence check of that flow's
+netlist against the RTL, the early sign-off run on the stitched DEF and
+the floorplan and scan check. Each step's log goes to `build/test/`, and
+the logs follow in order with one closing line. From a clean clone of
+aaedd91 with an empty home folder, through `.ci/run`, it passed all seven
+steps in 7 minutes 1 second: 500/500 Mpps and 8 cycles at 16, 8 and 13
+members with every bench run passing, coverage 3 of 3 and both mutant
+bars met, the port cycle bounds met, and the stitched netlist equivalent
+to the RTL. The benches of the released parts are held by the lock, so
 they run outside it, with `make bench-1.0`, `bench-1.1`, `bench-2.0`
 and `bench-2.1`.
 
 `make signoff` rebuilds the main line from a clean checkout to GDS,
 runs the whole sign-off of `boarfish_voq_1g` and the project's own
 checks, with the comparison of the abstract view's pins and outline
-with release 2.0's (`make lef-pins`); run 034 took 24 minutes for it on
+with release 2.0's (`make lef-pins`); run 035 took 22 minutes for it on
 a built layout. `make place-paths` times the placed design by path group
 in `func` and `mbist`, `make final-paths` the final database with the
 hand-off parasitics, `make pin-list` writes release 2.0's pins again
