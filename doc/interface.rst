@@ -614,10 +614,10 @@ TAP reset or fabric reset alone        No effect on the run or the results
 
 The start request rises at the rising edge of ``tck`` that leaves
 Update-DR and is taken in the core clock domain. A start request raised
-while the core is in reset (section 8.1) starts nothing. One raised less
-than two ``clk`` cycles after ``rst_n`` rises may start BIST or nothing,
-and one raised later starts BIST after the reset. A core reset that begins
-after BIST mode is set ends BIST.
+while the core is in reset (section 8.1) and before ``rst_n`` rises starts
+nothing. One raised less than two ``clk`` cycles after ``rst_n`` rises may
+start BIST or nothing, and one raised later starts BIST after the reset. A
+core reset that begins after BIST mode is set ends BIST.
 
 10 Where requests meet
 ======================
