@@ -45,6 +45,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 033   ``033-1g-signoff``              sign-off     +51.8      0.0       +9.7        none         0      19,589
 034   ``034-1g-enqueue-port``         sign-off     +9.0       0.0       +7.0        none         0      19,541
 035   ``035-1g-signoff-pass``         sign-off     +9.0       0.0       +7.0        none         0      19,541
+036   ``036-release-3.0``             sign-off     +9.0       0.0       +7.0        none         0      19,541
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -91,4 +92,7 @@ release 3.0 with the enqueue port mended, laid out again, with the
 clock split on the routed database; its row gives the sign-off
 command's figures, which ended SIGNOFF OPEN on the locked bench's dr
 run. Run 035 signed off run 034's database again with the corrected
-locked bench, to SIGNOFF PASS, and its figures equal run 034's.
+locked bench, to SIGNOFF PASS, and its figures equal run 034's. Run 036
+is the release run of release 3.0 from a clean clone, whose final DEF
+equals run 034's, with the four released parts rebuilt and signed off
+again after it.
