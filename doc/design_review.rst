@@ -731,11 +731,11 @@ ID      Failing case                            Severity  Fix, or reason for non
 SG-1    The released parts read the main        Serious   Before the first 1 GHz edit, releases     Run 029: the rebuild check of
         line's constraints and flow settings.             1.0 and 2.0 got their own constraints,    four DEFs at the freezing
         The 800 MHz period stands as literals             layout settings and design description    commit 012fa5c and again at
-        in the clock and crossing                         under ``releases/``, every release        9f3c62f, all equal. The
-        constraints, and the release tree                 target runs on a copy of its folder,      re-sign-off of the released
-        script copies the main line's                     and synthesis of a release maps to LVT    parts is left to the next
-        ``constraints/`` and settings. Once               alone. The rebuild check compares four    release run
-        the main line says 1,000 ps, no                   DEFs, release 2.1's against the full
+        in the clock and crossing                         under ``releases/``, every release        9f3c62f, all equal. Run 036:
+        constraints, and the release tree                 target runs on a copy of its folder,      the four equal again, and
+        script copies the main line's                     and synthesis of a release maps to LVT    releases 2.1, 2.0, 1.1 and 1.0
+        ``constraints/`` and settings. Once               alone. The rebuild check compares four    signed off again with the
+        the main line says 1,000 ps, no                   DEFs, release 2.1's against the full      release bars, each SIGNOFF PASS
         released DEF matches its digest, and a            digest of run 027's rebuild of dd6ec9a.
         re-sign-off times release 2.0 at about
         -91 ps, 2.1 at -182, 1.1 at -174 and

@@ -25,9 +25,9 @@ backpressure class enable, and it keeps release 2.0's ports, pins,
 outline, clocks and modes. The changes that an integrator must allow for
 between releases are given in section 13, and the spare cells and their
 use in a change made in metal alone in section 14. Release 3.0, the
-1 GHz speed grade of release 2.1, is in development (section 13.1). Releases 1.0 and 1.1
-(13 members) keep the figures of their own release runs, runs 011 and
-013.
+1 GHz speed grade of release 2.1, is released at commit 7f00638
+(section 13.1). Releases 1.0 and 1.1 (13 members) keep the figures of their own
+release runs, runs 011 and 013.
 
 The figures in these notes come from run 022, which built the database
 of the release's RTL, constraints and layout scripts from a clean clone,
@@ -560,11 +560,11 @@ allow for.
 Release 3.0 is the 1 GHz speed grade of release 2.1. It has release
 2.1's function and register map at 16 members, with ECO 2 written into
 the RTL, and it is laid out anew on all layers inside release 2.0's
-outline and pins (*Boarfish-VOQ Specification*, section 13). It is in
-development and not yet released. Its RTL is frozen, and it differs from
-release 2.1's only in the enqueue port, which decides every transfer one
-or two cycles after it is taken, also behind a burst. What the chip must
-allow for against release 2.1 is below.
+outline and pins (*Boarfish-VOQ Specification*, section 13). It is
+released at commit 7f00638 and signed off with the release bars in run
+036. Its RTL differs from release 2.1's only in the enqueue port, which
+decides every transfer one or two cycles after it is taken, also behind
+a burst. What the chip must allow for against release 2.1 is below.
 
 ==================  ===================================================================
 Item                Change in release 3.0

@@ -17,14 +17,19 @@ description. Release 2.0 is the 16-member derivative `boarfish_voq_m16`
 and 1.1 have 13 members (104 queues), set from placed cell counts as the
 specification describes.
 
-![Layout of release 2.1, run 027, with the 201 spares that ECO 2 took up marked in white](doc/images/eco2_layout.png)
+![Layout of release 3.0 at 1 GHz, run 036, the same picture as run 034's](doc/images/layout_1g.png)
 
-**Release 2.1 is commit dd6ec9a** (run 027), the current release:
-release 2.0 with ECO 2, the backpressure class enable, made in metal
-alone on release 2.0's routed database by taking up 201 of its 858
-spare cells. The sign-off command gave SIGNOFF PASS for it with the
-release bars, and every own check, the equivalence check and the
-read-back of its views passed on the same database.
+**Release 3.0 is commit 7f00638** (run 036), the current release: the
+1 GHz speed grade of release 2.1, signed off from a clean clone with the
+release bars, as the next section describes.
+
+**Release 2.1 is commit dd6ec9a** (run 027): release 2.0 with ECO 2, the
+backpressure class enable, made in metal alone on release 2.0's routed
+database by taking up 201 of its 858 spare cells ([layout
+picture](doc/images/eco2_layout.png), taken spares in white). The
+sign-off command gave SIGNOFF PASS for it with the release bars, and
+every own check, the equivalence check and the read-back of its views
+passed on the same database.
 
 **Release 2.0 is commit f88f391** (run 023), the 16-member derivative,
 and the database that release 2.1 is made from. **Release 1.1 is commit
@@ -46,34 +51,36 @@ section 3.1). Its configuration is `boarfish_voq_1g`, which `make`
 builds by default. Its RTL is frozen at commit fea5888 (specification,
 section 13.8).
 
-**Release 3.0 is signed off at commit af093fc** (run 035): `make
-signoff` gave SIGNOFF PASS for `boarfish_voq_1g`, and every own check
-passed on the same final database, the layout built in run 034.
-Release 3.0 has not yet been signed off from a clean clone with the
-release bars, and the released parts have not been signed off again.
-Its state by run is below.
+**Release 3.0 is commit 7f00638** (run 036). A clean clone of that
+commit with an empty home folder built the main line from synthesis to
+GDS, and `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+`boarfish_voq_1g` with the release bars; every own check passed on the
+same final database, whose DEF is byte-equal to run 034's. In the same
+clone the four released parts were rebuilt byte for byte and signed off
+again with the release bars, each to SIGNOFF PASS with its release run's
+figures. Its state by run is below.
 
 | Run | What it showed | Open |
 |---|---|---|
-| [035](runs/035-1g-signoff-pass.rst) | With the corrected locked bench, `make signoff` at af093fc on run 034's database: SIGNOFF PASS, bench 17 of 17, coverage 98.7%/98.1%, mutants 28 of 30 and 16 of 20, netlist benches 24 of 24, both planted faults caught; every figure equals run 034's | The release run |
+| [036](runs/036-release-3.0.rst) | The release run from a clean clone of 7f00638: SIGNOFF PASS with `--release` in 29 minutes from an empty build folder, final DEF equal to run 034's, every own check passed; the four released DEFs equal their digests, and releases 2.1, 2.0, 1.1 and 1.0 gave SIGNOFF PASS again with the release bars | None of its own; the weaknesses below stay listed |
+| [035](runs/035-1g-signoff-pass.rst) | With the corrected locked bench, `make signoff` at af093fc on run 034's database: SIGNOFF PASS, bench 17 of 17, coverage 98.7%/98.1%, mutants 28 of 30 and 16 of 20, netlist benches 24 of 24, both planted faults caught; every figure equals run 034's | Superseded by run 036 |
 | [034](runs/034-1g-enqueue-port.rst) | The enqueue port mended (refusals at most 3 cycles after the handshake and 9 cycles of latency behind a burst, from 6 and 12), laid out again at commit 6ff81f5. The first layout missed the skew target (81.3 ps) on one routed tree net round the west link column; the repair stage now splits slow far loads (827b30e): insertion 279.0 ps, skew 65.7 ps. `make signoff` at 6d0bc46: SIGNOFF OPEN, setup +9.0 ps, hold +7.0 ps, every own check and netlist simulation passed | Superseded by run 035 |
 | [033](runs/033-1g-signoff.rst) | With release 2.0's pins, at commit 043f012, before the port was mended: SIGNOFF PASS in every mode at both corners, setup +51.8 ps, hold +9.7 ps | Superseded by run 034 |
 | [032](runs/032-1g-record.rst) | The record run on run 031's database, which wrote the configuration's first row of `runs/signoff.csv` | Superseded by run 033's row |
 | [031](runs/031-1g-first-pass.rst) | The first full pass at 1 GHz: every sign-off check but the record passed (setup +45.3 ps, hold +9.3 ps). The east strip now takes the register behind each input's gate (`deq_*` in from +110.3 to +292.0 ps at placement), and the islands hold 16 buffers each (1,014 spares) | Its pins were the pin placer's, not release 2.0's (252 differed), so run 033 repeated the pass |
 | [030](runs/030-testbench-any-clock.rst) | The bench takes `hclk` (2.5 ns) and TCK (20 ns) from settings of their own and the IDCODE from the design description; 500/500 Mpps and 8 cycles at 1.0 ns, release 2.1's figures at 1.25 ns; coverage 98.7%/98.1%, mutants 28/30 and 17/20, both bars met at seeds 1 to 5 | `tb/` is locked whole from then on |
-| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at 012fa5c and 9f3c62f, and again from clean clones at 348cefb, 043f012 and bca9850 | Releases 1.0 to 2.1 sign off again in the next release run, since scripts that they run changed |
+| [029](runs/029-release-freeze.rst) | The released parts build from their own copies under `releases/`; the four final DEFs equal their digests at 012fa5c and 9f3c62f, and again from clean clones at 348cefb, 043f012 and bca9850 | Releases 1.0 to 2.1 signed off again in run 036 |
 | [028](runs/028-1g-placement.rst) | The unchanged RTL placed at 1 GHz: +74.3 ps, TNS 0, every path group met | The planned scheduler changes stay there for a faster grade |
 
-![Layout of release 3.0 at 1 GHz with release 2.0's pins, run 034](doc/images/layout_1g.png)
-
-Release 3.0's figures on its final database (run 035, `make signoff` at
-commit af093fc, on run 034's layout) against the specification's
+Release 3.0's figures on its final database (run 036, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 7f00638, on the
+layout that run 034 reached) against the specification's
 targets, with the 1 GHz part's limits, are below. Timing is the sign-off
 command's, worst over the four modes at the slow, typical and fast
 corners. Macro timing and
 power rest on typical-only views, so those figures are estimates.
 
-| Target | Limit | Release 3.0 (run 035) | Source | State |
+| Target | Limit | Release 3.0 (run 036) | Source | State |
 |---|---|---|---|---|
 | Enqueue and dequeue rate | at least 400 Mpps, 500 at 1 GHz | 500 and 500 Mpps | bench `saturation` | met |
 | Empty-queue latency | at most 11 cycles, goal 9 | 8 cycles from an idle port, 9 behind a burst | bench `latency`, `make port-cycles` | met |
@@ -98,19 +105,20 @@ power rest on typical-only views, so those figures are estimates.
 | Planted faults | each fails the bench | 2 of 2 (`bp_class_xon_main`, `member_enable_late`) | sign-off | met |
 | Outline and pins | release 2.0's | 138.240 x 272.160 um, 324 pins equal to release 2.0's LEF | own check | met |
 
-Sign-off excerpt of run 035 (`make signoff` at commit af093fc):
+Sign-off excerpt of run 036 (`make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit 7f00638):
 
 ```
-PASS  equiv        6 of 6 items passed, 271 s
-PASS  slack        96 of 96 items passed, 355 s
-PASS  bench        17 of 17 items passed, 442 s
-PASS  coverage     3 of 3 items passed, 576 s
-PASS  drc          3 of 3 items passed, 814 s
-PASS  gatesim      24 of 24 items passed, 828 s
-PASS  clocks       44 of 44 items passed, 954 s
-PASS  mutants      2 of 2 items passed, 1001 s
-PASS  ir           2 of 2 items passed, 1011 s
-PASS  faults       2 of 2 items passed, 153 s
+PASS  equiv        6 of 6 items passed, 266 s
+PASS  slack        96 of 96 items passed, 477 s
+PASS  bench        17 of 17 items passed, 632 s
+PASS  coverage     3 of 3 items passed, 425 s
+PASS  drc          3 of 3 items passed, 891 s
+PASS  gatesim      24 of 24 items passed, 866 s
+PASS  clocks       44 of 44 items passed, 976 s
+PASS  mutants      2 of 2 items passed, 1053 s
+PASS  ir           2 of 2 items passed, 1096 s
+PASS  faults       2 of 2 items passed, 168 s
 PASS  record       21 of 21 items passed, 0 s
 figures: ... wire_length_um=7.7105e+05 power_mw=111.31 period_ns=1 setup_slack_ns=0.008974 hold_slack_ns=0.007008 ...
 SIGNOFF PASS boarfish_voq_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
@@ -337,10 +345,6 @@ Open for release 3.0, or kept with a reason:
   report's launch, so a report in the sixth cycle after its handshake
   passes it; the replay case of bursts passes on the RTL before the mend
   too (run 034).
-- Release 3.0 is signed off in the working tree (run 035), not from a
-  clean clone with the release bars, and the released parts have not
-  signed off again since scripts that they run changed. Both are the
-  release run's.
 - Setup is +9.0 ps at sign-off, against +51.8 ps before the mend: the
   skid flag now selects the enqueue candidate. The project's own
   sessions, which time the hand-off parasitics, read +0.6 ps on the same
@@ -350,7 +354,7 @@ Open for release 3.0, or kept with a reason:
   flag's next state, survives. It leaves the flag set only in the odd
   cycle after a decision, where nothing is decided, so it changes
   `enq_refuse_data` only while `enq_refuse_valid` is low. It is kept by
-  that argument, not by a proof (run 035).
+  that argument, not by a proof (runs 035 and 036).
 - `enq_ready` is still high in the first cycle of BIST mode or of a link
   error, as in release 2.1; a transfer taken then is dropped without a
   report (design review 10.1, EP-2).
@@ -484,8 +488,12 @@ In run 029 all four were equal at the freezing commit 012fa5c and again
 at 9f3c62f, and from clean clones with an empty home at 348cefb and
 043f012 (run 033), after the 1 GHz work's changes to the shared flow.
 Releases 2.0 and 2.1's benches passed from their copies
-(400/400 Mpps, 8 cycles), and every released part signs off again in
-the next release run, because scripts that their sign-off runs changed.
+(400/400 Mpps, 8 cycles). In release 3.0's release run (run 036, a
+clean clone of 7f00638) all four DEFs were equal again, and each
+released part signed off again with the release bars, because scripts
+that its build and sign-off run changed: SIGNOFF PASS for releases 2.1,
+2.0, 1.1 and 1.0, each with every figure of its release run and every
+own check passing.
 
 ## Hand-off views
 
@@ -545,8 +553,8 @@ and `bench-2.1`.
 `make signoff` rebuilds the main line from a clean checkout to GDS,
 runs the whole sign-off of `boarfish_voq_1g` and the project's own
 checks, with the comparison of the abstract view's pins and outline
-with release 2.0's (`make lef-pins`); run 035 took 22 minutes for it on
-a built layout. `make place-paths` times the placed design by path group
+with release 2.0's (`make lef-pins`); run 036 took 29 minutes for it
+from an empty build folder, and run 035 22 minutes on a built layout. `make place-paths` times the placed design by path group
 in `func` and `mbist`, `make final-paths` the final database with the
 hand-off parasitics, `make pin-list` writes release 2.0's pins again
 from its floorplan, and `make place-pictures` draws the placement
