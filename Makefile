@@ -102,7 +102,7 @@ LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(MEMBERS) $(THREADS) $(SLOW_LIBS) $(FAST_LIB
 LAYOUT_FILES    = $(LAYOUT_BASE) $(LAYOUT_OVERLAY)
 SETTINGS_ARGS   = $(foreach file,$(LAYOUT_FILES),--settings $(file))
 
-.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench port-cycles enqueue-ready-fault test signoff clean
+.PHONY: synth floorplan scan pdn place ci-flow equivalence early check bench port-cycles enqueue-ready-fault link-buffer link-buffer-fault test signoff clean
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_FILE) lists no RTL files"; exit 1; }
@@ -207,12 +207,45 @@ enqueue-ready-fault:
 	  { echo "enqueue-ready-fault: failed for another reason, log in $(PORT_FAULT_DIR)/sim/sim.log"; exit 1; }
 	@echo "enqueue-ready-fault: the bad copy reported in the sixth cycle and took 12 cycles, as it must"
 
+# Link memory writes that meet reads of their word, often in consecutive
+# cycles, against a model of every link. A read and a write of one word
+# in one cycle at a macro fails it too. LINK_RTL_DIR lets the planted
+# fault below run it on a copy.
+LINK_BUFFER_DIR ?= $(BUILD)/link_buffer
+LINK_RTL_DIR    ?= .
+
+link-buffer:
+	@mkdir -p $(LINK_BUFFER_DIR)
+	@cd $(LINK_RTL_DIR) && $(run_rtl_sim) -DMEMBERS=$(MEMBERS) "-DIDCODE=$(IDCODE)" \
+	  $(addprefix $(CURDIR)/,$(wildcard models/cells/*.v) $(MACRO_MODELS)) $(RTL_FILES) \
+	  $(CURDIR)/tests/unit/link_buffer_tb.sv --top link_buffer_tb > $(abspath $(LINK_BUFFER_DIR))/sim.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|PASS|FAIL)|reads checked' $(abspath $(LINK_BUFFER_DIR))/sim.log | head -n 12; \
+	  test $$status -eq 0 && grep -q '^PASS link_buffer_tb' $(abspath $(LINK_BUFFER_DIR))/sim.log && \
+	  ! grep -q 'read and write of word' $(abspath $(LINK_BUFFER_DIR))/sim.log
+
+# A write that meets the buffered word in bank 6 taken as a miss must fail
+# the link memory bench
+LINK_FAULT_PATCH = tests/faults/link_buffer_hit_lost.patch
+LINK_FAULT_DIR   = $(BUILD)/faults/link_buffer_hit_lost
+
+link-buffer-fault:
+	@rm -rf $(LINK_FAULT_DIR)
+	@mkdir -p $(LINK_FAULT_DIR)/tree
+	@cp -r rtl $(LINK_FAULT_DIR)/tree/
+	patch -p1 -F0 -N --no-backup-if-mismatch -d $(LINK_FAULT_DIR)/tree -i $(abspath $(LINK_FAULT_PATCH))
+	@if $(MAKE) --no-print-directory link-buffer LINK_RTL_DIR=$(LINK_FAULT_DIR)/tree \
+	    LINK_BUFFER_DIR=$(LINK_FAULT_DIR)/sim > $(LINK_FAULT_DIR)/link_buffer.log 2>&1; then \
+	  echo "link-buffer-fault: the link memory bench passed on the bad copy"; exit 1; fi
+	@grep -m 1 -E '^ERROR: read of link [0-9]+ ' $(LINK_FAULT_DIR)/sim/sim.log || \
+	  { echo "link-buffer-fault: failed for another reason, log in $(LINK_FAULT_DIR)/sim/sim.log"; exit 1; }
+	@echo "link-buffer-fault: the bad copy returned a wrong link, as it must"
+
 # What CI runs, in two lanes side by side: the benches, and the flow with
 # its checks. Each step writes its log under build/test; the logs follow
 # in order, then one closing line. The benches of the released parts are
 # held by the lock and run with make bench-1.0, bench-1.1, bench-2.0 and
 # bench-2.1.
-TEST_BENCHES = bench bench-members port-cycles
+TEST_BENCHES = bench bench-members port-cycles link-buffer
 TEST_FLOW    = ci-flow equivalence early check
 TEST_DIR     = build/test
 
