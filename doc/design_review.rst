@@ -848,3 +848,35 @@ unchanged except for the multiplexer's select, and ``LIMIT`` and
 changes no promised outcome. The old engine decided 397 of 400 held
 offers later than h+2.
 
+
+10.2 Mutants of release 3.0
+---------------------------
+
+The mutant check on release 3.0's RTL meets both bars at the sign-off
+command's draw (run 036) and at seeds 1 to 5 (run 037). Every survivor
+but those below is one that section 7.1 keeps, at the same place in the
+RTL. The table holds the others.
+
+==========  ================================================================================
+Mutant      Reason it is kept, or the test that catches it
+==========  ================================================================================
+S/90        Inverts ``!take_skid`` in the skid flag's next state. After a skid request is
+            decided in an even cycle the flag stays set for the odd cycle that follows,
+            where nothing is decided, and clears before the next even cycle, because
+            ``enq_ready`` was low in the cycle that would have filled the port register.
+            The candidate then selects the old skid data in that odd cycle, which changes
+            ``enq_refuse_data`` only while ``enq_refuse_valid`` is low. A skid request held
+            by a hold is dropped either way, since only a core reset ends a hold. Not
+            observable within the specification. Kept by argument, not by proof.
+3/0         Holds ``state[0]`` at 0 in the AHB-Lite slave's ``complete_read``, which then
+            also holds in the first cycle of an ERROR response. The read data register
+            loads only while the previous read's acknowledge is still high, and then
+            loads the data that it already holds. ``ahb_hrdata`` has no meaning in an
+            ERROR response. Equivalent at the ports.
+3/109       Takes a write to bank 6 that meets the word in the bank's write buffer as a
+            miss. Two writes that meet reads of one word in consecutive cycles then drain
+            the buffer into the macro in the cycle of a read of that word. Not kept: the
+            locked testbench does not catch it, and ``make link-buffer`` (in CI) does,
+            with a wrong link in bank 6 (``make link-buffer-fault``). Whether the block's
+            traffic can bring two such meetings in a row was not analyzed.
+==========  ================================================================================

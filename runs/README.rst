@@ -46,6 +46,7 @@ Run   Record                          Stage        WNS (ps)   TNS (ps)  Hold (ps
 034   ``034-1g-enqueue-port``         sign-off     +9.0       0.0       +7.0        none         0      19,541
 035   ``035-1g-signoff-pass``         sign-off     +9.0       0.0       +7.0        none         0      19,541
 036   ``036-release-3.0``             sign-off     +9.0       0.0       +7.0        none         0      19,541
+037   ``037-release-3.0-draws``       sign-off     --         --        --          --           0      --
 ====  ==============================  ===========  =========  ========  ==========  ===========  =====  ==========
 
 Runs 006 to 008 and 010 to 013 give the sign-off command's figures on the final database,
@@ -95,4 +96,6 @@ run. Run 035 signed off run 034's database again with the corrected
 locked bench, to SIGNOFF PASS, and its figures equal run 034's. Run 036
 is the release run of release 3.0 from a clean clone, whose final DEF
 equals run 034's, with the four released parts rebuilt and signed off
-again after it.
+again after it. Run 037 ran the mutant check at seeds 1 to 5 and the
+DRC check at seeds 1 to 4 on run 036's database; its row gives the DRC
+count of those draws.
