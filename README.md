@@ -355,6 +355,13 @@ Open for release 3.0, or kept with a reason:
   cycle after a decision, where nothing is decided, so it changes
   `enq_refuse_data` only while `enq_refuse_valid` is low. It is kept by
   that argument, not by a proof (runs 035 and 036).
+- The mutant check meets both bars at seeds 1 to 5 too (run 037), and
+  every survivor but two is one that the design review keeps. Of those
+  two, 3/0 is equivalent at the ports, and 3/109, a write to bank 6 that
+  meets the link write buffer's word taken as a miss, survives the
+  locked bench. `make link-buffer`, a bench of the link memory alone
+  (in CI), catches it (`make link-buffer-fault`). Whether the block's
+  own traffic can reach it was not analyzed (design review 10.2).
 - `enq_ready` is still high in the first cycle of BIST mode or of a link
   error, as in release 2.1; a transfer taken then is dropped without a
   report (design review 10.1, EP-2).
@@ -366,7 +373,9 @@ Open for release 3.0, or kept with a reason:
   core clock beside a 2.5 ns `hclk`, and holds at 1 GHz.
 - The placement has 2,443 gcell edges over their adjusted capacity, all
   with free tracks, and routing was clean, but the sign-off DRC samples
-  79 of 392 windows, so the crowded spots may not have been among them.
+  79 of 392 windows. Four more draws (run 037) passed with 0 violations,
+  but their union was not counted, so the crowded spots may not have
+  been among them.
 - One placement seed was run for each layout. Release 2.0's figures
   moved to 1 GHz in run 028 come from mixed sources (runs 016, 017,
   022).
@@ -536,8 +545,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs two lanes side by side. The first runs, on the 1 GHz main
 line (`boarfish_voq_1g`), the sign-off command's lock, design, bench,
 coverage and mutant checks, the bench with its throughput and latency
-goals at 8 and 13 members, and the own bench of the ports' cycle bounds
-(`make port-cycles`). The second runs the flow through placement, spare
+goals at 8 and 13 members, the own bench of the ports' cycle bounds
+(`make port-cycles`) and the own bench of the link memory's write
+buffer (`make link-buffer`). The second runs the flow through placement, spare
 cells and scan stitching at 1 GHz, the equivalence check of that flow's
 netlist against the RTL, the early sign-off run on the stitched DEF and
 the floorplan and scan check. Each step's log goes to `build/test/`, and
@@ -554,7 +564,8 @@ and `bench-2.1`.
 runs the whole sign-off of `boarfish_voq_1g` and the project's own
 checks, with the comparison of the abstract view's pins and outline
 with release 2.0's (`make lef-pins`); run 036 took 29 minutes for it
-from an empty build folder, and run 035 22 minutes on a built layout. `make place-paths` times the placed design by path group
+from an empty build folder, and run 035 22 minutes on a built layout.
+`make place-paths` times the placed design by path group
 in `func` and `mbist`, `make final-paths` the final database with the
 hand-off parasitics, `make pin-list` writes release 2.0's pins again
 from its floorplan, and `make place-pictures` draws the placement
@@ -562,7 +573,8 @@ and its congestion map. `make bench-1.25` runs the main line's bench at
 release 2.1's 1.25 ns, and `make refill-charge-fault` and `make
 idcode-fault` show the bench failing on a bad RTL copy and on a wrong
 IDCODE. `make enqueue-ready-fault` shows `make port-cycles` failing on
-the enqueue port as it was before its mend.
+the enqueue port as it was before its mend, and `make link-buffer-fault`
+shows `make link-buffer` failing on mutant 3/109.
 
 The released parts are built and signed off from their own copies, as
 the section on them says. `make eco2-signoff` rebuilds release 2.0 from
