@@ -552,11 +552,11 @@ cells and scan stitching at 1 GHz, the equivalence check of that flow's
 netlist against the RTL, the early sign-off run on the stitched DEF and
 the floorplan and scan check. Each step's log goes to `build/test/`, and
 the logs follow in order with one closing line. From a clean clone of
-dd990d6 with an empty home folder, through `.ci/run`, it passed all seven
-steps in 7 minutes 40 seconds: 500/500 Mpps and 8 cycles at 16, 8 and 13
+005597f with an empty home folder, through `.ci/run`, it passed all eight
+steps in 7 minutes 38 seconds: 500/500 Mpps and 8 cycles at 16, 8 and 13
 members with every bench run passing, coverage 3 of 3 and both mutant
-bars met, the port cycle bounds met, and the stitched netlist equivalent
-to the RTL. The benches of the released parts are held by the lock, so
+bars met, the port cycle bounds met, 17,543 link reads checked, and the
+stitched netlist equivalent to the RTL. The benches of the released parts are held by the lock, so
 they run outside it, with `make bench-1.0`, `bench-1.1`, `bench-2.0`
 and `bench-2.1`.
 
