@@ -875,8 +875,10 @@ S/90        Inverts ``!take_skid`` in the skid flag's next state. After a skid r
             ERROR response. Equivalent at the ports.
 3/109       Takes a write to bank 6 that meets the word in the bank's write buffer as a
             miss. Two writes that meet reads of one word in consecutive cycles then drain
-            the buffer into the macro in the cycle of a read of that word. Not kept: the
-            locked testbench does not catch it, and ``make link-buffer`` (in CI) does,
-            with a wrong link in bank 6 (``make link-buffer-fault``). Whether the block's
-            traffic can bring two such meetings in a row was not analyzed.
+            the buffer into the macro in the cycle of a read of that word. Not kept: it is
+            observable at the ports, since the same change in every bank fails four runs
+            of the locked testbench in bank 0 (run 037), whose traffic doesn't bring two
+            such meetings in bank 6. ``make link-buffer`` (in CI) catches it with a wrong
+            link in bank 6 (``make link-buffer-fault``). It stays a survivor of the
+            sign-off command's check, which runs only the locked testbench.
 ==========  ================================================================================

@@ -58,10 +58,20 @@ the link write buffer's drain in bank 0 (1/106, there 1/105), the class
       ERROR: .../fakeregfile_128x64.v:185: fakeregfile_128x64 link_buffer_tb.u_link_memory.g_bank[6].u_bank.u_macro: read and write of word 11 in one cycle
       ERROR: read of link 3118 at 774 gave xxx (check error x), expected 357
 
-  Whether the block's own traffic can bring two such meetings in a row
-  was not analyzed, so the mutant is not claimed to be unobservable at
-  the ports. The sign-off command's mutant check runs only the locked
-  bench, so it still counts 3/109 as a survivor.
+  The same change in every bank (``buffer_hits_write`` tied to 0 in a
+  copy of the tree at 99ae220) fails four of the locked bench's runs
+  (``signoff run ... --only bench`` on the copy, 64 s):
+  admission, dr and cases on the macro model's read and write of one
+  word in bank 0, and registers on wrong dequeued descriptors::
+
+      fail run/test=admission,seed=4: %Error: fakeregfile_128x64.v:185: Assertion failed in boarfish_voq_tb.dut.u_queue_engine.u_link_memory.g_bank[0].u_bank.u_macro: ...
+      fail run/test=registers,seed=7: BENCH FAIL: 11 errors, after: BENCH ERROR [registers] cycle 45162: dequeue of queue 45 (member 5 class 5) gave 010103fe flags 00, expected 0103333d flags 00
+
+  So the block's own traffic brings two meetings in a row, and the
+  mutant is observable at the ports. The locked bench's traffic reaches
+  that in bank 0 but not in bank 6, and the locked bench can't take a
+  new case, so the sign-off command's mutant check, which runs only the
+  locked bench, still counts 3/109 as a survivor.
 
 DRC
 ===
@@ -82,5 +92,5 @@ Not run or left open
 ====================
 
 - The union of the DRC draws was not counted.
-- 3/109's reach from the block's ports was not analyzed, and the locked
-  bench can't take a new case.
+- 3/109 is observable at the ports and survives the locked bench, which
+  can't take a new case. Only the link memory bench catches it.

@@ -359,9 +359,11 @@ Open for release 3.0, or kept with a reason:
   every survivor but two is one that the design review keeps. Of those
   two, 3/0 is equivalent at the ports, and 3/109, a write to bank 6 that
   meets the link write buffer's word taken as a miss, survives the
-  locked bench. `make link-buffer`, a bench of the link memory alone
-  (in CI), catches it (`make link-buffer-fault`). Whether the block's
-  own traffic can reach it was not analyzed (design review 10.2).
+  locked bench. It is observable at the ports: the same change in every
+  bank fails four locked runs in bank 0, but their traffic doesn't
+  reach bank 6 that way. `make link-buffer`, a bench of the link memory
+  alone (in CI), catches it (`make link-buffer-fault`), while the locked
+  bench can't take a new case (design review 10.2).
 - `enq_ready` is still high in the first cycle of BIST mode or of a link
   error, as in release 2.1; a transfer taken then is dropped without a
   report (design review 10.1, EP-2).
