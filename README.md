@@ -62,6 +62,7 @@ figures. Its state by run is below.
 
 | Run | What it showed | Open |
 |---|---|---|
+| [037](runs/037-release-3.0-draws.rst) | On run 036's database, mutant draws at seeds 1 to 5 (26 to 28 of 30, 19 to 20 of 20 in control) and DRC draws at seeds 1 to 4 (0 violations in each 79 windows). Survivor 3/109 of the link write buffer is observable at the ports and is caught by the new link memory bench (`make link-buffer`) | 3/109 survives the locked bench, which can't take a new case |
 | [036](runs/036-release-3.0.rst) | The release run from a clean clone of 7f00638: SIGNOFF PASS with `--release` in 29 minutes from an empty build folder, final DEF equal to run 034's, every own check passed; the four released DEFs equal their digests, and releases 2.1, 2.0, 1.1 and 1.0 gave SIGNOFF PASS again with the release bars | None of its own; the weaknesses below stay listed |
 | [035](runs/035-1g-signoff-pass.rst) | With the corrected locked bench, `make signoff` at af093fc on run 034's database: SIGNOFF PASS, bench 17 of 17, coverage 98.7%/98.1%, mutants 28 of 30 and 16 of 20, netlist benches 24 of 24, both planted faults caught; every figure equals run 034's | Superseded by run 036 |
 | [034](runs/034-1g-enqueue-port.rst) | The enqueue port mended (refusals at most 3 cycles after the handshake and 9 cycles of latency behind a burst, from 6 and 12), laid out again at commit 6ff81f5. The first layout missed the skew target (81.3 ps) on one routed tree net round the west link column; the repair stage now splits slow far loads (827b30e): insertion 279.0 ps, skew 65.7 ps. `make signoff` at 6d0bc46: SIGNOFF OPEN, setup +9.0 ps, hold +7.0 ps, every own check and netlist simulation passed | Superseded by run 035 |
